@@ -1,0 +1,264 @@
+.. ======================================================================
+.. interface.rst
+.. Kokanee-XBC ports, registers and access rules
+.. ======================================================================
+
+=====================================
+Kokanee-XBC interface
+=====================================
+
+.. sectnum::
+
+Top-level ports
+===============
+
+The block ``xbc_top`` has the ports in the following table. Every input is
+sampled and every output launched on the rising edge of the clock named.
+``clk_core`` is the mux output (``clk_wb`` in ``func_w``, ``clk_nb`` in
+``func_n``), and the stream ports are timed against the source clock at the
+block pin.
+
+============================ ===== ======= ========== =====================================
+Port                         Dir   Width   Clock      Function
+============================ ===== ======= ========== =====================================
+``clk_wb``                   in    1                  wideband source, 133.12 MHz
+``clk_nb``                   in    1                  narrowband source, 96 MHz
+``clk_reg``                  in    1                  register port clock, 20 MHz
+``clk_scan``                 in    1                  scan shift clock, 25 MHz
+``rst_core_n``               in    1       async      core reset, active low
+``rst_reg_n``                in    1       async      register-domain reset, active low
+``s_beamB_tvalid``           in    1       clk_core   beam B sample valid, B = 0..5
+``s_beamB_tdata``            in    20      clk_core   [9:0] I, [19:10] Q, two's complement
+``s_beamB_tid``              in    5       clk_core   context of the sample
+``m_beamL_tvalid``           out   1       clk_core   lane L output valid, L = 0..3
+``m_beamL_tdata``            out   32      clk_core   [11:0] soft I, [23:12] soft Q,
+                                                      [31:24] timing error
+``m_beamL_tid``              out   5       clk_core   context of the output
+``reg_req``                  in    1       clk_reg    transfer request
+``reg_write``                in    1       clk_reg    1 write, 0 read
+``reg_addr``                 in    16      clk_reg    word address
+``reg_wdata``                in    32      clk_reg    write data
+``reg_ack``                  out   1       clk_reg    transfer done
+``reg_err``                  out   1       clk_reg    transfer failed
+``reg_rdata``                out   32      clk_reg    read data, valid with ``reg_ack``
+``test_mode``                in    1       static     1 selects ``clk_scan`` and holds
+                                                      resets inactive
+``scan_en``                  in    1       clk_scan   shift enable
+``scan_in``                  in    28      clk_scan   chain inputs
+``scan_out``                 out   28      clk_scan   chain outputs
+============================ ===== ======= ========== =====================================
+
+Beams 0 to 3 are the block's own and feed lanes 0 to 3. Beams 4 and 5 come
+from the adjacent blocks and can only be neighbors. The streams have no
+back-pressure. Scan chains 0 to 23 run through the lanes (chains 6L to 6L+5
+through lane L) and chains 24 to 27 through the top's own logic. The RTL
+declares the scan ports and drives ``scan_out`` low; the chains are stitched
+in the layout.
+
+Stream timing
+=============
+
+A beam input may carry at most one sample in each slot of 8 ``clk_core``
+cycles. The slot grid is the top's free-running slot counter, which starts at
+the release of the core reset. A second sample of one beam in one slot is an
+overrun: it is dropped and counted in ``OVERRUN_COUNT``. A sample that
+arrives while ``rst_core_n`` is asserted, or during the synchronized release
+that follows it, is dropped and not counted, because ``clk_core`` is stopped
+or its counters are held in reset.
+
+A source that presents samples on an 8-cycle grid in phase with the slot
+counter never overruns. A source on an 8-cycle grid out of phase with it also
+never overruns, because each 8-cycle window then contains exactly one sample.
+
+Every lane output is a valid-only stream with at most one sample in 8 cycles.
+The latency from a beam sample to the output that carries it depends on the
+alignment delay and is given in the specification.
+
+Register port
+=============
+
+Handshake
+---------
+
+A transfer starts in the first ``clk_reg`` cycle in which ``reg_req`` is high
+while the port is idle. The master holds ``reg_write``, ``reg_addr`` and
+``reg_wdata`` stable, and ``reg_req`` high, until it samples ``reg_ack`` or
+``reg_err`` high. The port raises exactly one of them for one cycle, with
+``reg_rdata`` valid in that cycle for a read (zero for a write or an error).
+The port then ignores ``reg_req`` for one cycle, so the master can lower it,
+or change the address and keep it high to start the next transfer in the
+following cycle.
+
+Registers in the ``clk_reg`` domain (ID and MODE) answer in the second cycle
+of the transfer. Every other address crosses into ``clk_core``. With
+``clk_core`` running, a crossing transfer completes within 12 ``clk_reg``
+cycles of ``reg_req`` under full traffic on all four lanes (the bound covers
+the two synchronizers, at most 8 ``clk_core`` cycles of wait for a table slot,
+and the return).
+
+A crossing transfer that gets no answer within 32 ``clk_reg`` cycles ends
+with ``reg_err``. The crossing then stays busy until the late answer has
+arrived and been discarded, and every crossing transfer in the meantime ends
+with ``reg_err`` in its second cycle. An abandoned write can still take effect
+in the core when ``clk_core`` restarts. Accesses to ID and MODE are served
+normally throughout.
+
+A transfer ends with ``reg_err`` in its second cycle, without entering the
+crossing, when the address is not mapped, when a read-only register is
+written, or when the core is in reset (``rst_core_n`` asserted or its release
+not yet complete, as seen through a synchronizer in ``clk_reg``).
+
+Register map
+------------
+
+Addresses are word addresses. The map is given in the following table. Fields
+not named read as zero and ignore writes, except the context table, whose words
+read back as written.
+
+=========== ========================= ====== ====== ===========================================
+Address     Name                      Access Domain Fields
+=========== ========================= ====== ====== ===========================================
+0x0000      ``ID``                    RO     reg    0x58424331
+0x0001      ``MODE``                  RW     reg    [0] rate: 0 wideband (``clk_wb``),
+                                                    1 narrowband (``clk_nb``)
+0x0010+B    ``ALIGN_DELAY[B]``        RW     core   [2:0] delay of beam B in slots, B = 0..5
+0x0020+L    ``LANE_SELECT[L]``        RW     core   [2:0] neighbor 0 beam, [6:4] neighbor 1
+                                                    beam; 6 and 7 select no beam
+0x0024+L    ``CTX_ENABLE[L]``         RW     core   [C] context C of lane L enabled
+0x0028      ``CTX_CLEAR``             WO     core   [4:0] context, [9:8] lane
+0x0030+B    ``OVERRUN_COUNT[B]``      RC     core   [15:0] overruns on beam B, saturating
+0x0038+L    ``DROP_COUNT[L]``         RC     core   [15:0] samples of disabled contexts
+0x003C+L    ``MISMATCH_COUNT[L]``     RC     core   [15:0] neighbor context mismatches
+0x0100+W    ``CONTEXT[W]``            RW     core   context table word W = 0..255
+=========== ========================= ====== ====== ===========================================
+
+RC registers are read-only counters that any write clears (the write returns
+``reg_ack``). All core registers, the counters and ``CTX_ENABLE`` are cleared
+by the core reset. ``LANE_SELECT`` resets to 7 in both fields (no neighbor)
+and ``ALIGN_DELAY`` to 0. ``MODE`` resets to 0 only while both resets are
+asserted. The context table is not reset and is undefined at power-up.
+
+Context table
+-------------
+
+Word ``32L + C`` (words 0 to 127) holds the per-sample parameters of context
+C of lane L, read once for every sample of that context. Word ``128 + 32L + C``
+holds its set-up fields, read only by ``CTX_CLEAR``. The fields are listed in
+the following table.
+
+=========== ====== =====================================================
+Word        Bits   Field
+=========== ====== =====================================================
+0..127      [3:0]  ``mu_shift``, tap step size as a right shift
+0..127      [7:4]  ``kp_shift``, carrier phase gain as a right shift
+0..127      [11:8] ``ki_shift``, carrier frequency gain as a right shift
+0..127      [12]   ``psk8``: 0 QPSK, 1 8PSK
+0..127      [13]   ``freeze``: 1 holds the taps (no tap update)
+128..255    [15:0] ``freq_init``, initial carrier frequency
+=========== ====== =====================================================
+
+Register access rules
+---------------------
+
+``CTX_CLEAR`` reads the set-up word of the context and then clears the
+context in the lane at the next slot boundary. The write is acknowledged after
+the clear has been applied, so a sample of that context in any later slot
+starts from the cleared state.
+
+A write to ``MODE`` changes ``clk_core`` as described in the specification.
+Software writes ``MODE`` only while every lane is idle (no beam input valid
+and no output pending), and waits 1 us before the next crossing access.
+
+Where requests meet
+===================
+
+The following table lists each case in which two requests meet on one address
+or resource, with its outcome.
+
+========================================= =====================================================
+Case                                      Outcome
+========================================= =====================================================
+Table lookup and register access in the   Cannot happen: lookups use slot cycles 0, 2, 4 and 6,
+same cycle                                register accesses use cycles 1, 3, 5 and 7.
+Table lookup of a word and a register     The write lands in the register cycle. A lookup in
+write of the same word                    an earlier cycle gets the old word, a lookup in a
+                                          later cycle the new one. One write changes every field
+                                          of a context at once, so no sample sees a mix.
+Tap or delay-line read and write-back of  Never the same cycle: the write-back of a sample's
+one macro address                         tap k falls between the reads of the samples two and
+                                          three slots later. Outcome per the specification's
+                                          update rule.
+Delay-line write of the newest sample     Written in the sample's own slot to the word that
+and the read of the oldest                the previous sample read as its tap 7 one cycle
+                                          earlier, never in the same cycle.
+``CTX_CLEAR`` and a sample of the same    The clear applies at a slot boundary: a sample in a
+context                                   slot before it uses the old state, a sample in that
+                                          slot or later the cleared state. Updates in flight
+                                          from earlier samples are discarded.
+``CTX_CLEAR`` and a sample of another     Independent.
+context
+``CTX_ENABLE`` write and traffic          The new enables apply from the next slot. A sample of
+                                          a disabled context is dropped and counted.
+Counter write (clear) and an increment    The clear wins; the increment in that cycle is lost.
+in the same cycle
+``ALIGN_DELAY`` or ``LANE_SELECT`` write  Applies from the next slot; the order against traffic
+and traffic                               is free, and outputs in the switching window are not
+                                          specified. Software changes them with the lanes idle.
+``MODE`` write and traffic                Not allowed; software makes the lanes idle first.
+                                          Samples during the switch are dropped or processed,
+                                          the order is free.
+Register access while ``rst_core_n`` is   Ends with ``reg_err`` in its second cycle.
+asserted or its release is pending
+Register access while ``clk_core`` is     Ends with ``reg_err`` after 32 ``clk_reg`` cycles; the
+stopped (old source stopped, no reset)    crossing then answers ``reg_err`` until the late
+                                          answer is discarded.
+``rst_reg_n`` during an open transfer     The transfer is dropped, no ``reg_ack`` or ``reg_err``
+                                          is given for it, and both halves of the crossing
+                                          return to idle. A write in the core may or may not
+                                          take effect. ``MODE`` and ``clk_core`` do not change.
+``rst_core_n`` during an open transfer    The transfer ends with ``reg_err``, or with ``reg_ack``
+                                          if its answer had already crossed. The crossing
+                                          returns to idle.
+Beam input during core reset              Dropped, not counted.
+Two samples of one beam in one slot       The second is dropped and counted as an overrun.
+Own sample and a neighbor of another      The neighbor is counted as a mismatch and taken as
+context in one slot                       absent (zero).
+========================================= =====================================================
+
+Lane partition ports
+====================
+
+The lane ``xbc_lane`` has the ports in the following table, all on its south
+edge except ``clk``, which sits at the middle of that edge as well. Every port
+is synchronous to ``clk`` and is registered on both sides of the boundary.
+
+======================= ===== ===== ==================================================
+Port                    Dir   Width Function
+======================= ===== ===== ==================================================
+``clk``                 in    1     lane clock (``clk_core`` or ``clk_scan``)
+``rst_n``               in    1     reset, asserted asynchronously, released
+                                    synchronously by the top
+``in_slot``             in    1     first cycle of a lane slot, every 8 cycles
+``in_valid``            in    1     a sample in this slot, only with ``in_slot``
+``in_ctx``              in    5     context of the sample
+``in_own``              in    20    own beam sample, [9:0] I, [19:10] Q
+``in_nb0``              in    20    neighbor 0 sample, zero when absent
+``in_nb1``              in    20    neighbor 1 sample, zero when absent
+``in_param``            in    32    context table word of the sample
+``in_clear``            in    1     clear a context, only with ``in_slot``
+``in_clear_ctx``        in    5     context to clear
+``in_clear_freq``       in    16    initial carrier frequency after the clear
+``cfg_ctx_enable``      in    32    context enables
+``out_valid``           out   1     output sample valid
+``out_ctx``             out   5     context of the output
+``out_data``            out   32    [11:0] soft I, [23:12] soft Q, [31:24] timing error
+``sts_drop``            out   1     one cycle per sample dropped for a disabled context
+``scan_en``             in    1     shift enable, also the clock gates' test enable
+``scan_in``             in    6     chain inputs
+``scan_out``            out   6     chain outputs
+======================= ===== ===== ==================================================
+
+A clear presented with ``in_slot`` applies before the sample of that slot. The
+top presents ``in_valid``, ``in_clear`` and the sample fields only in cycles
+with ``in_slot`` high, and ``in_slot`` exactly every 8 cycles after the
+lane's reset is released.

@@ -1,0 +1,524 @@
+.. ======================================================================
+.. specification.rst
+.. Kokanee-XBC design specification
+.. ======================================================================
+
+=====================================
+Kokanee-XBC specification
+=====================================
+
+.. sectnum::
+
+Design
+======
+
+Kokanee-XBC cancels cross-beam interference in four beams of a multibeam
+gateway's return link. Each beam has a lane, which subtracts the leakage of
+two neighbor beams from its own T/2-spaced samples with a decision-directed
+LMS canceller, then derotates, slices and measures timing error. Up to 32
+MF-TDMA carriers share a lane, each a context with its own taps, delay lines
+and carrier state. The gateway chip carries three blocks, twelve beams in
+all.
+
+The block is built in IHP SG13G2 as two levels: the lane partition
+``xbc_lane``, hardened once and placed four times, and the top level
+``xbc_top``, which holds the beam alignment buffers, the neighbor-select
+crossbar, the context table, the register port and the clock muxes.
+
+A lane accepts one sample in every slot of 8 ``clk_core`` cycles and delivers
+one cancelled sample in every slot, which is 16.64 MS/s per beam at
+133.12 MHz and 12 MS/s at 96 MHz. Ports and registers are specified in the
+interface document.
+
+Clocks, modes and resets
+========================
+
+Clocks
+------
+
+The clocks are listed in the following table. Every clock pin sits at the SW
+corner.
+
+============ ======================== ========= =====================================
+Clock        Source                   Period    Relation
+============ ======================== ========= =====================================
+``clk_wb``   wideband channelizer     7.512 ns  asynchronous to ``clk_nb``
+``clk_nb``   narrowband channelizer   10.416 ns asynchronous
+``clk_core`` glitch-free mux output   source's  generated from the selected source
+``clk_reg``  register port            50 ns     asynchronous to all
+``clk_scan`` test pad                 40 ns     shift only
+============ ======================== ========= =====================================
+
+Modes
+-----
+
+The modes are listed in the following table. ``test_mode`` is static.
+
+============== ======== =========== ==================================
+Mode           MODE[0]  test_mode   Clock of core and register domain
+============== ======== =========== ==================================
+``func_w``     0        0           ``clk_wb``, ``clk_reg``
+``func_n``     1        0           ``clk_nb``, ``clk_reg``
+``scan_shift`` any      1           ``clk_scan`` for both
+============== ======== =========== ==================================
+
+Inside a lane the clock on its ``clk`` pin is ``clk_core`` in the functional
+modes and ``clk_scan`` in ``scan_shift``.
+
+Clock mux
+---------
+
+The mux selects ``clk_wb`` or ``clk_nb`` by ``MODE[0]``, which lives in the
+``clk_reg`` domain. Each source has a clock gate whose enable comes through a
+two-stage synchronizer in that source's domain. The enables are cross-coupled,
+so a source is gated on only after the other one has been seen gated off. The
+two gated clocks are combined by an OR gate, and a test mux behind it selects
+``clk_scan`` when ``test_mode`` is high.
+
+Each source also toggles a flop in every cycle, and the other side watches it
+through a synchronizer. A source whose toggle has not changed for 3 cycles of
+the other side's clock is taken as stopped. The new side then forces the old
+gate off, whether the old source stopped high or low, and gates its own source
+on. At the planned frequencies a running source toggles the watched flop at
+least once in every 2 cycles of the other side, so a running source is never
+taken as stopped.
+
+The mux meets two rules, shown in the mode-switch simulation:
+
+* No ``clk_core`` high or low phase is shorter than 3.756 ns, half of a
+  133.12 MHz period.
+* ``clk_core`` runs from the new source within 6 ``clk_nb`` cycles (62.5 ns)
+  of the ``clk_reg`` edge that writes ``MODE``, with the old source running,
+  stopped high or stopped low.
+
+With both sources running the switch from W to N takes at most 2 ``clk_wb``
+cycles to gate off plus 3 ``clk_nb`` cycles to gate on, about 46 ns, and
+from N to W 2 ``clk_nb`` plus 3 ``clk_wb`` cycles, about 43 ns.
+
+Resets
+------
+
+There are two reset inputs. Both are asserted asynchronously. The effect of
+each is given in the following table.
+
+================= ================================================================
+Reset             Effect
+================= ================================================================
+``rst_core_n``    Clears the first stage of both mux enable synchronizers, so
+                  ``clk_core`` stops at a falling edge of its source and never
+                  gives a short pulse. Resets the core datapath, the lanes, the
+                  core registers and both halves of the register crossing. On
+                  release ``clk_core`` restarts on the source that ``MODE``
+                  selects, and the core's reset is released 2 ``clk_core``
+                  cycles later through a synchronizer.
+``rst_reg_n``     Resets the ``clk_reg`` side of the register port and, through a
+                  synchronizer in ``clk_core``, the core half of the crossing.
+                  Both assertion and release are synchronized in every domain
+                  that it resets, because those flops drive the context table's
+                  write enable and ``MODE``'s write enable, which it does not
+                  reset.
+both together     Also reset ``MODE`` to 0 (``func_w``), when both have been
+                  seen asserted in ``clk_reg``.
+================= ================================================================
+
+Neither reset alone moves ``clk_core``. ``rst_reg_n`` alone leaves the lanes,
+their outputs and ``clk_core`` as they were. In ``scan_shift`` ``test_mode``
+holds every synchronized reset inactive.
+
+The minimum length of each reset is 200 ns (4 ``clk_reg`` cycles). For
+``rst_core_n`` it covers the register side's 3-cycle view of the reset and at
+least 2 cycles of either source at the mux. For ``rst_reg_n`` it covers the
+2-stage synchronizer in ``clk_reg`` and, with ``clk_core`` running, at least
+19 ``clk_core`` cycles for the core half's synchronizer. If ``clk_core`` is
+stopped for the whole of a ``rst_reg_n`` pulse the core half keeps its state,
+and the register side answers crossing accesses with ``reg_err`` until the two
+halves agree again. The last access may then be served once more when
+``clk_core`` restarts.
+
+A register access can start in the first ``clk_reg`` cycle after
+``rst_reg_n`` is released (2 cycles after the pin, through the synchronizer).
+A beam sample is accepted from the first ``clk_core`` cycle after the core's
+synchronized release.
+
+Mode-switch procedure
+---------------------
+
+Software switches modes as follows:
+
+#. Stop beam traffic and wait until every lane has delivered its last output
+   (at most 64 ``clk_core`` cycles).
+#. Write ``MODE``. The write is acknowledged from the ``clk_reg`` domain.
+#. Wait 1 us, then resume traffic on the new source's timing.
+
+Samples arriving during the switch are dropped or processed, the order is
+free. No context state is lost.
+
+Top level
+=========
+
+Slot counter and alignment
+--------------------------
+
+A 3-bit slot counter runs from the core's reset release. A sample on beam B
+that arrives in slot t is held in the beam's capture register and pushed into
+the beam's alignment buffer at the start of slot t+1. At every slot start
+every buffer advances by one entry, which is invalid when no sample arrived in
+the previous slot, so a missing sample or a silent beam never holds back
+another beam. A second sample in one slot is an overrun: it is dropped and
+counted.
+
+Each buffer holds 8 entries, and the entry pushed at slot k leaves at slot
+k + ``ALIGN_DELAY[B]``. All entries are invalid after the core reset.
+
+Crossbar
+--------
+
+The six buffer heads form a registered six-beam bus that runs east under the
+lanes. The slice under lane L builds its sample from the heads of its own beam
+L and of the two beams in ``LANE_SELECT[L]``:
+
+* With the own head invalid, the lane gets no sample in that slot.
+* A neighbor whose selection is 6 or 7, or whose head is invalid, is zero.
+* A valid neighbor head with another context than the own head is zero and is
+  counted in ``MISMATCH_COUNT[L]``.
+
+The context table word ``32L + C`` of the sample's context ``C`` is looked up
+in the same slot, and the lane receives the sample, both neighbors and the word
+together, with ``in_slot``. The lanes' slots are staggered by 2 cycles.
+
+Context table
+-------------
+
+The table is the single-port 256x32 macro. Lookups take slot cycles 0, 2, 4
+and 6 (one per lane), and register accesses take cycles 1, 3, 5 and 7, so an
+access waits at most one cycle for its turn. Read data is registered in flops
+at the macro pins. A lookup and a register write of one word in one cycle
+cannot occur, and one register write changes every field of a context at once.
+
+Register crossing
+-----------------
+
+Every register except ``ID`` and ``MODE`` lives in ``clk_core`` and is reached
+through one crossing. The ``clk_reg`` half holds the address, write flag and
+write data in flops that no reset clears, and toggles a request flag. The
+``clk_core`` half serves a request whenever its synchronized request flag
+differs from its acknowledge flag, performs the access in a register slot, and
+then copies the request flag into the acknowledge flag, with the read data
+held beside it. The ``clk_reg`` half sees the acknowledge through a
+synchronizer and ends the transfer.
+
+A transfer that has no answer after 32 ``clk_reg`` cycles ends with
+``reg_err``. The ``clk_reg`` half keeps the payload and answers every later
+crossing access with ``reg_err`` until the flags agree again, which discards
+the late answer.
+
+Lane
+====
+
+Fixed-point notation
+--------------------
+
+All arithmetic is exact two's complement until a rounding or saturation is
+named. ``rnd(x, k)`` is ``(x + 2^(k-1)) >>> k`` for k of 1 or more, an
+arithmetic shift that rounds half up, and ``rnd(x, 0) = x``. ``sat_n(x)``
+clamps x to the range of an n-bit signed number. ``x >>> k`` alone truncates
+toward minus infinity. Complex values have real part I and imaginary part Q.
+
+The formats are listed in the following table, with the least significant bit
+as a power of two.
+
+========================= ====== ====== ==========================================
+Quantity                  Bits   LSB    Note
+========================= ====== ====== ==========================================
+own and neighbor sample   10     2^-9   input, range [-1, 1)
+tap                       14     2^-12  range [-2, 2)
+filter product and sum    exact  2^-21  8 taps per neighbor
+cancelled sample y        12     2^-9   ``sat12(rnd(., 12))``
+cosine and sine C, S      12     2^-11  table of 256, from the generated package
+derotated sample z        12     2^-9   soft output
+decision d                10     2^-9   amplitude 0.5 (256)
+slicer error e            13     2^-9   zero on non-symbol samples
+back-rotated error b      14     2^-9   ``sat14(rnd(., 11))``
+gradient g                exact  2^-18
+tap step                  exact  2^-12  ``rnd(g, 6 + mu_shift)``
+carrier phase theta       16     1/2^16 of a turn, unsigned, wraps
+carrier frequency f       16     1/2^16 of a turn per sample, signed, wraps
+phase error p             exact  2^-18
+timing error T            8      2^-8   ``sat8(rnd(., 10))``
+========================= ====== ====== ==========================================
+
+Context state
+-------------
+
+Each context C of a lane has the state in the following table. The taps and
+delay lines are kept in the macros, the rest in flops.
+
+========================= =============================================================
+State                     Content
+========================= =============================================================
+taps ``W0[k]``, ``W1[k]`` 8 complex taps per neighbor, k = 0..7
+neighbor history          the last 7 samples of each neighbor
+own history               the last 3 own samples
+fill count n              samples since the clear, saturating at 7
+symbol phase s            toggles with every sample, 0 after the clear
+phase theta, frequency f  carrier state
+timing history z1, z2     the last two soft outputs
+========================= =============================================================
+
+A clear of context C sets the taps, the neighbor and own history, n, s, theta,
+z1 and z2 to zero and f to ``freq_init``. Updates still in flight from samples
+before the clear are discarded. The lane's reset clears every context with
+``freq_init`` of zero. A cleared context starts from exactly this state, never
+from the macros' old contents.
+
+Sample processing
+-----------------
+
+A sample of context C in slot s with own value x, neighbors u0 and u1 and
+parameters ``mu_shift``, ``kp_shift``, ``ki_shift``, ``psk8`` and ``freeze``
+is processed in the following steps. A sample of a disabled context is
+dropped with ``sts_drop`` and changes nothing.
+
+#. Carrier lookup. ``theta' = theta``, then ``theta = theta + f``.
+#. Neighbor vectors. ``v_e[0] = u_e`` and ``v_e[k]`` for k = 1..7 is the
+   neighbor sample k samples earlier, or zero when k > n.
+#. Filter. ``p_e = sum over k of Wf_e[k] * v_e[k]`` for each neighbor e, with
+   the taps ``Wf`` defined by the update rule below.
+#. Cancel. With ``x3`` the own sample 3 samples earlier (zero when n < 3),
+   ``y = sat12(rnd(x3 * 2^12 - p_0 - p_1, 12))`` per component.
+#. Derotate. ``(C, S)`` is the table entry at ``theta'[15:8]``.
+   ``zI = sat12(rnd(yI*C + yQ*S, 11))`` and ``zQ = sat12(rnd(yQ*C - yI*S, 11))``.
+#. Output. With n of 3 or more the lane outputs ``(zI, zQ)`` and the timing
+   error, which is zero unless the sample is a symbol. The sample is a symbol
+   when n is 3 or more and s is 1, both taken before this sample.
+#. Slice. For QPSK ``dI = 181`` when ``zI >= 0``, else ``-181``, and ``dQ``
+   alike. For 8PSK, with ``a = |zI|`` and ``b = |zQ|``: when ``128*b < 53*a``,
+   ``d = (+-256, 0)`` by the sign of zI; else when ``128*a < 53*b``,
+   ``d = (0, +-256)`` by the sign of zQ; else ``d = (+-181, +-181)`` by both
+   signs. Zero counts as positive.
+#. Error. ``e = z - d`` on a symbol, else zero.
+#. Carrier correction, on a symbol only. ``p = zQ*dI - zI*dQ``.
+   ``theta = theta + (p >>> kp_shift)`` and ``f = f + (p >>> ki_shift)``,
+   modulo 2^16.
+#. Timing error, on a symbol only. ``g = (zI - z2I)*z1I + (zQ - z2Q)*z1Q`` and
+   ``T = sat8(rnd(g, 10))``.
+#. Timing history. On every output, ``z2 = z1`` and ``z1 = z``.
+#. Back-rotation. ``bI = sat14(rnd(eI*C - eQ*S, 11))`` and
+   ``bQ = sat14(rnd(eI*S + eQ*C, 11))``.
+#. Tap update. For each neighbor e and tap k, ``gI = bI*vI + bQ*vQ`` and
+   ``gQ = bQ*vI - bI*vQ`` with ``v = v_e[k]``, and the step is
+   ``rnd(g, 6 + mu_shift)`` per component, or zero when ``freeze`` is set or
+   the sample is not a symbol. The write-back is
+   ``W_e[k] = sat14(Wn_e[k] + step)``.
+#. History. The neighbor and own histories take u0, u1 and x,
+   ``n = min(n + 1, 7)`` and ``s = 1 - s``.
+
+Update visibility
+-----------------
+
+The decision loop is pipelined over several slots. Its visibility rules, in
+slots of the lane, are exact and are part of the function:
+
+* ``Wf`` for a sample in slot s is the value written back by the latest sample
+  of the context in slot s-3 or earlier since its clear, else zero.
+* ``Wn`` is the value written back by the latest sample of the context in any
+  earlier slot since its clear, else zero. Every sample writes back all 16
+  taps, with a zero step where no update applies.
+* The carrier correction of a sample in slot s is seen by samples of the
+  context in slot s+2 and later. The phase advance in step 1 and the histories
+  are seen by the next sample.
+
+So one carrier that fills a lane filters with taps that miss the last two
+updates, and adapts three samples later. Each write-back adds to the newest
+tap value, never to the value that the filter read, so no update is lost.
+
+Decision-loop schedule
+----------------------
+
+The loop runs from a sample's first tap read to the write-back of its first
+updated tap. The planned schedule is given in the following table, in
+``clk_core`` cycles.
+
+============================================== ====== ==========
+Step                                           Cycles Cumulative
+============================================== ====== ==========
+Tap and delay-line read, registered at pins    1      1
+Complex multiply, two stages                   2      3
+Accumulate 8 taps, the last product at 10      8      11
+Combine own sample with both estimates         1      12
+Derotate, phase looked up in the tap cycles    2      14
+Slice and error                                1      15
+Rotate error back to the input frame           2      17
+Step scaling and error times conjugate sample  2      19
+Add to the newest tap value                    1      20
+Write-back registered into port B              1      21
+============================================== ====== ==========
+
+A write-back of tap k at cycle L + k meets the visibility rule for every L
+from 17 to 23, which the specification's limit of 24 includes. L may never be
+16 or 24, where a read and a write-back of one address would meet, so closure
+has 2 cycles of room. Sample n's write-back of tap k falls after sample n+2 has
+read it at cycle 16 + k and before sample n+3 reads it at 24 + k. Each engine
+therefore forwards the two in-flight write-backs of each tap, tagged with
+context and epoch, to form ``Wn``.
+
+The neighbor samples that the update needs are carried in a pipeline beside
+the engine, because a later sample of the context can overwrite the oldest
+delay-line word before the update runs. Tap 0 takes the newest neighbor sample
+from the input register. The sample is written through port B in its own
+slot, into the word that the previous sample read as its tap 7, never in the
+cycle of a read of that word.
+
+Tap engines
+-----------
+
+Each tap engine handles one neighbor's 8 taps, one complex tap per cycle, so
+16 taps take 8 cycles with two engines. The parameter ``TAP_ENGINES`` has the
+range 1 to 3 with cycles per sample of 16 divided by the count, rounded up.
+The RTL implements 2, which meets the throughput. It rejects 1 at elaboration
+because 16 cycles per sample miss the throughput target, and 3 because it
+would need 32 tap accesses in 6 cycles from two two-port macros, which give
+24.
+
+Carrier state
+-------------
+
+Phase and frequency are read, advanced and written back in one cycle at the
+lookup, and the loop's corrections are added when the error is ready, in a
+later cycle. Both paths use the same adders, so a lookup and a correction of
+one context in one cycle both take effect.
+
+Memories
+========
+
+The block has 17 SRAM macros, listed in the following table.
+
+================== ================================== ===== ================ ==========
+Use                Macro                              Count Size (um)        Ports
+================== ================================== ===== ================ ==========
+taps, one a engine ``RM_IHPSG13_2P_256x32_c2_bm_bist`` 8     702.83 x 136.97  A read,
+                                                                             B write
+delay lines        ``RM_IHPSG13_2P_256x32_c2_bm_bist`` 8     702.83 x 136.97  A read,
+                                                                             B write
+context table      ``RM_IHPSG13_1P_256x32_c2_bm_bist`` 1     416.64 x 118.78  one
+================== ================================== ===== ================ ==========
+
+The word layouts are given in the following table. Unused bits are written as
+zero.
+
+=============== ======================== =========================================
+Macro           Address                  Word
+=============== ======================== =========================================
+tap e           ``{C, k}``               [13:0] tap I, [27:14] tap Q
+delay line e    ``{C, n mod 8}``         [9:0] neighbor I, [19:10] neighbor Q,
+                                         [29:20] own I (e = 0) or own Q (e = 1)
+context table   word address             as in the interface document
+=============== ======================== =========================================
+
+Every pin of these macros is on one long edge, on Metal2. Their slow-corner
+clock-to-output is about 5.3 ns, which leaves about 1.7 ns of a 7.512 ns
+cycle after uncertainty and OCV, so read data is registered in flops at the
+pins and the macro clock is balanced to those flops. ``A_DLY`` and ``B_DLY``
+are tied high and the BIST pins inactive. Every macro sits behind a wrapper,
+which holds an assertion that no address is read and written in one cycle.
+
+Size
+====
+
+The planned size is 18,000 cells per lane and 12,000 at the top, 84,000 in
+all. The storage that the lane needs comes to about 6,800 flops: 2,560 for
+carrier state and timing history, about 1,100 for tap values carried from read
+to update, 840 for forwarded write-backs, 640 for delay-line samples carried
+to the update and about 1,700 of pipeline and port registers. With 24 real
+multipliers a lane may come out nearer 24,000 cells. The count is taken at the
+first synthesis, and this section is corrected from it.
+
+Floorplan
+=========
+
+The outline is a 2:1 rectangle with the four lanes in a row over a full-width
+top strip along the south edge. Lane 0 is at the west and lane 3 at the east.
+The channels between lanes are plain and at most 30 um wide. The outline
+follows from 52% starting utilization in each lane and 54% in the strip,
+counting cells and macros over the core. The strip is sized from its area and
+is never lower than the context table plus two rows on each side.
+
+The strip follows the data flow from west to east. The clock muxes and reset
+synchronizers sit at the SW corner beside the clock pins, the alignment
+buffers at the west end beside the beam input pins, and the register block
+and context table in the west half above the register port pins on the south
+edge. The six-beam bus runs east, registered under each lane, each lane's
+crossbar slice feeds that lane's south edge, and the lane outputs run east to
+an output register bank beside the output pins. Beam input and output pins lie
+within the strip's height on Metal3 and Metal5. Top signals are not routed
+over the lanes.
+
+Inside a lane the tap and delay-line macros of one engine face each other
+across that engine's logic band, pins inward. The carrier band (combiner,
+derotator, slicer, carrier loop, timing error and context state) sits between
+the two engine stacks. The input and output registers sit on the south edge,
+and lanes route signals on Metal1 to Metal5.
+
+Clock tree and power
+====================
+
+One tree serves all three modes from the corner mux. Its budget at the slow
+corner is given in the following table.
+
+========================================================= ========
+Segment                                                   Budget
+========================================================= ========
+pin buffer, source gates, OR gate, test mux and root      1.1 ns
+trunk along the strip to the farthest lane pin (3.7 mm)   1.3 ns
+inside a lane                                             1.3 ns
+total insertion, limit 5.1 ns                             3.7 ns
+skew target, limit 0.7 ns                                 0.6 ns
+========================================================= ========
+
+The top's branches are padded to match the lane latency given by the lane's
+timing views. In ``scan_shift`` the register domain's branch is padded on the
+scan input of its own test mux, so every flop on ``clk_scan`` lies in the core
+window while the functional ``clk_reg`` insertion stays short.
+
+Lanes carry their grid on Metal5 (horizontal) and TopMetal1 (vertical), with
+Metal5 straps crossing the macros' Metal4 supply pins, and bring VDD and VSS
+out on TopMetal1. The top routes signals up to TopMetal1 and carries the chip
+grid on TopMetal2. The static drop limit of 2.5% is shared as 1.5% inside a
+lane and 1.0% at the top, because the drops add.
+
+Timing budgets
+==============
+
+Port budgets are timed against the clock edge at the block pin, so clock
+insertion counts against them. They are given in the following table.
+
+==================== ============= ============= ==========================
+Ports                ``func_w``    ``func_n``    Reference
+==================== ============= ============= ==========================
+beam inputs, valid   3.4 ns        4.7 ns        after the edge, minimum 0
+lane outputs         2.65 ns       3.65 ns       before the next edge
+register port        20 ns         20 ns         ``clk_reg``, each way
+==================== ============= ============= ==========================
+
+An output path has 7.512 - 0.25 - 2.65 = 4.61 ns from the pin edge, and
+after 5% OCV about 4.39 ns for insertion, clock-to-output and the pin wire.
+The output registers therefore sit at the east edge and take the early end of
+the insertion window: at 3.1 ns of insertion the path is
+1.05 x (3.1 + 0.39 + 0.19) = 3.86 ns, a margin of about 0.75 ns. Input hold
+with a 0 ns minimum needs a data delay longer than the insertion at both
+corners, so delay cells stand in front of every input capture flop beside the
+pins. Uncertainty is 0.25 ns for setup and 50 ps for hold, with 5% OCV.
+
+Every path across the lane boundary is registered on both sides. The lane's
+own budgets follow from the top: an input arrives at most 40% of the period
+after the edge at the lane's clock pin, and an output is required 40% of the
+period before the next edge.
+
+Scan
+====
+
+Every flop except the mux's own synchronizers is a scan flop, on chains of at
+most 1,500 flops, stitched by location within each level, with a lockup latch
+wherever a chain crosses clock-tree branches. ``scan_en`` has its own buffer
+tree. No chain ends on a synchronizer's first stage. Clock gates are
+``sg13g2_slgcp_1`` behind a wrapper, enabled in test.
