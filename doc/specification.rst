@@ -89,7 +89,11 @@ The mux meets two rules, shown in the mode-switch simulation:
   133.12 MHz period.
 * ``clk_core`` runs from the new source within 6 ``clk_nb`` cycles (62.5 ns)
   of the ``clk_reg`` edge that writes ``MODE``, with the old source running,
-  stopped high or stopped low.
+  stopped high or stopped low. A stopped source is one that has not toggled
+  for at least 100 ns before that edge; a source that stops later is seen as
+  stopped 3 cycles of the other side after its last edge.
+* After ``rst_core_n`` is released, ``clk_core`` restarts on the selected
+  source within 40 ns, with no short phase.
 
 With both sources running the switch from W to N takes at most 2 ``clk_wb``
 cycles to gate off plus 3 ``clk_nb`` cycles to gate on, about 46 ns, and
@@ -403,14 +407,15 @@ delay lines        ``RM_IHPSG13_2P_256x32_c2_bm_bist`` 8     702.83 x 136.97  A 
 context table      ``RM_IHPSG13_1P_256x32_c2_bm_bist`` 1     416.64 x 118.78  one
 ================== ================================== ===== ================ ==========
 
-The word layouts are given in the following table. Unused bits are written as
+The word layouts are given in the following table, with m the number of
+samples of the context since its clear, modulo 8. Unused bits are written as
 zero.
 
 =============== ======================== =========================================
 Macro           Address                  Word
 =============== ======================== =========================================
 tap e           ``{C, k}``               [13:0] tap I, [27:14] tap Q
-delay line e    ``{C, n mod 8}``         [9:0] neighbor I, [19:10] neighbor Q,
+delay line e    ``{C, m}``               [9:0] neighbor I, [19:10] neighbor Q,
                                          [29:20] own I (e = 0) or own Q (e = 1)
 context table   word address             as in the interface document
 =============== ======================== =========================================
