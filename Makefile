@@ -1,0 +1,191 @@
+# ======================================================================
+# Makefile
+# Kokanee-XBC build from RTL to sign-off
+# ======================================================================
+
+# Variables for the stage scripts and the command line
+#   BUILD         build folder (build)
+#   THREADS       threads per tool (4)
+#   LEVEL         xbc_lane or xbc_top, passed to the layout scripts
+#   BUILD_DIR     $(BUILD)/LEVEL, passed to the layout scripts
+#   XBC_MODE      func_w, func_n or scan_shift, read by the SDC
+#   LANE_NETLIST  TOP_NETLIST       synthesized netlists
+#   LANE_SDC      TOP_SDC           constraints of each level
+# Tool commands and kit views are set in tools/tools.mk.
+
+include tools/tools.mk
+
+BUILD           ?= build
+export XBC_MODE ?= func_w
+
+.DELETE_ON_ERROR:
+.PHONY: all synth-lane synth-top equiv-lane early-lane early-top \
+        check-design validate bench floorplan-lane place-lane \
+        floorplan-top place-top clean FORCE
+
+all: synth-lane synth-top
+
+# ----------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------
+
+# The design files list the RTL of each level in compile order
+design_files     = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+LANE_FILES      := $(call design_files,designs/xbc_lane.json)
+TOP_FILES       := $(call design_files,designs/xbc_top.json)
+
+# Units kept as modules while they are built. The clock mux is built flat,
+# since the constraints name its cells by their flattened names.
+LANE_UNITS      := xbc_lane_*
+TOP_UNITS       := xbc_top_resets xbc_top_slot_counter xbc_top_input_capture \
+                   xbc_top_beam_align xbc_top_crossbar_slice xbc_top_context_table \
+                   xbc_top_counter xbc_top_registers xbc_top_crossing_core \
+                   xbc_top_register_port xbc_top_output_bank
+LANE_SYNTH_WORDS = resets=rst_n "keep=$(LANE_UNITS)"
+TOP_SYNTH_WORDS  = blackbox=xbc_lane "resets=rst_core_n rst_reg_n" "keep=$(TOP_UNITS)"
+
+LANE_SDC        := constraints/xbc_lane.sdc
+TOP_SDC         := constraints/xbc_top.sdc
+LANE_NETLIST    := $(BUILD)/xbc_lane/synth/xbc_lane.v
+TOP_NETLIST     := $(BUILD)/xbc_top/synth/xbc_top.v
+
+# Stages redo when the content of their inputs changes, never on dates:
+# each stage depends on a digest that is rewritten only when it differs.
+define digest
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) ; echo '$(2)' ; } > $@.new
+	@if cmp -s $@.new $@ ; then rm $@.new ; else mv $@.new $@ ; echo "changed: $@" ; fi
+endef
+
+FORCE:
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+SYNTH_VERSION   := $(shell $(SYNTH) --version 2>/dev/null | head -1)
+
+$(BUILD)/xbc_lane/synth/inputs.sha: FORCE
+	$(call digest,$(LANE_FILES) $(LANE_SDC) $(SYNTH_SCRIPT),$(SYNTH_VERSION) $(SLOW_LIBS) $(TECH_LEF) $(LANE_SYNTH_WORDS))
+
+$(LANE_NETLIST): $(BUILD)/xbc_lane/synth/inputs.sha
+	@test -n "$(LANE_FILES)" || { echo "designs/xbc_lane.json lists no files" ; exit 1 ; }
+	printf '%s\n' $(LANE_FILES) > $(@D)/files.txt
+	$(call synthesize,xbc_lane,$(@D)/files.txt,$(LANE_SDC),$(@D),$(LANE_SYNTH_WORDS))
+	@cat $(@D)/units.txt
+
+synth-lane: $(LANE_NETLIST)
+
+# The lane is a black box at the top, timed by its slow view once the
+# lane's layout has written one
+LANE_LIB         = $(wildcard $(BUILD)/xbc_lane/abstract/xbc_lane_func_w_slow.lib)
+
+$(BUILD)/xbc_top/synth/inputs.sha: FORCE
+	$(call digest,$(TOP_FILES) $(TOP_SDC) $(SYNTH_SCRIPT) $(LANE_LIB),$(SYNTH_VERSION) $(SLOW_LIBS) $(TECH_LEF) $(TOP_SYNTH_WORDS))
+
+$(TOP_NETLIST): $(BUILD)/xbc_top/synth/inputs.sha
+	@test -n "$(TOP_FILES)" || { echo "designs/xbc_top.json lists no files" ; exit 1 ; }
+	printf '%s\n' $(TOP_FILES) > $(@D)/files.txt
+	$(call synthesize,xbc_top,$(@D)/files.txt,$(TOP_SDC),$(@D),$(TOP_SYNTH_WORDS),$(LANE_LIB))
+	@cat $(@D)/units.txt
+
+synth-top: $(TOP_NETLIST)
+
+# ----------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------
+
+LANE_EQUIV      := $(BUILD)/xbc_lane/equiv
+EQUIV_NETLIST   ?= $(LANE_NETLIST)
+
+$(LANE_EQUIV)/inputs.sha: $(LANE_NETLIST) FORCE
+	$(call digest,$(LANE_FILES) $(EQUIV_NETLIST) $(EQUIV_JOB_LANE),$(EQUIV_NETLIST) $(EQUIV_WALL_S))
+
+$(LANE_EQUIV)/passed: $(LANE_EQUIV)/inputs.sha
+	rm -f $@
+	printf '%s\n' $(LANE_FILES) > $(@D)/files.txt
+	$(call prove_equivalence,xbc_lane,$(@D)/files.txt,$(EQUIV_NETLIST),$(BUILD)/xbc_lane/synth/stages,$(EQUIV_JOB_LANE),$(@D))
+	touch $@
+
+equiv-lane: $(LANE_EQUIV)/passed
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+# The lane's early run takes its placed DEF once the flow has one
+LANE_EARLY      ?= $(firstword $(wildcard $(BUILD)/xbc_lane/place/xbc_lane.def) $(LANE_NETLIST))
+
+early-lane: $(LANE_NETLIST)
+	$(SIGNOFF) run -j $(THREADS) signoff/xbc_lane.toml --early $(LANE_EARLY)
+
+TOP_EARLY       ?= $(TOP_NETLIST)
+
+early-top: $(TOP_NETLIST)
+	$(SIGNOFF) run -j $(THREADS) signoff/xbc_top.toml --early $(TOP_EARLY)
+
+check-design:
+	$(SIGNOFF) run -j $(THREADS) signoff/xbc_top.toml --only lock,design
+
+validate:
+	$(SIGNOFF) validate signoff/xbc_lane.toml
+	$(SIGNOFF) validate signoff/xbc_top.toml
+
+# ----------------------------------------------------------------------
+# Testbench
+# ----------------------------------------------------------------------
+
+BENCH_FILES      = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/xbc_top.json"))["bench"]["files"]))')
+BENCH_TOP        = $(shell $(PYTHON) -c 'import json; print(json.load(open("designs/xbc_top.json"))["bench"]["top"])')
+BENCH_SEED      ?= 1
+BENCH_ARGS      ?=
+
+bench:
+	@mkdir -p $(BUILD)/xbc_top/bench
+	printf '%s\n' $(TOP_FILES) $(BENCH_FILES) > $(BUILD)/xbc_top/bench/files.txt
+	$(call simulate,$(BUILD)/xbc_top/bench/files.txt,$(BENCH_TOP),$(BENCH_SEED),$(BENCH_ARGS))
+
+# ----------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------
+
+# Each stage redoes when its inputs' digest changes: the stage before it,
+# the constraints and the flow's scripts
+FLOW_SCRIPTS     = $(wildcard flow/*.tcl)
+LANE_VIEWS       = $(wildcard $(BUILD)/xbc_lane/abstract/*)
+
+$(BUILD)/xbc_lane/floorplan/inputs.sha: $(LANE_NETLIST) FORCE
+	$(call digest,$(LANE_NETLIST) $(wildcard constraints/xbc_lane*.sdc) $(FLOW_SCRIPTS),$(PNR))
+
+$(BUILD)/xbc_lane/floorplan/xbc_lane.odb: $(BUILD)/xbc_lane/floorplan/inputs.sha
+	$(call layout,xbc_lane,flow/floorplan.tcl)
+
+$(BUILD)/xbc_lane/place/inputs.sha: $(BUILD)/xbc_lane/floorplan/xbc_lane.odb FORCE
+	$(call digest,$(BUILD)/xbc_lane/floorplan/xbc_lane.odb $(wildcard constraints/xbc_lane*.sdc) $(FLOW_SCRIPTS),$(PNR))
+
+$(BUILD)/xbc_lane/place/xbc_lane.odb: $(BUILD)/xbc_lane/place/inputs.sha
+	$(call layout,xbc_lane,flow/place.tcl)
+
+$(BUILD)/xbc_top/floorplan/inputs.sha: $(TOP_NETLIST) FORCE
+	$(call digest,$(TOP_NETLIST) $(wildcard constraints/xbc_top*.sdc) $(FLOW_SCRIPTS) $(LANE_VIEWS),$(PNR))
+
+$(BUILD)/xbc_top/floorplan/xbc_top.odb: $(BUILD)/xbc_top/floorplan/inputs.sha
+	$(call layout,xbc_top,flow/floorplan.tcl)
+
+$(BUILD)/xbc_top/place/inputs.sha: $(BUILD)/xbc_top/floorplan/xbc_top.odb FORCE
+	$(call digest,$(BUILD)/xbc_top/floorplan/xbc_top.odb $(wildcard constraints/xbc_top*.sdc) $(FLOW_SCRIPTS) $(LANE_VIEWS),$(PNR))
+
+$(BUILD)/xbc_top/place/xbc_top.odb: $(BUILD)/xbc_top/place/inputs.sha
+	$(call layout,xbc_top,flow/place.tcl)
+
+floorplan-lane: $(BUILD)/xbc_lane/floorplan/xbc_lane.odb
+place-lane: $(BUILD)/xbc_lane/place/xbc_lane.odb
+floorplan-top: $(BUILD)/xbc_top/floorplan/xbc_top.odb
+place-top: $(BUILD)/xbc_top/place/xbc_top.odb
+
+# ----------------------------------------------------------------------
+# Housekeeping
+# ----------------------------------------------------------------------
+
+clean:
+	rm -rf $(BUILD)/xbc_lane/synth $(BUILD)/xbc_top/synth $(LANE_EQUIV)

@@ -1,0 +1,41 @@
+# ======================================================================
+# abstract.tcl
+# Lane LEF and one corner's timing view
+# ======================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+set stage [stage_dir abstract]
+
+# Latest saved stage of the lane
+set source_stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+read_views $corner
+read_db [file join $level_dir $source_stage $level.odb]
+
+# Physical view, every used layer closed but the pins
+write_abstract_lef -bloat_occupied_layers [file join $stage $level.lef]
+
+# Timing view of one mode at this corner. The driving cells come out of
+# the SDC, since the model would count the clock port's driver into
+# every arc and read hold at the top too well.
+if {[info exists ::env(MODE)]} {
+    set mode $::env(MODE)
+    set source [open $sdc_file r]
+    set filtered [file join $stage ${mode}_no_driver.sdc]
+    set target [open $filtered w]
+    while {[gets $source line] >= 0} {
+        if {![regexp {^\s*set_driving_cell\M} $line]} {
+            puts $target $line
+        }
+    }
+    close $source
+    close $target
+    set ::env(XBC_MODE) $mode
+    read_sdc $filtered
+    source $rc_script
+    if {$source_stage ne "floorplan"} {
+        estimate_parasitics -placement
+    }
+    write_timing_model -library_name ${level}_${mode}_$corner_names($corner) \
+        [file join $stage ${level}_${mode}_$corner.lib]
+}

@@ -1,0 +1,163 @@
+# ======================================================================
+# common.tcl
+# Environment, settings and views shared by the stages
+# ======================================================================
+
+set flow_dir          [file dirname [file normalize [info script]]]
+set project_dir       [file dirname $flow_dir]
+set level             $::env(LEVEL)
+set threads           [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# BUILD_DIR may name the build root or the level's own folder
+set build_dir         [file normalize $::env(BUILD_DIR)]
+if {[file tail $build_dir] eq $level} {
+    set level_dir     $build_dir
+    set build_dir     [file dirname $build_dir]
+} else {
+    set level_dir     [file join $build_dir $level]
+}
+
+source [file join $flow_dir kit.tcl]
+source [file join $flow_dir $level.tcl]
+
+if {[info exists ::env(NETLIST)]} {
+    set netlist       $::env(NETLIST)
+}
+if {[info exists ::env(SDC_FILE)]} {
+    set sdc_file      $::env(SDC_FILE)
+}
+
+set_thread_count $threads
+
+# Settings of another level, read in a child interpreter
+proc read_settings {name} {
+    set child [interp create]
+    $child eval [list set ::env(FLOW_HOME) $::env(FLOW_HOME)]
+    $child eval [list set ::env(PDK_ROOT) $::env(PDK_ROOT)]
+    $child eval [list set level_dir [file join $::build_dir $name]]
+    $child eval [list set build_dir $::build_dir]
+    $child eval [list set project_dir $::project_dir]
+    $child eval [list source [file join $::flow_dir kit.tcl]]
+    $child eval [list source [file join $::flow_dir $name.tcl]]
+    set values [dict create]
+    foreach variable [$child eval {info globals}] {
+        if {[$child eval [list array exists $variable]]} {
+            continue
+        }
+        dict set values $variable [$child eval [list set $variable]]
+    }
+    interp delete $child
+    return $values
+}
+
+# Views of one corner, with a hardened block's timing view of one mode
+proc read_views {corner {mode ""}} {
+    global tech_lef cell_lef sram_dir platform_dir corner_names sram_corners
+    global macro_masters extra_lefs extra_libs
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach master $macro_masters {
+        read_lef [file join $sram_dir lef $master.lef]
+    }
+    foreach lef $extra_lefs {
+        read_lef $lef
+    }
+    read_liberty [file join $platform_dir lib sg13g2_stdcell_$corner_names($corner).lib]
+    foreach master $macro_masters {
+        read_liberty [file join $sram_dir lib ${master}_$sram_corners($corner).lib]
+    }
+    if {$mode eq ""} {
+        set mode $::main_mode
+    }
+    foreach lib [string map [list @MODE@ $mode] [dict get $extra_libs $corner]] {
+        if {[file exists $lib]} {
+            read_liberty $lib
+        } else {
+            puts "Warning: no timing view $lib; paths through that block are not timed"
+        }
+    }
+}
+
+# Constraints of one mode, chosen by XBC_MODE
+proc read_mode_sdc {mode} {
+    set ::env(XBC_MODE) $mode
+    read_sdc $::sdc_file
+}
+
+proc stage_dir {stage} {
+    set directory [file join $::level_dir $stage]
+    file mkdir $directory
+    return $directory
+}
+
+proc microns {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc snap {value step} {
+    return [expr {round(ceil($value / $step - 1e-6)) * $step}]
+}
+
+proc snap_down {value step} {
+    return [expr {round(floor($value / $step + 1e-6)) * $step}]
+}
+
+# Sum of cell areas, macros apart
+proc cell_areas {} {
+    set cells 0.0
+    set macros 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macros [expr {$macros + $area}]
+        } else {
+            set cells [expr {$cells + $area}]
+        }
+    }
+    return [list $cells $macros]
+}
+
+proc write_metrics {path values} {
+    set channel [open $path w]
+    dict for {key value} $values {
+        puts $channel [format "%-28s %s" $key $value]
+    }
+    close $channel
+}
+
+proc read_metrics {path} {
+    set values [dict create]
+    set channel [open $path r]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^(\S+)\s+(.*)$} $line -> key value]} {
+            dict set values $key $value
+        }
+    }
+    close $channel
+    return $values
+}
+
+# Picture of a DEF, drawn by OpenROAD's viewer
+proc draw_picture {def image {area ""}} {
+    global tech_lef cell_lef sram_dir macro_masters extra_lefs project_dir
+    set lefs [list $tech_lef $cell_lef]
+    foreach master $macro_masters {
+        lappend lefs [file join $sram_dir lef $master.lef]
+    }
+    lappend lefs {*}$extra_lefs
+    set ::env(PICTURE_LEFS) [join $lefs " "]
+    set ::env(PICTURE_DEF) $def
+    set ::env(PICTURE_IMAGE) $image
+    set ::env(PICTURE_AREA) $area
+    set ::env(QT_QPA_PLATFORM) offscreen
+    if {[catch {exec openroad -no_splash -exit [file join $project_dir scripts picture.tcl] >& $image.log} message]} {
+        puts "Error: picture $image not drawn: $message (see $image.log)"
+        return 0
+    }
+    return 1
+}

@@ -1,0 +1,91 @@
+# ======================================================================
+# xbc_lane.tcl
+# Lane partition settings by flow stage
+# ======================================================================
+
+# Inputs
+set design_name           xbc_lane
+set netlist               [file join $level_dir synth xbc_lane.v]
+set sdc_file              [file join $project_dir constraints xbc_lane.sdc]
+set modes                 {func_w func_n scan_shift}
+set main_mode             func_w
+set macro_masters         {RM_IHPSG13_2P_256x32_c2_bm_bist}
+set extra_lefs            {}
+set extra_libs            {slow {} typ {} fast {}}
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# Outline
+set core_utilization      0.52
+set core_margin           {7.56 7.56 7.68 7.68}
+set strip_height_plan     136.08
+
+# Macro roles, matched against instance names
+set macro_roles {
+    tap0                  {engine\D*0\D.*u_taps}
+    delay0                {engine\D*0\D.*u_history}
+    tap1                  {engine\D*1\D.*u_taps}
+    delay1                {engine\D*1\D.*u_history}
+}
+
+# Bands from south to north, sized by the area of their cells
+set band_patterns {
+    ports                 {^u_input|^u_output}
+    engine0               {engine\D*0\D}
+    carrier               {^u_carrier|^u_derotator|^u_slicer|^u_timing_error|^u_context_state|^u_combiner|^u_back_rotation}
+    engine1               {engine\D*1\D}
+}
+set band_minimum          30.24
+set band_share_default    {ports 0.12 engine0 0.30 carrier 0.28 engine1 0.30}
+
+# Keep-outs
+set macro_halo            10.08
+set row_min_width         14.0
+set row_min_height        14.0
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+
+set pin_layers_vertical   {Metal2 Metal4}
+set pin_layers_horizontal {Metal3}
+set clock_port            clk
+set clock_pin_layer       Metal4
+set input_edge_share      0.48
+set output_edge_share     0.48
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+
+set pin_layer_supply      TopMetal1
+set rail_width            0.44
+set strap_tm1_width       4.00
+set strap_tm1_pitch       60.00
+set strap_tm1_offset      20.00
+set sram_m5_width         2.20
+set sram_m5_pitch         20.00
+set sram_m5_offset        4.00
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+set scan_enable_port      scan_en
+set scan_in_ports         {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}
+set scan_out_ports        {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}
+set scan_chain_limit      1500
+set scan_exclude          {}
+set scan_first_stage      {first_stage}
+
+# ----------------------------------------------------------------------
+# Placement and routing
+# ----------------------------------------------------------------------
+
+set min_routing_layer     Metal2
+set max_routing_layer     Metal5
+set layer_adjustments     {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set place_density         0.62
+set max_fanout            8
