@@ -125,10 +125,12 @@ Address     Name                      Access Domain Fields
 0x0020+L    ``LANE_SELECT[L]``        RW     core   [2:0] neighbor 0 beam, [6:4] neighbor 1
                                                     beam; 6 and 7 select no beam
 0x0024+L    ``CTX_ENABLE[L]``         RW     core   [C] context C of lane L enabled
-0x0028      ``CTX_CLEAR``             WO     core   [4:0] context, [9:8] lane
+0x0028      ``CTX_CLEAR``             WO     core   [4:0] context, [9:8] lane;
+                                                    reads as zero
 0x0030+B    ``OVERRUN_COUNT[B]``      RC     core   [15:0] overruns on beam B, saturating
 0x0038+L    ``DROP_COUNT[L]``         RC     core   [15:0] samples of disabled contexts
-0x003C+L    ``MISMATCH_COUNT[L]``     RC     core   [15:0] neighbor context mismatches
+0x003C+L    ``MISMATCH_COUNT[L]``     RC     core   [15:0] neighbor context mismatches,
+                                                    one per mismatching neighbor
 0x0100+W    ``CONTEXT[W]``            RW     core   context table word W = 0..255
 =========== ========================= ====== ====== ===========================================
 
@@ -213,7 +215,8 @@ Register access while ``clk_core`` is     Ends with ``reg_err`` after 32 ``clk_r
 stopped (old source stopped, no reset)    crossing then answers ``reg_err`` until the late
                                           answer is discarded.
 ``rst_reg_n`` during an open transfer     The transfer is dropped, no ``reg_ack`` or ``reg_err``
-                                          is given for it, and both halves of the crossing
+                                          is given for it after the 2 cycles in which the
+                                          reset is synchronized, and both halves of the crossing
                                           return to idle. A write in the core may or may not
                                           take effect. ``MODE`` and ``clk_core`` do not change.
 ``rst_core_n`` during an open transfer    The transfer ends with ``reg_err``, or with ``reg_ack``

@@ -1,0 +1,18 @@
+// ======================================================================
+// xbc_clock_or.sv
+// OR of two gated clocks, fixed cell
+// ======================================================================
+
+module xbc_clock_or (
+  input  logic clk_a,
+  input  logic clk_b,
+  output logic clk_out
+);
+
+  sg13g2_or2_2 u_or (
+    .A (clk_a),
+    .B (clk_b),
+    .X (clk_out)
+  );
+
+endmodule

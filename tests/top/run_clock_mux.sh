@@ -1,0 +1,29 @@
+#!/bin/sh
+# ======================================================================
+# run_clock_mux.sh
+# Builds and runs the core clock mux test at several phases
+# ======================================================================
+set -e
+cd "$(dirname "$0")/../.."
+out=build/top_rtl/clock_mux
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+mkdir -p $out
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
+  --top-module xbc_top_clock_mux_tb --Mdir $out/obj \
+  rtl/xbc_sync.sv rtl/xbc_clock_gate.sv rtl/xbc_clock_or.sv rtl/xbc_clock_mux2.sv rtl/xbc_top_clock_mux.sv \
+  $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v \
+  tests/top/xbc_top_clock_mux_tb.sv > $out/build.log 2>&1 || { tail -30 $out/build.log; exit 1; }
+status=0
+# Old source stopped 200 ns and 40 ns before the MODE write
+for lead in 200 40; do
+  for offset in 0.4:0.0 1.7:2.2 3.1:6.1 4.6:1.3 6.2:3.9 7.9:7.0 9.3:5.1 10.1:0.8; do
+    nb=${offset%:*}
+    wb=${offset#*:}
+    log=$out/run_${lead}_$offset.log
+    echo "stop lead $lead ns, clk_nb offset $nb ns, clk_wb offset $wb ns"
+    $out/obj/Vxbc_top_clock_mux_tb +lead=$lead +nb_offset=$nb +wb_offset=$wb "$@" > $log 2>&1 || true
+    grep -E "settled|FAIL|shortest" $log || true
+    grep -q "^BENCH PASS" $log || status=1
+  done
+done
+exit $status
