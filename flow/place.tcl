@@ -21,6 +21,9 @@ foreach {layer adjustment} $layer_adjustments {
 global_placement -density $place_density
 source [file join $flow_dir scan_stitch.tcl]
 
+# Lockup latches and their ties join the supplies
+global_connect
+
 # Placement again with the chains, timing-driven where the placer allows
 if {[catch {global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density} message]} {
     puts "Warning: timing-driven placement stopped ($message); placing by wire length"
