@@ -127,9 +127,11 @@ module xbc_lane_carrier
   for (genvar c = 0; c < 32; c++) begin : g_context
     logic gated_clk;
 
+    // The gate is open in reset, so the bank is also cleared by clock
+    // edges when the reset has no falling edge, as from a random start.
     xbc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write && (select_ctx == 5'(c))),
+      .enable      (!rst_n || (write && (select_ctx == 5'(c)))),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
