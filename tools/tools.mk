@@ -110,3 +110,14 @@ simulate         = $(SIM) sim $(SIM_MODELS) -f $(1) --top $(2) --seed $(3) $(4)
 layout           = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
                    PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
                    $(PNR) -threads $(THREADS) -exit $(2)
+
+# ----------------------------------------------------------------------
+# Presence
+# ----------------------------------------------------------------------
+
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV) $(SIGNOFF) ; do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool" ; exit 1 ; } ; \
+	    echo "tool: $$tool" ; \
+	done
