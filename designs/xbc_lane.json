@@ -50,12 +50,24 @@
       "rtl/xbc_top_crossing_core.sv",
       "rtl/xbc_top_register_port.sv",
       "rtl/xbc_top_output_bank.sv",
-      "rtl/xbc_top.sv"
+      "rtl/xbc_top.sv",
+      "tb/xbc_model_pkg.sv",
+      "tb/xbc_tb_stimulus_pkg.sv",
+      "tb/xbc_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": [],
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=func_n +seed=2",
+      "+test=convergence +seed=3",
+      "+test=registers +seed=4",
+      "+test=clear +seed=5",
+      "+test=errors +seed=6",
+      "+test=resets +seed=7",
+      "+test=resets +seed=8"
+    ],
     "instance": "dut.u_lane0"
   },
   "spec": "doc/specification.rst",
