@@ -66,7 +66,9 @@
       "+test=clear +seed=5",
       "+test=errors +seed=6",
       "+test=resets +seed=7",
-      "+test=resets +seed=8"
+      "+test=resets +seed=8",
+      "+test=errors +seed=9",
+      "+test=clear +seed=10"
     ],
     "instance": "dut.u_lane0"
   },

@@ -1116,7 +1116,7 @@ module xbc_tb;
     configure(first, second, delays);
     standard_contexts(5, 0.0003);
 
-    // context 7 at full scale with extreme shifts, so every saturation is reached
+    // context 7 near full scale with extreme shifts, so the outputs saturate
     scene.add_context(7, 0, 0.001, 0.3);
     scene.set_amplitude(7, 470.0);
     setup_context(0, 7, param_word(0, 0, 0, 0, 0), 0);
