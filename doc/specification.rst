@@ -430,13 +430,29 @@ which holds an assertion that no address is read and written in one cycle.
 Size
 ====
 
-The planned size is 18,000 cells per lane and 12,000 at the top, 84,000 in
-all. The storage that the lane needs comes to about 6,800 flops: 2,560 for
-carrier state and timing history, about 1,100 for tap values carried from read
-to update, 840 for forwarded write-backs, 640 for delay-line samples carried
-to the update and about 1,700 of pipeline and port registers. With 24 real
-multipliers a lane may come out nearer 24,000 cells. The count is taken at the
-first synthesis, and this section is corrected from it.
+The plan started from 18,000 cells per lane and 12,000 at the top. The
+storage that the lane needs comes to about 6,800 flops: 2,560 for carrier
+state and timing history, about 1,100 for tap values carried from read to
+update, 840 for forwarded write-backs, 640 for delay-line samples carried to
+the update and about 1,700 of pipeline and port registers. The first
+synthesis, with ``TAP_ENGINES`` at 2, gave the figures in the following table
+at the slow corner, before scan and layout.
+
+============ ======== ======= ======================== ==================
+Level        Cells    Flops   Cell area (um2)          Macros
+============ ======== ======= ======================== ==================
+lane         31,721   7,121   586,700                  4
+top          11,844   3,484   245,600                  1
+block        138,728  31,968  2,592,400                17
+============ ======== ======= ======================== ==================
+
+The lane is 1.76 times the original estimate, because its storage and its 24
+real multipliers were underestimated. ``TAP_ENGINES`` of 2 is the only value
+that meets the throughput, so the planned size is corrected to 32,000 cells
+per lane and 12,000 at the top, 140,000 in all. The tap engines take 17,000
+cells of a lane, the carrier loop, shared rotator and timing history 10,800,
+and the slicer, context state, combiner and ports the rest. At the top each
+alignment buffer takes about 1,070 cells and each crossbar slice about 650.
 
 Floorplan
 =========
@@ -457,6 +473,21 @@ crossbar slice feeds that lane's south edge, and the lane outputs run east to
 an output register bank beside the output pins. Beam input and output pins lie
 within the strip's height on Metal3 and Metal5. Top signals are not routed
 over the lanes.
+
+The outline derived from the first synthesis is given in the following
+table. The strip holds the top's cells at 51.7% and is set by its floor, the
+context table plus two rows on each side, since the top's cells alone would
+fill a 129 um strip at 54%. Input hold delay cells, added after the clock
+tree, raise it.
+
+============ ==================== ============ ===================
+Level        Outline (um)         Area (mm2)   Start utilization
+============ ==================== ============ ===================
+lane         1035.36 x 1942.92    2.01         51.95%
+top          4232.64 x 2116.80    8.96         51.7% (strip)
+strip        4232.64 x 136.08     0.58
+channel      20.16 wide
+============ ==================== ============ ===================
 
 Inside a lane the tap and delay-line macros of one engine face each other
 across that engine's logic band, pins inward. The carrier band (combiner,
