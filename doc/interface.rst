@@ -134,8 +134,11 @@ Address     Name                      Access Domain Fields
 0x0100+W    ``CONTEXT[W]``            RW     core   context table word W = 0..255
 =========== ========================= ====== ====== ===========================================
 
-RC registers are read-only counters that any write clears (the write returns
-``reg_ack``). All core registers, the counters and ``CTX_ENABLE`` are cleared
+RC registers are read-only 16-bit counters that saturate, that a read leaves
+unchanged and that any write clears (the write returns ``reg_ack``). A
+mismatch is counted once for each neighbor whose head is valid with another
+context than a valid own head, so two neighbors on one beam count twice, and
+nothing is counted in a slot whose own head is invalid. All core registers, the counters and ``CTX_ENABLE`` are cleared
 by the core reset. ``LANE_SELECT`` resets to 7 in both fields (no neighbor)
 and ``ALIGN_DELAY`` to 0. ``MODE`` resets to 0 only while both resets are
 asserted. The context table is not reset and is undefined at power-up.
@@ -166,6 +169,9 @@ Register access rules
 context in the lane at the next slot boundary. The write is acknowledged after
 the clear has been applied, so a sample of that context in any later slot
 starts from the cleared state.
+
+A register write, ``CTX_ENABLE`` change or ``CTX_CLEAR`` takes effect in a
+slot between the cycle of the request and the cycle of ``reg_ack``.
 
 A write to ``MODE`` changes ``clk_core`` as described in the specification.
 Software writes ``MODE`` only while every lane is idle (no beam input valid
@@ -219,9 +225,9 @@ stopped (old source stopped, no reset)    crossing then answers ``reg_err`` unti
                                           reset is synchronized, and both halves of the crossing
                                           return to idle. A write in the core may or may not
                                           take effect. ``MODE`` and ``clk_core`` do not change.
-``rst_core_n`` during an open transfer    The transfer ends with ``reg_err``, or with ``reg_ack``
-                                          if its answer had already crossed. The crossing
-                                          returns to idle.
+``rst_core_n`` during an open transfer    The transfer ends with ``reg_err`` within 32
+                                          ``clk_reg`` cycles, or with ``reg_ack`` if its answer
+                                          had already crossed. The crossing returns to idle.
 Beam input during core reset              Dropped, not counted.
 Two samples of one beam in one slot       The second is dropped and counted as an overrun.
 Own sample and a neighbor of another      The neighbor is counted as a mismatch and taken as
