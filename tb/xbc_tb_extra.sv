@@ -1,0 +1,1149 @@
+// ======================================================================
+// xbc_tb_extra.sv
+// Context sweep, counter, mode and reset testbench
+// ======================================================================
+
+`timescale 1ns/1ps
+
+module xbc_extra_tb;
+
+  import xbc_model_pkg::*;
+  import xbc_tb_stimulus_pkg::xbc_random;
+  import xbc_tb_stimulus_pkg::xbc_scene;
+
+  // ====================================================================
+  // Run settings
+  // ====================================================================
+
+  string  test_name;
+  int     seed = 1;
+  real    period_wb = 0.0;
+  real    period_nb = 0.0;
+  real    period_reg = 0.0;
+  real    period_scan = 0.0;
+  real    limit_us = 0.0;
+  int     errors = 0;
+  string  run_name;
+  bit     verbose = 0;
+
+  localparam int RESULT_ACK     = 0;
+  localparam int RESULT_ERROR   = 1;
+  localparam int RESULT_DROPPED = 2;
+  localparam int RESULT_TIMEOUT = 3;
+
+  localparam int CORE_RUN     = 0;
+  localparam int CORE_RESET   = 1;
+  localparam int CORE_RELEASE = 2;
+
+  // ====================================================================
+  // Clocks and design
+  // ====================================================================
+
+  logic clk_wb;
+  logic clk_nb;
+  logic clk_reg;
+  logic clk_scan;
+  bit   stop_wb = 0;
+  bit   stop_nb = 0;
+  bit   stop_level_wb = 0;
+  bit   stop_level_nb = 0;
+
+  logic        rst_core_n;
+  logic        rst_reg_n;
+  logic        beam_valid [BEAMS];
+  logic [19:0] beam_data  [BEAMS];
+  logic [4:0]  beam_id    [BEAMS];
+  wire         out_valid  [LANES];
+  wire  [31:0] out_data   [LANES];
+  wire  [4:0]  out_id     [LANES];
+  logic        reg_req;
+  logic        reg_write;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  wire         reg_ack;
+  wire         reg_err;
+  wire  [31:0] reg_rdata;
+  logic        test_mode;
+  logic        scan_en;
+  logic [27:0] scan_in;
+  wire  [27:0] scan_out;
+
+  xbc_top dut (
+    .clk_wb          (clk_wb),
+    .clk_nb          (clk_nb),
+    .clk_reg         (clk_reg),
+    .clk_scan        (clk_scan),
+    .rst_core_n      (rst_core_n),
+    .rst_reg_n       (rst_reg_n),
+    .s_beam0_tvalid  (beam_valid[0]),
+    .s_beam0_tdata   (beam_data[0]),
+    .s_beam0_tid     (beam_id[0]),
+    .s_beam1_tvalid  (beam_valid[1]),
+    .s_beam1_tdata   (beam_data[1]),
+    .s_beam1_tid     (beam_id[1]),
+    .s_beam2_tvalid  (beam_valid[2]),
+    .s_beam2_tdata   (beam_data[2]),
+    .s_beam2_tid     (beam_id[2]),
+    .s_beam3_tvalid  (beam_valid[3]),
+    .s_beam3_tdata   (beam_data[3]),
+    .s_beam3_tid     (beam_id[3]),
+    .s_beam4_tvalid  (beam_valid[4]),
+    .s_beam4_tdata   (beam_data[4]),
+    .s_beam4_tid     (beam_id[4]),
+    .s_beam5_tvalid  (beam_valid[5]),
+    .s_beam5_tdata   (beam_data[5]),
+    .s_beam5_tid     (beam_id[5]),
+    .m_beam0_tvalid  (out_valid[0]),
+    .m_beam0_tdata   (out_data[0]),
+    .m_beam0_tid     (out_id[0]),
+    .m_beam1_tvalid  (out_valid[1]),
+    .m_beam1_tdata   (out_data[1]),
+    .m_beam1_tid     (out_id[1]),
+    .m_beam2_tvalid  (out_valid[2]),
+    .m_beam2_tdata   (out_data[2]),
+    .m_beam2_tid     (out_id[2]),
+    .m_beam3_tvalid  (out_valid[3]),
+    .m_beam3_tdata   (out_data[3]),
+    .m_beam3_tid     (out_id[3]),
+    .reg_req         (reg_req),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ack         (reg_ack),
+    .reg_err         (reg_err),
+    .reg_rdata       (reg_rdata),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // offsets differ by seed, so the asynchronous phases move between runs
+  real offset_wb = 0.0;
+  real offset_nb = 0.0;
+  real offset_reg = 0.0;
+
+  // a stopped source rests at its stop level
+  initial begin
+    clk_wb = 0;
+    wait (period_wb > 0.0);
+    #(offset_wb);
+    forever begin
+      #(period_wb / 2.0);
+      if (!stop_wb || clk_wb != stop_level_wb)
+        clk_wb = !clk_wb;
+    end
+  end
+
+  initial begin
+    clk_nb = 0;
+    wait (period_nb > 0.0);
+    #(offset_nb);
+    forever begin
+      #(period_nb / 2.0);
+      if (!stop_nb || clk_nb != stop_level_nb)
+        clk_nb = !clk_nb;
+    end
+  end
+
+  initial begin
+    clk_reg = 0;
+    wait (period_reg > 0.0);
+    #(offset_reg);
+    forever #(period_reg / 2.0) clk_reg = !clk_reg;
+  end
+
+  initial begin
+    clk_scan = 0;
+    wait (period_scan > 0.0);
+    forever #(period_scan / 2.0) clk_scan = !clk_scan;
+  end
+
+  // ====================================================================
+  // Models and bench state
+  // ====================================================================
+
+  xbc_top_model  top;
+  xbc_lane_model lanes [LANES];
+  xbc_scene      scene;
+  xbc_random     rng;
+
+  typedef struct {
+    bit        valid [BEAMS];
+    bit [4:0]  id    [BEAMS];
+    bit [19:0] data  [BEAMS];
+    int        extra [BEAMS];
+  } slot_record_t;
+
+  slot_record_t drive_map [longint];
+  longint       slot_now = 0;
+  longint       aligned_next = 0;
+  bit           engine_on = 0;
+  int           source = 0;
+  int           core_phase = 1;
+  int           release_cycles = 0;
+  longint       source_cycles = 0;
+  longint       last_output_cycle [LANES];
+  int           output_count [LANES];
+  bit           monitor_armed = 0;
+  bit           register_armed = 0;
+  int           extras_driven = 0;
+
+  // register port
+  bit           reg_open = 0;
+  bit           reg_abort = 0;
+  bit           reg_grace = 0;
+  bit           reg_chained = 0;
+  bit           answer_previous = 0;
+  longint       request_slot = 0;
+  longint       answer_slot = 0;
+  int           crossing_worst = 0;
+
+  // traffic shape
+  int           group_of_beam [BEAMS];
+  int           group_list [4][$];
+  int           group_cursor [4];
+  bit           group_random [4];
+  bit           beam_silent [BEAMS];
+  real          own_missing = 0.0;
+  real          other_missing = 0.0;
+  real          mismatch_rate = 0.0;
+  real          overrun_rate = 0.0;
+  int           stream_index [CONTEXTS][BEAMS];
+
+  function automatic void bench_error(string text);
+    errors++;
+    if (errors <= 60)
+      $display("ERROR run %s at %0t: %s", run_name, $time, text);
+  endfunction
+
+  function automatic bit [31:0] param_word(int mu_shift, int kp_shift, int ki_shift, bit psk8, bit freeze);
+    return {18'd0, freeze, psk8, ki_shift[3:0], kp_shift[3:0], mu_shift[3:0]};
+  endfunction
+
+  // ====================================================================
+  // Beam drive, one slot of 8 source cycles at a time
+  // ====================================================================
+
+  // the engine follows the selected source, also across a switch with the old one stopped
+  event drive_edge;
+
+  always @(posedge clk_wb)
+    if (source == 0)
+      -> drive_edge;
+
+  always @(posedge clk_nb)
+    if (source == 1)
+      -> drive_edge;
+
+  task automatic wait_drive_edge();
+    @(drive_edge);
+    #1;
+  endtask
+
+  // an associative array read of a missing key adds it in some simulators, so look first
+  task automatic drive_cycle(int cycle, ref slot_record_t record, input bit has_record);
+    slot_record_t next_record;
+    bit           has_next;
+    has_next = drive_map.exists(slot_now + 1);
+    if (has_next)
+      next_record = drive_map[slot_now + 1];
+    for (int b = 0; b < BEAMS; b++) begin
+      beam_valid[b] = 0;
+      beam_data[b]  = 20'(rng.next());
+      beam_id[b]    = 5'(rng.next());
+    end
+    if (!has_record)
+      return;
+    for (int b = 0; b < BEAMS; b++) begin
+      if (cycle == 0 && record.valid[b]) begin
+        beam_valid[b] = 1;
+        beam_data[b]  = record.data[b];
+        beam_id[b]    = record.id[b];
+        if (core_phase == CORE_RUN)
+          top.capture(b, record.id[b], record.data[b], 0);
+        else if (core_phase == CORE_RELEASE)
+          top.capture(b, record.id[b], record.data[b], 1);
+      end
+
+      // second sample in the slot: a copy of the beam's next grid sample
+      if (cycle != 0 && record.extra[b] == cycle && has_next && next_record.valid[b]) begin
+        beam_valid[b] = 1;
+        beam_data[b]  = next_record.data[b];
+        beam_id[b]    = next_record.id[b];
+        extras_driven++;
+        if (core_phase == CORE_RUN)
+          top.overrun(b);
+      end
+    end
+  endtask
+
+  initial begin : slot_engine
+    lane_input_t  inputs [LANES];
+    slot_record_t record;
+    bit           has_record;
+    wait (engine_on);
+    forever begin
+      has_record = drive_map.exists(slot_now);
+      if (has_record)
+        record = drive_map[slot_now];
+      for (int cycle = 0; cycle < 8; cycle++) begin
+        wait_drive_edge();
+        if (core_phase == CORE_RELEASE) begin
+          release_cycles--;
+          if (release_cycles <= 0)
+            core_phase = CORE_RUN;
+        end
+        drive_cycle(cycle, record, has_record);
+      end
+      if (has_record)
+        drive_map.delete(slot_now);
+      top.end_slot(slot_now, inputs);
+      for (int l = 0; l < LANES; l++)
+        lanes[l].push(inputs[l]);
+      slot_now++;
+    end
+  end
+
+  // ====================================================================
+  // Output monitor
+  // ====================================================================
+
+  task automatic monitor_outputs();
+    source_cycles++;
+    for (int l = 0; l < LANES; l++) begin
+      if (monitor_armed && $isunknown(out_valid[l]))
+        bench_error($sformatf("lane %0d output valid unknown", l));
+      if (out_valid[l] === 1'b1) begin
+        if (last_output_cycle[l] >= 0 && source_cycles - last_output_cycle[l] < 8)
+          bench_error($sformatf("lane %0d outputs %0d cycles apart", l, source_cycles - last_output_cycle[l]));
+        last_output_cycle[l] = source_cycles;
+        lanes[l].check_output(int'(out_id[l]), out_data[l]);
+        output_count[l]++;
+      end
+    end
+  endtask
+
+  always @(negedge clk_wb)
+    if (source == 0 && monitor_armed)
+      monitor_outputs();
+
+  always @(negedge clk_nb)
+    if (source == 1 && monitor_armed)
+      monitor_outputs();
+
+  function automatic void forget_output_spacing();
+    for (int l = 0; l < LANES; l++)
+      last_output_cycle[l] = -1;
+  endfunction
+
+  // ====================================================================
+  // Register port master
+  // ====================================================================
+
+  // judged only once the reset has acted
+  always @(negedge clk_reg) begin
+    bit answer;
+    answer = register_armed && ((reg_ack === 1'b1) || (reg_err === 1'b1));
+    if (register_armed && rst_reg_n === 1'b1 && ($isunknown(reg_ack) || $isunknown(reg_err)))
+      bench_error("register answer unknown");
+    if (answer && reg_ack === 1'b1 && reg_err === 1'b1)
+      bench_error("reg_ack and reg_err together");
+    if (answer && answer_previous)
+      bench_error("register answer longer than one cycle");
+    if (answer && !reg_open && !reg_grace)
+      bench_error("register answer without an open transfer");
+    if (answer && (reg_err === 1'b1 || (reg_ack === 1'b1 && reg_write === 1'b1)) && reg_rdata !== 32'd0)
+      bench_error($sformatf("reg_rdata %08h not zero with a write or an error", reg_rdata));
+    answer_previous = answer;
+  end
+
+  task automatic reg_transfer(input bit write, input bit [15:0] address, input bit [31:0] data,
+                              output int result, output bit [31:0] read_data, output int cycles,
+                              input bit chain);
+    if (!reg_chained) begin
+      @(posedge clk_reg);
+      #1;
+    end
+    reg_req      = 1;
+    reg_write    = write;
+    reg_addr     = address;
+    reg_wdata    = data;
+    reg_open     = 1;
+    reg_abort    = 0;
+    request_slot = slot_now;
+    cycles       = 0;
+    result       = RESULT_TIMEOUT;
+    read_data    = 0;
+    forever begin
+      @(negedge clk_reg);
+      cycles++;
+      if (reg_ack === 1'b1 || reg_err === 1'b1) begin
+        result    = (reg_err === 1'b1) ? RESULT_ERROR : RESULT_ACK;
+        read_data = reg_rdata;
+        break;
+      end
+      if (reg_abort) begin
+        result = RESULT_DROPPED;
+        break;
+      end
+      if (cycles >= 80)
+        break;
+    end
+    answer_slot = slot_now;
+    if (verbose)
+      $display("%0t register %s %04h %08h: result %0d in cycle %0d, read %08h", $time,
+               write ? "write" : "read", address, data, result, cycles, read_data);
+    if (result == RESULT_DROPPED) begin
+      reg_open    = 0;
+      reg_chained = 0;
+      return;
+    end
+    @(posedge clk_reg);
+    #1;
+    reg_open = 0;
+    if (!chain)
+      reg_req = 0;
+    reg_chained = chain;
+  endtask
+
+  // lane events of a write, known from its request
+  int event_serial = 0;
+
+  function automatic int open_lane_event(address_kind_t kind, int index, bit [31:0] data, output int lane);
+    longint first_slot;
+    longint never;
+    first_slot = slot_now - 2;
+    never      = 64'h3FFF_FFFF_FFFF_FFFF;
+    lane       = -1;
+    event_serial++;
+    case (kind)
+      ADDRESS_ENABLE : begin
+        lane = index;
+        lanes[lane].add_event(EVENT_ENABLE, 0, data, first_slot, never, event_serial);
+      end
+      ADDRESS_CONTEXT :
+        if (index < 128) begin
+          lane = index / 32;
+          lanes[lane].add_event(EVENT_PARAM, index % 32, data, first_slot, never, event_serial);
+        end
+      ADDRESS_CLEAR : begin
+        int context_id;
+        int setup;
+        lane       = data[9:8];
+        context_id = data[4:0];
+        setup      = 128 + 32 * lane + context_id;
+        if (!top.table_known[setup])
+          bench_error($sformatf("bench cleared lane %0d context %0d with an unknown set-up word", lane, context_id));
+        lanes[lane].add_event(EVENT_CLEAR, context_id, {16'd0, top.table_word[setup][15:0]},
+                              first_slot, never, event_serial);
+      end
+      ADDRESS_DROP : begin
+        lane = index;
+        lanes[lane].add_event(EVENT_DROP_CLEAR, 0, 0, first_slot, never, event_serial);
+      end
+      default : ;
+    endcase
+    return event_serial;
+  endfunction
+
+  // read value against the model
+  task automatic check_read(address_kind_t kind, int index, bit [15:0] address, bit [31:0] value);
+    bit [31:0] expected;
+    case (kind)
+      ADDRESS_MISMATCH : begin
+        if (value > top.mismatch_high[index] || value < top.mismatch_low[index])
+          bench_error($sformatf("MISMATCH_COUNT[%0d] read %0d, expected %0d to %0d", index, value,
+                                top.mismatch_low[index], top.mismatch_high[index]));
+        top.mismatch_low[index]  = value;
+        top.mismatch_high[index] = value;
+      end
+      ADDRESS_DROP : begin
+        lanes[index].flush();
+        lanes[index].settle(slot_now);
+        if (!lanes[index].drop_count_allowed(value))
+          bench_error($sformatf("DROP_COUNT[%0d] read %0d, expected %0d", index, value,
+                                lanes[index].hypotheses[0].state.drop_count));
+        else
+          lanes[index].keep_drop_count(value);
+      end
+      ADDRESS_CLEAR :
+        if (value != 0)
+          bench_error($sformatf("CTX_CLEAR read %08h", value));
+      ADDRESS_CONTEXT :
+        if (!top.table_known[index]) begin
+          top.table_word[index]  = value;
+          top.table_known[index] = 1;
+          if (index < 128)
+            lanes[index / 32].set_params(index % 32, value);
+        end
+        else if (value != top.table_word[index])
+          bench_error($sformatf("read %04h gave %08h, expected %08h", address, value, top.table_word[index]));
+      default : begin
+        if (top.expected_read(kind, index, expected) && value != expected)
+          bench_error($sformatf("read %04h gave %08h, expected %08h", address, value, expected));
+      end
+    endcase
+  endtask
+
+  // access with the outcome that the interface gives for a running core
+  task automatic reg_access(input bit write, input bit [15:0] address, input bit [31:0] data,
+                            output bit [31:0] read_data, input int bound = 12, input bit chain = 0);
+    address_kind_t kind;
+    int            index;
+    int            cycles;
+    int            result;
+    int            lane;
+    int            serial;
+    kind = decode_address(address, index);
+    lane = -1;
+    if (write)
+      serial = open_lane_event(kind, index, data, lane);
+    reg_transfer(write, address, data, result, read_data, cycles, chain);
+    if (lane >= 0) begin
+      if (result == RESULT_ACK)
+        lanes[lane].close_event(serial, answer_slot + 2);
+      else
+        lanes[lane].cancel_event(serial);
+    end
+    if (kind == ADDRESS_UNMAPPED || (kind == ADDRESS_ID && write)) begin
+      if (result != RESULT_ERROR || cycles != 2)
+        bench_error($sformatf("%s %04h: result %0d in cycle %0d, expected reg_err in cycle 2",
+                              write ? "write" : "read", address, result, cycles));
+      return;
+    end
+    if (kind == ADDRESS_ID || kind == ADDRESS_MODE) begin
+      if (result != RESULT_ACK || cycles != 2)
+        bench_error($sformatf("%s %04h: result %0d in cycle %0d, expected reg_ack in cycle 2",
+                              write ? "write" : "read", address, result, cycles));
+    end
+    else if (kind == ADDRESS_CLEAR && !write && result == RESULT_ERROR) begin
+      // a read of the write-only clear may be refused
+      if (cycles != 2)
+        bench_error($sformatf("read %04h: reg_err in cycle %0d, expected cycle 2", address, cycles));
+      return;
+    end
+    else begin
+      if (result != RESULT_ACK)
+        bench_error($sformatf("%s %04h: result %0d after %0d cycles, expected reg_ack",
+                              write ? "write" : "read", address, result, cycles));
+      else if (cycles > bound)
+        bench_error($sformatf("%s %04h: answered in cycle %0d, bound %0d",
+                              write ? "write" : "read", address, cycles, bound));
+      if (cycles > crossing_worst)
+        crossing_worst = cycles;
+    end
+    if (result != RESULT_ACK)
+      return;
+    if (write)
+      top.write_register(kind, index, data);
+    else
+      check_read(kind, index, address, read_data);
+  endtask
+
+  task automatic write_register(bit [15:0] address, bit [31:0] data);
+    bit [31:0] ignored;
+    reg_access(1, address, data, ignored);
+  endtask
+
+  task automatic read_register(bit [15:0] address);
+    bit [31:0] ignored;
+    reg_access(0, address, 0, ignored);
+  endtask
+
+  // ====================================================================
+  // Traffic
+  // ====================================================================
+
+  task automatic set_group(int group, bit random_pick, int first, int count);
+    group_list[group].delete();
+    for (int j = 0; j < count; j++)
+      group_list[group].push_back(first + j);
+    group_random[group] = random_pick;
+    group_cursor[group] = 0;
+  endtask
+
+  task automatic plain_traffic();
+    own_missing   = 0.0;
+    other_missing = 0.0;
+    mismatch_rate = 0.0;
+    overrun_rate  = 0.0;
+    for (int b = 0; b < BEAMS; b++) begin
+      beam_silent[b]   = 0;
+      group_of_beam[b] = 0;
+    end
+  endtask
+
+  function automatic void put_sample(longint slot, int beam, int context_id, bit [19:0] data, int extra);
+    slot_record_t record;
+    if (drive_map.exists(slot))
+      record = drive_map[slot];
+    else
+      for (int b = 0; b < BEAMS; b++) begin
+        record.valid[b] = 0;
+        record.id[b]    = 0;
+        record.data[b]  = 0;
+        record.extra[b] = 0;
+      end
+    record.valid[beam] = 1;
+    record.id[beam]    = 5'(context_id);
+    record.data[beam]  = data;
+    record.extra[beam] = extra;
+    drive_map[slot] = record;
+  endfunction
+
+  // steps of aligned samples, each beam ahead by its own delay
+  task automatic schedule(int steps);
+    int     longest;
+    longint base;
+    longest = 0;
+    for (int b = 0; b < BEAMS; b++)
+      if (top.align_delay[b] > longest)
+        longest = top.align_delay[b];
+    base = aligned_next;
+    if (base < slot_now + 3)
+      base = slot_now + 3;
+    for (int m = 0; m < steps; m++) begin
+      int choice [4];
+      for (int g = 0; g < 4; g++) begin
+        if (group_list[g].size() == 0)
+          choice[g] = 0;
+        else if (group_random[g])
+          choice[g] = group_list[g][rng.below(group_list[g].size())];
+        else begin
+          choice[g] = group_list[g][group_cursor[g] % group_list[g].size()];
+          group_cursor[g]++;
+        end
+      end
+      for (int b = 0; b < BEAMS; b++) begin
+        int        context_id;
+        bit [19:0] data;
+        real       missing;
+        int        extra;
+        if (beam_silent[b])
+          continue;
+        context_id = choice[group_of_beam[b]];
+        if (mismatch_rate > 0.0 && rng.uniform() < mismatch_rate)
+          context_id = (context_id + 1 + rng.below(3)) % CONTEXTS;
+        data = scene.sample(context_id, b, stream_index[context_id][b]);
+        stream_index[context_id][b]++;
+        missing = (b < LANES) ? own_missing : other_missing;
+        if (missing > 0.0 && rng.uniform() < missing)
+          continue;
+        extra = 0;
+        if (overrun_rate > 0.0 && rng.uniform() < overrun_rate)
+          extra = 1 + rng.below(7);
+        put_sample(base + m + longest - top.align_delay[b], b, context_id, data, extra);
+      end
+    end
+    aligned_next = base + steps;
+  endtask
+
+  task automatic wait_slots(int count);
+    longint target;
+    target = slot_now + count;
+    while (slot_now < target)
+      @(posedge clk_reg);
+  endtask
+
+  // every scheduled sample driven and every output delivered
+  task automatic wait_idle();
+    while (drive_map.size() > 0)
+      @(posedge clk_reg);
+    wait_slots(20);
+    for (int l = 0; l < LANES; l++)
+      lanes[l].check_drained(slot_now);
+    aligned_next = slot_now;
+  endtask
+
+  // ====================================================================
+  // Configuration
+  // ====================================================================
+
+  task automatic configure(int first [LANES], int second [LANES], int delays [BEAMS]);
+    for (int l = 0; l < LANES; l++) begin
+      write_register(16'h0020 + 16'(l), {25'd0, 3'(second[l]), 1'b0, 3'(first[l])});
+      scene.set_neighbors(l, first[l] < BEAMS ? first[l] : -1, second[l] < BEAMS ? second[l] : -1);
+    end
+    for (int b = 0; b < BEAMS; b++)
+      write_register(16'h0010 + 16'(b), delays[b]);
+  endtask
+
+  task automatic setup_context(int lane, int context_id, bit [31:0] param, int freq_init);
+    write_register(16'h0100 + 16'(32 * lane + context_id), param);
+    write_register(16'h0180 + 16'(32 * lane + context_id), {16'd0, 16'(freq_init)});
+    if (freq_init != 0)
+      write_register(16'h0028, {22'd0, 2'(lane), 3'd0, 5'(context_id)});
+  endtask
+
+  task automatic enable_lane(int lane, bit [31:0] mask);
+    write_register(16'h0024 + 16'(lane), mask);
+  endtask
+
+  // contexts 0..count-1 on every lane with assorted parameters
+  task automatic standard_contexts(int count, real offset);
+    for (int c = 0; c < count; c++)
+      scene.add_context(c, c % 3 == 1, (c % 2 == 0) ? offset : 0.0, 0.08);
+    for (int l = 0; l < LANES; l++) begin
+      for (int c = 0; c < count; c++)
+        setup_context(l, c, param_word(3 + (l + c) % 3, 5 + c % 3, 10 + (l + c) % 3, c % 3 == 1, 0),
+                      (c % 2 == 0) ? int'(offset * 65536.0 * 0.75) : 0);
+      enable_lane(l, (32'd1 << count) - 1);
+    end
+  endtask
+
+  task automatic standard_layout();
+    int first  [LANES];
+    int second [LANES];
+    int delays [BEAMS];
+    first  = '{4, 0, 1, 2};
+    second = '{1, 2, 3, 5};
+    delays = '{0, 0, 0, 0, 0, 0};
+    configure(first, second, delays);
+  endtask
+
+  // ====================================================================
+  // Resets and mode
+  // ====================================================================
+
+  task automatic core_assert_model(bit both);
+    core_phase = CORE_RESET;
+    top.core_reset();
+    for (int l = 0; l < LANES; l++)
+      lanes[l].reset();
+    if (both)
+      top.mode = 0;
+  endtask
+
+  task automatic core_release_model();
+    if (top.mode == 0 && source != 0) begin
+      source = 0;
+      forget_output_spacing();
+    end
+    release_cycles = 32;
+    core_phase     = CORE_RELEASE;
+  endtask
+
+  task automatic reset_pulse(bit core, bit register_domain, real length);
+    // answers already under way may still arrive for 3 cycles
+    if (register_domain) begin
+      rst_reg_n = 0;
+      reg_grace = 1;
+      reg_req   = 0;
+      if (reg_open)
+        reg_abort = 1;
+      fork
+        begin
+          repeat (3) @(posedge clk_reg);
+          reg_grace = 0;
+        end
+      join_none
+    end
+    if (core) begin
+      rst_core_n = 0;
+      core_assert_model(register_domain);
+    end
+    #(length);
+    if (register_domain)
+      rst_reg_n = 1;
+    if (core) begin
+      rst_core_n = 1;
+      core_release_model();
+    end
+  endtask
+
+  task automatic switch_mode(int mode);
+    wait_idle();
+    write_register(16'h0001, mode);
+    #1000;
+    source = mode;
+    forget_output_spacing();
+    aligned_next = slot_now;
+  endtask
+
+  // ====================================================================
+  // Checks on delivered samples
+  // ====================================================================
+
+  task automatic check_counters_zero();
+    for (int b = 0; b < BEAMS; b++)
+      read_register(16'h0030 + 16'(b));
+    for (int l = 0; l < LANES; l++) begin
+      read_register(16'h0038 + 16'(l));
+      read_register(16'h003C + 16'(l));
+    end
+  endtask
+
+  // every word of the table against the bench's copy
+  task automatic check_table();
+    for (int w = 0; w < 256; w++)
+      read_register(16'h0100 + 16'(w));
+  endtask
+
+  // parameters and initial frequency of all 32 contexts of every lane
+  task automatic setup_all_contexts();
+    for (int c = 0; c < CONTEXTS; c++)
+      scene.add_context(c, c % 2, 0.00004 * ((c % 9) - 4), 0.08);
+    for (int l = 0; l < LANES; l++) begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        int frequency;
+        frequency = rng.range(40, 900);
+        if (rng.below(2))
+          frequency = -frequency;
+        setup_context(l, c, param_word(2 + rng.below(4), 4 + rng.below(4), 8 + rng.below(5),
+                                       (c + l) % 3 != 0, c % 13 == 7), frequency);
+      end
+      enable_lane(l, 32'hFFFF_FFFF);
+    end
+  endtask
+
+  // ====================================================================
+  // Tests
+  // ====================================================================
+
+  // all 32 contexts of every lane, QPSK and 8PSK, with frequency offsets
+  task automatic test_contexts();
+    int first  [LANES];
+    int second [LANES];
+    int delays [BEAMS];
+    first  = '{4, 0, 1, 2};
+    second = '{1, 2, 3, 5};
+    delays = '{0, 2, 1, 0, 3, 1};
+    configure(first, second, delays);
+    setup_all_contexts();
+    plain_traffic();
+
+    // in turn, then in random order so that one context meets itself within the loop
+    set_group(0, 0, 0, CONTEXTS);
+    schedule(CONTEXTS * 10);
+    set_group(0, 1, 0, CONTEXTS);
+    schedule(900);
+    wait_slots(CONTEXTS * 10 + 40);
+
+    // live parameter changes and clears
+    for (int j = 0; j < 6; j++) begin
+      int lane;
+      int context_id;
+      lane       = rng.below(LANES);
+      context_id = rng.below(CONTEXTS);
+      write_register(16'h0100 + 16'(32 * lane + context_id),
+                     param_word(2 + rng.below(4), 4 + rng.below(4), 8 + rng.below(5), rng.below(2), 0));
+      write_register(16'h0180 + 16'(32 * lane + context_id), 32'(rng.range(-500, 500)) & 32'hFFFF);
+      write_register(16'h0028, {22'd0, 2'(lane), 3'd0, 5'(context_id)});
+    end
+
+    // table read back while the lookups run
+    check_table();
+    wait_idle();
+
+    // neighbors of another context, counted as mismatches
+    group_of_beam = '{0, 0, 1, 1, 0, 1};
+    set_group(0, 1, 0, CONTEXTS);
+    set_group(1, 1, 0, CONTEXTS);
+    schedule(300);
+    wait_idle();
+    check_counters_zero();
+
+    // a different half of the contexts disabled on each lane
+    plain_traffic();
+    for (int l = 0; l < LANES; l++)
+      enable_lane(l, 32'(rng.next()));
+    set_group(0, 0, 0, CONTEXTS);
+    schedule(CONTEXTS * 6);
+    wait_idle();
+    check_counters_zero();
+    check_table();
+  endtask
+
+  // a counter cleared by a write, then counting with no transfer before it is read
+  task automatic test_counters();
+    standard_layout();
+    standard_contexts(6, 0.0003);
+    enable_lane(1, 32'h1F);
+    enable_lane(3, 32'h37);
+    plain_traffic();
+    set_group(0, 1, 0, 6);
+    overrun_rate  = 0.08;
+    mismatch_rate = 0.08;
+    schedule(120);
+    wait_idle();
+    check_counters_zero();
+
+    for (int episode = 0; episode < 9; episode++) begin
+      int index;
+      case (episode % 3)
+        0 : begin
+          index = rng.below(BEAMS);
+          write_register(16'h0030 + 16'(index), 32'(rng.next()));
+        end
+        1 : begin
+          index = (rng.below(2) == 0) ? 1 : 3;
+          write_register(16'h0038 + 16'(index), 32'(rng.next()));
+        end
+        default : begin
+          index = rng.below(LANES);
+          write_register(16'h003C + 16'(index), 32'(rng.next()));
+        end
+      endcase
+      schedule(60 + rng.below(60));
+      wait_idle();
+      case (episode % 3)
+        0       : read_register(16'h0030 + 16'(index));
+        1       : read_register(16'h0038 + 16'(index));
+        default : read_register(16'h003C + 16'(index));
+      endcase
+      check_counters_zero();
+    end
+
+    // every counter cleared, traffic without faults counts nothing
+    for (int b = 0; b < BEAMS; b++)
+      write_register(16'h0030 + 16'(b), 0);
+    for (int l = 0; l < LANES; l++) begin
+      write_register(16'h0038 + 16'(l), 0);
+      write_register(16'h003C + 16'(l), 0);
+      enable_lane(l, 32'h3F);
+    end
+    plain_traffic();
+    set_group(0, 1, 0, 6);
+    schedule(100);
+    wait_idle();
+    check_counters_zero();
+  endtask
+
+  // old source stopped at a level, then restarted in the middle of traffic
+  task automatic restart_source(int old_source, int delay_slots);
+    wait_slots(delay_slots);
+    if (old_source == 0)
+      stop_wb = 0;
+    else
+      stop_nb = 0;
+  endtask
+
+  task automatic mode_episode(int mode, bit stopped, bit level);
+    int    old_source;
+    string how;
+    old_source = 1 - mode;
+    wait_idle();
+    if (!stopped)
+      how = "running";
+    else if (level)
+      how = "stopped high";
+    else
+      how = "stopped low";
+    $display("mode switch to %0d, old source %s", mode, how);
+    if (stopped) begin
+      if (old_source == 0) begin
+        stop_level_wb = level;
+        stop_wb       = 1;
+        wait (clk_wb === level);
+      end
+      else begin
+        stop_level_nb = level;
+        stop_nb       = 1;
+        wait (clk_nb === level);
+      end
+      #(110 + rng.below(200));
+    end
+    write_register(16'h0001, mode);
+    #1000;
+    source = mode;
+    forget_output_spacing();
+    aligned_next = slot_now;
+
+    // core registers on the new clock
+    read_register(16'h0001);
+    for (int l = 0; l < LANES; l++) begin
+      read_register(16'h0020 + 16'(l));
+      read_register(16'h0024 + 16'(l));
+    end
+    read_register(16'h0100 + 16'(rng.below(256)));
+
+    // traffic on the new clock, the old one back in the middle of it
+    plain_traffic();
+    set_group(0, 1, 0, 6);
+    schedule(160);
+    if (stopped)
+      restart_source(old_source, 40 + rng.below(60));
+    wait_idle();
+    check_counters_zero();
+  endtask
+
+  task automatic test_modes();
+    standard_layout();
+    standard_contexts(6, 0.0003);
+    plain_traffic();
+    set_group(0, 1, 0, 6);
+    schedule(100);
+    wait_idle();
+
+    mode_episode(1, 1, 0);
+    mode_episode(0, 1, 1);
+    mode_episode(1, 1, 1);
+    mode_episode(0, 1, 0);
+    mode_episode(1, 0, 0);
+    mode_episode(0, 0, 0);
+  endtask
+
+  // resets from a state reached by traffic on all 32 contexts
+  task automatic test_resets();
+    standard_layout();
+    setup_all_contexts();
+
+    for (int episode = 0; episode < 10; episode++) begin
+      bit    core;
+      bit    register_domain;
+      int    remaining;
+      real   length;
+      string which;
+      core            = (episode % 5 != 4);
+      register_domain = (episode % 5 == 2) || (episode % 5 == 4);
+      if (episode == 5 && top.mode == 0)
+        switch_mode(1);
+      plain_traffic();
+      set_group(0, 1, 0, CONTEXTS);
+      schedule(90 + rng.below(60));
+
+      // the last samples fall inside the reset, none in its release
+      remaining = 1 + rng.below(2);
+      while (drive_map.size() > remaining)
+        @(posedge clk_reg);
+      repeat (rng.below(8))
+        wait_drive_edge();
+      length = 200.0 + rng.below(120);
+      if (core && register_domain)
+        which = "rst_core_n and rst_reg_n";
+      else if (core)
+        which = "rst_core_n";
+      else
+        which = "rst_reg_n";
+      $display("reset episode %0d: %s, %0.0f ns, mode %0d", episode, which, length, top.mode);
+      reset_pulse(core, register_domain, length);
+      #1000;
+      if (!core) begin
+        wait_idle();
+        continue;
+      end
+
+      // core registers back at their reset values, the table kept
+      read_register(16'h0020 + 16'(rng.below(LANES)));
+      read_register(16'h0024 + 16'(rng.below(LANES)));
+      read_register(16'h0010 + 16'(rng.below(BEAMS)));
+      check_counters_zero();
+      read_register(16'h0100 + 16'(rng.below(256)));
+      standard_layout();
+      for (int l = 0; l < LANES; l++)
+        enable_lane(l, 32'hFFFF_FFFF);
+      if (episode % 3 == 0)
+        write_register(16'h0028, {22'd0, 2'(rng.below(LANES)), 3'd0, 5'(rng.below(CONTEXTS))});
+    end
+    plain_traffic();
+    set_group(0, 0, 0, CONTEXTS);
+    schedule(CONTEXTS * 5);
+    wait_idle();
+    check_counters_zero();
+    check_table();
+  endtask
+
+  // ====================================================================
+  // Run
+  // ====================================================================
+
+  initial begin : watchdog
+    wait (limit_us > 0.0);
+    #(limit_us * 1000.0);
+    $display("ERROR run %s: watchdog after %0.0f us, slot %0d, %0d slots scheduled", run_name, limit_us, slot_now, drive_map.size());
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin : main
+    int lane_errors;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "contexts";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    verbose     = $test$plusargs("verbose");
+    run_name    = $sformatf("test=%s,seed=%0d", test_name, seed);
+    rng         = new(seed);
+    scene       = new(seed * 7 + 3);
+    top         = new();
+    for (int l = 0; l < LANES; l++)
+      lanes[l] = new(l, run_name);
+    offset_wb  = 0.1 * rng.below(70);
+    offset_nb  = 0.1 * rng.below(100);
+    offset_reg = 0.1 * rng.below(480);
+
+    // clocks start once their offsets are set
+    if (!$value$plusargs("period_ns=%f", period_wb))
+      period_wb = 7.512;
+    period_nb   = 10.416;
+    period_reg  = 50.0;
+    period_scan = 40.0;
+
+    errors        = 0;
+    slot_now      = 0;
+    aligned_next  = 0;
+    source        = 0;
+    core_phase    = CORE_RESET;
+    source_cycles = 0;
+    for (int l = 0; l < LANES; l++) begin
+      last_output_cycle[l] = -1;
+      output_count[l]      = 0;
+    end
+    foreach (stream_index[c, b])
+      stream_index[c][b] = 0;
+    for (int g = 0; g < 4; g++)
+      set_group(g, 0, 0, 1);
+    plain_traffic();
+
+    // ports at rest, both resets from the start
+    rst_core_n = 0;
+    rst_reg_n  = 0;
+    reg_req    = 0;
+    reg_write  = 0;
+    reg_addr   = 0;
+    reg_wdata  = 0;
+    test_mode  = 0;
+    scan_en    = 0;
+    scan_in    = 0;
+    for (int b = 0; b < BEAMS; b++) begin
+      beam_valid[b] = 0;
+      beam_data[b]  = 0;
+      beam_id[b]    = 0;
+    end
+    limit_us = 3000.0;
+
+    #400;
+    rst_reg_n  = 1;
+    rst_core_n = 1;
+    core_release_model();
+    engine_on = 1;
+    repeat (4) @(posedge clk_reg);
+    monitor_armed  = 1;
+    register_armed = 1;
+
+    case (test_name)
+      "contexts" : test_contexts();
+      "counters" : test_counters();
+      "modes"    : test_modes();
+      "resets"   : test_resets();
+      default    : bench_error($sformatf("unknown test %s", test_name));
+    endcase
+
+    lane_errors = 0;
+    for (int l = 0; l < LANES; l++) begin
+      lane_errors += lanes[l].errors;
+      $display("lane %0d: %0d outputs checked, %0d mismatches, at most %0d open outcomes",
+               l, lanes[l].outputs_seen, lanes[l].errors, lanes[l].max_hypotheses);
+    end
+    $display("run %s: %0d bench errors, %0d lane mismatches, %0d slots, %0t",
+             run_name, errors, lane_errors, slot_now, $time);
+    if (errors == 0 && lane_errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
