@@ -30,10 +30,20 @@ if {[info exists ::env(MODE)]} {
     }
     close $source
     close $target
+    # Behind the tree the view carries its latency, and the port budgets
+    # count from the registers' mean arrival
     set ::env(XBC_MODE) $mode
+    if {$source_stage in {cts route final}} {
+        set ::clock_tree_built 1
+    }
     read_sdc $filtered
     source $rc_script
-    if {$source_stage ne "floorplan"} {
+    if {$source_stage in {cts route final}} {
+        set_propagated_clock [all_clocks]
+    }
+    if {$source_stage in {route final}} {
+        extract_parasitics -ext_model_file $rcx_rules -for_timing
+    } elseif {$source_stage ne "floorplan"} {
         estimate_parasitics -placement
     }
     write_timing_model -library_name ${level}_${mode}_$corner_names($corner) \

@@ -78,6 +78,105 @@ proc read_views {corner {mode ""}} {
     }
 }
 
+# Views of several corners in one session, for the tree and the repairs
+proc read_corner_views {corners {mode ""}} {
+    global tech_lef cell_lef sram_dir platform_dir corner_names sram_corners
+    global macro_masters extra_lefs extra_libs
+    define_corners {*}$corners
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach master $macro_masters {
+        read_lef [file join $sram_dir lef $master.lef]
+    }
+    foreach lef $extra_lefs {
+        read_lef $lef
+    }
+    if {$mode eq ""} {
+        set mode $::main_mode
+    }
+    foreach corner $corners {
+        read_liberty -corner $corner [file join $platform_dir lib sg13g2_stdcell_$corner_names($corner).lib]
+        foreach master $macro_masters {
+            read_liberty -corner $corner [file join $sram_dir lib ${master}_$sram_corners($corner).lib]
+        }
+        foreach lib [string map [list @MODE@ $mode] [dict get $extra_libs $corner]] {
+            if {[file exists $lib]} {
+                read_liberty -corner $corner $lib
+            } else {
+                puts "Warning: no timing view $lib; paths through that block are not timed"
+            }
+        }
+    }
+}
+
+# A setting of the level, or its default where the level sets none
+proc setting {name default} {
+    if {[info exists ::$name]} {
+        return [set ::$name]
+    }
+    return $default
+}
+
+# Report sessions of one stage, one for each mode and corner
+proc report_sessions {stage_name corners} {
+    foreach mode $::modes {
+        foreach corner $corners {
+            set ::env(REPORT_MODE) $mode
+            set ::env(REPORT_CORNER) $corner
+            set ::env(REPORT_STAGE) $stage_name
+            set log [file join $::level_dir $stage_name report_${mode}_$corner.log]
+            if {[catch {exec [info nameofexecutable] -threads $::threads -exit \
+                        [file join $::flow_dir timing_report.tcl] >& $log} message]} {
+                puts "Error: $mode $corner report failed: $message (see $log)"
+            }
+        }
+    }
+    unset ::env(REPORT_CORNER)
+}
+
+# Clock pins of the SRAMs and of the registers that take their read data
+proc sram_pins {} {
+    set clock_pins {}
+    set read_flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $::macro_masters} {
+            continue
+        }
+        set name [$inst getName]
+        foreach pin_name [setting sram_clock_pins {A_CLK B_CLK CLK}] {
+            lappend clock_pins {*}[get_pins -quiet $name/$pin_name]
+        }
+        foreach pattern [setting sram_read_pins {A_DOUT* DOUT*}] {
+            foreach pin [get_pins -quiet $name/$pattern] {
+                foreach end [get_fanout -from $pin -endpoints_only] {
+                    set register [get_full_name [$end instance]]
+                    lappend read_flops {*}[get_pins -quiet $register/CLK]
+                }
+            }
+        }
+    }
+    return [list $clock_pins [lsort -unique $read_flops]]
+}
+
+# The SRAMs' input pins ask a wider hold margin than the flops. Repairs
+# take one margin, so the SRAMs' clock pins get a larger hold
+# uncertainty: the constraints' 50 ps plus the difference of margins.
+proc widen_sram_hold {clock_pins} {
+    set extra [expr {[setting sram_hold_margin 0.10] - [setting hold_margin 0.03]}]
+    if {[llength $clock_pins] && $extra > 0} {
+        set_clock_uncertainty -hold [expr {0.05 + $extra}] $clock_pins
+    }
+}
+
+# Mean late arrival of the rising clock at some pins
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [sta::time_sta_ui [sta::Pin_arrival $pin rise max]]}]
+    }
+    return [expr {[llength $pins] ? $sum / [llength $pins] : 0.0}]
+}
+
 # Constraints of one mode, chosen by XBC_MODE
 proc read_mode_sdc {mode} {
     set ::env(XBC_MODE) $mode

@@ -89,3 +89,34 @@ set max_routing_layer     Metal5
 set layer_adjustments     {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set place_density         0.62
 set max_fanout            8
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# Large buffers only: the tree spans 1 x 1.9 mm from the south edge, and
+# the stock small cells gave 1.65 ns of insertion against 1.35 ns
+set cts_buffers           {sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size      8
+set cts_max_skew          0.15
+set cts_max_slew          0.14
+set corners               {slow fast}
+
+# Slew and load kept this far, in percent, under the limits
+set design_margin         20
+
+# Hold margins. Sign-off reads the fast corner with a smaller RC, where
+# 0.03 ns here left 8 ps; the SRAMs' input pins ask 0.1 ns.
+set hold_margin           0.05
+set sram_hold_margin      0.10
+set sram_clock_pins       {A_CLK B_CLK}
+set sram_read_pins        {A_DOUT*}
+
+# ----------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------
+
+set antenna_cell          sg13g2_antennanp
+set antenna_margin        10
+set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set global_route_overflow_limit 0

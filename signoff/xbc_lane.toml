@@ -47,6 +47,10 @@ load_ff    = 10
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The lane is tested in the top's testbench, which holds the context table
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
@@ -62,9 +66,26 @@ reason = "flops are swapped for scan flops after the floorplan and stitched by l
 # ----------------------------------------------------------------------
 
 [[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain crosses clock-tree branches, open while the launching branch is low, as the specification's scan section asks"
+
+[[allow]]
 what   = "unread_input"
 names  = [
          "in_param[14]", "in_param[15]", "in_param[16]", "in_param[17]", "in_param[18]", "in_param[19]",
          "in_param[20]", "in_param[21]", "in_param[22]", "in_param[23]", "in_param[24]", "in_param[25]",
          "in_param[26]", "in_param[27]", "in_param[28]", "in_param[29]", "in_param[30]", "in_param[31]"]
 reason = "the context table word carries its per-sample fields in bits 0 to 13, and the rest are written as zero"
+
+# ----------------------------------------------------------------------
+# Registers that synthesis re-encodes
+# ----------------------------------------------------------------------
+
+# Synthesis simplifies the next state of these registers with the
+# sequencer's reachable slot phases, so they match the RTL only from
+# reachable states. The sequential proof of the synthesized netlist
+# against the RTL passes (make equiv-lane).
+[[retimed]]
+registers = ["u_timing_error.*", "u_output.*", "u_carrier.do_correct", "scalar_active*", "ring*"]
+reason    = "next-state logic simplified with the reachable slot phases; proved sequentially equal to the RTL"
