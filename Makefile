@@ -19,9 +19,13 @@ BUILD           ?= build
 export XBC_MODE ?= func_w
 
 .DELETE_ON_ERROR:
+.PHONY: ci-function check-flow-lane check-flow-top check-floorplan-lane \
+        check-floorplan-top mode-switch loop-length lane-smoke four-state
 .PHONY: all synth-lane synth-top equiv-lane early-lane early-top \
         check-design validate bench floorplan-lane place-lane \
-        floorplan-top place-top clean FORCE
+        cts-lane route-lane finish-lane views-lane signoff-lane \
+        floorplan-top place-top cts-top route-top finish-top signoff-top \
+        clean FORCE
 
 all: synth-lane synth-top
 
@@ -124,6 +128,14 @@ TOP_EARLY       ?= $(TOP_NETLIST)
 early-top: $(TOP_NETLIST)
 	$(SIGNOFF) run -j $(THREADS) signoff/xbc_top.toml --early $(TOP_EARLY)
 
+# Whole sign-off of the routed lane, one run at a time
+signoff-lane: finish-lane
+	$(SIGNOFF) run -j $(THREADS) signoff/xbc_lane.toml
+
+# Whole sign-off of the routed top, once the lane's has run
+signoff-top: finish-top
+	$(SIGNOFF) run -j $(THREADS) signoff/xbc_top.toml
+
 check-design:
 	$(SIGNOFF) run -j $(THREADS) signoff/xbc_top.toml --only lock,design
 
@@ -178,10 +190,112 @@ $(BUILD)/xbc_top/place/inputs.sha: $(BUILD)/xbc_top/floorplan/xbc_top.odb FORCE
 $(BUILD)/xbc_top/place/xbc_top.odb: $(BUILD)/xbc_top/place/inputs.sha
 	$(call layout,xbc_top,flow/place.tcl)
 
+# Clock tree, routing and the final database of the lane, each from the
+# stage before it and the scripts that the lane's later stages read
+LANE_LATE_SCRIPTS = flow/common.tcl flow/kit.tcl flow/xbc_lane.tcl flow/cts.tcl \
+                    flow/route.tcl flow/finish.tcl flow/timing_report.tcl \
+                    flow/abstract.tcl flow/merge_gds.py scripts/picture.tcl
+
+$(BUILD)/xbc_lane/cts/inputs.sha: $(BUILD)/xbc_lane/place/xbc_lane.odb FORCE
+	$(call digest,$(BUILD)/xbc_lane/place/xbc_lane.odb $(wildcard constraints/xbc_lane*.sdc) $(LANE_LATE_SCRIPTS),$(PNR))
+
+$(BUILD)/xbc_lane/cts/xbc_lane.odb: $(BUILD)/xbc_lane/cts/inputs.sha
+	$(call layout,xbc_lane,flow/cts.tcl)
+
+$(BUILD)/xbc_lane/route/inputs.sha: $(BUILD)/xbc_lane/cts/xbc_lane.odb FORCE
+	$(call digest,$(BUILD)/xbc_lane/cts/xbc_lane.odb $(wildcard constraints/xbc_lane*.sdc) $(LANE_LATE_SCRIPTS),$(PNR))
+
+$(BUILD)/xbc_lane/route/xbc_lane.odb: $(BUILD)/xbc_lane/route/inputs.sha
+	$(call layout,xbc_lane,flow/route.tcl)
+
+$(BUILD)/xbc_lane/final/inputs.sha: $(BUILD)/xbc_lane/route/xbc_lane.odb FORCE
+	$(call digest,$(BUILD)/xbc_lane/route/xbc_lane.odb $(LANE_LATE_SCRIPTS),$(PNR))
+
+$(BUILD)/xbc_lane/final/xbc_lane.gds: $(BUILD)/xbc_lane/final/inputs.sha
+	$(call layout,xbc_lane,flow/finish.tcl)
+
+# Hand-off views: the routed lane's LEF and one Liberty for each mode and
+# corner, each written in a session of its own
+LANE_VIEW_MODES  := func_w func_n scan_shift
+LANE_VIEW_CORNERS := slow typ fast
+
+$(BUILD)/xbc_lane/views.sha: $(BUILD)/xbc_lane/final/xbc_lane.gds FORCE
+	$(call digest,$(BUILD)/xbc_lane/final/xbc_lane.odb $(wildcard constraints/xbc_lane*.sdc) $(LANE_LATE_SCRIPTS),$(PNR) $(LANE_VIEW_MODES) $(LANE_VIEW_CORNERS))
+
+$(BUILD)/xbc_lane/abstract/xbc_lane.lef: $(BUILD)/xbc_lane/views.sha
+	@for mode in $(LANE_VIEW_MODES) ; do for corner in $(LANE_VIEW_CORNERS) ; do \
+	    echo "views: $$mode $$corner" ; \
+	    STAGE=final MODE=$$mode CORNER=$$corner $(call layout,xbc_lane,flow/abstract.tcl) \
+	        > $(BUILD)/xbc_lane/abstract_$${mode}_$$corner.log 2>&1 || exit 1 ; \
+	done ; done
+
+# Clock tree, routing and the final database of the top, each from the
+# stage before it and the lane's views; the GDS takes in the lane's
+$(BUILD)/xbc_top/cts/inputs.sha: $(BUILD)/xbc_top/place/xbc_top.odb FORCE
+	$(call digest,$(BUILD)/xbc_top/place/xbc_top.odb $(wildcard constraints/xbc_top*.sdc) $(FLOW_SCRIPTS) $(LANE_VIEWS),$(PNR))
+
+$(BUILD)/xbc_top/cts/xbc_top.odb: $(BUILD)/xbc_top/cts/inputs.sha
+	$(call layout,xbc_top,flow/top_cts.tcl)
+
+$(BUILD)/xbc_top/route/inputs.sha: $(BUILD)/xbc_top/cts/xbc_top.odb FORCE
+	$(call digest,$(BUILD)/xbc_top/cts/xbc_top.odb $(wildcard constraints/xbc_top*.sdc) $(FLOW_SCRIPTS) $(LANE_VIEWS),$(PNR))
+
+$(BUILD)/xbc_top/route/xbc_top.odb: $(BUILD)/xbc_top/route/inputs.sha
+	$(call layout,xbc_top,flow/top_route.tcl)
+
+$(BUILD)/xbc_top/final/inputs.sha: $(BUILD)/xbc_top/route/xbc_top.odb FORCE
+	$(call digest,$(BUILD)/xbc_top/route/xbc_top.odb $(FLOW_SCRIPTS) flow/merge_gds.py $(wildcard $(BUILD)/xbc_lane/final/xbc_lane.gds),$(PNR))
+
+$(BUILD)/xbc_top/final/xbc_top.gds: $(BUILD)/xbc_top/final/inputs.sha
+	$(call layout,xbc_top,flow/top_finish.tcl)
+
 floorplan-lane: $(BUILD)/xbc_lane/floorplan/xbc_lane.odb
 place-lane: $(BUILD)/xbc_lane/place/xbc_lane.odb
+cts-lane: $(BUILD)/xbc_lane/cts/xbc_lane.odb
+route-lane: $(BUILD)/xbc_lane/route/xbc_lane.odb
+finish-lane: $(BUILD)/xbc_lane/final/xbc_lane.gds
+views-lane: $(BUILD)/xbc_lane/abstract/xbc_lane.lef
 floorplan-top: $(BUILD)/xbc_top/floorplan/xbc_top.odb
 place-top: $(BUILD)/xbc_top/place/xbc_top.odb
+cts-top: $(BUILD)/xbc_top/cts/xbc_top.odb
+route-top: $(BUILD)/xbc_top/route/xbc_top.odb
+finish-top: $(BUILD)/xbc_top/final/xbc_top.gds
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+# Lock, design and testbench of the top, which holds the lanes, with the
+# mutants drawn over the whole RTL
+ci-function:
+	$(SIGNOFF) run -j $(THREADS) signoff/xbc_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/function
+
+# Constraints, macros and supplies of a placed level
+check-flow-lane: $(BUILD)/xbc_lane/place/xbc_lane.odb
+	LEVEL=xbc_lane BUILD_DIR=$(BUILD) THREADS=$(THREADS) $(PNR) -threads $(THREADS) -exit scripts/check_flow.tcl
+
+check-flow-top: $(BUILD)/xbc_top/place/xbc_top.odb
+	LEVEL=xbc_top BUILD_DIR=$(BUILD) THREADS=$(THREADS) $(PNR) -threads $(THREADS) -exit scripts/check_flow.tcl
+
+# Floorplan and scan targets of a placed level
+check-floorplan-lane: $(BUILD)/xbc_lane/place/xbc_lane.odb
+	LEVEL=xbc_lane BUILD_DIR=$(BUILD) openroad -exit scripts/check_floorplan.tcl
+
+check-floorplan-top: $(BUILD)/xbc_top/place/xbc_top.odb
+	LEVEL=xbc_top BUILD_DIR=$(BUILD) openroad -exit scripts/check_floorplan.tcl
+
+# Own benches
+mode-switch:
+	XBC_BUILD=$(BUILD)/mode_switch/run bash tests/mode_switch/run.sh
+
+loop-length:
+	LANE_BUILD=$(BUILD)/lane_rtl/loop_length bash tests/lane/loop_length/run.sh
+
+lane-smoke:
+	LANE_BUILD=$(BUILD)/lane_rtl/lane_tb bash tests/lane/run.sh
+
+four-state:
+	bash tests/four_state/run.sh
 
 # ----------------------------------------------------------------------
 # Housekeeping
@@ -189,3 +303,26 @@ place-top: $(BUILD)/xbc_top/place/xbc_top.odb
 
 clean:
 	rm -rf $(BUILD)/xbc_lane/synth $(BUILD)/xbc_top/synth $(LANE_EQUIV)
+
+# ----------------------------------------------------------------------
+# Own sign-off scripts
+# ----------------------------------------------------------------------
+
+# Checks that the sign-off command leaves out, on the final netlists of
+# both levels. They read the layouts as they stand and never rebuild them.
+.PHONY: flat-timing clock-report scan-shift own-signoff
+OWN_SIGNOFF_ENV  = BUILD_DIR=$(BUILD) THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
+
+# Top and lanes flat, each mode and corner, into build/flat
+flat-timing:
+	$(OWN_SIGNOFF_ENV) $(PNR) -threads $(THREADS) -exit scripts/flat_timing.tcl
+
+# Insertion and skew from the clock pins through the mux, into build/clocks
+clock-report:
+	$(OWN_SIGNOFF_ENV) $(PNR) -threads $(THREADS) -exit scripts/clock_report.tcl
+
+# Every chain of the lane and of the top, into build/scan_shift
+scan-shift:
+	$(OWN_SIGNOFF_ENV) bash scripts/scan_shift/run.sh
+
+own-signoff: flat-timing clock-report scan-shift

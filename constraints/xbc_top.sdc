@@ -150,6 +150,13 @@ set_input_delay  -clock $scan_clock -min 0.0          $scan_inputs
 set_output_delay -clock $scan_clock -max $scan_budget $scan_outputs
 set_output_delay -clock $scan_clock -min 0.0          $scan_outputs
 
+# In the functional modes the scan outputs follow the last flop of each
+# chain, and the tester reads them only in shift, so their setup is not
+# timed there. Their hold check stays.
+if {!$top_shift} {
+    set_false_path -setup -to $scan_outputs
+}
+
 # ----------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------

@@ -22,14 +22,20 @@ set extra_libs            [list \
 # ----------------------------------------------------------------------
 
 # Outline
-set core_utilization      0.54
+# The strip is sized for about 50% once the tree, the repairs and the
+# input hold delay cells are in: they add about 37% to the synthesized
+# cells. A strip at 54% of those alone overflowed global routing, and
+# one at 40% left the detailed router hundreds of markers over the table.
+set core_utilization      0.36
 set core_margin           {15.12 15.12 15.36 15.36}
 set lane_master           xbc_lane
 set lane_count            4
 set lane_channel          20.16
 set lane_pattern          {u_lane\D*([0-3])}
 set table_pattern         {table|context}
-set table_rows_each_side  2
+# Rows under the table: the register port pins sit below its east end,
+# and their wires leave sideways, since the macro closes Metal2 to Metal4
+set table_rows_each_side  6
 set table_west_share      0.25
 set aspect_target         2.0
 
@@ -85,6 +91,75 @@ set scan_first_stage      {first_stage}
 
 set min_routing_layer     Metal2
 set max_routing_layer     TopMetal1
-set layer_adjustments     {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
-set place_density         0.64
+set layer_adjustments     {Metal2 0.50 Metal3 0.30 Metal4 0.15 Metal5 0.10 TopMetal1 0.15}
+set place_density         0.56
 set max_fanout            8
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# Corner cells: the mux, its synchronizers and both test muxes
+set corner_cells_pattern  {^u_clock_mux\.}
+set corner_cells_x        60.0
+set corner_cells_y        10.0
+set source_clock_ports    {clk_wb clk_nb}
+set core_mux_output       u_clock_mux.u_test_core.u_mux/X
+set register_mux_output   u_clock_mux.u_test_register.u_mux/X
+set register_mux_scan_input u_clock_mux.u_test_register.u_mux/A1
+
+# Registers that go beside their data pins, and how far in from the
+# core edge. The output banks only: capture registers moved to the west
+# pins crowded their hold cells and reset buffers into the edge rows.
+set port_register_pattern {^g_lane\[\d\]\.u_output\.}
+set port_register_inset   40.0
+
+# Large buffers only: the trunk runs 3.7 mm along the strip
+set cts_buffers           {sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size      8
+set cts_max_skew          0.30
+set cts_max_slew          0.20
+set corners               {slow fast}
+
+# Lane latency behind its clock pin, from its view; the plan's 1.3 ns
+# stands in while the view carries none
+set lane_clock_pin        clk
+set lane_latency_fallback 1.30
+set lane_pad_cell         sg13g2_buf_8
+set lane_pin_slew         0.15
+set lane_pad_tolerance    0.10
+
+# Register branch padding for scan shift
+set scan_pad_cell         sg13g2_dlygate4sd1_1
+set scan_pad_tolerance    0.15
+
+# Setup margin for what sign-off's extraction adds over the flow's
+set setup_margin          0.10
+
+# Hold margins. Sign-off's extraction read up to 30 ps less hold than
+# the flow's after routing, and up to 180 ps less on the long wires into
+# the lanes and from the data ports, whose registers and the context
+# table keep wider margins. A wider common margin on the placed tree
+# padded the beam inputs past their setup window.
+set hold_margin           0.03
+set routed_hold_margin    0.05
+set lane_hold_margin      0.12
+set port_hold_margin      0.10
+set sram_hold_margin      0.10
+set capture_ports         {s_beam* reg_req reg_write reg_addr* reg_wdata* scan_in*}
+set table_clock_pins      {u_context_table.u_sram.u_macro/A_CLK}
+set port_buffer_cell      sg13g2_buf_4
+
+# ----------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------
+
+set antenna_cell          sg13g2_antennanp
+set antenna_margin        10
+set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extra_gds             [list [file join $build_dir xbc_lane final xbc_lane.gds]]
+
+# The register port pins lie under the table's east end, where only
+# TopMetal1 runs upright over the macro; the few gcell edges that global
+# routing leaves short there go to the detailed router
+set global_route_allow_congestion 1

@@ -11,12 +11,6 @@ synth = "build/xbc_top/synth/xbc_top.v"
 def   = "build/xbc_top/final/xbc_top.def"
 gds   = "build/xbc_top/final/xbc_top.gds"
 
-# Second bench of the top: every context, counters, mode switches, resets
-[[extra_bench]]
-top      = "xbc_extra_tb"
-files    = ["tb/xbc_model_pkg.sv", "tb/xbc_tb_stimulus_pkg.sv", "tb/xbc_tb_extra.sv"]
-plusargs = ["+test=contexts +seed=21", "+test=counters +seed=22", "+test=modes +seed=23", "+test=resets +seed=24"]
-
 # ----------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------
@@ -148,6 +142,11 @@ report = "build/signoff/xbc_lane/report.json"
 # Scan
 # ----------------------------------------------------------------------
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain crosses from the core tree to the register domain's branch, as the specification's scan section asks"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
@@ -168,6 +167,11 @@ reason = "asserted at the pin and released through synchronizers in clk_core and
 scheme = "synchroniser"
 from   = ["rst_reg_n"]
 reason = "asserted and released through two-stage synchronizers in clk_reg and in clk_core"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_resets.u_register.g_sync_assert.u_sync.q"]
+reason = "the clk_reg side's synchronized reset reaches the core half of the register crossing through its own two-stage synchronizer in clk_core, so that half enters reset only after the clk_reg side"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -203,6 +207,12 @@ scheme = "other"
 from   = ["u_register_port.request_address", "u_register_port.request_data"]
 to     = ["u_context_table.address_q", "u_context_table.write_data_q"]
 reason = "the table's address and write data flops load in every register slot and reach the macro only when the crossing, after the synchronized request, enables the access"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_register_port.request_address", "u_register_port.request_data"]
+to     = ["scan_out[24]", "scan_out[25]"]
+reason = "two scan chains end on the register port's flops; scan_out carries them only in shift, where test_mode puts both domains on clk_scan"
 
 [[crossing]]
 scheme = "qualified"

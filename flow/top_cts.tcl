@@ -1,0 +1,346 @@
+# ======================================================================
+# top_cts.tcl
+# Top clock tree, branch padding and timing repair
+# ======================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir top_scenes.tcl]
+set stage [stage_dir cts]
+
+set corners [setting corners {slow fast}]
+read_scene_views $corners
+read_db [file join $level_dir place $level.odb]
+set block [ord::get_db_block]
+set scenes [define_scenes $corners]
+source $rc_script
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Arrivals of the main mode at the slow corner, where the plan's budget holds
+set main_scene ${main_mode}_slow
+proc arrival {pin} {
+    return [scene_arrival $pin $::main_scene]
+}
+
+proc mean_arrival {pins} {
+    return [scene_mean_arrival $pins $::main_scene]
+}
+
+# A chain of cells in front of one load pin; returns the cells
+proc pad_pin {pin cell count stem} {
+    set made {}
+    for {set index 0} {$index < $count} {incr index} {
+        set inst [insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+            -buffer_name ${stem}_$index -net_name ${stem}_net_$index]
+        lappend made $inst
+        lappend ::padding_cells [get_full_name $inst]
+    }
+    return $made
+}
+set padding_cells {}
+
+# ----------------------------------------------------------------------
+# Clock cells at the SW corner
+# ----------------------------------------------------------------------
+
+# The placer pulled the test muxes toward the centre of their loads. They
+# go back beside the clock pins, where the plan puts the corner cells, and
+# stay there through the repairs.
+set core [$block getCoreArea]
+set corner_x [expr {[microns [$core xMin]] + $corner_cells_x}]
+set corner_y [expr {[microns [$core yMin]] + $corner_cells_y}]
+set corner_cells {}
+foreach inst [$block getInsts] {
+    if {[regexp -- $corner_cells_pattern [$inst getName]]} {
+        lappend corner_cells $inst
+        $inst setLocation [dbu $corner_x] [dbu $corner_y]
+    }
+}
+detailed_placement
+foreach inst $corner_cells {
+    $inst setPlacementStatus FIRM
+}
+set_dont_touch [get_cells [lmap inst $corner_cells {$inst getName}]]
+puts "cts: [llength $corner_cells] clock cells at the SW corner"
+
+# ----------------------------------------------------------------------
+# Port registers beside their pins
+# ----------------------------------------------------------------------
+
+# The placer left some output bank registers 1.6 mm from their pins.
+# Each register of the pattern that takes a data input or drives an
+# output goes beside its pin, as the plan's strip has them.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![regexp -- $port_register_pattern [string map {\\ {}} [$inst getName]]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        # Through the buffers that placement put on a long input net
+        for {set depth 0} {$depth < 4 && [llength [$net getBTerms]] == 0} {incr depth} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        # Through the buffers that placement put on a long output net
+        for {set depth 0} {$depth < 4 && [llength [$net getBTerms]] == 0} {incr depth} {
+            set next "NULL"
+            foreach load [$net getITerms] {
+                set master [[$load getInst] getMaster]
+                if {[$load isInputSignal] && [regexp {^sg13g2_buf_} [$master getName]]} {
+                    set next [[[$load getInst] findITerm X] getNet]
+                }
+            }
+            if {$next eq "NULL"} {
+                break
+            }
+            set net $next
+        }
+        if {[llength [$net getBTerms]] != 1} {
+            continue
+        }
+        set bterm [lindex [$net getBTerms] 0]
+        lassign [$bterm getFirstPinLocation] found x y
+        if {!$found} {
+            continue
+        }
+        set x [expr {max([$core xMin] + [dbu $port_register_inset], min([$core xMax] - [dbu $port_register_inset], $x))}]
+        set y [expr {max([$core yMin], min([$core yMax] - [dbu 10.0], $y))}]
+        $inst setLocation $x $y
+        incr moved
+        break
+    }
+}
+detailed_placement
+puts "cts: $moved port registers moved beside their pins"
+
+# ----------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------
+
+# Every port that switches meets a buffer first. Clock inputs and the
+# inputs under case analysis are left out here and buffered after the
+# tree, where their nets are known.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+detailed_placement
+
+# Port nets whose other end is not a buffer, after the tree
+proc unbuffered_ports {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set others {}
+        foreach iterm [$net getITerms] {
+            lappend others [[[$iterm getInst] getMaster] getName]
+        }
+        set buffered [expr {[llength $others] > 0}]
+        foreach master $others {
+            if {![regexp {^sg13g2_buf_} $master]} {
+                set buffered 0
+            }
+        }
+        if {!$buffered} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+
+# ----------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------
+
+# Trees on the source nets and on the two test mux outputs. Each is
+# balanced on its own: the mux's synchronizers are not balanced against
+# the core, and the register domain takes its own short branch.
+set core_mux_pin     [get_pins $core_mux_output]
+set register_mux_pin [get_pins $register_mux_output]
+set core_net         [get_nets -of_objects $core_mux_pin]
+set register_net     [get_nets -of_objects $register_mux_pin]
+set tree_nets [list [get_full_name $core_net] [get_full_name $register_net]]
+foreach port $source_clock_ports {
+    lappend tree_nets [get_full_name [get_nets -of_objects [get_ports $port]]]
+}
+
+set_max_fanout $max_fanout [current_design]
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $cts_buffers \
+    -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -max_slew $cts_max_slew \
+    -no_gate_clones
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Clock and case-analysis ports get their buffer now, kept through the
+# repairs
+set port_buffers {}
+foreach net [unbuffered_ports] {
+    set inst [insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] \
+        -buffer_name port_buffer -net_name port_buffer_net]
+    lappend port_buffers [get_full_name $inst]
+}
+if {[llength $port_buffers]} {
+    set_dont_touch [get_cells $port_buffers]
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "cts: [llength $port_buffers] ports buffered after the tree"
+
+# ----------------------------------------------------------------------
+# Lane branches against the top's own registers
+# ----------------------------------------------------------------------
+
+# The tree builder does not see a lane's own latency unless its view
+# carries one. A lane's registers sit that latency behind its clock pin,
+# so each lane pin is compared with the top's registers on that basis.
+set lane_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $lane_master} {
+        lappend lane_pins [get_pins [$inst getName]/$lane_clock_pin]
+    }
+}
+set view_path [string map [list @MODE@ $main_mode] [lindex [dict get $extra_libs slow] 0]]
+set view_latency [lane_view_latency $view_path $lane_pin_slew]
+if {$view_latency > 0.05} {
+    set lane_inside $view_latency
+    set latency_source "lane view"
+} else {
+    set lane_inside $lane_latency_fallback
+    set latency_source "plan, the lane view carries none"
+}
+set figures [dict create lane_latency_ns [format %.3f $lane_inside] lane_latency_source $latency_source]
+
+set top_registers [registers_behind $core_mux_pin]
+set top_mean [mean_arrival $top_registers]
+dict set figures top_registers [llength $top_registers]
+dict set figures top_mean_before_ns [format %.3f $top_mean]
+foreach pin $lane_pins {
+    set name [get_full_name $pin]
+    set lane_at [expr {[arrival $pin] + $lane_inside}]
+    dict set figures lane_at_[string map {/ _} $name]_ns [format %.3f $lane_at]
+    puts [format "cts: %s latency %.3f, its registers at %.3f, top registers at %.3f" \
+        $name [arrival $pin] $lane_at $top_mean]
+
+    # A lane that comes early is padded in front of its pin
+    set step 0
+    while {$top_mean - $lane_at > $lane_pad_tolerance && $step < 16} {
+        pad_pin $pin $lane_pad_cell 1 lane_pad_[incr step]_[string map {/ _ . _} $name]
+        estimate_parasitics -placement
+        set lane_at [expr {[arrival $pin] + $lane_inside}]
+    }
+    if {$step} {
+        puts [format "cts: %s padded by %d cells to %.3f" $name $step $lane_at]
+    }
+}
+
+# A lane later than the top's registers would need the whole top tree
+# later; its lead is only recorded
+set latest_lane -1e9
+foreach pin $lane_pins {
+    set latest_lane [expr {max($latest_lane, [arrival $pin] + $lane_inside)}]
+}
+set top_late [expr {$latest_lane - $top_mean}]
+dict set figures top_pad_needed_ns [format %.3f $top_late]
+
+# ----------------------------------------------------------------------
+# Register domain in scan shift
+# ----------------------------------------------------------------------
+
+# In shift clk_scan reaches the register domain through its own short
+# branch, so delay cells in front of that mux's scan input bring those
+# registers into the core window. The functional clk_reg path stays short.
+set register_registers [registers_behind $register_mux_pin]
+set_mode scan_shift
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_scan_pin [get_pins $register_mux_scan_input]
+set shortfall [expr {[scene_mean_arrival $top_registers scan_shift_slow] - [scene_mean_arrival $register_registers scan_shift_slow]}]
+dict set figures register_scan_shortfall_ns [format %.3f $shortfall]
+set corner_names_list [lmap inst $corner_cells {$inst getName}]
+unset_dont_touch [get_cells $corner_names_list]
+set step 0
+while {$shortfall > $scan_pad_tolerance && $step < 40} {
+    pad_pin $register_scan_pin $scan_pad_cell 1 scan_register_pad_[incr step]
+    estimate_parasitics -placement
+    set shortfall [expr {[scene_mean_arrival $top_registers scan_shift_slow] - [scene_mean_arrival $register_registers scan_shift_slow]}]
+}
+dict set figures register_scan_pad_cells $step
+dict set figures register_scan_left_ns [format %.3f $shortfall]
+puts [format "cts: register scan branch padded by %d cells, %.3f ns short of the core" $step $shortfall]
+set_mode $main_mode
+set_dont_touch [get_cells $corner_names_list]
+
+# ----------------------------------------------------------------------
+# Repair against the built tree
+# ----------------------------------------------------------------------
+
+# The padding stays through the repairs
+if {[llength $padding_cells]} {
+    set_dont_touch [get_cells $padding_cells]
+}
+dict set figures padding_cells [llength $padding_cells]
+dict set figures late_port_buffers [llength $port_buffers]
+
+# Port budgets count from the pin, so every mode's constraints are read
+# again with the insertion in place
+set ::clock_tree_built 1
+reread_modes
+estimate_parasitics -placement
+dict set figures tree [scene_summary "cts: tree" $scenes]
+
+# The lanes' scan outputs cannot meet their functional-mode budget from
+# here, so the repair closes every end within reach rather than stop at
+# the worst. Port buffers stay.
+set_opt_config -close_reachable 1 -keep_port_buffers 1
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# Hold in every scene at once, shift paths included. The inputs' 0 ns
+# minimum puts delay cells in front of every capture register, beside
+# the pins. The context table's inputs and the lanes' inputs, whose long
+# wires extract apart most between the flow and sign-off, keep wider
+# margins.
+set_pin_hold_margins $hold_margin
+repair_timing -hold -hold_margin $hold_margin
+dict set figures repaired [scene_summary "cts: repaired" $scenes]
+
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+dict set figures legal [scene_summary "cts: legal" $scenes]
+
+# ----------------------------------------------------------------------
+# Checkpoint and reports
+# ----------------------------------------------------------------------
+
+write_db [file join $stage $level.odb]
+write_def [file join $stage $level.def]
+write_verilog [file join $stage $level.v]
+
+foreach scene $scenes {
+    dict set figures wns_${scene}_ns [format %.3f [sta::worst_slack -max -scene $scene]]
+    dict set figures hold_wns_${scene}_ns [format %.3f [sta::worst_slack -min -scene $scene]]
+}
+lassign [cell_areas] cell_area macro_area
+dict set figures cell_area_um2 [format %.1f $cell_area]
+dict set figures instances [llength [$block getInsts]]
+write_metrics [file join $stage cts.metrics] $figures
+dict for {key value} $figures {
+    puts [format "cts: %-32s %s" $key $value]
+}
+
+report_sessions cts $corners
+draw_picture [file join $stage $level.def] [file join $stage $level.png]
