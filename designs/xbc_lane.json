@@ -66,9 +66,10 @@
       "+test=clear +seed=5",
       "+test=errors +seed=6",
       "+test=resets +seed=7",
-      "+test=resets +seed=8",
-      "+test=errors +seed=9",
-      "+test=clear +seed=10"
+      "+test=contexts +seed=21",
+      "+test=counters +seed=22",
+      "+test=modes +seed=23",
+      "+test=loaded_resets +seed=24"
     ],
     "instance": "dut.u_lane0"
   },

@@ -43,7 +43,10 @@ module xbc_tb;
   logic clk_nb;
   logic clk_reg;
   logic clk_scan;
-  bit   hold_wb = 0;
+  bit   stop_wb = 0;
+  bit   stop_nb = 0;
+  bit   stop_level_wb = 0;
+  bit   stop_level_nb = 0;
 
   logic        rst_core_n;
   logic        rst_reg_n;
@@ -120,13 +123,14 @@ module xbc_tb;
   real offset_nb = 0.0;
   real offset_reg = 0.0;
 
+  // a stopped source rests at its stop level
   initial begin
     clk_wb = 0;
     wait (period_wb > 0.0);
     #(offset_wb);
     forever begin
       #(period_wb / 2.0);
-      if (!hold_wb || clk_wb)
+      if (!stop_wb || clk_wb != stop_level_wb)
         clk_wb = !clk_wb;
     end
   end
@@ -135,7 +139,11 @@ module xbc_tb;
     clk_nb = 0;
     wait (period_nb > 0.0);
     #(offset_nb);
-    forever #(period_nb / 2.0) clk_nb = !clk_nb;
+    forever begin
+      #(period_nb / 2.0);
+      if (!stop_nb || clk_nb != stop_level_nb)
+        clk_nb = !clk_nb;
+    end
   end
 
   initial begin
@@ -227,11 +235,19 @@ module xbc_tb;
   // Beam drive, one slot of 8 source cycles at a time
   // ====================================================================
 
-  task automatic wait_drive_edge();
+  // the engine follows the selected source, also across a switch with the old one stopped
+  event drive_edge;
+
+  always @(posedge clk_wb)
     if (source == 0)
-      @(posedge clk_wb);
-    else
-      @(posedge clk_nb);
+      -> drive_edge;
+
+  always @(posedge clk_nb)
+    if (source == 1)
+      -> drive_edge;
+
+  task automatic wait_drive_edge();
+    @(drive_edge);
     #1;
   endtask
 
@@ -778,6 +794,29 @@ module xbc_tb;
     end
   endtask
 
+  // every word of the table against the bench's copy
+  task automatic check_table();
+    for (int w = 0; w < 256; w++)
+      read_register(16'h0100 + 16'(w));
+  endtask
+
+  // parameters and initial frequency of all 32 contexts of every lane
+  task automatic setup_all_contexts();
+    for (int c = 0; c < CONTEXTS; c++)
+      scene.add_context(c, c % 2, 0.00004 * ((c % 9) - 4), 0.08);
+    for (int l = 0; l < LANES; l++) begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        int frequency;
+        frequency = rng.range(40, 900);
+        if (rng.below(2))
+          frequency = -frequency;
+        setup_context(l, c, param_word(2 + rng.below(4), 4 + rng.below(4), 8 + rng.below(5),
+                                       (c + l) % 3 != 0, c % 13 == 7), frequency);
+      end
+      enable_lane(l, 32'hFFFF_FFFF);
+    end
+  endtask
+
   // residual and lock of one context from the delivered soft outputs
   task automatic check_convergence(int lane, int context_id, real limit);
     int  count;
@@ -1036,7 +1075,8 @@ module xbc_tb;
     wait_idle();
 
     // crossing with the core clock stopped: time-out, then busy until the late answer
-    hold_wb = 1;
+    stop_level_wb = 0;
+    stop_wb       = 1;
     #200;
     reg_transfer(0, 16'h0020, 0, result, value, cycles, 0);
     if (result != RESULT_ERROR || cycles < 32 || cycles > 35)
@@ -1046,7 +1086,7 @@ module xbc_tb;
       bench_error($sformatf("busy crossing: result %0d in cycle %0d, expected reg_err in cycle 2", result, cycles));
     read_register(16'h0000);
     read_register(16'h0001);
-    hold_wb = 0;
+    stop_wb = 0;
     repeat (4) @(posedge clk_reg);
     for (int attempt = 0; attempt < 4; attempt++) begin
       reg_transfer(0, 16'h0022, 0, result, value, cycles, 0);
@@ -1289,9 +1329,9 @@ module xbc_tb;
     standard_layout();
     standard_contexts(4, 0.0003);
 
-    // a crossing transfer lasts about 7 cycles: every reset kind meets each of them
-    for (int episode = 0; episode < 21; episode++) begin
-      if (episode >= 12 && top.mode == 0)
+    // a crossing transfer lasts about 7 cycles: every reset kind meets each of them in both modes
+    for (int episode = 0; episode < 42; episode++) begin
+      if (episode >= 21 && top.mode == 0)
         switch_mode(1);
       reset_episode(episode % 3, 1 + (episode / 3 + seed) % 7);
     end
@@ -1299,6 +1339,249 @@ module xbc_tb;
     set_group(0, 1, 0, 4);
     schedule(60);
     wait_idle();
+  endtask
+
+  // all 32 contexts of every lane, QPSK and 8PSK, with frequency offsets
+  task automatic test_contexts();
+    int first  [LANES];
+    int second [LANES];
+    int delays [BEAMS];
+    first  = '{4, 0, 1, 2};
+    second = '{1, 2, 3, 5};
+    delays = '{0, 2, 1, 0, 3, 1};
+    configure(first, second, delays);
+    setup_all_contexts();
+    plain_traffic();
+
+    // in turn, then in random order so that one context meets itself within the loop
+    set_group(0, 0, 0, CONTEXTS);
+    schedule(CONTEXTS * 10);
+    set_group(0, 1, 0, CONTEXTS);
+    schedule(900);
+    wait_slots(CONTEXTS * 10 + 40);
+
+    // live parameter changes and clears
+    for (int j = 0; j < 6; j++) begin
+      int lane;
+      int context_id;
+      lane       = rng.below(LANES);
+      context_id = rng.below(CONTEXTS);
+      write_register(16'h0100 + 16'(32 * lane + context_id),
+                     param_word(2 + rng.below(4), 4 + rng.below(4), 8 + rng.below(5), rng.below(2), 0));
+      write_register(16'h0180 + 16'(32 * lane + context_id), 32'(rng.range(-500, 500)) & 32'hFFFF);
+      write_register(16'h0028, {22'd0, 2'(lane), 3'd0, 5'(context_id)});
+    end
+
+    // table read back while the lookups run
+    check_table();
+    wait_idle();
+
+    // neighbors of another context, counted as mismatches
+    group_of_beam = '{0, 0, 1, 1, 0, 1};
+    set_group(0, 1, 0, CONTEXTS);
+    set_group(1, 1, 0, CONTEXTS);
+    schedule(300);
+    wait_idle();
+    check_counters_zero();
+
+    // a different half of the contexts disabled on each lane
+    plain_traffic();
+    for (int l = 0; l < LANES; l++)
+      enable_lane(l, 32'(rng.next()));
+    set_group(0, 0, 0, CONTEXTS);
+    schedule(CONTEXTS * 6);
+    wait_idle();
+    check_counters_zero();
+    check_table();
+  endtask
+
+  // a counter cleared by a write, then counting with no transfer before it is read
+  task automatic test_counters();
+    standard_layout();
+    standard_contexts(6, 0.0003);
+    enable_lane(1, 32'h1F);
+    enable_lane(3, 32'h37);
+    plain_traffic();
+    set_group(0, 1, 0, 6);
+    overrun_rate  = 0.08;
+    mismatch_rate = 0.08;
+    schedule(120);
+    wait_idle();
+    check_counters_zero();
+
+    for (int episode = 0; episode < 9; episode++) begin
+      int index;
+      case (episode % 3)
+        0 : begin
+          index = rng.below(BEAMS);
+          write_register(16'h0030 + 16'(index), 32'(rng.next()));
+        end
+        1 : begin
+          index = (rng.below(2) == 0) ? 1 : 3;
+          write_register(16'h0038 + 16'(index), 32'(rng.next()));
+        end
+        default : begin
+          index = rng.below(LANES);
+          write_register(16'h003C + 16'(index), 32'(rng.next()));
+        end
+      endcase
+      schedule(60 + rng.below(60));
+      wait_idle();
+      case (episode % 3)
+        0       : read_register(16'h0030 + 16'(index));
+        1       : read_register(16'h0038 + 16'(index));
+        default : read_register(16'h003C + 16'(index));
+      endcase
+      check_counters_zero();
+    end
+
+    // every counter cleared, traffic without faults counts nothing
+    for (int b = 0; b < BEAMS; b++)
+      write_register(16'h0030 + 16'(b), 0);
+    for (int l = 0; l < LANES; l++) begin
+      write_register(16'h0038 + 16'(l), 0);
+      write_register(16'h003C + 16'(l), 0);
+      enable_lane(l, 32'h3F);
+    end
+    plain_traffic();
+    set_group(0, 1, 0, 6);
+    schedule(100);
+    wait_idle();
+    check_counters_zero();
+  endtask
+
+  // old source stopped at a level, then restarted in the middle of traffic
+  task automatic restart_source(int old_source, int delay_slots);
+    wait_slots(delay_slots);
+    if (old_source == 0)
+      stop_wb = 0;
+    else
+      stop_nb = 0;
+  endtask
+
+  task automatic mode_episode(int mode, bit stopped, bit level);
+    int    old_source;
+    string how;
+    old_source = 1 - mode;
+    wait_idle();
+    if (!stopped)
+      how = "running";
+    else if (level)
+      how = "stopped high";
+    else
+      how = "stopped low";
+    $display("mode switch to %0d, old source %s", mode, how);
+    if (stopped) begin
+      if (old_source == 0) begin
+        stop_level_wb = level;
+        stop_wb       = 1;
+        wait (clk_wb === level);
+      end
+      else begin
+        stop_level_nb = level;
+        stop_nb       = 1;
+        wait (clk_nb === level);
+      end
+      #(110 + rng.below(200));
+    end
+    write_register(16'h0001, mode);
+    #1000;
+    source = mode;
+    forget_output_spacing();
+    aligned_next = slot_now;
+
+    // core registers on the new clock
+    read_register(16'h0001);
+    for (int l = 0; l < LANES; l++) begin
+      read_register(16'h0020 + 16'(l));
+      read_register(16'h0024 + 16'(l));
+    end
+    read_register(16'h0100 + 16'(rng.below(256)));
+
+    // traffic on the new clock, the old one back in the middle of it
+    plain_traffic();
+    set_group(0, 1, 0, 6);
+    schedule(160);
+    if (stopped)
+      restart_source(old_source, 40 + rng.below(60));
+    wait_idle();
+    check_counters_zero();
+  endtask
+
+  task automatic test_modes();
+    standard_layout();
+    standard_contexts(6, 0.0003);
+    plain_traffic();
+    set_group(0, 1, 0, 6);
+    schedule(100);
+    wait_idle();
+
+    mode_episode(1, 1, 0);
+    mode_episode(0, 1, 1);
+    mode_episode(1, 1, 1);
+    mode_episode(0, 1, 0);
+    mode_episode(1, 0, 0);
+    mode_episode(0, 0, 0);
+  endtask
+
+  // resets from a state reached by traffic on all 32 contexts
+  task automatic test_loaded_resets();
+    standard_layout();
+    setup_all_contexts();
+
+    for (int episode = 0; episode < 10; episode++) begin
+      bit    core;
+      bit    register_domain;
+      int    remaining;
+      real   length;
+      string which;
+      core            = (episode % 5 != 4);
+      register_domain = (episode % 5 == 2) || (episode % 5 == 4);
+      if (episode == 5 && top.mode == 0)
+        switch_mode(1);
+      plain_traffic();
+      set_group(0, 1, 0, CONTEXTS);
+      schedule(90 + rng.below(60));
+
+      // the last samples fall inside the reset, none in its release
+      remaining = 1 + rng.below(2);
+      while (drive_map.size() > remaining)
+        @(posedge clk_reg);
+      repeat (rng.below(8))
+        wait_drive_edge();
+      length = 200.0 + rng.below(120);
+      if (core && register_domain)
+        which = "rst_core_n and rst_reg_n";
+      else if (core)
+        which = "rst_core_n";
+      else
+        which = "rst_reg_n";
+      $display("reset episode %0d: %s, %0.0f ns, mode %0d", episode, which, length, top.mode);
+      reset_pulse(core, register_domain, length);
+      #1000;
+      if (!core) begin
+        wait_idle();
+        continue;
+      end
+
+      // core registers back at their reset values, the table kept
+      read_register(16'h0020 + 16'(rng.below(LANES)));
+      read_register(16'h0024 + 16'(rng.below(LANES)));
+      read_register(16'h0010 + 16'(rng.below(BEAMS)));
+      check_counters_zero();
+      read_register(16'h0100 + 16'(rng.below(256)));
+      standard_layout();
+      for (int l = 0; l < LANES; l++)
+        enable_lane(l, 32'hFFFF_FFFF);
+      if (episode % 3 == 0)
+        write_register(16'h0028, {22'd0, 2'(rng.below(LANES)), 3'd0, 5'(rng.below(CONTEXTS))});
+    end
+    plain_traffic();
+    set_group(0, 0, 0, CONTEXTS);
+    schedule(CONTEXTS * 5);
+    wait_idle();
+    check_counters_zero();
+    check_table();
   endtask
 
   // ====================================================================
@@ -1375,9 +1658,13 @@ module xbc_tb;
       beam_id[b]    = 0;
     end
     case (test_name)
-      "registers" : limit_us = 1500.0;
-      "resets"    : limit_us = 2500.0;
-      default     : limit_us = 800.0;
+      "registers"     : limit_us = 1500.0;
+      "resets"        : limit_us = 3000.0;
+      "contexts"      : limit_us = 3000.0;
+      "counters"      : limit_us = 3000.0;
+      "modes"         : limit_us = 3000.0;
+      "loaded_resets" : limit_us = 3000.0;
+      default         : limit_us = 800.0;
     endcase
 
     #400;
@@ -1390,14 +1677,18 @@ module xbc_tb;
     register_armed = 1;
 
     case (test_name)
-      "workload"    : test_workload();
-      "func_n"      : test_func_n();
-      "convergence" : test_convergence();
-      "registers"   : test_registers();
-      "clear"       : test_clear();
-      "errors"      : test_errors();
-      "resets"      : test_resets();
-      default       : bench_error($sformatf("unknown test %s", test_name));
+      "workload"      : test_workload();
+      "func_n"        : test_func_n();
+      "convergence"   : test_convergence();
+      "registers"     : test_registers();
+      "clear"         : test_clear();
+      "errors"        : test_errors();
+      "resets"        : test_resets();
+      "contexts"      : test_contexts();
+      "counters"      : test_counters();
+      "modes"         : test_modes();
+      "loaded_resets" : test_loaded_resets();
+      default         : bench_error($sformatf("unknown test %s", test_name));
     endcase
 
     lane_errors = 0;
