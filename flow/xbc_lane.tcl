@@ -20,7 +20,7 @@ set extra_libs            {slow {} typ {} fast {}}
 # Outline
 set core_utilization      0.52
 set core_margin           {7.56 7.56 7.68 7.68}
-set strip_height_plan     136.08
+set strip_height_plan     200.34
 
 # Macro roles, matched against instance names
 set macro_roles {
