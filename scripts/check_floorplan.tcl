@@ -32,10 +32,36 @@ read_def $def
 set block [ord::get_db_block]
 set metrics [read_metrics $metrics_file]
 set failures 0
+set open_items 0
+
+# Misses listed in signoff/pending under LEVEL_floorplan_ITEM stay open
+# without failing the check, as for the sign-off command; a listed item
+# that passes fails, so that its row is removed.
+set pending_file [file join $project_dir signoff pending]
+set pending_keys {}
+if {[file exists $pending_file]} {
+    set handle [open $pending_file]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^(\S+)} $line -> key]} {
+            lappend pending_keys $key
+        }
+    }
+    close $handle
+}
 
 proc verdict {pass name detail} {
-    puts [format "%s %-28s %s" [expr {$pass ? "PASS" : "FAIL"}] $name $detail]
-    if {!$pass} {
+    set key ${::level}_floorplan_$name
+    set listed [expr {$key in $::pending_keys}]
+    if {$pass && $listed} {
+        puts [format "FAIL %-28s %s (passes, but %s is still listed)" $name $detail $key]
+        incr ::failures
+    } elseif {$pass} {
+        puts [format "PASS %-28s %s" $name $detail]
+    } elseif {$listed} {
+        puts [format "OPEN %-28s %s (listed as %s)" $name $detail $key]
+        incr ::open_items
+    } else {
+        puts [format "FAIL %-28s %s" $name $detail]
         incr ::failures
     }
 }
@@ -58,10 +84,12 @@ foreach inst [$block getInsts] {
 
 # The strip may stand at its least height, table and two rows each side,
 # and then runs below its target
+# The specification's starting utilization: 52% in a lane, 54% in the strip
+set target_utilization [expr {$level eq "xbc_top" ? 0.54 : 0.52}]
 set start [dict get $metrics start_utilization]
 set at_least [expr {$level eq "xbc_top" && [dict get $metrics strip_height_um] < [dict get $metrics strip_least_um] + $row_height}]
-verdict [expr {abs($start - $core_utilization) <= 0.01 || ($at_least && $start < $core_utilization)}] utilization \
-    "start $start, target $core_utilization[expr {$at_least ? ", strip at its least height" : ""}]"
+verdict [expr {abs($start - $target_utilization) <= 0.01 || ($at_least && $start < $target_utilization)}] utilization \
+    "start $start, target $target_utilization[expr {$at_least ? ", strip at its least height" : ""}]"
 verdict [expr {abs([dict get $metrics die_width_um] - [microns [$die dx]]) < 0.01
                && abs([dict get $metrics die_height_um] - [microns [$die dy]]) < 0.01}] outline \
     "die [um [$die dx]] x [um [$die dy]] um as planned"
@@ -451,5 +479,11 @@ while {[gets $channel line] >= 0} {
 close $channel
 verdict [expr {$high_wires == 0}] wire_layers "$high_wires wire shapes above $max_routing_layer"
 
-puts [expr {$failures == 0 ? "check_floorplan: $level PASS" : "check_floorplan: $level FAIL ($failures)"}]
+if {$failures > 0} {
+    puts "check_floorplan: $level FAIL ($failures)"
+} elseif {$open_items > 0} {
+    puts "check_floorplan: $level OPEN ($open_items listed in signoff/pending)"
+} else {
+    puts "check_floorplan: $level PASS"
+}
 exit [expr {$failures == 0 ? 0 : 1}]
