@@ -42,8 +42,9 @@ run to completion and is listed in the README's open items.
      - serious
      - Read-modify-write of the context's flops at the lookup, corrections
        added when the error is ready, visible two slots later.
-     - bench run ``converge``: one carrier filling a lane with a frequency
-       offset, then interleaved carriers, bit-exact against the model.
+     - bench run ``convergence``: one carrier filling a lane with a frequency
+       offset, then interleaved carriers, bit-exact against the model;
+       run ``contexts`` with all 32 contexts of every lane.
    * - R3
      - Clears had no write slot, in-flight write-backs restored old taps, and
        the table and macros are undefined at power-up.
@@ -59,8 +60,8 @@ run to completion and is listed in the README's open items.
      - serious
      - Tap 0 from the input register; the new sample is written in its own
        slot, in a cycle with no read of that word.
-     - bench run ``converge`` bit-exact; the assertion in the two-port macro
-       wrapper that no address is read and written in one cycle.
+     - bench run ``convergence`` bit-exact; the assertion in the two-port
+       macro wrapper that no address is read and written in one cycle.
    * - R5
      - ``rst_reg_n`` alone reset MODE and moved ``clk_core``, and left a
        stale acknowledge in the crossing.
@@ -77,7 +78,7 @@ run to completion and is listed in the README's open items.
      - Toggle flops watched across the mux detect a stopped source; the
        request is the ``clk_reg`` edge that writes MODE.
      - mode-switch simulation, both directions, old source running, stopped
-       high and stopped low.
+       high and stopped low (81 cases pass); bench run ``modes``.
    * - R7
      - ``rst_core_n`` cleared the gating flop directly and cut a
        ``clk_core`` pulse short.
@@ -90,7 +91,8 @@ run to completion and is listed in the README's open items.
      - The strip was over its utilization at 135 um.
      - serious
      - The strip is sized from area, the lanes reshaped to keep 2:1.
-     - the floorplan check on the placed top, in CI.
+     - the floorplan check on the placed top, in CI. The strip is 196.56 um
+       and starts at 36%, a miss listed with its cause.
    * - R9
      - The lane estimate was below the plan's own storage of about 6,800
        flops.
@@ -104,14 +106,17 @@ run to completion and is listed in the README's open items.
      - serious
      - The register domain's branch is padded on the scan input of its test
        mux.
-     - insertion and skew script per mode (open until the trees are built).
+     - ``make clock-report`` on the routed top: in ``scan_shift`` the
+       register domain lies at 2.82 to 3.04 ns, inside the core's 2.69 to
+       3.04 ns window.
    * - R11
      - The mux and root budget was 0.5 ns, not 1.1 ns, and the sum was
        wrong.
      - minor
      - Budget re-derived: 1.1 + 1.3 + 1.3, at most 3.7 ns.
-     - insertion script and flat output timing (open until the trees are
-       built).
+     - ``make clock-report``: 3.17 to 3.53 ns of insertion at the slow
+       corner, skew 0.35 ns; ``make flat-timing``: beam outputs +0.505 ns
+       in ``func_w``.
    * - R12
      - Drops during ``rst_core_n`` cannot be counted.
      - minor
@@ -124,24 +129,25 @@ run to completion and is listed in the README's open items.
      - serious
      - A symbol-phase bit per context, zero at the clear; updates and the
        timing error only on symbol samples.
-     - bench runs ``converge`` and ``workload``, bit-exact against the model
-       that holds the same rule.
+     - bench runs ``convergence`` and ``workload``, bit-exact against the
+       model that holds the same rule.
    * - R14
      - An asynchronous ``rst_reg_n`` cleared the crossing's core half inside
        a table write's setup window and could corrupt a live word or MODE.
      - serious
      - Assertion and release of ``rst_reg_n`` synchronized in every domain
        it resets; the minimum length covers the extra cycles.
-     - bench run ``resets``: ``rst_reg_n`` at every cycle of an open table
-       write, then the table and outputs checked.
+     - bench runs ``resets`` and ``loaded_resets``: ``rst_reg_n`` at every
+       cycle of an open transfer in both modes, then the table and outputs
+       checked.
    * - R15
      - A register access abandoned on a stopped clock could answer the next
        access with its data.
      - serious
      - After a time-out the crossing keeps its payload and answers
        ``reg_err`` until the late acknowledge is discarded.
-     - bench run ``errors``: access with ``clk_core`` stopped, then the
-       following accesses.
+     - bench run ``registers``: an access with ``clk_core`` stopped ends
+       with ``reg_err`` after 32 cycles, then busy errors, then recovery.
    * - R16
      - The alignment buffers had no rule for a missing sample or a silent
        beam, which could stall every lane or misalign one beam for good.
@@ -155,5 +161,5 @@ run to completion and is listed in the README's open items.
      - serious
      - The own sample is delayed by 3 samples of its context in the delay
        lines' spare bits; a burst is flushed by 3 trailing samples.
-     - bench runs ``converge`` and ``workload`` bit-exact, with leakage from
-       past and future neighbor samples.
+     - bench runs ``convergence`` and ``workload`` bit-exact, with leakage
+       from past and future neighbor samples.

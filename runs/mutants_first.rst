@@ -44,6 +44,28 @@ port with ``in_valid`` low. ``last_real`` loaded in every cycle changes the
 timing history only in the first slot after a reset, where nothing reads it.
 Lane 3's ``token_address`` without a reset lets a stale token run for about
 20 cycles after a core reset, while re-enabling a context takes about 50.
-No port shows the last one; a lane-level bench could. At a release only the
-main bench counts, so the second bench's runs still have to move into it,
-which the limit of 12 runs does not allow as they stand.
+No port shows the last one; a lane-level bench could.
+
+Merged bench
+============
+
+At a release only the main bench counts, so the second bench's four tests
+were merged into it (commit ``3e0cf4f``). Two duplicate-seed runs that
+reached nothing the others missed were dropped, and the resets test now
+loops every reset kind over all 7 transfer phases in both modes, which the
+two seeds had reached only in part. The figures are given in the following
+table.
+
+============ ================= =================
+Draw         ``xbc_top``       ``xbc_lane``
+============ ================= =================
+all          29 of 30          26 of 30
+control      18 of 20          18 of 20
+============ ================= =================
+
+The lane's survivors are a never-reset token and carrier frequency of an
+unused context, a combiner bit seen only in negative saturation of the
+cancelled imaginary sample, two rotator bits and one output-stage enable.
+Coverage of the top reached 99.4% of lines and 99.3% of branches. The two
+uncovered lines are the counters' saturation at 0xFFFF, about 4 ms of
+overruns, and the default item of the crossing's state machine.
