@@ -302,7 +302,42 @@ dict set figures tree [scene_summary "cts: tree" $scenes]
 # here, so the repair closes every end within reach rather than stop at
 # the worst. Port buffers stay.
 set_opt_config -close_reachable 1 -keep_port_buffers 1
-repair_design
+
+# Registers without a reset tie their reset pin high. Merged ties, and
+# buffers that earlier repairs put behind them, strung one net over many
+# such pins past the slew limit, so the buffers go and each pin gets a
+# tie cell of its own. The list is never empty when the command runs,
+# since an empty one would take out every buffer.
+set tie_buffers {}
+set nets {}
+foreach inst [$block getInsts] {
+    if {[regexp {^sg13g2_tie} [[$inst getMaster] getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+    }
+}
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+            lappend tie_buffers [$inst getName]
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL"} {
+                lappend nets $output
+            }
+        }
+    }
+}
+if {[llength $tie_buffers]} {
+    remove_buffers {*}[get_cells $tie_buffers]
+}
+dict set figures tie_buffers_removed [llength $tie_buffers]
+repair_tie_fanout -separation $tie_separation
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 
 # Hold in every scene at once, shift paths included. The inputs' 0 ns

@@ -108,7 +108,7 @@ dict set figures global_route [scene_summary "route: global route" $scenes]
 # setup once extracted.
 global_route -start_incremental
 set_opt_config -close_reachable 1 -keep_port_buffers 1
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
@@ -137,24 +137,19 @@ detailed_route -output_drc $violations -bottom_routing_layer $min_routing_layer 
 dict set figures antennas [check_antennas -report_file [file join $stage antenna.rpt]]
 dict set figures router_violations [detailed_route -check_only -output_drc $violations]
 
-# Extracted timing, repaired in every scene where routing lost it
+# Extracted timing, repaired in every scene. The repair runs every
+# time, since the wider margins at the lanes and the port registers do
+# not show in the worst slacks.
 set_extraction_rules_file $rcx_rules
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 dict set figures detailed_route [scene_summary "route: detailed route" $scenes]
-set worst_setup 1e9
-set worst_hold 1e9
-foreach scene $scenes {
-    set worst_setup [expr {min($worst_setup, [sta::worst_slack -max -scene $scene])}]
-    set worst_hold [expr {min($worst_hold, [sta::worst_slack -min -scene $scene])}]
-}
-if {$worst_hold < $routed_hold_margin || $worst_setup < 0} {
-    set_pin_hold_margins $routed_hold_margin
-    repair_routed_timing -setup_margin $setup_margin -hold_margin $routed_hold_margin \
-        -extract_args [list -ext_model_file $rcx_rules]
-    dict set figures antennas [check_antennas -report_file [file join $stage antenna.rpt]]
-    dict set figures router_violations [detailed_route -check_only -output_drc $violations]
-    dict set figures detailed_route_repaired [scene_summary "route: detailed route, repaired" $scenes]
-}
+set_pin_hold_margins $routed_hold_margin
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
+    -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin] \
+    -extract_args [list -ext_model_file $rcx_rules]
+dict set figures antennas [check_antennas -report_file [file join $stage antenna.rpt]]
+dict set figures router_violations [detailed_route -check_only -output_drc $violations]
+dict set figures detailed_route_repaired [scene_summary "route: detailed route, repaired" $scenes]
 
 # ----------------------------------------------------------------------
 # Checkpoint and reports

@@ -133,22 +133,30 @@ set lane_pad_tolerance    0.10
 set scan_pad_cell         sg13g2_dlygate4sd1_1
 set scan_pad_tolerance    0.15
 
-# Setup margin for what sign-off's extraction adds over the flow's
+# Margins for what sign-off's extraction adds over the flow's: 12% more
+# capacitance at the slow corner. On the routed design it cost a long
+# crossing path 0.54 ns and took reset nets 20% over their slew limit,
+# so the repairs keep half of each slew limit and a fifth of each load
+# limit in hand.
 set setup_margin          0.10
+set routed_setup_margin   0.40
+set slew_margin           50
+set cap_margin            20
 
 # Hold margins. Sign-off's extraction read up to 30 ps less hold than
 # the flow's after routing, and up to 180 ps less on the long wires into
-# the lanes and from the data ports, whose registers and the context
-# table keep wider margins. A wider common margin on the placed tree
+# the lanes (the scan inputs run 3.7 mm to lane 3) and from the data
+# ports, whose registers and the context table keep wider margins. A wider common margin on the placed tree
 # padded the beam inputs past their setup window.
 set hold_margin           0.03
 set routed_hold_margin    0.05
-set lane_hold_margin      0.12
-set port_hold_margin      0.10
+set lane_hold_margin      0.25
+set port_hold_margin      0.20
 set sram_hold_margin      0.10
 set capture_ports         {s_beam* reg_req reg_write reg_addr* reg_wdata* scan_in*}
 set table_clock_pins      {u_context_table.u_sram.u_macro/A_CLK}
 set port_buffer_cell      sg13g2_buf_4
+set tie_separation        1.0
 
 # ----------------------------------------------------------------------
 # Routing and finish
