@@ -99,6 +99,10 @@ set_timing_derate -late  1.05
 # Port environment
 # ----------------------------------------------------------------------
 
+# Ports that the locked limits do not time against the pin count from
+# the registers' mean clock arrival
+source /opt/signoff/sdc.tcl
+
 set beam_inputs      [get_ports {s_beam*}]
 set beam_outputs     [get_ports {m_beam*}]
 set register_inputs  [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
@@ -129,12 +133,13 @@ if {!$top_shift} {
     set_output_delay -clock clk_reg -min 0.0  $register_outputs
 } else {
     # In shift both domains run on clk_scan, and the functional ports
-    # get 40% of its period each way
-    set shift_budget [expr {0.4 * $core_period}]
-    set_input_delay  -clock clk_scan -max $shift_budget [concat $beam_inputs $register_inputs]
-    set_input_delay  -clock clk_scan -min 0.0           [concat $beam_inputs $register_inputs]
-    set_output_delay -clock clk_scan -max $shift_budget [concat $beam_outputs $register_outputs]
-    set_output_delay -clock clk_scan -min 0.0           [concat $beam_outputs $register_outputs]
+    # get 40% of its period each way, from the registers' mean arrival
+    set shift_budget  [expr {0.4 * $core_period}]
+    set shift_outside [at_mean_arrival clk_scan]
+    set_input_delay  {*}$shift_outside -max $shift_budget [concat $beam_inputs $register_inputs]
+    set_input_delay  {*}$shift_outside -min 0.0           [concat $beam_inputs $register_inputs]
+    set_output_delay {*}$shift_outside -max $shift_budget [concat $beam_outputs $register_outputs]
+    set_output_delay {*}$shift_outside -min 0.0           [concat $beam_outputs $register_outputs]
 }
 
 # ----------------------------------------------------------------------
@@ -145,16 +150,19 @@ if {!$top_shift} {
 # clk_core in the functional modes, where scan_en holds them out of use
 set scan_clock   [expr {$top_shift ? "clk_scan" : "clk_core"}]
 set scan_budget  [expr {0.4 * $core_period}]
-set_input_delay  -clock $scan_clock -max $scan_budget $scan_inputs
-set_input_delay  -clock $scan_clock -min 0.0          $scan_inputs
-set_output_delay -clock $scan_clock -max $scan_budget $scan_outputs
-set_output_delay -clock $scan_clock -min 0.0          $scan_outputs
+set scan_outside [at_mean_arrival $scan_clock]
+set_input_delay  {*}$scan_outside -max $scan_budget $scan_inputs
+set_input_delay  {*}$scan_outside -min 0.0          $scan_inputs
+set_output_delay {*}$scan_outside -max $scan_budget $scan_outputs
+set_output_delay {*}$scan_outside -min 0.0          $scan_outputs
 
 # In the functional modes the scan outputs follow the last flop of each
-# chain, and the tester reads them only in shift, so their setup is not
-# timed there. Their hold check stays.
+# chain and the scan inputs reach only scan data pins that scan_en holds
+# off, and the tester drives and reads them only in shift, so their setup
+# is not timed there. Their hold checks stay.
 if {!$top_shift} {
     set_false_path -setup -to $scan_outputs
+    set_false_path -setup -from $scan_inputs
 }
 
 # ----------------------------------------------------------------------
