@@ -10,7 +10,10 @@ Runs
 Each layout run that decided something is listed in the following table,
 slow-corner setup in ``func_w`` and the worst hold, with the record that
 explains it. Figures before the clock tree use ideal clocks, so their hold
-is not repaired yet.
+is not repaired yet. ``runs/signoff.csv`` is written by the sign-off
+command's ``--record`` run, and the pictures ``xbc_lane.png``,
+``xbc_top.png`` and ``xbc_top_strip.png`` are drawn by
+``scripts/picture.tcl`` from the final DEFs.
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +58,7 @@ is not repaired yet.
      - not run
      - 2.01
      - ``placement_trial.rst``
-   * - lane routed, sign-off
+   * - lane routed, sign-off OPEN
      - ``926b612``
      - GDS, full sign-off
      - +0.498
@@ -65,3 +68,23 @@ is not repaired yet.
      - 0
      - 1.91
      - ``lane_signoff.rst``
+   * - lane reshaped, sign-off PASS
+     - ``8d0c42d``
+     - GDS, full sign-off
+     - +0.602
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 1.92
+     - ``lane_signoff.rst``
+   * - top routed, earlier lane views
+     - scripts of ``c556e18``
+     - GDS, full sign-off FAIL
+     - +0.308
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 8.81
+     - ``top_layout.rst``
