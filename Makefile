@@ -326,3 +326,21 @@ scan-shift:
 	$(OWN_SIGNOFF_ENV) bash scripts/scan_shift/run.sh
 
 own-signoff: flat-timing clock-report scan-shift
+
+# ----------------------------------------------------------------------
+# Whole build
+# ----------------------------------------------------------------------
+
+# Every level from the RTL to GDS, its whole sign-off run, and the own
+# scripts. The lane comes first, since the top is built on its views and
+# its levels check reads the lane's verdict. Each step runs even when an
+# earlier one failed, and the target fails if any did.
+.PHONY: signoff
+signoff:
+	@status=0 ; \
+	for target in signoff-lane views-lane signoff-top own-signoff four-state \
+	              mode-switch loop-length check-floorplan-lane check-floorplan-top ; do \
+	    echo "signoff: $$target" ; \
+	    $(MAKE) --no-print-directory $$target || { echo "signoff: $$target FAILED" ; status=1 ; } ; \
+	done ; \
+	exit $$status
