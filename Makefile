@@ -344,3 +344,9 @@ signoff:
 	    $(MAKE) --no-print-directory $$target || { echo "signoff: $$target FAILED" ; status=1 ; } ; \
 	done ; \
 	exit $$status
+
+# Bump feed points of the top's grid, from its final DEF; the result is
+# committed and read by the top's sign-off configuration
+.PHONY: power-sources
+power-sources: $(BUILD)/xbc_top/final/xbc_top.gds
+	$(PYTHON) scripts/power_sources.py $(BUILD)/xbc_top/final/xbc_top.def signoff/xbc_top_power.toml

@@ -3,84 +3,13 @@
 # Sign-off configuration of the top level
 # ======================================================================
 
-include = "signoff/xbc_top.limits.toml"
+include = ["signoff/xbc_top.limits.toml", "signoff/xbc_top_power.toml"]
 design = "designs/xbc_top.json"
 
 [files]
 synth = "build/xbc_top/synth/xbc_top.v"
 def   = "build/xbc_top/final/xbc_top.def"
 gds   = "build/xbc_top/final/xbc_top.gds"
-
-# ----------------------------------------------------------------------
-# Power
-# ----------------------------------------------------------------------
-
-# The chip feeds its TopMetal2 grid from bumps on a 200 um pitch, VDD and
-# VSS alternating; each feed point is the bump's place on the nearest
-# strap of its net
-[power]
-sources.VDD = [
-    ["TopMetal2", 100.0, 85.12], ["TopMetal2", 500.0, 85.12], ["TopMetal2", 900.0, 85.12], ["TopMetal2", 1300.0, 85.12],
-    ["TopMetal2", 1700.0, 85.12], ["TopMetal2", 2100.0, 85.12], ["TopMetal2", 2500.0, 85.12], ["TopMetal2", 2900.0, 85.12],
-    ["TopMetal2", 3300.0, 85.12], ["TopMetal2", 3700.0, 85.12], ["TopMetal2", 4100.0, 85.12], ["TopMetal2", 300.0, 285.12],
-    ["TopMetal2", 700.0, 285.12], ["TopMetal2", 1100.0, 285.12], ["TopMetal2", 1500.0, 285.12], ["TopMetal2", 1900.0, 285.12],
-    ["TopMetal2", 2300.0, 285.12], ["TopMetal2", 2700.0, 285.12], ["TopMetal2", 3100.0, 285.12], ["TopMetal2", 3500.0, 285.12],
-    ["TopMetal2", 3900.0, 285.12], ["TopMetal2", 100.0, 485.12], ["TopMetal2", 500.0, 485.12], ["TopMetal2", 900.0, 485.12],
-    ["TopMetal2", 1300.0, 485.12], ["TopMetal2", 1700.0, 485.12], ["TopMetal2", 2100.0, 485.12], ["TopMetal2", 2500.0, 485.12],
-    ["TopMetal2", 2900.0, 485.12], ["TopMetal2", 3300.0, 485.12], ["TopMetal2", 3700.0, 485.12], ["TopMetal2", 4100.0, 485.12],
-    ["TopMetal2", 300.0, 685.12], ["TopMetal2", 700.0, 685.12], ["TopMetal2", 1100.0, 685.12], ["TopMetal2", 1500.0, 685.12],
-    ["TopMetal2", 1900.0, 685.12], ["TopMetal2", 2300.0, 685.12], ["TopMetal2", 2700.0, 685.12], ["TopMetal2", 3100.0, 685.12],
-    ["TopMetal2", 3500.0, 685.12], ["TopMetal2", 3900.0, 685.12], ["TopMetal2", 100.0, 885.12], ["TopMetal2", 500.0, 885.12],
-    ["TopMetal2", 900.0, 885.12], ["TopMetal2", 1300.0, 885.12], ["TopMetal2", 1700.0, 885.12], ["TopMetal2", 2100.0, 885.12],
-    ["TopMetal2", 2500.0, 885.12], ["TopMetal2", 2900.0, 885.12], ["TopMetal2", 3300.0, 885.12], ["TopMetal2", 3700.0, 885.12],
-    ["TopMetal2", 4100.0, 885.12], ["TopMetal2", 300.0, 1085.12], ["TopMetal2", 700.0, 1085.12], ["TopMetal2", 1100.0, 1085.12],
-    ["TopMetal2", 1500.0, 1085.12], ["TopMetal2", 1900.0, 1085.12], ["TopMetal2", 2300.0, 1085.12], ["TopMetal2", 2700.0, 1085.12],
-    ["TopMetal2", 3100.0, 1085.12], ["TopMetal2", 3500.0, 1085.12], ["TopMetal2", 3900.0, 1085.12], ["TopMetal2", 100.0, 1285.12],
-    ["TopMetal2", 500.0, 1285.12], ["TopMetal2", 900.0, 1285.12], ["TopMetal2", 1300.0, 1285.12], ["TopMetal2", 1700.0, 1285.12],
-    ["TopMetal2", 2100.0, 1285.12], ["TopMetal2", 2500.0, 1285.12], ["TopMetal2", 2900.0, 1285.12], ["TopMetal2", 3300.0, 1285.12],
-    ["TopMetal2", 3700.0, 1285.12], ["TopMetal2", 4100.0, 1285.12], ["TopMetal2", 300.0, 1485.12], ["TopMetal2", 700.0, 1485.12],
-    ["TopMetal2", 1100.0, 1485.12], ["TopMetal2", 1500.0, 1485.12], ["TopMetal2", 1900.0, 1485.12], ["TopMetal2", 2300.0, 1485.12],
-    ["TopMetal2", 2700.0, 1485.12], ["TopMetal2", 3100.0, 1485.12], ["TopMetal2", 3500.0, 1485.12], ["TopMetal2", 3900.0, 1485.12],
-    ["TopMetal2", 100.0, 1685.12], ["TopMetal2", 500.0, 1685.12], ["TopMetal2", 900.0, 1685.12], ["TopMetal2", 1300.0, 1685.12],
-    ["TopMetal2", 1700.0, 1685.12], ["TopMetal2", 2100.0, 1685.12], ["TopMetal2", 2500.0, 1685.12], ["TopMetal2", 2900.0, 1685.12],
-    ["TopMetal2", 3300.0, 1685.12], ["TopMetal2", 3700.0, 1685.12], ["TopMetal2", 4100.0, 1685.12], ["TopMetal2", 300.0, 1885.12],
-    ["TopMetal2", 700.0, 1885.12], ["TopMetal2", 1100.0, 1885.12], ["TopMetal2", 1500.0, 1885.12], ["TopMetal2", 1900.0, 1885.12],
-    ["TopMetal2", 2300.0, 1885.12], ["TopMetal2", 2700.0, 1885.12], ["TopMetal2", 3100.0, 1885.12], ["TopMetal2", 3500.0, 1885.12],
-    ["TopMetal2", 3900.0, 1885.12], ["TopMetal2", 100.0, 2085.12], ["TopMetal2", 500.0, 2085.12], ["TopMetal2", 900.0, 2085.12],
-    ["TopMetal2", 1300.0, 2085.12], ["TopMetal2", 1700.0, 2085.12], ["TopMetal2", 2100.0, 2085.12], ["TopMetal2", 2500.0, 2085.12],
-    ["TopMetal2", 2900.0, 2085.12], ["TopMetal2", 3300.0, 2085.12], ["TopMetal2", 3700.0, 2085.12], ["TopMetal2", 4100.0, 2085.12],
-]
-sources.VSS = [
-    ["TopMetal2", 300.0, 105.12], ["TopMetal2", 700.0, 105.12], ["TopMetal2", 1100.0, 105.12], ["TopMetal2", 1500.0, 105.12],
-    ["TopMetal2", 1900.0, 105.12], ["TopMetal2", 2300.0, 105.12], ["TopMetal2", 2700.0, 105.12], ["TopMetal2", 3100.0, 105.12],
-    ["TopMetal2", 3500.0, 105.12], ["TopMetal2", 3900.0, 105.12], ["TopMetal2", 100.0, 305.12], ["TopMetal2", 500.0, 305.12],
-    ["TopMetal2", 900.0, 305.12], ["TopMetal2", 1300.0, 305.12], ["TopMetal2", 1700.0, 305.12], ["TopMetal2", 2100.0, 305.12],
-    ["TopMetal2", 2500.0, 305.12], ["TopMetal2", 2900.0, 305.12], ["TopMetal2", 3300.0, 305.12], ["TopMetal2", 3700.0, 305.12],
-    ["TopMetal2", 4100.0, 305.12], ["TopMetal2", 300.0, 505.12], ["TopMetal2", 700.0, 505.12], ["TopMetal2", 1100.0, 505.12],
-    ["TopMetal2", 1500.0, 505.12], ["TopMetal2", 1900.0, 505.12], ["TopMetal2", 2300.0, 505.12], ["TopMetal2", 2700.0, 505.12],
-    ["TopMetal2", 3100.0, 505.12], ["TopMetal2", 3500.0, 505.12], ["TopMetal2", 3900.0, 505.12], ["TopMetal2", 100.0, 705.12],
-    ["TopMetal2", 500.0, 705.12], ["TopMetal2", 900.0, 705.12], ["TopMetal2", 1300.0, 705.12], ["TopMetal2", 1700.0, 705.12],
-    ["TopMetal2", 2100.0, 705.12], ["TopMetal2", 2500.0, 705.12], ["TopMetal2", 2900.0, 705.12], ["TopMetal2", 3300.0, 705.12],
-    ["TopMetal2", 3700.0, 705.12], ["TopMetal2", 4100.0, 705.12], ["TopMetal2", 300.0, 905.12], ["TopMetal2", 700.0, 905.12],
-    ["TopMetal2", 1100.0, 905.12], ["TopMetal2", 1500.0, 905.12], ["TopMetal2", 1900.0, 905.12], ["TopMetal2", 2300.0, 905.12],
-    ["TopMetal2", 2700.0, 905.12], ["TopMetal2", 3100.0, 905.12], ["TopMetal2", 3500.0, 905.12], ["TopMetal2", 3900.0, 905.12],
-    ["TopMetal2", 100.0, 1105.12], ["TopMetal2", 500.0, 1105.12], ["TopMetal2", 900.0, 1105.12], ["TopMetal2", 1300.0, 1105.12],
-    ["TopMetal2", 1700.0, 1105.12], ["TopMetal2", 2100.0, 1105.12], ["TopMetal2", 2500.0, 1105.12], ["TopMetal2", 2900.0, 1105.12],
-    ["TopMetal2", 3300.0, 1105.12], ["TopMetal2", 3700.0, 1105.12], ["TopMetal2", 4100.0, 1105.12], ["TopMetal2", 300.0, 1305.12],
-    ["TopMetal2", 700.0, 1305.12], ["TopMetal2", 1100.0, 1305.12], ["TopMetal2", 1500.0, 1305.12], ["TopMetal2", 1900.0, 1305.12],
-    ["TopMetal2", 2300.0, 1305.12], ["TopMetal2", 2700.0, 1305.12], ["TopMetal2", 3100.0, 1305.12], ["TopMetal2", 3500.0, 1305.12],
-    ["TopMetal2", 3900.0, 1305.12], ["TopMetal2", 100.0, 1505.12], ["TopMetal2", 500.0, 1505.12], ["TopMetal2", 900.0, 1505.12],
-    ["TopMetal2", 1300.0, 1505.12], ["TopMetal2", 1700.0, 1505.12], ["TopMetal2", 2100.0, 1505.12], ["TopMetal2", 2500.0, 1505.12],
-    ["TopMetal2", 2900.0, 1505.12], ["TopMetal2", 3300.0, 1505.12], ["TopMetal2", 3700.0, 1505.12], ["TopMetal2", 4100.0, 1505.12],
-    ["TopMetal2", 300.0, 1705.12], ["TopMetal2", 700.0, 1705.12], ["TopMetal2", 1100.0, 1705.12], ["TopMetal2", 1500.0, 1705.12],
-    ["TopMetal2", 1900.0, 1705.12], ["TopMetal2", 2300.0, 1705.12], ["TopMetal2", 2700.0, 1705.12], ["TopMetal2", 3100.0, 1705.12],
-    ["TopMetal2", 3500.0, 1705.12], ["TopMetal2", 3900.0, 1705.12], ["TopMetal2", 100.0, 1905.12], ["TopMetal2", 500.0, 1905.12],
-    ["TopMetal2", 900.0, 1905.12], ["TopMetal2", 1300.0, 1905.12], ["TopMetal2", 1700.0, 1905.12], ["TopMetal2", 2100.0, 1905.12],
-    ["TopMetal2", 2500.0, 1905.12], ["TopMetal2", 2900.0, 1905.12], ["TopMetal2", 3300.0, 1905.12], ["TopMetal2", 3700.0, 1905.12],
-    ["TopMetal2", 4100.0, 1905.12], ["TopMetal2", 300.0, 2105.12], ["TopMetal2", 700.0, 2105.12], ["TopMetal2", 1100.0, 2105.12],
-    ["TopMetal2", 1500.0, 2105.12], ["TopMetal2", 1900.0, 2105.12], ["TopMetal2", 2300.0, 2105.12], ["TopMetal2", 2700.0, 2105.12],
-    ["TopMetal2", 3100.0, 2105.12], ["TopMetal2", 3500.0, 2105.12], ["TopMetal2", 3900.0, 2105.12],
-]
 
 # ----------------------------------------------------------------------
 # Modes
