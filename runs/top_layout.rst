@@ -56,3 +56,43 @@ registers' mean clock arrival. The constraints now use the mean arrival
 there, which moved the scan inputs in the functional modes to -2.49 ns into
 the lanes' scan pins; their setup is not timed in those modes, since the
 tester drives them only in shift.
+
+Final layout
+============
+
+After the constraint change the top was rebuilt from its floorplan
+(``make finish-top``, 6 minutes, commit ``bcaeff4``): die 4201.92 x 2097.90
+um, 2.003:1, strip 196.56 um at 52.9%, 20,838 cells with 857 antenna cells.
+
+Flat timing across the hierarchy (``make flat-timing``: both final
+netlists, the top's SPEF and the lane's SPEF read into each lane copy by
+path) gave the figures in the following table, WNS in ns, no failing
+endpoint. Each level has one extracted SPEF, which both corners read.
+
+============== ============== ============== ============== ==============
+Mode           setup, slow    setup, fast    hold, slow     hold, fast
+============== ============== ============== ============== ==============
+``func_w``     +0.448         +2.575         +0.232         +0.069
+``func_n``     +2.036         +4.172         +0.232         +0.069
+``scan_shift`` +4.899         +6.340         +0.118         +0.069
+============== ============== ============== ============== ==============
+
+The clock report (``make clock-report``, flat, propagated, late arrivals)
+gave the insertion from each clock pin through the mux to every flop and
+SRAM clock pin in the following table, against 5.1 ns and 0.7 ns.
+
+============== ====== ========= ============ ======= =====================
+Mode           Corner Clock     Insertion    Skew    With 5% derates
+============== ====== ========= ============ ======= =====================
+``func_w``     slow   clk_core  2.95 to 3.35 0.402   0.682
+``func_w``     fast   clk_core  1.33 to 1.53 0.199   0.326
+``func_n``     slow   clk_core  2.93 to 3.33 0.402   0.681
+``scan_shift`` slow   clk_scan  2.45 to 3.03 0.585   0.818
+``scan_shift`` fast   clk_scan  1.12 to 1.32 0.199   0.306
+any            slow   clk_reg   1.23 to 1.27 0.033   0.151
+============== ====== ========= ============ ======= =====================
+
+The skew with derates is the latest late arrival less the earliest early
+one; it is printed and not judged, and in ``scan_shift`` it exceeds 0.7 ns.
+The 11 synchronizer flops on each source ahead of the mux are reported and
+not judged.

@@ -157,3 +157,13 @@ reason = "answer flag of the register crossing and the core reset state, into cl
 scheme = "qualified"
 from   = ["u_crossing_core.answer_data"]
 reason = "read data held in clk_core from the answer until the next request"
+
+# The functional modes leave the scan inputs' setup untimed, which makes
+# them asynchronous there. They reach only the lanes' scan data pins,
+# which scan_en holds off in those modes, and the tester holds them.
+[[crossing]]
+scheme = "static"
+from   = ["scan_in*"]
+to     = ["u_lane*.scan_in*"]
+modes  = ["func_w", "func_n"]
+reason = "scan inputs are driven only in shift; in the functional modes scan_en holds every scan data pin off"
