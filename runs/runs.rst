@@ -88,3 +88,13 @@ command's ``--record`` run, and the pictures ``xbc_lane.png``,
      - 0
      - 8.81
      - ``top_layout.rst``
+   * - top final, sign-off OPEN
+     - ``8f54b1d``
+     - GDS, full sign-off
+     - +0.407
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 8.82
+     - ``top_layout.rst``

@@ -96,3 +96,51 @@ The skew with derates is the latest late arrival less the earliest early
 one; it is printed and not judged, and in ``scan_shift`` it exceeds 0.7 ns.
 The 11 synchronizer flops on each source ahead of the mux are reported and
 not judged.
+
+Whole sign-off on the final layout
+==================================
+
+The whole run on the final layout and commit ``8f54b1d`` gave SIGNOFF OPEN:
+
+.. code-block:: text
+
+   PASS lock 2 of 2
+   PASS size 2 of 2
+   PASS design 14 of 14
+   PASS placement 3 of 3
+   PASS structure 7 of 7
+   PASS grid 7 of 7
+   PASS antenna 1 of 1
+   OPEN crossings 17 of 18
+   PASS parasitics 3 of 3
+   PASS corners 15 of 15
+   PASS electrical 28 of 28
+   PASS slack 66 of 66
+   PASS equiv 6 of 6
+   PASS clocks 21 of 21
+   PASS constrained 26 of 26
+   PASS exceptions 3 of 3
+   PASS sdc 32 of 32
+   PASS routing 6 of 6
+   PASS rtl 6 of 6
+   PASS bench 17 of 17
+   PASS macros 11 of 11
+   PASS coverage 3 of 3
+   PASS lvs 11 of 11
+   PASS power 6 of 6
+   PASS gatesim 22 of 22
+   PASS ir 2 of 2
+   PASS mutants 2 of 2
+   PASS drc 3 of 3
+   PASS levels 1 of 1
+   PASS goals 1 of 1
+   SIGNOFF OPEN xbc_top (not signed off): 29 passed; open: crossings
+
+Its figures: setup +0.407 / +2.182 / +4.742 ns at the slow corner in
+``func_w`` / ``func_n`` / ``scan_shift``, hold +0.053 ns, clock latency
+3.41 ns and skew 0.23 ns over the top's own registers, 283 mW and 0.134%
+static drop fed from bumps on a 200 um grid, 0 router and deck violations.
+The run before it, on the same layout, failed the crossing check on the
+scan inputs, which the functional modes leave untimed; they are now listed
+as a static crossing. The open item is the clock mux's stop detectors,
+which ``rst_core_n`` clears directly.

@@ -15,9 +15,10 @@ times in `xbc_top`. The block runs at 133.12 MHz (`func_w`) or 96 MHz
 
 **Status: not signed off.** The lane `xbc_lane` signs off (SIGNOFF PASS,
 29 checks, commit `8d0c42d`). The top `xbc_top` reaches GDS in all three
-modes on the lane's routed views, but its whole sign-off run has not yet
-passed; every miss is a row in `signoff/pending`. Figures below come from
-commit `8d0c42d` (lane) and `bcaeff4` (top) unless a row names another run.
+modes; its whole sign-off run is SIGNOFF OPEN (29 checks passed, commit
+`8f54b1d`), open only on the clock mux's reset crossing, which is listed in
+`signoff/pending` with the other misses. Figures below come from those two
+runs unless a row names another.
 
 ## Targets and results
 
@@ -37,12 +38,15 @@ targets are its requirements. Each figure names the run that made it.
 | lane hold, fast | 0 ns | +0.044 ns | lane sign-off |
 | lane static drop | 1.5% | 0.048% | lane sign-off |
 | lane DRC, LVS, antennas | clean | clean | lane sign-off |
-| top setup, slow, W / N / shift | 0 ns | +0.308 / +2.105 / +4.824 ns | top, `runs/top_layout.rst` |
-| top hold, fast | 0 ns | +0.053 ns | top, `runs/top_layout.rst` |
-| insertion, pin to every flop | 5.1 ns | 3.11 to 3.34 ns (W), 2.61 to 3.03 ns (shift) | top clock reports, slow |
-| skew across lanes and top | 0.7 ns | 0.23 ns (W), 0.42 ns (shift) | top clock reports, slow |
+| top setup, slow, W / N / shift | 0 ns | +0.407 / +2.182 / +4.742 ns | top sign-off |
+| top hold | 0 ns | +0.053 ns | top sign-off |
+| flat timing, lanes by path, W slow | 0 ns | +0.448 ns setup, +0.069 ns hold (fast) | `make flat-timing` |
+| top DRC, LVS, antennas | clean | clean | top sign-off |
+| scan shift, every chain | passes | 34 of 34 chains | `make scan-shift` |
+| insertion, pin to every flop | 5.1 ns | 2.95 to 3.35 ns (W), 2.45 to 3.03 ns (shift) | `make clock-report`, slow |
+| skew across lanes and top | 0.7 ns | 0.40 ns (W), 0.59 ns (shift) | `make clock-report`, slow |
 | lane clock budget | 1.3 ns inside a lane | 1.40 ns mean, 1.52 ns worst (open) | lane sign-off |
-| top static drop | 1.0% | 0.146% (earlier layout) | top sign-off, `runs/top_layout.rst` |
+| top static drop | 1.0% | 0.134%, bumps on a 200 um grid | top sign-off |
 | starting utilization | 52% lane, 54% strip | 51.9%, 36% (open) | `make check-floorplan-*` |
 | outline | 2:1 | 4201.92 x 2097.90 um, 2.003 | top final |
 | lane outline | from the top | 1027.68 x 1863.54 um | lane final |
@@ -60,7 +64,6 @@ CI.
 
 Open, each a row in `signoff/pending`:
 
-* The top's whole sign-off run on its final layout (see `runs/top_layout.rst`).
 * `rst_core_n` clears the clock mux's stop detectors directly, which the
   crossing check reads as an unsynchronized reset.
 * The strip starts at 36% utilization against 54%: at 54% global routing
