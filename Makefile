@@ -265,10 +265,10 @@ finish-top: $(BUILD)/xbc_top/final/xbc_top.gds
 # Checks
 # ----------------------------------------------------------------------
 
-# Lock, design and testbench of the top, which holds the lanes, with the
+# Lock, design, testbench and coverage of the top, which holds the lanes, with the
 # mutants drawn over the whole RTL
 ci-function:
-	$(SIGNOFF) run -j $(THREADS) signoff/xbc_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/function
+	$(SIGNOFF) run -j $(THREADS) signoff/xbc_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/function
 
 # Constraints, macros and supplies of a placed level
 check-flow-lane: $(BUILD)/xbc_lane/place/xbc_lane.odb

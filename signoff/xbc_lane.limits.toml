@@ -28,3 +28,10 @@ period_ns = 10.416               # 96 MHz
 name = "clk_scan"
 modes = ["scan_shift"]
 period_ns = 40.0                 # 25 MHz shift
+
+# Outline at RTL freeze: the frozen lane at 52% starting utilization
+# (1027.68 x 1863.54 um measures 51.9%), with room for the placement grid
+
+[[goal]]
+figure = "die_area_um2"
+max = 1920000.0

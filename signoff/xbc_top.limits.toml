@@ -84,3 +84,12 @@ against = "pin"
 [[goal]]
 figure = "bench_lane_cycles_per_sample"
 max = 8.0
+
+# Outline at RTL freeze: a 2:1 block of four lanes at 52% and the strip at
+# 54% starting utilization, the strip no lower than the context table and
+# two rows on each side (136.08 um); 8.552 mm2 with the present channels
+# and margins, plus 0.2% for the placement grid
+
+[[goal]]
+figure = "die_area_um2"
+max = 8570000.0
