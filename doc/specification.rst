@@ -516,6 +516,23 @@ timing views. In ``scan_shift`` the register domain's branch is padded on the
 scan input of its own test mux, so every flop on ``clk_scan`` lies in the core
 window while the functional ``clk_reg`` insertion stays short.
 
+Insertion and skew are measured on the routed layout, flat across the top
+and the four lanes with each level's extracted parasitics and propagated
+clocks. A sink's arrival is the late rising arrival at the clock pin of a
+flop, latch or SRAM, from the clock pin of the block through the mux, with the
+5% late derate that the setup checks apply. In each mode the insertion is the largest arrival and the skew is the
+largest less the smallest arrival over every sink of the clock that the mode
+runs, lanes and top together. Both are judged at the slow corner, where the
+tree is slowest, and reported at the fast corner as well. The synchronizers
+ahead of the mux are left out, because they are clocked by their own source
+pin and not by the tree.
+
+The clock report also prints, beside the judged skew, the latest late arrival
+less the earliest early arrival, which carries the 5% early derate. It is not judged against 0.7 ns, because every setup and hold check
+already applies the 5% OCV to its own launch and capture clock paths, after
+the shared part of the tree is credited back. In ``scan_shift`` this figure
+is the larger one, since the register domain's branch is the longest.
+
 Lanes carry their grid on Metal5 (horizontal) and TopMetal1 (vertical), with
 Metal5 straps crossing the macros' Metal4 supply pins, and bring VDD and VSS
 out on TopMetal1. The top routes signals up to TopMetal1 and carries the chip

@@ -272,9 +272,9 @@ unset ::env(FLAT_MODE) ::env(FLAT_CORNER)
 set summary [file join $out_dir summary.rpt]
 set channel [open $summary w]
 foreach target [list $channel stdout] {
-    puts $target "clock insertion and skew, flat, propagated, late rising arrival in ns"
+    puts $target "clock insertion and skew, flat, propagated, late rising arrival with the 5% late derate, in ns"
     puts $target "limits: insertion $insertion_limit, skew $skew_limit over every flop and SRAM on the clock"
-    puts $target "ocv: latest late arrival less earliest early arrival, with the 5% derates, not judged"
+    puts $target "ocv: latest late arrival less earliest early arrival, not judged, since every setup and hold check applies OCV to its own clock paths"
     puts $target [format "%-11s %-6s %-24s %-9s %6s %7s %7s %7s %7s %7s  %s" mode corner clock source count min max mean skew ocv verdict]
     foreach line $lines {
         puts $target [format "%-11s %-6s %-24s %-9s %6s %7s %7s %7s %7s %7s  %s" {*}$line]
