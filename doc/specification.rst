@@ -83,7 +83,16 @@ on. At the planned frequencies a running source toggles the watched flop at
 least once in every 2 cycles of the other side, so a running source is never
 taken as stopped.
 
-The mux meets two rules, shown in the mode-switch simulation:
+``rst_core_n`` resets each side's toggle and its watch of the other source
+through a reset synchronizer on that side's own source, so they are released
+on that clock. A source that is stopped stays in reset and its toggle does not
+change, so the other side takes it as stopped. A running source starts to
+toggle 3 of its own cycles after the release. After its own release a side
+therefore takes the other source as stopped no earlier than its sixth cycle,
+so a source that is still leaving its reset synchronizer is never taken as
+stopped.
+
+The mux meets the following rules, shown in the mode-switch simulation:
 
 * No ``clk_core`` high or low phase is shorter than 3.756 ns, half of a
   133.12 MHz period.
@@ -91,9 +100,18 @@ The mux meets two rules, shown in the mode-switch simulation:
   of the ``clk_reg`` edge that writes ``MODE``, with the old source running,
   stopped high or stopped low. A stopped source is one that has not toggled
   for at least 100 ns before that edge; a source that stops later is seen as
-  stopped 3 cycles of the other side after its last edge.
+  stopped within 6 cycles of the other side after its last edge.
 * After ``rst_core_n`` is released, ``clk_core`` restarts on the selected
-  source within 40 ns, with no short phase.
+  source within 40 ns, with no short phase. If the other source is stopped
+  with its gate still on (both resets in ``func_n``, or a ``MODE`` write
+  during ``rst_core_n``), the restart waits until that stop is seen and takes
+  at most 11 cycles of the selected source (83 ns on ``clk_wb``, 115 ns on
+  ``clk_nb``).
+
+``MODE`` is written while ``rst_core_n`` is asserted or at least 100 ns after
+its release. In the first cycles after the release the selected side's enable
+is still between its two synchronizer stages, where the other side cannot see
+it, and a write then can open both gates.
 
 With both sources running the switch from W to N takes at most 2 ``clk_wb``
 cycles to gate off plus 3 ``clk_nb`` cycles to gate on, about 46 ns, and
@@ -110,11 +128,13 @@ Reset             Effect
 ================= ================================================================
 ``rst_core_n``    Clears the first stage of both mux enable synchronizers, so
                   ``clk_core`` stops at a falling edge of its source and never
-                  gives a short pulse. Resets the core datapath, the lanes, the
-                  core registers and both halves of the register crossing. On
-                  release ``clk_core`` restarts on the source that ``MODE``
-                  selects, and the core's reset is released 2 ``clk_core``
-                  cycles later through a synchronizer.
+                  gives a short pulse. Resets the mux's toggles and stop
+                  detectors through a reset synchronizer on each source, and
+                  the core datapath, the lanes, the core registers and both
+                  halves of the register crossing. On release ``clk_core``
+                  restarts on the source that ``MODE`` selects, and the core's
+                  reset is released 2 ``clk_core`` cycles later through a
+                  synchronizer.
 ``rst_reg_n``     Resets the ``clk_reg`` side of the register port and, through a
                   synchronizer in ``clk_core``, the core half of the crossing.
                   Both assertion and release are synchronized in every domain

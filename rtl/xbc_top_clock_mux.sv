@@ -16,14 +16,16 @@ module xbc_top_clock_mux (
 );
 
   logic mux_rst_n;
+  logic wb_rst_n;
+  logic nb_rst_n;
   logic toggle_wb;
   logic toggle_nb;
   logic toggle_nb_seen_wb;
   logic toggle_wb_seen_nb;
   logic history_nb_in_wb;
   logic history_wb_in_nb;
-  logic [1:0] quiet_nb_in_wb;
-  logic [1:0] quiet_wb_in_nb;
+  logic [2:0] quiet_nb_in_wb;
+  logic [2:0] quiet_wb_in_nb;
   logic stopped_nb;
   logic stopped_wb;
   logic enable_nb_seen_wb;
@@ -42,19 +44,46 @@ module xbc_top_clock_mux (
   logic passed_nb;
   logic clk_functional;
 
+  // After reset the quiet count starts at -3, so the reset values in the
+  // synchronizer never count as quiet cycles and the other source has left
+  // its own reset synchronizer before it can be taken as stopped.
+  localparam logic [2:0] QUIET_START = 3'(-3);
+
   assign mux_rst_n = rst_core_n | test_mode;
 
+  // Source resets
+  // Each source releases its own flops on its own clock. A source that is
+  // stopped stays in reset, so its toggle stays still and the other side
+  // takes it as stopped.
+  xbc_reset_sync #(
+    .ASYNC_ASSERT (1'b1)
+  ) u_reset_wb (
+    .clk        (clk_wb),
+    .rst_n      (rst_core_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (wb_rst_n)
+  );
+
+  xbc_reset_sync #(
+    .ASYNC_ASSERT (1'b1)
+  ) u_reset_nb (
+    .clk        (clk_nb),
+    .rst_n      (rst_core_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (nb_rst_n)
+  );
+
   // Source toggles
-  always_ff @(posedge clk_wb or negedge mux_rst_n) begin
-    if (!mux_rst_n) begin
+  always_ff @(posedge clk_wb or negedge wb_rst_n) begin
+    if (!wb_rst_n) begin
       toggle_wb <= 1'b0;
     end else begin
       toggle_wb <= ~toggle_wb;
     end
   end
 
-  always_ff @(posedge clk_nb or negedge mux_rst_n) begin
-    if (!mux_rst_n) begin
+  always_ff @(posedge clk_nb or negedge nb_rst_n) begin
+    if (!nb_rst_n) begin
       toggle_nb <= 1'b0;
     end else begin
       toggle_nb <= ~toggle_nb;
@@ -68,26 +97,26 @@ module xbc_top_clock_mux (
     .RESET_STAGES (2)
   ) u_toggle_nb_sync (
     .clk   (clk_wb),
-    .rst_n (mux_rst_n),
+    .rst_n (wb_rst_n),
     .d     (toggle_nb),
     .q     (toggle_nb_seen_wb)
   );
 
-  always_ff @(posedge clk_wb or negedge mux_rst_n) begin
-    if (!mux_rst_n) begin
+  always_ff @(posedge clk_wb or negedge wb_rst_n) begin
+    if (!wb_rst_n) begin
       history_nb_in_wb <= 1'b0;
-      quiet_nb_in_wb   <= 2'd0;
+      quiet_nb_in_wb   <= QUIET_START;
     end else begin
       history_nb_in_wb <= toggle_nb_seen_wb;
       if (toggle_nb_seen_wb != history_nb_in_wb) begin
-        quiet_nb_in_wb <= 2'd0;
-      end else if (quiet_nb_in_wb != 2'd3) begin
-        quiet_nb_in_wb <= quiet_nb_in_wb + 2'd1;
+        quiet_nb_in_wb <= 3'd0;
+      end else if (quiet_nb_in_wb != 3'd3) begin
+        quiet_nb_in_wb <= quiet_nb_in_wb + 3'd1;
       end
     end
   end
 
-  assign stopped_nb = (quiet_nb_in_wb == 2'd3);
+  assign stopped_nb = (quiet_nb_in_wb == 3'd3);
 
   // Wideband stop detector in clk_nb
   xbc_sync #(
@@ -96,26 +125,26 @@ module xbc_top_clock_mux (
     .RESET_STAGES (2)
   ) u_toggle_wb_sync (
     .clk   (clk_nb),
-    .rst_n (mux_rst_n),
+    .rst_n (nb_rst_n),
     .d     (toggle_wb),
     .q     (toggle_wb_seen_nb)
   );
 
-  always_ff @(posedge clk_nb or negedge mux_rst_n) begin
-    if (!mux_rst_n) begin
+  always_ff @(posedge clk_nb or negedge nb_rst_n) begin
+    if (!nb_rst_n) begin
       history_wb_in_nb <= 1'b0;
-      quiet_wb_in_nb   <= 2'd0;
+      quiet_wb_in_nb   <= QUIET_START;
     end else begin
       history_wb_in_nb <= toggle_wb_seen_nb;
       if (toggle_wb_seen_nb != history_wb_in_nb) begin
-        quiet_wb_in_nb <= 2'd0;
-      end else if (quiet_wb_in_nb != 2'd3) begin
-        quiet_wb_in_nb <= quiet_wb_in_nb + 2'd1;
+        quiet_wb_in_nb <= 3'd0;
+      end else if (quiet_wb_in_nb != 3'd3) begin
+        quiet_wb_in_nb <= quiet_wb_in_nb + 3'd1;
       end
     end
   end
 
-  assign stopped_wb = (quiet_wb_in_nb == 2'd3);
+  assign stopped_wb = (quiet_wb_in_nb == 3'd3);
 
   // Stopped-source override
   // A stopped source leaves its enable stuck on. The other side then
@@ -127,7 +156,7 @@ module xbc_top_clock_mux (
     .RESET_STAGES (2)
   ) u_enable_nb_seen (
     .clk   (clk_wb),
-    .rst_n (mux_rst_n),
+    .rst_n (wb_rst_n),
     .d     (enable_nb),
     .q     (enable_nb_seen_wb)
   );
@@ -138,7 +167,7 @@ module xbc_top_clock_mux (
     .RESET_STAGES (2)
   ) u_enable_wb_seen (
     .clk   (clk_nb),
-    .rst_n (mux_rst_n),
+    .rst_n (nb_rst_n),
     .d     (enable_wb),
     .q     (enable_wb_seen_nb)
   );

@@ -10,7 +10,7 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p $out
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
   --top-module xbc_top_clock_mux_tb --Mdir $out/obj \
-  rtl/xbc_sync.sv rtl/xbc_clock_gate.sv rtl/xbc_clock_or.sv rtl/xbc_clock_mux2.sv rtl/xbc_top_clock_mux.sv \
+  rtl/xbc_sync.sv rtl/xbc_reset_sync.sv rtl/xbc_clock_gate.sv rtl/xbc_clock_or.sv rtl/xbc_clock_mux2.sv rtl/xbc_top_clock_mux.sv \
   $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v \
   tests/top/xbc_top_clock_mux_tb.sv > $out/build.log 2>&1 || { tail -30 $out/build.log; exit 1; }
 status=0
