@@ -5,10 +5,14 @@
 
 `timescale 1ns/1ps
 
-// The mux output net is the one internal probe of this bench, because
-// clk_core is not a port of the top. The run script names it.
+// The mux outputs are the only internal probes of this bench, because
+// clk_core and clk_register are not ports of the top. The run script
+// names them.
 `ifndef CLK_CORE_PATH
 `define CLK_CORE_PATH dut.clk_core
+`endif
+`ifndef CLK_REGISTER_PATH
+`define CLK_REGISTER_PATH dut.clk_register
 `endif
 
 module mode_switch_tb;
@@ -16,6 +20,9 @@ module mode_switch_tb;
   // limits from the specification
   localparam real MINIMUM_PHASE  = 3.756;
   localparam real SETTLE_LIMIT   = 62.5;
+  localparam real RESTART_LIMIT  = 40.0;
+  localparam int  STOPPED_RESTART_CYCLES = 11;
+  localparam real STOP_LEAD      = 100.0;
   localparam real RESET_LENGTH   = 200.0;
   localparam real WB_PERIOD      = 7.512;
   localparam real NB_PERIOD      = 10.416;
@@ -26,6 +33,8 @@ module mode_switch_tb;
   localparam real REG_OFFSET     = 3.3;
   localparam real EDGE_MATCH     = 0.2;
   localparam real ALIGN_STEP     = 1.0;
+  localparam real STOP_SETTLE    = 50.0;
+  localparam real NEAR_EDGE      = 0.05;
   localparam real OBSERVE_LENGTH = 400.0;
   localparam real RESTART_LENGTH = 300.0;
   localparam int  WB             = 0;
@@ -36,6 +45,9 @@ module mode_switch_tb;
   localparam int  CORE_RESET     = 0;
   localparam int  REG_RESET      = 1;
   localparam int  BOTH_RESETS    = 2;
+  localparam int  HELD_RESTART   = 0;
+  localparam int  HELD_SWITCH    = 1;
+  localparam int  DURING_RESET   = 2;
 
   // ports of the top
   logic        clk_wb;
@@ -88,7 +100,8 @@ module mode_switch_tb;
 
   xbc_top dut (.*);
 
-  wire clk_core = `CLK_CORE_PATH;
+  wire clk_core     = `CLK_CORE_PATH;
+  wire clk_register = `CLK_REGISTER_PATH;
 
   // idle beams and scan
   initial begin
@@ -104,12 +117,16 @@ module mode_switch_tb;
   end
 
   // register and scan clocks
+  real last_reg_edge = 0.0;
+
   initial begin
     clk_reg = 1'b0;
     #(REG_OFFSET);
     forever begin
+      last_reg_edge = $realtime;
       clk_reg = 1'b1;
       #(REG_PERIOD / 2.0);
+      last_reg_edge = $realtime;
       clk_reg = 1'b0;
       #(REG_PERIOD / 2.0);
     end
@@ -209,8 +226,31 @@ module mode_switch_tb;
     align_pending[s] = 1'b1;
   endtask
 
+  // Releases a held source and gives the time of its first edge
+  task automatic restart_source(input int s, output real first_edge);
+    align_pending[s] = 1'b0;
+    first_edge = $realtime + source_period[s] / 2.0;
+    hold[s] = RUNNING;
+  endtask
+
+  function automatic real last_edge(input int s);
+    return (last_rise[s] > last_fall[s]) ? last_rise[s] : last_fall[s];
+  endfunction
+
+  // Time since the last rise of source s, or its held level
+  function automatic string source_phase(input int s);
+    if ($realtime - last_edge(s) > source_period[s]) begin
+      return (source_clock[s] === 1'b1) ? "stopped high" : "stopped low";
+    end
+    return $sformatf("+%.3f ns", $realtime - last_rise[s]);
+  endfunction
+
+  function automatic string phases_text();
+    return $sformatf("wb %s nb %s", source_phase(WB), source_phase(NB));
+  endfunction
+
   // ====================================================================
-  // clk_core observer
+  // clk_core and clk_register observers
   // ====================================================================
 
   typedef struct {
@@ -224,9 +264,12 @@ module mode_switch_tb;
   bit         measuring;
   bit         core_logging;
   real        last_core_edge;
-  real        shortest_phase;
+  real        shortest_high;
+  real        shortest_low;
   int         short_phases;
   real        first_short_time;
+  int         register_clock_faults = 0;
+  int         register_faults_at_start;
 
   function automatic bit edge_matches(input int s, input bit rise, input real now);
     real source_edge;
@@ -234,8 +277,8 @@ module mode_switch_tb;
     return (now - source_edge >= 0.0) && (now - source_edge <= EDGE_MATCH);
   endfunction
 
-  // Every change of the net is one edge, so a zero-width glitch shows
-  // as a phase of 0 ns.
+  // Every change of the net is one edge and ends the phase before it, so
+  // a zero-width glitch shows as a phase of 0 ns.
   always @(clk_core) begin
     real now;
     real width;
@@ -243,8 +286,14 @@ module mode_switch_tb;
     now = $realtime;
     if (measuring) begin
       width = now - last_core_edge;
-      if (width < shortest_phase) begin
-        shortest_phase = width;
+      if (clk_core === 1'b1) begin
+        if (width < shortest_low) begin
+          shortest_low = width;
+        end
+      end else begin
+        if (width < shortest_high) begin
+          shortest_high = width;
+        end
       end
       if (width < MINIMUM_PHASE - 0.0005) begin
         if (short_phases == 0) begin
@@ -263,30 +312,67 @@ module mode_switch_tb;
     end
   end
 
+  // clk_register follows clk_reg edge for edge outside scan
+  always @(clk_register) begin
+    if ($realtime - last_reg_edge > EDGE_MATCH || clk_register !== clk_reg) begin
+      register_clock_faults++;
+    end
+  end
+
+  always @(clk_reg) begin
+    #(EDGE_MATCH);
+    if (clk_register !== clk_reg) begin
+      register_clock_faults++;
+    end
+  end
+
   function automatic bit entry_matches(input edge_record entry, input int s);
     return (s == WB) ? entry.match_wb : entry.match_nb;
   endfunction
 
-  // Time of the first clk_core rise from source s after which every
-  // edge up to stop_time follows s and every rise of s appears on
-  // clk_core. Returns -1 when there is none.
+  // Time of the first clk_core rise from source s after which, up to
+  // stop_time, every clk_core edge follows s and every rise of s appears
+  // on clk_core. A pulse that the mux swallows moves the time past it.
+  // Returns -1 when there is none or fewer than 4 rises follow.
   function automatic real running_from(input int s, input real start_time, input real stop_time);
-    int  last_foreign;
+    real barrier;
+    real settled;
+    real rise_time;
     int  first;
     int  core_rises;
     int  source_rises;
-    real settled;
-    last_foreign = -1;
+    bit  seen;
+    real last_counted;
+
+    // last foreign edge and last swallowed rise
+    barrier = -1.0e9;
+    last_counted = stop_time - EDGE_MATCH;
     for (int i = 0; i < core_log.size(); i++) begin
-      if (core_log[i].time_ns >= start_time && core_log[i].time_ns <= stop_time) begin
-        if (!entry_matches(core_log[i], s)) begin
-          last_foreign = i;
+      if (core_log[i].time_ns >= start_time && core_log[i].time_ns <= stop_time
+          && !entry_matches(core_log[i], s) && core_log[i].time_ns > barrier) begin
+        barrier = core_log[i].time_ns;
+      end
+    end
+    for (int r = 0; r < rise_log[s].size(); r++) begin
+      rise_time = rise_log[s][r];
+      if (rise_time >= start_time && rise_time <= last_counted) begin
+        seen = 1'b0;
+        for (int i = 0; i < core_log.size(); i++) begin
+          if (core_log[i].rise && core_log[i].time_ns >= rise_time
+              && core_log[i].time_ns - rise_time <= EDGE_MATCH) begin
+            seen = 1'b1;
+          end
+        end
+        if (!seen && rise_time > barrier) begin
+          barrier = rise_time;
         end
       end
     end
+
     first = -1;
-    for (int i = last_foreign + 1; i < core_log.size(); i++) begin
-      if (core_log[i].time_ns >= start_time && core_log[i].time_ns <= stop_time && core_log[i].rise) begin
+    for (int i = 0; i < core_log.size(); i++) begin
+      if (core_log[i].rise && core_log[i].time_ns > barrier && core_log[i].time_ns >= start_time
+          && core_log[i].time_ns <= stop_time) begin
         first = i;
         break;
       end
@@ -295,15 +381,16 @@ module mode_switch_tb;
       return -1.0;
     end
     settled = core_log[first].time_ns;
+
     core_rises = 0;
     for (int i = first; i < core_log.size(); i++) begin
-      if (core_log[i].time_ns <= stop_time && core_log[i].rise) begin
+      if (core_log[i].time_ns <= last_counted && core_log[i].rise) begin
         core_rises++;
       end
     end
     source_rises = 0;
-    for (int i = 0; i < rise_log[s].size(); i++) begin
-      if (rise_log[s][i] >= settled && rise_log[s][i] <= stop_time) begin
+    for (int r = 0; r < rise_log[s].size(); r++) begin
+      if (rise_log[s][r] >= settled && rise_log[s][r] <= last_counted) begin
         source_rises++;
       end
     end
@@ -330,12 +417,14 @@ module mode_switch_tb;
     rise_log[NB].delete();
     core_logging   = 1'b1;
     rise_logging   = 1'b1;
-    shortest_phase = 1.0e9;
+    shortest_high  = 1.0e9;
+    shortest_low   = 1.0e9;
     short_phases   = 0;
+    register_faults_at_start = register_clock_faults;
   endtask
 
   // ====================================================================
-  // Register port
+  // Register port and core reset
   // ====================================================================
 
   function automatic real next_reg_rise(input real after);
@@ -370,27 +459,110 @@ module mode_switch_tb;
     #(REG_PERIOD);
   endtask
 
+  // Source phases and clk_core level at the last reset edges
+  string assert_phases;
+  string release_phases;
+  logic  core_level_at_release;
+
+  task automatic assert_core_reset();
+    assert_phases = phases_text();
+    rst_core_n = 1'b0;
+  endtask
+
+  task automatic release_core_reset();
+    release_phases = phases_text();
+    core_level_at_release = clk_core;
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic pulse_core_reset(input real assert_time, input real release_time);
+    #(assert_time - $realtime);
+    assert_core_reset();
+    #(release_time - $realtime);
+    release_core_reset();
+  endtask
+
   // ====================================================================
-  // Cases
+  // Case report
   // ====================================================================
 
   int  passed;
   int  failed;
   int  case_number;
   int  current_mode;
+  real overall_shortest;
+  real worst_settle;
+  int  spread_index;
 
-  task automatic report(input string description, input string detail, input bit ok);
+  function automatic void add_problem(inout string problems, input string text);
+    problems = (problems == "") ? text : {problems, ", ", text};
+  endfunction
+
+  function automatic string phase_value(input real width);
+    return (width > 1.0e8) ? "none" : $sformatf("%.3f", width);
+  endfunction
+
+  // Settling time against its limit, from the event named
+  function automatic string settle_text(input real settle, input real limit, input string event_name);
+    return $sformatf("settle %s of %.1f ns from %s", (settle < 0.0) ? "none" : $sformatf("%.3f", settle),
+                     limit, event_name);
+  endfunction
+
+  function automatic void check_settle(inout string problems, input real settle, input real limit);
+    if (settle < 0.0) begin
+      add_problem(problems, "never runs from the expected source");
+    end else if (settle > limit) begin
+      add_problem(problems, "settles late");
+    end
+  endfunction
+
+  // Prints one case line with its shortest phases, settling and verdict
+  task automatic report(input string description, input string settle_part, input string problems_in);
+    string problems;
+    bit    ok;
+    problems = problems_in;
+    if (short_phases > 0) begin
+      add_problem(problems, $sformatf("%0d short phases, first at %.3f ns", short_phases, first_short_time));
+    end
+    if (register_clock_faults != register_faults_at_start) begin
+      add_problem(problems, $sformatf("clk_register off clk_reg %0d times",
+                                      register_clock_faults - register_faults_at_start));
+    end
+    core_logging = 1'b0;
+    rise_logging = 1'b0;
+    if (shortest_high < overall_shortest) begin
+      overall_shortest = shortest_high;
+    end
+    if (shortest_low < overall_shortest) begin
+      overall_shortest = shortest_low;
+    end
+    ok = (problems == "");
     case_number++;
     if (ok) begin
       passed++;
     end else begin
       failed++;
     end
-    $display("case %0d %s: %s: %s", case_number, description, detail, ok ? "PASS" : "FAIL");
+    $display("case %0d %s: high %s low %s ns, %s: %s", case_number, description, phase_value(shortest_high),
+             phase_value(shortest_low), settle_part, ok ? "PASS" : {"FAIL (", problems, ")"});
   endtask
+
+  function automatic void note_switch_settle(input real settle);
+    if (settle > worst_settle) begin
+      worst_settle = settle;
+    end
+  endfunction
 
   function automatic string source_name(input int s);
     return (s == WB) ? "W" : "N";
+  endfunction
+
+  function automatic string mode_name(input int s);
+    return (s == WB) ? "func_w" : "func_n";
+  endfunction
+
+  function automatic string clock_name(input int s);
+    return (s == WB) ? "wb" : "nb";
   endfunction
 
   function automatic string condition_name(input int condition);
@@ -409,6 +581,14 @@ module mode_switch_tb;
     endcase
   endfunction
 
+  // Phases spread over the cycles of both sources, one pair a call
+  function automatic real spread_phase(input int s);
+    if (s == WB) begin
+      return ((3 * spread_index + 1) % 8) * WB_PERIOD / 8.0 + 0.23;
+    end
+    return ((5 * spread_index + 2) % 8) * NB_PERIOD / 8.0 + 0.31;
+  endfunction
+
   // Reads MODE and checks it against the expected value
   task automatic check_mode(input int expected, inout string problems);
     logic [31:0] data;
@@ -416,10 +596,22 @@ module mode_switch_tb;
     int          cycles;
     register_access(next_reg_rise($realtime + REG_PERIOD), 1'b0, 16'h0001, '0, data, error, cycles);
     if (error || data !== 32'(expected)) begin
-      problems = {problems, $sformatf(" MODE reads %0h", data)};
+      add_problem(problems, $sformatf("MODE reads %0h", data));
     end
   endtask
 
+  task automatic check_write_answer(input bit error, input int cycles, inout string problems);
+    if (error || cycles != 1) begin
+      add_problem(problems, $sformatf("write answer error=%0b cycles=%0d", error, cycles));
+    end
+  endtask
+
+  // ====================================================================
+  // Mode switch
+  // ====================================================================
+
+  // MODE written at a clk_reg edge with the sources' first rises after it
+  // at phase_wb and phase_nb
   task automatic switch_case(input int condition, input real phase_wb, input real phase_nb,
                              input real period_wb, input real period_nb);
     int          old_source;
@@ -427,11 +619,13 @@ module mode_switch_tb;
     real         write_edge;
     real         settled;
     real         continued;
+    real         relative;
+    real         first_edge;
     logic [31:0] data;
     bit          error;
     int          cycles;
     string       problems;
-    string       detail;
+    string       description;
 
     old_source = current_mode;
     new_source = 1 - current_mode;
@@ -453,96 +647,102 @@ module mode_switch_tb;
 
     // old source drives clk_core before the request
     #(write_edge - REG_PERIOD / 2.0 - 1.0 - $realtime);
+    if (align_pending[WB] || align_pending[NB]) begin
+      add_problem(problems, "phase not reached");
+    end
     if (condition == RUNNING) begin
       if (running_from(old_source, write_edge - 150.0, $realtime) < 0.0) begin
-        problems = {problems, " not on old source before request"};
+        add_problem(problems, "not on old source before request");
       end
-    end else if (align_pending[new_source] || source_clock[old_source] !== (condition == STOPPED_HIGH)
-                 || last_rise[old_source] > write_edge - 140.0) begin
-      problems = {problems, " old source not stopped as set"};
+    end else if (source_clock[old_source] !== (condition == STOPPED_HIGH)
+                 || last_edge(old_source) > write_edge - STOP_LEAD) begin
+      add_problem(problems, "old source not stopped as set");
     end
 
     // MODE write taken at write_edge, answered in the second cycle
     register_access(write_edge, 1'b1, 16'h0001, 32'(new_source), data, error, cycles);
-    if (error || cycles != 1) begin
-      problems = {problems, $sformatf(" write answer error=%0b cycles=%0d", error, cycles)};
-    end
+    check_write_answer(error, cycles, problems);
 
     #(write_edge + OBSERVE_LENGTH - $realtime);
     settled = running_from(new_source, write_edge, $realtime);
 
     // restart a stopped old source, clk_core stays on the new one
-    continued = 0.0;
     if (condition != RUNNING) begin
-      hold[old_source] = RUNNING;
+      restart_source(old_source, first_edge);
       #(RESTART_LENGTH);
       continued = running_from(new_source, write_edge, $realtime);
+      if (settled >= 0.0 && (continued < 0.0 || continued - settled > 0.001)) begin
+        add_problem(problems, "lost new source on restart of old");
+      end
     end
 
     check_mode(new_source, problems);
     current_mode = new_source;
-    core_logging = 1'b0;
-    rise_logging = 1'b0;
+    source_period[WB] = WB_PERIOD;
+    source_period[NB] = NB_PERIOD;
 
-    if (settled < 0.0) begin
-      problems = {problems, " never runs from new source"};
-    end else if (settled - write_edge > SETTLE_LIMIT) begin
-      problems = {problems, " settles late"};
+    if (settled >= 0.0) begin
+      settled = settled - write_edge;
+      note_switch_settle(settled);
     end
-    if (continued < 0.0) begin
-      problems = {problems, " lost new source on restart of old"};
+    check_settle(problems, settled, SETTLE_LIMIT);
+    relative = phase_nb - phase_wb;
+    if (relative < 0.0) begin
+      relative = relative + period_nb;
     end
-    if (short_phases > 0) begin
-      problems = {problems, $sformatf(" %0d short phases, first at %.3f ns", short_phases, first_short_time)};
+    description = $sformatf("%s->%s %s, first rises wb +%.3f nb +%.3f ns after write, nb %.3f ns after wb",
+                            source_name(old_source), source_name(new_source), condition_name(condition),
+                            phase_wb, phase_nb, relative);
+    if (period_wb != WB_PERIOD || period_nb != NB_PERIOD) begin
+      description = {description, $sformatf(", periods %.3f and %.3f ns", period_wb, period_nb)};
     end
-    detail = $sformatf("wb %.3f ns at %.3f, nb %.3f ns at %.3f, settled %.3f ns, shortest phase %.3f ns%s",
-                       period_wb, phase_wb, period_nb, phase_nb,
-                       (settled < 0.0) ? -1.0 : settled - write_edge, shortest_phase, problems);
-    report($sformatf("%s->%s %s", source_name(old_source), source_name(new_source), condition_name(condition)),
-           detail, problems == "");
+    report(description, settle_text(settled, SETTLE_LIMIT, "write"), problems);
   endtask
 
-  // A reset asserted at assert_phase after a rise of the selected source
-  // and held for the specification's minimum length plus extra
-  task automatic reset_case(input int kind, input real assert_phase, input real extra_length);
+  // Switches to source s by a reported case when not already there
+  task automatic ensure_mode(input int s);
+    if (current_mode != s) begin
+      switch_case(RUNNING, 1.1 + 0.9 * (case_number % 7), 0.6 + 1.3 * (case_number % 7), WB_PERIOD, NB_PERIOD);
+    end
+  endtask
+
+  // ====================================================================
+  // Resets
+  // ====================================================================
+
+  // A reset from assert_time to release_time with both sources running
+  task automatic reset_case(input int kind, input real assert_time, input real release_time);
     int    source;
     int    expected;
-    real   reference;
-    real   assert_time;
-    real   release_time;
     real   restarted;
     string problems;
-    string detail;
+    string settle_part;
 
     source = current_mode;
     expected = (kind == BOTH_RESETS) ? WB : source;
     problems = "";
-    source_period[WB] = WB_PERIOD;
-    source_period[NB] = NB_PERIOD;
-    reference = $realtime + 300.0;
-    align_source(source, reference, 0.0);
     start_case();
-    assert_time = reference + source_period[source] * $ceil(100.0 / source_period[source]) + assert_phase;
 
     #(assert_time - $realtime);
-    if (align_pending[source]) begin
-      problems = {problems, " phase not reached"};
+    if (align_pending[WB] || align_pending[NB]) begin
+      add_problem(problems, "phase not reached");
     end
+    assert_phases = phases_text();
     if (kind != REG_RESET) begin
       rst_core_n = 1'b0;
     end
     if (kind != CORE_RESET) begin
       rst_reg_n = 1'b0;
     end
-    release_time = assert_time + RESET_LENGTH + extra_length;
 
-    // core reset: stopped low from 50 ns after assertion to release
+    // core reset: stopped low from STOP_SETTLE after assertion to release
     #(release_time - $realtime);
     if (kind != REG_RESET) begin
-      if (edges_between(assert_time + 50.0, release_time) != 0 || clk_core !== 1'b0) begin
-        problems = {problems, " clk_core not stopped low in reset"};
+      if (edges_between(assert_time + STOP_SETTLE, release_time) != 0 || clk_core !== 1'b0) begin
+        add_problem(problems, "clk_core not stopped low in reset");
       end
     end
+    release_phases = phases_text();
     rst_core_n = 1'b1;
     rst_reg_n = 1'b1;
 
@@ -551,30 +751,256 @@ module mode_switch_tb;
     if (kind == REG_RESET) begin
       restarted = running_from(source, assert_time - 100.0, $realtime);
       if (restarted < 0.0 || restarted > assert_time) begin
-        problems = {problems, " clk_core interrupted"};
+        add_problem(problems, "clk_core interrupted");
       end
+      settle_part = "clk_core uninterrupted";
     end else begin
       restarted = running_from(expected, release_time, $realtime);
-      if (restarted < 0.0) begin
-        problems = {problems, " no restart on selected source"};
+      if (restarted >= 0.0) begin
+        restarted = restarted - release_time;
       end
+      check_settle(problems, restarted, RESTART_LIMIT);
+      settle_part = settle_text(restarted, RESTART_LIMIT, "release");
     end
     check_mode(expected, problems);
     current_mode = expected;
-    core_logging = 1'b0;
-    rise_logging = 1'b0;
 
-    if (short_phases > 0) begin
-      problems = {problems, $sformatf(" %0d short phases, first at %.3f ns", short_phases, first_short_time)};
+    report($sformatf("%s in %s, assert at %s, release at %s, length %.3f ns", reset_name(kind),
+                     mode_name(source), assert_phases, release_phases, release_time - assert_time),
+           settle_part, problems);
+  endtask
+
+  // Asserted at assert_phase after a rise of the selected source
+  task automatic reset_at_phase(input int kind, input real assert_phase, input real extra_length);
+    int  source;
+    real reference;
+    real assert_time;
+    source = current_mode;
+    reference = $realtime + 300.0;
+    align_source(source, reference, 0.0);
+    assert_time = reference + source_period[source] * $ceil(100.0 / source_period[source]) + assert_phase;
+    reset_case(kind, assert_time, assert_time + RESET_LENGTH + extra_length);
+  endtask
+
+  // rst_core_n released phase_wb after a clk_wb rise and phase_nb after a
+  // clk_nb rise
+  task automatic release_at_phases(input real phase_wb, input real phase_nb, input real extra_length);
+    real release_time;
+    release_time = $realtime + 600.0;
+    align_source(WB, release_time, -phase_wb);
+    align_source(NB, release_time, -phase_nb);
+    reset_case(CORE_RESET, release_time - RESET_LENGTH - extra_length, release_time);
+  endtask
+
+  // rst_core_n asserted assert_delay after the MODE write, in the switch
+  task automatic switch_reset_case(input int condition, input real assert_delay, input real phase_wb,
+                                   input real phase_nb, input real extra_length);
+    int          old_source;
+    int          new_source;
+    real         write_edge;
+    real         assert_time;
+    real         release_time;
+    real         settled;
+    real         continued;
+    real         first_edge;
+    real         restart_limit;
+    logic [31:0] data;
+    bit          error;
+    int          cycles;
+    string       problems;
+
+    old_source = current_mode;
+    new_source = 1 - current_mode;
+    problems = "";
+    write_edge = next_reg_rise($realtime + 400.0);
+    align_source(WB, write_edge, phase_wb);
+    align_source(NB, write_edge, phase_nb);
+    assert_time = write_edge + assert_delay;
+    release_time = assert_time + RESET_LENGTH + extra_length;
+    start_case();
+
+    if (condition != RUNNING) begin
+      #(write_edge - 150.0 - $realtime);
+      hold[old_source] = condition;
     end
-    detail = $sformatf("assert %.3f ns after rise, length %.3f ns, shortest phase %.3f ns", assert_phase,
-                       release_time - assert_time, shortest_phase);
-    if (kind != REG_RESET) begin
-      detail = {detail, $sformatf(", restart on %s %.3f ns after release", source_name(expected),
-                                  (restarted < 0.0) ? -1.0 : restarted - release_time)};
+    #(write_edge - REG_PERIOD / 2.0 - 1.0 - $realtime);
+    if (align_pending[WB] || align_pending[NB]) begin
+      add_problem(problems, "phase not reached");
     end
-    report($sformatf("%s in %s", reset_name(kind), (source == WB) ? "func_w" : "func_n"),
-           {detail, problems}, problems == "");
+
+    fork
+      register_access(write_edge, 1'b1, 16'h0001, 32'(new_source), data, error, cycles);
+      pulse_core_reset(assert_time, release_time);
+    join
+    check_write_answer(error, cycles, problems);
+    if (edges_between(assert_time + STOP_SETTLE, release_time) != 0) begin
+      add_problem(problems, "clk_core not stopped in reset");
+    end
+    if (condition == RUNNING && core_level_at_release !== 1'b0) begin
+      add_problem(problems, "clk_core not low in reset");
+    end
+
+    // restart on the new source, then a stopped old source restarts
+    #(release_time + OBSERVE_LENGTH - $realtime);
+    settled = running_from(new_source, release_time, $realtime);
+    if (condition != RUNNING) begin
+      restart_source(old_source, first_edge);
+      #(RESTART_LENGTH);
+      continued = running_from(new_source, release_time, $realtime);
+      if (settled >= 0.0 && (continued < 0.0 || continued - settled > 0.001)) begin
+        add_problem(problems, "lost new source on restart of old");
+      end
+    end
+    check_mode(new_source, problems);
+    current_mode = new_source;
+
+    // With the old source stopped and its gate still on, the restart waits
+    // until the new side sees the stop
+    restart_limit = (condition == RUNNING) ? RESTART_LIMIT
+                  : STOPPED_RESTART_CYCLES * ((new_source == WB) ? WB_PERIOD : NB_PERIOD);
+    if (settled >= 0.0) begin
+      settled = settled - release_time;
+    end
+    check_settle(problems, settled, restart_limit);
+    report($sformatf("%s->%s %s, rst_core_n %.3f ns after write, first rises wb +%.3f nb +%.3f ns after write, release at %s",
+                     source_name(old_source), source_name(new_source), condition_name(condition), assert_delay,
+                     phase_wb, phase_nb, release_phases),
+           settle_text(settled, restart_limit, "release"), problems);
+  endtask
+
+  // One source stopped high or low while rst_core_n is asserted and
+  // released. HELD_RESTART and HELD_SWITCH stop it 150 ns ahead of the
+  // assertion until after the release, then restart it or switch away from
+  // it. DURING_RESET stops and restarts it inside the reset.
+  task automatic stopped_reset_case(input int stopped, input int level, input int variant, input real extra_length);
+    int          selected;
+    int          other;
+    real         release_time;
+    real         assert_time;
+    real         write_edge;
+    real         first_edge;
+    real         settled;
+    real         continued;
+    real         reference;
+    logic [31:0] data;
+    bit          error;
+    int          cycles;
+    string       problems;
+    string       description;
+    string       settle_part;
+
+    selected = current_mode;
+    other = 1 - selected;
+    problems = "";
+    release_time = $realtime + 800.0;
+    assert_time = release_time - RESET_LENGTH - extra_length;
+    align_source(WB, release_time, -spread_phase(WB));
+    align_source(NB, release_time, -spread_phase(NB));
+    spread_index++;
+    start_case();
+
+    if (variant == DURING_RESET) begin
+      #(assert_time - $realtime);
+      assert_core_reset();
+      #(assert_time + 40.0 - $realtime);
+      hold[stopped] = level;
+      #(assert_time + 120.0 - $realtime);
+      if ($realtime - last_edge(stopped) < STOP_SETTLE || source_clock[stopped] !== (level == STOPPED_HIGH)) begin
+        add_problem(problems, "source not stopped as set");
+      end
+      restart_source(stopped, first_edge);
+    end else begin
+      #(assert_time - 150.0 - $realtime);
+      hold[stopped] = level;
+      #(assert_time - $realtime);
+      if (last_edge(stopped) > assert_time - STOP_LEAD || source_clock[stopped] !== (level == STOPPED_HIGH)) begin
+        add_problem(problems, "source not stopped as set");
+      end
+      assert_core_reset();
+    end
+    #(release_time - $realtime);
+    release_core_reset();
+    if (edges_between(assert_time + STOP_SETTLE, release_time) != 0) begin
+      add_problem(problems, "clk_core not stopped in reset");
+    end
+    if ((variant == DURING_RESET || stopped != selected) && core_level_at_release !== 1'b0) begin
+      add_problem(problems, "clk_core not low in reset");
+    end
+
+    if (variant == DURING_RESET || stopped != selected) begin
+      // selected source running: restart on it after the release
+      #(release_time + OBSERVE_LENGTH - $realtime);
+      settled = running_from(selected, release_time, $realtime);
+      if (variant != DURING_RESET) begin
+        restart_source(stopped, first_edge);
+        #(RESTART_LENGTH);
+        continued = running_from(selected, release_time, $realtime);
+        if (settled >= 0.0 && (continued < 0.0 || continued - settled > 0.001)) begin
+          add_problem(problems, "lost selected source on restart of the other");
+        end
+      end
+      if (settled >= 0.0) begin
+        settled = settled - release_time;
+      end
+      check_settle(problems, settled, RESTART_LIMIT);
+      settle_part = settle_text(settled, RESTART_LIMIT, "release");
+      check_mode(selected, problems);
+      if (variant == DURING_RESET) begin
+        description = $sformatf("%s %s and restarted inside rst_core_n", clock_name(stopped),
+                                condition_name(level));
+      end else begin
+        description = $sformatf("%s %s through rst_core_n, then restarted", clock_name(stopped),
+                                condition_name(level));
+      end
+    end else if (variant == HELD_RESTART) begin
+      // selected source stopped: clk_core waits for it
+      #(release_time + 100.0 - $realtime);
+      if (edges_between(assert_time - STOP_LEAD, $realtime) != 0) begin
+        add_problem(problems, "clk_core moved while its source was stopped");
+      end
+      restart_source(stopped, first_edge);
+      #(OBSERVE_LENGTH);
+      settled = running_from(selected, first_edge, $realtime);
+      if (settled >= 0.0) begin
+        settled = settled - first_edge;
+      end
+      check_settle(problems, settled, RESTART_LIMIT);
+      settle_part = settle_text(settled, RESTART_LIMIT, "source restart");
+      check_mode(selected, problems);
+      description = $sformatf("%s %s through rst_core_n, then restarted", clock_name(stopped),
+                              condition_name(level));
+    end else begin
+      // selected source stopped: MODE moves clk_core to the other one
+      write_edge = next_reg_rise(release_time + 150.0);
+      #(write_edge - REG_PERIOD / 2.0 - 1.0 - $realtime);
+      if (edges_between(assert_time - STOP_LEAD, $realtime) != 0) begin
+        add_problem(problems, "clk_core moved while its source was stopped");
+      end
+      register_access(write_edge, 1'b1, 16'h0001, 32'(other), data, error, cycles);
+      check_write_answer(error, cycles, problems);
+      #(write_edge + OBSERVE_LENGTH - $realtime);
+      settled = running_from(other, write_edge, $realtime);
+      restart_source(stopped, first_edge);
+      #(RESTART_LENGTH);
+      continued = running_from(other, write_edge, $realtime);
+      if (settled >= 0.0 && (continued < 0.0 || continued - settled > 0.001)) begin
+        add_problem(problems, "lost new source on restart of old");
+      end
+      if (settled >= 0.0) begin
+        settled = settled - write_edge;
+        note_switch_settle(settled);
+      end
+      check_settle(problems, settled, SETTLE_LIMIT);
+      settle_part = settle_text(settled, SETTLE_LIMIT, "write");
+      check_mode(other, problems);
+      current_mode = other;
+      description = $sformatf("%s %s through rst_core_n, then %s->%s", clock_name(stopped),
+                              condition_name(level), source_name(selected), source_name(other));
+    end
+
+    report($sformatf("rst_core_n in %s, %s, assert at %s, release at %s", mode_name(selected),
+                     description, assert_phases, release_phases),
+           settle_part, problems);
   endtask
 
   // ====================================================================
@@ -587,6 +1013,11 @@ module mode_switch_tb;
     real period_wb;
     real period_nb;
     real restarted;
+    real selected_period;
+    real other_period;
+    real near_selected [6];
+    real near_other [6];
+    real delays [6];
     string problems;
     int unsigned seed;
 
@@ -597,6 +1028,9 @@ module mode_switch_tb;
     passed = 0;
     failed = 0;
     case_number = 0;
+    spread_index = 0;
+    overall_shortest = 1.0e9;
+    worst_settle = -1.0;
     measuring = 1'b0;
     core_logging = 1'b0;
     last_core_edge = 0.0;
@@ -611,24 +1045,23 @@ module mode_switch_tb;
     #(400.0);
     rst_reg_n = 1'b1;
     #(20.0);
-    rst_core_n = 1'b1;
     last_core_edge = $realtime;
     measuring = 1'b1;
     start_case();
+    release_core_reset();
     #(600.0);
     problems = "";
-    restarted = running_from(WB, $realtime - 400.0, $realtime);
+    restarted = running_from(WB, $realtime - 600.0, $realtime);
+    if (restarted >= 0.0) begin
+      restarted = restarted - ($realtime - 600.0);
+    end
+    check_settle(problems, restarted, RESTART_LIMIT);
     check_mode(WB, problems);
-    if (restarted < 0.0) begin
-      problems = {problems, " not on clk_wb"};
-    end
-    if (short_phases > 0) begin
-      problems = {problems, $sformatf(" %0d short phases", short_phases)};
-    end
-    report("both resets", {"clk_core from clk_wb, MODE 0", problems}, problems == "");
+    report("both resets from power-up, clk_core from clk_wb, MODE 0", settle_text(restarted, RESTART_LIMIT,
+           "release"), problems);
     current_mode = WB;
 
-    // mode switches, both directions alternating
+    // mode switches at eight phases, both directions alternating
     for (int condition = RUNNING; condition <= STOPPED_LOW; condition++) begin
       for (int p = 0; p < 10; p++) begin
         for (int direction = 0; direction < 2; direction++) begin
@@ -654,22 +1087,90 @@ module mode_switch_tb;
       end
     end
 
-    // core reset at eight phases of each source, register reset alone
+    // core reset asserted at eight phases of each source, register reset alone
     for (int source = WB; source <= NB; source++) begin
       if (current_mode != source) begin
         switch_case(RUNNING, 1.0, 2.0, WB_PERIOD, NB_PERIOD);
       end
       for (int p = 0; p < 8; p++) begin
-        reset_case(CORE_RESET, (source == WB) ? (0.1 + p * WB_PERIOD / 8.0) : (0.1 + p * NB_PERIOD / 8.0),
-                   ((3 * p + 1) % 8) * 1.37);
+        reset_at_phase(CORE_RESET, (source == WB) ? (0.1 + p * WB_PERIOD / 8.0) : (0.1 + p * NB_PERIOD / 8.0),
+                       ((3 * p + 1) % 8) * 1.37);
       end
-      reset_case(REG_RESET, 2.3, 0.0);
+      reset_at_phase(REG_RESET, 2.3, 0.0);
     end
 
     // both resets from func_n return clk_core to clk_wb
-    reset_case(BOTH_RESETS, 4.4, 3.1);
+    reset_at_phase(BOTH_RESETS, 4.4, 3.1);
 
-    $display("%0d passed, %0d failed", passed, failed);
+    // clk_nb at sixteen phases against clk_wb, both directions
+    for (int k = 0; k < 16; k++) begin
+      for (int direction = 0; direction < 2; direction++) begin
+        phase_wb = 0.3 + ((5 * k + 3 * direction) % 8) * WB_PERIOD / 8.0;
+        phase_nb = phase_wb + k * NB_PERIOD / 16.0 + 0.013;
+        if (phase_nb >= NB_PERIOD) begin
+          phase_nb = phase_nb - NB_PERIOD;
+        end
+        switch_case(RUNNING, phase_wb, phase_nb, WB_PERIOD, NB_PERIOD);
+      end
+    end
+
+    // core reset released at phases of both sources, then near their edges
+    for (int source = WB; source <= NB; source++) begin
+      ensure_mode(source);
+      for (int p = 0; p < 8; p++) begin
+        release_at_phases(p * WB_PERIOD / 8.0 + 0.03, ((3 * p + 1) % 8) * NB_PERIOD / 8.0 + 0.07,
+                          ((5 * p + 2) % 8) * 1.13);
+      end
+      selected_period = (source == WB) ? WB_PERIOD : NB_PERIOD;
+      other_period = (source == WB) ? NB_PERIOD : WB_PERIOD;
+      near_selected = '{NEAR_EDGE, selected_period - NEAR_EDGE, selected_period / 2.0 - NEAR_EDGE,
+                        selected_period / 2.0 + NEAR_EDGE, 0.3 * selected_period, 0.7 * selected_period};
+      near_other = '{0.37 * other_period, 0.61 * other_period, 0.2 * other_period, 0.8 * other_period,
+                     NEAR_EDGE, other_period - NEAR_EDGE};
+      for (int n = 0; n < 6; n++) begin
+        if (source == WB) begin
+          release_at_phases(near_selected[n], near_other[n], 0.0);
+        end else begin
+          release_at_phases(near_other[n], near_selected[n], 0.0);
+        end
+      end
+    end
+
+    // core reset asserted inside a switch
+    delays = '{4.0, 12.0, 20.0, 28.0, 36.0, 44.0};
+    for (int d = 0; d < 6; d++) begin
+      for (int direction = 0; direction < 2; direction++) begin
+        switch_reset_case(RUNNING, delays[d], spread_phase(WB), spread_phase(NB), d * 1.9);
+        spread_index++;
+      end
+    end
+    for (int condition = STOPPED_HIGH; condition <= STOPPED_LOW; condition++) begin
+      for (int d = 0; d < 2; d++) begin
+        for (int direction = 0; direction < 2; direction++) begin
+          switch_reset_case(condition, 10.0 + 20.0 * d, spread_phase(WB), spread_phase(NB), 2.7 * d);
+          spread_index++;
+        end
+      end
+    end
+
+    // each source stopped high and low across a core reset
+    for (int selected = WB; selected <= NB; selected++) begin
+      for (int stopped = WB; stopped <= NB; stopped++) begin
+        for (int level = STOPPED_HIGH; level <= STOPPED_LOW; level++) begin
+          ensure_mode(selected);
+          stopped_reset_case(stopped, level, HELD_RESTART, 1.1 * level);
+          if (stopped == selected) begin
+            ensure_mode(selected);
+            stopped_reset_case(stopped, level, HELD_SWITCH, 2.3 * level);
+          end
+          ensure_mode(selected);
+          stopped_reset_case(stopped, level, DURING_RESET, 0.7 * level);
+        end
+      end
+    end
+
+    $display("mode switch: %0d of %0d cases passed, shortest phase %s ns, worst settle %s ns", passed,
+             case_number, phase_value(overall_shortest), (worst_settle < 0.0) ? "none" : $sformatf("%.3f", worst_settle));
     if (failed != 0) begin
       $fatal(1, "mode switch failures");
     end
@@ -678,8 +1179,8 @@ module mode_switch_tb;
 
   // watchdog
   initial begin
-    #(1.0e6);
-    $display("%0d passed, %0d failed", passed, failed + 1);
+    #(2.0e6);
+    $display("mode switch: time-out after %0d cases", case_number);
     $fatal(1, "time-out");
   end
 

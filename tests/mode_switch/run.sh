@@ -18,8 +18,9 @@ else
   mapfile -t sources < <(ls "$root"/rtl/*_pkg.sv 2>/dev/null; ls "$root"/rtl/*.sv | grep -v '_pkg\.sv$')
 fi
 
-# The mux output net, the one internal probe of the bench
-probe=${CLK_CORE_PATH:-dut.clk_core}
+# The mux output nets, the only internal probes of the bench
+core_probe=${CLK_CORE_PATH:-dut.clk_core}
+register_probe=${CLK_REGISTER_PATH:-dut.clk_register}
 build=${XBC_BUILD:-$root/build/mode_switch/run}
 seed=${SEED:-1}
 
@@ -30,7 +31,8 @@ verilator --binary --timing -j 2 \
   -Wno-fatal -Wno-SPECIFYIGN -Wno-lint -Wno-style \
   --x-assign unique --x-initial unique \
   --top-module mode_switch_tb \
-  -DCLK_CORE_PATH="$probe" \
+  -DCLK_CORE_PATH="$core_probe" \
+  -DCLK_REGISTER_PATH="$register_probe" \
   --Mdir "$build/obj" \
   "$here/mode_switch_tb.sv" \
   "${sources[@]}" \
@@ -41,17 +43,34 @@ verilator --binary --timing -j 2 \
   -v "$memories/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   > "$build/compile.log" 2>&1 || { tail -40 "$build/compile.log"; echo "mode switch: build failed"; exit 1; }
 
-status=0
 # Flops and memories start from random values
-"$build/obj/Vmode_switch_tb" +seed="$seed" +verilator+seed+"$seed" +verilator+rand+reset+2 | tee "$build/run.log" || status=$?
+status=0
+log=$build/run.log
+"$build/obj/Vmode_switch_tb" +seed="$seed" +verilator+seed+"$seed" +verilator+rand+reset+2 > "$log" 2>&1 || status=$?
+grep -E '^case [0-9]+ ' "$log" || true
 
-summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/run.log" | tail -1 || true)
-if [ "$status" -ne 0 ] || [ -z "$summary" ]; then
-  echo "mode switch: FAIL"
+# Every case line carries a verdict, and the summary counts them all
+pattern='^mode switch: ([0-9]+) of ([0-9]+) cases passed, shortest phase ([0-9.]+|none) ns, worst settle ([0-9.]+|none) ns$'
+summary=$(grep -E "$pattern" "$log" | tail -1 || true)
+cases=$(grep -cE '^case [0-9]+ .*: (PASS|FAIL( \(.*\))?)$' "$log" || true)
+passes=$(grep -cE '^case [0-9]+ .*: PASS$' "$log" || true)
+problem=""
+if [ -z "$summary" ]; then
+  problem="no summary line"
+elif [[ "$summary" =~ $pattern ]]; then
+  if [ "${BASH_REMATCH[2]}" -ne "$cases" ] || [ "${BASH_REMATCH[1]}" -ne "$passes" ]; then
+    problem="summary disagrees with $passes of $cases case lines"
+  elif [ "$cases" -eq 0 ] || [ "$passes" -ne "$cases" ]; then
+    problem="$((cases - passes)) cases failed"
+  fi
+fi
+if [ -z "$problem" ] && [ "$status" -ne 0 ]; then
+  problem="simulation exit $status"
+fi
+if [ -n "$problem" ]; then
+  grep -vE '^case [0-9]+ |^mode switch: ' "$log" | tail -20 || true
+  echo "mode switch: FAIL, $problem"
+  [ -n "$summary" ] && echo "$summary"
   exit 1
 fi
-if ! [[ "$summary" =~ ^[1-9][0-9]*\ passed,\ 0\ failed$ ]]; then
-  echo "mode switch: FAIL"
-  exit 1
-fi
-echo "mode switch: PASS"
+echo "$summary"
