@@ -26,6 +26,7 @@
     "rtl/xbc_top_slot_counter.sv",
     "rtl/xbc_top_input_capture.sv",
     "rtl/xbc_top_beam_align.sv",
+    "rtl/xbc_top_beam_mux.sv",
     "rtl/xbc_top_crossbar_slice.sv",
     "rtl/xbc_top_context_table.sv",
     "rtl/xbc_top_counter.sv",

@@ -197,27 +197,92 @@ k + ``ALIGN_DELAY[B]``. All entries are invalid after the core reset.
 Crossbar
 --------
 
-The six buffer heads form a registered six-beam bus that runs east under the
-lanes. The slice under lane L builds its sample from the heads of its own beam
-L and of the two beams in ``LANE_SELECT[L]``:
+The crossbar is distributed, one slice under each lane, and is fed by a beam
+bus that is multiplexed over the slot. In slot phase p from 0 to 5 a source
+mux at the west end puts beam p's buffer head on the bus as one 29-bit word
+(valid, beam index, context, data). In phases 6 and 7 the word is invalid and
+carries index 6 or 7. Each slice registers the bus twice, in stage A and
+stage B, and stage B drives the next slice, so the bus is delayed by 2 cycles
+per lane, as the lanes' slots are. The last slice has no stage B.
 
-* With the own head invalid, the lane gets no sample in that slot.
-* A neighbor whose selection is 6 or 7, or whose head is invalid, is zero.
-* A valid neighbor head with another context than the own head is zero and is
+Slice L captures three words from its stage A: the one of its own beam L and
+those of the two beams in ``LANE_SELECT[L]``. A word is captured whether it is
+valid or not, so no capture outlives its slot, and a selection of 6 or 7
+captures only invalid words. At its port load the slice builds the lane's
+sample from the captures:
+
+* With the own capture invalid, the lane gets no sample in that slot.
+* A neighbor whose selection is 6 or 7, or whose capture is invalid, is zero.
+* A valid neighbor with another context than the own capture is zero and is
   counted in ``MISMATCH_COUNT[L]``.
 
-The context table word ``32L + C`` of the sample's context ``C`` is looked up
-in the same slot, and the lane receives the sample, both neighbors and the word
-together, with ``in_slot``. The lanes' slots are staggered by 2 cycles.
+The lane receives the sample, both neighbors and the context table word
+together, with ``in_slot``. A context clear for lane L is presented at the same
+port load.
+
+The cycles of one slot's samples are given in the following table, counted
+from the first cycle of the slot in which the alignment buffers show them.
+Cycle n falls in slot phase n modulo 8. A register loaded "at n" loads at the
+end of cycle n.
+
+=================================== ============ ====== ====== ====== ======
+Event                               Cycle        Lane 0 Lane 1 Lane 2 Lane 3
+=================================== ============ ====== ====== ====== ======
+beam b word at the source mux       b            0..5   0..5   0..5   0..5
+beam b word in stage A of slice L   b + 2L + 1   1..6   3..8   5..10  7..12
+own capture holds the slot's word   3L+2..3L+9   2..9   5..12  8..15  11..18
+neighbor captures complete          2L+7..2L+9   7..9   9..11  11..13 13..15
+table address loaded                at 2L + 5    5      7      9      11
+table lookup, macro cycle           2L + 6       6      8      10     12
+table read data loaded              at 2L + 7    7      9      11     13
+port load                           at 2L + 8    8      10     12     14
+``in_slot`` at the lane             2L + 9       9      11     13     15
+=================================== ============ ====== ====== ====== ======
 
 Context table
 -------------
 
-The table is the single-port 256x32 macro. Lookups take slot cycles 0, 2, 4
-and 6 (one per lane), and register accesses take cycles 1, 3, 5 and 7, so an
-access waits at most one cycle for its turn. Read data is registered in flops
-at the macro pins. A lookup and a register write of one word in one cycle
-cannot occur, and one register write changes every field of a context at once.
+The table is the single-port 256x32 macro. Its macro cycles alternate
+between lookups in the even slot phases and register accesses in the odd
+ones, so an access waits at most one cycle for its turn. Lane L looks up word
+``32L + C`` of its sample's context ``C`` in phase 2L + 6 modulo 8, which is
+phase 6, 0, 2 and 4 for lanes 0 to 3. The address is loaded at the end of the
+phase before from the own capture of slice L, which holds the slot's own word
+from cycle 3L + 2 to 3L + 9 and so covers cycle 2L + 5 for every lane. The
+table therefore takes 6 wires (valid and context) from each slice. Read data
+is registered in flops at the macro pins and loaded into ``in_param`` at the
+port load. A lookup and a register write of one word in one cycle cannot
+occur, and one register write changes every field of a context at once.
+
+Output path
+-----------
+
+A lane holds its output for 8 cycles after ``out_valid``. The four outputs
+reach the east edge on one chain with one register stage in each slice, whose
+40-bit word holds valid, lane index, context and data. Slice L inserts its
+lane's word in the cycle of that lane's ``out_valid`` and otherwise passes the
+word from the west. The output bank at the east end loads
+``m_beamL_tvalid``, ``_tdata`` and ``_tid`` from a chain word with lane index
+L, with ``m_beamL_tvalid`` high for one cycle.
+
+No two lanes insert into one cycle of the chain. Lane L's ``out_valid`` falls
+in slot phase q_L = 2L + 1, 24 cycles after its ``in_slot``. Its word reaches
+slice L' in phase q_L + (L' - L) = L + L' + 1, which equals 2L' + 1 modulo 8
+only for L' = L. An assertion in each slice checks that an insert never meets a valid
+word from the west.
+
+The output of a sample (step 6 of the sample processing) leaves in the cycles
+of the following table, counted as in the crossbar's table. A sample that
+arrives on beam B in slot t is shown by the alignment buffers in slot
+t + 1 + ``ALIGN_DELAY[B]``.
+
+=================================== ============ ====== ====== ====== ======
+Event                               Cycle        Lane 0 Lane 1 Lane 2 Lane 3
+=================================== ============ ====== ====== ====== ======
+``out_valid`` at the lane           2L + 33      33     35     37     39
+word in slice 3's chain stage       L + 37       37     38     39     40
+``m_beamL_tvalid``                  L + 38       38     39     40     41
+=================================== ============ ====== ====== ====== ======
 
 Register crossing
 -----------------

@@ -82,9 +82,16 @@ module xbc_top (
   logic [5:0][19:0]  head_data;
   logic [5:0]        overrun;
 
-  logic [4:0][5:0]       bus_valid;
-  logic [4:0][5:0][4:0]  bus_context;
-  logic [4:0][5:0][19:0] bus_data;
+  logic [4:0]        bus_valid;
+  logic [4:0][2:0]   bus_beam;
+  logic [4:0][4:0]   bus_context;
+  logic [4:0][19:0]  bus_data;
+  logic [3:0]        lookup_valid;
+  logic [3:0][4:0]   lookup_context;
+  logic [4:0]        chain_valid;
+  logic [4:0][1:0]   chain_lane;
+  logic [4:0][4:0]   chain_context;
+  logic [4:0][31:0]  chain_data;
 
   logic [3:0]        lane_in_slot;
   logic [3:0]        lane_in_valid;
@@ -224,56 +231,89 @@ module xbc_top (
     );
   end
 
-  // Six-beam bus, entering under lane 0
-  assign bus_valid[0]   = head_valid;
-  assign bus_context[0] = head_context;
-  assign bus_data[0]    = head_data;
+  // Beam bus source, entering under lane 0
+  xbc_top_beam_mux u_beam_mux (
+    .phase        (phase),
+    .head_valid   (head_valid),
+    .head_context (head_context),
+    .head_data    (head_data),
+    .word_valid   (bus_valid[0]),
+    .word_beam    (bus_beam[0]),
+    .word_context (bus_context[0]),
+    .word_data    (bus_data[0])
+  );
+
+  // Output chain, empty at the west end
+  assign chain_valid[0]   = 1'b0;
+  assign chain_lane[0]    = 2'd0;
+  assign chain_context[0] = 5'd0;
+  assign chain_data[0]    = 32'd0;
 
   // Crossbar slices and lanes
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     xbc_top_crossbar_slice #(
-      .LANE (lane)
+      .LANE  (lane),
+      .LANES (4)
     ) u_slice (
-      .clk             (clk_core),
-      .rst_n           (core_rst_n),
-      .phase           (phase),
-      .bus_valid_in    (bus_valid[lane]),
-      .bus_context_in  (bus_context[lane]),
-      .bus_data_in     (bus_data[lane]),
-      .bus_valid       (bus_valid[lane+1]),
-      .bus_context     (bus_context[lane+1]),
-      .bus_data        (bus_data[lane+1]),
-      .select_0        (select_0[lane]),
-      .select_1        (select_1[lane]),
-      .table_data      (table_data),
-      .clear_pending   (clear_pending),
-      .clear_lane      (clear_lane),
-      .clear_context   (clear_context),
-      .clear_frequency (clear_frequency),
-      .sts_drop        (lane_sts_drop[lane]),
-      .in_slot         (lane_in_slot[lane]),
-      .in_valid        (lane_in_valid[lane]),
-      .in_ctx          (lane_in_ctx[lane]),
-      .in_own          (lane_in_own[lane]),
-      .in_nb0          (lane_in_nb0[lane]),
-      .in_nb1          (lane_in_nb1[lane]),
-      .in_param        (lane_in_param[lane]),
-      .in_clear        (lane_in_clear[lane]),
-      .in_clear_ctx    (lane_in_clear_ctx[lane]),
-      .in_clear_freq   (lane_in_clear_freq[lane]),
-      .mismatch        (mismatch[lane]),
-      .drop            (drop[lane])
+      .clk              (clk_core),
+      .rst_n            (core_rst_n),
+      .phase            (phase),
+      .bus_valid_in     (bus_valid[lane]),
+      .bus_beam_in      (bus_beam[lane]),
+      .bus_context_in   (bus_context[lane]),
+      .bus_data_in      (bus_data[lane]),
+      .bus_valid        (bus_valid[lane+1]),
+      .bus_beam         (bus_beam[lane+1]),
+      .bus_context      (bus_context[lane+1]),
+      .bus_data         (bus_data[lane+1]),
+      .lookup_valid     (lookup_valid[lane]),
+      .lookup_context   (lookup_context[lane]),
+      .table_data       (table_data),
+      .select_0         (select_0[lane]),
+      .select_1         (select_1[lane]),
+      .clear_pending    (clear_pending),
+      .clear_lane       (clear_lane),
+      .clear_context    (clear_context),
+      .clear_frequency  (clear_frequency),
+      .sts_drop         (lane_sts_drop[lane]),
+      .in_slot          (lane_in_slot[lane]),
+      .in_valid         (lane_in_valid[lane]),
+      .in_ctx           (lane_in_ctx[lane]),
+      .in_own           (lane_in_own[lane]),
+      .in_nb0           (lane_in_nb0[lane]),
+      .in_nb1           (lane_in_nb1[lane]),
+      .in_param         (lane_in_param[lane]),
+      .in_clear         (lane_in_clear[lane]),
+      .in_clear_ctx     (lane_in_clear_ctx[lane]),
+      .in_clear_freq    (lane_in_clear_freq[lane]),
+      .out_valid        (lane_out_valid[lane]),
+      .out_ctx          (lane_out_ctx[lane]),
+      .out_data         (lane_out_data[lane]),
+      .chain_valid_in   (chain_valid[lane]),
+      .chain_lane_in    (chain_lane[lane]),
+      .chain_context_in (chain_context[lane]),
+      .chain_data_in    (chain_data[lane]),
+      .chain_valid      (chain_valid[lane+1]),
+      .chain_lane       (chain_lane[lane+1]),
+      .chain_context    (chain_context[lane+1]),
+      .chain_data       (chain_data[lane+1]),
+      .mismatch         (mismatch[lane]),
+      .drop             (drop[lane])
     );
 
-    xbc_top_output_bank u_output (
-      .clk       (clk_core),
-      .rst_n     (core_rst_n),
-      .out_valid (lane_out_valid[lane]),
-      .out_ctx   (lane_out_ctx[lane]),
-      .out_data  (lane_out_data[lane]),
-      .m_tvalid  (m_tvalid[lane]),
-      .m_tdata   (m_tdata[lane]),
-      .m_tid     (m_tid[lane])
+    // Output bank at the east end of the chain
+    xbc_top_output_bank #(
+      .LANE (lane)
+    ) u_output (
+      .clk           (clk_core),
+      .rst_n         (core_rst_n),
+      .chain_valid   (chain_valid[4]),
+      .chain_lane    (chain_lane[4]),
+      .chain_context (chain_context[4]),
+      .chain_data    (chain_data[4]),
+      .m_tvalid      (m_tvalid[lane]),
+      .m_tdata       (m_tdata[lane]),
+      .m_tid         (m_tid[lane])
     );
   end
 
@@ -377,8 +417,8 @@ module xbc_top (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
     .phase          (phase),
-    .lookup_valid   (bus_valid[1][3:0]),
-    .lookup_context (bus_context[1][3:0]),
+    .lookup_valid   (lookup_valid),
+    .lookup_context (lookup_context),
     .access         (table_access),
     .access_write   (table_write),
     .access_address (table_address),

@@ -25,9 +25,9 @@ module xbc_top_context_table (
   logic [31:0] macro_data;
 
   // Inputs registered one cycle ahead of the macro edge: an edge at the
-  // end of an odd phase sets up lane (phase-1)/2's lookup in the even
-  // phase after it, and one at the end of an even phase a register access.
-  assign lookup_lane = phase[2:1];
+  // end of odd phase 2L+5 sets up lane L's lookup in the even phase after
+  // it, and one at the end of an even phase a register access.
+  assign lookup_lane = phase[2:1] + 2'd2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -77,7 +77,7 @@ module xbc_top_crossing_core (
   assign clear_pending = (state == CLEAR_WAIT);
   assign clear_lane    = request_data[9:8];
   assign clear_context = request_data[4:0];
-  assign clear_phase   = {clear_lane + 2'd2, 1'b0};
+  assign clear_phase   = {clear_lane, 1'b0};
 
   // Access sequence
   always_ff @(posedge clk or negedge rst_n) begin
