@@ -31,47 +31,25 @@
     "sync": false
   },
   "bench": {
-    "top": "xbc_tb",
+    "top": "xbc_lane_tb",
     "files": [
-      "rtl/xbc_sync.sv",
-      "rtl/xbc_reset_sync.sv",
-      "rtl/xbc_clock_or.sv",
-      "rtl/xbc_clock_mux2.sv",
-      "rtl/xbc_sram_1p.sv",
-      "rtl/xbc_top_clock_mux.sv",
-      "rtl/xbc_top_resets.sv",
-      "rtl/xbc_top_slot_counter.sv",
-      "rtl/xbc_top_input_capture.sv",
-      "rtl/xbc_top_beam_align.sv",
-      "rtl/xbc_top_crossbar_slice.sv",
-      "rtl/xbc_top_context_table.sv",
-      "rtl/xbc_top_counter.sv",
-      "rtl/xbc_top_registers.sv",
-      "rtl/xbc_top_crossing_core.sv",
-      "rtl/xbc_top_register_port.sv",
-      "rtl/xbc_top_output_bank.sv",
-      "rtl/xbc_top.sv",
       "tb/xbc_model_pkg.sv",
       "tb/xbc_tb_stimulus_pkg.sv",
-      "tb/xbc_tb.sv"
+      "tests/lane/xbc_lane_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=func_n +seed=2",
-      "+test=convergence +seed=3",
-      "+test=registers +seed=4",
-      "+test=clear +seed=5",
-      "+test=errors +seed=6",
-      "+test=resets +seed=7",
-      "+test=contexts +seed=21",
-      "+test=counters +seed=22",
-      "+test=modes +seed=23",
-      "+test=loaded_resets +seed=24"
-    ],
-    "instance": "dut.u_lane0"
+      "+test=contexts +seed=2",
+      "+test=clear +seed=3",
+      "+test=saturation +seed=4",
+      "+test=resets +seed=5",
+      "+test=contexts +seed=12",
+      "+test=clear +seed=13",
+      "+test=resets +seed=15"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/xbc_model_pkg.sv",

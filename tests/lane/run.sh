@@ -24,6 +24,9 @@ for name in xbc_trig_pkg xbc_lane_pkg xbc_clock_gate xbc_sram_2p xbc_lane_input 
   sources+=("$rtl/$name.sv")
 done
 
+# Reference model and stimulus of the benches that check against it
+sources+=("$root/tb/xbc_model_pkg.sv" "$root/tb/xbc_tb_stimulus_pkg.sv")
+
 mkdir -p "$build"
 verilator --binary --timing -j 4 --timescale 1ns/1ps \
   -Wno-fatal -Wno-SPECIFYIGN -Wno-lint -Wno-style \
@@ -37,7 +40,7 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps \
   -v "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
   > "$build/compile.log" 2>&1 || { tail -40 "$build/compile.log"; echo "$bench: build failed"; exit 1; }
 
-"$build/obj/V$bench" +verilator+seed+"$seed" +verilator+rand+reset+2 | tee "$build/run.log"
+"$build/obj/V$bench" +verilator+seed+"$seed" +verilator+rand+reset+2 "${@:2}" | tee "$build/run.log"
 
 # A run that ends without its verdict line fails
-grep -q ": PASS$" "$build/run.log" || { echo "$bench: no pass verdict"; exit 1; }
+grep -q -e ": PASS$" -e "^BENCH PASS$" "$build/run.log" || { echo "$bench: no pass verdict"; exit 1; }
