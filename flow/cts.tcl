@@ -32,15 +32,343 @@ detailed_placement
 # Tree
 # ----------------------------------------------------------------------
 
-# One tree from the clock pin. The Liberty fanout limit of 8 binds the
-# clock nets too, so the leaf clusters hold at most 8 sinks.
+# The tree is built here from the placed registers rather than by the
+# tree builder, which roots its tree at the middle of the sinks: from a
+# clock pin at the south edge of a 1.9 mm lane that costs a detour of
+# up to 0.9 mm and two levels. Every net keeps to the fanout limit of 8,
+# which binds the clock too.
 set_max_fanout $max_fanout [current_design]
-set tree_args [list -sink_clustering_size [setting cts_cluster_size 8] \
-    -max_skew [setting cts_max_skew 0.15] -max_slew [setting cts_max_slew 0.14]]
-if {[setting cts_buffers {}] ne ""} {
-    lappend tree_args -buf_list $cts_buffers
+set gate_cell [setting clock_gate_cell sg13g2_slgcp_1]
+set leaf_cell [setting clock_leaf_cell sg13g2_buf_8]
+set tree_cell [setting clock_tree_cell sg13g2_buf_16]
+
+# Place of a pin in um
+proc pin_place {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [microns $x] [microns $y]]
 }
-clock_tree_synthesis {*}$tree_args
+
+proc clock_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc centroid {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [pin_place $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+proc median {values} {
+    set values [lsort -real $values]
+    set middle [expr {[llength $values] / 2}]
+    if {[llength $values] % 2} {
+        return [lindex $values $middle]
+    }
+    return [expr {([lindex $values [expr {$middle - 1}]] + [lindex $values $middle]) / 2.0}]
+}
+
+# Slab between macro rows that a height lies in
+set macro_rows {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_rows [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+proc macro_slab {y} {
+    set slab 0
+    foreach middle $::macro_rows {
+        if {$y > $middle} {
+            incr slab
+        }
+    }
+    return $slab
+}
+
+# Groups of at most size pins spanning at most span um. A group is
+# halved along its longer side at the widest gap near an even cut, and
+# with separate set, never spans a macro row.
+proc pin_groups {iterms size span {separate 0}} {
+    if {$separate} {
+        set slabs [dict create]
+        foreach iterm $iterms {
+            dict lappend slabs [macro_slab [lindex [pin_place $iterm] 1]] $iterm
+        }
+        if {[dict size $slabs] > 1} {
+            set groups {}
+            foreach members [dict values $slabs] {
+                lappend groups {*}[pin_groups $members $size $span]
+            }
+            return $groups
+        }
+    }
+
+    set count [llength $iterms]
+    set rows [lmap iterm $iterms {list $iterm {*}[pin_place $iterm]}]
+    set xs [lmap row $rows {lindex $row 1}]
+    set ys [lmap row $rows {lindex $row 2}]
+    set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set spread [expr {max($spread_x, $spread_y)}]
+    if {$count == 1 || ($count <= $size && $spread <= $span)} {
+        return [list $iterms]
+    }
+
+    set axis [expr {$spread_x >= $spread_y ? 1 : 2}]
+    set rows [lsort -real -index $axis $rows]
+    set groups [expr {max(2, ($count + $size - 1) / $size)}]
+    set even [expr {double($count) * ($groups / 2) / $groups}]
+    set best -1e9
+    set cut [expr {int(round($even))}]
+    for {set index 1} {$index < $count} {incr index} {
+        set needed [expr {($index + $size - 1) / $size + ($count - $index + $size - 1) / $size}]
+        if {$count > $size && $needed > $groups} {
+            continue
+        }
+        set gap [expr {[lindex $rows $index $axis] - [lindex $rows [expr {$index - 1}] $axis]}]
+        set score [expr {$gap / $spread - 0.5 * abs($index - $even) / $count}]
+        if {$score > $best} {
+            set best $score
+            set cut $index
+        }
+    }
+    set first [lmap row [lrange $rows 0 [expr {$cut - 1}]] {lindex $row 0}]
+    set second [lmap row [lrange $rows $cut end] {lindex $row 0}]
+    return [concat [pin_groups $first $size $span] [pin_groups $second $size $span]]
+}
+
+# One buffer over the given pins, returning its input pin
+proc drive_pins {iterms cell name x y} {
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap iterm $iterms {get_pins [$iterm getName /]}] \
+        -location [list $x $y] -buffer_name $name -net_name $name]
+    return [[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm A]
+}
+
+# One buffer over each group, at the group's centroid
+proc drive_groups {iterms cell size span name {separate 0}} {
+    set inputs {}
+    foreach group [pin_groups $iterms $size $span $separate] {
+        lappend inputs [drive_pins $group $cell $name {*}[centroid $group]]
+    }
+    return $inputs
+}
+
+# ----------------------------------------------------------------------
+# Clock gates and their branches
+# ----------------------------------------------------------------------
+
+# Each gate moves to the centroid of its registers and drives them
+# through one large buffer beside it and leaves of at most 8. The gate's
+# single drive strength can feed only the one buffer in good time.
+set gate_inputs {}
+set gated_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $gate_cell} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    set registers [clock_loads $gated]
+    incr gated_count [llength $registers]
+    lassign [centroid $registers] x y
+    $inst setLocation [dbu $x] [dbu $y]
+
+    # Leaves as tight as 8 leaves allow
+    set span [lindex $clock_level_spans 0]
+    while {[llength [pin_groups $registers $max_fanout $span]] > $max_fanout} {
+        set span [expr {$span * 1.25}]
+    }
+    drive_groups $registers $leaf_cell $max_fanout $span clock_leaf
+    insert_buffer -buffer_cell $tree_cell -net [get_nets [$gated getName]] \
+        -location [list $x [expr {$y + $row_height}]] -buffer_name clock_gate_drive -net_name clock_gate_drive
+    lappend gate_inputs [$inst findITerm CLK]
+}
+
+# ----------------------------------------------------------------------
+# Free registers, SRAM clock pins and lockup latches
+# ----------------------------------------------------------------------
+
+# Levels from the leaves up to the heads. A gate's branch (gate, driver,
+# leaf) is as deep as a head's first three levels, so the gates are
+# grouped under heads of their own beside the heads of free registers.
+set clock_net [[$block findBTerm $clock_port] getNet]
+set sink_count [llength [clock_loads $clock_net]]
+set nodes [lmap iterm [clock_loads $clock_net] {expr {$iterm in $gate_inputs ? [continue] : $iterm}}]
+set last [expr {[llength $clock_level_spans] - 1}]
+set height 0
+foreach span $clock_level_spans {
+    set cell [expr {$height == 0 ? $leaf_cell : $tree_cell}]
+    set nodes [drive_groups $nodes $cell $max_fanout $span clock_level$height [expr {$height < $last}]]
+    incr height
+}
+set free_heads $nodes
+set gate_heads [drive_groups $gate_inputs $tree_cell $max_fanout $clock_gate_head_span clock_gate_head]
+
+# ----------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------
+
+# Roots stand at the clock pin. Each far pair of gate heads takes a line
+# of its own, since a gate's branch is the slowest. Free heads are
+# gathered into branches with a relay part of the way out; a far branch
+# has a root of its own, and the near branches and near gate heads share
+# one root, whose larger load holds them back toward the far ones.
+set pin_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
+set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set pin_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+proc pin_distance {x y} {
+    return [expr {abs($x - $::pin_x) + abs($y - $::pin_y)}]
+}
+proc relay {iterms name} {
+    lassign [centroid $iterms] x y
+    set share $::clock_relay_share
+    return [drive_pins $iterms $::tree_cell $name \
+        [expr {$::pin_x + $share * ($x - $::pin_x)}] [expr {$::pin_y + $share * ($y - $::pin_y)}]]
+}
+
+set root_loads {}
+set near_loads {}
+set far_gate_heads {}
+set near_gate_heads {}
+foreach head $gate_heads {
+    if {[pin_distance {*}[pin_place $head]] > $clock_far_distance} {
+        lappend far_gate_heads $head
+    } else {
+        lappend near_gate_heads $head
+    }
+}
+if {[llength $far_gate_heads]} {
+    lappend root_loads {*}[pin_groups $far_gate_heads 2 1e6]
+}
+if {[llength $near_gate_heads]} {
+    lappend near_loads [relay $near_gate_heads clock_relay]
+}
+foreach branch [pin_groups $free_heads $max_fanout $clock_branch_span] {
+    set input [relay $branch clock_relay]
+    if {[pin_distance {*}[centroid $branch]] > $clock_far_distance} {
+        lappend root_loads [list $input]
+    } else {
+        lappend near_loads $input
+    }
+}
+if {[llength $near_loads]} {
+    lappend root_loads $near_loads
+}
+if {[llength $root_loads] > $max_fanout} {
+    error "the clock pin would drive [llength $root_loads] roots"
+}
+set index 0
+foreach loads $root_loads {
+    drive_pins $loads $tree_cell clock_root [expr {$pin_x + 8.0 * ($index - [llength $root_loads] / 2)}] [expr {$pin_y + 2 * $row_height}]
+    incr index
+}
+
+# Each cell of the tree to the median of its driver and its loads,
+# from the top down, which takes the corners out of the paths
+proc relocate {net} {
+    foreach iterm [clock_loads $net] {
+        set inst [$iterm getInst]
+        set output ""
+        foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                set output [$pin getNet]
+            }
+        }
+        if {$output eq "" || ![regexp {^clock_(root|relay|gate|level|leaf)} [$inst getName]] && [[$inst getMaster] getName] ne $::gate_cell} {
+            continue
+        }
+        if {[regexp {^clock_(level|leaf)} [$inst getName]]} {
+            lassign [pin_place [clock_driver $net]] driver_x driver_y
+            set xs [list $driver_x]
+            set ys [list $driver_y]
+            foreach load [clock_loads $output] {
+                lassign [pin_place $load] x y
+                lappend xs $x
+                lappend ys $y
+            }
+            set box [$inst getBBox]
+            $inst setLocation [dbu [expr {[median $xs] - [microns [$box dx]] / 2}]] \
+                [dbu [expr {[median $ys] - [microns [$box dy]] / 2}]]
+        }
+        relocate $output
+    }
+}
+relocate $clock_net
+detailed_placement
+
+# The router takes the trunk's long nets to Metal4 and Metal5, while the
+# placement estimate prices them on the lower layers, so the insertion
+# reported at this stage reads about 0.25 ns over the routed one.
+
+# Every sink reached, no net over the fanout limit, and every net of the
+# tree marked as a clock net for the estimates and the router
+proc tree_walk {net depth} {
+    foreach iterm [clock_loads $net] {
+        set inst [$iterm getInst]
+        set output ""
+        if {[string match sg13g2_buf* [[$inst getMaster] getName]] || [[$inst getMaster] getName] eq $::gate_cell} {
+            foreach pin [$inst getITerms] {
+                if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                    set output [$pin getNet]
+                }
+            }
+        }
+        if {$output ne "" && [[$iterm getMTerm] getName] in {A CLK}} {
+            if {[llength [clock_loads $output]] > $::max_fanout} {
+                error "clock net [$output getName] drives [llength [clock_loads $output]] pins"
+            }
+            incr ::tree_cells
+            $output setSigType CLOCK
+            tree_walk $output [expr {$depth + 1}]
+        } else {
+            dict incr ::sink_depths $depth
+        }
+    }
+}
+set tree_cells 0
+set sink_depths [dict create]
+$clock_net setSigType CLOCK
+tree_walk $clock_net 0
+set reached [tcl::mathop::+ {*}[dict values $sink_depths]]
+set expected [expr {$sink_count - [llength $gate_inputs] + $gated_count}]
+if {$reached != $expected} {
+    error "the clock tree reaches $reached of $expected sinks"
+}
+puts [format "cts: %d tree cells and gates, sinks by depth %s" $tree_cells $sink_depths]
+
+# Double spacing on the upper nets, down to the heads and the gates'
+# drivers, against coupling on the long wires
+create_ndr -name clock_spacing -spacing *2 -width *1
+assign_ndr -ndr clock_spacing -net [$clock_net getName]
+foreach inst [$block getInsts] {
+    if {[regexp "^clock_(root|relay|gate_head|gate_drive|level$last)" [$inst getName]]} {
+        assign_ndr -ndr clock_spacing -net [[[$inst findITerm X] getNet] getName]
+    }
+}
 
 # Port budgets follow the tree, so the constraints are read again
 set ::clock_tree_built 1
@@ -91,6 +419,24 @@ check_placement -verbose
 write_db [file join $stage $level.odb]
 write_def [file join $stage $level.def]
 write_verilog [file join $stage $level.v]
+
+# Insertion at the registers and SRAM clock pins, as placed
+estimate_parasitics -placement
+set arrivals {}
+foreach pin [concat [all_registers -clock_pins] $sram_clocks] {
+    set arrival [sta::time_sta_ui [sta::Pin_arrival $pin rise max]]
+    if {abs($arrival) < 1e6} {
+        lappend arrivals $arrival
+    }
+}
+set arrivals [lsort -real $arrivals]
+set depths [lsort -integer [dict keys $sink_depths]]
+dict set figures clock_tree_cells $tree_cells
+dict set figures clock_levels "[lindex $depths 0] [lindex $depths end]"
+dict set figures clock_insertion_mean_ns [format %.3f [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+dict set figures clock_insertion_min_ns [format %.3f [lindex $arrivals 0]]
+dict set figures clock_insertion_max_ns [format %.3f [lindex $arrivals end]]
+dict set figures clock_skew_ns [format %.3f [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
 
 foreach corner $corners {
     dict set figures wns_${corner}_ns [format %.3f [sta::worst_slack -max -scene $corner]]

@@ -43,13 +43,16 @@ if {$level eq "xbc_lane"} {
     place_pin -pin_name $clock_port -layer $clock_pin_layer \
         -location [list [expr {[snap_down [expr {$die_width / 2}] $site_width]}] 0] -force_to_die_boundary
 
-    # Inputs west of the clock, outputs east toward the top's output bank
-    set west_end [expr {$input_edge_share * $die_width}]
-    set east_start [expr {(1.0 - $output_edge_share) * $die_width}]
+    # Inputs from the west end, outputs east of them
+    set input_end [expr {$input_edge_share * $die_width}]
+    set output_end [expr {($input_edge_share + $output_edge_share) * $die_width}]
+    if {$output_end > $pin_edge_limit * $die_width + 1e-6} {
+        error "lane pins reach [format %.2f $output_end] um, past [format %.2f [expr {$pin_edge_limit * $die_width}]] um"
+    }
     set_io_pin_constraint -pin_names [ports_by_direction INPUT [list $clock_port]] \
-        -region bottom:[format %.2f 5.0]-[format %.2f $west_end]
+        -region bottom:[format %.2f 5.0]-[format %.2f $input_end]
     set_io_pin_constraint -pin_names [ports_by_direction OUTPUT {}] \
-        -region bottom:[format %.2f $east_start]-[format %.2f [expr {$die_width - 5.0}]]
+        -region bottom:[format %.2f $input_end]-[format %.2f $output_end]
     place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
         -exclude top:* -exclude left:* -exclude right:*
 }
@@ -63,7 +66,7 @@ if {$level eq "xbc_top"} {
     set strip_top [expr {$y0 + $strip_height - 2 * $row_height}]
     set corner_end [expr {$x0 + $corner_span}]
     set test_end [expr {$corner_end + 240.0}]
-    set register_end [expr {$table_x + $table_width}]
+    set register_end [expr {$test_end + $register_span}]
 
     set_io_pin_constraint -pin_names [ports_matching $corner_ports] \
         -region bottom:[format %.2f $x0]-[format %.2f $corner_end]

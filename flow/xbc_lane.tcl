@@ -20,7 +20,7 @@ set extra_libs            {slow {} typ {} fast {}}
 # Outline
 set core_utilization      0.52
 set core_margin           {7.56 7.56 7.68 7.68}
-set strip_height_plan     200.34
+set strip_height_plan     136.08
 
 # Macro roles, matched against instance names
 set macro_roles {
@@ -53,8 +53,13 @@ set pin_layers_vertical   {Metal2 Metal4}
 set pin_layers_horizontal {Metal3}
 set clock_port            clk
 set clock_pin_layer       Metal4
-set input_edge_share      0.48
-set output_edge_share     0.48
+
+# Shares of the south edge from the west end, inputs then outputs. Every
+# pin but clk stays within the limit, because the top's context table
+# sits under the east half of lane 3.
+set pin_edge_limit        0.46
+set input_edge_share      0.36
+set output_edge_share     0.10
 
 # ----------------------------------------------------------------------
 # Power grid
@@ -94,12 +99,21 @@ set max_fanout            8
 # Clock tree
 # ----------------------------------------------------------------------
 
-# Large buffers only: the tree spans 1 x 1.9 mm from the south edge, and
-# the stock small cells gave 1.65 ns of insertion against 1.35 ns
-set cts_buffers           {sg13g2_buf_8 sg13g2_buf_16}
-set cts_cluster_size      8
-set cts_max_skew          0.15
-set cts_max_slew          0.14
+# Cells of the tree
+set clock_gate_cell       sg13g2_slgcp_1
+set clock_leaf_cell       sg13g2_buf_8
+set clock_tree_cell       sg13g2_buf_16
+
+# Widest span of a group in um, from the leaves up to the heads. Groups
+# below the heads never cross a macro row.
+set clock_level_spans     {60 200 400 400}
+set clock_gate_head_span  400
+
+# Heads farther than this from the clock pin, in um along x and y, get
+# roots of their own. Relays stand this share of the way to a branch.
+set clock_far_distance    1200
+set clock_branch_span     600
+set clock_relay_share     0.7
 set corners               {slow fast}
 
 # Slew and load kept this far, in percent, under the limits
