@@ -210,8 +210,9 @@ if {$level eq "xbc_top"} {
         dict set metrics macro_lane$index "[[dict get $lanes $index] getName] R0 [format %.2f $x] [format %.2f $lane_y]"
     }
 
-    # Context table in the west half, pins up to its logic
-    set table_x [expr {$x0 + [snap [expr {$table_west_share * $core_width}] $site_width]}]
+    # Context table at the east end, under lane 3's pin-free half, with the
+    # output bank between it and the east pins
+    set table_x [snap_down [expr {$x0 + $core_width - $table_east_gap - $table_width}] $site_width]
     set table_y [expr {$y0 + $table_rows_each_side * $row_height}]
     place_fixed $table $table_x $table_y MX
     dict set metrics macro_table "[$table getName] MX [format %.2f $table_x] [format %.2f $table_y]"

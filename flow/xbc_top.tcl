@@ -22,21 +22,17 @@ set extra_libs            [list \
 # ----------------------------------------------------------------------
 
 # Outline
-# The strip is sized for about 50% once the tree, the repairs and the
-# input hold delay cells are in: they add about 37% to the synthesized
-# cells. A strip at 54% of those alone overflowed global routing, and
-# one at 40% left the detailed router hundreds of markers over the table.
-set core_utilization      0.36
+set core_utilization      0.54
 set core_margin           {15.12 15.12 15.36 15.36}
 set lane_master           xbc_lane
 set lane_count            4
 set lane_channel          20.16
 set lane_pattern          {u_lane\D*([0-3])}
 set table_pattern         {table|context}
-# Rows under the table: the register port pins sit below its east end,
-# and their wires leave sideways, since the macro closes Metal2 to Metal4
-set table_rows_each_side  6
-set table_west_share      0.25
+set table_rows_each_side  2
+# The table sits under the east half of lane 3, whose pins all lie in the
+# west half, and leaves room for the output bank at the east pins
+set table_east_gap        129.60
 set aspect_target         2.0
 
 # Keep-outs
@@ -56,6 +52,7 @@ set corner_span           60.0
 set west_ports            {s_beam*}
 set east_ports            {m_beam*}
 set south_register_ports  {reg_*}
+set register_span         600.0
 set south_test_ports      {test_mode scan_en scan_in* scan_out*}
 
 # ----------------------------------------------------------------------
@@ -167,7 +164,4 @@ set antenna_margin        10
 set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set extra_gds             [list [file join $build_dir xbc_lane final xbc_lane.gds]]
 
-# The register port pins lie under the table's east end, where only
-# TopMetal1 runs upright over the macro; the few gcell edges that global
-# routing leaves short there go to the detailed router
-set global_route_allow_congestion 1
+set global_route_allow_congestion 0
