@@ -33,16 +33,20 @@ if {[info exists ::env(MODE)]} {
     # Behind the tree the view carries its latency, and the port budgets
     # count from the registers' mean arrival
     set ::env(XBC_MODE) $mode
-    if {$source_stage in {cts route final}} {
+    if {$source_stage in {cts route eco final}} {
         set ::clock_tree_built 1
     }
     read_sdc $filtered
     source $rc_script
-    if {$source_stage in {cts route final}} {
+    if {$source_stage in {cts route eco final}} {
         set_propagated_clock [all_clocks]
     }
-    if {$source_stage in {route final}} {
-        extract_parasitics -ext_model_file $rcx_rules -for_timing
+    if {$source_stage in {route eco final}} {
+        extract_parasitics -ext_model_file $rcx_rules
+        set nominal [file join $stage ${mode}_${corner}_nominal.spef]
+        write_spef $nominal
+        write_corner_spef $nominal $corner [file join $stage ${mode}_$corner.spef]
+        read_spef [file join $stage ${mode}_$corner.spef]
     } elseif {$source_stage ne "floorplan"} {
         estimate_parasitics -placement
     }

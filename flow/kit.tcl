@@ -11,6 +11,11 @@ set tech_lef          [file join $platform_dir lef sg13g2_tech.lef]
 set cell_lef          [file join $platform_dir lef sg13g2_stdcell.lef]
 set rc_script         [file join $platform_dir setRC.tcl]
 set rcx_rules         [file join $platform_dir rcx_patterns.rules]
+# The extraction rules are nominal only. Sign-off reads the slow corner
+# with 12% more and the fast corner with 12% less capacitance.
+set capacitance_scale(slow) 1.12
+set capacitance_scale(typ)  1.00
+set capacitance_scale(fast) 0.88
 
 # Corners, as the Liberty files end
 set corner_names(slow)    slow_1p08V_125C
