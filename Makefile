@@ -23,8 +23,8 @@ export XBC_MODE ?= func_w
         check-floorplan-top mode-switch loop-length lane-smoke four-state
 .PHONY: all synth-lane synth-top equiv-lane early-lane early-top \
         check-design validate bench floorplan-lane place-lane \
-        cts-lane route-lane finish-lane views-lane signoff-lane \
-        floorplan-top place-top cts-top route-top finish-top signoff-top \
+        cts-lane route-lane eco-lane finish-lane views-lane signoff-lane \
+        floorplan-top place-top cts-top route-top eco-top finish-top signoff-top \
         clean FORCE
 
 all: synth-lane synth-top
@@ -42,7 +42,7 @@ TOP_FILES       := $(call design_files,designs/xbc_top.json)
 # since the constraints name its cells by their flattened names.
 LANE_UNITS      := xbc_lane_*
 TOP_UNITS       := xbc_top_resets xbc_top_slot_counter xbc_top_input_capture \
-                   xbc_top_beam_align xbc_top_crossbar_slice xbc_top_context_table \
+                   xbc_top_beam_align xbc_top_beam_mux xbc_top_crossbar_slice xbc_top_context_table \
                    xbc_top_counter xbc_top_registers xbc_top_crossing_core \
                    xbc_top_register_port xbc_top_output_bank
 LANE_SYNTH_WORDS = resets=rst_n "keep=$(LANE_UNITS)"
@@ -193,7 +193,7 @@ $(BUILD)/xbc_top/place/xbc_top.odb: $(BUILD)/xbc_top/place/inputs.sha
 # Clock tree, routing and the final database of the lane, each from the
 # stage before it and the scripts that the lane's later stages read
 LANE_LATE_SCRIPTS = flow/common.tcl flow/kit.tcl flow/xbc_lane.tcl flow/cts.tcl \
-                    flow/route.tcl flow/finish.tcl flow/timing_report.tcl \
+                    flow/route.tcl flow/eco.tcl flow/finish.tcl flow/timing_report.tcl \
                     flow/abstract.tcl flow/merge_gds.py scripts/picture.tcl
 
 $(BUILD)/xbc_lane/cts/inputs.sha: $(BUILD)/xbc_lane/place/xbc_lane.odb FORCE
@@ -208,11 +208,11 @@ $(BUILD)/xbc_lane/route/inputs.sha: $(BUILD)/xbc_lane/cts/xbc_lane.odb FORCE
 $(BUILD)/xbc_lane/route/xbc_lane.odb: $(BUILD)/xbc_lane/route/inputs.sha
 	$(call layout,xbc_lane,flow/route.tcl)
 
-$(BUILD)/xbc_lane/final/inputs.sha: $(BUILD)/xbc_lane/route/xbc_lane.odb FORCE
-	$(call digest,$(BUILD)/xbc_lane/route/xbc_lane.odb $(LANE_LATE_SCRIPTS),$(PNR))
+$(BUILD)/xbc_lane/final/inputs.sha: $(BUILD)/xbc_lane/eco/xbc_lane.odb FORCE
+	$(call digest,$(BUILD)/xbc_lane/eco/xbc_lane.odb $(LANE_LATE_SCRIPTS),$(PNR))
 
 $(BUILD)/xbc_lane/final/xbc_lane.gds: $(BUILD)/xbc_lane/final/inputs.sha
-	$(call layout,xbc_lane,flow/finish.tcl)
+	STAGE=eco $(call layout,xbc_lane,flow/finish.tcl)
 
 # Hand-off views: the routed lane's LEF and one Liberty for each mode and
 # corner, each written in a session of its own
@@ -243,22 +243,48 @@ $(BUILD)/xbc_top/route/inputs.sha: $(BUILD)/xbc_top/cts/xbc_top.odb FORCE
 $(BUILD)/xbc_top/route/xbc_top.odb: $(BUILD)/xbc_top/route/inputs.sha
 	$(call layout,xbc_top,flow/top_route.tcl)
 
-$(BUILD)/xbc_top/final/inputs.sha: $(BUILD)/xbc_top/route/xbc_top.odb FORCE
-	$(call digest,$(BUILD)/xbc_top/route/xbc_top.odb $(FLOW_SCRIPTS) flow/merge_gds.py $(wildcard $(BUILD)/xbc_lane/final/xbc_lane.gds),$(PNR))
+$(BUILD)/xbc_top/final/inputs.sha: $(BUILD)/xbc_top/eco/xbc_top.odb FORCE
+	$(call digest,$(BUILD)/xbc_top/eco/xbc_top.odb $(FLOW_SCRIPTS) flow/merge_gds.py $(wildcard $(BUILD)/xbc_lane/final/xbc_lane.gds),$(PNR))
 
 $(BUILD)/xbc_top/final/xbc_top.gds: $(BUILD)/xbc_top/final/inputs.sha
-	$(call layout,xbc_top,flow/top_finish.tcl)
+	STAGE=eco $(call layout,xbc_top,flow/top_finish.tcl)
+
+# ----------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------
+
+# Repair of what a routed level still violates, between routing and the
+# final database. A level with nothing to repair keeps its routed
+# database unchanged; eco/eco.metrics holds the figures before and after.
+ECO_SCRIPTS      = flow/eco.tcl flow/top_scenes.tcl
+ECO_SUMMARY      = changed|violations_|cells_|nets_rerouted|router_markers_after|antennas_after|wall_s
+
+$(BUILD)/xbc_lane/eco/inputs.sha: $(BUILD)/xbc_lane/route/xbc_lane.odb FORCE
+	$(call digest,$(BUILD)/xbc_lane/route/xbc_lane.odb $(wildcard constraints/xbc_lane*.sdc) $(LANE_LATE_SCRIPTS) $(ECO_SCRIPTS),$(PNR))
+
+$(BUILD)/xbc_lane/eco/xbc_lane.odb: $(BUILD)/xbc_lane/eco/inputs.sha
+	$(call layout,xbc_lane,flow/eco.tcl) > $(@D)/eco.log 2>&1 || { tail -n 20 $(@D)/eco.log ; exit 1 ; }
+	@grep -E '^($(ECO_SUMMARY))' $(@D)/eco.metrics
+
+$(BUILD)/xbc_top/eco/inputs.sha: $(BUILD)/xbc_top/route/xbc_top.odb FORCE
+	$(call digest,$(BUILD)/xbc_top/route/xbc_top.odb $(wildcard constraints/xbc_top*.sdc) $(FLOW_SCRIPTS) $(LANE_VIEWS),$(PNR))
+
+$(BUILD)/xbc_top/eco/xbc_top.odb: $(BUILD)/xbc_top/eco/inputs.sha
+	$(call layout,xbc_top,flow/eco.tcl) > $(@D)/eco.log 2>&1 || { tail -n 20 $(@D)/eco.log ; exit 1 ; }
+	@grep -E '^($(ECO_SUMMARY))' $(@D)/eco.metrics
 
 floorplan-lane: $(BUILD)/xbc_lane/floorplan/xbc_lane.odb
 place-lane: $(BUILD)/xbc_lane/place/xbc_lane.odb
 cts-lane: $(BUILD)/xbc_lane/cts/xbc_lane.odb
 route-lane: $(BUILD)/xbc_lane/route/xbc_lane.odb
+eco-lane: $(BUILD)/xbc_lane/eco/xbc_lane.odb
 finish-lane: $(BUILD)/xbc_lane/final/xbc_lane.gds
 views-lane: $(BUILD)/xbc_lane/abstract/xbc_lane.lef
 floorplan-top: $(BUILD)/xbc_top/floorplan/xbc_top.odb
 place-top: $(BUILD)/xbc_top/place/xbc_top.odb
 cts-top: $(BUILD)/xbc_top/cts/xbc_top.odb
 route-top: $(BUILD)/xbc_top/route/xbc_top.odb
+eco-top: $(BUILD)/xbc_top/eco/xbc_top.odb
 finish-top: $(BUILD)/xbc_top/final/xbc_top.gds
 
 # ----------------------------------------------------------------------
@@ -350,3 +376,6 @@ signoff:
 .PHONY: power-sources
 power-sources: $(BUILD)/xbc_top/final/xbc_top.gds
 	$(PYTHON) scripts/power_sources.py $(BUILD)/xbc_top/final/xbc_top.def signoff/xbc_top_power.toml
+
+# Hand-off views and their port check
+include views.mk

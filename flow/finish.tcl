@@ -7,7 +7,9 @@ source [file join [file dirname [info script]] common.tcl]
 set stage [stage_dir final]
 
 read_views slow
-read_db [file join $level_dir route $level.odb]
+# Routed database, or the stage that make names
+set source_stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "route"}]
+read_db [file join $level_dir $source_stage $level.odb]
 set block [ord::get_db_block]
 
 # Database and DEF first, since extraction drops the router's patches
