@@ -214,7 +214,7 @@ if {$level eq "xbc_top"} {
     # output bank between it and the east pins
     set table_x [snap_down [expr {$x0 + $core_width - $table_east_gap - $table_width}] $site_width]
     set table_y [expr {$y0 + $table_rows_each_side * $row_height}]
-    place_fixed $table $table_x $table_y MX
+    place_fixed $table $table_x $table_y $table_orient
     dict set metrics macro_table "[$table getName] MX [format %.2f $table_x] [format %.2f $table_y]"
 }
 

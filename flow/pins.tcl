@@ -66,14 +66,16 @@ if {$level eq "xbc_top"} {
     set strip_top [expr {$y0 + $strip_height - 2 * $row_height}]
     set corner_end [expr {$x0 + $corner_span}]
     set test_end [expr {$corner_end + 240.0}]
-    set register_end [expr {$test_end + $register_span}]
+    set register_middle [expr {$x0 + $register_share * $core_width}]
+    set register_start [expr {$register_middle - $register_span / 2.0}]
+    set register_end [expr {$register_middle + $register_span / 2.0}]
 
     set_io_pin_constraint -pin_names [ports_matching $corner_ports] \
         -region bottom:[format %.2f $x0]-[format %.2f $corner_end]
     set_io_pin_constraint -pin_names [ports_matching $south_test_ports] \
         -region bottom:[format %.2f $corner_end]-[format %.2f $test_end]
     set_io_pin_constraint -pin_names [ports_matching $south_register_ports] \
-        -region bottom:[format %.2f $test_end]-[format %.2f $register_end]
+        -region bottom:[format %.2f $register_start]-[format %.2f $register_end]
     set_io_pin_constraint -pin_names [ports_matching $west_ports] \
         -region left:[format %.2f $strip_bottom]-[format %.2f $strip_top]
     set_io_pin_constraint -pin_names [ports_matching $east_ports] \

@@ -56,10 +56,10 @@ set clock_pin_layer       Metal4
 
 # Shares of the south edge from the west end, inputs then outputs. Every
 # pin but clk stays within the limit, because the top's context table
-# sits under the east half of lane 3.
-set pin_edge_limit        0.46
-set input_edge_share      0.36
-set output_edge_share     0.10
+# and the output bank sit under the east 62% of lane 3.
+set pin_edge_limit        0.38
+set input_edge_share      0.30
+set output_edge_share     0.08
 
 # ----------------------------------------------------------------------
 # Power grid

@@ -30,9 +30,12 @@ set lane_channel          20.16
 set lane_pattern          {u_lane\D*([0-3])}
 set table_pattern         {table|context}
 set table_rows_each_side  2
-# The table sits under the east half of lane 3, whose pins all lie in the
-# west half, and leaves room for the output bank at the east pins
-set table_east_gap        129.60
+# The table sits under the east part of lane 3, whose pins all lie in the
+# west 38%, and leaves the output bank 180 um beside the east pins
+set table_east_gap        190.08
+# Pins down to the south band, since the gap above the table carries lane
+# 3's output and clock wires
+set table_orient          R0
 set aspect_target         2.0
 
 # Keep-outs
@@ -52,6 +55,9 @@ set corner_span           60.0
 set west_ports            {s_beam*}
 set east_ports            {m_beam*}
 set south_register_ports  {reg_*}
+# The register block sits mid-strip, so CTX_ENABLE, the largest bundle
+# along the strip (128 wires), runs half the strip each way
+set register_share        0.5
 set register_span         600.0
 set south_test_ports      {test_mode scan_en scan_in* scan_out*}
 
