@@ -13,10 +13,14 @@ Findings
 ========
 
 The plan was reviewed against the requirements alone, by working concrete
-cases through it. Each finding below was fixed in the plan before the RTL was
-written. The following table gives the failing case, its severity, the fix and
-the test or run that covers it. A covering item marked open has not yet been
-run to completion and is listed in the README's open items.
+cases through it. Findings R1 to R17 were fixed in the plan before the RTL was
+written. Findings R18 to R26 come from the same review of a later change: the
+slot-multiplexed beam bus and output chain, the reset synchronizers of the
+clock mux and the definition of the clock measurement. Their fixes are in the
+RTL, in rules of the specification and the integration notes, or in wording.
+The following table gives the failing case, its severity, the fix and the
+test or run that covers it. A covering item marked open has not yet been run
+to completion and is listed in the README's open items.
 
 .. list-table::
    :header-rows: 1
@@ -163,3 +167,105 @@ run to completion and is listed in the README's open items.
        lines' spare bits; a burst is flushed by 3 trailing samples.
      - bench runs ``convergence`` and ``workload`` bit-exact, with leakage
        from past and future neighbor samples.
+   * - R18
+     - ``rst_core_n`` asserted inside the context table's setup window before
+       the last edge of a stopping ``clk_core`` changed the macro's control
+       flops at that edge, so a write could corrupt any word, and the table,
+       which is never reset, kept the fault.
+     - serious
+     - The select, write and read pin flops take the core reset at a clock
+       edge only, and the address and data flops have no reset, so that edge
+       performs a complete access or none. The table keeps its contents, and
+       a write under way may complete at the first edge after the restart.
+     - bench runs ``resets`` and ``loaded_resets`` at RTL and in sign-off's
+       gate-level run. The setup-window case itself is not covered, because
+       no simulation runs with SDF timing.
+   * - R19
+     - ``MODE`` resets when both resets are seen in ``clk_reg``, and the view
+       of ``rst_core_n`` lasts 3 cycles after its release. ``rst_reg_n``
+       asserted 10 ns after that release, or 80 ns before it, reset ``MODE``
+       with the core running or 5 ns after the release, which gave a 2.5 ns
+       ``clk_core`` low phase.
+     - serious
+     - Rule: the two resets are asserted together, overlapping by at least
+       200 ns, or at least 200 ns apart.
+     - Not covered: the mode-switch simulation runs at zero delay and cannot
+       show the race.
+   * - R20
+     - A ``MODE`` write 100 ns after a release that waited for a stopped
+       source met the selected side's enable between its synchronizer stages
+       and opened both gates.
+     - serious
+     - Rule: ``MODE`` is written at least 200 ns after the release of
+       ``rst_core_n`` and after a core register access has returned
+       ``reg_ack``, never during the reset.
+     - Not covered: the zero-delay simulation cannot show the race. The
+       mode-switch simulation still writes ``MODE`` 150 to 200 ns after a
+       release with the selected source stopped, outside the rule, as a
+       robustness case (4 of its 188 cases).
+   * - R21
+     - The procedure waited at most 64 ``clk_core`` cycles for the last
+       output, but with ``ALIGN_DELAY`` at 7 a sample leaves lane 3 up to
+       106 cycles after the pins (over 64 already at ``ALIGN_DELAY`` 2), so
+       ``MODE`` could be written with outputs in flight.
+     - serious
+     - The procedure waits 106 cycles after the last sample at the pins,
+       0.80 us at 133.12 MHz and 1.11 us at 96 MHz, from the latency
+       8(1 + D) - x + L + 38 now given with the output path.
+     - Not covered: no test measures the longest latency, and the bench's
+       mode switch waits for every output instead of the stated bound.
+   * - R22
+     - "Arrives in slot t" had no cycle boundary. The capture register loads
+       the pins at the slot's first edge, so samples at pin phases 7 and 0 of
+       consecutive slots meet in one slot, and overruns and latency could be
+       read two ways.
+     - minor
+     - A sample arrives in the slot in which its capture register holds it,
+       so slot t takes pin phases 7 of slot t-1 to 6 of slot t. Phases 7 then
+       0 are an overrun, and phases 0 and 7 of one slot are not.
+     - Not covered: the ``errors`` run drives second samples in a slot, but
+       each copies the beam's next sample, so the count is the same in
+       whichever slot it lands and cannot tell the boundary.
+   * - R23
+     - The clock measurement left out only "the synchronizers ahead of the
+       mux". Counting the mux's other flops, which the source pins clock
+       directly, or the ``clk_reg`` sinks in ``func_w`` adds sinks far ahead
+       of the core's 3.7 ns budget and fails the 0.7 ns skew limit.
+     - minor
+     - The sinks are every edge-triggered flop and SRAM clock pin on
+       ``clk_core``, or on ``clk_scan`` in ``scan_shift``, where the register
+       domain counts with the core. ``clk_reg`` is judged alone in the
+       functional modes. Clock gates, lockup latches and every flop of the
+       mux are left out, and the mux's flops are off the scan chains.
+     - ``make clock-report``, which lists the mux's flops apart from the
+       judged clocks.
+   * - R24
+     - The new side forces the old gate off whatever its level. An old
+       source that resumes just before the edge that declares it stopped
+       (``clk_nb`` stopped high through both resets in ``func_n``, first rise
+       1 ns before that ``clk_wb`` edge) has its pulse cut to 1 ns.
+     - serious
+     - Rule: a source taken as stopped stays stopped until ``clk_core`` runs
+       from the other source, at most 62.5 ns after the ``MODE`` write or
+       115 ns after the release, in the specification and the integration
+       notes.
+     - Not covered: the mode-switch simulation restarts a stopped source only
+       inside the reset or after ``clk_core`` runs from the other one.
+   * - R25
+     - The width of ``out_valid`` was not stated. Held high, slice L would
+       insert again in the next cycles and meet lane L-1's word.
+     - minor
+     - ``out_valid`` is high for exactly one cycle per output, and
+       ``out_ctx`` and ``out_data`` hold until the next.
+     - the assertion in each slice that an insert never meets a valid word
+       from the west, and the bench's check that a lane's outputs are at
+       least 8 cycles apart.
+   * - R26
+     - The clock measurement called the OCV figure in ``scan_shift`` "the
+       larger one" with no comparison, and gave a reason that conflicts with
+       every ``clk_scan`` flop lying in the core window.
+     - minor
+     - Reworded: larger than in ``func_w`` and ``func_n``, because the
+       padded register branch adds its sinks to the core's on ``clk_scan``.
+     - None needed (wording). ``make clock-report`` prints the figure in
+       every mode.

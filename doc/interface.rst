@@ -60,11 +60,16 @@ Stream timing
 
 A beam input may carry at most one sample in each slot of 8 ``clk_core``
 cycles. The slot grid is the top's free-running slot counter, which starts at
-the release of the core reset. A second sample of one beam in one slot is an
-overrun: it is dropped and counted in ``OVERRUN_COUNT``. A sample that
-arrives while ``rst_core_n`` is asserted, or during the synchronized release
-that follows it, is dropped and not counted, because ``clk_core`` is stopped
-or its counters are held in reset.
+the release of the core reset. The inputs are registered at the end of every
+cycle, so a sample valid at the pins in slot phase 7 belongs to the next slot,
+and slot t takes the samples from phase 7 of slot t-1 to phase 6 of slot t. A
+second sample of one beam in one slot is an overrun: the first is kept, and
+the second is dropped and counted in ``OVERRUN_COUNT``. Samples in phase 7
+and in the phase 0 that follows are therefore an overrun, and samples in
+phases 0 and 7 of one slot are not. A sample that arrives while
+``rst_core_n`` is asserted, or during the synchronized release that follows
+it, is dropped and not counted, because ``clk_core`` is stopped or its
+counters are held in reset.
 
 A source that presents samples on an 8-cycle grid in phase with the slot
 counter never overruns. A source on an 8-cycle grid out of phase with it also
@@ -141,7 +146,9 @@ context than a valid own head, so two neighbors on one beam count twice, and
 nothing is counted in a slot whose own head is invalid. All core registers, the counters and ``CTX_ENABLE`` are cleared
 by the core reset. ``LANE_SELECT`` resets to 7 in both fields (no neighbor)
 and ``ALIGN_DELAY`` to 0. ``MODE`` resets to 0 only while both resets are
-asserted. The context table is not reset and is undefined at power-up.
+asserted, when the two follow the specification's rule on their spacing.
+The context table is never reset. It is undefined at power-up and keeps its
+contents across both resets.
 
 Context table
 -------------
@@ -175,7 +182,9 @@ slot between the cycle of the request and the cycle of ``reg_ack``.
 
 A write to ``MODE`` changes ``clk_core`` as described in the specification.
 Software writes ``MODE`` only while every lane is idle (no beam input valid
-and no output pending), and waits 1 us before the next crossing access.
+and no output pending), never during ``rst_core_n``, only at the times that
+the specification's clock mux subsection allows, and waits 1 us before the
+next crossing access.
 
 Where requests meet
 ===================
@@ -228,6 +237,12 @@ stopped (old source stopped, no reset)    crossing then answers ``reg_err`` unti
 ``rst_core_n`` during an open transfer    The transfer ends with ``reg_err`` within 32
                                           ``clk_reg`` cycles, or with ``reg_ack`` if its answer
                                           had already crossed. The crossing returns to idle.
+                                          A context table write may still take effect, at the
+                                          latest at the first ``clk_core`` edge after the
+                                          restart.
+``MODE`` write and ``rst_core_n``         Not allowed during the reset, nor after its release
+                                          until 200 ns have passed and a core register access
+                                          has returned ``reg_ack``.
 Beam input during core reset              Dropped, not counted.
 Two samples of one beam in one slot       The second is dropped and counted as an overrun.
 Own sample and a neighbor of another      The neighbor is counted as a mismatch and taken as
@@ -258,7 +273,7 @@ Port                    Dir   Width Function
 ``in_clear_ctx``        in    5     context to clear
 ``in_clear_freq``       in    16    initial carrier frequency after the clear
 ``cfg_ctx_enable``      in    32    context enables
-``out_valid``           out   1     output sample valid
+``out_valid``           out   1     output sample valid, one cycle per output
 ``out_ctx``             out   5     context of the output
 ``out_data``            out   32    [11:0] soft I, [23:12] soft Q, [31:24] timing error
 ``sts_drop``            out   1     one cycle per sample dropped for a disabled context

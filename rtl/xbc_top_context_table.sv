@@ -29,7 +29,10 @@ module xbc_top_context_table (
   // it, and one at the end of an even phase a register access.
   assign lookup_lane = phase[2:1] + 2'd2;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The core reset clears the macro's control pins only at an edge. An
+  // asynchronous clear could fall in the macro's setup window before the
+  // last edge of a stopping clk_core and corrupt a word.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_q <= 1'b0;
       write_q  <= 1'b0;
