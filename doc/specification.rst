@@ -79,9 +79,10 @@ Each source also toggles a flop in every cycle, and the other side watches it
 through a synchronizer. A source whose toggle has not changed for 3 cycles of
 the other side's clock is taken as stopped. The new side then forces the old
 gate off, whether the old source stopped high or low, and gates its own source
-on. At the planned frequencies a running source toggles the watched flop at
-least once in every 2 cycles of the other side, so a running source is never
-taken as stopped.
+on. The force holds until the new side has seen the old source's enable off,
+so an old source that resumes later cannot reach ``clk_core``. At the planned
+frequencies a running source toggles the watched flop at least once in every
+2 cycles of the other side, so a running source is never taken as stopped.
 
 ``rst_core_n`` resets each side's toggle and its watch of the other source
 through a reset synchronizer on that side's own source, so they are released
@@ -103,15 +104,29 @@ The mux meets the following rules, shown in the mode-switch simulation:
   stopped within 6 cycles of the other side after its last edge.
 * After ``rst_core_n`` is released, ``clk_core`` restarts on the selected
   source within 40 ns, with no short phase. If the other source is stopped
-  with its gate still on (both resets in ``func_n``, or a ``MODE`` write
-  during ``rst_core_n``), the restart waits until that stop is seen and takes
-  at most 11 cycles of the selected source (83 ns on ``clk_wb``, 115 ns on
-  ``clk_nb``).
+  with its gate still on (after both resets in ``func_n``), the restart waits
+  until that stop is seen and takes at most 11 cycles of the selected source
+  (83 ns on ``clk_wb``, 115 ns on ``clk_nb``).
 
-``MODE`` is written while ``rst_core_n`` is asserted or at least 100 ns after
-its release. In the first cycles after the release the selected side's enable
-is still between its two synchronizer stages, where the other side cannot see
-it, and a write then can open both gates.
+These rules hold when a source that is taken as stopped stays stopped until
+``clk_core`` runs from the other source, which is at most 62.5 ns after the
+``MODE`` write and at most 115 ns after the release of ``rst_core_n`` in the
+cases above. The force does not wait for the old source's level, so an old
+source that resumes before then can give one short ``clk_core`` phase.
+
+The two resets are either asserted together, overlapping by at least 200 ns,
+or at least 200 ns apart. ``MODE`` resets when both resets have been seen
+asserted in ``clk_reg``, and the view of ``rst_core_n`` there lasts up to
+3 ``clk_reg`` cycles after its release. A ``rst_reg_n`` asserted shortly
+before or after that release can therefore reset ``MODE`` while the core
+runs, or while an enable is between its two synchronizer stages.
+
+``MODE`` is written only after ``rst_core_n`` has been released for at least
+200 ns and the core answers, which software sees as the first access to a
+core register after the release that returns ``reg_ack``. It is never written
+during ``rst_core_n``. Until the selected side's enable has passed both
+synchronizer stages, which takes up to 115 ns after the release, the other
+side cannot see it, and a write then can open both gates.
 
 With both sources running the switch from W to N takes at most 2 ``clk_wb``
 cycles to gate off plus 3 ``clk_nb`` cycles to gate on, about 46 ns, and
@@ -134,7 +149,7 @@ Reset             Effect
                   halves of the register crossing. On release ``clk_core``
                   restarts on the source that ``MODE`` selects, and the core's
                   reset is released 2 ``clk_core`` cycles later through a
-                  synchronizer.
+                  synchronizer. The context table keeps its contents.
 ``rst_reg_n``     Resets the ``clk_reg`` side of the register port and, through a
                   synchronizer in ``clk_core``, the core half of the crossing.
                   Both assertion and release are synchronized in every domain
@@ -145,9 +160,10 @@ both together     Also reset ``MODE`` to 0 (``func_w``), when both have been
                   seen asserted in ``clk_reg``.
 ================= ================================================================
 
-Neither reset alone moves ``clk_core``. ``rst_reg_n`` alone leaves the lanes,
-their outputs and ``clk_core`` as they were. In ``scan_shift`` ``test_mode``
-holds every synchronized reset inactive.
+Neither reset alone moves ``clk_core`` when the two follow the rule of the
+clock mux subsection. ``rst_reg_n`` alone leaves the lanes, their outputs and
+``clk_core`` as they were. In ``scan_shift`` ``test_mode`` holds every
+synchronized reset inactive.
 
 The minimum length of each reset is 200 ns (4 ``clk_reg`` cycles). For
 ``rst_core_n`` it covers the register side's 3-cycle view of the reset and at
@@ -169,9 +185,11 @@ Mode-switch procedure
 
 Software switches modes as follows:
 
-#. Stop beam traffic and wait until every lane has delivered its last output
-   (at most 64 ``clk_core`` cycles).
-#. Write ``MODE``. The write is acknowledged from the ``clk_reg`` domain.
+#. Stop beam traffic and wait until every lane has delivered its last output,
+   at most 106 ``clk_core`` cycles after the last sample at the pins (output
+   path subsection), which is 0.80 us at 133.12 MHz and 1.11 us at 96 MHz.
+#. Write ``MODE`` at a time that the clock mux subsection allows. The write is
+   acknowledged from the ``clk_reg`` domain.
 #. Wait 1 us, then resume traffic on the new source's timing.
 
 Samples arriving during the switch are dropped or processed, the order is
@@ -183,13 +201,17 @@ Top level
 Slot counter and alignment
 --------------------------
 
-A 3-bit slot counter runs from the core's reset release. A sample on beam B
-that arrives in slot t is held in the beam's capture register and pushed into
+A 3-bit slot counter runs from the core's reset release. Each beam's inputs
+are loaded into a capture register beside the pins at the end of every
+``clk_core`` cycle, and a sample arrives in the slot in which that register
+holds it. A sample valid at the pins in slot phase 7 therefore arrives in the
+next slot, and slot t takes the samples at the pins from phase 7 of slot t-1
+to phase 6 of slot t. A sample on beam B that arrives in slot t is pushed into
 the beam's alignment buffer at the start of slot t+1. At every slot start
 every buffer advances by one entry, which is invalid when no sample arrived in
 the previous slot, so a missing sample or a silent beam never holds back
-another beam. A second sample in one slot is an overrun: it is dropped and
-counted.
+another beam. A second sample that arrives in one slot is an overrun: the
+first is kept, and the second is dropped and counted.
 
 Each buffer holds 8 entries, and the entry pushed at slot k leaves at slot
 k + ``ALIGN_DELAY[B]``. All entries are invalid after the core reset.
@@ -254,12 +276,21 @@ is registered in flops at the macro pins and loaded into ``in_param`` at the
 port load. A lookup and a register write of one word in one cycle cannot
 occur, and one register write changes every field of a context at once.
 
+The flops at the macro's select, write and read pins take the core reset only
+at a clock edge, and the address and data flops have no reset. The last edge
+of a stopping ``clk_core`` therefore performs a complete access or none, and
+the table keeps its contents across both resets. A table write that is under
+way when ``rst_core_n`` is asserted may still complete, at the last edge
+before ``clk_core`` stops or at the first edge after it restarts, even when
+its transfer ends with ``reg_err``.
+
 Output path
 -----------
 
-A lane holds its output for 8 cycles after ``out_valid``. The four outputs
-reach the east edge on one chain with one register stage in each slice, whose
-40-bit word holds valid, lane index, context and data. Slice L inserts its
+A lane raises ``out_valid`` for exactly one cycle per output and holds
+``out_ctx`` and ``out_data`` until its next output. The four outputs reach the
+east edge on one chain with one register stage in each slice, whose 40-bit
+word holds valid, lane index, context and data. Slice L inserts its
 lane's word in the cycle of that lane's ``out_valid`` and otherwise passes the
 word from the west. The output bank at the east end loads
 ``m_beamL_tvalid``, ``_tdata`` and ``_tid`` from a chain word with lane index
@@ -283,6 +314,11 @@ Event                               Cycle        Lane 0 Lane 1 Lane 2 Lane 3
 word in slice 3's chain stage       L + 37       37     38     39     40
 ``m_beamL_tvalid``                  L + 38       38     39     40     41
 =================================== ============ ====== ====== ====== ======
+
+Counted from the pins, a sample on beam L that is valid in slot phase x of
+the slot in which it arrives leaves as ``m_beamL_tvalid`` 8(1 + D) - x + L + 38
+cycles later, with D its ``ALIGN_DELAY`` and x = -1 for a sample in phase 7
+of the slot before. The longest is 106 cycles, for D = 7 on lane 3.
 
 Register crossing
 -----------------
@@ -603,20 +639,32 @@ window while the functional ``clk_reg`` insertion stays short.
 
 Insertion and skew are measured on the routed layout, flat across the top
 and the four lanes with each level's extracted parasitics and propagated
-clocks. A sink's arrival is the late rising arrival at the clock pin of a
-flop, latch or SRAM, from the clock pin of the block through the mux, with the
-5% late derate that the setup checks apply. In each mode the insertion is the largest arrival and the skew is the
-largest less the smallest arrival over every sink of the clock that the mode
-runs, lanes and top together. Both are judged at the slow corner, where the
-tree is slowest, and reported at the fast corner as well. The synchronizers
-ahead of the mux are left out, because they are clocked by their own source
-pin and not by the tree.
+clocks. A sink's arrival is the late rising arrival at its clock pin, from
+the clock pin of the block through the mux, with the 5% late derate that the
+setup checks apply. The sinks are the clock pins of every edge-triggered flop
+and every SRAM clock pin (``A_CLK``, ``B_CLK``) on the mux output's clock,
+which is ``clk_core`` in ``func_w`` and ``func_n`` and ``clk_scan`` in
+``scan_shift``. The register domain's flops count with the core's only in
+``scan_shift``. In ``func_w`` and ``func_n`` they are judged as ``clk_reg``,
+a clock of their own, against the same limits.
+
+Clock-gate cells are not counted, and neither are the lockup latches, which
+sit where a chain crosses tree branches to absorb the skew between them.
+Every flop of the clock mux is also left out, because it is clocked straight
+from ``clk_wb`` or ``clk_nb`` and not by the tree. These are the enable and
+reset synchronizers, the toggles, their watchers, the stop counters and the
+force flops, and the report lists them apart. In each mode the insertion is
+the largest arrival and the skew the largest less the smallest arrival over
+the sinks of each judged clock, lanes and top together. Both are judged at
+the slow corner, where the tree is slowest, and at the fast corner.
 
 The clock report also prints, beside the judged skew, the latest late arrival
-less the earliest early arrival, which carries the 5% early derate. It is not judged against 0.7 ns, because every setup and hold check
-already applies the 5% OCV to its own launch and capture clock paths, after
-the shared part of the tree is credited back. In ``scan_shift`` this figure
-is the larger one, since the register domain's branch is the longest.
+less the earliest early arrival, which carries the 5% early derate. It is not
+judged against 0.7 ns, because every setup and hold check already applies the
+5% OCV to its own launch and capture clock paths, after the shared part of
+the tree is credited back. In ``scan_shift`` this figure is larger than in
+``func_w`` and ``func_n``, because the register domain's padded branch then
+adds its sinks to the core's on ``clk_scan``.
 
 Lanes carry their grid on Metal5 (horizontal) and TopMetal1 (vertical), with
 Metal5 straps crossing the macros' Metal4 supply pins, and bring VDD and VSS
@@ -652,11 +700,258 @@ own budgets follow from the top: an input arrives at most 40% of the period
 after the edge at the lane's clock pin, and an output is required 40% of the
 period before the next edge.
 
+Timing exceptions and crossings
+===============================
+
+Constraint exceptions
+---------------------
+
+Every exception in the constraints of both levels is given in the following
+table with its reason and the check or test that covers it. The lane's
+constraints hold only the case analysis on ``scan_en``. Neither level has a
+multicycle path, a disabled timing arc or a clock group. Where only setup or
+only hold is cut, the other check stays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 11 33 26
+
+   * - Id
+     - Exception
+     - Modes
+     - Reason
+     - Covered by
+   * - X1
+     - ``set_case_analysis`` on ``test_mode``, 0 in the functional modes
+       and 1 in ``scan_shift``, top
+     - all
+     - ``test_mode`` is static. High, it selects ``clk_scan`` at both test
+       muxes and holds every synchronized reset inactive.
+     - testbench runs with it low, scan shift simulation with it high
+   * - X2
+     - ``set_case_analysis`` on ``scan_en``, 0 in the functional modes and 1
+       in ``scan_shift``, top and lane
+     - all
+     - ``scan_en`` selects the scan data pins and opens the clock gates. It
+       is low in operation and high in shift, which is all that
+       ``scan_shift`` covers.
+     - sign-off ``equiv`` and ``rtl`` with ``scan_en`` at 0, scan shift
+       simulation
+   * - X3
+     - ``set_case_analysis`` 1 on the outputs of the selected source's
+       enable synchronizer and 0 on the other's, top
+     - ``func_w``, ``func_n``
+     - ``MODE`` is static in operation and changes only with every lane
+       idle, so each mode holds the settled enables and only its own source
+       reaches ``clk_core``.
+     - mode-switch simulation, 188 of 188 cases on commit ``f802705``
+   * - X4
+     - ``create_generated_clock clk_core`` on the core test mux output, top
+     - ``func_w``, ``func_n``
+     - The selected source, delayed through its gate, blocking mux, OR gate
+       and test mux, under one name in both modes.
+     - ``make clock-report``
+   * - X5
+     - ``set_false_path -setup -from scan_in*``, top
+     - ``func_w``, ``func_n``
+     - Inside ``clk_core``. The scan inputs reach only scan data pins that
+       ``scan_en`` holds off, and the tester drives them only in shift.
+     - the scan ports subsection below
+   * - X6
+     - ``set_false_path -setup -to scan_out*``, top
+     - ``func_w``, ``func_n``
+     - Inside ``clk_core``. The scan outputs follow the last flop of each
+       chain, and the tester reads them only in shift.
+     - the scan ports subsection below
+   * - X7
+     - ``set_max_delay -ignore_clock_latency 7.5`` and
+       ``set_false_path -hold`` from ``rst_core_n`` and ``rst_reg_n``, top
+     - all
+     - Both pins are asynchronous and reach only synchronizers. The bound
+       lets every synchronizer see the pin within one ``clk_wb`` period.
+     - sign-off ``crossings``, testbench runs ``resets`` and
+       ``loaded_resets``
+   * - X8
+     - ``set_max_delay -ignore_clock_latency`` 7.512 ns to ``clk_wb`` and
+       10.416 ns to ``clk_nb`` from ``clk_reg`` (``clk_scan`` in
+       ``scan_shift``), with ``set_false_path -hold``, top
+     - all
+     - ``MODE`` into both enable synchronizers of the mux. The bound is the
+       faster side's period, and the sides have no fixed phase.
+     - sign-off ``crossings``, mode-switch simulation
+   * - X9
+     - ``set_max_delay -ignore_clock_latency 7.512`` from ``clk_wb`` to
+       ``clk_nb`` and back, with ``set_false_path -hold``, top
+     - all
+     - Cross-coupled enables and source toggles of the mux, each into a
+       two-stage synchronizer.
+     - sign-off ``crossings``, mode-switch simulation
+   * - X10
+     - ``set_max_delay -ignore_clock_latency`` of one ``clk_core`` period
+       from ``clk_reg`` to ``clk_core``, with ``set_false_path -hold``, top
+     - ``func_w``, ``func_n``
+     - Request flag of the register crossing into a synchronizer, and the
+       address and write data that it qualifies. The bound lets the held data
+       settle before the flag.
+     - sign-off ``crossings``, testbench run ``registers``
+   * - X11
+     - As X10 from ``clk_core`` to ``clk_reg``, top
+     - ``func_w``, ``func_n``
+     - Answer flag and core reset state into synchronizers, and the read
+       data that the answer flag qualifies.
+     - sign-off ``crossings``, testbench run ``registers``
+
+Sign-off listings
+-----------------
+
+The entries of the sign-off configurations that name a crossing or take a
+structure out of a check are given in the following table. The crossing check
+verifies the synchronizer, reset and qualified schemes in the netlist, and
+takes the static and other schemes on their reason alone, so those name the
+test that covers them. The lane has one clock and no crossing entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 17 25 30 23
+
+   * - Id
+     - Entry
+     - Signals
+     - Reason
+     - Covered by
+   * - S1
+     - top, crossing, reset, ``func_w`` and ``func_n``
+     - ``rst_core_n``
+     - Asserted at the pin and released through synchronizers in
+       ``clk_core`` and at both sources of the mux.
+     - sign-off ``crossings``, mode-switch simulation
+   * - S2
+     - top, crossing, synchronizer
+     - ``rst_reg_n``
+     - Asserted and released through two-stage synchronizers in ``clk_reg``
+       and in ``clk_core``.
+     - sign-off ``crossings``, testbench run ``loaded_resets``
+   * - S3
+     - top, crossing, reset
+     - the ``clk_reg`` side's synchronized reset
+     - Reaches the core half of the register crossing through its own
+       two-stage synchronizer in ``clk_core``, so that half enters reset only
+       after the ``clk_reg`` side.
+     - sign-off ``crossings``, testbench run ``loaded_resets``
+   * - S4
+     - top, crossing, synchronizer
+     - the mux's source toggles
+     - Each source toggles a flop that the other source watches to find a
+       stopped clock.
+     - sign-off ``crossings``, mode-switch simulation
+   * - S5
+     - top, crossing, synchronizer gated by both enables
+     - ``MODE``
+     - ``MODE`` selects the source, and each side's enable synchronizer also
+       reads the other side's enable.
+     - sign-off ``crossings``, mode-switch simulation
+   * - S6
+     - top, crossing, synchronizer gated by ``MODE``, ``scan_shift``
+     - both enable synchronizers
+     - Cross-coupled enables of the mux, which the functional modes hold
+       settled (X3).
+     - sign-off ``crossings``
+   * - S7
+     - top, crossing, synchronizer
+     - request flag
+     - Request flag of the register crossing into ``clk_core``.
+     - sign-off ``crossings``
+   * - S8
+     - top, crossing, other
+     - request data to each slice's clear context
+     - The clear's context field is loaded in every cycle and used only with
+       the clear, which the crossing sets after the synchronized request.
+     - testbench run ``clear``
+   * - S9
+     - top, crossing, other
+     - request address and data to the table's address and write data flops
+     - These flops load in every register slot and reach the macro only when
+       the crossing enables the access, after the synchronized request.
+     - testbench run ``registers``
+   * - S10
+     - top, crossing, other
+     - register port flops to ``scan_out``
+     - Chains that end on the register port's flops. ``scan_out`` carries
+       them only in shift, where both domains run on ``clk_scan``.
+     - scan shift simulation
+   * - S11
+     - top, crossing, qualified
+     - request address, write flag and data
+     - Held in ``clk_reg`` from before the request flag toggles until the
+       answer is seen.
+     - sign-off ``crossings``, testbench run ``registers``
+   * - S12
+     - top, crossing, synchronizer
+     - answer flag, core reset state
+     - Answer flag of the register crossing and the core's reset state,
+       into ``clk_reg``.
+     - sign-off ``crossings``
+   * - S13
+     - top, crossing, qualified
+     - answer data
+     - Read data held in ``clk_core`` from the answer until the next request.
+     - sign-off ``crossings``, testbench run ``registers``
+   * - S14
+     - top, crossing, static, ``func_w`` and ``func_n``
+     - ``scan_in`` to the lanes' ``scan_in``
+     - X5 leaves their setup untimed, which makes them asynchronous there.
+       ``scan_en`` holds every scan data pin off.
+     - the scan ports subsection below
+   * - S15
+     - top and lane, inserted, ``scan_en`` held at 0
+     - ``scan_in``, ``scan_out``
+     - Flops are swapped for scan flops after the floorplan and stitched by
+       location after global placement, so the RTL has no chains.
+     - sign-off ``equiv`` and ``rtl``, scan shift simulation
+   * - S16
+     - top and lane, allowed latch
+     - ``scan_lockup_*``
+     - Lockup latches where a chain crosses clock-tree branches, as the
+       scan section asks.
+     - scan shift simulation
+   * - S17
+     - lane, allowed unread input
+     - ``in_param[31:14]``
+     - The context table word carries its per-sample fields in bits 0 to
+       13, and the rest are written as zero.
+     - the context table layout of the interface document
+   * - S18
+     - lane, retimed
+     - ``u_timing_error.*``, ``u_output.*``, ``u_carrier.do_correct``,
+       ``scalar_active*``, ``ring*``
+     - Synthesis simplifies their next state with the sequencer's reachable
+       slot phases, so they match the RTL only from reachable states.
+     - sequential equivalence of the synthesized lane (``make equiv-lane``)
+
+Scan ports in the functional modes
+----------------------------------
+
+X5 and X6 are the only exceptions inside one clock. In ``func_w`` and
+``func_n`` the scan ports are constrained on ``clk_core``, and the case
+analysis of X2 holds ``scan_en`` low, as the chip holds it in operation.
+``scan_in`` then reaches only the scan data pin of the first flop of each
+chain, in the top or in a lane, which ``scan_en`` holds off. ``scan_out``
+follows the last flop of each chain, which has no functional load, and the
+RTL drives ``scan_out`` low. The tester drives and reads both only in shift,
+where ``scan_shift`` times them at 40% of the ``clk_scan`` period.
+
+The sign-off checks ``equiv`` and ``rtl`` prove the final netlists of both
+levels equal to the RTL with ``scan_en`` held at 0 (S15), in which
+``scan_in`` has no load. So in the functional modes no register's next state
+depends on ``scan_in``, and no functional output depends on the chains. Hold
+on both ports stays timed. The scan shift simulation covers the shift through
+every chain.
+
 Scan
 ====
 
-Every flop except the mux's own synchronizers is a scan flop, on chains of at
-most 1,500 flops, stitched by location within each level, with a lockup latch
-wherever a chain crosses clock-tree branches. ``scan_en`` has its own buffer
-tree. No chain ends on a synchronizer's first stage. Clock gates are
-``sg13g2_slgcp_1`` behind a wrapper, enabled in test.
+Every flop except those of the clock mux, which run on the source pins, is a
+scan flop, on chains of at most 1,500 flops, stitched by location within each
+level, with a lockup latch wherever a chain crosses clock-tree branches.
+``scan_en`` has its own buffer tree. No chain ends on a synchronizer's first
+stage. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, enabled in test.
