@@ -297,6 +297,7 @@ if {$all_modes} {
     read_db [file join $source_dir $level.odb]
     set ::clock_tree_built 1
     set scenes [define_scenes $corners]
+    reread_modes
 } else {
     read_corner_views $corners
     read_db [file join $source_dir $level.odb]

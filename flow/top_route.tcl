@@ -13,6 +13,12 @@ read_db [file join $level_dir cts $level.odb]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 set scenes [define_scenes $corners]
+
+# The shift-mode port budgets count from the registers' mean arrival,
+# which only a propagated tree gives: read every mode again, or the
+# repairs take those ports for ideal-clock ones and pad them by the
+# whole insertion
+reread_modes
 source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
