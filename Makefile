@@ -379,3 +379,33 @@ power-sources: $(BUILD)/xbc_top/final/xbc_top.gds
 
 # Hand-off views and their port check
 include views.mk
+
+# ----------------------------------------------------------------------
+# Pictures and strip demand
+# ----------------------------------------------------------------------
+
+# Layout pictures of the final DEFs, units colored by name, drawn into
+# runs/. They read the layouts as they stand and never rebuild them.
+.PHONY: pictures strip-demand
+PICTURE_DIR     ?= runs
+PICTURE_LEFS     = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(BUILD)/xbc_lane/abstract/xbc_lane.lef
+
+# One picture: $(call draw_picture,DEF,IMAGE,WIDTH,AREA)
+draw_picture     = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(1) \
+                   PICTURE_IMAGE=$(abspath $(PICTURE_DIR)/$(2)) PICTURE_WIDTH=$(3) PICTURE_AREA=$(4) \
+                   openroad -no_splash -exit scripts/picture.tcl > $(BUILD)/pictures/$(2).log 2>&1
+
+pictures:
+	@mkdir -p $(BUILD)/pictures
+	$(call draw_picture,$(BUILD)/xbc_lane/final/xbc_lane.def,xbc_lane.png,800,)
+	$(call draw_picture,$(BUILD)/xbc_top/final/xbc_top.def,xbc_top.png,1600,)
+	$(call draw_picture,$(BUILD)/xbc_top/final/xbc_top.def,xbc_top_strip.png,3200,strip)
+
+# East-west wires against free tracks across the top's strip, from a
+# placed or globally routed database, into build/xbc_top/strip
+STRIP_DB        ?= $(BUILD)/xbc_top/place/xbc_top.odb
+
+strip-demand:
+	LEVEL=xbc_top BUILD_DIR=$(BUILD) THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+	    STRIP_DB=$(STRIP_DB) STRIP_OUT=$(BUILD)/xbc_top/strip \
+	    $(PNR) -threads $(THREADS) -exit scripts/strip_demand.tcl
