@@ -280,3 +280,33 @@ proc write_corner_spef {nominal corner target} {
     puts -nonewline $channel [string range $text $head_end end]
     close $channel
 }
+
+# Buffers that repairs put behind tie cells, found through every net that
+# a tie drives
+proc tie_buffer_names {} {
+    set names {}
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^sg13g2_tie} [[$inst getMaster] getName]]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend nets [$iterm getNet]
+                }
+            }
+        }
+    }
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+                lappend names [$inst getName]
+                set output [[$inst findITerm X] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                }
+            }
+        }
+    }
+    return $names
+}

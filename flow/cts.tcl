@@ -394,10 +394,10 @@ puts [format "cts: SRAM clock pins at %.3f ns, their %d read-data registers at %
 # Limits with room for the slow corner's larger RC, which sign-off takes
 set design_margin [setting design_margin 20]
 repair_design -slew_margin $design_margin -cap_margin $design_margin
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin [setting setup_margin 0.0]
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin [setting setup_margin 0.0]
 
 # Hold last, since setup repair removes and resizes buffers. It covers
 # the shift paths too, so scan_en is left free.

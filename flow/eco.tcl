@@ -66,8 +66,11 @@ proc limit_counts {} {
 
 # Violations by kind: scenes of this session, sessions of each mode
 # and corner, limits, antennas and router markers
-proc violations {scene_rows session_rows limits antennas markers} {
-    set found [dict create setup {} hold {} limits {} antennas {} router {}]
+proc violations {scene_rows session_rows limits antennas markers {ties {}}} {
+    set found [dict create setup {} hold {} limits {} antennas {} router {} ties {}]
+    if {[llength $ties]} {
+        dict lappend found ties "[llength $ties] buffers behind tie cells"
+    }
     dict for {scene row} $scene_rows {
         lassign $row setup setup_total hold hold_total
         if {$setup < 0} {
@@ -326,7 +329,10 @@ set limits_before [limit_counts]
 # Violations
 # ----------------------------------------------------------------------
 
-set found [violations $scenes_before $sessions_before $limits_before $antennas_before $markers_before]
+# Constant nets carry no timing, so the repairs' buffers behind tie cells
+# show only in sign-off's slew check, which reads every net
+set ties_before [tie_buffer_names]
+set found [violations $scenes_before $sessions_before $limits_before $antennas_before $markers_before $ties_before]
 dict for {kind list} $found {
     foreach violation $list {
         puts "eco: $kind violation $violation"
@@ -367,6 +373,10 @@ if {[violation_count $found]} {
     # Only the kinds that fail are repaired, to their margins. The repairs
     # move no cells for wire length and leave the tree, so that the patch
     # stays local.
+    if {[llength [dict get $found ties]]} {
+        remove_buffers {*}[get_cells $ties_before]
+        repair_tie_fanout -separation [setting tie_separation 1.0]
+    }
     if {[llength [dict get $found limits]]} {
         repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     }
@@ -433,7 +443,7 @@ if {[violation_count $found]} {
     }
 }
 set sessions_after [session_figures]
-set left [violations {} $sessions_after {0 0 0} $antennas_after $markers_after]
+set left [violations {} $sessions_after {0 0 0} $antennas_after $markers_after [tie_buffer_names]]
 dict for {kind list} $left {
     foreach violation $list {
         puts "Warning: eco: $kind violation left, $violation"

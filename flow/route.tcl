@@ -73,8 +73,8 @@ dict set figures global_route [slack_summary "global route"]
 global_route -start_incremental
 set design_margin [setting design_margin 20]
 repair_design -slew_margin $design_margin -cap_margin $design_margin
-if {[sta::worst_slack -max] < 0} {
-    repair_timing -setup -setup_margin 0.0
+if {[sta::worst_slack -max] < [setting setup_margin 0.0]} {
+    repair_timing -setup -setup_margin [setting setup_margin 0.0]
 }
 set scan_enable [get_ports $scan_enable_port]
 unset_case_analysis $scan_enable
@@ -117,8 +117,8 @@ dict set figures detailed_route [slack_summary "detailed route"]
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $design_margin -cap_margin $design_margin
-if {[sta::worst_slack -max] < 0} {
-    repair_timing -setup -setup_margin 0.0
+if {[sta::worst_slack -max] < [setting setup_margin 0.0]} {
+    repair_timing -setup -setup_margin [setting setup_margin 0.0]
 }
 unset_case_analysis $scan_enable
 repair_timing -hold -hold_margin [setting hold_margin 0.03]

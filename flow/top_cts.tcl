@@ -308,30 +308,7 @@ set_opt_config -close_reachable 1 -keep_port_buffers 1
 # such pins past the slew limit, so the buffers go and each pin gets a
 # tie cell of its own. The list is never empty when the command runs,
 # since an empty one would take out every buffer.
-set tie_buffers {}
-set nets {}
-foreach inst [$block getInsts] {
-    if {[regexp {^sg13g2_tie} [[$inst getMaster] getName]]} {
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend nets [$iterm getNet]
-            }
-        }
-    }
-}
-while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
-            lappend tie_buffers [$inst getName]
-            set output [[$inst findITerm X] getNet]
-            if {$output ne "NULL"} {
-                lappend nets $output
-            }
-        }
-    }
-}
+set tie_buffers [tie_buffer_names]
 if {[llength $tie_buffers]} {
     remove_buffers {*}[get_cells $tie_buffers]
 }

@@ -119,6 +119,11 @@ set corners               {slow fast}
 # Slew and load kept this far, in percent, under the limits
 set design_margin         20
 
+# Setup margin of the repairs. The top's view of the lane counts the clock
+# uncertainty of 0.25 ns into the lane's minimum period, so the lane keeps
+# more than that in hand.
+set setup_margin          0.35
+
 # Hold margins. Sign-off reads the fast corner with a smaller RC, where
 # 0.03 ns here left 8 ps; the SRAMs' input pins ask 0.1 ns.
 set hold_margin           0.05

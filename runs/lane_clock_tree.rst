@@ -106,10 +106,28 @@ extraction above. With the routed lane's extraction scaled so, the built
 tree gives 1.059 to 1.260 ns (1.188 mean) and +0.472 ns of setup slack, and
 the builder's tree 1.277 to 1.529 ns (1.446 mean) and +0.384 ns.
 
-4. Not run
-==========
+4. Lane of the closure
+======================
 
-The sign-off command was not run on this layout, because its
-configuration reads the main build folder. The routed lane reached GDS and
-its timing views, with no router violations and no antenna faults. The top
-level was not rebuilt on the narrower lane.
+The top's first global route on this lane overflowed beside the context
+table, so the lane's pins moved further west, inputs in the west 30% and
+outputs up to 38% of the edge (commit ``588ba01``). The main build of that
+lane (``make views-lane``) gave the figures in the following table, slow
+corner, ``func_w``, from ``flow/timing_report.tcl`` on the ECO stage's
+database, which found nothing to repair.
+
+============================== ================
+Figure                         Value
+============================== ================
+latency routed                 1.042 to 1.224 ns
+skew routed                    0.182 ns
+setup WNS, ``func_w`` slow     +0.202 ns
+setup WNS, ``func_n`` slow     +2.691 ns
+setup WNS, ``scan_shift`` slow +18.755 ns
+hold WNS, slow / fast          +0.341 / +0.110 ns
+============================== ================
+
+The pins' move cost the lane 0.40 ns of setup slack. Its worst path now
+runs from the ``rst_n`` pin, in the west 30% of the edge, to the sequencer's
+token registers. The lane's whole
+sign-off run on this layout is recorded in ``runs/closure.rst``.
