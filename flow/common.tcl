@@ -310,3 +310,75 @@ proc tie_buffer_names {} {
     }
     return $names
 }
+
+# Each pin behind the given tie buffers gets a tie cell of its own, placed
+# on it, and the buffers and the ties that fed them go. Buffers on clock
+# mux nets cannot be removed by the repair commands.
+proc tie_each_load {buffer_names} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set buffers {}
+    foreach name $buffer_names {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            lappend buffers $inst
+        }
+    }
+    set count 0
+    foreach buffer $buffers {
+        set driver $buffer
+        while {![regexp {^sg13g2_tie} [[$driver getMaster] getName]]} {
+            set input [[$driver findITerm A] getNet]
+            set driver ""
+            foreach iterm [$input getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+        }
+        set tie_master [$driver getMaster]
+        set tie_pin [expr {[regexp {tiehi} [$tie_master getName]] ? "L_HI" : "L_LO"}]
+        foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+            set load [$iterm getInst]
+            if {![$iterm isInputSignal] || $load in $buffers} {
+                continue
+            }
+            incr count
+            set tie [odb::dbInst_create $block $tie_master tie_load_$count]
+            set net [odb::dbNet_create $block tie_load_net_$count]
+            [$tie findITerm $tie_pin] connect $net
+            set held [$load isDoNotTouch]
+            $load setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $net
+            $load setDoNotTouch $held
+            $tie setLocation {*}[$load getLocation]
+            $tie setPlacementStatus PLACED
+        }
+    }
+    foreach buffer $buffers {
+        $buffer setDoNotTouch 0
+        foreach iterm [$buffer getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
+                $net setDoNotTouch 0
+                $iterm disconnect
+                if {[llength [$net getITerms]] <= 1} {
+                    foreach other [$net getITerms] {
+                        set inst [$other getInst]
+                        $inst setDoNotTouch 0
+                        $other disconnect
+                        if {[regexp {^sg13g2_tie} [[$inst getMaster] getName]]} {
+                            odb::dbInst_destroy $inst
+                        }
+                    }
+                    if {[llength [$net getBTerms]] == 0} {
+                        odb::dbNet_destroy $net
+                    }
+                }
+            }
+        }
+        odb::dbInst_destroy $buffer
+    }
+    return $count
+}

@@ -374,8 +374,7 @@ if {[violation_count $found]} {
     # move no cells for wire length and leave the tree, so that the patch
     # stays local.
     if {[llength [dict get $found ties]]} {
-        remove_buffers {*}[get_cells $ties_before]
-        repair_tie_fanout -separation [setting tie_separation 1.0]
+        tie_each_load $ties_before
     }
     if {[llength [dict get $found limits]]} {
         repair_design -slew_margin $slew_margin -cap_margin $cap_margin
