@@ -19,7 +19,7 @@ BUILD           ?= build
 export XBC_MODE ?= func_w
 
 .DELETE_ON_ERROR:
-.PHONY: ci-function check-flow-lane check-flow-top check-floorplan-lane \
+.PHONY: ci-function ci-lane-function check-flow-lane check-flow-top check-floorplan-lane \
         check-floorplan-top mode-switch loop-length lane-smoke four-state
 .PHONY: all synth-lane synth-top equiv-lane early-lane early-top \
         check-design validate bench floorplan-lane place-lane \
@@ -128,13 +128,16 @@ TOP_EARLY       ?= $(TOP_NETLIST)
 early-top: $(TOP_NETLIST)
 	$(SIGNOFF) run -j $(THREADS) signoff/xbc_top.toml --early $(TOP_EARLY)
 
-# Whole sign-off of the routed lane, one run at a time
+# Whole sign-off of the routed lane, one run at a time. SIGNOFF_FLAGS
+# takes --release and --record for a release run.
+SIGNOFF_FLAGS   ?=
+
 signoff-lane: finish-lane
-	$(SIGNOFF) run -j $(THREADS) signoff/xbc_lane.toml
+	$(SIGNOFF) run -j $(THREADS) signoff/xbc_lane.toml $(SIGNOFF_FLAGS)
 
 # Whole sign-off of the routed top, once the lane's has run
 signoff-top: finish-top
-	$(SIGNOFF) run -j $(THREADS) signoff/xbc_top.toml
+	$(SIGNOFF) run -j $(THREADS) signoff/xbc_top.toml $(SIGNOFF_FLAGS)
 
 check-design:
 	$(SIGNOFF) run -j $(THREADS) signoff/xbc_top.toml --only lock,design
@@ -296,6 +299,10 @@ finish-top: $(BUILD)/xbc_top/final/xbc_top.gds
 ci-function:
 	$(SIGNOFF) run -j $(THREADS) signoff/xbc_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/function
 
+# Lock, design and the lane's own bench
+ci-lane-function:
+	$(SIGNOFF) run -j $(THREADS) signoff/xbc_lane.toml --only lock,design,bench --out $(BUILD)/ci/lane_function
+
 # Constraints, macros and supplies of a placed level
 check-flow-lane: $(BUILD)/xbc_lane/place/xbc_lane.odb
 	LEVEL=xbc_lane BUILD_DIR=$(BUILD) THREADS=$(THREADS) $(PNR) -threads $(THREADS) -exit scripts/check_flow.tcl
@@ -365,7 +372,8 @@ own-signoff: flat-timing clock-report scan-shift
 signoff:
 	@status=0 ; \
 	for target in signoff-lane views-lane signoff-top own-signoff four-state \
-	              mode-switch loop-length check-floorplan-lane check-floorplan-top ; do \
+	              mode-switch loop-length check-floorplan-lane check-floorplan-top \
+	              views port-check ; do \
 	    echo "signoff: $$target" ; \
 	    $(MAKE) --no-print-directory $$target || { echo "signoff: $$target FAILED" ; status=1 ; } ; \
 	done ; \
