@@ -573,7 +573,8 @@ that meets the throughput, so the planned size is corrected to 32,000 cells
 per lane and 12,000 at the top, 140,000 in all. The tap engines take 17,000
 cells of a lane, the carrier loop, shared rotator and timing history 10,800,
 and the slicer, context state, combiner and ports the rest. At the top each
-alignment buffer takes about 1,070 cells and each crossbar slice about 650.
+alignment buffer takes about 1,070 cells and each crossbar slice with its
+output stage about 740 to 790 after the buses were multiplexed over the slot.
 
 Floorplan
 =========
@@ -586,27 +587,34 @@ counting cells and macros over the core. The strip is sized from its area and
 is never lower than the context table plus two rows on each side.
 
 The strip follows the data flow from west to east. The clock muxes and reset
-synchronizers sit at the SW corner beside the clock pins, the alignment
-buffers at the west end beside the beam input pins, and the register block
-and context table in the west half above the register port pins on the south
-edge. The six-beam bus runs east, registered under each lane, each lane's
-crossbar slice feeds that lane's south edge, and the lane outputs run east to
-an output register bank beside the output pins. Beam input and output pins lie
-within the strip's height on Metal3 and Metal5. Top signals are not routed
-over the lanes.
+synchronizers sit at the SW corner beside the clock pins and the alignment
+buffers at the west end beside the beam input pins. The register block sits
+at the middle of the strip above the register port pins, so the 128 wires of
+``CTX_ENABLE`` run half the strip each way. The beam bus runs east through
+the crossbar slices, each under its own lane, and the output chain runs east
+to the output bank beside the output pins. The context table sits at the east
+end under lane 3, with its pins facing south, and leaves 190 um for the
+output bank at the east edge, so only the output chain crosses it. Every lane
+pin but ``clk`` therefore lies in the west 38% of the lane's south edge. Beam
+input and output pins lie within the strip's height on Metal3 and Metal5. Top
+signals are not routed over the lanes.
 
-The outline derived from the first synthesis is given in the following
-table. The strip holds the top's cells at 51.7% and is set by its floor, the
-context table plus two rows on each side, since the top's cells alone would
-fill a 129 um strip at 54%. Input hold delay cells, added after the clock
-tree, raise it.
+The strip's first design carried a six-beam bus of 156 bits and the lanes'
+own output buses east over a table in the west half. At 54% it overflowed
+global routing, with up to 601 wires on 312 free tracks in one column, as
+recorded in the strip demand record of the runs. The slot-multiplexed buses
+cut the long wires to 69, which made the present strip possible.
+
+The outline is given in the following table, from the layout of commit
+``9690cf9``. The strip is set by its floor, the context table plus two rows
+on each side, which its cells fill at 54.0%.
 
 ============ ==================== ============ ===================
 Level        Outline (um)         Area (mm2)   Start utilization
 ============ ==================== ============ ===================
-lane         1035.36 x 1942.92    2.01         51.95%
-top          4232.64 x 2116.80    8.96         51.7% (strip)
-strip        4232.64 x 136.08     0.58
+lane         1010.88 x 1893.78    1.914        51.97%
+top          4134.72 x 2067.66    8.549        54.0% (strip)
+strip        4104.00 x 136.08     0.558
 channel      20.16 wide
 ============ ==================== ============ ===================
 
