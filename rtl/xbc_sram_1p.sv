@@ -34,9 +34,11 @@ module xbc_sram_1p (
     .A_BIST_BM   (32'd0)
   );
 
-  // One port: an address is never read and written in one cycle
+  // One port: an address is never read and written in one cycle. The
+  // controls are unknown until the core reset clears them at the first
+  // edge after power-up, when the table holds no data yet.
   always_ff @(posedge clk) begin
-    assert (!(select && write && read))
+    assert ($isunknown({select, write, read}) || !(select && write && read))
       else $error("xbc_sram_1p: read and write of address %0d in one cycle", address);
   end
 
