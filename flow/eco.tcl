@@ -66,8 +66,11 @@ proc limit_counts {} {
 
 # Violations by kind: scenes of this session, sessions of each mode
 # and corner, limits, antennas and router markers
-proc violations {scene_rows session_rows limits antennas markers {ties {}}} {
-    set found [dict create setup {} hold {} limits {} antennas {} router {} ties {}]
+proc violations {scene_rows session_rows limits antennas markers {ties {}} {lane_pins {}}} {
+    set found [dict create setup {} hold {} limits {} antennas {} router {} ties {} lane_antennas {}]
+    if {[llength $lane_pins]} {
+        dict lappend found lane_antennas "[llength $lane_pins] lane inputs without an antenna cell"
+    }
     if {[llength $ties]} {
         dict lappend found ties "[llength $ties] buffers behind tie cells"
     }
@@ -103,6 +106,58 @@ proc violations {scene_rows session_rows limits antennas markers {ties {}}} {
         dict lappend found router "$markers markers"
     }
     return $found
+}
+
+# Lane inputs whose net has no antenna cell. The lanes' abstract carries no
+# gate areas, so the router's antenna check cannot see these pins, and
+# repairs after the routing stage's antenna cells can split a net from its
+# cell.
+proc unprotected_lane_inputs {} {
+    set pins {}
+    set lane_master [setting lane_master ""]
+    set antenna_cell [setting antenna_cell ""]
+    if {$lane_master eq "" || $antenna_cell eq ""} {
+        return $pins
+    }
+    foreach lane [[ord::get_db_block] getInsts] {
+        if {[[$lane getMaster] getName] ne $lane_master} {
+            continue
+        }
+        foreach iterm [$lane getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} {
+                continue
+            }
+            if {[[$iterm getMTerm] getName] eq [setting lane_clock_pin clk]} {
+                continue
+            }
+            set protected 0
+            foreach other [$net getITerms] {
+                if {[[[$other getInst] getMaster] getName] eq $antenna_cell} {
+                    set protected 1
+                }
+            }
+            if {!$protected} {
+                lappend pins $iterm
+            }
+        }
+    }
+    return $pins
+}
+
+# An antenna cell in the row under each such pin
+proc protect_lane_inputs {pins} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster [setting antenna_cell ""]]
+    set count 0
+    foreach iterm $pins {
+        set box [$iterm getBBox]
+        set inst [odb::dbInst_create $block $master eco_lane_antenna_[incr count]]
+        $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - [dbu 10.0]}]
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect [$iterm getNet]
+    }
+    return $count
 }
 
 proc violation_count {found} {
@@ -332,7 +387,8 @@ set limits_before [limit_counts]
 # Constant nets carry no timing, so the repairs' buffers behind tie cells
 # show only in sign-off's slew check, which reads every net
 set ties_before [tie_buffer_names]
-set found [violations $scenes_before $sessions_before $limits_before $antennas_before $markers_before $ties_before]
+set lane_pins_before [unprotected_lane_inputs]
+set found [violations $scenes_before $sessions_before $limits_before $antennas_before $markers_before $ties_before $lane_pins_before]
 dict for {kind list} $found {
     foreach violation $list {
         puts "eco: $kind violation $violation"
@@ -375,6 +431,9 @@ if {[violation_count $found]} {
     # stays local.
     if {[llength [dict get $found ties]]} {
         tie_each_load $ties_before
+    }
+    if {[llength [dict get $found lane_antennas]]} {
+        protect_lane_inputs $lane_pins_before
     }
     if {[llength [dict get $found limits]]} {
         repair_design -slew_margin $slew_margin -cap_margin $cap_margin
@@ -442,7 +501,7 @@ if {[violation_count $found]} {
     }
 }
 set sessions_after [session_figures]
-set left [violations {} $sessions_after {0 0 0} $antennas_after $markers_after [tie_buffer_names]]
+set left [violations {} $sessions_after {0 0 0} $antennas_after $markers_after [tie_buffer_names] [unprotected_lane_inputs]]
 dict for {kind list} $left {
     foreach violation $list {
         puts "Warning: eco: $kind violation left, $violation"
