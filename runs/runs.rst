@@ -98,3 +98,43 @@ command's ``--record`` run, and the pictures ``xbc_lane.png``,
      - 0
      - 8.82
      - ``top_layout.rst``
+   * - top, table east, first strip of the bus redesign
+     - ``e5bb156``
+     - global route, stopped
+     - not reached
+     - not reached
+     - not reached
+     - 1,054 gcells
+     - not run
+     - 8.55
+     - ``closure.rst``
+   * - top, register pins mid-strip, table pins south
+     - working tree of ``e5bb156``
+     - global route, stopped
+     - not reached
+     - not reached
+     - not reached
+     - 1,158 gcells
+     - not run
+     - 8.55
+     - ``closure.rst``
+   * - lane of the closure, sign-off PASS
+     - ``61bc74b``
+     - GDS, full sign-off
+     - +0.484
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 1.91
+     - ``lane_clock_tree.rst``, ``closure.rst``
+   * - top of the closure
+     - ``61bc74b``
+     - GDS, full sign-off
+     - +0.551
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 8.55
+     - ``closure.rst``
