@@ -226,11 +226,14 @@ $(BUILD)/xbc_lane/views.sha: $(BUILD)/xbc_lane/final/xbc_lane.gds FORCE
 	$(call digest,$(BUILD)/xbc_lane/final/xbc_lane.odb $(wildcard constraints/xbc_lane*.sdc) $(LANE_LATE_SCRIPTS),$(PNR) $(LANE_VIEW_MODES) $(LANE_VIEW_CORNERS))
 
 $(BUILD)/xbc_lane/abstract/xbc_lane.lef: $(BUILD)/xbc_lane/views.sha
+	rm -rf $(BUILD)/xbc_lane/abstract
+	STAGE=final $(call layout,xbc_lane,flow/abstract.tcl) > $(BUILD)/xbc_lane/abstract.log 2>&1
 	@for mode in $(LANE_VIEW_MODES) ; do for corner in $(LANE_VIEW_CORNERS) ; do \
 	    echo "views: $$mode $$corner" ; \
 	    STAGE=final MODE=$$mode CORNER=$$corner $(call layout,xbc_lane,flow/abstract.tcl) \
 	        > $(BUILD)/xbc_lane/abstract_$${mode}_$$corner.log 2>&1 || exit 1 ; \
 	done ; done
+	@cat $(BUILD)/xbc_lane/abstract/antenna.metrics
 
 # Clock tree, routing and the final database of the top, each from the
 # stage before it and the lane's views; the GDS takes in the lane's

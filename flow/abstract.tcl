@@ -1,7 +1,11 @@
 # ======================================================================
 # abstract.tcl
-# Lane LEF and one corner's timing view
+# Lane LEF, parasitics and timing views
 # ======================================================================
+
+# A first session (no MODE) writes the physical view and extracts the
+# parasitics once, with a copy for each corner. Each later session writes
+# one mode's timing view at one corner.
 
 source [file join [file dirname [info script]] common.tcl]
 set stage [stage_dir abstract]
@@ -9,27 +13,31 @@ set stage [stage_dir abstract]
 # Latest saved stage of the lane
 set source_stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set routed [expr {$source_stage in {route eco final}}]
+set corner_spef [file join $stage $corner.spef]
 read_views $corner
 read_db [file join $level_dir $source_stage $level.odb]
 
-# Physical view, every used layer closed but the pins
-write_abstract_lef -bloat_occupied_layers [file join $stage $level.lef]
-
-# Timing view of one mode at this corner. The driving cells come out of
-# the SDC, since the model would count the clock port's driver into
-# every arc and read hold at the top too well.
-if {[info exists ::env(MODE)]} {
-    set mode $::env(MODE)
-    set source [open $sdc_file r]
-    set filtered [file join $stage ${mode}_no_driver.sdc]
-    set target [open $filtered w]
-    while {[gets $source line] >= 0} {
-        if {![regexp {^\s*set_driving_cell\M} $line]} {
-            puts $target $line
+if {![info exists ::env(MODE)]} {
+    # Physical view, every used layer closed but the pins
+    set lef [file join $stage $level.lef]
+    write_abstract_lef -bloat_occupied_layers $lef
+    set counts [annotate_pin_antennas $lef]
+    write_metrics [file join $stage antenna.metrics] $counts
+    puts "abstract: antenna values $counts"
+    # Corners differ only in their capacitance unit
+    if {$routed} {
+        extract_parasitics -ext_model_file $rcx_rules
+        set nominal [file join $stage nominal.spef]
+        write_spef $nominal
+        foreach each [array names corner_names] {
+            write_corner_spef $nominal $each [file join $stage $each.spef]
         }
     }
-    close $source
-    close $target
+} else {
+    set mode $::env(MODE)
+    set filtered [file join $stage ${mode}_no_driver.sdc]
+    write_sdc_without_drivers $sdc_file $filtered
     # Behind the tree the view carries its latency, and the port budgets
     # count from the registers' mean arrival
     set ::env(XBC_MODE) $mode
@@ -41,12 +49,11 @@ if {[info exists ::env(MODE)]} {
     if {$source_stage in {cts route eco final}} {
         set_propagated_clock [all_clocks]
     }
-    if {$source_stage in {route eco final}} {
-        extract_parasitics -ext_model_file $rcx_rules
-        set nominal [file join $stage ${mode}_${corner}_nominal.spef]
-        write_spef $nominal
-        write_corner_spef $nominal $corner [file join $stage ${mode}_$corner.spef]
-        read_spef [file join $stage ${mode}_$corner.spef]
+    if {$routed} {
+        if {![file exists $corner_spef]} {
+            error "no parasitics $corner_spef: run the corner session first"
+        }
+        read_spef $corner_spef
     } elseif {$source_stage ne "floorplan"} {
         estimate_parasitics -placement
     }

@@ -281,6 +281,142 @@ proc write_corner_spef {nominal corner target} {
     close $channel
 }
 
+# Copy of an SDC without its set_driving_cell lines. A timing view would
+# count the clock port's driver into every arc and read hold too well.
+proc write_sdc_without_drivers {source_path target_path} {
+    set source [open $source_path r]
+    set target [open $target_path w]
+    while {[gets $source line] >= 0} {
+        if {![regexp {^\s*set_driving_cell\M} $line]} {
+            puts $target $line
+        }
+    }
+    close $source
+    close $target
+}
+
+# Gate and diffusion areas on a block pin's net inside the block, summed
+# over the cells' and macros' pins from their LEF antenna values
+proc pin_antenna_areas {bterm} {
+    set gate 0.0
+    set diffusion 0.0
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        return [list $gate $diffusion]
+    }
+    foreach iterm [$net getITerms] {
+        set mterm [$iterm getMTerm]
+        set antenna_cell [expr {[[$mterm getMaster] getType] eq "CORE_ANTENNACELL"}]
+        if {[$iterm isInputSignal] && [$mterm hasDefaultAntennaModel]} {
+            foreach pair [[$mterm getDefaultAntennaModel] getGateArea] {
+                set gate [expr {$gate + [lindex $pair 0]}]
+            }
+        }
+        # Diodes inside the block are not credited, since the level above
+        # cannot see the layer at which they join its wire
+        if {[$iterm isOutputSignal] && !$antenna_cell} {
+            foreach pair [$mterm getDiffArea] {
+                set diffusion [expr {$diffusion + [lindex $pair 0]}]
+            }
+        }
+    }
+    return [list $gate $diffusion]
+}
+
+# Antenna values of every signal pin of a block's abstract, rewritten from
+# the block's own database. The gate area behind an input and the driver's
+# diffusion behind an output stand without a layer, so that the level
+# above judges each pin like a cell's from its first metal up. The block's
+# own wire counts from the layer at which it joins the gates, as written:
+# below that layer it reaches no gate inside the block.
+proc annotate_pin_antennas {lef_path} {
+    set tech [[ord::get_db] getTech]
+    set block [ord::get_db_block]
+    set channel [open $lef_path r]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set output {}
+    set pin ""
+    set counts [dict create pins 0 gates 0 diffusions 0 unloaded 0]
+    foreach line $lines {
+        if {$pin eq "" && [regexp {^  PIN (\S+)$} $line -> name]} {
+            set pin $name
+            set head {}
+            set partial {}
+            set model {}
+            set body {}
+            set seen_port 0
+            set join_layer ""
+            lappend head $line
+            continue
+        }
+        if {$pin eq ""} {
+            lappend output $line
+            continue
+        }
+        if {[regexp {^  END (\S+)$} $line -> name] && $name eq $pin} {
+            set bterm [$block findBTerm $pin]
+            if {$bterm eq "NULL"} {
+                error "abstract pin $pin is not a port of [$block getName]"
+            }
+            set antenna {}
+            if {[$bterm getSigType] eq "SIGNAL"} {
+                lassign [pin_antenna_areas $bterm] gate diffusion
+                dict incr counts pins
+                set antenna {}
+                foreach row $partial {
+                    regexp {LAYER (\S+)} $row -> layer
+                    if {$gate == 0 || $join_layer eq "" || [[$tech findLayer $layer] getNumber] >= $join_layer} {
+                        lappend antenna $row
+                    }
+                }
+                if {$diffusion > 0} {
+                    lappend antenna [format "    ANTENNADIFFAREA %.6f ;" $diffusion]
+                    dict incr counts diffusions
+                }
+                if {$gate > 0} {
+                    lappend antenna "    ANTENNAMODEL OXIDE1 ;"
+                    lappend antenna [format "    ANTENNAGATEAREA %.6f ;" $gate]
+                    lappend antenna {*}$model
+                    dict incr counts gates
+                }
+                if {$gate == 0 && $diffusion == 0} {
+                    dict incr counts unloaded
+                }
+            }
+            lappend output {*}$head {*}$antenna {*}$body $line
+            set pin ""
+            continue
+        }
+        if {!$seen_port && [regexp {^\s*ANTENNAPARTIAL} $line]} {
+            lappend partial $line
+        } elseif {!$seen_port && [regexp {^\s*ANTENNAMAX} $line]} {
+            lappend model $line
+        } elseif {!$seen_port && [regexp {^\s*ANTENNAGATEAREA \S+ LAYER (\S+)} $line -> layer]} {
+            set number [[$tech findLayer $layer] getNumber]
+            if {$join_layer eq "" || $number < $join_layer} {
+                set join_layer $number
+            }
+        } elseif {!$seen_port && [regexp {^\s*ANTENNA} $line]} {
+            # Written anew above
+        } elseif {!$seen_port && [regexp {^\s*(DIRECTION|USE|SHAPE)\M} $line]} {
+            lappend head $line
+        } else {
+            if {[regexp {^\s*PORT\M} $line]} {
+                set seen_port 1
+            }
+            lappend body $line
+        }
+    }
+    if {$pin ne ""} {
+        error "pin $pin of $lef_path has no END"
+    }
+    set channel [open $lef_path w]
+    puts -nonewline $channel [join $output "\n"]
+    close $channel
+    return $counts
+}
+
 # Buffers that repairs put behind tie cells, found through every net that
 # a tie drives
 proc tie_buffer_names {} {

@@ -66,11 +66,8 @@ proc limit_counts {} {
 
 # Violations by kind: scenes of this session, sessions of each mode
 # and corner, limits, antennas and router markers
-proc violations {scene_rows session_rows limits antennas markers {ties {}} {lane_pins {}}} {
-    set found [dict create setup {} hold {} limits {} antennas {} router {} ties {} lane_antennas {}]
-    if {[llength $lane_pins]} {
-        dict lappend found lane_antennas "[llength $lane_pins] lane inputs without an antenna cell"
-    }
+proc violations {scene_rows session_rows limits antennas markers {ties {}}} {
+    set found [dict create setup {} hold {} limits {} antennas {} router {} ties {}]
     if {[llength $ties]} {
         dict lappend found ties "[llength $ties] buffers behind tie cells"
     }
@@ -108,10 +105,9 @@ proc violations {scene_rows session_rows limits antennas markers {ties {}} {lane
     return $found
 }
 
-# Lane inputs whose net has no antenna cell. The lanes' abstract carries no
-# gate areas, so the router's antenna check cannot see these pins, and
-# repairs after the routing stage's antenna cells can split a net from its
-# cell.
+# Lane inputs whose net has no antenna cell, a figure only. The lanes'
+# abstract gives each input its gate area, so the antenna check judges
+# these pins like any cell's.
 proc unprotected_lane_inputs {} {
     set pins {}
     set lane_master [setting lane_master ""]
@@ -143,21 +139,6 @@ proc unprotected_lane_inputs {} {
         }
     }
     return $pins
-}
-
-# An antenna cell in the row under each such pin
-proc protect_lane_inputs {pins} {
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster [setting antenna_cell ""]]
-    set count 0
-    foreach iterm $pins {
-        set box [$iterm getBBox]
-        set inst [odb::dbInst_create $block $master eco_lane_antenna_[incr count]]
-        $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - [dbu 10.0]}]
-        $inst setPlacementStatus PLACED
-        [$inst findITerm A] connect [$iterm getNet]
-    }
-    return $count
 }
 
 proc violation_count {found} {
@@ -388,7 +369,7 @@ set limits_before [limit_counts]
 # show only in sign-off's slew check, which reads every net
 set ties_before [tie_buffer_names]
 set lane_pins_before [unprotected_lane_inputs]
-set found [violations $scenes_before $sessions_before $limits_before $antennas_before $markers_before $ties_before $lane_pins_before]
+set found [violations $scenes_before $sessions_before $limits_before $antennas_before $markers_before $ties_before]
 dict for {kind list} $found {
     foreach violation $list {
         puts "eco: $kind violation $violation"
@@ -431,9 +412,6 @@ if {[violation_count $found]} {
     # stays local.
     if {[llength [dict get $found ties]]} {
         tie_each_load $ties_before
-    }
-    if {[llength [dict get $found lane_antennas]]} {
-        protect_lane_inputs $lane_pins_before
     }
     if {[llength [dict get $found limits]]} {
         repair_design -slew_margin $slew_margin -cap_margin $cap_margin
@@ -501,7 +479,8 @@ if {[violation_count $found]} {
     }
 }
 set sessions_after [session_figures]
-set left [violations {} $sessions_after {0 0 0} $antennas_after $markers_after [tie_buffer_names] [unprotected_lane_inputs]]
+set left [violations {} $sessions_after {0 0 0} $antennas_after $markers_after [tie_buffer_names]]
+set lane_pins_after [unprotected_lane_inputs]
 dict for {kind list} $left {
     foreach violation $list {
         puts "Warning: eco: $kind violation left, $violation"
@@ -533,6 +512,8 @@ dict set figures router_markers_before $markers_before
 dict set figures router_markers_after $markers_after
 dict set figures antennas_before $antennas_before
 dict set figures antennas_after $antennas_after
+dict set figures lane_inputs_without_cell_before [llength $lane_pins_before]
+dict set figures lane_inputs_without_cell_after [llength $lane_pins_after]
 
 # Scenes of the repair session, the last with its margins in place
 dict for {scene row} $scenes_before {

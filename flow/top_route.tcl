@@ -33,10 +33,10 @@ dict set figures placed [scene_summary "route: placed" $scenes]
 # Antenna cells at the lane boundary
 # ----------------------------------------------------------------------
 
-# The lane's abstract carries no antenna areas, so a long top wire into
-# a lane input, or from a lane output into a top gate, can break the
-# ratio in the GDS while the router's check passes. Each such pin gets
-# an antenna cell beside it before routing.
+# The lane's abstract gives its pins' antenna areas without a layer, so
+# the driver behind a lane output counts on every metal, though the lane
+# may join it only high up. Each lane input, and each top gate that a
+# lane drives, gets an antenna cell beside it before routing.
 set antenna_master [[ord::get_db] findMaster $antenna_cell]
 set antenna_count 0
 proc add_antenna {net x y} {

@@ -15,18 +15,9 @@ read_views $corner $mode
 read_db [file join $level_dir final $level.odb]
 read_spef [file join $views_dir ${level}_$corner.spef]
 
-# The driving cells come out of the SDC, since the model would count the
-# clock port's driver into every arc and read hold at the chip too well
-set source [open $sdc_file r]
+# The driving cells come out of the SDC
 set filtered [file join $work_dir ${mode}_no_driver.sdc]
-set target [open $filtered w]
-while {[gets $source line] >= 0} {
-    if {![regexp {^\s*set_driving_cell\M} $line]} {
-        puts $target $line
-    }
-}
-close $source
-close $target
+write_sdc_without_drivers $sdc_file $filtered
 
 set ::clock_tree_built 1
 set ::env(XBC_MODE) $mode
