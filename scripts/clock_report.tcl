@@ -4,32 +4,13 @@
 # ======================================================================
 
 set script_path  [file normalize [info script]]
-set project_dir  [file dirname [file dirname $script_path]]
-set build_dir    [file normalize [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : [file join $project_dir build]}]]
-set threads      [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
-
-proc input {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return [file normalize $::env($name)]
-    }
-    return $default
-}
+source [file join [file dirname $script_path] flat_session.tcl]
 
 set top_netlist  [input FLAT_TOP_NETLIST  [file join $build_dir xbc_top final xbc_top.v]]
 set top_spef     [input FLAT_TOP_SPEF     [file join $build_dir xbc_top final xbc_top.spef]]
 set lane_netlist [input FLAT_LANE_NETLIST [file join $build_dir xbc_lane final xbc_lane.v]]
 set lane_spef    [input FLAT_LANE_SPEF    [file join $build_dir xbc_lane final xbc_lane.spef]]
 set out_dir      [input CLOCK_OUT         [file join $build_dir clocks]]
-set sdc_file     [file join $project_dir constraints xbc_top.sdc]
-set modes        {func_w func_n scan_shift}
-set corners      {slow fast}
-
-# Kit views
-set platform_dir [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
-set sram_dir     [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_sram]
-set srams        {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
-array set cell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
-array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
 
 set insertion_limit 5.1
 set skew_limit      0.7
@@ -41,66 +22,11 @@ set skew_limit      0.7
 if {[info exists ::env(FLAT_MODE)]} {
     set mode   $::env(FLAT_MODE)
     set corner $::env(FLAT_CORNER)
-    set_thread_count $threads
-
-    read_lef [file join $platform_dir lef sg13g2_tech.lef]
-    read_lef [file join $platform_dir lef sg13g2_stdcell.lef]
-    foreach sram $srams {
-        read_lef [file join $sram_dir lef $sram.lef]
-    }
-    read_liberty [file join $platform_dir lib sg13g2_stdcell_$cell_corner($corner).lib]
-    foreach sram $srams {
-        read_liberty [file join $sram_dir lib ${sram}_$sram_corner($corner).lib]
-    }
-
-    # Lane netlist first, so the top links to its module and not a view
-    read_verilog $lane_netlist
-    read_verilog $top_netlist
-    link_design -hier xbc_top
-
-    read_spef $top_spef
-    # Lane copies, by their module, which linking makes unique
-    set lanes {}
-    foreach module_inst [[ord::get_db_block] getModInsts] {
-        if {[string match xbc_lane* [[$module_inst getMaster] getName]]} {
-            lappend lanes [$module_inst getName]
-        }
-    }
-    set lanes [lsort $lanes]
-    if {[llength $lanes] != 4} {
-        puts "Error: found [llength $lanes] lane copies ($lanes), expected 4"
-        exit 1
-    }
-    foreach lane $lanes {
-        read_spef -path $lane $lane_spef
-    }
-
-    set ::env(XBC_MODE) $mode
-    set ::clock_tree_built 1
-    read_sdc $sdc_file
-    set_propagated_clock [all_clocks]
+    set lanes [load_flat $corner $top_netlist $top_spef $lane_netlist $lane_spef]
+    read_mode_constraints $mode
 
     set prefix [file join $out_dir ${mode}_$corner]
-    report_parasitic_annotation -report_unannotated > $prefix.annotation.rpt
-
-    # Every driver with a load must carry parasitics. Unused SRAM output
-    # bits drive nets without loads, which extraction leaves out.
-    set channel [open $prefix.annotation.rpt r]
-    set missing 0
-    foreach line [split [read $channel] \n] {
-        if {[regexp {^ +(\S+)$} $line -> name]} {
-            set pin [get_pins -quiet $name]
-            set net [get_nets -quiet -of_objects $pin]
-            if {$pin eq "" || ($net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]])} {
-                incr missing
-            }
-        }
-    }
-    close $channel
-    if {$missing > 0} {
-        puts "Error: $missing drivers without parasitics (see $prefix.annotation.rpt)"
-        exit 1
-    }
+    check_annotation $prefix.annotation.rpt
 
     # Sinks: flop and SRAM clock pins. Lockup latches and clock gates
     # are not counted, since they only pass the tree on.

@@ -4,24 +4,12 @@
 # ======================================================================
 
 set script_path  [file normalize [info script]]
-set project_dir  [file dirname [file dirname $script_path]]
-set build_dir    [file normalize [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : [file join $project_dir build]}]]
-set threads      [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
-
-proc input {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return [file normalize $::env($name)]
-    }
-    return $default
-}
+source [file join [file dirname $script_path] flat_session.tcl]
 
 set views_dir    [input PORT_VIEWS [file join $build_dir views]]
 set out_dir      [input PORT_OUT   [file join $views_dir port_check]]
 set top_netlist  [file join $build_dir xbc_top final xbc_top.v]
 set lane_netlist [file join $build_dir xbc_lane final xbc_lane.v]
-set sdc_file     [file join $project_dir constraints xbc_top.sdc]
-set modes        {func_w func_n scan_shift}
-set corners      {slow fast}
 
 # A view may differ from the layout by 50 ps or 5% of the flat value,
 # whichever is larger. 50 ps is the hold uncertainty and 5% the OCV
@@ -37,13 +25,6 @@ set derate_late       1.05
 
 # Ports are read without a driver and outputs at the constraints' load
 set output_load       0.010
-
-# Kit views
-set platform_dir [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
-set sram_dir     [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_sram]
-set srams        {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
-array set cell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
-array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
 
 # ----------------------------------------------------------------------
 # Liberty of the view
@@ -163,53 +144,10 @@ proc read_view {path load} {
 if {[info exists ::env(PORT_MODE)]} {
     set mode   $::env(PORT_MODE)
     set corner $::env(PORT_CORNER)
-    set_thread_count $threads
-
-    read_lef [file join $platform_dir lef sg13g2_tech.lef]
-    read_lef [file join $platform_dir lef sg13g2_stdcell.lef]
-    foreach sram $srams {
-        read_lef [file join $sram_dir lef $sram.lef]
-    }
-    read_liberty [file join $platform_dir lib sg13g2_stdcell_$cell_corner($corner).lib]
-    foreach sram $srams {
-        read_liberty [file join $sram_dir lib ${sram}_$sram_corner($corner).lib]
-    }
-
-    # Lane netlist first, so the top links to its module and not a view
-    read_verilog $lane_netlist
-    read_verilog $top_netlist
-    link_design -hier xbc_top
-
-    read_spef [file join $views_dir xbc_top_$corner.spef]
-    set lanes {}
-    foreach module_inst [[ord::get_db_block] getModInsts] {
-        if {[string match xbc_lane* [[$module_inst getMaster] getName]]} {
-            lappend lanes [$module_inst getName]
-        }
-    }
-    if {[llength $lanes] != 4} {
-        puts "Error: found [llength $lanes] lane copies ($lanes), expected 4"
-        exit 1
-    }
-    foreach lane $lanes {
-        read_spef -path $lane [file join $views_dir xbc_lane_$corner.spef]
-    }
-
+    load_flat $corner $top_netlist [file join $views_dir xbc_top_$corner.spef] \
+        $lane_netlist [file join $views_dir xbc_lane_$corner.spef]
     # The mode's constraints without drivers, as the views were written
-    set source [open $sdc_file r]
-    set filtered [file join $out_dir ${mode}_$corner.sdc]
-    set target [open $filtered w]
-    while {[gets $source line] >= 0} {
-        if {![regexp {^\s*set_driving_cell\M} $line]} {
-            puts $target $line
-        }
-    }
-    close $source
-    close $target
-    set ::env(XBC_MODE) $mode
-    set ::clock_tree_built 1
-    read_sdc $filtered
-    set_propagated_clock [all_clocks]
+    read_mode_constraints $mode [file join $out_dir ${mode}_$corner.sdc]
 
     # Edge times count from zero, as the view's arcs do
     foreach clock [all_clocks] {
