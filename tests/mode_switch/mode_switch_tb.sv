@@ -45,9 +45,12 @@ module mode_switch_tb;
   localparam int  CORE_RESET     = 0;
   localparam int  REG_RESET      = 1;
   localparam int  BOTH_RESETS    = 2;
+  localparam int  NO_RESET       = 3;
+  localparam int  CORE_RELEASE   = 4;
   localparam int  HELD_RESTART   = 0;
   localparam int  HELD_SWITCH    = 1;
   localparam int  DURING_RESET   = 2;
+  localparam int  NO_SOURCE      = -1;
 
   // ports of the top
   logic        clk_wb;
@@ -459,27 +462,24 @@ module mode_switch_tb;
     #(REG_PERIOD);
   endtask
 
-  // Source phases and clk_core level at the last reset edges
+  // Source phases at the last reset edges
   string assert_phases;
   string release_phases;
-  logic  core_level_at_release;
 
-  task automatic assert_core_reset();
+  task automatic assert_resets(input int kind);
     assert_phases = phases_text();
-    rst_core_n = 1'b0;
+    if (kind != REG_RESET) begin
+      rst_core_n = 1'b0;
+    end
+    if (kind != CORE_RESET) begin
+      rst_reg_n = 1'b0;
+    end
   endtask
 
-  task automatic release_core_reset();
+  task automatic release_resets();
     release_phases = phases_text();
-    core_level_at_release = clk_core;
     rst_core_n = 1'b1;
-  endtask
-
-  task automatic pulse_core_reset(input real assert_time, input real release_time);
-    #(assert_time - $realtime);
-    assert_core_reset();
-    #(release_time - $realtime);
-    release_core_reset();
+    rst_reg_n = 1'b1;
   endtask
 
   // ====================================================================
@@ -607,6 +607,217 @@ module mode_switch_tb;
   endtask
 
   // ====================================================================
+  // Case sequence
+  // ====================================================================
+
+  // Steps of one case, each optional. CORE_RELEASE releases a rst_core_n
+  // asserted before the case. With stop_in_reset the stopped source is
+  // held from 40 to 120 ns after the assertion.
+  typedef struct {
+    int  reset;           // reset kind or NO_RESET
+    real assert_time;
+    real release_time;
+    bit  write;           // MODE write of target
+    real write_edge;
+    int  target;          // source at the end
+    int  stopped;         // held source or NO_SOURCE
+    int  level;
+    bit  stop_in_reset;
+    real observe_length;
+  } case_plan;
+
+  function automatic case_plan new_plan();
+    case_plan plan;
+    plan.reset          = NO_RESET;
+    plan.assert_time    = 0.0;
+    plan.release_time   = 0.0;
+    plan.write          = 1'b0;
+    plan.write_edge     = 0.0;
+    plan.target         = current_mode;
+    plan.stopped        = NO_SOURCE;
+    plan.level          = RUNNING;
+    plan.stop_in_reset  = 1'b0;
+    plan.observe_length = OBSERVE_LENGTH;
+    return plan;
+  endfunction
+
+  task automatic wait_until(input real when);
+    if (when > $realtime) begin
+      #(when - $realtime);
+    end
+  endtask
+
+  // Sources and clk_core just before the first event
+  function automatic void check_start(input case_plan plan, input int source, input real first_event,
+                                      inout string problems);
+    if (align_pending[WB] || align_pending[NB]) begin
+      add_problem(problems, "phase not reached");
+    end
+    if (plan.stopped != NO_SOURCE && !plan.stop_in_reset) begin
+      if (source_clock[plan.stopped] !== (plan.level == STOPPED_HIGH)
+          || last_edge(plan.stopped) > first_event - STOP_LEAD) begin
+        add_problem(problems, "source not stopped as set");
+      end
+    end else if (plan.reset == NO_RESET) begin
+      if (running_from(source, first_event - 150.0, $realtime) < 0.0) begin
+        add_problem(problems, "not on old source before request");
+      end
+    end
+  endfunction
+
+  function automatic void check_held_clock(input case_plan plan, inout string problems);
+    if (edges_between(plan.assert_time - STOP_LEAD, $realtime) != 0) begin
+      add_problem(problems, "clk_core moved while its source was stopped");
+    end
+  endfunction
+
+  // Runs the steps of plan, then observes clk_core on the target source,
+  // restarts a stopped source and reads MODE back.
+  task automatic run_case(input case_plan plan, output string problems, output string settle_part);
+    int          source;
+    bit          core_reset;
+    bit          stopped_ahead;
+    bit          selected_held;
+    bit          write_first;
+    bit          write_last;
+    bit          restart_first;
+    real         first_event;
+    real         start;
+    real         limit;
+    real         first_edge;
+    real         settled;
+    real         continued;
+    string       event_name;
+    logic        core_level;
+    logic [31:0] data;
+    bit          error;
+    int          cycles;
+
+    source = current_mode;
+    core_reset = (plan.reset == CORE_RESET || plan.reset == BOTH_RESETS);
+    stopped_ahead = (plan.stopped != NO_SOURCE && !plan.stop_in_reset);
+    selected_held = stopped_ahead && plan.stopped == source;
+    write_first = plan.write && (plan.reset == NO_RESET || plan.write_edge < plan.assert_time);
+    write_last = plan.write && (plan.reset == NO_RESET || plan.write_edge > plan.release_time);
+    restart_first = selected_held && !plan.write;
+    first_event = write_first ? plan.write_edge : plan.assert_time;
+    problems = "";
+    start_case();
+
+    // A held source stops 150 ns ahead of the first event. Its stop
+    // detection takes up to 5 cycles of the other side, which the settling
+    // limit does not cover when a source stops at the event itself.
+    if (stopped_ahead) begin
+      wait_until(first_event - 150.0);
+      hold[plan.stopped] = plan.level;
+    end
+
+    fork
+      // MODE write, answered in the second cycle
+      if (plan.write) begin
+        wait_until(plan.write_edge - REG_PERIOD / 2.0 - 1.0);
+        if (write_first) begin
+          check_start(plan, source, first_event, problems);
+        end else if (selected_held) begin
+          check_held_clock(plan, problems);
+        end
+        register_access(plan.write_edge, 1'b1, 16'h0001, 32'(plan.target), data, error, cycles);
+        check_write_answer(error, cycles, problems);
+      end
+
+      // resets, clk_core stopped low from STOP_SETTLE after assertion
+      if (plan.reset != NO_RESET) begin
+        if (plan.reset != CORE_RELEASE) begin
+          wait_until(plan.assert_time);
+          if (!write_first) begin
+            check_start(plan, source, first_event, problems);
+          end
+          assert_resets(plan.reset);
+        end
+        if (plan.stop_in_reset) begin
+          wait_until(plan.assert_time + 40.0);
+          hold[plan.stopped] = plan.level;
+          wait_until(plan.assert_time + 120.0);
+          if ($realtime - last_edge(plan.stopped) < STOP_SETTLE
+              || source_clock[plan.stopped] !== (plan.level == STOPPED_HIGH)) begin
+            add_problem(problems, "source not stopped as set");
+          end
+          restart_source(plan.stopped, first_edge);
+        end
+        wait_until(plan.release_time);
+        core_level = clk_core;
+        release_resets();
+        if (core_reset) begin
+          if (edges_between(plan.assert_time + STOP_SETTLE, plan.release_time) != 0) begin
+            add_problem(problems, "clk_core not stopped in reset");
+          end
+          if (!selected_held && core_level !== 1'b0) begin
+            add_problem(problems, "clk_core not low in reset");
+          end
+        end
+      end
+    join
+
+    // settling from the last event, or from the restart of a held source
+    if (restart_first) begin
+      wait_until(plan.release_time + 100.0);
+      check_held_clock(plan, problems);
+      restart_source(plan.stopped, first_edge);
+      #(plan.observe_length);
+      start = first_edge;
+      event_name = "source restart";
+    end else begin
+      start = write_last ? plan.write_edge : plan.release_time;
+      event_name = write_last ? "write" : "release";
+      wait_until(start + plan.observe_length);
+    end
+
+    // With the old source stopped and its gate still on, a restart after a
+    // reset inside the switch waits until the new side sees the stop.
+    if (write_last) begin
+      limit = SETTLE_LIMIT;
+    end else if (plan.write && stopped_ahead) begin
+      limit = STOPPED_RESTART_CYCLES * ((plan.target == WB) ? WB_PERIOD : NB_PERIOD);
+    end else begin
+      limit = RESTART_LIMIT;
+    end
+
+    if (plan.reset == REG_RESET) begin
+      // register reset alone: clk_core never interrupted
+      settled = running_from(source, plan.assert_time - 100.0, $realtime);
+      if (settled < 0.0 || settled > plan.assert_time) begin
+        add_problem(problems, "clk_core interrupted");
+      end
+      settle_part = "clk_core uninterrupted";
+    end else begin
+      settled = running_from(plan.target, start, $realtime);
+
+      // restart a source still stopped, clk_core stays on the target
+      if (stopped_ahead && !restart_first) begin
+        restart_source(plan.stopped, first_edge);
+        #(RESTART_LENGTH);
+        continued = running_from(plan.target, start, $realtime);
+        if (settled >= 0.0 && (continued < 0.0 || continued - settled > 0.001)) begin
+          add_problem(problems, (plan.target == source) ? "lost selected source on restart of the other"
+                                                        : "lost new source on restart of old");
+        end
+      end
+
+      if (settled >= 0.0) begin
+        settled = settled - start;
+        if (write_last) begin
+          note_switch_settle(settled);
+        end
+      end
+      check_settle(problems, settled, limit);
+      settle_part = settle_text(settled, limit, event_name);
+    end
+
+    check_mode(plan.target, problems);
+    current_mode = plan.target;
+  endtask
+
+  // ====================================================================
   // Mode switch
   // ====================================================================
 
@@ -614,89 +825,41 @@ module mode_switch_tb;
   // at phase_wb and phase_nb
   task automatic switch_case(input int condition, input real phase_wb, input real phase_nb,
                              input real period_wb, input real period_nb);
-    int          old_source;
-    int          new_source;
-    real         write_edge;
-    real         settled;
-    real         continued;
-    real         relative;
-    real         first_edge;
-    logic [31:0] data;
-    bit          error;
-    int          cycles;
-    string       problems;
-    string       description;
+    case_plan plan;
+    int       old_source;
+    real      relative;
+    string    problems;
+    string    settle_part;
+    string    description;
 
     old_source = current_mode;
-    new_source = 1 - current_mode;
-    problems = "";
+    plan = new_plan();
+    plan.write = 1'b1;
+    plan.write_edge = next_reg_rise($realtime + 400.0);
+    plan.target = 1 - old_source;
+    if (condition != RUNNING) begin
+      plan.stopped = old_source;
+      plan.level = condition;
+    end
     source_period[WB] = period_wb;
     source_period[NB] = period_nb;
-    write_edge = next_reg_rise($realtime + 400.0);
-    align_source(WB, write_edge, phase_wb);
-    align_source(NB, write_edge, phase_nb);
-    start_case();
-
-    // The old source stops 150 ns ahead of the request. Its stop
-    // detection takes up to 5 cycles of the new side, which the settling
-    // limit does not cover when a source stops at the request itself.
-    if (condition != RUNNING) begin
-      #(write_edge - 150.0 - $realtime);
-      hold[old_source] = condition;
-    end
-
-    // old source drives clk_core before the request
-    #(write_edge - REG_PERIOD / 2.0 - 1.0 - $realtime);
-    if (align_pending[WB] || align_pending[NB]) begin
-      add_problem(problems, "phase not reached");
-    end
-    if (condition == RUNNING) begin
-      if (running_from(old_source, write_edge - 150.0, $realtime) < 0.0) begin
-        add_problem(problems, "not on old source before request");
-      end
-    end else if (source_clock[old_source] !== (condition == STOPPED_HIGH)
-                 || last_edge(old_source) > write_edge - STOP_LEAD) begin
-      add_problem(problems, "old source not stopped as set");
-    end
-
-    // MODE write taken at write_edge, answered in the second cycle
-    register_access(write_edge, 1'b1, 16'h0001, 32'(new_source), data, error, cycles);
-    check_write_answer(error, cycles, problems);
-
-    #(write_edge + OBSERVE_LENGTH - $realtime);
-    settled = running_from(new_source, write_edge, $realtime);
-
-    // restart a stopped old source, clk_core stays on the new one
-    if (condition != RUNNING) begin
-      restart_source(old_source, first_edge);
-      #(RESTART_LENGTH);
-      continued = running_from(new_source, write_edge, $realtime);
-      if (settled >= 0.0 && (continued < 0.0 || continued - settled > 0.001)) begin
-        add_problem(problems, "lost new source on restart of old");
-      end
-    end
-
-    check_mode(new_source, problems);
-    current_mode = new_source;
+    align_source(WB, plan.write_edge, phase_wb);
+    align_source(NB, plan.write_edge, phase_nb);
+    run_case(plan, problems, settle_part);
     source_period[WB] = WB_PERIOD;
     source_period[NB] = NB_PERIOD;
 
-    if (settled >= 0.0) begin
-      settled = settled - write_edge;
-      note_switch_settle(settled);
-    end
-    check_settle(problems, settled, SETTLE_LIMIT);
     relative = phase_nb - phase_wb;
     if (relative < 0.0) begin
       relative = relative + period_nb;
     end
     description = $sformatf("%s->%s %s, first rises wb +%.3f nb +%.3f ns after write, nb %.3f ns after wb",
-                            source_name(old_source), source_name(new_source), condition_name(condition),
+                            source_name(old_source), source_name(plan.target), condition_name(condition),
                             phase_wb, phase_nb, relative);
     if (period_wb != WB_PERIOD || period_nb != NB_PERIOD) begin
       description = {description, $sformatf(", periods %.3f and %.3f ns", period_wb, period_nb)};
     end
-    report(description, settle_text(settled, SETTLE_LIMIT, "write"), problems);
+    report(description, settle_part, problems);
   endtask
 
   // Switches to source s by a reported case when not already there
@@ -712,58 +875,18 @@ module mode_switch_tb;
 
   // A reset from assert_time to release_time with both sources running
   task automatic reset_case(input int kind, input real assert_time, input real release_time);
-    int    source;
-    int    expected;
-    real   restarted;
-    string problems;
-    string settle_part;
+    case_plan plan;
+    int       source;
+    string    problems;
+    string    settle_part;
 
     source = current_mode;
-    expected = (kind == BOTH_RESETS) ? WB : source;
-    problems = "";
-    start_case();
-
-    #(assert_time - $realtime);
-    if (align_pending[WB] || align_pending[NB]) begin
-      add_problem(problems, "phase not reached");
-    end
-    assert_phases = phases_text();
-    if (kind != REG_RESET) begin
-      rst_core_n = 1'b0;
-    end
-    if (kind != CORE_RESET) begin
-      rst_reg_n = 1'b0;
-    end
-
-    // core reset: stopped low from STOP_SETTLE after assertion to release
-    #(release_time - $realtime);
-    if (kind != REG_RESET) begin
-      if (edges_between(assert_time + STOP_SETTLE, release_time) != 0 || clk_core !== 1'b0) begin
-        add_problem(problems, "clk_core not stopped low in reset");
-      end
-    end
-    release_phases = phases_text();
-    rst_core_n = 1'b1;
-    rst_reg_n = 1'b1;
-
-    // register reset alone: clk_core never interrupted
-    #(OBSERVE_LENGTH);
-    if (kind == REG_RESET) begin
-      restarted = running_from(source, assert_time - 100.0, $realtime);
-      if (restarted < 0.0 || restarted > assert_time) begin
-        add_problem(problems, "clk_core interrupted");
-      end
-      settle_part = "clk_core uninterrupted";
-    end else begin
-      restarted = running_from(expected, release_time, $realtime);
-      if (restarted >= 0.0) begin
-        restarted = restarted - release_time;
-      end
-      check_settle(problems, restarted, RESTART_LIMIT);
-      settle_part = settle_text(restarted, RESTART_LIMIT, "release");
-    end
-    check_mode(expected, problems);
-    current_mode = expected;
+    plan = new_plan();
+    plan.reset = kind;
+    plan.assert_time = assert_time;
+    plan.release_time = release_time;
+    plan.target = (kind == BOTH_RESETS) ? WB : source;
+    run_case(plan, problems, settle_part);
 
     report($sformatf("%s in %s, assert at %s, release at %s, length %.3f ns", reset_name(kind),
                      mode_name(source), assert_phases, release_phases, release_time - assert_time),
@@ -795,77 +918,31 @@ module mode_switch_tb;
   // rst_core_n asserted assert_delay after the MODE write, in the switch
   task automatic switch_reset_case(input int condition, input real assert_delay, input real phase_wb,
                                    input real phase_nb, input real extra_length);
-    int          old_source;
-    int          new_source;
-    real         write_edge;
-    real         assert_time;
-    real         release_time;
-    real         settled;
-    real         continued;
-    real         first_edge;
-    real         restart_limit;
-    logic [31:0] data;
-    bit          error;
-    int          cycles;
-    string       problems;
+    case_plan plan;
+    int       old_source;
+    string    problems;
+    string    settle_part;
 
     old_source = current_mode;
-    new_source = 1 - current_mode;
-    problems = "";
-    write_edge = next_reg_rise($realtime + 400.0);
-    align_source(WB, write_edge, phase_wb);
-    align_source(NB, write_edge, phase_nb);
-    assert_time = write_edge + assert_delay;
-    release_time = assert_time + RESET_LENGTH + extra_length;
-    start_case();
-
+    plan = new_plan();
+    plan.write = 1'b1;
+    plan.write_edge = next_reg_rise($realtime + 400.0);
+    plan.target = 1 - old_source;
+    plan.reset = CORE_RESET;
+    plan.assert_time = plan.write_edge + assert_delay;
+    plan.release_time = plan.assert_time + RESET_LENGTH + extra_length;
     if (condition != RUNNING) begin
-      #(write_edge - 150.0 - $realtime);
-      hold[old_source] = condition;
+      plan.stopped = old_source;
+      plan.level = condition;
     end
-    #(write_edge - REG_PERIOD / 2.0 - 1.0 - $realtime);
-    if (align_pending[WB] || align_pending[NB]) begin
-      add_problem(problems, "phase not reached");
-    end
+    align_source(WB, plan.write_edge, phase_wb);
+    align_source(NB, plan.write_edge, phase_nb);
+    run_case(plan, problems, settle_part);
 
-    fork
-      register_access(write_edge, 1'b1, 16'h0001, 32'(new_source), data, error, cycles);
-      pulse_core_reset(assert_time, release_time);
-    join
-    check_write_answer(error, cycles, problems);
-    if (edges_between(assert_time + STOP_SETTLE, release_time) != 0) begin
-      add_problem(problems, "clk_core not stopped in reset");
-    end
-    if (condition == RUNNING && core_level_at_release !== 1'b0) begin
-      add_problem(problems, "clk_core not low in reset");
-    end
-
-    // restart on the new source, then a stopped old source restarts
-    #(release_time + OBSERVE_LENGTH - $realtime);
-    settled = running_from(new_source, release_time, $realtime);
-    if (condition != RUNNING) begin
-      restart_source(old_source, first_edge);
-      #(RESTART_LENGTH);
-      continued = running_from(new_source, release_time, $realtime);
-      if (settled >= 0.0 && (continued < 0.0 || continued - settled > 0.001)) begin
-        add_problem(problems, "lost new source on restart of old");
-      end
-    end
-    check_mode(new_source, problems);
-    current_mode = new_source;
-
-    // With the old source stopped and its gate still on, the restart waits
-    // until the new side sees the stop
-    restart_limit = (condition == RUNNING) ? RESTART_LIMIT
-                  : STOPPED_RESTART_CYCLES * ((new_source == WB) ? WB_PERIOD : NB_PERIOD);
-    if (settled >= 0.0) begin
-      settled = settled - release_time;
-    end
-    check_settle(problems, settled, restart_limit);
     report($sformatf("%s->%s %s, rst_core_n %.3f ns after write, first rises wb +%.3f nb +%.3f ns after write, release at %s",
-                     source_name(old_source), source_name(new_source), condition_name(condition), assert_delay,
+                     source_name(old_source), source_name(plan.target), condition_name(condition), assert_delay,
                      phase_wb, phase_nb, release_phases),
-           settle_text(settled, restart_limit, "release"), problems);
+           settle_part, problems);
   endtask
 
   // One source stopped high or low while rst_core_n is asserted and
@@ -873,131 +950,38 @@ module mode_switch_tb;
   // assertion until after the release, then restart it or switch away from
   // it. DURING_RESET stops and restarts it inside the reset.
   task automatic stopped_reset_case(input int stopped, input int level, input int variant, input real extra_length);
-    int          selected;
-    int          other;
-    real         release_time;
-    real         assert_time;
-    real         write_edge;
-    real         first_edge;
-    real         settled;
-    real         continued;
-    real         reference;
-    logic [31:0] data;
-    bit          error;
-    int          cycles;
-    string       problems;
-    string       description;
-    string       settle_part;
+    case_plan plan;
+    int       selected;
+    string    problems;
+    string    settle_part;
+    string    description;
 
     selected = current_mode;
-    other = 1 - selected;
-    problems = "";
-    release_time = $realtime + 800.0;
-    assert_time = release_time - RESET_LENGTH - extra_length;
-    align_source(WB, release_time, -spread_phase(WB));
-    align_source(NB, release_time, -spread_phase(NB));
+    plan = new_plan();
+    plan.reset = CORE_RESET;
+    plan.release_time = $realtime + 800.0;
+    plan.assert_time = plan.release_time - RESET_LENGTH - extra_length;
+    plan.stopped = stopped;
+    plan.level = level;
+    plan.stop_in_reset = (variant == DURING_RESET);
+    if (variant == HELD_SWITCH) begin
+      plan.write = 1'b1;
+      plan.write_edge = next_reg_rise(plan.release_time + 150.0);
+      plan.target = 1 - selected;
+    end
+    align_source(WB, plan.release_time, -spread_phase(WB));
+    align_source(NB, plan.release_time, -spread_phase(NB));
     spread_index++;
-    start_case();
+    run_case(plan, problems, settle_part);
 
-    if (variant == DURING_RESET) begin
-      #(assert_time - $realtime);
-      assert_core_reset();
-      #(assert_time + 40.0 - $realtime);
-      hold[stopped] = level;
-      #(assert_time + 120.0 - $realtime);
-      if ($realtime - last_edge(stopped) < STOP_SETTLE || source_clock[stopped] !== (level == STOPPED_HIGH)) begin
-        add_problem(problems, "source not stopped as set");
-      end
-      restart_source(stopped, first_edge);
-    end else begin
-      #(assert_time - 150.0 - $realtime);
-      hold[stopped] = level;
-      #(assert_time - $realtime);
-      if (last_edge(stopped) > assert_time - STOP_LEAD || source_clock[stopped] !== (level == STOPPED_HIGH)) begin
-        add_problem(problems, "source not stopped as set");
-      end
-      assert_core_reset();
-    end
-    #(release_time - $realtime);
-    release_core_reset();
-    if (edges_between(assert_time + STOP_SETTLE, release_time) != 0) begin
-      add_problem(problems, "clk_core not stopped in reset");
-    end
-    if ((variant == DURING_RESET || stopped != selected) && core_level_at_release !== 1'b0) begin
-      add_problem(problems, "clk_core not low in reset");
-    end
-
-    if (variant == DURING_RESET || stopped != selected) begin
-      // selected source running: restart on it after the release
-      #(release_time + OBSERVE_LENGTH - $realtime);
-      settled = running_from(selected, release_time, $realtime);
-      if (variant != DURING_RESET) begin
-        restart_source(stopped, first_edge);
-        #(RESTART_LENGTH);
-        continued = running_from(selected, release_time, $realtime);
-        if (settled >= 0.0 && (continued < 0.0 || continued - settled > 0.001)) begin
-          add_problem(problems, "lost selected source on restart of the other");
-        end
-      end
-      if (settled >= 0.0) begin
-        settled = settled - release_time;
-      end
-      check_settle(problems, settled, RESTART_LIMIT);
-      settle_part = settle_text(settled, RESTART_LIMIT, "release");
-      check_mode(selected, problems);
-      if (variant == DURING_RESET) begin
-        description = $sformatf("%s %s and restarted inside rst_core_n", clock_name(stopped),
-                                condition_name(level));
-      end else begin
-        description = $sformatf("%s %s through rst_core_n, then restarted", clock_name(stopped),
-                                condition_name(level));
-      end
-    end else if (variant == HELD_RESTART) begin
-      // selected source stopped: clk_core waits for it
-      #(release_time + 100.0 - $realtime);
-      if (edges_between(assert_time - STOP_LEAD, $realtime) != 0) begin
-        add_problem(problems, "clk_core moved while its source was stopped");
-      end
-      restart_source(stopped, first_edge);
-      #(OBSERVE_LENGTH);
-      settled = running_from(selected, first_edge, $realtime);
-      if (settled >= 0.0) begin
-        settled = settled - first_edge;
-      end
-      check_settle(problems, settled, RESTART_LIMIT);
-      settle_part = settle_text(settled, RESTART_LIMIT, "source restart");
-      check_mode(selected, problems);
-      description = $sformatf("%s %s through rst_core_n, then restarted", clock_name(stopped),
-                              condition_name(level));
-    end else begin
-      // selected source stopped: MODE moves clk_core to the other one
-      write_edge = next_reg_rise(release_time + 150.0);
-      #(write_edge - REG_PERIOD / 2.0 - 1.0 - $realtime);
-      if (edges_between(assert_time - STOP_LEAD, $realtime) != 0) begin
-        add_problem(problems, "clk_core moved while its source was stopped");
-      end
-      register_access(write_edge, 1'b1, 16'h0001, 32'(other), data, error, cycles);
-      check_write_answer(error, cycles, problems);
-      #(write_edge + OBSERVE_LENGTH - $realtime);
-      settled = running_from(other, write_edge, $realtime);
-      restart_source(stopped, first_edge);
-      #(RESTART_LENGTH);
-      continued = running_from(other, write_edge, $realtime);
-      if (settled >= 0.0 && (continued < 0.0 || continued - settled > 0.001)) begin
-        add_problem(problems, "lost new source on restart of old");
-      end
-      if (settled >= 0.0) begin
-        settled = settled - write_edge;
-        note_switch_settle(settled);
-      end
-      check_settle(problems, settled, SETTLE_LIMIT);
-      settle_part = settle_text(settled, SETTLE_LIMIT, "write");
-      check_mode(other, problems);
-      current_mode = other;
-      description = $sformatf("%s %s through rst_core_n, then %s->%s", clock_name(stopped),
-                              condition_name(level), source_name(selected), source_name(other));
-    end
-
+    case (variant)
+      DURING_RESET: description = $sformatf("%s %s and restarted inside rst_core_n", clock_name(stopped),
+                                            condition_name(level));
+      HELD_SWITCH:  description = $sformatf("%s %s through rst_core_n, then %s->%s", clock_name(stopped),
+                                            condition_name(level), source_name(selected), source_name(plan.target));
+      default:      description = $sformatf("%s %s through rst_core_n, then restarted", clock_name(stopped),
+                                            condition_name(level));
+    endcase
     report($sformatf("rst_core_n in %s, %s, assert at %s, release at %s", mode_name(selected),
                      description, assert_phases, release_phases),
            settle_part, problems);
@@ -1012,13 +996,14 @@ module mode_switch_tb;
     real phase_nb;
     real period_wb;
     real period_nb;
-    real restarted;
     real selected_period;
     real other_period;
     real near_selected [6];
     real near_other [6];
     real delays [6];
+    case_plan plan;
     string problems;
+    string settle_part;
     int unsigned seed;
 
     if (!$value$plusargs("seed=%d", seed)) begin
@@ -1047,19 +1032,13 @@ module mode_switch_tb;
     #(20.0);
     last_core_edge = $realtime;
     measuring = 1'b1;
-    start_case();
-    release_core_reset();
-    #(600.0);
-    problems = "";
-    restarted = running_from(WB, $realtime - 600.0, $realtime);
-    if (restarted >= 0.0) begin
-      restarted = restarted - ($realtime - 600.0);
-    end
-    check_settle(problems, restarted, RESTART_LIMIT);
-    check_mode(WB, problems);
-    report("both resets from power-up, clk_core from clk_wb, MODE 0", settle_text(restarted, RESTART_LIMIT,
-           "release"), problems);
     current_mode = WB;
+    plan = new_plan();
+    plan.reset = CORE_RELEASE;
+    plan.release_time = $realtime;
+    plan.observe_length = 600.0;
+    run_case(plan, problems, settle_part);
+    report("both resets from power-up, clk_core from clk_wb, MODE 0", settle_part, problems);
 
     // mode switches at eight phases, both directions alternating
     for (int condition = RUNNING; condition <= STOPPED_LOW; condition++) begin
