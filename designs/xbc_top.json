@@ -92,7 +92,8 @@
       "+test=contexts +seed=21",
       "+test=counters +seed=22",
       "+test=modes +seed=23",
-      "+test=loaded_resets +seed=24"
+      "+test=loaded_resets +seed=24",
+      "+test=pin_timing +seed=31"
     ]
   },
   "spec": "doc/specification.rst",

@@ -926,6 +926,7 @@ package xbc_model_pkg;
     int            mismatch_low  [LANES];
     int            mismatch_high [LANES];
     beam_entry_t   captured [BEAMS];
+    beam_entry_t   early [BEAMS];
     beam_entry_t   ring [BEAMS][16];
 
     function new();
@@ -940,6 +941,7 @@ package xbc_model_pkg;
         align_delay[b]   = 0;
         overrun_count[b] = 0;
         captured[b].valid = 0;
+        early[b].valid    = 0;
         for (int j = 0; j < 16; j++) begin
           ring[b][j].valid = 0;
           ring[b][j].tag   = -1;
@@ -967,6 +969,29 @@ package xbc_model_pkg;
         overrun_count[beam]++;
     endfunction
 
+    // a sample at the pins in phase 7 arrives in the next slot, and the first of a slot is kept
+    function void arrive(int beam, int context_id, bit [19:0] data, int phase);
+      beam_entry_t entry;
+      entry.valid      = 1;
+      entry.ambiguous  = 0;
+      entry.context_id = context_id;
+      entry.data_i     = sign_extend(32'(data[9:0]), 10);
+      entry.data_q     = sign_extend(32'(data[19:10]), 10);
+      entry.tag        = -1;
+      if (phase == 7) begin
+        if (early[beam].valid)
+          overrun(beam);
+        else
+          early[beam] = entry;
+      end
+      else begin
+        if (captured[beam].valid)
+          overrun(beam);
+        else
+          captured[beam] = entry;
+      end
+    endfunction
+
     function beam_entry_t head(int beam, longint slot);
       beam_entry_t entry;
       longint      tag;
@@ -986,7 +1011,8 @@ package xbc_model_pkg;
         entry     = captured[b];
         entry.tag = head_slot;
         ring[b][int'(head_slot & 15)] = entry;
-        captured[b].valid = 0;
+        captured[b] = early[b];
+        early[b].valid = 0;
       end
       for (int l = 0; l < LANES; l++) begin
         beam_entry_t own;

@@ -35,6 +35,9 @@ module xbc_tb;
   localparam int CORE_RESET   = 1;
   localparam int CORE_RELEASE = 2;
 
+  // longest pin-to-output latency of the specification, in clk_core cycles
+  localparam int LATENCY_BOUND = 106;
+
   // ====================================================================
   // Clocks and design
   // ====================================================================
@@ -169,10 +172,15 @@ module xbc_tb;
   xbc_random     rng;
 
   typedef struct {
-    bit        valid [BEAMS];
-    bit [4:0]  id    [BEAMS];
-    bit [19:0] data  [BEAMS];
-    int        extra [BEAMS];
+    bit        valid        [BEAMS];
+    bit [4:0]  id           [BEAMS];
+    bit [19:0] data         [BEAMS];
+    int        cycle        [BEAMS];
+    int        extra        [BEAMS];
+    bit        second       [BEAMS];
+    int        second_cycle [BEAMS];
+    bit [4:0]  second_id    [BEAMS];
+    bit [19:0] second_data  [BEAMS];
   } slot_record_t;
 
   slot_record_t drive_map [longint];
@@ -188,6 +196,24 @@ module xbc_tb;
   bit           monitor_armed = 0;
   bit           register_armed = 0;
   int           extras_driven = 0;
+
+  // clk_core cycles and the design's slot phase, known from the output phases
+  longint       core_cycle = 0;
+  bit           phase_known = 0;
+  longint       phase_origin = 0;
+  bit           align_request = 0;
+  bit           slots_aligned = 0;
+  longint       last_pin_cycle = 0;
+  bit           outputs_closed = 0;
+
+  // pin-to-output latency of each own-beam sample
+  bit           latency_watch = 0;
+  longint       latency_pin   [LANES][$];
+  int           latency_phase [LANES][$];
+  int           latency_last  [LANES];
+  int           latency_x     [LANES];
+  int           latency_count [LANES];
+  int           latency_worst = 0;
 
   // throughput window
   bit           figure_window = 0;
@@ -239,22 +265,49 @@ module xbc_tb;
   event drive_edge;
 
   always @(posedge clk_wb)
-    if (source == 0)
+    if (source == 0) begin
+      core_cycle++;
       -> drive_edge;
+    end
 
   always @(posedge clk_nb)
-    if (source == 1)
+    if (source == 1) begin
+      core_cycle++;
       -> drive_edge;
+    end
 
   task automatic wait_drive_edge();
     @(drive_edge);
     #1;
   endtask
 
+  function automatic int slot_phase(longint cycle);
+    longint offset;
+    offset = (cycle - phase_origin) % 8;
+    if (offset < 0)
+      offset += 8;
+    return int'(offset);
+  endfunction
+
+  // one sample at the pins in this cycle
+  task automatic drive_pins(int beam, bit [4:0] context_id, bit [19:0] data);
+    int phase;
+    beam_valid[beam] = 1;
+    beam_data[beam]  = data;
+    beam_id[beam]    = context_id;
+    last_pin_cycle   = core_cycle;
+    if (latency_watch && beam < LANES) begin
+      phase = slot_phase(core_cycle);
+      latency_pin[beam].push_back(core_cycle);
+      latency_phase[beam].push_back(phase);
+    end
+  endtask
+
   // an associative array read of a missing key adds it in some simulators, so look first
   task automatic drive_cycle(int cycle, ref slot_record_t record, input bit has_record);
     slot_record_t next_record;
     bit           has_next;
+    bit           exact;
     has_next = drive_map.exists(slot_now + 1);
     if (has_next)
       next_record = drive_map[slot_now + 1];
@@ -265,24 +318,38 @@ module xbc_tb;
     end
     if (!has_record)
       return;
+
+    // with the slot grid on the design's, the model places each sample by its pin phase
+    exact = slots_aligned && core_phase == CORE_RUN;
     for (int b = 0; b < BEAMS; b++) begin
-      if (cycle == 0 && record.valid[b]) begin
-        beam_valid[b] = 1;
-        beam_data[b]  = record.data[b];
-        beam_id[b]    = record.id[b];
-        if (core_phase == CORE_RUN)
+      if (record.valid[b] && record.cycle[b] == cycle) begin
+        drive_pins(b, record.id[b], record.data[b]);
+        if (exact)
+          top.arrive(b, record.id[b], record.data[b], cycle);
+        else if (cycle != 0)
+          bench_error($sformatf("beam %0d sample in slot phase %0d with the phases unknown", b, cycle));
+        else if (core_phase == CORE_RUN)
           top.capture(b, record.id[b], record.data[b], 0);
         else if (core_phase == CORE_RELEASE)
           top.capture(b, record.id[b], record.data[b], 1);
       end
 
+      // second sample of a chosen value and phase
+      if (record.second[b] && record.second_cycle[b] == cycle) begin
+        drive_pins(b, record.second_id[b], record.second_data[b]);
+        if (exact)
+          top.arrive(b, record.second_id[b], record.second_data[b], cycle);
+        else
+          bench_error($sformatf("beam %0d second sample with the phases unknown", b));
+      end
+
       // second sample in the slot: a copy of the beam's next grid sample
       if (cycle != 0 && record.extra[b] == cycle && has_next && next_record.valid[b]) begin
-        beam_valid[b] = 1;
-        beam_data[b]  = next_record.data[b];
-        beam_id[b]    = next_record.id[b];
+        drive_pins(b, next_record.id[b], next_record.data[b]);
         extras_driven++;
-        if (core_phase == CORE_RUN)
+        if (exact)
+          top.arrive(b, next_record.id[b], next_record.data[b], cycle);
+        else if (core_phase == CORE_RUN)
           top.overrun(b);
       end
     end
@@ -294,6 +361,17 @@ module xbc_tb;
     bit           has_record;
     wait (engine_on);
     forever begin
+
+      // slot grid moved onto the design's slots, with no sample scheduled
+      if (align_request && phase_known && core_phase == CORE_RUN) begin
+        repeat ((8 - slot_phase(core_cycle + 1)) % 8) begin
+          wait_drive_edge();
+          drive_cycle(0, record, 0);
+        end
+        slots_aligned = 1;
+        align_request = 0;
+      end
+
       has_record = drive_map.exists(slot_now);
       if (has_record)
         record = drive_map[slot_now];
@@ -304,6 +382,8 @@ module xbc_tb;
           if (release_cycles <= 0)
             core_phase = CORE_RUN;
         end
+        if (slots_aligned && slot_phase(core_cycle) != cycle)
+          bench_error($sformatf("bench cycle %0d in slot phase %0d", cycle, slot_phase(core_cycle)));
         drive_cycle(cycle, record, has_record);
       end
       if (has_record)
@@ -319,6 +399,48 @@ module xbc_tb;
   // Output monitor
   // ====================================================================
 
+  // lane L's output leaves in slot phase (L + 38) mod 8, the first one sets the phase
+  function automatic void check_output_phase(int lane);
+    int expected;
+    expected = (lane + 38) % 8;
+    if (!phase_known) begin
+      phase_origin = core_cycle - expected;
+      phase_known  = 1;
+      if (verbose)
+        $display("%0t slot phase from lane %0d output in cycle %0d", $time, lane, core_cycle);
+    end
+    else if (slot_phase(core_cycle) != expected)
+      bench_error($sformatf("lane %0d output in slot phase %0d, expected %0d", lane, slot_phase(core_cycle), expected));
+  endfunction
+
+  // pins to output in 8(1 + D) - x + L + 38 cycles, with x = -1 for phase 7
+  function automatic void measure_latency(int lane);
+    longint pin;
+    int     phase;
+    int     x;
+    int     measured;
+    int     formula;
+    if (latency_pin[lane].size() == 0) begin
+      bench_error($sformatf("lane %0d output with no sample at the pins", lane));
+      return;
+    end
+    pin      = latency_pin[lane].pop_front();
+    phase    = latency_phase[lane].pop_front();
+    x        = (phase == 7) ? -1 : phase;
+    measured = int'(core_cycle - pin);
+    formula  = 8 * (1 + top.align_delay[lane]) - x + lane + 38;
+    if (measured != formula)
+      bench_error($sformatf("lane %0d output %0d cycles after its sample in phase %0d, expected %0d",
+                            lane, measured, phase, formula));
+    if (measured > LATENCY_BOUND)
+      bench_error($sformatf("lane %0d output %0d cycles after its sample, bound %0d", lane, measured, LATENCY_BOUND));
+    latency_last[lane] = measured;
+    latency_x[lane]    = x;
+    latency_count[lane]++;
+    if (measured > latency_worst)
+      latency_worst = measured;
+  endfunction
+
   task automatic monitor_outputs();
     source_cycles++;
     for (int l = 0; l < LANES; l++) begin
@@ -328,6 +450,9 @@ module xbc_tb;
         if (last_output_cycle[l] >= 0 && source_cycles - last_output_cycle[l] < 8)
           bench_error($sformatf("lane %0d outputs %0d cycles apart", l, source_cycles - last_output_cycle[l]));
         last_output_cycle[l] = source_cycles;
+        check_output_phase(l);
+        if (latency_watch)
+          measure_latency(l);
         lanes[l].check_output(int'(out_id[l]), out_data[l]);
         output_count[l]++;
         soft_i_history[l][out_id[l]].push_back(sign_extend(32'(out_data[l][11:0]), 12));
@@ -356,6 +481,20 @@ module xbc_tb;
     for (int l = 0; l < LANES; l++)
       last_output_cycle[l] = -1;
   endfunction
+
+  // the design's slot counter restarts or changes clock
+  function automatic void forget_slot_phase();
+    phase_known   = 0;
+    slots_aligned = 0;
+    align_request = 0;
+  endfunction
+
+  // none may follow the switch's wait, or it was in flight at the MODE write
+  for (genvar l = 0; l < LANES; l++) begin : closed_watch
+    always @(posedge out_valid[l])
+      if (outputs_closed)
+        bench_error($sformatf("lane %0d output after the wait that precedes the MODE write", l));
+  end
 
   // ====================================================================
   // Register port master
@@ -600,14 +739,20 @@ module xbc_tb;
       record = drive_map[slot];
     else
       for (int b = 0; b < BEAMS; b++) begin
-        record.valid[b] = 0;
-        record.id[b]    = 0;
-        record.data[b]  = 0;
-        record.extra[b] = 0;
+        record.valid[b]        = 0;
+        record.id[b]           = 0;
+        record.data[b]         = 0;
+        record.cycle[b]        = 0;
+        record.extra[b]        = 0;
+        record.second[b]       = 0;
+        record.second_cycle[b] = 0;
+        record.second_id[b]    = 0;
+        record.second_data[b]  = 0;
       end
     record.valid[beam] = 1;
     record.id[beam]    = 5'(context_id);
     record.data[beam]  = data;
+    record.cycle[beam] = 0;
     record.extra[beam] = extra;
     drive_map[slot] = record;
   endfunction
@@ -728,6 +873,7 @@ module xbc_tb;
 
   task automatic core_assert_model(bit both);
     core_phase = CORE_RESET;
+    forget_slot_phase();
     top.core_reset();
     for (int l = 0; l < LANES; l++)
       lanes[l].reset();
@@ -772,13 +918,31 @@ module xbc_tb;
     end
   endtask
 
-  task automatic switch_mode(int mode);
-    wait_idle();
-    write_register(16'h0001, mode);
+  // every output is due within the bound after the last sample at the pins
+  task automatic await_switch_point();
+    while (drive_map.size() > 0)
+      @(posedge clk_reg);
+    wait (core_cycle >= last_pin_cycle + LATENCY_BOUND);
+    #1;
+    outputs_closed = 1;
+  endtask
+
+  // new source after the write, every expected output delivered before it
+  task automatic finish_switch(int mode);
     #1000;
     source = mode;
     forget_output_spacing();
-    aligned_next = slot_now;
+    forget_slot_phase();
+    for (int l = 0; l < LANES; l++)
+      lanes[l].check_drained(slot_now);
+    outputs_closed = 0;
+    aligned_next   = slot_now;
+  endtask
+
+  task automatic switch_mode(int mode);
+    await_switch_point();
+    write_register(16'h0001, mode);
+    finish_switch(mode);
   endtask
 
   // ====================================================================
@@ -1463,7 +1627,7 @@ module xbc_tb;
     int    old_source;
     string how;
     old_source = 1 - mode;
-    wait_idle();
+    await_switch_point();
     if (!stopped)
       how = "running";
     else if (level)
@@ -1485,10 +1649,7 @@ module xbc_tb;
       #(110 + rng.below(200));
     end
     write_register(16'h0001, mode);
-    #1000;
-    source = mode;
-    forget_output_spacing();
-    aligned_next = slot_now;
+    finish_switch(mode);
 
     // core registers on the new clock
     read_register(16'h0001);
@@ -1585,6 +1746,284 @@ module xbc_tb;
   endtask
 
   // ====================================================================
+  // Pin phases, slot boundary and latency
+  // ====================================================================
+
+  // bench slots onto the design's, once an output has shown the phase
+  task automatic align_slots();
+    if (!phase_known) begin
+      bench_error("slot phase unknown, no output since the last reset or switch");
+      return;
+    end
+    align_request = 1;
+    while (align_request)
+      @(posedge clk_reg);
+    aligned_next = slot_now;
+  endtask
+
+  // contexts in turn, so every one is past its fill and the output phase is seen
+  task automatic warm_up(int count);
+    plain_traffic();
+    set_group(0, 0, 0, count);
+    schedule(6 * count);
+    wait_idle();
+    align_slots();
+  endtask
+
+  function automatic int longest_delay();
+    int longest;
+    longest = 0;
+    for (int b = 0; b < BEAMS; b++)
+      if (top.align_delay[b] > longest)
+        longest = top.align_delay[b];
+    return longest;
+  endfunction
+
+  function automatic bit [19:0] marked(bit [19:0] data);
+    return data ^ 20'hA5A5A;
+  endfunction
+
+  function automatic bit beam_scheduled(int beam, longint slot);
+    slot_record_t record;
+    if (!drive_map.exists(slot))
+      return 0;
+    record = drive_map[slot];
+    return record.valid[beam] && !record.second[beam] && record.cycle[beam] == 0;
+  endfunction
+
+  // pin phases around slot t of one beam, giving the overruns that they make
+  function automatic int place_boundary_case(int beam, longint slot, int kind);
+    slot_record_t previous;
+    slot_record_t current;
+    slot_record_t following;
+    previous  = drive_map[slot - 1];
+    current   = drive_map[slot];
+    following = drive_map[slot + 1];
+    case (kind)
+      // phase 7 of t-1, then phase 0 of t, in one slot with the marked first sample kept
+      0 : begin
+        previous.second[beam]       = 1;
+        previous.second_cycle[beam] = 7;
+        previous.second_id[beam]    = current.id[beam];
+        previous.second_data[beam]  = marked(current.data[beam]);
+      end
+      // phase 7 of t-1, then phase 6 of t, in one slot
+      1 : begin
+        previous.second[beam]       = 1;
+        previous.second_cycle[beam] = 7;
+        previous.second_id[beam]    = current.id[beam];
+        previous.second_data[beam]  = marked(current.data[beam]);
+        current.cycle[beam]         = 6;
+      end
+      // phases 0 and 7 of t, in two slots with the marked sample for the next one
+      2 : begin
+        current.second[beam]       = 1;
+        current.second_cycle[beam] = 7;
+        current.second_id[beam]    = following.id[beam];
+        current.second_data[beam]  = marked(following.data[beam]);
+        following.valid[beam]      = 0;
+      end
+      // phase 6 of t-1, then phase 0 of t, in two slots
+      default :
+        previous.cycle[beam] = 6;
+    endcase
+    drive_map[slot - 1] = previous;
+    drive_map[slot]     = current;
+    drive_map[slot + 1] = following;
+    return (kind < 2) ? 1 : 0;
+  endfunction
+
+  // cases on every beam over the scheduled slots, either overrunning or not
+  task automatic place_boundary_cases(longint first, longint last, bit overrunning,
+                                      inout int overruns [BEAMS], inout int cases [BEAMS][4]);
+    for (int b = 0; b < BEAMS; b++) begin
+      longint slot;
+      slot = first + 2 + b;
+      while (slot + 2 <= last) begin
+        if (beam_scheduled(b, slot - 1) && beam_scheduled(b, slot) && beam_scheduled(b, slot + 1)) begin
+          int kind;
+          kind = (overrunning ? 0 : 2) + rng.below(2);
+          overruns[b] += place_boundary_case(b, slot, kind);
+          cases[b][kind]++;
+        end
+        slot += 5 + rng.below(4);
+      end
+    end
+  endtask
+
+  task automatic check_overruns(int overruns [BEAMS], int cases [BEAMS][4], bit overrunning);
+    bit [31:0] value;
+    for (int b = 0; b < BEAMS; b++) begin
+      reg_access(0, 16'h0030 + 16'(b), 0, value);
+      if (overrunning)
+        $display("slot boundary: beam %0d, %0d cases 7|0 and %0d cases 7|6, OVERRUN_COUNT %0d, expected %0d",
+                 b, cases[b][0], cases[b][1], value, overruns[b]);
+      else
+        $display("slot boundary: beam %0d, %0d cases 0,7 and %0d cases 6|0, OVERRUN_COUNT %0d, expected %0d",
+                 b, cases[b][2], cases[b][3], value, overruns[b]);
+      if (value != overruns[b])
+        bench_error($sformatf("OVERRUN_COUNT[%0d] read %0d, expected %0d from the pin phases", b, value, overruns[b]));
+    end
+  endtask
+
+  // second samples on both sides of the slot boundary, with marked values
+  task automatic test_slot_boundary();
+    int     first  [LANES];
+    int     second [LANES];
+    int     delays [BEAMS];
+    int     overruns [BEAMS];
+    int     cases [BEAMS][4];
+    longint base;
+    first  = '{4, 0, 1, 2};
+    second = '{1, 2, 3, 5};
+    delays = '{0, 1, 0, 2, 1, 3};
+    configure(first, second, delays);
+    standard_contexts(4, 0.0003);
+    for (int b = 0; b < BEAMS; b++) begin
+      overruns[b] = 0;
+      for (int k = 0; k < 4; k++)
+        cases[b][k] = 0;
+    end
+    warm_up(4);
+
+    // phases 7 then 0 and 7 then 6 share a slot
+    set_group(0, 1, 0, 4);
+    schedule(160);
+    base = aligned_next - 160;
+    place_boundary_cases(base, aligned_next - 1 + longest_delay(), 1, overruns, cases);
+    wait_idle();
+    check_overruns(overruns, cases, 1);
+
+    // phases 0 and 7 of one slot, and 6 then 0, do not
+    schedule(160);
+    base = aligned_next - 160;
+    place_boundary_cases(base, aligned_next - 1 + longest_delay(), 0, overruns, cases);
+    wait_idle();
+    check_overruns(overruns, cases, 0);
+
+    for (int l = 0; l < LANES; l++) begin
+      read_register(16'h0038 + 16'(l));
+      read_register(16'h003C + 16'(l));
+    end
+    for (int b = 0; b < BEAMS; b++)
+      write_register(16'h0030 + 16'(b), 0);
+    check_counters_zero();
+  endtask
+
+  function automatic void move_to_phase(int beam, longint slot, int phase);
+    slot_record_t record;
+    slot_record_t previous;
+    record = drive_map[slot];
+    if (phase >= 0) begin
+      record.cycle[beam] = phase;
+      drive_map[slot] = record;
+      return;
+    end
+    previous = drive_map[slot - 1];
+    previous.second[beam]       = 1;
+    previous.second_cycle[beam] = 7;
+    previous.second_id[beam]    = record.id[beam];
+    previous.second_data[beam]  = record.data[beam];
+    record.valid[beam]          = 0;
+    drive_map[slot - 1] = previous;
+    drive_map[slot]     = record;
+  endfunction
+
+  // aligned steps that end with lane 3's sample as the last one at the pins,
+  // each own beam's last sample moved to its phase (-1 is phase 7 of the slot before)
+  task automatic latency_burst(int steps, int phases [LANES]);
+    int     longest;
+    longint base;
+    longint final_slot;
+    longest = longest_delay();
+    base = aligned_next;
+    if (base < slot_now + 3)
+      base = slot_now + 3;
+    final_slot = base + steps - 1 + longest - top.align_delay[3];
+    for (int m = 0; m < steps; m++) begin
+      int context_id;
+      context_id = rng.below(4);
+      for (int b = 0; b < BEAMS; b++) begin
+        longint    slot;
+        bit [19:0] data;
+        slot = base + m + longest - top.align_delay[b];
+        if (b != 3 && slot >= final_slot)
+          continue;
+        data = scene.sample(context_id, b, stream_index[context_id][b]);
+        stream_index[context_id][b]++;
+        put_sample(slot, b, context_id, data, 0);
+      end
+    end
+    for (int l = 0; l < LANES; l++) begin
+      longint last;
+      last = base + steps - 1 + longest - top.align_delay[l];
+      if (l != 3 && last >= final_slot)
+        last = final_slot - 1;
+      move_to_phase(l, last, phases[l]);
+      latency_pin[l].delete();
+      latency_phase[l].delete();
+      latency_count[l] = 0;
+    end
+    latency_worst = 0;
+    latency_watch = 1;
+    aligned_next  = base + steps;
+  endtask
+
+  task automatic report_latency(string mode_name);
+    latency_watch = 0;
+    for (int l = 0; l < LANES; l++) begin
+      if (latency_pin[l].size() != 0)
+        bench_error($sformatf("lane %0d: %0d samples without an output", l, latency_pin[l].size()));
+      if (latency_count[l] == 0) begin
+        bench_error($sformatf("lane %0d: no output measured", l));
+        continue;
+      end
+      $display("latency lane %0d in %s: %0d outputs, ALIGN_DELAY %0d, last sample in phase %s, %0d cycles (formula %0d)",
+               l, mode_name, latency_count[l], top.align_delay[l],
+               (latency_x[l] < 0) ? "7 of the slot before" : $sformatf("%0d", latency_x[l]),
+               latency_last[l], 8 * (1 + top.align_delay[l]) - latency_x[l] + l + 38);
+    end
+    $display("latency: last sample to lane 3 output %0d cycles (bound %0d) in %s, longest in the burst %0d",
+             latency_last[3], LATENCY_BOUND, mode_name, latency_worst);
+  endtask
+
+  // longest path from the pins to lane 3, and the mode switch at the stated bound
+  task automatic test_latency();
+    int first  [LANES];
+    int second [LANES];
+    int delays [BEAMS];
+    int phases [LANES];
+    first  = '{4, 0, 1, 2};
+    second = '{1, 2, 3, 5};
+    delays = '{7, 7, 7, 7, 7, 7};
+    configure(first, second, delays);
+    standard_contexts(4, 0.0003);
+    warm_up(4);
+
+    // every beam at the longest delay, with the switch at the bound
+    phases = '{5, -1, 6, -1};
+    latency_burst(40, phases);
+    switch_mode(1);
+    report_latency("func_w");
+
+    // mixed delays, the beams of lane 3 still at 7
+    delays = '{0, 3, 7, 7, 6, 7};
+    for (int b = 0; b < BEAMS; b++)
+      write_register(16'h0010 + 16'(b), delays[b]);
+    warm_up(4);
+    phases = '{-1, 4, 2, -1};
+    latency_burst(40, phases);
+    switch_mode(0);
+    report_latency("func_n");
+
+    plain_traffic();
+    set_group(0, 1, 0, 4);
+    schedule(40);
+    wait_idle();
+    check_counters_zero();
+  endtask
+
+  // ====================================================================
   // Run
   // ====================================================================
 
@@ -1635,6 +2074,9 @@ module xbc_tb;
       last_output_cycle[l] = -1;
       output_count[l]      = 0;
       figure_count[l]      = 0;
+      latency_last[l]      = 0;
+      latency_x[l]         = 0;
+      latency_count[l]     = 0;
     end
     foreach (stream_index[c, b])
       stream_index[c][b] = 0;
@@ -1688,6 +2130,12 @@ module xbc_tb;
       "counters"      : test_counters();
       "modes"         : test_modes();
       "loaded_resets" : test_loaded_resets();
+      "slot_boundary" : test_slot_boundary();
+      "latency"       : test_latency();
+      "pin_timing"    : begin
+        test_slot_boundary();
+        test_latency();
+      end
       default         : bench_error($sformatf("unknown test %s", test_name));
     endcase
 
