@@ -201,6 +201,13 @@ set_false_path -hold -from [get_clocks clk_wb] -to [get_clocks clk_nb]
 set_max_delay -ignore_clock_latency $wide_period -from [get_clocks clk_nb] -to [get_clocks clk_wb]
 set_false_path -hold -from [get_clocks clk_nb] -to [get_clocks clk_wb]
 
+# A source stopped high is cut by its blocking mux, whose select rises
+# with the other side's enable and override. The select must follow the
+# edge that sets them well within half a clk_wb period, or clk_core has
+# one short low phase, as the timed simulation of the mode switch shows.
+set_max_delay -ignore_clock_latency 1.5 \
+    -to [get_pins {u_clock_mux.u_block_wb.u_mux/S u_clock_mux.u_block_nb.u_mux/S}]
+
 if {!$top_shift} {
     # Register crossing: request flag and held address and write data
     set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_reg] -to [get_clocks clk_core]

@@ -59,6 +59,53 @@ foreach inst [$block getInsts] {
         $inst setLocation [dbu $corner_x] [dbu $corner_y]
     }
 }
+
+# The blocking muxes' selects come from the enable and override flops
+# among the corner cells, through logic that placement pulled toward the
+# register port, 2.4 mm away. That logic joins the corner cells and its
+# buffers go, or a source stopped high is cut so late that clk_core has a
+# short low phase.
+set select_logic {}
+set select_buffers {}
+set frontier {}
+foreach pin_name $blocking_select_pins {
+    lassign [split $pin_name /] inst_name pin
+    lappend frontier [[[$block findInst $inst_name] findITerm $pin] getNet]
+}
+while {[llength $frontier]} {
+    set frontier [lassign $frontier net]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[regexp -- $corner_cells_pattern [$inst getName]] || [$master isSequential]
+        || $inst in $select_logic || [$inst getName] in $select_buffers} {
+        continue
+    }
+    if {[regexp {^sg13g2_buf_} [$master getName]]} {
+        lappend select_buffers [$inst getName]
+    } else {
+        lappend select_logic $inst
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend frontier [$iterm getNet]
+        }
+    }
+}
+if {[llength $select_logic] == 0} {
+    error "no logic found ahead of the blocking muxes' selects"
+}
+if {[llength $select_buffers]} {
+    remove_buffers {*}$select_buffers
+}
+foreach inst $select_logic {
+    $inst setLocation [dbu $corner_x] [dbu $corner_y]
+    lappend corner_cells $inst
+}
+puts "cts: [llength $select_logic] select cells to the corner, [llength $select_buffers] buffers removed"
 detailed_placement
 foreach inst $corner_cells {
     $inst setPlacementStatus FIRM

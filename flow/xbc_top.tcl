@@ -110,6 +110,8 @@ set source_clock_ports    {clk_wb clk_nb}
 set core_mux_output       u_clock_mux.u_test_core.u_mux/X
 set register_mux_output   u_clock_mux.u_test_register.u_mux/X
 set register_mux_scan_input u_clock_mux.u_test_register.u_mux/A1
+# Select pins of the muxes that block a source stopped high
+set blocking_select_pins  {u_clock_mux.u_block_wb.u_mux/S u_clock_mux.u_block_nb.u_mux/S}
 
 # Registers that go beside their data pins, and how far in from the
 # core edge. The output banks only: capture registers moved to the west
