@@ -121,3 +121,19 @@ tools-present:
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool" ; exit 1 ; } ; \
 	    echo "tool: $$tool" ; \
 	done
+
+# ----------------------------------------------------------------------
+# Timed simulation
+# ----------------------------------------------------------------------
+
+# The routed top with its SDF and the kit's timed models. Notifiers rest,
+# so the expected violations of synchronizer first stages leave no
+# unknown, and every violation goes to CHECKS for the run script to sort:
+# $(call simulate_timed,FILE_LIST,TOP,SDF,SCOPE,DELAYS,CHECKS,PLUSARGS)
+# DELAYS is max for the slow corner and min for the fast corner.
+simulate_timed   = $(SIM) sim -f $(1) --top $(2) --seed 1 -sdf_mtm $(5) -sdf $(5):$(4)=$(3) \
+                   +no_notifier -tchk_report $(6) $(7)
+
+.PHONY: timed-run
+timed-run:
+	$(call simulate_timed,$(TIMED_FILES),$(TIMED_TOP),$(TIMED_SDF),$(TIMED_SCOPE),$(TIMED_DELAYS),$(TIMED_CHECKS),$(TIMED_ARGS))
