@@ -20,7 +20,7 @@ export XBC_MODE ?= func_w
 
 .DELETE_ON_ERROR:
 .PHONY: ci-function ci-lane-function check-flow-lane check-flow-top check-floorplan-lane \
-        check-floorplan-top mode-switch loop-length lane-smoke four-state
+        check-floorplan-top mode-switch loop-length lane-smoke four-state timed-sim
 .PHONY: all synth-lane synth-top equiv-lane early-lane early-top \
         check-design validate bench floorplan-lane place-lane \
         cts-lane route-lane eco-lane finish-lane views-lane signoff-lane \
@@ -333,6 +333,18 @@ lane-smoke:
 four-state:
 	bash tests/four_state/run.sh
 
+# The routed top with SDF delays at the slow and fast corners: the mode
+# switch at several clock phases and the review's race cases. One
+# session for each corner writes its SDF from the final database.
+TIMING_DIR       = $(BUILD)/timing
+
+$(TIMING_DIR)/xbc_top_%.sdf: $(BUILD)/xbc_top/final/xbc_top.odb scripts/write_sdf.tcl
+	@mkdir -p $(@D)
+	CORNER=$* SDF_DIR=$(TIMING_DIR) $(call layout,xbc_top,scripts/write_sdf.tcl) > $(TIMING_DIR)/sdf_$*.log 2>&1
+
+timed-sim: $(TIMING_DIR)/xbc_top_slow.sdf $(TIMING_DIR)/xbc_top_fast.sdf
+	TIMING_DIR=$(TIMING_DIR) bash tests/timing/run.sh
+
 # ----------------------------------------------------------------------
 # Housekeeping
 # ----------------------------------------------------------------------
@@ -375,7 +387,7 @@ own-signoff: flat-timing clock-report scan-shift
 signoff:
 	@status=0 ; \
 	for target in signoff-lane views-lane signoff-top own-signoff four-state \
-	              mode-switch loop-length check-floorplan-lane check-floorplan-top \
+	              mode-switch timed-sim loop-length check-floorplan-lane check-floorplan-top \
 	              views port-check ; do \
 	    echo "signoff: $$target" ; \
 	    $(MAKE) --no-print-directory $$target || { echo "signoff: $$target FAILED" ; status=1 ; } ; \
