@@ -16,11 +16,13 @@ The plan was reviewed against the requirements alone, by working concrete
 cases through it. Findings R1 to R17 were fixed in the plan before the RTL was
 written. Findings R18 to R26 come from the same review of a later change: the
 slot-multiplexed beam bus and output chain, the reset synchronizers of the
-clock mux and the definition of the clock measurement. Their fixes are in the
+clock mux and the definition of the clock measurement. Finding R27 comes from
+the review of release 1.1's interlock on ``MODE`` writes. Their fixes are in the
 RTL, in rules of the specification and the integration notes, or in wording.
 The following table gives the failing case, its severity, the fix and the
-test or run that covers it. A covering item marked open has not yet been run
-to completion and is listed in the README's open items.
+test or run that covers it. Every serious finding of release 1.0's plan
+has a covering test or run; R27, found in the review of release 1.1, is
+covered only in 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -178,8 +180,10 @@ to completion and is listed in the README's open items.
        performs a complete access or none. The table keeps its contents, and
        a write under way may complete at the first edge after the restart.
      - bench runs ``resets`` and ``loaded_resets`` at RTL and in sign-off's
-       gate-level run. The setup-window case itself is not covered, because
-       no simulation runs with SDF timing.
+       gate-level run, and ``make timed-sim`` on the routed top with SDF
+       delays: ``rst_core_n`` swept in 0.1 ns steps across the table
+       access at each source, 288 cases a corner. Every case keeps all 256
+       words, and a write completes before the stop or not at all.
    * - R19
      - ``MODE`` resets when both resets are seen in ``clk_reg``, and the view
        of ``rst_core_n`` lasts 3 cycles after its release. ``rst_reg_n``
@@ -189,8 +193,10 @@ to completion and is listed in the README's open items.
      - serious
      - Rule: the two resets are asserted together, overlapping by at least
        200 ns, or at least 200 ns apart.
-     - Not covered: the mode-switch simulation runs at zero delay and cannot
-       show the race.
+     - ``make timed-sim``: resets together and 200 ns apart pass at both
+       corners (10 cases each). Outside the rule, ``rst_reg_n`` 80 ns
+       before the release resets ``MODE`` in 5 of 5 phases, and 10 ns after
+       it in 3 of 5, with no short phase (``runs/timed_simulation.rst``).
    * - R20
      - A ``MODE`` write 100 ns after a release that waited for a stopped
        source met the selected side's enable between its synchronizer stages
@@ -199,10 +205,12 @@ to completion and is listed in the README's open items.
      - Rule: ``MODE`` is written at least 200 ns after the release of
        ``rst_core_n`` and after a core register access has returned
        ``reg_ack``, never during the reset.
-     - Not covered: the zero-delay simulation cannot show the race. The
-       mode-switch simulation still writes ``MODE`` 150 to 200 ns after a
-       release with the selected source stopped, outside the rule, as a
-       robustness case (4 of its 188 cases).
+     - ``make timed-sim``: ``MODE`` written after 200 ns and a core
+       ``reg_ack`` passes at both corners (6 cases each). Outside the rule,
+       a write 101 to 109 ns after the release with ``clk_nb`` stopped high
+       opens both gates, as the row says. The mode-switch simulation still
+       writes ``MODE`` 150 to 200 ns after a release with the selected
+       source stopped as a robustness case (4 of its 188 cases).
    * - R21
      - The procedure waited at most 64 ``clk_core`` cycles for the last
        output, but with ``ALIGN_DELAY`` at 7 a sample leaves lane 3 up to
@@ -212,8 +220,10 @@ to completion and is listed in the README's open items.
      - The procedure waits 106 cycles after the last sample at the pins,
        0.80 us at 133.12 MHz and 1.11 us at 96 MHz, from the latency
        8(1 + D) - x + L + 38 now given with the output path.
-     - Not covered: no test measures the longest latency, and the bench's
-       mode switch waits for every output instead of the stated bound.
+     - bench run ``pin_timing``: with ``ALIGN_DELAY`` 7 it times every
+       sample from the pins to its output against the formula and the
+       bound, and lane 3's last sample takes 106 cycles. The bench's mode
+       switch writes ``MODE`` at the bound and fails on a later output.
    * - R22
      - "Arrives in slot t" had no cycle boundary. The capture register loads
        the pins at the slot's first edge, so samples at pin phases 7 and 0 of
@@ -223,9 +233,10 @@ to completion and is listed in the README's open items.
      - A sample arrives in the slot in which its capture register holds it,
        so slot t takes pin phases 7 of slot t-1 to 6 of slot t. Phases 7 then
        0 are an overrun, and phases 0 and 7 of one slot are not.
-     - Not covered: the ``errors`` run drives second samples in a slot, but
-       each copies the beam's next sample, so the count is the same in
-       whichever slot it lands and cannot tell the boundary.
+     - bench run ``pin_timing``: marked second samples at phases 7 then 0
+       count one overrun each and are dropped, and samples at phases 0
+       and 7 of one slot count none and are both carried, against the
+       model, in ``func_w``.
    * - R23
      - The clock measurement left out only "the synchronizers ahead of the
        mux". Counting the mux's other flops, which the source pins clock
@@ -249,8 +260,11 @@ to completion and is listed in the README's open items.
        from the other source, at most 62.5 ns after the ``MODE`` write or
        115 ns after the release, in the specification and the integration
        notes.
-     - Not covered: the mode-switch simulation restarts a stopped source only
-       inside the reset or after ``clk_core`` runs from the other one.
+     - ``make timed-sim``: sources that resume after ``clk_core`` runs from
+       the other one pass at both corners (10 cases each). Outside the
+       rule, ``clk_nb`` resuming 1 ns before a ``clk_wb`` rise cuts one
+       ``clk_core`` high phase to 1.30 ns (fast) or 1.78 ns (slow) in one
+       of 9 phases.
    * - R25
      - The width of ``out_valid`` was not stated. Held high, slice L would
        insert again in the next cycles and meet lane L-1's word.
@@ -269,3 +283,18 @@ to completion and is listed in the README's open items.
        padded register branch adds its sinks to the core's on ``clk_scan``.
      - None needed (wording). ``make clock-report`` prints the figure in
        every mode.
+   * - R27
+     - While ``rst_reg_n`` is asserted, the register port's transfer flops
+       are held clear, so a ``MODE`` write request present at ``reg_req``
+       writes ``MODE`` at each ``clk_reg`` edge with no ``reg_ack`` or
+       ``reg_err``. This contradicts the interface's row on ``rst_reg_n``
+       during an open transfer. Found in the review of release 1.1, and
+       shown in a simulation of the register port alone.
+     - serious
+     - Release 1.0: a rule in the interface and the integration notes, no
+       request while ``rst_reg_n`` is asserted. Release 1.1: the write
+       enable of ``MODE`` also requires the register domain out of reset
+       (``doc/eco_1_1.rst``).
+     - Release 1.0: not covered by a test; the rule stands in. Release 1.1:
+       the mode-switch cases of ``make eco-mode-switch`` with a ``MODE``
+       write held across ``rst_reg_n``.

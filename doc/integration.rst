@@ -250,6 +250,9 @@ and beam samples are taken from the next cycle. Samples that arrive during the
 reset are dropped and not counted. A register access can start in the first
 ``clk_reg`` cycle after ``rst_reg_n`` is released, 2 cycles after the pin. An
 access to a core register while the core is in reset ends with ``reg_err``.
+The master holds ``reg_req`` low while ``rst_reg_n`` is asserted: the
+port's transfer flops are then held clear, and a ``MODE`` write request
+present during the reset writes ``MODE`` with no answer (review finding R27).
 
 When the two follow that rule, neither reset alone moves ``clk_core``, and
 ``rst_reg_n`` alone leaves the lanes and their outputs as they were. In

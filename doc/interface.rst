@@ -233,7 +233,13 @@ stopped (old source stopped, no reset)    crossing then answers ``reg_err`` unti
                                           is given for it after the 2 cycles in which the
                                           reset is synchronized, and both halves of the crossing
                                           return to idle. A write in the core may or may not
-                                          take effect. ``MODE`` and ``clk_core`` do not change.
+                                          take effect. ``MODE`` and ``clk_core`` do not change,
+                                          unless a ``MODE`` write is requested while the
+                                          reset is asserted (next row).
+``MODE`` write requested while            Taken, with no ``reg_ack`` or ``reg_err``: the port's
+``rst_reg_n`` is asserted                 transfer flops are held clear, so the request
+                                          writes ``MODE`` at each edge (finding R27). Not
+                                          allowed: no request while ``rst_reg_n`` is asserted.
 ``rst_core_n`` during an open transfer    The transfer ends with ``reg_err`` within 32
                                           ``clk_reg`` cycles, or with ``reg_ack`` if its answer
                                           had already crossed. The crossing returns to idle.

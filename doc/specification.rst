@@ -518,15 +518,15 @@ Memories
 
 The block has 17 SRAM macros, listed in the following table.
 
-================== ================================== ===== ================ ==========
-Use                Macro                              Count Size (um)        Ports
-================== ================================== ===== ================ ==========
-taps, one a engine ``RM_IHPSG13_2P_256x32_c2_bm_bist`` 8     702.83 x 136.97  A read,
-                                                                             B write
-delay lines        ``RM_IHPSG13_2P_256x32_c2_bm_bist`` 8     702.83 x 136.97  A read,
-                                                                             B write
-context table      ``RM_IHPSG13_1P_256x32_c2_bm_bist`` 1     416.64 x 118.78  one
-================== ================================== ===== ================ ==========
+==================== ====================================== ===== ================ ==========
+Use                  Macro                                  Count Size (um)        Ports
+==================== ====================================== ===== ================ ==========
+taps, one per engine ``RM_IHPSG13_2P_256x32_c2_bm_bist``    8     702.83 x 136.97  A read,
+                                                                                   B write
+delay lines          ``RM_IHPSG13_2P_256x32_c2_bm_bist``    8     702.83 x 136.97  A read,
+                                                                                   B write
+context table        ``RM_IHPSG13_1P_256x32_c2_bm_bist``    1     416.64 x 118.78  one
+==================== ====================================== ===== ================ ==========
 
 The word layouts are given in the following table, with m the number of
 samples of the context since its clear, modulo 8. Unused bits are written as
@@ -808,6 +808,15 @@ only hold is cut, the other check stays.
      - Answer flag and core reset state into synchronizers, and the read
        data that the answer flag qualifies.
      - sign-off ``crossings``, testbench run ``registers``
+   * - X12
+     - ``set_max_delay -ignore_clock_latency 1.5`` to the select pins of
+       both blocking muxes, top
+     - all
+     - A source stopped high is cut by its blocking mux, whose select rises
+       with the other side's enable and override. Far later than 1.5 ns
+       after that edge, ``clk_core`` gets one low phase shorter than half a
+       period. The bound tightens X9 on these two pins.
+     - ``make timed-sim`` at the slow and fast corners
 
 Sign-off listings
 -----------------
