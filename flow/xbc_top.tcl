@@ -142,9 +142,10 @@ set scan_pad_tolerance    0.15
 # capacitance at the slow corner. On the routed design it cost a long
 # crossing path 0.54 ns and took reset nets 20% over their slew limit,
 # so the repairs keep half of each slew limit and a fifth of each load
-# limit in hand.
+# limit in hand. The routed margin covers a slot bus path that read 0.50 ns
+# less in sign-off than in the flow (871c488).
 set setup_margin          0.10
-set routed_setup_margin   0.40
+set routed_setup_margin   0.70
 set slew_margin           50
 set cap_margin            20
 
