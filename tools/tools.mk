@@ -137,3 +137,28 @@ simulate_timed   = $(SIM) sim -f $(1) --top $(2) --seed 1 -sdf_mtm $(5) -sdf $(5
 .PHONY: timed-run
 timed-run:
 	$(call simulate_timed,$(TIMED_FILES),$(TIMED_TOP),$(TIMED_SDF),$(TIMED_SCOPE),$(TIMED_DELAYS),$(TIMED_CHECKS),$(TIMED_ARGS))
+
+# ----------------------------------------------------------------------
+# Equivalence of the top with black boxes
+# ----------------------------------------------------------------------
+
+# As prove_equivalence, with the hardened blocks boxed in the reference
+# and some outputs taken off it; the netlist comes without them already:
+# $(call prove_boxed_equivalence,TOP,FILE_LIST,NETLIST,STAGES,JOB,FOLDER,BOXES,REMOVED_PORTS)
+EQUIV_JOB_TOP   := tools/eqcheck/top.yaml
+
+define prove_boxed_equivalence
+	rm -rf $(6)/in
+	mkdir -p $(6)/in
+	cp $(2) $(6)/in/files.txt
+	$(SYNTH) ref --top $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(foreach box,$(7),--blackbox $(box)) \
+	    $(foreach port,$(8),--remove-port $(port)) -f $(6)/in/files.txt \
+	    -o $(6)/in/reference.v --findings $(6)/in/reference.v.findings > $(6)/reference.log 2>&1
+	cp $(3) $(6)/in/netlist.v
+	cp -r $(4) $(6)/in/stages
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e 's|@WALL@|$(EQUIV_WALL_S)|' \
+	    -e 's|@THREADS@|$(THREADS)|' $(5) > $(6)/job.yaml
+	cd $$(realpath $(6)) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1 ; \
+	    status=$$? ; grep -h "Verdict" eqcheck.log ; \
+	    if [ $$status -ne 0 ] ; then echo "equivalence not proved (exit $$status)" ; exit 1 ; fi
+endef
