@@ -432,3 +432,7 @@ strip-demand:
 	LEVEL=xbc_top BUILD_DIR=$(BUILD) THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
 	    STRIP_DB=$(STRIP_DB) STRIP_OUT=$(BUILD)/xbc_top/strip \
 	    $(PNR) -threads $(THREADS) -exit scripts/strip_demand.tcl
+
+include eco/eco.mk
+
+include eco/layout.mk
