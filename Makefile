@@ -436,3 +436,5 @@ strip-demand:
 include eco/eco.mk
 
 include eco/layout.mk
+
+include eco/signoff.mk
