@@ -138,3 +138,33 @@ command's ``--record`` run, and the pictures ``xbc_lane.png``,
      - 0
      - 8.55
      - ``closure.rst``
+   * - top with the lane's antenna values
+     - ``d257259``
+     - GDS; sign-off stopped in DRC
+     - passed
+     - 0
+     - passed
+     - 0
+     - not run
+     - 8.55
+     - ``antenna_fix.rst``
+   * - top, mux select logic at the clock corner
+     - ``871c488``
+     - GDS, full sign-off FAIL (setup -0.0006 ns, lane GDS not judged)
+     - -0.001
+     - -0.001
+     - +0.068
+     - 0
+     - 0
+     - 8.55
+     - ``timed_simulation.rst``, ``release_1_0.rst``
+   * - top, routed setup margin 0.70 ns
+     - ``f3796ba``
+     - GDS, sign-off without DRC
+     - +0.097
+     - 0
+     - +0.068
+     - 0
+     - not run
+     - 8.55
+     - ``release_1_0.rst``

@@ -16,16 +16,16 @@ xbc_lane,synth_cells,31717
 xbc_lane,timed_endpoints,48621
 xbc_lane,wire_length_um,2.41797e+06
 xbc_top,bench_lane_cycles_per_sample,8
-xbc_top,cell_area_um2,385645
+xbc_top,cell_area_um2,384751
 xbc_top,core_area_um2,542959
 xbc_top,die_area_um2,8.5492e+06
-xbc_top,excepted_endpoints,2330
-xbc_top,exceptions,20
-xbc_top,hold_slack_ns,0.070043
-xbc_top,max_delays_ns,25.428
+xbc_top,excepted_endpoints,2334
+xbc_top,exceptions,21
+xbc_top,hold_slack_ns,0.067625
+xbc_top,max_delays_ns,26.928
 xbc_top,period_ns,7.512
-xbc_top,power_mw,372.954
-xbc_top,setup_slack_ns,0.551125
+xbc_top,power_mw,372.794
+xbc_top,setup_slack_ns,0.097175
 xbc_top,synth_cells,12475
-xbc_top,timed_endpoints,24772
-xbc_top,wire_length_um,1.88971e+06
+xbc_top,timed_endpoints,24776
+xbc_top,wire_length_um,1.89263e+06
