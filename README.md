@@ -13,74 +13,92 @@ four times in `xbc_top`. The block runs at 133.12 MHz (`func_w`) or 96 MHz
 
 <img src="runs/xbc_top.png" width="480" alt="Routed top level: four lanes over the south strip, units colored">
 
-**Status: not signed off.** The lane `xbc_lane` signs off (SIGNOFF PASS,
-also with `--release`). The top `xbc_top`'s whole sign-off run passed 29
-checks and failed only the antenna check, on one net that `signoff/pending`
-lists (an antenna-only run with the row reads it as open). Release 1.0 is
-therefore not signed off at the top.
-
-The figures below come from the layouts of commit `98b11eb`, built by
-`make` at 8 threads (`runs/closure.rst`). The lane's layout is the same as
-that of a clean checkout of commit `86166e9`, which ran `make signoff` into an
-empty build folder; the top's differs from it by the ECO stage's 3 antenna
-cells and 31 ties. The sign-off command's whole runs and the own scripts ran
-on the main build of `98b11eb`.
+**Status: release 1.0 is not signed off yet.** The lane `xbc_lane` signs
+off (SIGNOFF PASS, its whole run on the final layout). On the top
+`xbc_top`, the candidate's antenna net is repaired at its cause, and every
+check but DRC passes on the final layout of commit `f3796ba` (28 checks,
+SIGNOFF PARTIAL). The top's last whole run, on the layout of `871c488`,
+passed DRC with 0 violations and failed setup by 0.6 ps on one path, which
+`f3796ba` repairs. The top's whole run on the final layout, with its DRC of
+over two hours, and the clean-checkout release run have not been made
+(`runs/release_1_0.rst`). Every serious finding of the plan's review has a
+covering test or run; R27, a 1.0 erratum found in the review of release
+1.1, has a rule in its place.
 
 ## Targets and results
 
 The limits are the specification's (`signoff/*.limits.toml`); the other
-targets are its requirements.
+targets are its requirements. Every figure comes from the layouts of commit
+`f3796ba`, built by `make` at 8 threads into the main build; later commits
+change no RTL, constraint or flow script of release 1.0. The last column
+names the run. Sign-off figures are recorded in `runs/signoff.csv`: the
+lane's from its whole run (SIGNOFF PASS), the top's from its run of every
+check but DRC (SIGNOFF PARTIAL, 28 passed), both on `f3796ba`. The other
+rows come from the make target named, run on the same layouts.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | lane throughput | at most 8 cycles per sample | 8.000 | lane and top sign-off `bench` |
 | decision loop | at most 24 cycles | 21 | `make loop-length` |
-| mode switch settle | 6 `clk_nb` cycles (62.5 ns) | 45.3 ns worst, 188 of 188 cases | `make mode-switch`, [record](runs/mode_switch.rst) |
-| shortest `clk_core` phase | 3.756 ns | 3.756 ns | `make mode-switch` |
-| testbench | passes, bit-exact against the model | 17 of 17 (top), 8 runs (lane) | sign-off `bench` |
-| mutants, top / lane | 26 of 30, 14 of 20 control | 100% and 90% control / 27 and 19 | sign-off `mutants`, `runs/mutants_closure.rst` |
-| coverage | 90% lines and branches | 99.4% lines, 99.4% branches (top), 100% (lane) | sign-off `coverage` |
-| lane setup, slow, W / N / shift | 0 ns | +0.484 / +2.565 / +18.641 ns | lane sign-off |
+| longest latency, pins to output | 106 cycles (specification) | 106 cycles, lane 3 at `ALIGN_DELAY` 7 | bench run `pin_timing` |
+| mode switch settle | 6 `clk_nb` cycles (62.5 ns) | 45.3 ns at zero delay (188 of 188 cases); 53.9 ns slow, 44.7 ns fast with SDF delays | `make mode-switch`, `make timed-sim` |
+| shortest `clk_core` phase | 3.756 ns | 3.756 ns at zero delay; 3.756 ns referred with SDF delays at both corners | `make mode-switch`, `make timed-sim` ([record](runs/timed_simulation.rst)) |
+| review races R18 to R24 | no short phase, table kept, `MODE` right | 393 of 393 inside-rule cases at each corner | `make timed-sim` |
+| testbench | passes, bit-exact against the model | 18 of 18 items, 12 runs (top); 8 runs (lane) | sign-off `bench` |
+| mutants, top | at least 85% of all, 70% of control | 100% (30 of 30) against a bar of 85%; control 90% (18 of 20) against 70% | top sign-off `mutants` |
+| mutants, lane | at least 85% of all, 70% of control | 90% (27 of 30), control 95% (19 of 20) | lane sign-off `mutants` |
+| coverage | 90% lines and branches | 99.4% lines, 99.4% branches (top), 100% (lane) | top sign-off `coverage` |
+| lane setup, slow, W / N / shift | 0 ns | +0.484 / +2.836 / +18.641 ns | lane sign-off |
 | lane hold, fast | 0 ns | +0.076 ns | lane sign-off |
 | lane static drop | 1.5% | 0.072% | lane sign-off |
 | lane DRC, LVS, antennas | clean | clean | lane sign-off |
-| top setup, slow, W / N / shift | 0 ns | +0.551 / +1.460 / +2.152 ns | top sign-off |
-| top hold | 0 ns | +0.070 ns | top sign-off |
-| top static drop | 1.0% | 0.236%, bumps on a 200 um grid | top sign-off |
-| top DRC, LVS, antennas | clean | DRC 0 violations, LVS clean, 1 antenna net open | top sign-off |
-| flat timing, W slow | 0 ns | +0.594 ns setup, +0.071 ns hold (fast), no failing endpoint | `make flat-timing` |
-| insertion, pin to every flop | 5.1 ns | 2.70 to 3.10 ns (W), 3.14 to 3.55 ns (shift) | `make clock-report`, slow |
-| skew across lanes and top | 0.7 ns | 0.395 ns (W), 0.413 ns (shift) | `make clock-report`, slow |
+| top setup, slow, W / N / shift | 0 ns | +0.394 / +0.097 / +0.097 ns (W / N / shift; the worst inside the clock mux) | top sign-off |
+| top hold | 0 ns | +0.068 ns | top sign-off |
+| top static drop | 1.0% | 0.192%, bumps on a 200 um grid | top sign-off |
+| top DRC, LVS, antennas | clean | LVS clean, antennas clean; DRC 0 violations on the layout of `871c488`, not yet run on the final layout | top sign-off |
+| flat timing, W slow | 0 ns | +0.594 ns setup, +0.068 ns hold (fast), no failing endpoint | `make flat-timing` |
+| insertion, pin to every flop | 5.1 ns | 2.69 to 3.07 ns (W), 3.49 to 3.86 ns (shift) | `make clock-report`, slow |
+| skew across lanes and top | 0.7 ns | 0.374 ns (W and N), 0.374 ns (shift) | `make clock-report`, slow |
 | lane clock share | 1.3 ns inside a lane | 1.04 to 1.23 ns | `runs/lane_clock_tree.rst` |
-| scan shift, every chain | passes | every chain of lane and top | `make scan-shift` |
+| scan shift, every chain | passes | 28 of 28 top chains, every lane chain | `make scan-shift` |
 | four-state, control outputs known after reset | passes | 1,310 checks | `make four-state` |
+| port check of the hand-off views | within 50 ps or 5% | passes in every mode at slow and fast | `make port-check` |
 | starting utilization | 52% lane, 54% strip | 51.97%, 54.0% (strip at its table floor) | `make check-floorplan-*` |
 | outline | 2:1, at most 8.57 mm2 | 4134.72 x 2067.66 um, 8.549 mm2, 1.9997 | top floorplan |
 | lane outline | at most 1.92 mm2 | 1010.88 x 1893.78 um, 1.914 mm2 | lane floorplan |
 | power, sustained workload | reported | lane 84.2 mW, top 373 mW | sign-off `power` |
 
-## Closed and open
+## Open items
 
-Closed: the specification, interface, design review (with the review of
-the slot-multiplexed buses, rows R18 to R26) and integration notes in `doc/`;
-the model and both benches; RTL of both levels; constraints by mode with
-every exception's reason; synthesis, equivalence, floorplan, scan, placement,
-clock tree, routing, ECO and GDS of both levels; the hand-off views and their
-port check; CI. `signoff/pending` is empty.
+Open, each with its record:
 
-Open, a row in `signoff/pending`: one net into lane 0's `in_param[3]`
-reads a Metal3 antenna ratio of 337 against 200 in the top's sign-off run.
-A repair buffer 460 um away drives the lane pin, the antenna cell beside
-the pin is not counted for that Metal3 piece, and the router's own check
-cannot see the lane's gate area behind its abstract. The top is therefore
-not signed off.
+- The top's whole sign-off run on the final layout (commit `f3796ba`) and
+  the clean-checkout `make signoff SIGNOFF_FLAGS=--release`, which together
+  take about five hours, most of it in the top's DRC. The run on the layout
+  of `871c488` passed every check but setup (-0.0006 ns), and `lvs` and
+  `levels`, which read the lane's report of an earlier GDS file
+  (`runs/release_1_0.rst`). On the final layout the top's `slack`,
+  `electrical` and `antenna` checks and the whole run without DRC pass
+  (SIGNOFF PARTIAL, 28 checks passed, DRC not run).
+- Review finding R27, a 1.0 erratum: a `MODE` write request held during
+  `rst_reg_n` writes `MODE` with no answer. The interface and the
+  integration notes state the rule that stands in; release 1.1 fixes it.
+- Release 1.1, the hardware interlock on `MODE` writes as a functional ECO
+  (`doc/eco_1_1.rst`, `eco/`): its RTL and bench patch, layout ECO stage,
+  equivalence proof and timed simulation run; its sign-off configuration
+  is not yet through a whole run.
 
-Weaknesses that no check fails, each in its record: the tree's spans in the
-lane were set on one placement (`runs/lane_clock_tree.rst`); the review's
-setup-window, MODE-reset and drain cases rest on rules and zero-delay
-simulation, not on a timed simulation (`doc/design_review.rst`, R18 to
-R22); three top and three lane mutants survive as equivalent
-(`runs/mutants_closure.rst`).
+`signoff/pending` is empty: no item is waived.
+
+Weaknesses that no check fails, each in its record: the flow times its
+routed stages on the nominal extraction, 12% under sign-off's capacitance
+at the slow corner, so the routed setup margin of 0.70 ns stands in for
+it, and flat timing reads the same nominal extraction (+0.594 ns in `func_w`
+and +1.024 ns in `func_n`, where sign-off reads +0.394 and +0.097 ns); the clock mux's select logic into the enable
+synchronizers still sits by the register port and holds the top's worst
+setup path; the timed simulation models no metastability and runs the
+lanes as a port model (`runs/timed_simulation.rst`); three top and three
+lane mutants survive as equivalent (`runs/mutants_closure.rst`).
 
 ## Building and testing
 
@@ -90,35 +108,53 @@ command, takes the lane through synthesis and placement, holds the placed
 lane to its constraint, macro, supply, floorplan and scan targets, proves the
 lane's netlist equal to its RTL, runs the early sign-off of both levels,
 places the top, and runs the mode-switch, loop-length and lane benches. Its
-last line is `N passed, M failed` (16 passed on commit `86166e9`).
+last line is `N passed, M failed`.
 
 `make signoff` rebuilds both levels from RTL to GDS, ECO included, runs
 their whole sign-off, the own scripts (flat timing, clock report, scan
-shift, four-state, mode switch, loop length, floorplan checks), builds the
-hand-off views and runs the port check. `SIGNOFF_FLAGS=--release` applies the
-release bars; `--record` writes `runs/signoff.csv` in a run of its own.
-`make views` builds into `build/views/` the GDS, LEF, Liberty per mode and
-corner, netlist, SPEF per corner and standalone SDC per mode
-(`doc/integration.rst`). `build/` should be a link to a folder outside the
-checkout; each stage redoes only when the content of its inputs changes.
+shift, four-state, mode switch, timed simulation, loop length, floorplan
+checks), builds the hand-off views and runs the port check.
+`SIGNOFF_FLAGS=--release` applies the release bars; `--record` writes
+`runs/signoff.csv`, in a run of its own. `make views` builds into
+`build/views/` the GDS, LEF with antenna values, Liberty per mode and corner,
+netlist, SPEF per corner and standalone SDC per mode (`doc/integration.rst`).
+`build/` should be a link to a folder outside the checkout; each stage
+redoes only when the content of its inputs changes. A whole top sign-off run
+takes about two hours, most of it in DRC.
 
 Required tools: the `signoff` command, the synthesis, layout, simulation and
 equivalence tools named in `tools/README.rst`, Verilator, OpenROAD and
 KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
-## Release notes 1.0
+## Release notes
 
-Release 1.0 is commit `98b11eb` with its records. It contains the RTL of
-both levels, their benches, constraints, layout flow with the ECO stage,
-sign-off configurations, the hand-off views (`make views`) and the
-integration notes. The lane signs off, also with `signoff run --release`
-(SIGNOFF PASS, 30 checks with the record). The top does not: its antenna
-check fails on one net, listed in `signoff/pending`, so its release run was
-not made. The clean-checkout run of `make signoff` was made on commit
-`86166e9`, whose sign-off steps stopped at once on a flag clash (`--release`
-with `--record`); its own scripts and port check passed, and its
-four-state simulation failed on an assertion at power-up, fixed in
-`61bc74b`.
+### 1.0 (not yet signed off)
+
+Release 1.0 will be the commit whose clean-checkout `make signoff
+SIGNOFF_FLAGS=--release` gives SIGNOFF PASS at both levels; that run has
+not been made. Since the candidate `98b11eb`:
+
+- The lane's and the top's abstracts carry antenna values written from
+  their own databases, so the top's router judges each lane pin like a
+  cell's input; the candidate's failing antenna net is repaired at global
+  route (`runs/antenna_fix.rst`).
+- The timed simulation of the routed top (`make timed-sim`) found a 3.392
+  ns `clk_core` low phase at the slow corner after `clk_nb` stopped high.
+  The clock tree stage now keeps the blocking muxes' select logic at the
+  clock corner, with a 1.5 ns bound (exception X12).
+- The bench's `pin_timing` run measures the longest latency (106 cycles)
+  and the slot boundary; the mode switch writes `MODE` at the stated bound.
+- The routed top is repaired to a 0.70 ns setup margin.
+- The lane's abstract extracts once; one procedure writes the views' SDC;
+  the flat timing, clock report and port check share one loading step;
+  the mode-switch cases run through one task.
+
+### 1.1 (in progress)
+
+The hardware interlock on `MODE` writes of `doc/eco_1_1.rst`, made as a
+functional ECO on 1.0's routed top (`make eco-sources eco-synth eco-layout
+eco-equiv eco-timed-sim`). It also fixes review finding R27. It waits for
+1.0's sign-off.
 
 ## Layout of the repository
 
@@ -126,12 +162,13 @@ four-state simulation failed on an assertion at power-up, fixed in
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | reference model and top-level testbench |
-| `tests/` | lane bench, mode-switch, four-state and smoke benches |
+| `tests/` | lane bench, mode-switch, timed, four-state and smoke benches |
 | `constraints/` | SDC of both levels, all three modes |
 | `flow/` | one layout script per stage, settings per level |
-| `scripts/` | own checks, pictures, strip demand and generators |
+| `scripts/` | own checks, pictures, SDF, strip demand and generators |
 | `signoff/` | sign-off configurations, locked limits, pending list |
 | `designs/` | design files for the sign-off command |
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, release 1.1 change |
+| `eco/` | release 1.1: the RTL and bench patch and its layout ECO stage |
 | `runs/` | run table and records |
 | `tools/` | tool commands, synthesis script and versions |
