@@ -64,10 +64,12 @@ eco-scan-shift: $(ECO_FINAL)/xbc_top.gds
 	    SCAN_LANE_NETLIST=$(ECO_LANE)/final/xbc_lane.v SCAN_LANE_CHAINS=$(ECO_LANE)/place/scan_chains.rpt \
 	    bash scripts/scan_shift/run.sh
 
-# Control outputs known after reset, on the final netlists
-eco-four-state: $(ECO_FINAL)/xbc_top.gds
-	PDK_ROOT=$(PDK_ROOT) XBC_BUILD=$(ECO_DIR)/four_state \
+# Control outputs known after reset, on the final netlists, with the
+# patched bench
+eco-four-state: eco-sources $(ECO_FINAL)/xbc_top.gds
+	PDK_ROOT=$(PDK_ROOT) XBC_BUILD=$(ECO_DIR)/four_state FOUR_STATE_NETLIST=1 \
+	    FOUR_STATE_SIMULATOR=$(CURDIR)/tools/four_state.sh \
 	    XBC_TOP_SOURCES="$(ECO_FINAL)/xbc_top.v $(ECO_LANE)/final/xbc_lane.v" \
-	    bash tests/four_state/run.sh
+	    bash $(ECO_COPY)/tests/four_state/run.sh
 
 eco-own-signoff: eco-flat-timing eco-clock-report eco-scan-shift eco-four-state
