@@ -84,9 +84,15 @@ Open, each with its record:
   `rst_reg_n` writes `MODE` with no answer. The interface and the
   integration notes state the rule that stands in; release 1.1 fixes it.
 - Release 1.1, the hardware interlock on `MODE` writes as a functional ECO
-  (`doc/eco_1_1.rst`, `eco/`): its RTL and bench patch, layout ECO stage,
-  equivalence proof and timed simulation run; its sign-off configuration
-  is not yet through a whole run.
+  (`doc/eco_1_1.rst`, `eco/`). On 1.0's final layout it adds 32 cells,
+  removes 13, moves none and reroutes 73 nets, within its targets; the
+  ECO's netlist is proved equal to the patched RTL; the patched
+  mode-switch (320 cases) and timed simulation (418 inside cases a
+  corner), flat timing, clock report, scan shift and four-state pass; and
+  its sign-off configuration's electrical, slack (+0.091 ns), frozen,
+  routing, antenna and target checks pass. Its whole sign-off run, the
+  ECO's place in `make signoff`, and its records and release notes wait
+  for 1.0's sign-off.
 
 `signoff/pending` is empty: no item is waived.
 
