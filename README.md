@@ -87,8 +87,9 @@ Open, each with its record:
   (`doc/eco_1_1.rst`, `eco/`). On 1.0's final layout it adds 32 cells,
   removes 13, moves none and reroutes 73 nets, within its targets; the
   ECO's netlist is proved equal to the patched RTL; the patched
-  mode-switch (320 cases) and timed simulation (418 inside cases a
-  corner), flat timing, clock report, scan shift and four-state pass; and
+  mode-switch (320 cases at RTL), flat timing, clock report, scan shift
+  and four-state pass, and the timed simulation passed 418 inside cases a
+  corner on the ECO of the layout of `871c488`; and
   its sign-off configuration's electrical, slack (+0.091 ns), frozen,
   routing, antenna and target checks pass. Its whole sign-off run, the
   ECO's place in `make signoff`, and its records and release notes wait
