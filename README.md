@@ -87,9 +87,9 @@ Open, each with its record:
   (`doc/eco_1_1.rst`, `eco/`). On 1.0's final layout it adds 32 cells,
   removes 13, moves none and reroutes 73 nets, within its targets; the
   ECO's netlist is proved equal to the patched RTL; the patched
-  mode-switch (320 cases at RTL), flat timing, clock report, scan shift
-  and four-state pass, and the timed simulation passed 418 inside cases a
-  corner on the ECO of the layout of `871c488`; and
+  mode-switch (320 cases at RTL), the timed simulation of the ECO's
+  routed netlist (418 inside cases at each corner), flat timing, clock
+  report, scan shift and four-state pass; and
   its sign-off configuration's electrical, slack (+0.091 ns), frozen,
   routing, antenna and target checks pass. Its whole sign-off run, the
   ECO's place in `make signoff`, and its records and release notes wait
@@ -115,7 +115,7 @@ command, takes the lane through synthesis and placement, holds the placed
 lane to its constraint, macro, supply, floorplan and scan targets, proves the
 lane's netlist equal to its RTL, runs the early sign-off of both levels,
 places the top, and runs the mode-switch, loop-length and lane benches. Its
-last line is `N passed, M failed`.
+last line is `N passed, M failed` (16 passed on commit `50e08e1`, in 10 minutes at 12 threads).
 
 `make signoff` rebuilds both levels from RTL to GDS, ECO included, runs
 their whole sign-off, the own scripts (flat timing, clock report, scan
