@@ -62,11 +62,15 @@ synthesize       = $(SYNTH) $(SYNTH_SCRIPT) top=$(1) files=$(2) sdc=$(3) mode=fu
 # ----------------------------------------------------------------------
 
 # A proof in FOLDER of NETLIST against the RTL of FILE_LIST, guided by the
-# synthesis stages: $(call prove_equivalence,TOP,FILE_LIST,NETLIST,STAGES,JOB,FOLDER)
+# synthesis stages, optionally with the hardened blocks BOXES boxed in the
+# reference and the outputs REMOVED_PORTS taken off it (the netlist comes
+# without them already):
+# $(call prove_equivalence,TOP,FILE_LIST,NETLIST,STAGES,JOB,FOLDER[,BOXES,REMOVED_PORTS])
 # The checker refuses paths through links and inputs in its own folder,
 # so it runs in the real folder with its inputs one level below.
 EQUIV_WALL_S    ?= 1800
 EQUIV_JOB_LANE  := tools/eqcheck/lane.yaml
+EQUIV_JOB_TOP   := tools/eqcheck/top.yaml
 comma           := ,
 space           := $(empty) $(empty)
 EQUIV_LIBERTY   := $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIBS),'$(lib)')))
@@ -75,7 +79,8 @@ define prove_equivalence
 	rm -rf $(6)/in
 	mkdir -p $(6)/in
 	cp $(2) $(6)/in/files.txt
-	$(SYNTH) ref --top $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) -f $(6)/in/files.txt \
+	$(SYNTH) ref --top $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(foreach box,$(7),--blackbox $(box)) \
+	    $(foreach port,$(8),--remove-port $(port)) -f $(6)/in/files.txt \
 	    -o $(6)/in/reference.v --findings $(6)/in/reference.v.findings > $(6)/reference.log 2>&1
 	cp $(3) $(6)/in/netlist.v
 	cp -r $(4) $(6)/in/stages
@@ -137,28 +142,3 @@ simulate_timed   = $(SIM) sim -f $(1) --top $(2) --seed 1 -sdf_mtm $(5) -sdf $(5
 .PHONY: timed-run
 timed-run:
 	$(call simulate_timed,$(TIMED_FILES),$(TIMED_TOP),$(TIMED_SDF),$(TIMED_SCOPE),$(TIMED_DELAYS),$(TIMED_CHECKS),$(TIMED_ARGS))
-
-# ----------------------------------------------------------------------
-# Equivalence of the top with black boxes
-# ----------------------------------------------------------------------
-
-# As prove_equivalence, with the hardened blocks boxed in the reference
-# and some outputs taken off it; the netlist comes without them already:
-# $(call prove_boxed_equivalence,TOP,FILE_LIST,NETLIST,STAGES,JOB,FOLDER,BOXES,REMOVED_PORTS)
-EQUIV_JOB_TOP   := tools/eqcheck/top.yaml
-
-define prove_boxed_equivalence
-	rm -rf $(6)/in
-	mkdir -p $(6)/in
-	cp $(2) $(6)/in/files.txt
-	$(SYNTH) ref --top $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(foreach box,$(7),--blackbox $(box)) \
-	    $(foreach port,$(8),--remove-port $(port)) -f $(6)/in/files.txt \
-	    -o $(6)/in/reference.v --findings $(6)/in/reference.v.findings > $(6)/reference.log 2>&1
-	cp $(3) $(6)/in/netlist.v
-	cp -r $(4) $(6)/in/stages
-	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e 's|@WALL@|$(EQUIV_WALL_S)|' \
-	    -e 's|@THREADS@|$(THREADS)|' $(5) > $(6)/job.yaml
-	cd $$(realpath $(6)) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1 ; \
-	    status=$$? ; grep -h "Verdict" eqcheck.log ; \
-	    if [ $$status -ne 0 ] ; then echo "equivalence not proved (exit $$status)" ; exit 1 ; fi
-endef
