@@ -90,7 +90,7 @@ $(ECO_EQUIV)/passed: $(ECO_EQUIV)/inputs.sha
 	rm -f $@
 	printf '%s\n' $(ECO_FILES) > $(@D)/files.txt
 	$(PYTHON) eco/scripts/drop_ports.py $(ECO_DIR)/final/xbc_top.v $(@D)/netlist.v --port scan_out
-	$(call prove_boxed_equivalence,xbc_top,$(@D)/files.txt,$(@D)/netlist.v,$(ECO_DIR)/synth/stages,$(EQUIV_JOB_TOP),$(@D),xbc_lane,scan_out)
+	$(call prove_equivalence,xbc_top,$(@D)/files.txt,$(@D)/netlist.v,$(ECO_DIR)/synth/stages,$(EQUIV_JOB_TOP),$(@D),xbc_lane,scan_out)
 	touch $@
 
 eco-equiv: $(ECO_EQUIV)/passed
