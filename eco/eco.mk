@@ -111,10 +111,10 @@ eco-linked: $(ECO_LINKED)
 ECO_TIMING_DIR   = $(BUILD)/xbc_top_eco/timed
 ECO_FINAL        = $(BUILD)/xbc_top_eco/final
 
-$(ECO_TIMING_DIR)/xbc_top_%.sdf: $(ECO_FINAL)/xbc_top.gds eco/scripts/write_eco_sdf.tcl
+$(ECO_TIMING_DIR)/xbc_top_%.sdf: $(ECO_FINAL)/xbc_top.gds scripts/write_sdf.tcl
 	@mkdir -p $(@D)
-	CORNER=$* SDF_DIR=$(ECO_TIMING_DIR) ECO_BASE=$(ECO_BASE) ECO_DIR=$(ECO_DIR) \
-	    $(call layout,xbc_top,eco/scripts/write_eco_sdf.tcl) > $(ECO_TIMING_DIR)/sdf_$*.log 2>&1 \
+	CORNER=$* SDF_DIR=$(ECO_TIMING_DIR) SDF_BUILD=$(ECO_BASE)/xbc_top SDF_DATABASE=$(ECO_FINAL) \
+	    $(call layout,xbc_top,scripts/write_sdf.tcl) > $(ECO_TIMING_DIR)/sdf_$*.log 2>&1 \
 	    || { tail -n 20 $(ECO_TIMING_DIR)/sdf_$*.log ; exit 1 ; }
 
 # The bench script runs the simulator through the tool include from the

@@ -3,20 +3,32 @@
 # Delays of the routed top for one corner
 # ======================================================================
 
+# SDF_BUILD names another build whose views to read, and SDF_DATABASE
+# another folder that holds the final database, as for an ECO's layout
+if {[info exists ::env(SDF_BUILD)]} {
+    set ::env(BUILD_DIR) $::env(SDF_BUILD)
+}
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow common.tcl]
 set corner $::env(CORNER)
 set sdf_dir [expr {[info exists ::env(SDF_DIR)] ? $::env(SDF_DIR) : [file join $build_dir timing]}]
+set database_dir [expr {[info exists ::env(SDF_DATABASE)] ? [file normalize $::env(SDF_DATABASE)] : [file join $level_dir final]}]
 file mkdir $sdf_dir
 
 # One corner a session, as for the timing views
 read_views $corner
-read_db [file join $level_dir final $level.odb]
+read_db [file join $database_dir $level.odb]
 
-# Parasitics: the final stage's nominal extraction, scaled to the corner
-# as the hand-off views are
-set nominal [file join $level_dir final $level.spef]
+# Parasitics: the nominal extraction beside the database, scaled to the
+# corner as the hand-off views are. The flow's final stage always writes
+# one; another database without one is extracted here.
+set nominal [file join $database_dir $level.spef]
 if {![file exists $nominal]} {
-    error "no parasitics $nominal"
+    if {![info exists ::env(SDF_DATABASE)]} {
+        error "no parasitics $nominal"
+    }
+    extract_parasitics -ext_model_file $rcx_rules
+    set nominal [file join $sdf_dir ${level}_${corner}_nominal.spef]
+    write_spef $nominal
 }
 set spef [file join $sdf_dir ${level}_$corner.spef]
 write_corner_spef $nominal $corner $spef
