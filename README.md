@@ -115,7 +115,7 @@ command, takes the lane through synthesis and placement, holds the placed
 lane to its constraint, macro, supply, floorplan and scan targets, proves the
 lane's netlist equal to its RTL, runs the early sign-off of both levels,
 places the top, and runs the mode-switch, loop-length and lane benches. Its
-last line is `N passed, M failed` (16 passed on commit `50e08e1`, in 10 minutes at 12 threads).
+last line is `N passed, M failed` (16 passed on commit `f859566`, in 10 minutes at 12 threads).
 
 `make signoff` rebuilds both levels from RTL to GDS, ECO included, runs
 their whole sign-off, the own scripts (flat timing, clock report, scan
