@@ -6,7 +6,7 @@
 # Read after eco/layout.mk, which sets ECO_BASE and ECO_DIR. The ECO's
 # top is checked with the lane of the released build.
 
-.PHONY: eco-signoff eco-parasitics eco-flat-timing eco-clock-report eco-scan-shift \
+.PHONY: eco-signoff eco-port-mutants signoff-eco eco-parasitics eco-flat-timing eco-clock-report eco-scan-shift \
         eco-four-state eco-own-signoff
 
 ECO_FINAL        = $(ECO_DIR)/final
@@ -20,6 +20,11 @@ ECO_LANE         = $(ECO_BASE)/xbc_lane
 # default build folder alone
 eco-signoff: $(ECO_FINAL)/xbc_top.gds
 	$(SIGNOFF) run -j $(THREADS) signoff/xbc_top_eco.toml $(SIGNOFF_FLAGS)
+
+# Mutants drawn over the register port alone, the one module that the
+# change touches; the whole configuration draws them over every module
+eco-port-mutants: eco-sources
+	$(SIGNOFF) run -j $(THREADS) signoff/xbc_top_eco_port.toml --only mutants --out $(BUILD)/signoff/xbc_top_eco_port
 
 # ----------------------------------------------------------------------
 # Parasitics
@@ -73,3 +78,20 @@ eco-four-state: eco-sources $(ECO_FINAL)/xbc_top.gds
 	    bash $(ECO_COPY)/tests/four_state/run.sh
 
 eco-own-signoff: eco-flat-timing eco-clock-report eco-scan-shift eco-four-state
+
+# ----------------------------------------------------------------------
+# Release 1.1 as a whole
+# ----------------------------------------------------------------------
+
+# The benches of the patched sources, the ECO on the released top, its
+# proof, its whole sign-off run and the own scripts on its layout. Each
+# step runs even when an earlier one failed, and the target fails if any
+# did. The Makefile's signoff target runs this after release 1.0.
+signoff-eco:
+	@status=0 ; \
+	for target in eco-mode-switch eco-bench eco-layout eco-equiv eco-signoff eco-port-mutants \
+	              eco-own-signoff eco-timed-sim ; do \
+	    echo "signoff-eco: $$target" ; \
+	    $(MAKE) --no-print-directory $$target || { echo "signoff-eco: $$target FAILED" ; status=1 ; } ; \
+	done ; \
+	exit $$status
