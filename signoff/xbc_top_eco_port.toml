@@ -4,8 +4,10 @@
 # ======================================================================
 
 # The release 1.1 configuration with every module but the register port
-# simulated as written, so that the mutant draw falls only on the
-# register port, the one module that the change touches. It is run for
+# and the top simulated as written, so that the mutant draw falls on the
+# register port, the one module that the change touches, and on the
+# top's own wiring, which the sign-off command does not let a keep entry
+# name. It is run for
 # its mutants check alone (make eco-port-mutants); the whole configuration
 # stands in signoff/xbc_top_eco.toml.
 include = ["signoff/xbc_top_eco.toml"]
@@ -128,8 +130,4 @@ reason = "unchanged by release 1.1; its mutants are drawn by the whole configura
 
 [[mutants.keep]]
 module = "xbc_top_output_bank"
-reason = "unchanged by release 1.1; its mutants are drawn by the whole configuration"
-
-[[mutants.keep]]
-module = "xbc_top"
 reason = "unchanged by release 1.1; its mutants are drawn by the whole configuration"
