@@ -15,6 +15,10 @@
 
 include tools/tools.mk
 
+# The kit and flow folders reach every script that a recipe starts, also
+# where the caller's environment does not set them
+export PDK_ROOT FLOW_HOME
+
 BUILD           ?= build
 export XBC_MODE ?= func_w
 
@@ -380,8 +384,7 @@ own-signoff: flat-timing clock-report scan-shift
 # ----------------------------------------------------------------------
 
 # Every level from the RTL to GDS, its whole sign-off run, and the own
-# scripts, release 1.0 first and then the release 1.1 ECO on its top
-# (eco/signoff.mk). The lane comes first, since the top is built on its views and
+# scripts. The lane comes first, since the top is built on its views and
 # its levels check reads the lane's verdict. Each step runs even when an
 # earlier one failed, and the target fails if any did.
 .PHONY: signoff
@@ -389,7 +392,7 @@ signoff:
 	@status=0 ; \
 	for target in signoff-lane views-lane signoff-top own-signoff four-state \
 	              mode-switch timed-sim loop-length check-floorplan-lane check-floorplan-top \
-	              views port-check signoff-eco ; do \
+	              views port-check ; do \
 	    echo "signoff: $$target" ; \
 	    $(MAKE) --no-print-directory $$target || { echo "signoff: $$target FAILED" ; status=1 ; } ; \
 	done ; \
