@@ -21,7 +21,13 @@ or before the clock mux has settled after its release or after the previous
 The register port sees ``rst_core_n`` through a two-stage synchronizer in
 ``clk_reg``, so a ``MODE`` write whose request edge is the first or second
 ``clk_reg`` edge after the assertion at the pin is accepted, and one at the
-third edge may be. Such a write ends with ``reg_ack``. The reset holds both
+third edge may be. The refusal is decided in ``clk_reg``, and the assertion
+is asynchronous to it, so it is seen only through the synchronizer: taken
+straight into the decision, an assertion close to an edge could leave
+``reg_ack``, ``reg_err`` and ``MODE``'s write enable at different values.
+This departs from the wording of the function above, under which every
+write during ``rst_core_n`` is refused; it is harmless to ``clk_core``, as
+follows. Such a write ends with ``reg_ack``. The reset holds both
 gates of the mux closed, and ``clk_core`` restarts at the release on the
 source that the write selected. Under both resets the write is acknowledged
 as well, and the resets then return ``MODE`` to 0. No ``MODE`` write is taken
