@@ -384,7 +384,8 @@ own-signoff: flat-timing clock-report scan-shift
 # ----------------------------------------------------------------------
 
 # Every level from the RTL to GDS, its whole sign-off run, and the own
-# scripts. The lane comes first, since the top is built on its views and
+# scripts, release 1.0 first and then the release 1.1 ECO on its top
+# (eco/signoff.mk). The lane comes first, since the top is built on its views and
 # its levels check reads the lane's verdict. Each step runs even when an
 # earlier one failed, and the target fails if any did.
 .PHONY: signoff
@@ -392,7 +393,7 @@ signoff:
 	@status=0 ; \
 	for target in signoff-lane views-lane signoff-top own-signoff four-state \
 	              mode-switch timed-sim loop-length check-floorplan-lane check-floorplan-top \
-	              views port-check ; do \
+	              views port-check signoff-eco ; do \
 	    echo "signoff: $$target" ; \
 	    $(MAKE) --no-print-directory $$target || { echo "signoff: $$target FAILED" ; status=1 ; } ; \
 	done ; \

@@ -86,7 +86,7 @@ eco-own-signoff: eco-flat-timing eco-clock-report eco-scan-shift eco-four-state
 # The benches of the patched sources, the ECO on the released top, its
 # proof, its whole sign-off run and the own scripts on its layout. Each
 # step runs even when an earlier one failed, and the target fails if any
-# did.
+# did. The Makefile's signoff target runs this after release 1.0.
 signoff-eco:
 	@status=0 ; \
 	for target in eco-mode-switch eco-bench eco-layout eco-equiv eco-signoff eco-port-mutants \

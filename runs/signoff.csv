@@ -29,3 +29,17 @@ xbc_top,setup_slack_ns,0.097175
 xbc_top,synth_cells,12475
 xbc_top,timed_endpoints,24776
 xbc_top,wire_length_um,1.89263e+06
+xbc_top_eco,bench_lane_cycles_per_sample,8
+xbc_top_eco,cell_area_um2,385074
+xbc_top_eco,core_area_um2,542959
+xbc_top_eco,die_area_um2,8.5492e+06
+xbc_top_eco,excepted_endpoints,2334
+xbc_top_eco,exceptions,21
+xbc_top_eco,hold_slack_ns,0.067625
+xbc_top_eco,max_delays_ns,26.928
+xbc_top_eco,period_ns,7.512
+xbc_top_eco,power_mw,372.797
+xbc_top_eco,setup_slack_ns,0.091092
+xbc_top_eco,synth_cells,12465
+xbc_top_eco,timed_endpoints,24784
+xbc_top_eco,wire_length_um,1.89438e+06
