@@ -118,8 +118,9 @@ $(ECO_TIMING_DIR)/xbc_top_%.sdf: $(ECO_FINAL)/xbc_top.gds scripts/write_sdf.tcl
 	    || { tail -n 20 $(ECO_TIMING_DIR)/sdf_$*.log ; exit 1 ; }
 
 # The bench script runs the simulator through the tool include from the
-# root of the copy, so the copy is given a link to it
+# root of the copy, so the copy is given a link to it, and the folders are
+# given as absolute paths
 eco-timed-sim: eco-sources $(ECO_TIMING_DIR)/xbc_top_slow.sdf $(ECO_TIMING_DIR)/xbc_top_fast.sdf
 	ln -sfn $(CURDIR)/tools $(ECO_COPY)/tools
-	PDK_ROOT=$(PDK_ROOT) TIMING_DIR=$(ECO_TIMING_DIR) TIMING_NETLIST=$(ECO_FINAL)/xbc_top.v \
+	PDK_ROOT=$(PDK_ROOT) TIMING_DIR=$(abspath $(ECO_TIMING_DIR)) TIMING_NETLIST=$(abspath $(ECO_FINAL)/xbc_top.v) \
 	    bash $(ECO_COPY)/tests/timing/run.sh
