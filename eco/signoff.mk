@@ -6,7 +6,7 @@
 # Read after eco/layout.mk, which sets ECO_BASE and ECO_DIR. The ECO's
 # top is checked with the lane of the released build.
 
-.PHONY: eco-signoff eco-port-mutants signoff-eco eco-parasitics eco-flat-timing eco-clock-report eco-scan-shift \
+.PHONY: eco-signoff eco-port-mutants signoff-eco eco-picture eco-parasitics eco-flat-timing eco-clock-report eco-scan-shift \
         eco-four-state eco-own-signoff
 
 ECO_FINAL        = $(ECO_DIR)/final
@@ -78,6 +78,18 @@ eco-four-state: eco-sources $(ECO_FINAL)/xbc_top.gds
 	    bash $(ECO_COPY)/tests/four_state/run.sh
 
 eco-own-signoff: eco-flat-timing eco-clock-report eco-scan-shift eco-four-state
+
+# ----------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------
+
+# The ECO's final DEF round the cells that it added, which are drawn in
+# red, into runs/ beside the pictures of release 1.0. It reads the layout
+# as it stands and never rebuilds it.
+eco-picture:
+	@mkdir -p $(BUILD)/pictures
+	PICTURE_MARKS=$(ECO_FINAL)/changes.txt \
+	    $(call draw_picture,$(ECO_FINAL)/xbc_top.def,xbc_top_eco.png,1200,marked)
 
 # ----------------------------------------------------------------------
 # Release 1.1 as a whole

@@ -38,6 +38,27 @@ set unit_groups(xbc_lane) {
 }
 set groups [expr {[info exists unit_groups($design)] ? $unit_groups($design) : {}}]
 
+# PICTURE_MARKS names a file of "added NAME" lines, as the ECO stage's
+# changes.txt gives them. Those cells are drawn in red over their own
+# group, and the register block keeps its color beside them.
+set marked {}
+if {[info exists ::env(PICTURE_MARKS)] && $::env(PICTURE_MARKS) ne ""} {
+    set channel [open $::env(PICTURE_MARKS)]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^added (\S+)$} $line -> name]} {
+            lappend marked $name
+        }
+    }
+    close $channel
+    if {$marked eq {}} {
+        error "no added cells in $::env(PICTURE_MARKS)"
+    }
+    set groups [list \
+        2 #00ffff "register block"            {^u_(registers|register_port|crossing_core)\.} \
+        5 #008000 "clock mux and resets"      {^u_(clock_mux|resets)\.} \
+        4 #ff0000 "cells added by release 1.1" {^$}]
+}
+
 # ----------------------------------------------------------------------
 # Area and legend band
 # ----------------------------------------------------------------------
@@ -57,6 +78,25 @@ if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) eq "strip"} {
         }
     }
     lset area 3 [expr {$lane_bottom + 40.0}]
+} elseif {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) eq "marked"} {
+    # The marked cells' bounding box with 60 um round it, inside the die
+    set box {}
+    foreach name $marked {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "marked cell $name is not in the layout"
+        }
+        set bbox [$inst getBBox]
+        set cell [list [microns [$bbox xMin]] [microns [$bbox yMin]] [microns [$bbox xMax]] [microns [$bbox yMax]]]
+        if {$box eq {}} {
+            set box $cell
+        } else {
+            set box [list [expr {min([lindex $box 0], [lindex $cell 0])}] [expr {min([lindex $box 1], [lindex $cell 1])}] \
+                          [expr {max([lindex $box 2], [lindex $cell 2])}] [expr {max([lindex $box 3], [lindex $cell 3])}]]
+        }
+    }
+    set area [list [expr {max([lindex $area 0], [lindex $box 0] - 60.0)}] [expr {max([lindex $area 1], [lindex $box 1] - 60.0)}] \
+                   [expr {min([lindex $area 2], [lindex $box 2] + 60.0)}] [expr {min([lindex $area 3], [lindex $box 3] + 60.0)}]]
 } elseif {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
     set area $::env(PICTURE_AREA)
 }
@@ -84,8 +124,14 @@ proc draw {} {
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Misc/Instances/Blockages" visible false
 
+    foreach name $::marked {
+        gui::highlight_inst $name 4
+    }
     foreach inst [$block getInsts] {
         set name [string map {\\ ""} [$inst getName]]
+        if {[lsearch -exact $::marked [$inst getName]] >= 0} {
+            continue
+        }
         foreach {group color label pattern} $groups {
             if {[regexp -- $pattern $name]} {
                 gui::highlight_inst [$inst getName] $group
