@@ -402,7 +402,7 @@ The interlock adds no crossing. It reads the core's reset state through the
 scheme synchronizer), and the register side's synchronized reset, the
 hold-off flop and ``MODE``'s write enable lie inside ``clk_reg``. ``MODE``
 still enters the mux through the enable synchronizers of listing S5. The
-crossing check was not run again on this revision of the patch.
+crossing check of the ECO's sign-off run passed all 18 of its items.
 
 Changed registers and modules
 =============================
@@ -451,8 +451,11 @@ The results on the patched sources are given in the following table.
    * - equivalence of the ECO netlist and the patched sources,
        ``make eco-equiv``
      - equivalent
-   * - sign-off of ``signoff/xbc_top_eco.toml``
-     - not run on this revision of the patch
+   * - sign-off of ``signoff/xbc_top_eco.toml``, ``make eco-signoff``
+     - SIGNOFF PASS, 30 checks, ``frozen`` figures within the targets of
+       section ECO targets (``runs/eco_1_1.rst``)
+   * - mutants drawn over the register port, ``make eco-port-mutants``
+     - 30 of 30 and 20 of 20 in control logic caught
 
 The mode-switch simulation keeps the 188 cases of release 1.0. Four of them
 write ``MODE`` after a release with the selected source held stopped, which

@@ -9,8 +9,8 @@ Release 1.0 runs
 
 Release 1.0 is the commit whose clean-checkout ``make signoff`` with
 ``SIGNOFF_FLAGS=--release`` gives SIGNOFF PASS at ``xbc_lane`` and
-``xbc_top``. This record gives the runs made towards it and where they
-stand.
+``xbc_top``. This record gives the runs made towards it. Release 1.0 is
+commit ``d01f656`` (section 3).
 
 1. Whole run on the layout of ``871c488``
 =========================================
@@ -62,10 +62,78 @@ The own scripts pass on that layout: flat timing, the clock report, the
 timed simulation (393 of 393 inside cases at each corner), four-state, scan
 shift, the floorplan checks, the hand-off views and their port check.
 
-3. Not yet run
-==============
+3. Release runs from a clean checkout
+=====================================
 
-* The top's whole run on the layout of ``f3796ba``, with its DRC of over
-  two hours.
-* The clean-checkout ``make signoff SIGNOFF_FLAGS=--release``. With the
-  top's DRC, it takes about three hours.
+Each release run clones the commit into a new folder, links ``build/`` to an
+empty folder under ``/var/cache`` and runs ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` with an empty environment apart from ``PATH``,
+``HOME`` (an empty folder) and ``TMPDIR``.
+
+Commit ``091e460``
+------------------
+
+The run took 31 minutes. Both levels signed off::
+
+    SIGNOFF PASS xbc_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS xbc_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The top's DRC took 359 s in this run, against 8,011 s in the run of
+section 1, which ran beside other work on the main build. Flat timing, the
+clock report, scan shift, the hand-off views and the port check passed.
+Six own scripts failed before they started: four-state, the mode switch,
+the timed simulation and the loop length stopped on ``PDK_ROOT is not set``,
+and both floorplan checks on an unset ``FLOW_HOME``. Their scripts read the
+kit's and the flow's folders from the environment, which the Makefile did
+not export; earlier runs had them from the caller. Commit ``4487731``
+exports both from the tool include's defaults. So ``091e460`` is not the
+release.
+
+Commit ``d01f656``: release 1.0
+-------------------------------
+
+The run took 34 minutes and ended with make's exit status 0. Commits after
+``f3796ba`` change no RTL, constraint or flow script of release 1.0, and the
+top's final DEF has the same SHA-256 in this run, in the run above and in
+the main build. Its verdicts::
+
+    SIGNOFF PASS xbc_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS xbc_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+Both runs applied the release bars, and their ``record`` checks compared
+the figures with ``runs/signoff.csv``, written on ``f3796ba`` (18 items at
+the lane and 16 at the top, all passed). The slack figures equal those of
+section 2. The top's DRC took 426 s. The own scripts gave the following
+results, each from its log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``own-signoff``: flat timing
+     - PASS; setup +0.594 / +1.024 / +0.829 ns at slow (``func_w``,
+       ``func_n``, ``scan_shift``), hold +0.068 ns at fast, no failing
+       endpoint
+   * - ``own-signoff``: clock report
+     - PASS; insertion 2.691 to 3.065 ns, skew 0.374 ns (``func_w``, slow)
+   * - ``own-signoff``: scan shift
+     - PASS; 6 of 6 lane chains and 28 of 28 top chains after 1,444 cycles
+   * - ``four-state``
+     - PASS; 1,310 checks, no unknown control output
+   * - ``mode-switch``
+     - 188 of 188 cases, shortest phase 3.756 ns, worst settling 45.3 ns
+   * - ``timed-sim``
+     - PASS at slow and fast, 393 of 393 inside cases each; shortest
+       referred phase 3.756 ns; worst settling 53.9 ns (slow), 44.7 ns
+       (fast); 12 of the 24 outside cases show the fault of their row
+   * - ``loop-length``
+     - PASS
+   * - ``check-floorplan-lane``, ``check-floorplan-top``
+     - PASS
+   * - ``views``, ``port-check``
+     - the three standalone SDC files load alone and match; PASS in every
+       mode at slow and fast, worst difference -0.051 ns
+       (``m_beam0_tdata[10]``, slow)
+
+Release 1.0 is commit ``d01f656``.

@@ -8,12 +8,14 @@ Runs
 =====================================
 
 Each layout run that decided something is listed in the following table,
-slow-corner setup in ``func_w`` and the worst hold, with the record that
-explains it. Figures before the clock tree use ideal clocks, so their hold
+with slow-corner setup (in ``func_w`` from the flow's reports, in the worst
+mode from a sign-off run) and the worst hold, and the record that explains
+it. Figures before the clock tree use ideal clocks, so their hold
 is not repaired yet. ``runs/signoff.csv`` is written by the sign-off
 command's ``--record`` run, and the pictures ``xbc_lane.png``,
 ``xbc_top.png`` and ``xbc_top_strip.png`` are drawn by
-``scripts/picture.tcl`` from the final DEFs.
+``scripts/picture.tcl`` from the final DEFs, and ``xbc_top_eco.png`` from
+the release 1.1 ECO's final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +170,35 @@ command's ``--record`` run, and the pictures ``xbc_lane.png``,
      - not run
      - 8.55
      - ``release_1_0.rst``
+   * - release run, clean checkout, both levels
+     - ``091e460``
+     - GDS, whole sign-off PASS at both levels; six own scripts stopped
+       on an unset kit folder
+     - +0.097
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 8.55
+     - ``release_1_0.rst``
+   * - release 1.0, clean checkout, both levels
+     - ``d01f656``
+     - GDS, whole sign-off PASS at both levels with ``--release``, every
+       own script passed
+     - +0.097
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 8.55
+     - ``release_1_0.rst``
+   * - release 1.1 ECO on the top of ``d01f656``, main build
+     - ``d01f656``
+     - GDS, whole sign-off PASS with ``--record``
+     - +0.091
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 8.55
+     - ``eco_1_1.rst``
