@@ -7,7 +7,7 @@
 # simulation macro. The repository's own sources stay those of release
 # 1.0, and the patch is applied to a copy under $(BUILD)/eco/src.
 
-.PHONY: eco-sources eco-mode-switch eco-bench eco-linked eco-timed-sim
+.PHONY: eco-sources eco-mode-switch eco-bench eco-review-cases eco-linked eco-timed-sim
 
 ECO_PATCH       := eco/mode_interlock.patch
 ECO_TREES       := rtl tb tests
@@ -76,6 +76,17 @@ eco-bench: eco-sources
 	[ $$count -gt 0 ] || { echo "eco bench: no runs in $(ECO_DESIGN)" ; status=1 ; } ; \
 	echo "eco bench: $$passed of $$count runs passed" ; \
 	exit $$status
+
+# ----------------------------------------------------------------------
+# Review cases
+# ----------------------------------------------------------------------
+
+# MODE writes at the clk_reg edges of a register reset, and MODE written
+# back to a stopped source after it has resumed, on the patched sources
+eco-review-cases: eco-sources
+	PDK_ROOT=$(PDK_ROOT) PYTHON=$(PYTHON) THREADS=$(THREADS) \
+	    REVIEW_SOURCES=$(abspath $(ECO_COPY)) REVIEW_BUILD=$(abspath $(BUILD)/eco/review) \
+	    bash eco/tests/review/run.sh
 
 # ----------------------------------------------------------------------
 # Linked netlist

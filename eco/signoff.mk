@@ -95,13 +95,13 @@ eco-picture:
 # Release 1.1 as a whole
 # ----------------------------------------------------------------------
 
-# The benches of the patched sources, the ECO on the released top, its
-# proof, its whole sign-off run and the own scripts on its layout. Each
-# step runs even when an earlier one failed, and the target fails if any
-# did. The Makefile's signoff target runs this after release 1.0.
+# The benches of the patched sources and the review cases, the ECO on the
+# released top, its proof, its whole sign-off run and the own scripts on
+# its layout. Each step runs even when an earlier one failed, and the
+# target fails if any did. The Makefile's signoff target runs this after release 1.0.
 signoff-eco:
 	@status=0 ; \
-	for target in eco-mode-switch eco-bench eco-layout eco-equiv eco-signoff eco-port-mutants \
+	for target in eco-mode-switch eco-bench eco-review-cases eco-layout eco-equiv eco-signoff eco-port-mutants \
 	              eco-own-signoff eco-timed-sim ; do \
 	    echo "signoff-eco: $$target" ; \
 	    $(MAKE) --no-print-directory $$target || { echo "signoff-eco: $$target FAILED" ; status=1 ; } ; \
