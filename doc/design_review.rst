@@ -16,13 +16,14 @@ The plan was reviewed against the requirements alone, by working concrete
 cases through it. Findings R1 to R17 were fixed in the plan before the RTL was
 written. Findings R18 to R26 come from the same review of a later change: the
 slot-multiplexed beam bus and output chain, the reset synchronizers of the
-clock mux and the definition of the clock measurement. Finding R27 comes from
-the review of release 1.1's interlock on ``MODE`` writes. Their fixes are in the
+clock mux and the definition of the clock measurement. Findings R27 to R31
+come from the reviews of release 1.1's interlock on ``MODE`` writes, R28 to
+R31 from that of its final patch. Their fixes are in the
 RTL, in rules of the specification and the integration notes, or in wording.
 The following table gives the failing case, its severity, the fix and the
 test or run that covers it. Every serious finding of release 1.0's plan
-has a covering test or run; R27, found in the review of release 1.1, is
-covered only in 1.1.
+has a covering test or run; R27 to R31, found in the reviews of release
+1.1, are covered only in 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -298,3 +299,60 @@ covered only in 1.1.
      - Release 1.0: not covered by a test; the rule stands in. Release 1.1:
        the mode-switch cases of ``make eco-mode-switch`` with a ``MODE``
        write held across ``rst_reg_n``.
+   * - R28
+     - With the port idle at the first ``clk_reg`` edge after ``rst_reg_n``
+       is asserted, a ``MODE`` write first sampled at the second edge is
+       taken, because the synchronized reset arrives only after that edge,
+       and its ``reg_ack`` is cleared by the reset one clock-to-output later.
+       ``MODE`` and ``clk_core`` change with no answer, also under both
+       resets, against the release 1.1 document's "no ``MODE`` write is
+       taken while the ``clk_reg`` side is in reset".
+     - serious
+     - Release 1.1 keeps release 1.0's rule: the master holds ``reg_req``
+       low while ``rst_reg_n`` is asserted. The release 1.1 document states
+       the outcome at each edge. No RTL fix: holding the answer through the
+       reset would move the reset pins of the port's transfer flops to a
+       new stage, a change beyond the ECO's targets, and a crossing request
+       at that edge loses its answer in release 1.0 too. At that edge
+       ``reg_ack``, and ``request_flag`` for a crossing access, can also
+       carry a pulse of under a nanosecond in both releases, which the rule
+       keeps away.
+     - ``make eco-review-cases``: bench ``reset_edge_tb`` checks the
+       outcome of a ``MODE`` write first sampled at each of the first four
+       edges after the assertion, for ``rst_reg_n`` alone and both resets,
+       at ``clk_reg`` periods of 50 and 44 ns.
+   * - R29
+     - ``clk_wb`` stops with its gate open, and a ``MODE`` write moves
+       ``clk_core`` to ``clk_nb``, whose side forces the stopped gate off.
+       A later write back to ``func_w`` while ``clk_wb`` is still stopped
+       drops that force with ``enable_nb``, and the stale ``enable_wb``
+       reaches the output. ``clk_wb`` resuming 1 ns after the last
+       ``clk_nb`` pulse gives a 1.0 ns low phase, with every stated rule
+       kept. The cause lies in the release 1.0 mux.
+     - serious
+     - Rule in the release 1.1 document: software switches back to a source
+       taken as stopped only after it has resumed and run for at least
+       100 ns, which clears its enable through its own synchronizer. The
+       definition of a settled mux excludes this state. No RTL fix in 1.1,
+       whose ECO leaves the mux as it is.
+     - ``make eco-review-cases``: bench ``switch_back_tb``, write backs
+       after the source has run 100 ns or more, at several phases, both
+       sources, with no phase shorter than 3.756 ns. Outside the rule, its
+       resumes 0 to 4 ns after the last pulse show the short phase.
+   * - R30
+     - The interface's row "register access while ``rst_core_n`` is asserted
+       ends with ``reg_err``" and its handshake paragraph contradict the
+       release 1.1 rows, under which ``MODE`` writes at the first two edges
+       of that reset, and ID and ``MODE`` reads, are answered with
+       ``reg_ack``.
+     - minor
+     - Both texts are limited to core registers and refused ``MODE`` writes
+       in the release 1.1 document.
+     - None needed (wording).
+   * - R31
+     - The edge counts of the ``rst_reg_n`` window leave out a first
+       synchronizer stage that resolves to the old value, which moves each
+       of them one edge later.
+     - minor
+     - The window's row says so.
+     - None needed (wording).

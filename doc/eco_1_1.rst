@@ -29,9 +29,19 @@ This departs from the wording of the function above, under which every
 write during ``rst_core_n`` is refused; it is harmless to ``clk_core``, as
 follows. Such a write ends with ``reg_ack``. The reset holds both
 gates of the mux closed, and ``clk_core`` restarts at the release on the
-source that the write selected. Under both resets the write is acknowledged
-as well, and the resets then return ``MODE`` to 0. No ``MODE`` write is taken
-while the ``clk_reg`` side of the port is itself in reset.
+source that the write selected. Under both resets the resets then return
+``MODE`` to 0.
+
+The ``clk_reg`` side's own reset, ``rst_reg_n``, is also synchronized on its
+assertion, and it clears the port's answer flops as it arrives. A request
+first sampled at the first ``clk_reg`` edge after its assertion at the pin
+is served as usual. One first sampled at the second edge, with the port
+idle at the first, is taken but its answer is cleared, so a ``MODE`` write
+there changes ``MODE`` with neither ``reg_ack`` nor ``reg_err`` (design review
+finding R28). From the third edge to the release no request is taken or
+answered. As in release 1.0, the master holds ``reg_req`` low while
+``rst_reg_n`` is asserted, which keeps every request away from the second
+edge.
 
 In release 1.0 only a software rule kept a write away from the selected
 side's enable while it was between its synchronizer stages (design review
@@ -53,7 +63,15 @@ The clock mux has settled when the enable of the source that ``MODE``
 selects has passed both stages of its synchronizer, so its gate is open, and
 the other source's gate is closed or forced off as a stopped source. From
 then on ``clk_core`` runs from the selected source whenever that source runs,
-and a ``MODE`` write starts a switch from a defined state.
+and a ``MODE`` write starts a switch from a defined state, unless it selects
+a source that is forced off. Such a source stopped with its gate open and
+keeps its enable set, and only the other side's enable holds its gate off.
+A write back to it drops that hold while its enable may still be set, and
+if it resumes within one phase of ``clk_core``'s last pulse, that phase is
+cut short (design review finding R29). Software therefore switches back to
+a source that was taken as stopped only after it has resumed and run for
+100 ns, which clears its enable through its own synchronizer (section
+Integration rules). The interlock does not enforce this rule.
 
 Bounds
 ------
@@ -139,7 +157,9 @@ as follows.
   ``clk_core`` is ``clk_scan`` and the mux output is not used.
 * A write that switches to a stopped source never lets the mux settle, and
   writes are still accepted from the third edge after it. The new side's
-  force holds the stopped gate off, so software can switch back.
+  force holds the stopped gate off, so software can switch back to the
+  source that runs. A switch back to the stopped source waits for the rule
+  of finding R29.
 
 Windows of refusal
 ------------------
@@ -168,10 +188,15 @@ the pin.
        400 ns after the release.
    * - ``rst_reg_n`` asserted
      - A request at the first edge after the assertion is served by the
-       rules above. From the second edge to the second edge after the
-       release no transfer is answered and ``MODE`` does not change. Under
-       both resets the first transfer is therefore taken at the third edge
-       after the release.
+       rules above. A request first sampled at the second edge is taken but
+       not answered, and a ``MODE`` write there changes ``MODE`` (finding
+       R28). From the third edge to the second edge after the release no
+       transfer is taken or answered and ``MODE`` does not change. The first
+       transfer is taken at the third edge after the release. Under both
+       resets a ``MODE`` write there ends with ``reg_err`` while the core is
+       still seen in reset, and is written again. Each count moves one edge
+       later when the synchronizer's first stage resolves to the old value
+       (finding R31).
    * - after an accepted ``MODE`` write
      - The second edge is refused. The first is taken by the handshake, a
        write at the third edge is accepted, and a retry after a refusal at
@@ -218,10 +243,20 @@ cycle, as in release 1.0.
    * - ``MODE`` write with ``clk_core`` stopped by a stopped source, no reset
      - Accepted when the core is out of reset and the hold-off has passed, so
        software can switch away from a stopped source.
+   * - ``MODE`` write that selects a source taken as stopped, before that
+       source has resumed and run for 100 ns
+     - Accepted. Not allowed by the integration rules, because a source that
+       resumes within one ``clk_core`` phase of the other side's last pulse
+       cuts that phase short (finding R29).
+   * - ``MODE`` write first sampled at the second ``clk_reg`` edge after the
+       assertion of ``rst_reg_n``, the port idle at the first
+     - Not allowed, as in release 1.0. Taken without an answer: ``MODE``
+       changes and ``clk_core`` switches, and neither ``reg_ack`` nor
+       ``reg_err`` follows (finding R28).
    * - ``MODE`` write requested while ``rst_reg_n`` is seen in ``clk_reg``
-     - Not answered and not taken. ``MODE`` and ``clk_core`` do not change. A
-       request still present after the release starts a transfer at the
-       first edge that the port takes.
+     - Not allowed, as in release 1.0. Not answered and not taken. ``MODE``
+       and ``clk_core`` do not change. A request still present after the
+       release starts a transfer at the first edge that the port takes.
    * - ``rst_reg_n`` during an open transfer
      - As in release 1.0, and ``MODE`` and ``clk_core`` do not change.
    * - ``MODE`` read
@@ -250,10 +285,15 @@ through every release of ``rst_core_n``, at power-up and after. With
 
 The register clock's period must be at least 44 ns, so that the hold-off of
 3 periods covers the 131.3 ns of a switch whose old source stops inside it.
-A request while ``rst_reg_n`` is asserted gets no answer and writes nothing.
-The rule that a source taken as stopped stays stopped until ``clk_core``
-runs from the other source, and the spacing rule of the two resets, stand
-unchanged.
+The master holds ``reg_req`` low while ``rst_reg_n`` is asserted, as in
+release 1.0, because a request first sampled at the second edge after the
+assertion is taken without an answer (finding R28). The rule that a source
+taken as stopped stays stopped until ``clk_core`` runs from the other
+source, and the spacing rule of the two resets, stand unchanged.
+
+After ``MODE`` has switched away from a source that was taken as stopped,
+software switches back to that source only after it has resumed and run
+for at least 100 ns (finding R29). The interlock does not check this.
 
 Passages of release 1.0 replaced
 ================================
@@ -317,10 +357,10 @@ The interface (*Kokanee-XBC interface*) changes as follows.
        without entering the crossing"
      - A transfer ends with ``reg_err`` in its second cycle, without
        entering the crossing, when the address is not mapped, when a
-       read-only register is written, when the core is in reset
-       (``rst_core_n`` asserted or its release not yet complete, as seen
-       through a synchronizer in ``clk_reg``), or when the interlock refuses
-       a ``MODE`` write.
+       read-only register is written, when a core register is accessed
+       while the core is in reset (``rst_core_n`` asserted or its release
+       not yet complete, as seen through a synchronizer in ``clk_reg``), or
+       when the interlock refuses a ``MODE`` write.
    * - Register map
      - Paragraph "A write to ``MODE`` changes ``clk_core`` as described in
        the specification"
@@ -329,6 +369,13 @@ The interface (*Kokanee-XBC interface*) changes as follows.
        Software writes ``MODE`` only while every lane is idle (no beam input
        valid and no output pending), and waits 1 us after an accepted write
        before the next crossing access.
+   * - Where requests meet
+     - Row "Register access while ``rst_core_n`` is asserted or its release
+       is pending"
+     - Access to a core register while ``rst_core_n`` is asserted or its
+       release is pending ends with ``reg_err`` in its second cycle. ID and
+       ``MODE`` reads are answered, and a ``MODE`` write ends as the table of
+       section Requests that meet of this document gives (finding R30).
    * - Where requests meet
      - Rows "``rst_reg_n`` during an open transfer", "``MODE`` write
        requested while ``rst_reg_n`` is asserted" and "``MODE`` write and
@@ -353,18 +400,13 @@ The integration notes (*Kokanee-XBC integration notes*) change as follows.
        ``func_w``. ``clk_wb`` must run through every release of
        ``rst_core_n`` in ``func_w``, at power-up and after, because a core
        left in reset refuses every ``MODE`` write.
-   * - Resets
-     - Sentence "The master holds ``reg_req`` low while ``rst_reg_n`` is
-       asserted"
-     - A request while ``rst_reg_n`` is asserted gets no answer and writes
-       nothing, ``MODE`` included.
    * - Mode switch
      - Step 2, "Write ``MODE``."
      - As the specification's step 2 above.
    * - Mode switch
      - Paragraph "``MODE`` is written only after ``rst_core_n`` has been
        released for at least 200 ns and the core answers"
-     - The three paragraphs of section Integration rules of this document.
+     - The four paragraphs of section Integration rules of this document.
    * - Mode switch
      - Sentence "The mode-switch simulation passed 188 of 188 cases"
      - The mode-switch simulation of the patched sources passed 320 of 320
@@ -456,6 +498,11 @@ The results on the patched sources are given in the following table.
        section ECO targets (``runs/eco_1_1.rst``)
    * - mutants drawn over the register port, ``make eco-port-mutants``
      - 30 of 30 and 20 of 20 in control logic caught
+   * - review cases, ``make eco-review-cases``
+     - ``reset_edge_tb``: 160 of 160 cases (findings R28 and R31).
+       ``switch_back_tb``: 36 of 36 inside cases with no phase shorter than
+       3.756 ns, and 16 of its 48 outside cases with a short phase (finding
+       R29)
 
 The mode-switch simulation keeps the 188 cases of release 1.0. Four of them
 write ``MODE`` after a release with the selected source held stopped, which
@@ -560,6 +607,14 @@ in the following table.
    * - release 1.0 netlist in the timed simulation
      - 20 of 418 inside cases at the slow corner, the R20 writes and every
        write in a window, with both gates open and a low phase of 2.839 ns
+   * - release 1.0 sources in ``reset_edge_tb``
+     - 53 of 160: every write in the ``rst_reg_n`` window and every write
+       held across its release, with ``MODE`` written at the third edge
+       with no answer, and 13 held writes under both resets
+   * - ``switch_back_tb`` with the resumed source run for 0 to 3.9 ns
+       before the write back (``+inside_run_ns=0`` and ``=1``)
+     - 3 of 36 inside cases in each run, ``clk_nb`` stopped high in
+       ``func_n``, with phases down to 0.260 ns
 
 At zero delay no switch settled later than 92.8 ns after its write, so a
 hold-off one edge shorter fails only on the refusal that the cases expect.
