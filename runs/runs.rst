@@ -202,3 +202,14 @@ the release 1.1 ECO's final DEF.
      - 0
      - 8.55
      - ``eco_1_1.rst``
+   * - release 1.1, clean checkout, release 1.0 and its ECO
+     - ``8396982``
+     - GDS and ECO, whole sign-off PASS at the lane, top and ECO with
+       ``--release``, every own script passed
+     - +0.091
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 8.55
+     - ``eco_1_1.rst``

@@ -13,28 +13,28 @@ four times in `xbc_top`. The block runs at 133.12 MHz (`func_w`) or 96 MHz
 
 <img src="runs/xbc_top.png" width="480" alt="Routed top level: four lanes over the south strip, units colored">
 
-**Status: release 1.0 is not signed off yet.** The lane `xbc_lane` signs
-off (SIGNOFF PASS, its whole run on the final layout). On the top
-`xbc_top`, the candidate's antenna net is repaired at its cause, and every
-check but DRC passes on the final layout of commit `f3796ba` (28 checks,
-SIGNOFF PARTIAL). The top's last whole run, on the layout of `871c488`,
-passed DRC with 0 violations and failed setup by 0.6 ps on one path, which
-`f3796ba` repairs. The top's whole run on the final layout, with its DRC of
-over two hours, and the clean-checkout release run have not been made
-(`runs/release_1_0.rst`). Every serious finding of the plan's review has a
-covering test or run; R27, a 1.0 erratum found in the review of release
-1.1, has a rule in its place.
+**Status: releases 1.0 and 1.1 are signed off.** Release 1.0 is commit
+`d01f656`: a clean checkout of it ran `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` into an empty `build/` to SIGNOFF PASS at
+`xbc_lane` and `xbc_top`, in all three modes, with every own script passing
+(`runs/release_1_0.rst`). Release 1.1, commit `8396982`, adds a hardware
+interlock on `MODE` writes as a functional ECO on 1.0's routed top; the
+same run from a clean checkout of it rebuilt 1.0 to the same verdicts and
+gave SIGNOFF PASS at `xbc_top_eco`, with its `[frozen]` figures within
+their targets and every step of the ECO passing (`runs/eco_1_1.rst`).
+`signoff/pending` is empty. Two review findings on 1.1 are covered by rules
+rather than RTL fixes (Open items).
 
 ## Targets and results
 
 The limits are the specification's (`signoff/*.limits.toml`); the other
-targets are its requirements. Every figure comes from the layouts of commit
-`f3796ba`, built by `make` at 8 threads into the main build; later commits
-change no RTL, constraint or flow script of release 1.0. The last column
-names the run. Sign-off figures are recorded in `runs/signoff.csv`: the
-lane's from its whole run (SIGNOFF PASS), the top's from its run of every
-check but DRC (SIGNOFF PARTIAL, 28 passed), both on `f3796ba`. The other
-rows come from the make target named, run on the same layouts.
+targets are its requirements. Every figure is release 1.0's and comes from
+the release run of commit `d01f656` (a clean checkout, 8 threads), whose
+record check matched `runs/signoff.csv`, recorded on the layouts of
+`f3796ba`; the rows from earlier work name their record. The last column names the
+run; "sign-off" means that run's whole sign-off of the level (SIGNOFF PASS,
+lane 29 checks, top 30). Release 1.1's figures are in its release notes
+below.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -44,9 +44,9 @@ rows come from the make target named, run on the same layouts.
 | mode switch settle | 6 `clk_nb` cycles (62.5 ns) | 45.3 ns at zero delay (188 of 188 cases); 53.9 ns slow, 44.7 ns fast with SDF delays | `make mode-switch`, `make timed-sim` |
 | shortest `clk_core` phase | 3.756 ns | 3.756 ns at zero delay; 3.756 ns referred with SDF delays at both corners | `make mode-switch`, `make timed-sim` ([record](runs/timed_simulation.rst)) |
 | review races R18 to R24 | no short phase, table kept, `MODE` right | 393 of 393 inside-rule cases at each corner | `make timed-sim` |
-| testbench | passes, bit-exact against the model | 18 of 18 items, 12 runs (top); 8 runs (lane) | sign-off `bench` |
+| testbench | passes, bit-exact against the model | 18 of 18 items, 12 runs (top); 11 of 11 items, 8 runs (lane) | sign-off `bench` |
 | mutants, top | at least 85% of all, 70% of control | 100% (30 of 30) against a bar of 85%; control 90% (18 of 20) against 70% | top sign-off `mutants` |
-| mutants, lane | at least 85% of all, 70% of control | 90% (27 of 30), control 95% (19 of 20) | lane sign-off `mutants` |
+| mutants, lane | at least 85% of all, 70% of control | 90% (27 of 30) against a bar of 85%; control 95% (19 of 20) against 70% | lane sign-off `mutants` |
 | coverage | 90% lines and branches | 99.4% lines, 99.4% branches (top), 100% (lane) | top sign-off `coverage` |
 | lane setup, slow, W / N / shift | 0 ns | +0.484 / +2.836 / +18.641 ns | lane sign-off |
 | lane hold, fast | 0 ns | +0.076 ns | lane sign-off |
@@ -55,8 +55,8 @@ rows come from the make target named, run on the same layouts.
 | top setup, slow, W / N / shift | 0 ns | +0.394 / +0.097 / +0.097 ns (W / N / shift; the worst inside the clock mux) | top sign-off |
 | top hold | 0 ns | +0.068 ns | top sign-off |
 | top static drop | 1.0% | 0.192%, bumps on a 200 um grid | top sign-off |
-| top DRC, LVS, antennas | clean | LVS clean, antennas clean; DRC 0 violations on the layout of `871c488`, not yet run on the final layout | top sign-off |
-| flat timing, W slow | 0 ns | +0.594 ns setup, +0.068 ns hold (fast), no failing endpoint | `make flat-timing` |
+| top DRC, LVS, antennas | clean | clean | top sign-off |
+| flat timing, slow, W / N / shift | 0 ns | +0.594 / +1.024 / +0.829 ns setup, +0.068 ns hold (fast), no failing endpoint | `make flat-timing` |
 | insertion, pin to every flop | 5.1 ns | 2.69 to 3.07 ns (W), 3.49 to 3.86 ns (shift) | `make clock-report`, slow |
 | skew across lanes and top | 0.7 ns | 0.374 ns (W and N), 0.374 ns (shift) | `make clock-report`, slow |
 | lane clock share | 1.3 ns inside a lane | 1.04 to 1.23 ns | `runs/lane_clock_tree.rst` |
@@ -70,42 +70,45 @@ rows come from the make target named, run on the same layouts.
 
 ## Open items
 
-Open, each with its record:
+`signoff/pending` is empty: no item is waived or open at either release.
 
-- The top's whole sign-off run on the final layout (commit `f3796ba`) and
-  the clean-checkout `make signoff SIGNOFF_FLAGS=--release`, which together
-  take about five hours, most of it in the top's DRC. The run on the layout
-  of `871c488` passed every check but setup (-0.0006 ns), and `lvs` and
-  `levels`, which read the lane's report of an earlier GDS file
-  (`runs/release_1_0.rst`). On the final layout the top's `slack`,
-  `electrical` and `antenna` checks and the whole run without DRC pass
-  (SIGNOFF PARTIAL, 28 checks passed, DRC not run).
-- Review finding R27, a 1.0 erratum: a `MODE` write request held during
-  `rst_reg_n` writes `MODE` with no answer. The interface and the
-  integration notes state the rule that stands in; release 1.1 fixes it.
-- Release 1.1, the hardware interlock on `MODE` writes as a functional ECO
-  (`doc/eco_1_1.rst`, `eco/`). On 1.0's final layout it adds 32 cells,
-  removes 13, moves none and reroutes 73 nets, within its targets; the
-  ECO's netlist is proved equal to the patched RTL; the patched
-  mode-switch (320 cases at RTL), the timed simulation of the ECO's
-  routed netlist (418 inside cases at each corner), flat timing, clock
-  report, scan shift and four-state pass; and
-  its sign-off configuration's electrical, slack (+0.091 ns), frozen,
-  routing, antenna and target checks pass. Its whole sign-off run, the
-  ECO's place in `make signoff`, and its records and release notes wait
-  for 1.0's sign-off.
+Departures and weaknesses that no check fails, each in its record:
 
-`signoff/pending` is empty: no item is waived.
-
-Weaknesses that no check fails, each in its record: the flow times its
-routed stages on the nominal extraction, 12% under sign-off's capacitance
-at the slow corner, so the routed setup margin of 0.70 ns stands in for
-it, and flat timing reads the same nominal extraction (+0.594 ns in `func_w`
-and +1.024 ns in `func_n`, where sign-off reads +0.394 and +0.097 ns); the clock mux's select logic into the enable
-synchronizers still sits by the register port and holds the top's worst
-setup path; the timed simulation models no metastability and runs the
-lanes as a port model (`runs/timed_simulation.rst`); three top and three
-lane mutants survive as equivalent (`runs/mutants_closure.rst`).
+- Release 1.1 accepts a `MODE` write whose request edge is the first or
+  second `clk_reg` edge after `rst_core_n` is asserted (and may at the
+  third), where its function refuses every write during that reset. The
+  interlock sees the reset through the `clk_reg` synchronizer, since an
+  asynchronous assertion taken straight into the decision could split
+  `reg_ack`, `reg_err` and the write; such a write is harmless to
+  `clk_core`, which the reset holds off (`doc/eco_1_1.rst`).
+- The review of release 1.1's final patch found two serious faults that
+  rules cover, with no RTL fix (`doc/design_review.rst`). R28: a `MODE`
+  write first sampled at the second `clk_reg` edge after `rst_reg_n` is
+  asserted is taken without an answer, so 1.0's rule that the master holds
+  `reg_req` low during `rst_reg_n` stays. R29: a write back to a source
+  taken as stopped, which resumes within one `clk_core` phase of the other
+  side's last pulse, cuts that phase short; software switches back only
+  after the source has run again for 100 ns. The cause of R29 lies in the
+  1.0 mux, so it applies to release 1.0 as well.
+- Review finding R27 is a release 1.0 erratum: a `MODE` write request held
+  during `rst_reg_n` writes `MODE` with no answer. The interface and the
+  integration notes give the rule that stands in at 1.0; release 1.1 fixes
+  it.
+- The flow times its routed stages on the nominal extraction, 12% under
+  sign-off's capacitance at the slow corner, so the routed setup margin of
+  0.70 ns stands in for it; flat timing reads the same nominal extraction
+  (+0.594 ns in `func_w` and +1.024 ns in `func_n`, where sign-off reads
+  +0.394 and +0.097 ns).
+- The clock mux's select logic into the enable synchronizers sits by the
+  register port and holds the top's worst setup path (+0.097 ns, +0.091 ns
+  after the 1.1 ECO).
+- The timed simulation models no metastability and runs the lanes as a port
+  model (`runs/timed_simulation.rst`).
+- Three top and three lane mutants survive as equivalent
+  (`runs/mutants_closure.rst`).
+- Later cleanups: the ECO stage copies four procedures of `flow/eco.tcl`,
+  which 1.0's flow keeps as they are, and the timed bench repeats port lists
+  and measurements of the mode-switch and four-state benches.
 
 ## Building and testing
 
@@ -115,19 +118,26 @@ command, takes the lane through synthesis and placement, holds the placed
 lane to its constraint, macro, supply, floorplan and scan targets, proves the
 lane's netlist equal to its RTL, runs the early sign-off of both levels,
 places the top, and runs the mode-switch, loop-length and lane benches. Its
-last line is `N passed, M failed` (16 passed on commit `f859566`, in 10 minutes at 12 threads).
+last line is `N passed, M failed` (16 passed on commit `744a3ff`, in 17 minutes
+at 4 threads).
 
-`make signoff` rebuilds both levels from RTL to GDS, ECO included, runs
-their whole sign-off, the own scripts (flat timing, clock report, scan
-shift, four-state, mode switch, timed simulation, loop length, floorplan
-checks), builds the hand-off views and runs the port check.
-`SIGNOFF_FLAGS=--release` applies the release bars; `--record` writes
-`runs/signoff.csv`, in a run of its own. `make views` builds into
-`build/views/` the GDS, LEF with antenna values, Liberty per mode and corner,
-netlist, SPEF per corner and standalone SDC per mode (`doc/integration.rst`).
-`build/` should be a link to a folder outside the checkout; each stage
-redoes only when the content of its inputs changes. A whole top sign-off run
-takes about two hours, most of it in DRC.
+`make signoff` rebuilds both levels from RTL to GDS and runs their whole
+sign-off, the own scripts (flat timing, clock report, scan shift,
+four-state, mode switch, timed simulation, loop length, floorplan checks),
+the hand-off views and their port check; then release 1.1 (`make
+signoff-eco`): the patched benches, the ECO on the released top, its
+equivalence proof, its whole sign-off, the mutants over the register port
+and the own scripts on its layout. `SIGNOFF_FLAGS=--release` applies the
+release bars; `--record` writes `runs/signoff.csv`, in a run of its own.
+`make views` builds into `build/views/` the GDS, LEF with antenna values,
+Liberty per mode and corner, netlist, SPEF per corner and standalone SDC per
+mode (`doc/integration.rst`). `build/` should be a link to a folder outside
+the checkout; each stage redoes only when the content of its inputs changes.
+From a clean checkout into an empty build at 8 threads, `make signoff`
+took 34 minutes for release 1.0 alone (`d01f656`) and 57 minutes with
+release 1.1 (`8396982`). The released layouts were built at 8
+threads; the flow repeats exactly at a fixed thread count, so `THREADS=8`
+rebuilds them.
 
 Required tools: the `signoff` command, the synthesis, layout, simulation and
 equivalence tools named in `tools/README.rst`, Verilator, OpenROAD and
@@ -135,11 +145,16 @@ KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Release notes
 
-### 1.0 (not yet signed off)
+### 1.0: commit `d01f656`
 
-Release 1.0 will be the commit whose clean-checkout `make signoff
-SIGNOFF_FLAGS=--release` gives SIGNOFF PASS at both levels; that run has
-not been made. Since the candidate `98b11eb`:
+A clean checkout of `d01f656` ran `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` into an empty `build/`, and every step passed
+(`runs/release_1_0.rst`):
+
+    SIGNOFF PASS xbc_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS xbc_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+Since the candidate `98b11eb`:
 
 - The lane's and the top's abstracts carry antenna values written from
   their own databases, so the top's router judges each lane pin like a
@@ -152,16 +167,54 @@ not been made. Since the candidate `98b11eb`:
 - The bench's `pin_timing` run measures the longest latency (106 cycles)
   and the slot boundary; the mode switch writes `MODE` at the stated bound.
 - The routed top is repaired to a 0.70 ns setup margin.
+- The Makefile exports the kit's and the flow's folders to every recipe.
 - The lane's abstract extracts once; one procedure writes the views' SDC;
   the flat timing, clock report and port check share one loading step;
   the mode-switch cases run through one task.
 
-### 1.1 (in progress)
+Errata, found after the release (see Open items): review finding R27, fixed
+in 1.1, and R29, whose rule in the release 1.1 document applies to 1.0 as
+well.
 
-The hardware interlock on `MODE` writes of `doc/eco_1_1.rst`, made as a
-functional ECO on 1.0's routed top (`make eco-sources eco-synth eco-layout
-eco-equiv eco-timed-sim`). It also fixes review finding R27. It waits for
-1.0's sign-off.
+### 1.1: commit `8396982`, an ECO on release 1.0 (`d01f656`)
+
+A `MODE` write that arrives while the core is seen in reset, or at the
+second `clk_reg` edge after an accepted `MODE` write, before the clock mux
+has settled, ends with `reg_err` and changes neither `MODE` nor
+`clk_core`; a request from the third `clk_reg` edge of `rst_reg_n` on
+writes nothing (review finding R27). `doc/eco_1_1.rst` gives the function, the settling bounds, the
+windows of refusal and the passages of the 1.0 documents that it replaces.
+The repository's RTL, constraints and flow scripts stay those of 1.0; the
+RTL and bench change is `eco/mode_interlock.patch`, and the ECO stage
+brings the changed cones into 1.0's routed top (`runs/eco_1_1.rst`):
+
+| Figure | Target | Result |
+|---|---|---|
+| cells added | at most 40 | 32 (20 in the cones, 12 hold delay cells) |
+| cells removed | at most 15 | 13 |
+| released cells moved or resized | 0 | 0 |
+| nets rerouted | at most 100 | 77 (73 touched by the stage, 4 neighbours the router reshaped) |
+| setup, slow, W / N / shift | 0 ns | +0.394 / +0.091 / +0.091 ns (1.0: +0.394 / +0.097 / +0.097 ns) |
+| hold, fast | 0 ns | +0.068 ns (1.0: +0.068 ns) |
+| equivalence with the patched RTL | proved | equivalent |
+| mutants over the register port | 85% / 70% | 100% (30 of 30) / 100% (20 of 20) |
+
+The figures come from the ECO's whole sign-off run with `--record` on the
+main build (SIGNOFF PASS, 30 checks) and the stage's own counts. The
+patched mode switch (320 of 320 cases), the top bench (12 of 12 runs,
+bit-exact), the review cases (findings R28 and R29), flat timing, the clock
+report, scan shift, four-state and the timed simulation of the ECO's
+routed netlist (418 of 418 inside cases at each corner) pass on it. The
+review of the final patch left two rules in place of RTL fixes (R28, R29,
+see Open items).
+
+A clean checkout of `8396982` ran `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` into an empty `build/` in 57 minutes, and every
+step passed (`runs/eco_1_1.rst`):
+
+    SIGNOFF PASS xbc_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS xbc_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    SIGNOFF PASS xbc_top_eco: 31 passed; not applicable: lock, rebuilt, faults
 
 ## Layout of the repository
 
