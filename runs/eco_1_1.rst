@@ -15,10 +15,12 @@ on its layout.
 1. Base and commands
 ====================
 
-The base is release 1.0's top: the layouts of commit ``d01f656``, built by
-``make`` at 8 threads into the main build. Its final DEF has the same
-SHA-256 as that of the release run of ``d01f656`` (``release_1_0.rst``). On
-it ran, from commit ``d01f656`` at 8 threads:
+The base is release 1.0's top in the main build, built by ``make`` at 8
+threads from commit ``091e460``, whose RTL, constraints and flow scripts are
+those of release 1.0 (``d01f656``). Its final DEF has the same SHA-256 as
+that of the release run of ``d01f656`` (``release_1_0.rst``). On it ran, at
+8 threads and from the same sources, which these steps share with
+``d01f656``:
 
 * ``make eco-sources eco-synth``: the patch applied to a copy of the
   sources, and that copy synthesized by the release's script and settings;
@@ -28,6 +30,8 @@ it ran, from commit ``d01f656`` at 8 threads:
 * ``make eco-equiv``: the ECO's netlist against the patched sources.
 
 The lanes are untouched: the ECO's top reads the same lane abstract and GDS.
+The release run of section 6 repeated these steps from a clean checkout and
+gave the same final DEF.
 
 2. Layout figures
 =================
@@ -95,8 +99,8 @@ scan outputs left out of both sides.
 4. Sign-off
 ===========
 
-The whole run of ``signoff/xbc_top_eco.toml`` with ``--record``, on the
-main build, 6 threads, ended::
+The whole run of ``signoff/xbc_top_eco.toml`` with ``--record``, from commit
+``70e4a66`` on the main build at 6 threads, ended::
 
     SIGNOFF PASS xbc_top_eco: 30 passed; not applicable: lock, rebuilt, faults, record
 
@@ -150,7 +154,8 @@ Mutants over the changed logic
 
 The whole configuration draws its mutants over every module, so few fall
 in the register port. ``make eco-port-mutants`` runs the configuration
-``signoff/xbc_top_eco_port.toml``, which keeps every module that the top
+``signoff/xbc_top_eco_port.toml`` (as committed in ``d01f656``), which
+keeps every module that the top
 instantiates except the register port free of mutants, so the draw falls on
 the register port and the top's own wiring. Its ``mutants`` check passed:
 30 drawn over all, 100% caught (bar 85%, one proved equivalent and
@@ -162,11 +167,13 @@ the runs ``modes`` and ``func_n``.
 5. Own scripts on the ECO layout
 ================================
 
-From commit ``d01f656`` on the main build, 4 threads, except the timed
-simulation. Its first run stopped before simulating: the bench runs the
+On the main build: the mode switch and the top bench from commit
+``70e4a66`` at 2 threads, flat timing, the clock report, scan shift and
+four-state from ``d01f656`` at 4 threads, the review cases from ``186352c``
+and the timed simulation from ``c6869fb``. The patched sources are the same
+in all of them. The timed simulation's first run stopped before simulating: the bench runs the
 simulator from the root of the patched copy, where the relative build
-folder named no file list. Commit ``c6869fb`` gives it absolute folders,
-and the run below is from that commit.
+folder named no file list. Commit ``c6869fb`` gives it absolute folders.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +192,7 @@ and the run below is from that commit.
      - PASS; insertion 2.691 to 3.065 ns, skew 0.374 ns (``func_w``, slow)
    * - ``eco-scan-shift``
      - PASS; 28 of 28 top chains after 1,444 cycles
-   * - ``eco-review-cases`` (commit ``186352c``)
+   * - ``eco-review-cases``
      - ``reset_edge_tb`` 160 of 160 cases; ``switch_back_tb`` 36 of 36
        inside cases, 16 of 48 outside cases with a short phase (design
        review findings R28 and R29)
