@@ -107,8 +107,10 @@ Departures and weaknesses that no check fails, each in its record:
 - Three top and three lane mutants survive as equivalent
   (`runs/mutants_closure.rst`).
 - Later cleanups: the ECO stage copies four procedures of `flow/eco.tcl`,
-  which 1.0's flow keeps as they are, and the timed bench repeats port lists
-  and measurements of the mode-switch and four-state benches.
+  which 1.0's flow keeps as they are; the timed bench and both review
+  benches repeat the top's port list, input ties and clock generators of
+  the mode-switch and four-state benches, which one shared include could
+  serve once 1.0's benches may change.
 
 ## Building and testing
 
@@ -118,8 +120,8 @@ command, takes the lane through synthesis and placement, holds the placed
 lane to its constraint, macro, supply, floorplan and scan targets, proves the
 lane's netlist equal to its RTL, runs the early sign-off of both levels,
 places the top, and runs the mode-switch, loop-length and lane benches. Its
-last line is `N passed, M failed` (16 passed on commit `744a3ff`, in 17 minutes
-at 4 threads).
+last line is `N passed, M failed` (16 passed on commit `2a8e21c`, in 10 minutes
+at 12 threads).
 
 `make signoff` rebuilds both levels from RTL to GDS and runs their whole
 sign-off, the own scripts (flat timing, clock report, scan shift,
