@@ -383,21 +383,26 @@ own-signoff: flat-timing clock-report scan-shift
 # Whole build
 # ----------------------------------------------------------------------
 
-# Every level from the RTL to GDS, its whole sign-off run, and the own
-# scripts, release 1.0 first and then the release 1.1 ECO on its top
-# (eco/signoff.mk). The lane comes first, since the top is built on its views and
-# its levels check reads the lane's verdict. Each step runs even when an
-# earlier one failed, and the target fails if any did.
-.PHONY: signoff
-signoff:
+# Targets made one after the other, each even when an earlier one
+# failed; the target fails if any did: $(call run_steps,NAME,TARGETS)
+define run_steps
 	@status=0 ; \
-	for target in signoff-lane views-lane signoff-top own-signoff four-state \
-	              mode-switch timed-sim loop-length check-floorplan-lane check-floorplan-top \
-	              views port-check signoff-eco ; do \
-	    echo "signoff: $$target" ; \
-	    $(MAKE) --no-print-directory $$target || { echo "signoff: $$target FAILED" ; status=1 ; } ; \
+	for target in $(2) ; do \
+	    echo "$(1): $$target" ; \
+	    $(MAKE) --no-print-directory $$target || { echo "$(1): $$target FAILED" ; status=1 ; } ; \
 	done ; \
 	exit $$status
+endef
+
+# Every level from the RTL to GDS, its whole sign-off run, and the own
+# scripts, release 1.0 first and then the release 1.1 ECO on its top
+# (eco/signoff.mk). The lane comes first, since the top is built on its
+# views and its levels check reads the lane's verdict.
+.PHONY: signoff
+signoff:
+	$(call run_steps,signoff,signoff-lane views-lane signoff-top own-signoff four-state \
+	    mode-switch timed-sim loop-length check-floorplan-lane check-floorplan-top \
+	    views port-check signoff-eco)
 
 # Bump feed points of the top's grid, from its final DEF; the result is
 # committed and read by the top's sign-off configuration

@@ -97,13 +97,8 @@ eco-picture:
 
 # The benches of the patched sources and the review cases, the ECO on the
 # released top, its proof, its whole sign-off run and the own scripts on
-# its layout. Each step runs even when an earlier one failed, and the
-# target fails if any did. The Makefile's signoff target runs this after release 1.0.
+# its layout, through the Makefile's run_steps. The Makefile's signoff
+# target runs this after release 1.0.
 signoff-eco:
-	@status=0 ; \
-	for target in eco-mode-switch eco-bench eco-review-cases eco-layout eco-equiv eco-signoff eco-port-mutants \
-	              eco-own-signoff eco-timed-sim ; do \
-	    echo "signoff-eco: $$target" ; \
-	    $(MAKE) --no-print-directory $$target || { echo "signoff-eco: $$target FAILED" ; status=1 ; } ; \
-	done ; \
-	exit $$status
+	$(call run_steps,signoff-eco,eco-mode-switch eco-bench eco-review-cases eco-layout eco-equiv \
+	    eco-signoff eco-port-mutants eco-own-signoff eco-timed-sim)
