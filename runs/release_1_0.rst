@@ -66,7 +66,7 @@ shift, the floorplan checks, the hand-off views and their port check.
 =====================================
 
 Each release run clones the commit into a new folder, links ``build/`` to an
-empty folder under ``/var/cache`` and runs ``make signoff THREADS=8
+empty folder outside the checkout and runs ``make signoff THREADS=8
 SIGNOFF_FLAGS=--release`` with an empty environment apart from ``PATH``,
 ``HOME`` (an empty folder) and ``TMPDIR``.
 

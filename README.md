@@ -23,7 +23,10 @@ same run from a clean checkout of it rebuilt 1.0 to the same verdicts and
 gave SIGNOFF PASS at `xbc_top_eco`, with its `[frozen]` figures within
 their targets and every step of the ECO passing (`runs/eco_1_1.rst`).
 `signoff/pending` is empty. Two review findings on 1.1 are covered by rules
-rather than RTL fixes (Open items).
+rather than RTL fixes (Open items). Commits after `8396982` change no RTL,
+constraint or layout script: they run the steps of `make signoff` and
+`make signoff-eco` through one procedure and share the review benches'
+declarations, whose cases gave the same results on `e4eac41`.
 
 ## Targets and results
 
@@ -107,10 +110,10 @@ Departures and weaknesses that no check fails, each in its record:
 - Three top and three lane mutants survive as equivalent
   (`runs/mutants_closure.rst`).
 - Later cleanups: the ECO stage copies four procedures of `flow/eco.tcl`,
-  which 1.0's flow keeps as they are; the timed bench and both review
-  benches repeat the top's port list, input ties and clock generators of
-  the mode-switch and four-state benches, which one shared include could
-  serve once 1.0's benches may change.
+  which 1.0's flow keeps as they are; the timed bench and the review
+  benches' include repeat the top's port list, input ties and clock
+  generators of the mode-switch and four-state benches, which one shared
+  include could serve once 1.0's benches may change.
 
 ## Building and testing
 
@@ -120,7 +123,7 @@ command, takes the lane through synthesis and placement, holds the placed
 lane to its constraint, macro, supply, floorplan and scan targets, proves the
 lane's netlist equal to its RTL, runs the early sign-off of both levels,
 places the top, and runs the mode-switch, loop-length and lane benches. Its
-last line is `N passed, M failed` (16 passed on commit `2a8e21c`, in 10 minutes
+last line is `N passed, M failed` (16 passed on commit `e4eac41`, in 10 minutes
 at 12 threads).
 
 `make signoff` rebuilds both levels from RTL to GDS and runs their whole
