@@ -39,6 +39,9 @@ module xbc_top_register_port (
   logic       is_core;
   logic       low_mapped;
   logic       both_resets;
+  logic       mode_open;
+  logic       mode_written;
+  logic       mode_settling;
 
   // Core reset and answer flag seen in clk_reg
   // Neither synchronizer is reset, so both carry the core's true state
@@ -84,6 +87,25 @@ module xbc_top_register_port (
   // A transfer starts when the port is idle and not answering
   assign start = reg_req & ~waiting & ~reg_ack & ~reg_err;
 
+  // MODE interlock
+  // A MODE write is refused while the core is seen in reset, because the
+  // core leaves reset only after clk_core has run from the selected gate,
+  // and at the earliest edge after an accepted MODE write, 100 ns later,
+  // so that the next switch starts after the mux's longest settling. In
+  // this side's own reset the transfer flops are clear, so start follows
+  // reg_req and rst_n alone keeps MODE still.
+  assign mode_open    = ~core_in_reset & ~mode_settling;
+  assign mode_written = rst_n & start & is_mode & reg_write & mode_open;
+
+  // Held through the write's acknowledge cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode_settling <= 1'b0;
+    end else begin
+      mode_settling <= mode_written | (mode_settling & reg_ack);
+    end
+  end
+
   // Transfer control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -112,7 +134,7 @@ module xbc_top_register_port (
         if (is_id && !reg_write) begin
           reg_ack   <= 1'b1;
           reg_rdata <= ID_VALUE;
-        end else if (is_mode) begin
+        end else if (is_mode && (!reg_write || mode_open)) begin
           reg_ack   <= 1'b1;
           reg_rdata <= reg_write ? 32'd0 : {31'd0, mode_narrow};
         end else if (!is_core || core_in_reset || crossing_busy) begin
@@ -148,7 +170,7 @@ module xbc_top_register_port (
   always_ff @(posedge clk) begin
     if (both_resets) begin
       mode_narrow <= 1'b0;
-    end else if (start && is_mode && reg_write) begin
+    end else if (mode_written) begin
       mode_narrow <= reg_wdata[0];
     end
   end

@@ -1648,7 +1648,7 @@ module xbc_tb;
       end
       #(110 + rng.below(200));
     end
-    write_register(16'h0001, mode);
+    write_mode_held_off(mode);
     finish_switch(mode);
 
     // core registers on the new clock
@@ -1669,6 +1669,104 @@ module xbc_tb;
     check_counters_zero();
   endtask
 
+  // MODE write followed at the earliest edge by another, which the
+  // interlock refuses while the mux settles
+  task automatic write_mode_held_off(int mode);
+    bit [31:0] ignored;
+    int        result;
+    int        cycles;
+    reg_access(1, 16'h0001, mode, ignored, 12, 1);
+    reg_transfer(1, 16'h0001, 32'(1 - mode), result, ignored, cycles, 0);
+    if (result != RESULT_ERROR || cycles != 2)
+      bench_error($sformatf("MODE write 2 cycles after another: result %0d in cycle %0d, expected reg_err in cycle 2",
+                            result, cycles));
+  endtask
+
+  // MODE writes in rst_core_n and after its release: refused until the
+  // core is seen out of reset, then accepted within 7 clk_reg cycles.
+  // Then one right after rst_reg_n.
+  task automatic mode_reset_interlock();
+    bit [31:0] value;
+    int        result;
+    int        cycles;
+    int        refusals;
+    fork
+      reset_pulse(1, 0, 400.0);
+      begin
+        #200;
+        reg_transfer(1, 16'h0001, 32'(1 - top.mode), result, value, cycles, 0);
+        if (result != RESULT_ERROR || cycles != 2)
+          bench_error($sformatf("MODE write in rst_core_n: result %0d in cycle %0d, expected reg_err in cycle 2",
+                                result, cycles));
+      end
+    join
+
+    // the current value, so an accepted write leaves clk_core as it is
+    refusals = 0;
+    result   = RESULT_ERROR;
+    while (result == RESULT_ERROR && refusals < 8) begin
+      reg_transfer(1, 16'h0001, 32'(top.mode), result, value, cycles, 0);
+      if (cycles != 2)
+        bench_error($sformatf("MODE write after rst_core_n answered in cycle %0d", cycles));
+      if (result == RESULT_ERROR)
+        refusals++;
+    end
+    if (refusals < 1 || refusals > 2 || result != RESULT_ACK)
+      bench_error($sformatf("MODE writes after rst_core_n: %0d refused, last result %0d, expected 1 or 2 refused then reg_ack",
+                            refusals, result));
+    read_register(16'h0001);
+
+    // no hold-off after a register-domain reset: the first transfer that
+    // the port takes, 2 cycles after the release, is accepted
+    reset_pulse(0, 1, 200.0);
+    reg_transfer(1, 16'h0001, 32'(top.mode), result, value, cycles, 0);
+    if (result != RESULT_ACK || cycles > 3)
+      bench_error($sformatf("MODE write after rst_reg_n: result %0d in cycle %0d, expected reg_ack", result, cycles));
+
+    // a write of the value MODE holds also holds off the next one
+    reg_transfer(1, 16'h0001, 32'(top.mode), result, value, cycles, 1);
+    reg_transfer(1, 16'h0001, 32'(1 - top.mode), result, value, cycles, 0);
+    if (result != RESULT_ERROR || cycles != 2)
+      bench_error($sformatf("MODE write 2 cycles after a write of the same value: result %0d in cycle %0d, expected reg_err in cycle 2",
+                            result, cycles));
+    read_register(16'h0001);
+    mode_register_reset_write();
+    read_register(16'h0001);
+  endtask
+
+  // rst_reg_n asserted 20 ns ahead of the request edge of a MODE write,
+  // which the port still serves, and a MODE write of the other value at
+  // the second edge, which meets the register side in reset
+  task automatic mode_register_reset_write();
+    bit [31:0] value;
+    int        result;
+    int        cycles;
+    fork
+      reg_transfer(1, 16'h0001, 32'(top.mode), result, value, cycles, 1);
+      begin
+        @(posedge clk_reg);
+        #(period_reg - 20.0);
+        rst_reg_n = 0;
+        reg_grace = 1;
+      end
+    join
+    if (result != RESULT_ACK || cycles != 2)
+      bench_error($sformatf("MODE write as rst_reg_n is asserted: result %0d in cycle %0d, expected reg_ack in cycle 2",
+                            result, cycles));
+    reg_chained = 0;
+    reg_wdata   = 32'(1 - top.mode);
+    repeat (3) begin
+      @(negedge clk_reg);
+      if (reg_ack !== 1'b0 || reg_err !== 1'b0)
+        bench_error("register answer in rst_reg_n");
+    end
+    reg_req = 0;
+    #(200.0);
+    rst_reg_n = 1;
+    repeat (3) @(posedge clk_reg);
+    reg_grace = 0;
+  endtask
+
   task automatic test_modes();
     standard_layout();
     standard_contexts(6, 0.0003);
@@ -1683,6 +1781,7 @@ module xbc_tb;
     mode_episode(0, 1, 0);
     mode_episode(1, 0, 0);
     mode_episode(0, 0, 0);
+    mode_reset_interlock();
   endtask
 
   // resets from a state reached by traffic on all 32 contexts

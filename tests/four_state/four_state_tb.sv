@@ -105,9 +105,17 @@ module four_state_tb;
   // Control output check
   // ====================================================================
 
+  // A netlist drives each scan output from the last register of its
+  // chain, which no reset clears, so a netlist run leaves them out
+`ifdef FOUR_STATE_NETLIST
+  wire [4 * 6 + 2 - 1:0] control = {m_beam0_tvalid, m_beam0_tid, m_beam1_tvalid, m_beam1_tid,
+                         m_beam2_tvalid, m_beam2_tid, m_beam3_tvalid, m_beam3_tid,
+                         reg_ack, reg_err};
+`else
   wire [4 * 6 + 2 + 28 - 1:0] control = {m_beam0_tvalid, m_beam0_tid, m_beam1_tvalid, m_beam1_tid,
                          m_beam2_tvalid, m_beam2_tid, m_beam3_tvalid, m_beam3_tid,
                          reg_ack, reg_err, scan_out};
+`endif
 
   bit checking;
   int unknowns;
@@ -243,6 +251,9 @@ module four_state_tb;
     rst_reg_n  = 1'b0;
     #1;
     $display("four-state: control outputs unknown before reset: %s", $isunknown(control) ? "yes" : "no");
+`ifdef FOUR_STATE_NETLIST
+    $display("four-state: netlist run, scan outputs not checked");
+`endif
     #(RESET_LENGTH + 99.0);
     rst_reg_n = 1'b1;
     #(30.0);

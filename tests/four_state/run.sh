@@ -21,9 +21,12 @@ else
   mapfile -t sources < <(ls "$root"/rtl/*_pkg.sv 2>/dev/null; ls "$root"/rtl/*.sv | grep -v '_pkg\.sv$')
 fi
 
-# File list
+# File list. A netlist run leaves the scan outputs unchecked.
 mkdir -p "$build"
 {
+  if [ "${FOUR_STATE_NETLIST:-0}" = 1 ]; then
+    echo "+define+FOUR_STATE_NETLIST"
+  fi
   printf '%s\n' "${sources[@]}"
   echo "$here/four_state_tb.sv"
   echo "-v $cells/sg13g2_stdcell.v"

@@ -29,6 +29,12 @@ module mode_switch_tb;
   localparam real REG_PERIOD     = 50.0;
   localparam real SCAN_PERIOD    = 40.0;
 
+  // MODE interlock: the hold-off after an accepted write, and the latest
+  // request edge after the release of rst_core_n by which a write retried
+  // at every second edge is accepted, at either rate
+  localparam real MODE_HOLD_OFF  = 100.0;
+  localparam real RETRY_LIMIT    = 400.0;
+
   // bench settings
   localparam real REG_OFFSET     = 3.3;
   localparam real EDGE_MATCH     = 0.2;
@@ -606,6 +612,13 @@ module mode_switch_tb;
     end
   endtask
 
+  // A refused MODE write ends with reg_err in its second cycle
+  task automatic check_refused_answer(input bit error, input int cycles, inout string problems);
+    if (!error || cycles != 1) begin
+      add_problem(problems, $sformatf("write not refused, error=%0b cycles=%0d", error, cycles));
+    end
+  endtask
+
   // ====================================================================
   // Case sequence
   // ====================================================================
@@ -624,6 +637,8 @@ module mode_switch_tb;
     int  level;
     bit  stop_in_reset;
     real observe_length;
+    bit  refused;         // write of the other source, refused
+    int  written;         // value written when not target, or -1
   } case_plan;
 
   function automatic case_plan new_plan();
@@ -638,6 +653,8 @@ module mode_switch_tb;
     plan.level          = RUNNING;
     plan.stop_in_reset  = 1'b0;
     plan.observe_length = OBSERVE_LENGTH;
+    plan.refused        = 1'b0;
+    plan.written        = -1;
     return plan;
   endfunction
 
@@ -680,6 +697,8 @@ module mode_switch_tb;
     bit          selected_held;
     bit          write_first;
     bit          write_last;
+    bit          switching;
+    int          written;
     bit          restart_first;
     real         first_event;
     real         start;
@@ -697,9 +716,14 @@ module mode_switch_tb;
     core_reset = (plan.reset == CORE_RESET || plan.reset == BOTH_RESETS);
     stopped_ahead = (plan.stopped != NO_SOURCE && !plan.stop_in_reset);
     selected_held = stopped_ahead && plan.stopped == source;
-    write_first = plan.write && (plan.reset == NO_RESET || plan.write_edge < plan.assert_time);
-    write_last = plan.write && (plan.reset == NO_RESET || plan.write_edge > plan.release_time);
-    restart_first = selected_held && !plan.write;
+    switching = plan.write && !plan.refused;
+    written = plan.refused ? 1 - plan.target : plan.target;
+    if (plan.written >= 0) begin
+      written = plan.written;
+    end
+    write_first = switching && (plan.reset == NO_RESET || plan.write_edge < plan.assert_time);
+    write_last = switching && (plan.reset == NO_RESET || plan.write_edge > plan.release_time);
+    restart_first = selected_held && !switching;
     first_event = write_first ? plan.write_edge : plan.assert_time;
     problems = "";
     start_case();
@@ -721,8 +745,12 @@ module mode_switch_tb;
         end else if (selected_held) begin
           check_held_clock(plan, problems);
         end
-        register_access(plan.write_edge, 1'b1, 16'h0001, 32'(plan.target), data, error, cycles);
-        check_write_answer(error, cycles, problems);
+        register_access(plan.write_edge, 1'b1, 16'h0001, 32'(written), data, error, cycles);
+        if (plan.refused) begin
+          check_refused_answer(error, cycles, problems);
+        end else begin
+          check_write_answer(error, cycles, problems);
+        end
       end
 
       // resets, clk_core stopped low from STOP_SETTLE after assertion
@@ -776,7 +804,7 @@ module mode_switch_tb;
     // reset inside the switch waits until the new side sees the stop.
     if (write_last) begin
       limit = SETTLE_LIMIT;
-    end else if (plan.write && stopped_ahead) begin
+    end else if (switching && stopped_ahead) begin
       limit = STOPPED_RESTART_CYCLES * ((plan.target == WB) ? WB_PERIOD : NB_PERIOD);
     end else begin
       limit = RESTART_LIMIT;
@@ -947,8 +975,9 @@ module mode_switch_tb;
 
   // One source stopped high or low while rst_core_n is asserted and
   // released. HELD_RESTART and HELD_SWITCH stop it 150 ns ahead of the
-  // assertion until after the release, then restart it or switch away from
-  // it. DURING_RESET stops and restarts it inside the reset.
+  // assertion until after the release, then restart it, the latter after a
+  // write that tries to switch away from it. DURING_RESET stops and
+  // restarts it inside the reset.
   task automatic stopped_reset_case(input int stopped, input int level, input int variant, input real extra_length);
     case_plan plan;
     int       selected;
@@ -964,10 +993,12 @@ module mode_switch_tb;
     plan.stopped = stopped;
     plan.level = level;
     plan.stop_in_reset = (variant == DURING_RESET);
+    // With the selected source held the core stays in reset, so the
+    // interlock refuses the write and the restart brings back that source.
     if (variant == HELD_SWITCH) begin
       plan.write = 1'b1;
       plan.write_edge = next_reg_rise(plan.release_time + 150.0);
-      plan.target = 1 - selected;
+      plan.refused = 1'b1;
     end
     align_source(WB, plan.release_time, -spread_phase(WB));
     align_source(NB, plan.release_time, -spread_phase(NB));
@@ -977,13 +1008,615 @@ module mode_switch_tb;
     case (variant)
       DURING_RESET: description = $sformatf("%s %s and restarted inside rst_core_n", clock_name(stopped),
                                             condition_name(level));
-      HELD_SWITCH:  description = $sformatf("%s %s through rst_core_n, then %s->%s", clock_name(stopped),
-                                            condition_name(level), source_name(selected), source_name(plan.target));
+      HELD_SWITCH:  description = $sformatf("%s %s through rst_core_n, then %s->%s refused, then restarted",
+                                            clock_name(stopped), condition_name(level), source_name(selected),
+                                            source_name(1 - selected));
       default:      description = $sformatf("%s %s through rst_core_n, then restarted", clock_name(stopped),
                                             condition_name(level));
     endcase
     report($sformatf("rst_core_n in %s, %s, assert at %s, release at %s", mode_name(selected),
                      description, assert_phases, release_phases),
+           settle_part, problems);
+  endtask
+
+
+  // ====================================================================
+  // MODE interlock
+  // ====================================================================
+
+  // A MODE write that lowers the request as soon as the answer is seen,
+  // so that the next transfer can take the edge 2 cycles later
+  task automatic quick_write(input real request_edge, input int value, output bit error, output int cycles);
+    wait_until(request_edge - REG_PERIOD / 2.0);
+    reg_req   = 1'b1;
+    reg_write = 1'b1;
+    reg_addr  = 16'h0001;
+    reg_wdata = 32'(value);
+    cycles    = 0;
+    error     = 1'b1;
+    while (cycles < 40) begin
+      #(REG_PERIOD);
+      cycles++;
+      if (reg_ack === 1'b1 || reg_err === 1'b1) begin
+        error = (reg_ack !== 1'b1);
+        break;
+      end
+    end
+    reg_req   = 1'b0;
+    reg_write = 1'b0;
+  endtask
+
+  // A write of the other source in rst_core_n, its request edge offset
+  // after the assertion, or in the first or second clk_reg cycle after
+  // the release. The write is refused and clk_core restarts on the source
+  // that it ran from.
+  task automatic refused_reset_case(input bit after_release, input real offset, input real length,
+                                    input real phase_wb, input real phase_nb);
+    case_plan plan;
+    int       source;
+    string    problems;
+    string    settle_part;
+    string    event_name;
+    real      reference;
+
+    source = current_mode;
+    plan = new_plan();
+    plan.reset = CORE_RESET;
+    plan.write = 1'b1;
+    plan.refused = 1'b1;
+    reference = next_reg_rise($realtime + 600.0);
+    if (after_release) begin
+      plan.release_time = reference - offset;
+      plan.assert_time = plan.release_time - length;
+    end else begin
+      plan.assert_time = reference - offset;
+      plan.release_time = plan.assert_time + length;
+    end
+    plan.write_edge = reference;
+    align_source(WB, plan.write_edge, phase_wb);
+    align_source(NB, plan.write_edge, phase_nb);
+    run_case(plan, problems, settle_part);
+
+    event_name = "assertion";
+    if (after_release) begin
+      event_name = "release";
+    end
+    report($sformatf("%s->%s refused, request edge %.3f ns after the %s of rst_core_n (length %.3f ns), first rises wb +%.3f nb +%.3f ns after write",
+                     source_name(source), source_name(1 - source), offset, event_name, length, phase_wb, phase_nb),
+           settle_part, problems);
+  endtask
+
+  // A write of the other source at the first or second clk_reg edge after
+  // the assertion of rst_core_n, before the register side can see the
+  // reset. It is accepted, and clk_core restarts on the new source at the
+  // release. Under both resets the write is accepted too, and the resets
+  // then return MODE to 0.
+  task automatic early_reset_write_case(input int kind, input real offset, input real phase_wb,
+                                        input real phase_nb);
+    case_plan plan;
+    int       source;
+    string    problems;
+    string    settle_part;
+    real      reference;
+
+    source = current_mode;
+    plan = new_plan();
+    plan.reset = kind;
+    plan.write = 1'b1;
+    plan.target = 1 - source;
+    if (kind == BOTH_RESETS) begin
+      plan.target = WB;
+      plan.written = 1 - source;
+    end
+    reference = next_reg_rise($realtime + 600.0);
+    plan.assert_time = reference - offset;
+    plan.release_time = plan.assert_time + RESET_LENGTH;
+    plan.write_edge = reference;
+    align_source(WB, plan.write_edge, phase_wb);
+    align_source(NB, plan.write_edge, phase_nb);
+    run_case(plan, problems, settle_part);
+
+    report($sformatf("%s->%s accepted, request edge %.3f ns after the assertion of %s, MODE %0d after, first rises wb +%.3f nb +%.3f ns after write",
+                     source_name(source), source_name(1 - source), offset, reset_name(kind), plan.target, phase_wb,
+                     phase_nb),
+           settle_part, problems);
+  endtask
+
+  // MODE written at every edge that the handshake allows from the first
+  // clk_reg edge after the release of rst_core_n. Writes are refused
+  // until the core is seen out of reset, then one switches.
+  task automatic retry_after_release_case(input real phase_wb, input real phase_nb, input real extra_length);
+    int    source;
+    int    target;
+    int    refusals;
+    int    cycles;
+    bit    error;
+    bit    accepted;
+    real   release_time;
+    real   request_edge;
+    real   settled;
+    real   limit;
+    string problems;
+    string settle_part;
+
+    source = current_mode;
+    target = 1 - source;
+    problems = "";
+    start_case();
+    release_time = $realtime + 600.0;
+    align_source(WB, release_time, -phase_wb);
+    align_source(NB, release_time, -phase_nb);
+    wait_until(release_time - RESET_LENGTH - extra_length);
+    assert_resets(CORE_RESET);
+    wait_until(release_time);
+    release_resets();
+
+    // the bound from the release, at the selected source's rate
+    limit = RETRY_LIMIT;
+    refusals = 0;
+    accepted = 1'b0;
+    request_edge = next_reg_rise(release_time + 0.001);
+    while (!accepted && request_edge - release_time <= limit + 2.0 * REG_PERIOD) begin
+      quick_write(request_edge, target, error, cycles);
+      if (cycles != 1) begin
+        add_problem(problems, $sformatf("answer in cycle %0d", cycles + 1));
+      end
+      if (error) begin
+        refusals++;
+        request_edge = request_edge + 2.0 * REG_PERIOD;
+      end else begin
+        accepted = 1'b1;
+      end
+    end
+
+    if (refusals < 1) begin
+      add_problem(problems, "write in the first cycle after the release accepted");
+    end
+    if (!accepted) begin
+      add_problem(problems, "never accepted");
+    end else if (request_edge - release_time > limit) begin
+      add_problem(problems, $sformatf("accepted %.3f ns after the release", request_edge - release_time));
+    end
+
+    // the old source until the accepted write, then the new one
+    if (running_from(source, release_time, request_edge) < 0.0) begin
+      add_problem(problems, "not on the selected source before the accepted write");
+    end
+    wait_until(request_edge + OBSERVE_LENGTH);
+    settled = running_from(target, request_edge, $realtime);
+    if (settled >= 0.0) begin
+      settled = settled - request_edge;
+      note_switch_settle(settled);
+    end
+    check_settle(problems, settled, SETTLE_LIMIT);
+    settle_part = settle_text(settled, SETTLE_LIMIT, "accepted write");
+    check_mode(target, problems);
+    current_mode = target;
+
+    report($sformatf("%s->%s retried after rst_core_n, %0d refused, accepted %.3f ns after the release at %s",
+                     source_name(source), source_name(target), refusals, request_edge - release_time,
+                     release_phases),
+           settle_part, problems);
+  endtask
+
+  // Two MODE writes, the second spacing after the first. Inside the
+  // settling window the second is refused and clk_core stays on the first
+  // write's source; after it the second switches back.
+  task automatic double_write_case(input real spacing, input real phase_wb, input real phase_nb);
+    int    source;
+    int    target;
+    int    final_source;
+    int    cycles;
+    bit    error;
+    bit    held_off;
+    real   first_edge;
+    real   second_edge;
+    real   settled;
+    real   first_settled;
+    string problems;
+    string settle_part;
+    string outcome;
+
+    source = current_mode;
+    target = 1 - source;
+    held_off = (spacing <= MODE_HOLD_OFF);
+    outcome = "accepted";
+    if (held_off) begin
+      outcome = "refused";
+    end
+    final_source = held_off ? target : source;
+    problems = "";
+    first_edge = next_reg_rise($realtime + 400.0);
+    align_source(WB, first_edge, phase_wb);
+    align_source(NB, first_edge, phase_nb);
+    start_case();
+    wait_until(first_edge - REG_PERIOD / 2.0 - 1.0);
+    if (align_pending[WB] || align_pending[NB]) begin
+      add_problem(problems, "phase not reached");
+    end
+    if (running_from(source, first_edge - 150.0, $realtime) < 0.0) begin
+      add_problem(problems, "not on old source before request");
+    end
+
+    quick_write(first_edge, target, error, cycles);
+    check_write_answer(error, cycles, problems);
+    second_edge = first_edge + spacing;
+    quick_write(second_edge, source, error, cycles);
+    if (held_off) begin
+      check_refused_answer(error, cycles, problems);
+    end else begin
+      check_write_answer(error, cycles, problems);
+    end
+
+    // the first switch, then the second where it is accepted
+    if (held_off) begin
+      wait_until(first_edge + OBSERVE_LENGTH);
+      settled = running_from(target, first_edge, $realtime);
+      settled = (settled < 0.0) ? settled : settled - first_edge;
+      settle_part = settle_text(settled, SETTLE_LIMIT, "first write");
+    end else begin
+      wait_until(second_edge + OBSERVE_LENGTH);
+      first_settled = running_from(target, first_edge, second_edge);
+      if (first_settled < 0.0 || first_settled - first_edge > SETTLE_LIMIT) begin
+        add_problem(problems, "first switch not settled before the second write");
+      end
+      settled = running_from(source, second_edge, $realtime);
+      settled = (settled < 0.0) ? settled : settled - second_edge;
+      settle_part = settle_text(settled, SETTLE_LIMIT, "second write");
+    end
+    if (settled >= 0.0) begin
+      note_switch_settle(settled);
+    end
+    check_settle(problems, settled, SETTLE_LIMIT);
+    check_mode(final_source, problems);
+    current_mode = final_source;
+
+    report($sformatf("%s->%s then %s->%s %.0f ns later, %s, first rises wb +%.3f nb +%.3f ns after the first write",
+                     source_name(source), source_name(target), source_name(target), source_name(source), spacing,
+                     outcome, phase_wb, phase_nb),
+           settle_part, problems);
+  endtask
+
+  // A MODE write of the other source requested once rst_reg_n is seen and
+  // held across its release. Nothing answers or switches in the reset, and
+  // the first transfer that the port takes after the release switches.
+  task automatic register_reset_held_case(input real phase_wb, input real phase_nb);
+    int    source;
+    int    target;
+    bit    answered;
+    bit    error;
+    real   assert_time;
+    real   release_time;
+    real   request_edge;
+    real   accepted_edge;
+    real   expected_edge;
+    real   settled;
+    string problems;
+    string settle_part;
+
+    source = current_mode;
+    target = 1 - source;
+    problems = "";
+    assert_time = next_reg_rise($realtime + 400.0) - 20.0;
+    release_time = assert_time + RESET_LENGTH + 10.0;
+    request_edge = assert_time + 20.0 + 2.0 * REG_PERIOD;
+    expected_edge = next_reg_rise(release_time) + 2.0 * REG_PERIOD;
+    align_source(WB, assert_time, phase_wb);
+    align_source(NB, assert_time, phase_nb);
+    start_case();
+    wait_until(assert_time);
+    assert_resets(REG_RESET);
+
+    // request from the third edge of the reset until answered
+    wait_until(request_edge - REG_PERIOD / 2.0);
+    reg_req   = 1'b1;
+    reg_write = 1'b1;
+    reg_addr  = 16'h0001;
+    reg_wdata = 32'(target);
+    answered  = 1'b0;
+    error     = 1'b1;
+    accepted_edge = -1.0;
+    fork
+      begin
+        wait_until(release_time);
+        release_resets();
+      end
+      begin
+        for (int k = 0; k < 12 && !answered; k++) begin
+          #(REG_PERIOD);
+          if (reg_ack === 1'b1 || reg_err === 1'b1) begin
+            answered = 1'b1;
+            error = (reg_ack !== 1'b1);
+            accepted_edge = $realtime - REG_PERIOD / 2.0;
+          end
+        end
+        reg_req   = 1'b0;
+        reg_write = 1'b0;
+      end
+    join
+    if (!answered || error || accepted_edge - expected_edge > 0.001 || expected_edge - accepted_edge > 0.001) begin
+      add_problem(problems, $sformatf("held write answered=%0b error=%0b at %.3f ns, expected reg_ack at %.3f ns",
+                                      answered, error, accepted_edge, expected_edge));
+    end
+
+    // the old source up to the answered edge, then the new one
+    settled = running_from(source, assert_time - 100.0, (accepted_edge > 0.0) ? accepted_edge : $realtime);
+    if (settled < 0.0 || settled > assert_time) begin
+      add_problem(problems, "clk_core left the old source before the answered write");
+    end
+    wait_until(((accepted_edge > 0.0) ? accepted_edge : $realtime) + OBSERVE_LENGTH);
+    settled = running_from(target, accepted_edge, $realtime);
+    if (settled >= 0.0) begin
+      settled = settled - accepted_edge;
+      note_switch_settle(settled);
+    end
+    check_settle(problems, settled, SETTLE_LIMIT);
+    settle_part = settle_text(settled, SETTLE_LIMIT, "answered write");
+    check_mode(target, problems);
+    current_mode = target;
+
+    report($sformatf("%s->%s requested in rst_reg_n and held across its release, answered %.3f ns after the release, assert at %s",
+                     source_name(source), source_name(target), accepted_edge - release_time, assert_phases),
+           settle_part, problems);
+  endtask
+
+  // rst_reg_n asserted lead ns ahead of the request edge of a MODE write,
+  // which is accepted because the register side sees the reset one edge
+  // later. A MODE write back at the second edge meets that side in reset
+  // and is neither answered nor taken.
+  task automatic register_reset_write_case(input real lead, input real phase_wb, input real phase_nb);
+    int    source;
+    int    target;
+    int    cycles;
+    bit    error;
+    real   first_edge;
+    real   assert_time;
+    real   settled;
+    string problems;
+    string settle_part;
+
+    source = current_mode;
+    target = 1 - source;
+    problems = "";
+    first_edge = next_reg_rise($realtime + 400.0);
+    assert_time = first_edge - lead;
+    align_source(WB, first_edge, phase_wb);
+    align_source(NB, first_edge, phase_nb);
+    start_case();
+    wait_until(first_edge - REG_PERIOD / 2.0 - 1.0);
+    if (running_from(source, first_edge - 150.0, $realtime) < 0.0) begin
+      add_problem(problems, "not on old source before request");
+    end
+    fork
+      begin
+        wait_until(assert_time);
+        assert_resets(REG_RESET);
+        wait_until(assert_time + RESET_LENGTH);
+        release_resets();
+      end
+      begin
+        quick_write(first_edge, target, error, cycles);
+        check_write_answer(error, cycles, problems);
+        wait_until(first_edge + 1.5 * REG_PERIOD);
+        reg_req   = 1'b1;
+        reg_write = 1'b1;
+        reg_addr  = 16'h0001;
+        reg_wdata = 32'(source);
+        repeat (3) begin
+          #(REG_PERIOD);
+          if (reg_ack !== 1'b0 || reg_err !== 1'b0) begin
+            add_problem(problems, "answer in rst_reg_n");
+          end
+        end
+        reg_req   = 1'b0;
+        reg_write = 1'b0;
+      end
+    join
+
+    wait_until(first_edge + OBSERVE_LENGTH);
+    settled = running_from(target, first_edge, $realtime);
+    if (settled >= 0.0) begin
+      settled = settled - first_edge;
+      note_switch_settle(settled);
+    end
+    check_settle(problems, settled, SETTLE_LIMIT);
+    settle_part = settle_text(settled, SETTLE_LIMIT, "first write");
+    check_mode(target, problems);
+    current_mode = target;
+
+    report($sformatf("%s->%s with rst_reg_n %.1f ns ahead, then %s->%s at the second edge in rst_reg_n, first rises wb +%.3f nb +%.3f ns after write",
+                     source_name(source), source_name(target), lead, source_name(target), source_name(source),
+                     phase_wb, phase_nb),
+           settle_part, problems);
+  endtask
+
+  // The other source stopped with its gate on across a core reset, MODE
+  // then written with its own value at every edge that the handshake
+  // allows from the first edge after the release. From func_n clk_nb
+  // stops and both resets select func_w. From func_w clk_wb stops, MODE
+  // moves to func_n, and rst_core_n alone follows.
+  task automatic stopped_retry_case(input int level, input real phase_wb, input real phase_nb);
+    case_plan plan;
+    int    stopped;
+    int    target;
+    int    refusals;
+    int    cycles;
+    bit    error;
+    bit    accepted;
+    real   assert_time;
+    real   release_time;
+    real   request_edge;
+    real   settled;
+    real   continued;
+    real   limit;
+    real   first_edge;
+    logic [31:0] data;
+    string problems;
+    string settle_part;
+
+    stopped = current_mode;
+    target = 1 - stopped;
+    problems = "";
+    start_case();
+    hold[stopped] = level;
+    wait_until($realtime + 150.0);
+    if (stopped == WB) begin
+      register_access(next_reg_rise($realtime + REG_PERIOD), 1'b1, 16'h0001, 32'(NB), data, error, cycles);
+      check_write_answer(error, cycles, problems);
+      wait_until($realtime + OBSERVE_LENGTH);
+      if (running_from(NB, $realtime - 200.0, $realtime) < 0.0) begin
+        add_problem(problems, "not on clk_nb before the reset");
+      end
+    end
+    release_time = $realtime + 600.0;
+    assert_time = release_time - RESET_LENGTH;
+    align_source(target, release_time, -((target == WB) ? phase_wb : phase_nb));
+    wait_until(assert_time);
+    assert_resets((stopped == NB) ? BOTH_RESETS : CORE_RESET);
+    wait_until(release_time);
+    release_resets();
+
+    // Under both resets the port takes its first transfer at the third edge
+    refusals = 0;
+    accepted = 1'b0;
+    request_edge = next_reg_rise(release_time + 0.001) + ((stopped == NB) ? 2.0 * REG_PERIOD : 0.0);
+    while (!accepted && request_edge - release_time <= RETRY_LIMIT + 2.0 * REG_PERIOD) begin
+      quick_write(request_edge, target, error, cycles);
+      if (cycles != 1) begin
+        add_problem(problems, $sformatf("answer in cycle %0d", cycles + 1));
+      end
+      if (error) begin
+        refusals++;
+        request_edge = request_edge + 2.0 * REG_PERIOD;
+      end else begin
+        accepted = 1'b1;
+      end
+    end
+    if (refusals < 1) begin
+      add_problem(problems, "write in the first cycle after the release accepted");
+    end
+    if (!accepted) begin
+      add_problem(problems, "never accepted");
+    end else if (request_edge - release_time > RETRY_LIMIT) begin
+      add_problem(problems, $sformatf("accepted %.3f ns after the release", request_edge - release_time));
+    end
+
+    // restart from the new side's stop detection, then the stopped source
+    // comes back and must not reach clk_core
+    wait_until(request_edge + OBSERVE_LENGTH);
+    limit = STOPPED_RESTART_CYCLES * ((target == WB) ? WB_PERIOD : NB_PERIOD);
+    settled = running_from(target, release_time, $realtime);
+    restart_source(stopped, first_edge);
+    #(RESTART_LENGTH);
+    continued = running_from(target, release_time, $realtime);
+    if (settled >= 0.0 && (continued < 0.0 || continued - settled > 0.001)) begin
+      add_problem(problems, "lost selected source on restart of the other");
+    end
+    if (settled >= 0.0) begin
+      settled = settled - release_time;
+    end
+    check_settle(problems, settled, limit);
+    settle_part = settle_text(settled, limit, "release");
+    check_mode(target, problems);
+    current_mode = target;
+
+    report($sformatf("%s %s with its gate on through %s, MODE %0d retried, %0d refused, accepted %.3f ns after the release at %s",
+                     clock_name(stopped), condition_name(level), reset_name((stopped == NB) ? BOTH_RESETS : CORE_RESET),
+                     target, refusals, request_edge - release_time, release_phases),
+           settle_part, problems);
+  endtask
+
+  // A switch whose old source stops stop_delay after the write, inside the
+  // switch, so that the new side waits for its stop detection. The write
+  // back is refused at the second edge and retried at the fourth, or made
+  // at the third. clk_core stops on the stopped old source and follows it
+  // when it restarts.
+  task automatic stopping_double_write_case(input int level, input real stop_delay, input bit at_third,
+                                            input real phase_wb, input real phase_nb);
+    int    source;
+    int    target;
+    int    cycles;
+    bit    error;
+    real   first_edge;
+    real   second_edge;
+    real   restart_edge;
+    real   first_settled;
+    real   settled;
+    string problems;
+    string settle_part;
+    string outcome;
+
+    source = current_mode;
+    target = 1 - source;
+    problems = "";
+    outcome = "refused at the second edge and taken at the fourth";
+    if (at_third) begin
+      outcome = "at the third edge";
+    end
+    first_edge = next_reg_rise($realtime + 400.0);
+    align_source(WB, first_edge, phase_wb);
+    align_source(NB, first_edge, phase_nb);
+    start_case();
+    wait_until(first_edge - REG_PERIOD / 2.0 - 1.0);
+    if (align_pending[WB] || align_pending[NB]) begin
+      add_problem(problems, "phase not reached");
+    end
+    if (running_from(source, first_edge - 150.0, $realtime) < 0.0) begin
+      add_problem(problems, "not on old source before request");
+    end
+    fork
+      begin
+        quick_write(first_edge, target, error, cycles);
+        check_write_answer(error, cycles, problems);
+      end
+      begin
+        wait_until(first_edge + stop_delay);
+        hold[source] = level;
+      end
+    join
+
+    // the write back, refused at the second edge or taken at the third
+    if (at_third) begin
+      second_edge = first_edge + 3.0 * REG_PERIOD;
+    end else begin
+      second_edge = first_edge + 2.0 * REG_PERIOD;
+      quick_write(second_edge, source, error, cycles);
+      check_refused_answer(error, cycles, problems);
+      second_edge = first_edge + 4.0 * REG_PERIOD;
+    end
+    quick_write(second_edge, source, error, cycles);
+    check_write_answer(error, cycles, problems);
+
+    // the first switch settled before the write back was taken
+    first_settled = running_from(target, first_edge, second_edge);
+    if (first_settled >= 0.0) begin
+      first_settled = first_settled - first_edge;
+      note_switch_settle(first_settled);
+    end
+    if (first_settled < 0.0) begin
+      add_problem(problems, "first switch not settled before the write back");
+    end
+
+    // clk_core still, then the old source restarts and reaches it
+    wait_until(second_edge + 150.0);
+    if (edges_between(second_edge + 100.0, $realtime) != 0) begin
+      add_problem(problems, "clk_core runs while its source is stopped");
+    end
+    restart_source(source, restart_edge);
+    wait_until(restart_edge + OBSERVE_LENGTH);
+    settled = running_from(source, restart_edge - source_period[source], $realtime);
+    if (settled >= 0.0) begin
+      settled = settled - restart_edge;
+    end
+    check_settle(problems, settled, RESTART_LIMIT);
+    settle_part = {settle_text(first_settled, 3.0 * REG_PERIOD, "first write"), ", ",
+                   settle_text(settled, RESTART_LIMIT, "source restart")};
+    check_mode(source, problems);
+    current_mode = source;
+
+    report($sformatf("%s->%s, %s %s %.3f ns after the write, %s->%s %s, first rises wb +%.3f nb +%.3f ns after the first write",
+                     source_name(source), source_name(target), clock_name(source), condition_name(level), stop_delay,
+                     source_name(target), source_name(source), outcome, phase_wb, phase_nb),
            settle_part, problems);
   endtask
 
@@ -1144,6 +1777,101 @@ module mode_switch_tb;
           end
           ensure_mode(selected);
           stopped_reset_case(stopped, level, DURING_RESET, 0.7 * level);
+        end
+      end
+    end
+
+
+    // MODE interlock: writes in rst_core_n, just after its release and
+    // just after an accepted write, at spread phases, in both modes
+    for (int source = WB; source <= NB; source++) begin
+      ensure_mode(source);
+      for (int p = 0; p < 4; p++) begin
+        refused_reset_case(1'b0, 150.0 + 0.7 + 50.0 * (p % 2), RESET_LENGTH + 100.0 * (p % 2) + 1.3 * p,
+                           spread_phase(WB), spread_phase(NB));
+        spread_index++;
+        refused_reset_case(1'b0, 190.0 + 2.9 * p, 400.0, spread_phase(WB), spread_phase(NB));
+        spread_index++;
+        refused_reset_case(1'b1, 0.9 + 12.1 * p, RESET_LENGTH + 3.1 * p, spread_phase(WB), spread_phase(NB));
+        spread_index++;
+        refused_reset_case(1'b1, 50.6 + 12.1 * p, RESET_LENGTH + 1.7 * p, spread_phase(WB), spread_phase(NB));
+        spread_index++;
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      early_reset_write_case(CORE_RESET, 0.9 + 11.3 * p, spread_phase(WB), spread_phase(NB));
+      spread_index++;
+    end
+
+    // the second edge after the assertion is still accepted, the third is
+    // refused here, since the reset reaches the clk_reg synchronizer at once
+    for (int source = WB; source <= NB; source++) begin
+      ensure_mode(source);
+      for (int p = 0; p < 2; p++) begin
+        early_reset_write_case(CORE_RESET, 50.0 + 0.9 + 23.7 * p, spread_phase(WB), spread_phase(NB));
+        spread_index++;
+        refused_reset_case(1'b0, 100.0 + 0.9 + 23.7 * p, RESET_LENGTH + 1.3 * p, spread_phase(WB), spread_phase(NB));
+        spread_index++;
+      end
+    end
+
+    // both resets with a write at the first edge: reg_ack, then MODE 0
+    for (int source = WB; source <= NB; source++) begin
+      for (int p = 0; p < 2; p++) begin
+        ensure_mode(source);
+        early_reset_write_case(BOTH_RESETS, 0.9 + 31.3 * p, spread_phase(WB), spread_phase(NB));
+        spread_index++;
+      end
+    end
+
+    // rst_reg_n: a write request held across it, and one just before it
+    // followed by a write at the second edge
+    for (int p = 0; p < 4; p++) begin
+      register_reset_held_case(spread_phase(WB), spread_phase(NB));
+      spread_index++;
+      register_reset_write_case(10.0 + 10.0 * p, spread_phase(WB), spread_phase(NB));
+      spread_index++;
+    end
+
+    // retries after a reset with the other source stopped with its gate on
+    for (int source = WB; source <= NB; source++) begin
+      for (int level = STOPPED_HIGH; level <= STOPPED_LOW; level++) begin
+        for (int p = 0; p < 2; p++) begin
+          ensure_mode(1 - source);
+          stopped_retry_case(level, spread_phase(WB), spread_phase(NB));
+          spread_index++;
+        end
+      end
+    end
+    for (int p = 0; p < 8; p++) begin
+      retry_after_release_case(spread_phase(WB), spread_phase(NB), 1.9 * p);
+      spread_index++;
+    end
+    for (int p = 0; p < 8; p++) begin
+      for (int direction = 0; direction < 2; direction++) begin
+        double_write_case(MODE_HOLD_OFF, spread_phase(WB) + 0.41 * direction,
+                          spread_phase(NB) + 0.53 * direction);
+        spread_index++;
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      for (int direction = 0; direction < 2; direction++) begin
+        ensure_mode((direction == 0) ? WB : NB);
+        double_write_case(MODE_HOLD_OFF + REG_PERIOD, spread_phase(WB) + 0.41 * direction,
+                          spread_phase(NB) + 0.53 * direction);
+        spread_index++;
+      end
+    end
+
+    // write back after a switch whose old source stops inside it, at the
+    // second and third edge, both directions and levels
+    for (int source = WB; source <= NB; source++) begin
+      for (int level = STOPPED_HIGH; level <= STOPPED_LOW; level++) begin
+        for (int p = 0; p < 4; p++) begin
+          ensure_mode(source);
+          stopping_double_write_case(level, 0.1 + 0.6 * p * ((source == WB) ? WB_PERIOD : NB_PERIOD),
+                                     p % 2, spread_phase(WB), spread_phase(NB));
+          spread_index++;
         end
       end
     end

@@ -27,6 +27,7 @@ module timing_tb;
   localparam real STOPPED_LIMIT  = 115.0;
   localparam real RESET_LENGTH   = 200.0;
   localparam real RULE_SPACING   = 200.0;
+  localparam real RETRY_LIMIT    = 400.0;
   localparam real WB_PERIOD      = 7.512;
   localparam real NB_PERIOD      = 10.416;
   localparam real REG_PERIOD     = 50.0;
@@ -493,6 +494,42 @@ module timing_tb;
     if (error || cycles != 1) begin
       add_problem(problems, $sformatf("MODE write answer error=%0b cycles=%0d", error, cycles));
     end
+  endtask
+
+  // MODE write that the interlock refuses
+  task automatic refused_mode(input real write_edge, input int value, inout string problems);
+    logic [31:0] data;
+    bit          error;
+    int          cycles;
+    register_access(write_edge, 1'b1, 16'h0001, 32'(value), data, error, cycles);
+    if (!error || cycles != 1) begin
+      add_problem(problems, $sformatf("MODE write not refused, error=%0b cycles=%0d", error, cycles));
+    end
+  endtask
+
+  // MODE write that lowers its request as soon as the answer is seen, so
+  // that the next transfer can take the edge 2 cycles later
+  task automatic quick_write(input real request_edge, input int value, output bit error, output int cycles);
+    if (request_edge - REG_PERIOD / 2.0 < $realtime) begin
+      $fatal(1, "quick_write called %.3f ns late", $realtime - request_edge + REG_PERIOD / 2.0);
+    end
+    #(request_edge - REG_PERIOD / 2.0 - $realtime);
+    reg_req   = 1'b1;
+    reg_write = 1'b1;
+    reg_addr  = 16'h0001;
+    reg_wdata = 32'(value);
+    cycles    = 0;
+    error     = 1'b1;
+    while (cycles < 40) begin
+      #(REG_PERIOD);
+      cycles++;
+      if (reg_ack === 1'b1 || reg_err === 1'b1) begin
+        error = (reg_ack !== 1'b1);
+        break;
+      end
+    end
+    reg_req   = 1'b0;
+    reg_write = 1'b0;
   endtask
 
   task automatic check_mode(input int expected, inout string problems, output int value);
@@ -1055,9 +1092,10 @@ module timing_tb;
   // resumes with its first rise at resume_rise (relative to the release),
   // and MODE is written to 1 at write_delay after it (0: no write). With
   // answer_first the write follows a core access that returned reg_ack.
+  // With refused the interlock refuses the write and MODE stays 0.
   task automatic stopped_reset_case(input string tag, input bit in_rule, input string name, input int level,
                                     input real resume_rise, input real write_delay, input bit answer_first,
-                                    input real release_phase);
+                                    input real release_phase, input bit refused = 1'b0);
     real   release_time;
     real   assert_time;
     real   write_edge;
@@ -1099,7 +1137,11 @@ module timing_tb;
         end else begin
           write_edge = next_reg_rise(release_time + write_delay);
         end
-        write_mode(write_edge, NB, problems);
+        if (refused) begin
+          refused_mode(write_edge, NB, problems);
+        end else begin
+          write_mode(write_edge, NB, problems);
+        end
       end
     join
     #(((write_edge > resume_time) ? write_edge : resume_time) + OBSERVE_LENGTH - $realtime);
@@ -1109,8 +1151,8 @@ module timing_tb;
     if (restarted >= 0.0) begin
       restarted = restarted - release_time;
     end
-    expected = (write_edge > 0.0) ? NB : WB;
-    if (write_edge > 0.0) begin
+    expected = (write_edge > 0.0 && !refused) ? NB : WB;
+    if (write_edge > 0.0 && !refused) begin
       settled = running_from(NB, write_edge, $realtime);
       if (settled >= 0.0) begin
         settled = settled - ((resume_time > write_edge) ? resume_time : write_edge);
@@ -1135,21 +1177,29 @@ module timing_tb;
     case_facts = $sformatf("%s, MODE %0d", final_source(release_time), mode_value);
     report(tag, in_rule, $sformatf("%s, func_n with clk_nb %s through both resets, clk_nb resumes %+.3f ns from the release%s",
                                   name, level_name(level), resume_rise,
-                                  (write_edge > 0.0) ? $sformatf(", MODE 1 written %.1f ns after the release%s",
+                                  (write_edge > 0.0) ? $sformatf(", MODE 1 written %.1f ns after the release%s%s",
                                                                  write_edge - release_time,
-                                                                 answer_first ? " after reg_ack" : "") : ""),
+                                                                 answer_first ? " after reg_ack" : "",
+                                                                 refused ? " and refused" : "") : ""),
            settle_part, problems);
     current_mode = (mode_value == 1) ? NB : WB;
   endtask
 
   // From func_w with clk_wb stopped across rst_core_n alone, MODE written
-  // to 1 write_delay after the release. clk_wb resumes afterwards.
+  // to 1 write_delay after the release. The core stays in reset, so the
+  // write is refused. clk_wb resumes afterwards, and a retried write is
+  // accepted once the core is seen out of reset.
   task automatic stopped_selected_case(input int level, input real write_delay, input real release_phase);
     real   release_time;
     real   assert_time;
     real   write_edge;
+    real   resume_time;
+    real   restarted;
     real   settled;
+    int    refusals;
     int    mode_value;
+    int    cycles;
+    bit    error;
     string problems;
 
     problems = "";
@@ -1166,21 +1216,52 @@ module timing_tb;
     #(release_time - $realtime);
     rst_core_n = 1'b1;
     write_edge = next_reg_rise(release_time + write_delay);
-    write_mode(write_edge, NB, problems);
+    refused_mode(write_edge, NB, problems);
+    #(write_edge + OBSERVE_LENGTH - $realtime);
+    if (edges_between(write_edge, $realtime) != 0) begin
+      add_problem(problems, "clk_core moved while clk_wb was stopped");
+    end
+    check_mode(WB, problems, mode_value);
+
+    // clk_wb back, then the write retried at every second edge
+    resume_time = $realtime + WB_PERIOD;
+    resume_source(WB, resume_time);
+    refusals = 0;
+    error = 1'b1;
+    write_edge = next_reg_rise(resume_time + REG_PERIOD / 2.0);
+    while (error && write_edge - resume_time <= RETRY_LIMIT) begin
+      quick_write(write_edge, NB, error, cycles);
+      if (cycles != 1) begin
+        add_problem(problems, $sformatf("retry answered in cycle %0d", cycles + 1));
+      end
+      if (error) begin
+        refusals++;
+        write_edge = write_edge + 2.0 * REG_PERIOD;
+      end
+    end
+    if (error) begin
+      add_problem(problems, "retry never accepted");
+    end
+    restarted = running_from(WB, resume_time, write_edge);
+    if (restarted >= 0.0) begin
+      restarted = restarted - resume_time;
+    end
+    check_settle(problems, restarted, RESTART_LIMIT);
     #(write_edge + OBSERVE_LENGTH - $realtime);
     settled = running_from(NB, write_edge, $realtime);
     if (settled >= 0.0) begin
       settled = settled - write_edge;
+      note_settle(settled);
     end
-    resume_source(WB, $realtime + WB_PERIOD);
-    #(OBSERVE_LENGTH);
+    check_settle(problems, settled, SETTLE_LIMIT);
     check_mode(NB, problems, mode_value);
     check_table(problems);
-    case_facts = $sformatf("%s, MODE %0d", final_source(write_edge), mode_value);
-    report("R20", 1'b0, $sformatf("func_w with clk_wb %s through rst_core_n, MODE 1 written %.1f ns after the release, clk_wb resumes after",
-                                  level_name(level), write_edge - release_time),
-           settle_text(settled, SETTLE_LIMIT, "write"), problems);
-    current_mode = (mode_value == 1) ? NB : WB;
+    current_mode = NB;
+    report("R20", 1'b1, $sformatf("func_w with clk_wb %s through rst_core_n, MODE 1 written %.1f ns after the release and refused, clk_wb resumes, retry accepted %.1f ns after it, %0d refused",
+                                  level_name(level), next_reg_rise(release_time + write_delay) - release_time,
+                                  write_edge - resume_time, refusals),
+           {settle_text(restarted, RESTART_LIMIT, "resume"), ", ", settle_text(settled, SETTLE_LIMIT, "accepted write")},
+           problems);
   endtask
 
   // Both sources running: rst_core_n alone, then MODE written after a
@@ -1231,6 +1312,159 @@ module timing_tb;
                                   answer_time - release_time, write_edge - release_time),
            {settle_text(restarted, RESTART_LIMIT, "release"), ", ", settle_text(settled, SETTLE_LIMIT, "write")},
            problems);
+  endtask
+
+  // ====================================================================
+  // Release 1.1 interlock windows
+  // ====================================================================
+
+  localparam int IN_RESET      = 0;
+  localparam int AFTER_RELEASE = 1;
+  localparam int AFTER_WRITE   = 2;
+
+  // A MODE write of the other source in a window that the interlock
+  // refuses, then the same write just after the window, which switches.
+  // In rst_core_n the write comes at the fourth edge after the assertion,
+  // after the release at its first edge, and after an accepted
+  // write at its second edge. The retry after a refusal takes every second
+  // edge; after_third writes once at the third edge instead.
+  task automatic interlock_case(input int window, input bit after_third, input real phase_wb, input real phase_nb);
+    real   reference;
+    real   assert_time;
+    real   release_time;
+    real   write_edge;
+    real   first_edge;
+    real   first_settled;
+    real   settled;
+    int    old_source;
+    int    new_source;
+    int    held_source;
+    int    refusals;
+    int    mode_value;
+    int    cycles;
+    bit    error;
+    string problems;
+    string window_name;
+    string settle_part;
+
+    problems = "";
+    old_source = current_mode;
+    new_source = 1 - current_mode;
+    held_source = old_source;
+    reference = next_reg_rise($realtime + 900.0);
+    align_source(WB, reference, phase_wb);
+    align_source(NB, reference, phase_nb);
+    refusals = 0;
+    first_settled = -1.0;
+    start_case();
+    case (window)
+      IN_RESET: begin
+        window_name = "rst_core_n";
+        assert_time = reference - 3.0 * REG_PERIOD - 10.0 - 4.0 * phase_nb;
+        release_time = reference + REG_PERIOD;
+        #(assert_time - $realtime);
+        rst_core_n = 1'b0;
+        write_edge = reference;
+        quick_write(write_edge, new_source, error, cycles);
+        #(release_time - $realtime);
+        rst_core_n = 1'b1;
+      end
+      AFTER_RELEASE: begin
+        window_name = "the release of rst_core_n";
+        release_time = reference - 1.0 - 4.0 * phase_wb;
+        assert_time = release_time - RESET_LENGTH;
+        #(assert_time - $realtime);
+        rst_core_n = 1'b0;
+        write_edge = reference;
+        fork
+          begin
+            #(release_time - $realtime);
+            rst_core_n = 1'b1;
+          end
+          quick_write(write_edge, new_source, error, cycles);
+        join
+      end
+      default: begin
+        window_name = "an accepted write";
+        first_edge = reference - 2.0 * REG_PERIOD;
+        quick_write(first_edge, new_source, error, cycles);
+        if (error || cycles != 1) begin
+          add_problem(problems, $sformatf("first write answer error=%0b cycles=%0d", error, cycles));
+        end
+        held_source = new_source;
+        new_source = old_source;
+        write_edge = reference;
+        if (after_third) begin
+          write_edge = reference + REG_PERIOD;
+          error = 1'b1;
+          cycles = 1;
+        end else begin
+          quick_write(write_edge, new_source, error, cycles);
+        end
+      end
+    endcase
+
+    // the refusal, unless the write after an accepted one waits for the third edge
+    if (!(window == AFTER_WRITE && after_third)) begin
+      if (!error || cycles != 1) begin
+        add_problem(problems, $sformatf("MODE write in the window not refused, error=%0b cycles=%0d", error, cycles));
+      end
+      refusals = 1;
+      write_edge = write_edge + 2.0 * REG_PERIOD;
+    end
+
+    // the write just after the window, retried at every second edge
+    error = 1'b1;
+    while (error && write_edge - reference <= RETRY_LIMIT + 200.0) begin
+      quick_write(write_edge, new_source, error, cycles);
+      if (cycles != 1) begin
+        add_problem(problems, $sformatf("retry answered in cycle %0d", cycles + 1));
+      end
+      if (error) begin
+        refusals++;
+        write_edge = write_edge + 2.0 * REG_PERIOD;
+      end
+    end
+    if (error) begin
+      add_problem(problems, "write after the window never accepted");
+    end
+    if (window == AFTER_WRITE && refusals != (after_third ? 0 : 1)) begin
+      add_problem(problems, $sformatf("write after an accepted one taken %.1f ns after it",
+                                      write_edge - first_edge));
+    end
+    if (window != IN_RESET && window != AFTER_WRITE && write_edge - release_time > RETRY_LIMIT) begin
+      add_problem(problems, $sformatf("accepted %.1f ns after the release", write_edge - release_time));
+    end
+
+    // clk_core on the held source up to the accepted write, then the new one
+    if (window == AFTER_WRITE) begin
+      first_settled = running_from(held_source, first_edge, write_edge);
+      if (first_settled >= 0.0) begin
+        first_settled = first_settled - first_edge;
+        note_settle(first_settled);
+      end
+      check_settle(problems, first_settled, SETTLE_LIMIT);
+    end else if (running_from(held_source, release_time, write_edge) < 0.0) begin
+      add_problem(problems, "not on the selected source before the accepted write");
+    end
+    #(write_edge + OBSERVE_LENGTH - $realtime);
+    settled = running_from(new_source, write_edge, $realtime);
+    if (settled >= 0.0) begin
+      settled = settled - write_edge;
+      note_settle(settled);
+    end
+    check_settle(problems, settled, SETTLE_LIMIT);
+    settle_part = settle_text(settled, SETTLE_LIMIT, "accepted write");
+    if (window == AFTER_WRITE) begin
+      settle_part = {settle_text(first_settled, SETTLE_LIMIT, "first write"), ", ", settle_part};
+    end
+    check_mode(new_source, problems, mode_value);
+    check_table(problems);
+    current_mode = new_source;
+    report("interlock", 1'b1, $sformatf("%s->%s after %s, %0d refused, accepted %.1f ns after the window's first request edge, sources aligned wb +%.3f nb +%.3f ns",
+                                        source_name(held_source), source_name(new_source), window_name, refusals,
+                                        write_edge - reference, phase_wb, phase_nb),
+           settle_part, problems);
   endtask
 
   // Both resets together by the rule, after an outside case, so that no
@@ -1408,17 +1642,28 @@ module timing_tb;
       stopped_reset_case("R20", 1'b1, "resumes after the restart", level, 200.0, 250.0, 1'b1, 14.0 * level);
     end
 
-    // R20 outside: MODE written 100 to 109 ns after the release, in the
-    // row's case and with the selected source stopped
+    // R20 in release 1.1: MODE written 100 to 109 ns after the release,
+    // in the row's case and with the selected source stopped, is refused
     for (int k = 0; k < 3; k++) begin
       ensure_mode(NB);
-      stopped_reset_case("R20", 1'b0, "no answer awaited", STOPPED_HIGH, 400.0, 100.0, 1'b0, 49.0 - 4.0 * k);
+      stopped_reset_case("R20", 1'b1, "no answer awaited", STOPPED_HIGH, 400.0, 100.0, 1'b0, 49.0 - 4.0 * k, 1'b1);
       recover();
     end
     for (int level = STOPPED_HIGH; level <= STOPPED_LOW; level++) begin
       ensure_mode(WB);
       stopped_selected_case(level, 100.0, 50.0 - 3.0 * level);
       recover();
+    end
+
+    // Interlock windows at several phases: in rst_core_n, just after its
+    // release, just after an accepted write
+    for (int window = IN_RESET; window <= AFTER_WRITE; window++) begin
+      for (int k = 0; k < 6; k++) begin
+        if (window == AFTER_WRITE) begin
+          ensure_mode(((k / 2) % 2 == 0) ? WB : NB);
+        end
+        interlock_case(window, k % 2, 0.37 + 1.17 * k, 0.91 + 1.63 * k);
+      end
     end
 
     // R24 outside: clk_nb resumes 1 ns before a clk_wb rise after the
