@@ -239,9 +239,10 @@ The two resets are either asserted together, overlapping by at least
 200 ns, or at least 200 ns apart. ``MODE`` resets when both have been seen
 asserted in ``clk_reg``, and a closer pair can reset it while ``clk_core``
 runs or is restarting. The order of release is free. At power-up both are
-asserted together, which also selects ``func_w``, so ``clk_wb`` must run after
-the release until ``MODE`` has been written. A start in ``func_n`` releases
-both resets and then switches by the procedure of the next section.
+asserted together, which also selects ``func_w``. ``clk_wb`` must run through
+every release of ``rst_core_n`` in ``func_w``, at power-up and after, because
+a core left in reset refuses every ``MODE`` write. A start in ``func_n``
+releases both resets and then switches by the procedure of the next section.
 
 After ``rst_core_n`` is released, ``clk_core`` restarts on the selected
 source within 40 ns, or within 11 cycles of that source when the other source
@@ -250,9 +251,10 @@ and beam samples are taken from the next cycle. Samples that arrive during the
 reset are dropped and not counted. A register access can start in the first
 ``clk_reg`` cycle after ``rst_reg_n`` is released, 2 cycles after the pin. An
 access to a core register while the core is in reset ends with ``reg_err``.
-The master holds ``reg_req`` low while ``rst_reg_n`` is asserted: the
-port's transfer flops are then held clear, and a ``MODE`` write request
-present during the reset writes ``MODE`` with no answer (review finding R27).
+The master holds ``reg_req`` low while ``rst_reg_n`` is asserted, because a
+request first sampled at the second ``clk_reg`` edge after the assertion is
+taken without an answer, and a ``MODE`` write there changes ``MODE`` (design
+review finding R28).
 
 When the two follow that rule, neither reset alone moves ``clk_core``, and
 ``rst_reg_n`` alone leaves the lanes and their outputs as they were. In
@@ -266,15 +268,25 @@ Software changes the rate mode by the specification's procedure:
 #. Stop beam traffic and wait until every lane has delivered its last output,
    at most 106 ``clk_core`` cycles after the last sample at the pins, which is
    0.80 us at 133.12 MHz and 1.11 us at 96 MHz.
-#. Write ``MODE``. The write is acknowledged from the ``clk_reg`` domain.
+#. Write ``MODE``. The write is acknowledged from the ``clk_reg`` domain. A
+   write that ends with ``reg_err`` has changed nothing and is written again.
 #. Wait 1 us, then resume traffic on the new source's timing.
 
-``MODE`` is written only after ``rst_core_n`` has been released for at least
-200 ns and the core answers, and never during ``rst_core_n``. Software sees
-the core answer as the first access to a core register after the release
-that returns ``reg_ack``. Before then the selected side's enable may still be
-inside its synchronizer, where the other side cannot see it, and a write can
-open both gates.
+The register port's interlock refuses a ``MODE`` write that could meet an
+unsettled clock mux (specification, subsection ``MODE`` write interlock), so
+software may write ``MODE`` at any time with the lanes idle. After the release
+of ``rst_core_n`` a write retried at every edge that the handshake allows is
+accepted within 400 ns, if the selected source runs.
+
+The source that ``MODE`` selects must run from the release of ``rst_core_n``
+until the core has left reset, because until then every ``MODE`` write is
+refused. Both resets select ``func_w``, so with ``MODE`` at 0 a stopped
+``clk_wb`` can only be left by restarting it. In ``func_n`` with ``clk_nb``
+stopped, both resets return the block to ``func_w``.
+
+The ``clk_reg`` period must be at least 44 ns, so that the hold-off of 3
+periods after an accepted ``MODE`` write covers the 131.3 ns of a switch whose
+old source stops inside it.
 
 A source that the mux has taken as stopped must stay stopped until
 ``clk_core`` runs from the other source, which is at most 62.5 ns after the
@@ -283,12 +295,19 @@ that the specification's clock mux subsection gives. The mux forces the
 stopped source's gate off whatever its level, so a source that resumes before
 then can give one short ``clk_core`` phase.
 
+After ``MODE`` has switched away from a source that was taken as stopped,
+software switches back to that source only after it has resumed and run for
+at least 100 ns. This rule works around an erratum of the mux (design review
+finding R29), and the interlock does not check it.
+
 With both sources running the switch takes about 46 ns from W to N and 43 ns
 from N to W, against 6 ``clk_nb`` cycles (62.5 ns), and no ``clk_core`` phase
-is shorter than 3.756 ns. The mode-switch simulation passed 188 of 188 cases,
-worst settling 45.3 ns, on commit ``f802705`` (run record *Mode switch and
-core reset at the mux*). Samples that arrive during a switch are dropped or
-processed, the order is free, and no context state is lost.
+is shorter than 3.756 ns. The mode-switch simulation passed 320 of 320
+cases, with a worst settling of 45.3 ns with both sources running and 92.8 ns
+with the old source stopping inside the switch (run record *Release 1.1 ECO
+runs*, section Own scripts on the ECO layout). Samples that arrive during a
+switch are dropped or processed, the order is free, and no context state is
+lost.
 
 Power
 =====

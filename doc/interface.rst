@@ -106,12 +106,14 @@ with ``reg_err``. The crossing then stays busy until the late answer has
 arrived and been discarded, and every crossing transfer in the meantime ends
 with ``reg_err`` in its second cycle. An abandoned write can still take effect
 in the core when ``clk_core`` restarts. Accesses to ID and MODE are served
-normally throughout.
+normally throughout, a ``MODE`` write subject to the interlock (subsection
+``MODE`` writes).
 
 A transfer ends with ``reg_err`` in its second cycle, without entering the
 crossing, when the address is not mapped, when a read-only register is
-written, or when the core is in reset (``rst_core_n`` asserted or its release
-not yet complete, as seen through a synchronizer in ``clk_reg``).
+written, when a core register is accessed while the core is in reset
+(``rst_core_n`` asserted or its release not yet complete, as seen through a
+synchronizer in ``clk_reg``), or when the interlock refuses a ``MODE`` write.
 
 Register map
 ------------
@@ -180,11 +182,86 @@ starts from the cleared state.
 A register write, ``CTX_ENABLE`` change or ``CTX_CLEAR`` takes effect in a
 slot between the cycle of the request and the cycle of ``reg_ack``.
 
-A write to ``MODE`` changes ``clk_core`` as described in the specification.
-Software writes ``MODE`` only while every lane is idle (no beam input valid
-and no output pending), never during ``rst_core_n``, only at the times that
-the specification's clock mux subsection allows, and waits 1 us before the
-next crossing access.
+A ``MODE`` write that the interlock accepts changes ``clk_core`` as described
+in the specification, and a refused one changes nothing. Software writes
+``MODE`` only while every lane is idle (no beam input valid and no output
+pending), and waits 1 us after an accepted write before the next crossing
+access.
+
+``MODE`` writes
+---------------
+
+A ``MODE`` write is answered in its second cycle, with ``reg_ack`` when the
+port accepts it and with ``reg_err`` when the interlock refuses it. An
+accepted write changes ``MODE`` at its request edge, the ``clk_reg`` edge that
+samples the request. A refused write changes neither ``MODE`` nor
+``clk_core``, returns ``reg_rdata`` zero, and is written again. A ``MODE`` read
+is answered with ``reg_ack`` in its second cycle whenever ``rst_reg_n`` is not
+seen, also during the core reset. The specification gives the rule and its
+reasons (``MODE`` write interlock subsection).
+
+The outcome of a ``MODE`` write is given in the following table by its request
+edge, counted in ``clk_reg`` rising edges after the event at the pin. The
+counts in ``rst_reg_n`` move one edge later when the first stage of its
+synchronizer resolves to the old value (design review finding R31).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Request edge
+     - Outcome
+   * - Both resets seen released, and no ``MODE`` write accepted at the
+       second edge before
+     - Accepted. ``clk_core`` switches as the specification gives. This
+       holds also with ``clk_core`` stopped by a stopped source, so software
+       can switch away from that source.
+   * - Second edge after an accepted ``MODE`` write, also one that wrote the
+       value that ``MODE`` held
+     - Refused. ``MODE`` keeps the value of the accepted write, and that
+       switch completes. The first edge after an accepted write belongs to
+       its handshake, a write at the third edge is accepted, and a retry
+       after a refusal at the second edge is accepted at the fourth.
+   * - First or second edge after the assertion of ``rst_core_n``, or the
+       third when the reset reaches the synchronizer after the first edge or
+       its first stage resolves to the old value
+     - Accepted. No gate opens during the reset, and ``clk_core`` restarts at
+       the release on the source that ``MODE`` then selects. Under both
+       resets ``MODE`` then returns to 0. A write that selects a source that
+       is stopped at the release leaves the core in reset, as in the row of
+       the stopped selected source.
+   * - Later in ``rst_core_n``, and after its release until the core is seen
+       out of reset
+     - Refused, at least at the first 2 edges after the release. With the
+       selected source running a write is accepted at the 7th edge at the
+       latest (350 ns), also with the other source stopped with its gate on.
+       A write retried after each ``reg_err`` takes every second edge and is
+       accepted by the 8th edge, 400 ns after the release.
+   * - Selected source stopped through the release of ``rst_core_n``
+     - Refused until that source runs and the core leaves reset. In
+       ``func_n`` both resets return ``MODE`` to 0, and ``clk_core`` restarts
+       on ``clk_wb`` if it runs. In ``func_w`` with ``clk_wb`` stopped no
+       write is taken until ``clk_wb`` runs again.
+   * - First edge after the assertion of ``rst_reg_n``
+     - Served as in the rows above.
+   * - Second edge after the assertion of ``rst_reg_n``, the port idle at the
+       first
+     - Taken without an answer. ``MODE`` changes and ``clk_core`` switches,
+       and neither ``reg_ack`` nor ``reg_err`` follows (design review finding
+       R28). Not allowed. When the first edge took a transfer, the second
+       belongs to its handshake and nothing is taken.
+   * - Third edge after the assertion of ``rst_reg_n`` to the second edge
+       after its release
+     - Not taken and not answered. ``MODE`` and ``clk_core`` do not change,
+       other than by the reset of both. A request still present after the
+       release is taken at the third edge after the release. Under both
+       resets a ``MODE`` write at that edge ends with ``reg_err`` while the
+       core is still seen in reset.
+   * - An edge accepted above, with a write that selects a source taken as
+       stopped before that source has resumed and run for 100 ns
+     - Accepted. Not allowed, because a source that resumes within one
+       ``clk_core`` phase of the other source's last pulse cuts that phase
+       short (design review finding R29).
 
 Where requests meet
 ===================
@@ -224,8 +301,10 @@ and traffic                               is free, and outputs in the switching 
 ``MODE`` write and traffic                Not allowed; software makes the lanes idle first.
                                           Samples during the switch are dropped or processed,
                                           the order is free.
-Register access while ``rst_core_n`` is   Ends with ``reg_err`` in its second cycle.
-asserted or its release is pending
+Core register access while ``rst_core_n`` Ends with ``reg_err`` in its second cycle. ID and
+is asserted or its release is pending     ``MODE`` reads are answered with ``reg_ack``, and a
+                                          ``MODE`` write ends as subsection ``MODE`` writes
+                                          gives (design review finding R30).
 Register access while ``clk_core`` is     Ends with ``reg_err`` after 32 ``clk_reg`` cycles; the
 stopped (old source stopped, no reset)    crossing then answers ``reg_err`` until the late
                                           answer is discarded.
@@ -233,22 +312,23 @@ stopped (old source stopped, no reset)    crossing then answers ``reg_err`` unti
                                           is given for it after the 2 cycles in which the
                                           reset is synchronized, and both halves of the crossing
                                           return to idle. A write in the core may or may not
-                                          take effect. ``MODE`` and ``clk_core`` do not change,
-                                          unless a ``MODE`` write is requested while the
-                                          reset is asserted (next row).
-``MODE`` write requested while            Taken, with no ``reg_ack`` or ``reg_err``: the port's
-``rst_reg_n`` is asserted                 transfer flops are held clear, so the request
-                                          writes ``MODE`` at each edge (finding R27). Not
-                                          allowed: no request while ``rst_reg_n`` is asserted.
+                                          take effect. ``MODE`` and ``clk_core`` do not change.
+``MODE`` write requested while            Served at the first edge after the assertion, taken
+``rst_reg_n`` is asserted                 without an answer at the second, and neither taken nor
+                                          answered later (subsection ``MODE`` writes). Not
+                                          allowed: the master holds ``reg_req`` low while
+                                          ``rst_reg_n`` is asserted.
 ``rst_core_n`` during an open transfer    The transfer ends with ``reg_err`` within 32
                                           ``clk_reg`` cycles, or with ``reg_ack`` if its answer
                                           had already crossed. The crossing returns to idle.
                                           A context table write may still take effect, at the
                                           latest at the first ``clk_core`` edge after the
                                           restart.
-``MODE`` write and ``rst_core_n``         Not allowed during the reset, nor after its release
-                                          until 200 ns have passed and a core register access
-                                          has returned ``reg_ack``.
+``MODE`` write and ``rst_core_n``         Accepted at the first edges of the reset, refused later
+                                          in it and after its release until the core is seen out
+                                          of reset (subsection ``MODE`` writes).
+``MODE`` write at the second ``clk_reg``  Refused with ``reg_err``, and the accepted switch
+edge after an accepted ``MODE`` write     completes (subsection ``MODE`` writes).
 Beam input during core reset              Dropped, not counted.
 Two samples of one beam in one slot       The second is dropped and counted as an overrun.
 Own sample and a neighbor of another      The neighbor is counted as a mismatch and taken as

@@ -114,6 +114,16 @@ These rules hold when a source that is taken as stopped stays stopped until
 cases above. The force does not wait for the old source's level, so an old
 source that resumes before then can give one short ``clk_core`` phase.
 
+The mux has one known fault (design review finding R29). A source that stops
+with its gate open keeps its enable set, and once the other side has taken it
+as stopped, only that side's enable and force hold its gate off. A ``MODE``
+write back to the stopped source drops that hold while its enable may still
+be set. If the source then resumes within one phase of the last ``clk_core``
+pulse from the other source, that phase is cut short. Software therefore
+switches back to a source that was taken as stopped only after it has resumed
+and run for at least 100 ns, which clears its enable through its own
+synchronizer. The register port does not check this rule.
+
 The two resets are either asserted together, overlapping by at least 200 ns,
 or at least 200 ns apart. ``MODE`` resets when both resets have been seen
 asserted in ``clk_reg``, and the view of ``rst_core_n`` there lasts up to
@@ -121,12 +131,10 @@ asserted in ``clk_reg``, and the view of ``rst_core_n`` there lasts up to
 before or after that release can therefore reset ``MODE`` while the core
 runs, or while an enable is between its two synchronizer stages.
 
-``MODE`` is written only after ``rst_core_n`` has been released for at least
-200 ns and the core answers, which software sees as the first access to a
-core register after the release that returns ``reg_ack``. It is never written
-during ``rst_core_n``. Until the selected side's enable has passed both
-synchronizer stages, which takes up to 115 ns after the release, the other
-side cannot see it, and a write then can open both gates.
+Until the selected side's enable has passed both synchronizer stages, the
+other side cannot see it, and a ``MODE`` write then could open both gates.
+The register port therefore refuses every ``MODE`` write that could meet that
+state (``MODE`` write interlock subsection).
 
 With both sources running the switch from W to N takes at most 2 ``clk_wb``
 cycles to gate off plus 3 ``clk_nb`` cycles to gate on, about 46 ns, and
@@ -155,7 +163,9 @@ Reset             Effect
                   Both assertion and release are synchronized in every domain
                   that it resets, because those flops drive the context table's
                   write enable and ``MODE``'s write enable, which it does not
-                  reset.
+                  reset. ``MODE``'s write enable also requires the synchronized
+                  ``rst_reg_n`` inactive, so the cleared transfer flops cannot
+                  write ``MODE``.
 both together     Also reset ``MODE`` to 0 (``func_w``), when both have been
                   seen asserted in ``clk_reg``.
 ================= ================================================================
@@ -180,6 +190,126 @@ A register access can start in the first ``clk_reg`` cycle after
 A beam sample is accepted from the first ``clk_core`` cycle after the core's
 synchronized release.
 
+``MODE`` write interlock
+------------------------
+
+The ``clk_reg`` half of the register port takes a ``MODE`` write only when
+the clock mux can start the switch from a settled state. The mux has settled
+when the enable of the source that ``MODE`` selects has passed both stages of
+its synchronizer, so its gate is open, and the other source's gate is closed
+or forced off as a stopped source. From then on ``clk_core`` runs from the
+selected source whenever that source runs, and a ``MODE`` write starts a
+switch from a defined state, unless it selects a source that is forced off
+(design review finding R29, clock mux subsection).
+
+A ``MODE`` write is accepted when all of the following hold at its request
+edge, the ``clk_reg`` edge that samples the request:
+
+* The ``clk_reg`` side is out of its own reset, as seen through its
+  synchronizer. In that reset the port takes and answers no transfer.
+* The core is seen out of reset, through the synchronizer in ``clk_reg`` that
+  also refuses core register accesses during the core reset.
+* No ``MODE`` write was accepted at the second edge before. The edge right
+  after an accepted write belongs to its handshake.
+
+An accepted write changes ``MODE`` at its request edge and ends with
+``reg_ack`` in its second cycle. A refused write ends with ``reg_err`` in its
+second cycle and changes neither ``MODE`` nor ``clk_core``. Every accepted
+write starts the hold-off, also one that writes the value that ``MODE``
+already holds and so starts no switch. A refused write starts none, and
+``rst_reg_n`` clears it. ``MODE`` reads are never refused. The answer to a
+``MODE`` write at each request edge is given in the interface document.
+
+The interlock does not watch the mux. Its conditions cover the settling as
+follows:
+
+* The core's reset synchronizer releases only after 2 ``clk_core`` rising
+  edges, and after a core reset those edges can come only through the
+  selected gate. The other source's enable was cleared during the reset, or
+  that source is stopped and forced off. The core seen out of reset therefore
+  implies that the mux has settled after the release, with no bound to trust.
+  Writes stay refused for 2 ``clk_core`` edges and 2 to 3 ``clk_reg`` edges
+  after the mux has settled.
+* After an accepted write the next request edge that is accepted is the
+  third, 150 ns later, which covers the 3 ``clk_reg`` cycles of every row of
+  the table of settling times below.
+* A write that switches to a stopped source never lets the mux settle, and
+  writes are accepted again from the third edge after it. The new side's
+  force holds the stopped gate off, so software can switch back to the source
+  that runs.
+
+The settling time after each event is given in the following table, from
+the request edge of the ``MODE`` write or from the release of ``rst_core_n``
+at the pin. The first figure of each cell is the longest of the mode-switch
+simulation, at zero delay. The worst figure adds the ``MODE`` wire (X8), the
+enable and toggle wires (X9) and the reset wire (X7) at their bounds of one
+``clk_wb`` period, and one cycle for each synchronizer whose first stage goes
+metastable. The count of ``clk_reg`` cycles covers the worst figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Event
+     - To ``func_w``
+     - To ``func_n``
+   * - ``MODE`` write, old source running or stopped for 100 ns
+     - 45.3 ns simulated. Worst 71.7 ns to the new enable and 79.2 ns to its
+       first pulse. 2 cycles.
+     - 45.3 ns simulated. Worst 68.8 ns to the new enable and 79.2 ns to its
+       first pulse. 2 cycles.
+   * - ``MODE`` write, old source stopping inside the switch
+     - 74.4 ns simulated, 116.8 ns worst, 3 cycles
+     - 92.8 ns simulated, 131.3 ns worst, 3 cycles
+   * - Release of ``rst_core_n``, other source running
+     - 31.2 ns simulated (either mode), 37.6 ns worst, 1 cycle
+     - 31.2 ns simulated (either mode), 49.2 ns worst, 1 cycle
+   * - Release of ``rst_core_n``, other source stopped with its gate on
+     - 81.5 ns simulated, 97.6 ns worst, 2 cycles
+     - 114.3 ns simulated, 132.5 ns worst, 3 cycles
+
+An old source that stops before its gate is off has its last edge at most 2
+of its own cycles after the write. The new side takes it as stopped within 6
+of its own cycles after that edge and opens its gate 2 cycles later, so the
+second row settles within 2 old plus 8 new cycles, and within 4 old plus 9
+new cycles and the wires in the worst case. After a release the core leaves
+reset 2 ``clk_core`` cycles after the restart, at most 105.2 ns (``func_w``)
+and 142.9 ns (``func_n``) after the release.
+
+The worst figures of the first, third and fourth rows exceed the limits of
+the mux rules in the clock mux subsection (62.5 ns, 40 ns and 11 cycles).
+Those rules are shown at zero delay in the mode-switch simulation and with
+the routed layout's delays in the timed simulation, and their worst case with
+every wire at its bound is not closed. The interlock relies only on the
+counts of ``clk_reg`` cycles. The ``clk_reg`` period must therefore be at
+least 44 ns, because below 43.8 ns the 3 cycles of the hold-off would not
+cover the 131.3 ns of the second row. In ``scan_shift`` the port runs on
+``clk_scan`` (40 ns), where ``clk_core`` is ``clk_scan`` and the mux output is
+not used.
+
+The port sees ``rst_core_n`` only through its two-stage synchronizer in
+``clk_reg``, so a ``MODE`` write whose request edge is the first or second
+``clk_reg`` edge after the assertion at the pin is accepted, and one at the
+third edge may be. The assertion is asynchronous to ``clk_reg``. Taken
+straight into the decision, an assertion close to an edge could leave
+``reg_ack``, ``reg_err`` and ``MODE``'s write enable at different values.
+Such a write ends with ``reg_ack`` and does no harm to ``clk_core``. The reset
+holds the first stage of both enable synchronizers clear, so no gate opens,
+and ``clk_core`` restarts at the release on the source that the write
+selected. Under both resets ``MODE`` then returns to 0.
+
+``rst_reg_n`` is synchronized on its assertion as well, and it clears the
+port's answer flops as it leaves the synchronizer. A request first sampled at
+the first ``clk_reg`` edge after the assertion at the pin is served as usual.
+One first sampled at the second edge, with the port idle at the first, is
+taken but its answer is cleared, so a ``MODE`` write there changes ``MODE``
+and ``clk_core`` with neither ``reg_ack`` nor ``reg_err`` (design review
+finding R28). From the third edge until the synchronized release no request
+is taken or answered, and ``MODE`` changes only by the reset of both. Each of
+these counts moves one edge later when the synchronizer's first stage
+resolves to the old value (design review finding R31). The master therefore
+holds ``reg_req`` low while ``rst_reg_n`` is asserted.
+
 Mode-switch procedure
 ---------------------
 
@@ -188,8 +318,8 @@ Software switches modes as follows:
 #. Stop beam traffic and wait until every lane has delivered its last output,
    at most 106 ``clk_core`` cycles after the last sample at the pins (output
    path subsection), which is 0.80 us at 133.12 MHz and 1.11 us at 96 MHz.
-#. Write ``MODE`` at a time that the clock mux subsection allows. The write is
-   acknowledged from the ``clk_reg`` domain.
+#. Write ``MODE``. The write is acknowledged from the ``clk_reg`` domain. A
+   write that ends with ``reg_err`` has changed nothing and is written again.
 #. Wait 1 us, then resume traffic on the new source's timing.
 
 Samples arriving during the switch are dropped or processed, the order is
@@ -752,7 +882,8 @@ only hold is cut, the other check stays.
      - ``MODE`` is static in operation and changes only with every lane
        idle, so each mode holds the settled enables and only its own source
        reaches ``clk_core``.
-     - mode-switch simulation, 188 of 188 cases on commit ``f802705``
+     - mode-switch simulation, 320 of 320 cases (run record *Release 1.1
+       ECO runs*, section Own scripts on the ECO layout)
    * - X4
      - ``create_generated_clock clk_core`` on the core test mux output, top
      - ``func_w``, ``func_n``
