@@ -24,7 +24,7 @@ export XBC_MODE ?= func_w
 
 .DELETE_ON_ERROR:
 .PHONY: ci-function ci-lane-function check-flow-lane check-flow-top check-floorplan-lane \
-        check-floorplan-top mode-switch loop-length lane-smoke four-state timed-sim
+        check-floorplan-top mode-switch loop-length lane-smoke four-state review-cases timed-sim
 .PHONY: all synth-lane synth-top equiv-lane early-lane early-top \
         check-design validate bench floorplan-lane place-lane \
         cts-lane route-lane eco-lane finish-lane views-lane signoff-lane \
@@ -337,6 +337,10 @@ lane-smoke:
 four-state:
 	bash tests/four_state/run.sh
 
+# Review cases R28 and R29 at the register port and the clock mux
+review-cases:
+	REVIEW_BUILD=$(BUILD)/review bash tests/review/run.sh
+
 # The routed top with SDF delays at the slow and fast corners: the mode
 # switch at several clock phases and the review's race cases. One
 # session for each corner writes its SDF from the final database.
@@ -395,14 +399,13 @@ define run_steps
 endef
 
 # Every level from the RTL to GDS, its whole sign-off run, and the own
-# scripts, release 1.0 first and then the release 1.1 ECO on its top
-# (eco/signoff.mk). The lane comes first, since the top is built on its
-# views and its levels check reads the lane's verdict.
+# scripts. The lane comes first, since the top is built on its views and
+# its levels check reads the lane's verdict.
 .PHONY: signoff
 signoff:
 	$(call run_steps,signoff,signoff-lane views-lane signoff-top own-signoff four-state \
-	    mode-switch timed-sim loop-length check-floorplan-lane check-floorplan-top \
-	    views port-check signoff-eco)
+	    mode-switch review-cases timed-sim loop-length check-floorplan-lane check-floorplan-top \
+	    views port-check)
 
 # Bump feed points of the top's grid, from its final DEF; the result is
 # committed and read by the top's sign-off configuration
@@ -442,9 +445,3 @@ strip-demand:
 	LEVEL=xbc_top BUILD_DIR=$(BUILD) THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
 	    STRIP_DB=$(STRIP_DB) STRIP_OUT=$(BUILD)/xbc_top/strip \
 	    $(PNR) -threads $(THREADS) -exit scripts/strip_demand.tcl
-
-include eco/eco.mk
-
-include eco/layout.mk
-
-include eco/signoff.mk

@@ -297,7 +297,7 @@ has a covering test or run; R27 to R31, found in the reviews of release
        enable of ``MODE`` also requires the register domain out of reset
        (``doc/eco_1_1.rst``).
      - Release 1.0: not covered by a test; the rule stands in. Release 1.1:
-       the mode-switch cases of ``make eco-mode-switch`` with a ``MODE``
+       the mode-switch cases of ``make mode-switch`` with a ``MODE``
        write held across ``rst_reg_n``.
    * - R28
      - With the port idle at the first ``clk_reg`` edge after ``rst_reg_n``
@@ -317,7 +317,7 @@ has a covering test or run; R27 to R31, found in the reviews of release
        ``reg_ack``, and ``request_flag`` for a crossing access, can also
        carry a pulse of under a nanosecond in both releases, which the rule
        keeps away.
-     - ``make eco-review-cases``: bench ``reset_edge_tb`` checks the
+     - ``make review-cases``: bench ``reset_edge_tb`` checks the
        outcome of a ``MODE`` write first sampled at each of the first four
        edges after the assertion, for ``rst_reg_n`` alone and both resets,
        at ``clk_reg`` periods of 50 and 44 ns.
@@ -335,7 +335,7 @@ has a covering test or run; R27 to R31, found in the reviews of release
        100 ns, which clears its enable through its own synchronizer. The
        definition of a settled mux excludes this state. No RTL fix in 1.1,
        whose ECO leaves the mux as it is.
-     - ``make eco-review-cases``: bench ``switch_back_tb``, write backs
+     - ``make review-cases``: bench ``switch_back_tb``, write backs
        after the source has run 100 ns or more, at several phases, both
        sources, with no phase shorter than 3.756 ns. Outside the rule, its
        resumes 0 to 4 ns after the last pulse show the short phase.

@@ -1,18 +1,18 @@
 #!/usr/bin/env bash
 # ======================================================================
 # run.sh
-# Builds and runs the release 1.1 review benches
+# Builds and runs the review benches of R28 and R29
 # ======================================================================
 
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
-root=$(cd "$here/../../.." && pwd)
-sources=${REVIEW_SOURCES:-$root/build/eco/src}
+root=$(cd "$here/../.." && pwd)
+sources=${REVIEW_SOURCES:-$root}
 benches=${REVIEW_BENCHES:-reset_edge switch_back}
 plusargs=${REVIEW_ARGS:-}
-mkdir -p "${REVIEW_BUILD:-$root/build/eco/review}"
-build=$(cd "${REVIEW_BUILD:-$root/build/eco/review}" && pwd)
+mkdir -p "${REVIEW_BUILD:-$root/build/review}"
+build=$(cd "${REVIEW_BUILD:-$root/build/review}" && pwd)
 
 # Sources of the top, in the design file's order
 mapfile -t files < <("${PYTHON:-python3}" -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \

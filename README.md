@@ -13,63 +13,17 @@ four times in `xbc_top`. The block runs at 133.12 MHz (`func_w`) or 96 MHz
 
 <img src="runs/xbc_top.png" width="480" alt="Routed top level: four lanes over the south strip, units colored">
 
-**Status: releases 1.0 and 1.1 are signed off.** Release 1.0 is commit
-`d01f656`: a clean checkout of it ran `make signoff THREADS=8
-SIGNOFF_FLAGS=--release` into an empty `build/` to SIGNOFF PASS at
-`xbc_lane` and `xbc_top`, in all three modes, with every own script passing
-(`runs/release_1_0.rst`). Release 1.1, commit `8396982`, adds a hardware
-interlock on `MODE` writes as a functional ECO on 1.0's routed top; the
-same run from a clean checkout of it rebuilt 1.0 to the same verdicts and
-gave SIGNOFF PASS at `xbc_top_eco`, with its `[frozen]` figures within
-their targets and every step of the ECO passing (`runs/eco_1_1.rst`).
-`signoff/pending` is empty. Two review findings on 1.1 are covered by rules
-rather than RTL fixes (Open items). Commits after `8396982` change no RTL,
-constraint or layout script: they run the steps of `make signoff` and
-`make signoff-eco` through one procedure and share the review benches'
-declarations, whose cases gave the same results on `e4eac41`.
-
-## Targets and results
-
-The limits are the specification's (`signoff/*.limits.toml`); the other
-targets are its requirements. Every figure is release 1.0's and comes from
-the release run of commit `d01f656` (a clean checkout, 8 threads), whose
-record check matched `runs/signoff.csv`, recorded on the layouts of
-`f3796ba`; the rows from earlier work name their record. The last column names the
-run; "sign-off" means that run's whole sign-off of the level (SIGNOFF PASS,
-lane 29 checks, top 30). Release 1.1's figures are in its release notes
-below.
-
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| lane throughput | at most 8 cycles per sample | 8.000 | lane and top sign-off `bench` |
-| decision loop | at most 24 cycles | 21 | `make loop-length` |
-| longest latency, pins to output | 106 cycles (specification) | 106 cycles, lane 3 at `ALIGN_DELAY` 7 | bench run `pin_timing` |
-| mode switch settle | 6 `clk_nb` cycles (62.5 ns) | 45.3 ns at zero delay (188 of 188 cases); 53.9 ns slow, 44.7 ns fast with SDF delays | `make mode-switch`, `make timed-sim` |
-| shortest `clk_core` phase | 3.756 ns | 3.756 ns at zero delay; 3.756 ns referred with SDF delays at both corners | `make mode-switch`, `make timed-sim` ([record](runs/timed_simulation.rst)) |
-| review races R18 to R24 | no short phase, table kept, `MODE` right | 393 of 393 inside-rule cases at each corner | `make timed-sim` |
-| testbench | passes, bit-exact against the model | 18 of 18 items, 12 runs (top); 11 of 11 items, 8 runs (lane) | sign-off `bench` |
-| mutants, top | at least 85% of all, 70% of control | 100% (30 of 30) against a bar of 85%; control 90% (18 of 20) against 70% | top sign-off `mutants` |
-| mutants, lane | at least 85% of all, 70% of control | 90% (27 of 30) against a bar of 85%; control 95% (19 of 20) against 70% | lane sign-off `mutants` |
-| coverage | 90% lines and branches | 99.4% lines, 99.4% branches (top), 100% (lane) | top sign-off `coverage` |
-| lane setup, slow, W / N / shift | 0 ns | +0.484 / +2.836 / +18.641 ns | lane sign-off |
-| lane hold, fast | 0 ns | +0.076 ns | lane sign-off |
-| lane static drop | 1.5% | 0.072% | lane sign-off |
-| lane DRC, LVS, antennas | clean | clean | lane sign-off |
-| top setup, slow, W / N / shift | 0 ns | +0.394 / +0.097 / +0.097 ns (W / N / shift; the worst inside the clock mux) | top sign-off |
-| top hold | 0 ns | +0.068 ns | top sign-off |
-| top static drop | 1.0% | 0.192%, bumps on a 200 um grid | top sign-off |
-| top DRC, LVS, antennas | clean | clean | top sign-off |
-| flat timing, slow, W / N / shift | 0 ns | +0.594 / +1.024 / +0.829 ns setup, +0.068 ns hold (fast), no failing endpoint | `make flat-timing` |
-| insertion, pin to every flop | 5.1 ns | 2.69 to 3.07 ns (W), 3.49 to 3.86 ns (shift) | `make clock-report`, slow |
-| skew across lanes and top | 0.7 ns | 0.374 ns (W and N), 0.374 ns (shift) | `make clock-report`, slow |
-| lane clock share | 1.3 ns inside a lane | 1.04 to 1.23 ns | `runs/lane_clock_tree.rst` |
-| scan shift, every chain | passes | 28 of 28 top chains, every lane chain | `make scan-shift` |
-| four-state, control outputs known after reset | passes | 1,310 checks | `make four-state` |
-| port check of the hand-off views | within 50 ps or 5% | passes in every mode at slow and fast | `make port-check` |
-| starting utilization | 52% lane, 54% strip | 51.97%, 54.0% (strip at its table floor) | `make check-floorplan-*` |
-| outline | 2:1, at most 8.57 mm2 | 4134.72 x 2067.66 um, 8.549 mm2, 1.9997 | top floorplan |
-| lane outline | at most 1.92 mm2 | 1010.88 x 1893.78 um, 1.914 mm2 | lane floorplan |
-| power, sustained workload | reported | lane 84.2 mW, top 373 mW | sign-off `power` |
+**Status: releases 1.0 and 1.1 are signed off; release 1.2, a power
+recovery on a new base, is in work.** Release 1.0 is commit `d01f656`: a
+clean checkout of it ran `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
+into an empty `build/` to SIGNOFF PASS at `xbc_lane` and `xbc_top`, in all
+three modes, with every own script passing (`runs/release_1_0.rst`).
+Release 1.1, commit `8396982`, added a hardware interlock on `MODE` writes
+as a functional ECO on 1.0's routed top (`runs/eco_1_1.rst`). The interlock
+is now part of the RTL and the benches, and the documents give it as the
+base design's function; the ECO stage has left the repository, and each
+earlier release is rebuilt from its own commit (Release notes).
+`signoff/pending` is empty.
 
 ## Open items
 
@@ -83,7 +37,8 @@ Departures and weaknesses that no check fails, each in its record:
   interlock sees the reset through the `clk_reg` synchronizer, since an
   asynchronous assertion taken straight into the decision could split
   `reg_ack`, `reg_err` and the write; such a write is harmless to
-  `clk_core`, which the reset holds off (`doc/eco_1_1.rst`).
+  `clk_core`, which the reset holds off (specification, `MODE` write
+  interlock subsection).
 - The review of release 1.1's final patch found two serious faults that
   rules cover, with no RTL fix (`doc/design_review.rst`). R28: a `MODE`
   write first sampled at the second `clk_reg` edge after `rst_reg_n` is
@@ -109,11 +64,9 @@ Departures and weaknesses that no check fails, each in its record:
   model (`runs/timed_simulation.rst`).
 - Three top and three lane mutants survive as equivalent
   (`runs/mutants_closure.rst`).
-- Later cleanups: the ECO stage copies four procedures of `flow/eco.tcl`,
-  which 1.0's flow keeps as they are; the timed bench and the review
-  benches' include repeat the top's port list, input ties and clock
-  generators of the mode-switch and four-state benches, which one shared
-  include could serve once 1.0's benches may change.
+- Later cleanups: the timed bench and the review benches' include repeat
+  the top's port list, input ties and clock generators of the mode-switch
+  and four-state benches, which one shared include could serve.
 
 ## Building and testing
 
@@ -129,10 +82,8 @@ at 12 threads).
 `make signoff` rebuilds both levels from RTL to GDS and runs their whole
 sign-off, the own scripts (flat timing, clock report, scan shift,
 four-state, mode switch, timed simulation, loop length, floorplan checks),
-the hand-off views and their port check; then release 1.1 (`make
-signoff-eco`): the patched benches, the ECO on the released top, its
-equivalence proof, its whole sign-off, the mutants over the register port
-and the own scripts on its layout. `SIGNOFF_FLAGS=--release` applies the
+the review cases of findings R28 and R29 (`make review-cases`), the
+hand-off views and their port check. `SIGNOFF_FLAGS=--release` applies the
 release bars; `--record` writes `runs/signoff.csv`, in a run of its own.
 `make views` builds into `build/views/` the GDS, LEF with antenna values,
 Liberty per mode and corner, netlist, SPEF per corner and standalone SDC per
@@ -152,9 +103,9 @@ KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ### 1.0: commit `d01f656`
 
-A clean checkout of `d01f656` ran `make signoff THREADS=8
-SIGNOFF_FLAGS=--release` into an empty `build/`, and every step passed
-(`runs/release_1_0.rst`):
+Release 1.0 is rebuilt from a checkout of `d01f656` with `make signoff
+THREADS=8 SIGNOFF_FLAGS=--release`. A clean checkout of it did so into an
+empty `build/`, and every step passed (`runs/release_1_0.rst`):
 
     SIGNOFF PASS xbc_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     SIGNOFF PASS xbc_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
@@ -190,7 +141,7 @@ has settled, ends with `reg_err` and changes neither `MODE` nor
 writes nothing (review finding R27). `doc/eco_1_1.rst` gives the function, the settling bounds, the
 windows of refusal and the passages of the 1.0 documents that it replaces.
 The repository's RTL, constraints and flow scripts stay those of 1.0; the
-RTL and bench change is `eco/mode_interlock.patch`, and the ECO stage
+RTL and bench change was `eco/mode_interlock.patch` at that commit, and the ECO stage
 brings the changed cones into 1.0's routed top (`runs/eco_1_1.rst`):
 
 | Figure | Target | Result |
@@ -213,9 +164,10 @@ routed netlist (418 of 418 inside cases at each corner) pass on it. The
 review of the final patch left two rules in place of RTL fixes (R28, R29,
 see Open items).
 
-A clean checkout of `8396982` ran `make signoff THREADS=8
-SIGNOFF_FLAGS=--release` into an empty `build/` in 57 minutes, and every
-step passed (`runs/eco_1_1.rst`):
+Release 1.1 is rebuilt from a checkout of `8396982` with `make signoff
+THREADS=8 SIGNOFF_FLAGS=--release`, which runs the ECO stage of that
+commit after 1.0's steps. A clean checkout of it did so into an empty
+`build/` in 57 minutes, and every step passed (`runs/eco_1_1.rst`):
 
     SIGNOFF PASS xbc_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     SIGNOFF PASS xbc_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
@@ -227,13 +179,12 @@ step passed (`runs/eco_1_1.rst`):
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | reference model and top-level testbench |
-| `tests/` | lane bench, mode-switch, timed, four-state and smoke benches |
+| `tests/` | lane bench, mode-switch, review, timed, four-state and smoke benches |
 | `constraints/` | SDC of both levels, all three modes |
 | `flow/` | one layout script per stage, settings per level |
 | `scripts/` | own checks, pictures, SDF, strip demand and generators |
 | `signoff/` | sign-off configurations, locked limits, pending list |
 | `designs/` | design files for the sign-off command |
-| `doc/` | specification, interface, design review, integration notes, release 1.1 change |
-| `eco/` | release 1.1: the RTL and bench patch and its layout ECO stage |
+| `doc/` | specification, interface, design review, integration notes, release 1.1 record |
 | `runs/` | run table and records |
 | `tools/` | tool commands, synthesis script and versions |
