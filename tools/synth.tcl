@@ -119,7 +119,7 @@ read_sdc -read_dir /opt/signoff $option(sdc)
 # Synthesis
 # ----------------------------------------------------------------------
 
-synthesize -content_names -stages [file join $out stages] -removed [file join $out removed.tsv]
+synthesize -effort high -content_names -stages [file join $out stages] -removed [file join $out removed.tsv]
 
 report_results > [file join $out results.txt]
 report_estimate -path_count 4 > [file join $out estimate.txt]
