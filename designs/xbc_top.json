@@ -8,6 +8,7 @@
     "rtl/xbc_lane_input.sv",
     "rtl/xbc_lane_context_state.sv",
     "rtl/xbc_lane_sequencer.sv",
+    "rtl/xbc_lane_delay_line.sv",
     "rtl/xbc_lane_tap_engine.sv",
     "rtl/xbc_lane_combiner.sv",
     "rtl/xbc_lane_carrier.sv",

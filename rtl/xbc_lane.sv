@@ -100,6 +100,7 @@ module xbc_lane
   xbc_lane_context_state u_context_state (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .slot             (slot),
     .sample_valid     (sample_valid),
     .sample_ctx       (sample_ctx),
@@ -221,6 +222,7 @@ module xbc_lane
     xbc_lane_tap_engine u_engine (
       .clk                   (clk),
       .rst_n                 (rst_n),
+      .scan_en               (scan_en),
       .tap_read_enable       (tap_read_enable),
       .tap_read_address      (tap_read_address),
       .history_read_enable   (history_read_enable),
@@ -346,6 +348,7 @@ module xbc_lane
 
   xbc_lane_rotator u_rotator (
     .clk             (clk),
+    .scan_en         (scan_en),
     .phase           (phase),
     .freeze          (ring[scalar_tag[4]].freeze),
     .cancelled_real  (cancelled_real),

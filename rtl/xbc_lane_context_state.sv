@@ -8,6 +8,7 @@ module xbc_lane_context_state
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   slot,
   input  logic                   sample_valid,
   input  logic [4:0]             sample_ctx,
@@ -79,12 +80,24 @@ module xbc_lane_context_state
     descriptor.freeze           = sample_param[13];
   end
 
+  // Registers loaded once a slot, behind one gate. The gate is open in
+  // reset, so they are also cleared by clock edges when the reset has no
+  // falling edge, as from a random start.
+  logic slot_clk;
+
+  xbc_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (!rst_n || slot),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
   // Descriptor ring, one entry per slot
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag  <= 2'd0;
       ring <= '0;
-    end else if (slot) begin
+    end else begin
       tag <= start_tag;
       for (int i = 0; i < 4; i++) begin
         if (2'(i) == start_tag) begin
@@ -97,13 +110,13 @@ module xbc_lane_context_state
   end
 
   // Sample position and fill per context
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < 32; c++) begin
         position[c] <= 3'd0;
       end
       full <= '0;
-    end else if (slot) begin
+    end else begin
       if (clear) begin
         position[clear_ctx] <= 3'd0;
         full[clear_ctx]     <= 1'b0;
@@ -116,20 +129,18 @@ module xbc_lane_context_state
   end
 
   // Current sample, held for its slot
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       current_active <= 1'b0;
-    end else if (slot) begin
+    end else begin
       current_active <= start_active;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (slot) begin
-      current_ctx      <= sample_ctx;
-      current_position <= position_read;
-      current_fill     <= fill;
-    end
+  always_ff @(posedge slot_clk) begin
+    current_ctx      <= sample_ctx;
+    current_position <= position_read;
+    current_fill     <= fill;
   end
 
   // Drop of a disabled context

@@ -5,6 +5,7 @@
 
 module xbc_lane_rotator (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic [2:0]         phase,
   input  logic               freeze,
 
@@ -66,14 +67,21 @@ module xbc_lane_rotator (
   logic signed [24:0] imag_real;
   logic signed [24:0] real_imag;
 
-  always_ff @(posedge clk) begin
-    if (active) begin
-      real_real   <= operand_real * weight_real;
-      imag_imag   <= operand_imag * weight_imag;
-      imag_real   <= operand_imag * weight_real;
-      real_imag   <= operand_real * weight_imag;
-      conjugate_q <= ~rotate;
-    end
+  logic product_clk;
+
+  xbc_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (active),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    real_real   <= operand_real * weight_real;
+    imag_imag   <= operand_imag * weight_imag;
+    imag_real   <= operand_imag * weight_real;
+    real_imag   <= operand_real * weight_imag;
+    conjugate_q <= ~rotate;
   end
 
   // Sums, rnd 11 for the rotations and rnd 10 for timing
@@ -93,18 +101,44 @@ module xbc_lane_rotator (
   assign rounded_imag   = 17'(sum_imag >>> 11);
   assign rounded_timing = 18'(sum_real >>> 10);
 
-  always_ff @(posedge clk) begin
-    if (phase == PHASE_DEROTATE_DONE) begin
-      derotated_real <= 12'(saturate(rounded_real, 12));
-      derotated_imag <= 12'(saturate(rounded_imag, 12));
-    end
-    if (phase == PHASE_ROTATE_DONE) begin
-      rotated_real <= freeze ? 14'sd0 : 14'(saturate(rounded_real, 14));
-      rotated_imag <= freeze ? 14'sd0 : 14'(saturate(rounded_imag, 14));
-    end
-    if (phase == PHASE_TIMING_DONE) begin
-      timing_error <= 8'(saturate(18'(rounded_timing), 8));
-    end
+  // Results, each loaded once a sample through a gate of its own
+  logic derotated_clk;
+  logic rotated_clk;
+  logic timing_clk;
+
+  xbc_clock_gate u_derotated_gate (
+    .clk         (clk),
+    .enable      (phase == PHASE_DEROTATE_DONE),
+    .test_enable (scan_en),
+    .gated_clk   (derotated_clk)
+  );
+
+  xbc_clock_gate u_rotated_gate (
+    .clk         (clk),
+    .enable      (phase == PHASE_ROTATE_DONE),
+    .test_enable (scan_en),
+    .gated_clk   (rotated_clk)
+  );
+
+  xbc_clock_gate u_timing_gate (
+    .clk         (clk),
+    .enable      (phase == PHASE_TIMING_DONE),
+    .test_enable (scan_en),
+    .gated_clk   (timing_clk)
+  );
+
+  always_ff @(posedge derotated_clk) begin
+    derotated_real <= 12'(saturate(rounded_real, 12));
+    derotated_imag <= 12'(saturate(rounded_imag, 12));
+  end
+
+  always_ff @(posedge rotated_clk) begin
+    rotated_real <= freeze ? 14'sd0 : 14'(saturate(rounded_real, 14));
+    rotated_imag <= freeze ? 14'sd0 : 14'(saturate(rounded_imag, 14));
+  end
+
+  always_ff @(posedge timing_clk) begin
+    timing_error <= 8'(saturate(18'(rounded_timing), 8));
   end
 
   function automatic logic signed [17:0] saturate(input logic signed [17:0] value, input int bits);

@@ -6,6 +6,7 @@
 module xbc_lane_tap_engine (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // Macro requests for the next cycle
   input  logic               tap_read_enable,
@@ -40,10 +41,6 @@ module xbc_lane_tap_engine (
   input  logic               forward_second
 );
 
-  localparam int VECTOR_DELAY  = 16;
-  localparam int TAP_DELAY     = 18;
-  localparam int FORWARD_DEPTH = 15;
-
   // Macro port registers
   logic        tap_read_enable_q;
   logic [7:0]  tap_read_address_q;
@@ -75,10 +72,21 @@ module xbc_lane_tap_engine (
   always_ff @(posedge clk) begin
     tap_read_address_q     <= tap_read_address;
     history_read_address_q <= history_read_address;
-    if (slot) begin
-      history_write_address_q <= history_write_address;
-      history_write_data_q    <= {newest_own, newest_neighbor};
-    end
+  end
+
+  // History write, loaded once a slot
+  logic slot_clk;
+
+  xbc_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (slot),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    history_write_address_q <= history_write_address;
+    history_write_data_q    <= {newest_own, newest_neighbor};
   end
 
   // Tap and delay-line macros
@@ -155,20 +163,36 @@ module xbc_lane_tap_engine (
     filter_imag <= (accumulate_first ? 28'sd0 : filter_imag) + 28'(product_imag);
   end
 
-  // Vectors and taps carried to the update
-  logic [19:0] vector_delay [VECTOR_DELAY];
-  logic [27:0] tap_delay [TAP_DELAY];
+  // Vectors and taps carried to the update, 16 and 18 stages, in
+  // clock-gated banks in place of shift registers
+  logic [19:0] update_vector;
+  logic [27:0] delayed_tap;
 
-  always_ff @(posedge clk) begin
-    vector_delay[0] <= vector_word;
-    for (int i = 1; i < VECTOR_DELAY; i++) begin
-      vector_delay[i] <= vector_delay[i - 1];
-    end
-    tap_delay[0] <= tap_word;
-    for (int i = 1; i < TAP_DELAY; i++) begin
-      tap_delay[i] <= tap_delay[i - 1];
-    end
-  end
+  xbc_lane_delay_line #(
+    .WIDTH (20),
+    .BANKS (5),
+    .DEPTH (3),
+    .LEAD  (0)
+  ) u_vector_delay (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .data_in  (vector_word),
+    .data_out (update_vector)
+  );
+
+  xbc_lane_delay_line #(
+    .WIDTH (28),
+    .BANKS (8),
+    .DEPTH (2),
+    .LEAD  (1)
+  ) u_tap_delay (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .data_in  (tap_word),
+    .data_out (delayed_tap)
+  );
 
   // Gradient, products then sums with the rounding constant of the step
   logic signed [9:0]  update_vector_real;
@@ -181,8 +205,8 @@ module xbc_lane_tap_engine (
   logic signed [25:0] gradient_real;
   logic signed [25:0] gradient_imag;
 
-  assign update_vector_real = vector_delay[VECTOR_DELAY - 1][9:0];
-  assign update_vector_imag = vector_delay[VECTOR_DELAY - 1][19:10];
+  assign update_vector_real = update_vector[9:0];
+  assign update_vector_imag = update_vector[19:10];
 
   always_ff @(posedge clk) begin
     error_real_vector_real <= error_real * update_vector_real;
@@ -199,7 +223,8 @@ module xbc_lane_tap_engine (
   end
 
   // Newest tap value
-  logic [27:0]        forward [1:FORWARD_DEPTH];
+  logic [27:0]        forward_previous_tap;
+  logic [27:0]        forward_second_tap;
   logic [27:0]        newest_tap;
   logic signed [13:0] newest_real;
   logic signed [13:0] newest_imag;
@@ -211,9 +236,9 @@ module xbc_lane_tap_engine (
   logic signed [13:0] updated_imag;
 
   // Writes of the two previous slots, 7 and 15 cycles behind the port register
-  assign newest_tap  = forward_previous ? forward[7] :
-                       forward_second   ? forward[15] :
-                                          tap_delay[TAP_DELAY - 1];
+  assign newest_tap  = forward_previous ? forward_previous_tap :
+                       forward_second   ? forward_second_tap :
+                                          delayed_tap;
   assign newest_real = newest_tap[13:0];
   assign newest_imag = newest_tap[27:14];
 
@@ -245,11 +270,31 @@ module xbc_lane_tap_engine (
     tap_write_data_q    <= {updated_imag, updated_real};
   end
 
-  always_ff @(posedge clk) begin
-    forward[1] <= tap_write_data_q;
-    for (int i = 2; i <= FORWARD_DEPTH; i++) begin
-      forward[i] <= forward[i - 1];
-    end
-  end
+  // Written values 7 and 15 stages behind the port register
+  xbc_lane_delay_line #(
+    .WIDTH (28),
+    .BANKS (3),
+    .DEPTH (2),
+    .LEAD  (0)
+  ) u_forward_previous (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .data_in  (tap_write_data_q),
+    .data_out (forward_previous_tap)
+  );
+
+  xbc_lane_delay_line #(
+    .WIDTH (28),
+    .BANKS (3),
+    .DEPTH (2),
+    .LEAD  (1)
+  ) u_forward_second (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .data_in  (forward_previous_tap),
+    .data_out (forward_second_tap)
+  );
 
 endmodule

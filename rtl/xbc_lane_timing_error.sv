@@ -29,11 +29,18 @@ module xbc_lane_timing_error (
   logic [23:0] before_last_read;
 
   // Never-written words are masked by the fill count, so they need no reset.
-  always_ff @(posedge clk) begin
-    if (phase == PHASE_READ) begin
-      last_read        <= history_valid ? last[read_ctx] : 24'd0;
-      before_last_read <= history_valid ? before_last[read_ctx] : 24'd0;
-    end
+  logic read_clk;
+
+  xbc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (phase == PHASE_READ),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    last_read        <= history_valid ? last[read_ctx] : 24'd0;
+    before_last_read <= history_valid ? before_last[read_ctx] : 24'd0;
   end
 
   for (genvar c = 0; c < 32; c++) begin : g_context

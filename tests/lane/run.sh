@@ -18,7 +18,7 @@ seed=${SEED:-1}
 # Lane sources in compile order
 sources=()
 for name in xbc_trig_pkg xbc_lane_pkg xbc_clock_gate xbc_sram_2p xbc_lane_input \
-            xbc_lane_context_state xbc_lane_sequencer xbc_lane_tap_engine xbc_lane_combiner \
+            xbc_lane_context_state xbc_lane_sequencer xbc_lane_delay_line xbc_lane_tap_engine xbc_lane_combiner \
             xbc_lane_carrier xbc_lane_slicer xbc_lane_timing_error \
             xbc_lane_rotator xbc_lane_output xbc_lane; do
   sources+=("$rtl/$name.sv")
