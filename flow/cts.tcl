@@ -183,9 +183,11 @@ proc drive_groups {iterms cell size span name {separate 0}} {
 # ----------------------------------------------------------------------
 
 # Each gate moves to the centroid of its registers and drives them
-# through one large buffer beside it and leaves of at most 8. The gate's
-# single drive strength can feed only the one buffer in good time.
+# through one large buffer for every 8 leaves of at most 8.
+# The gate's single drive strength can feed only one or two buffers in
+# good time.
 set gate_inputs {}
+set wide_gate_inputs {}
 set gated_count 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $gate_cell} {
@@ -197,15 +199,23 @@ foreach inst [$block getInsts] {
     lassign [centroid $registers] x y
     $inst setLocation [dbu $x] [dbu $y]
 
-    # Leaves as tight as 8 leaves allow
+    # Leaves as tight as one driver allows, or as the first level's span
+    # where a gate has more registers than 8 leaves can hold
     set span [lindex $clock_level_spans 0]
-    while {[llength [pin_groups $registers $max_fanout $span]] > $max_fanout} {
-        set span [expr {$span * 1.25}]
+    if {[llength $registers] <= $max_fanout * $max_fanout} {
+        while {[llength [pin_groups $registers $max_fanout $span]] > $max_fanout} {
+            set span [expr {$span * 1.25}]
+        }
     }
-    drive_groups $registers $leaf_cell $max_fanout $span clock_leaf
-    insert_buffer -buffer_cell $tree_cell -net [get_nets [$gated getName]] \
-        -location [list $x [expr {$y + $row_height}]] -buffer_name clock_gate_drive -net_name clock_gate_drive
-    lappend gate_inputs [$inst findITerm CLK]
+    set leaves [drive_groups $registers $leaf_cell $max_fanout $span clock_leaf]
+    drive_groups $leaves $tree_cell $max_fanout 1e6 clock_gate_drive
+    if {[llength $leaves] > $max_fanout} {
+        insert_buffer -buffer_cell $tree_cell -net [get_nets [$gated getName]] \
+            -location [list $x [expr {$y + $row_height}]] -buffer_name clock_gate_drive -net_name clock_gate_drive
+        lappend wide_gate_inputs [$inst findITerm CLK]
+    } else {
+        lappend gate_inputs [$inst findITerm CLK]
+    }
 }
 
 # ----------------------------------------------------------------------
@@ -213,30 +223,33 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------
 
 # Levels from the leaves up to the heads. A gate's branch (gate, driver,
-# leaf) is as deep as a head's first three levels, so the gates are
-# grouped under heads of their own beside the heads of free registers.
+# leaf) is as deep as the three levels below a head, so the gates join
+# the nodes that the heads drive. A gate with more than one driver feeds
+# them through a buffer beside it, a level deeper, so it joins the heads.
 set clock_net [[$block findBTerm $clock_port] getNet]
 set sink_count [llength [clock_loads $clock_net]]
-set nodes [lmap iterm [clock_loads $clock_net] {expr {$iterm in $gate_inputs ? [continue] : $iterm}}]
+set all_gate_inputs [concat $gate_inputs $wide_gate_inputs]
+set nodes [lmap iterm [clock_loads $clock_net] {expr {$iterm in $all_gate_inputs ? [continue] : $iterm}}]
 set last [expr {[llength $clock_level_spans] - 1}]
 set height 0
 foreach span $clock_level_spans {
     set cell [expr {$height == 0 ? $leaf_cell : $tree_cell}]
+    if {$height == $last} {
+        lappend nodes {*}$gate_inputs
+    }
     set nodes [drive_groups $nodes $cell $max_fanout $span clock_level$height [expr {$height < $last}]]
     incr height
 }
-set free_heads $nodes
-set gate_heads [drive_groups $gate_inputs $tree_cell $max_fanout $clock_gate_head_span clock_gate_head]
+set free_heads [concat $nodes $wide_gate_inputs]
 
 # ----------------------------------------------------------------------
 # Trunk
 # ----------------------------------------------------------------------
 
-# Roots stand at the clock pin. Each far pair of gate heads takes a line
-# of its own, since a gate's branch is the slowest. Free heads are
-# gathered into branches with a relay part of the way out; a far branch
-# has a root of its own, and the near branches and near gate heads share
-# one root, whose larger load holds them back toward the far ones.
+# Roots stand at the clock pin. Heads are gathered into branches with a
+# relay part of the way out; a far branch has a root of its own, and the
+# near branches share one root, whose larger load holds them back toward
+# the far ones.
 set pin_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
 set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 set pin_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
@@ -252,21 +265,6 @@ proc relay {iterms name} {
 
 set root_loads {}
 set near_loads {}
-set far_gate_heads {}
-set near_gate_heads {}
-foreach head $gate_heads {
-    if {[pin_distance {*}[pin_place $head]] > $clock_far_distance} {
-        lappend far_gate_heads $head
-    } else {
-        lappend near_gate_heads $head
-    }
-}
-if {[llength $far_gate_heads]} {
-    lappend root_loads {*}[pin_groups $far_gate_heads 2 1e6]
-}
-if {[llength $near_gate_heads]} {
-    lappend near_loads [relay $near_gate_heads clock_relay]
-}
 foreach branch [pin_groups $free_heads $max_fanout $clock_branch_span] {
     set input [relay $branch clock_relay]
     if {[pin_distance {*}[centroid $branch]] > $clock_far_distance} {
@@ -354,7 +352,7 @@ set sink_depths [dict create]
 $clock_net setSigType CLOCK
 tree_walk $clock_net 0
 set reached [tcl::mathop::+ {*}[dict values $sink_depths]]
-set expected [expr {$sink_count - [llength $gate_inputs] + $gated_count}]
+set expected [expr {$sink_count - [llength $all_gate_inputs] + $gated_count}]
 if {$reached != $expected} {
     error "the clock tree reaches $reached of $expected sinks"
 }
@@ -365,7 +363,7 @@ puts [format "cts: %d tree cells and gates, sinks by depth %s" $tree_cells $sink
 create_ndr -name clock_spacing -spacing *2 -width *1
 assign_ndr -ndr clock_spacing -net [$clock_net getName]
 foreach inst [$block getInsts] {
-    if {[regexp "^clock_(root|relay|gate_head|gate_drive|level$last)" [$inst getName]]} {
+    if {[regexp "^clock_(root|relay|gate_drive|level$last)" [$inst getName]]} {
         assign_ndr -ndr clock_spacing -net [[[$inst findITerm X] getNet] getName]
     }
 }

@@ -107,7 +107,6 @@ set clock_tree_cell       sg13g2_buf_16
 # Widest span of a group in um, from the leaves up to the heads. Groups
 # below the heads never cross a macro row.
 set clock_level_spans     {60 200 400 400}
-set clock_gate_head_span  400
 
 # Heads farther than this from the clock pin, in um along x and y, get
 # roots of their own. Relays stand this share of the way to a branch.
