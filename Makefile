@@ -24,7 +24,7 @@ export XBC_MODE ?= func_w
 
 .DELETE_ON_ERROR:
 .PHONY: ci-function ci-lane-function check-flow-lane check-flow-top check-floorplan-lane \
-        check-floorplan-top mode-switch loop-length lane-smoke four-state review-cases timed-sim
+        check-floorplan-top mode-switch loop-length lane-smoke four-state review-cases delay-line gating-mutants timed-sim
 .PHONY: all synth-lane synth-top equiv-lane early-lane early-top \
         check-design validate bench floorplan-lane place-lane \
         cts-lane route-lane eco-lane finish-lane views-lane signoff-lane \
@@ -337,6 +337,15 @@ lane-smoke:
 four-state:
 	bash tests/four_state/run.sh
 
+# Proofs that each delay line of the tap engine equals its shift register
+delay-line:
+	DELAY_LINE_BUILD=$(BUILD)/delay_line bash tests/delay_line/run.sh
+
+# Mutants drawn over the lane's gated storage alone; the whole
+# configuration draws them over every module
+gating-mutants:
+	$(SIGNOFF) run -j $(THREADS) signoff/xbc_lane_gating.toml --only mutants --out $(BUILD)/signoff/xbc_lane_gating
+
 # Review cases R28 and R29 at the register port and the clock mux
 review-cases:
 	REVIEW_BUILD=$(BUILD)/review bash tests/review/run.sh
@@ -404,7 +413,7 @@ endef
 .PHONY: signoff
 signoff:
 	$(call run_steps,signoff,signoff-lane views-lane signoff-top own-signoff four-state \
-	    mode-switch review-cases timed-sim loop-length check-floorplan-lane check-floorplan-top \
+	    mode-switch review-cases delay-line gating-mutants timed-sim loop-length check-floorplan-lane check-floorplan-top \
 	    views port-check)
 
 # Bump feed points of the top's grid, from its final DEF; the result is
