@@ -17,6 +17,6 @@ if [ "${#needed[@]}" -gt 0 ]; then
 fi
 
 # Installed design tools that the checks call
-for tool in signoff verilator openroad klayout; do
+for tool in signoff verilator openroad klayout sby yosys yosys-smtbmc yices-smt2; do
     command -v "$tool" >/dev/null || { echo "missing tool: $tool"; exit 1; }
 done
