@@ -810,6 +810,41 @@ out on TopMetal1. The top routes signals up to TopMetal1 and carries the chip
 grid on TopMetal2. The static drop limit of 2.5% is shared as 1.5% inside a
 lane and 1.0% at the top, because the drops add.
 
+Power is judged at the typical corner in ``func_w``, on the locked benches'
+workload at the signed-off periods, with extracted parasitics. Release 1.2
+recovers at least 15% of release 1.0's power at both levels, with every other
+target as in 1.0. The targets are given in the following table, and the
+project's sign-off configurations hold them as goals.
+
+=========== ===================== ===========
+Level       Release 1.0           Target
+=========== ===================== ===========
+lane        84.2 mW               71.5 mW
+top         372.8 mW              317 mW
+=========== ===================== ===========
+
+The top's figure counts each lane at its own sign-off figure. Storage that
+loads once a slot, a sample or a word of a delay line therefore loads through
+a clock gate (``xbc_clock_gate``) with the scan enable as its test enable.
+Each delay line of a tap engine is held as lead stages, banks of words
+behind one gate each, written in turn, and an output register, as given in
+the following table. A bank shifts at one edge in as many edges as there are
+banks, so its words keep each value for banks times depth edges, and the
+line behaves exactly as a shift register of its stages from that many edges
+after the reset release. In reset every gate is open and every bank shifts.
+
+=================== ====== ======= ====== ====== ============================
+Line                Width  Stages  Lead   Banks  Depth
+=================== ====== ======= ====== ====== ============================
+vector to update    20     16      0      5      3
+tap to update       28     18      1      8      2
+written tap, 7      28     7       0      3      2
+written tap, 15     28     8       1      3      2
+=================== ====== ======= ====== ====== ============================
+
+The second written-tap line takes the first one's output, so the two give
+the values written 7 and 15 stages behind the port register.
+
 Timing budgets
 ==============
 

@@ -89,3 +89,13 @@ reason = "the context table word carries its per-sample fields in bits 0 to 13, 
 [[retimed]]
 registers = ["u_timing_error.*", "u_output.*", "u_carrier.do_correct", "scalar_active*", "ring*"]
 reason    = "next-state logic simplified with the reachable slot phases; proved sequentially equal to the RTL"
+
+# ----------------------------------------------------------------------
+# Goals of the power recovery
+# ----------------------------------------------------------------------
+
+# Release 1.2: at least 15% under release 1.0's 84.2 mW, on the same
+# workload (specification, power section)
+[[goal]]
+figure = "power_mw"
+max    = 71.5

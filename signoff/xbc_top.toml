@@ -167,3 +167,13 @@ from   = ["scan_in*"]
 to     = ["u_lane*.scan_in*"]
 modes  = ["func_w", "func_n"]
 reason = "scan inputs are driven only in shift; in the functional modes scan_en holds every scan data pin off"
+
+# ----------------------------------------------------------------------
+# Goals of the power recovery
+# ----------------------------------------------------------------------
+
+# Release 1.2: at least 15% under release 1.0's 372.8 mW, on the same
+# workload (specification, power section)
+[[goal]]
+figure = "power_mw"
+max    = 317.0
