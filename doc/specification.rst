@@ -824,14 +824,17 @@ top         372.8 mW              317 mW
 =========== ===================== ===========
 
 The top's figure counts each lane at its own sign-off figure. Storage that
-loads once a slot, a sample or a word of a delay line therefore loads through
-a clock gate (``xbc_clock_gate``) with the scan enable as its test enable.
+loads once a slot, once a sample or once in several edges loads through a
+clock gate (``xbc_clock_gate``) with the scan enable as its test enable.
 Each delay line of a tap engine is held as lead stages, banks of words
 behind one gate each, written in turn, and an output register, as given in
 the following table. A bank shifts at one edge in as many edges as there are
-banks, so its words keep each value for banks times depth edges, and the
-line behaves exactly as a shift register of its stages from that many edges
-after the reset release. In reset every gate is open and every bank shifts.
+banks, so its words keep each value for banks times depth edges. In reset
+every gate is open and every bank shifts, so no word holds an unknown value
+after a reset. The line equals a shift register of its stages from as many
+edges after the reset release as it has stages. Before then it holds data
+of the reset, which no consumer reads, because the first tap write-back
+comes about 22 edges after the release.
 
 =================== ====== ======= ====== ====== ============================
 Line                Width  Stages  Lead   Banks  Depth

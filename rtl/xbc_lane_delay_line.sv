@@ -2,17 +2,14 @@
 // xbc_lane_delay_line.sv
 // Fixed delay line in clock-gated interleaved banks
 // ======================================================================
-//
-// Behaves as a shift register of LEAD + BANKS * DEPTH + 1 stages whose
-// first stage loads data_in at every clock edge: data_out is its last
-// stage. The middle BANKS * DEPTH stages are held as BANKS shift
-// registers of DEPTH words, each behind a clock gate and written in
-// turn, so a bank shifts at one edge in BANKS and keeps each word for
-// BANKS * DEPTH edges. The output register takes the last word of the
-// bank that shifts at the edge.
-//
-// The gates are open in reset, so every bank then shifts at every edge
-// as the shift register would.
+
+// A shift register of LEAD + BANKS * DEPTH + 1 stages whose middle stages
+// are BANKS shift registers of DEPTH words, each behind a clock gate and
+// shifted in turn, so each word keeps its value for BANKS * DEPTH edges.
+// The gates are open in reset, so every word then loads the input and no
+// word holds an unknown value after a reset from an unknown state. The
+// words' order matches the shift register's from LEAD + BANKS * DEPTH + 1
+// edges after the release, and no consumer reads the line earlier.
 
 module xbc_lane_delay_line #(
   parameter int WIDTH = 20,
@@ -27,7 +24,7 @@ module xbc_lane_delay_line #(
   output logic [WIDTH-1:0] data_out
 );
 
-  localparam int SW = $clog2(BANKS);
+  localparam int SELECT_WIDTH = $clog2(BANKS);
 
   // Lead stages
   logic [WIDTH-1:0] bank_in;
@@ -48,13 +45,13 @@ module xbc_lane_delay_line #(
   end
 
   // Bank written at the next edge
-  logic [SW-1:0] bank_select;
+  logic [SELECT_WIDTH-1:0] bank_select;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_select <= '0;
     end else begin
-      bank_select <= (bank_select == SW'(BANKS - 1)) ? '0 : bank_select + 1'b1;
+      bank_select <= (bank_select == SELECT_WIDTH'(BANKS - 1)) ? '0 : bank_select + 1'b1;
     end
   end
 
@@ -67,7 +64,7 @@ module xbc_lane_delay_line #(
 
     xbc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (!rst_n || (bank_select == SW'(b))),
+      .enable      (!rst_n || (bank_select == SELECT_WIDTH'(b))),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );

@@ -90,7 +90,9 @@ def tally(rows, key):
 
 
 def show(title, before, after, limit=None):
-    labels = sorted(set(before) | set(after or {}), key=lambda k: -(after or before).get(k, [0, 0.0])[1])
+    def weight(label):
+        return max(table.get(label, [0, 0.0])[1] for table in (before, after or {}))
+    labels = sorted(set(before) | set(after or {}), key=lambda k: -weight(k))
     if limit:
         labels = labels[:limit]
     print(f"\n{title}\n")

@@ -68,6 +68,30 @@ SBY
 
 failures=0
 
+# The tap engine's instances must be the proved sets, with the stages of
+# the shift registers that they replace: vector 16, tap 18, written taps
+# 7 and 8
+engine=$root/rtl/xbc_lane_tap_engine.sv
+expected="u_vector_delay 20 5 3 0 16
+u_tap_delay 28 8 2 1 18
+u_forward_previous 28 3 2 0 7
+u_forward_second 28 3 2 1 8"
+found=$(awk '
+  /xbc_lane_delay_line #\(/ { inside = 1; width = banks = depth = lead = ""; next }
+  inside && /\.WIDTH/ { gsub(/[^0-9]/, "", $0); width = $0 }
+  inside && /\.BANKS/ { gsub(/[^0-9]/, "", $0); banks = $0 }
+  inside && /\.DEPTH/ { gsub(/[^0-9]/, "", $0); depth = $0 }
+  inside && /\.LEAD/ { gsub(/[^0-9]/, "", $0); lead = $0 }
+  inside && /\) u_/ { name = $2; print name, width, banks, depth, lead, lead + banks * depth + 1; inside = 0 }
+' "$engine")
+if [ "$found" = "$expected" ]; then
+  printf '%-20s %s\n' instances "PASS, the tap engine's four lines are the proved sets"
+else
+  printf '%-20s %s\n' instances "FAIL, the tap engine's lines differ from the proved sets:"
+  printf '%s\n' "$found" | sed 's/^/    /'
+  failures=$((failures + 1))
+fi
+
 # Parameter sets of the tap engine
 prove vector_delay     PASS 20 5 3 0 "$rtl"
 prove tap_delay        PASS 28 8 2 1 "$rtl"
@@ -76,7 +100,7 @@ prove forward_second   PASS 28 3 2 1 "$rtl"
 
 # Bad input, the bank select wrapping one bank early
 mutant=$build/sources/xbc_lane_delay_line.sv
-sed "s/(bank_select == SW'(BANKS - 1))/(bank_select == SW'(BANKS - 2))/" "$rtl" > "$mutant"
+sed "s/(bank_select == SELECT_WIDTH'(BANKS - 1))/(bank_select == SELECT_WIDTH'(BANKS - 2))/" "$rtl" > "$mutant"
 if cmp -s "$rtl" "$mutant"; then
   printf '%-20s mutation not applied  FAIL\n' bank_select_mutant
   failures=$((failures + 1))
