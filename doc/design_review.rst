@@ -18,12 +18,15 @@ written. Findings R18 to R26 come from the same review of a later change: the
 slot-multiplexed beam bus and output chain, the reset synchronizers of the
 clock mux and the definition of the clock measurement. Findings R27 to R31
 come from the reviews of release 1.1's interlock on ``MODE`` writes, R28 to
-R31 from that of its final patch. Their fixes are in the
+R31 from that of its final patch. Findings R32 to R40 come from the review of
+release 1.2's gated storage: the tap engines' banked delay lines, the
+per-sample registers behind clock gates and the lane's tree stage. Their
+fixes are in the
 RTL, in rules of the specification and the integration notes, or in wording.
 The following table gives the failing case, its severity, the fix and the
-test or run that covers it. Every serious finding of release 1.0's plan
-has a covering test or run; R27 to R31, found in the reviews of release
-1.1, are covered only in 1.1.
+test or run that covers it. Every serious finding has a covering test or
+run; R27 to R31, found in the reviews of release 1.1, are covered from
+release 1.1 on.
 
 .. list-table::
    :header-rows: 1
@@ -355,4 +358,88 @@ has a covering test or run; R27 to R31, found in the reviews of release
        of them one edge later.
      - minor
      - The window's row says so.
+     - None needed (wording).
+   * - R32
+     - The gates' clock pins join the nodes that the heads drive, matching
+       the free branches by cell count only. The gate is a weak cell that
+       cannot be sized, so a gate, its driver and a leaf take 0.514 ns at
+       the slow corner against 0.434 ns for three tree levels, and the
+       lane's skew and latest register grow.
+     - moderate
+     - A gate with more than 8 leaves feeds its drivers through a buffer
+       beside it and joins the heads a level up, which took the latest
+       register at the tree stage from 2.003 to 1.738 ns. The lane's skew
+       at the tree stage stays above release 1.0's (0.554 against
+       0.356 ns).
+     - ``make clock-report`` on the routed top: flat skew in ``func_w`` at
+       the slow corner within the 0.7 ns limit, with the margin given in
+       the power record; lane sign-off ``clocks`` and ``slack``.
+   * - R33
+     - Paths from free flops into the banks' first words, and from the
+       banks into the free output register, cross the gate's offset, so
+       they are likely to take hold buffers, which toggle every cycle.
+     - minor
+     - Accepted. The buffers are counted in the power record.
+     - The power record's tables by group and unit, from sign-off's
+       instances of both releases.
+   * - R34
+     - After the reset release a line differs from its shift register for
+       up to banks times depth edges (one more when the reset spans no
+       clock edge). The specification gave a bound one edge short and no
+       reason why the window is harmless.
+     - minor
+     - The specification and the module's comment give the proved bound
+       (as many edges as the line has stages) and the reason: the first tap
+       write-back comes about 22 edges after the release, and the forward
+       selects need a live entry of a later sample.
+     - ``make delay-line`` (equality from that bound, by induction); the
+       lane bench's reset runs, bit-exact.
+   * - R35
+     - The gates' enable term ``!rst_n`` changes no output. It routes the
+       asynchronous reset into 19 gate enables per engine.
+     - minor
+     - Kept, with its comment corrected. In reset every word loads the
+       input, so no word holds an unknown value after a reset from an
+       unknown state. A runt pulse on a gated clock at the assertion can
+       only change words that the window of R34 already leaves unread.
+     - ``make gating-mutants``: the two mutants that remove the term
+       survive, as expected of a term with no effect on outputs.
+   * - R36
+     - The proofs take their parameter sets from a copy in the script, and
+       nothing ties the tap engine's instances to 16, 18, 7 and 8 stages.
+       A tap line with no lead stage left the proofs unchanged.
+     - minor
+     - The proof script reads the tap engine's instances and fails unless
+       they are the proved sets with those stage counts.
+     - ``make delay-line``, seen to fail with the tap line's lead at 0.
+   * - R37
+     - Before the first reset the bank select is unknown, so the outputs
+       stay unknown, where a shift register would flush itself.
+     - minor
+     - Accepted: the block is used only after a reset, as the
+       specification's reset section requires.
+     - ``make four-state`` and sign-off's ``gatesim`` runs, which start
+       from unknown and random states and judge outputs after reset.
+   * - R38
+     - The tree stage's comments claimed one or two buffers per gate, and
+       equal depth without saying it is by cell count.
+     - wording
+     - Comments corrected.
+     - None needed (wording).
+   * - R39
+     - Release 1.0's lane power appears in no run record, the integration
+       notes still give 62.1 mW per lane and 283 mW for the block, and the
+       top's 317 mW target allows 14.97% where 15% is asked.
+     - minor
+     - The power record gives both levels' release 1.0 figures from the
+       release run of ``d01f656``, and the integration notes give release
+       1.2's. The 317 mW target is kept as set, and release 1.2's figure is
+       also held to 15% (316.9 mW) in the record.
+     - The power record's table of figures.
+   * - R40
+     - Names and wording: an abbreviated parameter name, comments that
+       describe the change rather than the design, and a "therefore" that
+       did not follow.
+     - wording
+     - Corrected.
      - None needed (wording).
