@@ -19,7 +19,7 @@ COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_
 GROUPS = [
     ("SRAMs", lambda name, cell: cell.startswith("RM_IHPSG13")),
     ("clock gates", lambda name, cell: re.match(r"sg13g2_s?lgcp", cell) is not None),
-    ("clock tree buffers", lambda name, cell: name.startswith("clock_")),
+    ("clock tree buffers", lambda name, cell: name.startswith(("clock_", "clkbuf_"))),
     ("flops and latches", lambda name, cell: re.match(r"sg13g2_(s?df|s?edf|dl[lh])", cell) is not None),
     ("other buffers and inverters", lambda name, cell: re.match(r"sg13g2_(buf|inv|dlygate)", cell) is not None),
     ("fill, taps and antennas", lambda name, cell: re.match(r"sg13g2_(fill|decap|antenna)", cell) is not None),
@@ -58,7 +58,7 @@ def unit_of(name):
     engine = re.match(r"g_engine\[(\d+)\]\.u_engine\.", name)
     if engine:
         return f"tap engine {engine.group(1)}"
-    if name.startswith("clock_"):
+    if name.startswith(("clock_", "clkbuf_")):
         return "clock tree"
     if "." in name:
         return name.split(".")[0]
