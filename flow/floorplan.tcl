@@ -187,7 +187,9 @@ if {$level eq "xbc_top"} {
     set core_width [snap $core_width $site_width]
     set strip_needed [expr {$strip_cells / $core_utilization / $core_width}]
     set strip_least [expr {$table_height + 2 * $table_rows_each_side * $row_height}]
-    set strip_height [snap [expr {max($strip_needed, $strip_least)}] $row_height]
+    # The row count nearest the strip's utilization, so that it starts
+    # within half a row of it, and never under the floor
+    set strip_height [expr {max(round($strip_needed / $row_height) * $row_height, [snap $strip_least $row_height])}]
     set core_height [snap [expr {$strip_height + $lane_halo + $lane_height}] $row_height]
     dict set metrics strip_height_um $strip_height
     dict set metrics strip_least_um [format %.2f $strip_least]
