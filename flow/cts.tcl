@@ -182,6 +182,34 @@ proc drive_groups {iterms cell size span name {separate 0}} {
 # Clock gates and their branches
 # ----------------------------------------------------------------------
 
+# A gate whose registers spread wider than the third level's span, or
+# number more than 8 leaves can hold, gets a copy for each further group,
+# with the same clock, enable and test enable, so that every gate stands
+# beside its registers. The weak gate cannot drive a long branch in time:
+# the spread history registers of the engines arrived 0.3 ns late.
+set gate_copies 0
+set gate_insts [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $gate_cell ? $inst : [continue]}}]
+foreach inst $gate_insts {
+    set registers [clock_loads [[$inst findITerm GCLK] getNet]]
+    set groups [pin_groups $registers [expr {$max_fanout * $max_fanout}] [lindex $clock_level_spans 2]]
+    foreach group [lrange $groups 1 end] {
+        set copy [odb::dbInst_create $block [$inst getMaster] clock_gate_copy[incr gate_copies]]
+        foreach pin {CLK GATE SCE} {
+            [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block clock_gate_copy$gate_copies]
+        [$copy findITerm GCLK] connect $net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lassign [centroid $group] x y
+        $copy setLocation [dbu $x] [dbu $y]
+        $copy setPlacementStatus PLACED
+    }
+}
+puts "cts: $gate_copies gate copies beside spread registers"
+
 # Each gate moves to the centroid of its registers and drives them
 # through one large buffer for every 8 leaves of at most 8. The gate has
 # a single drive strength, so where it needs several such buffers it
@@ -208,7 +236,10 @@ foreach inst [$block getInsts] {
         }
     }
     set leaves [drive_groups $registers $leaf_cell $max_fanout $span clock_leaf]
-    drive_groups $leaves $tree_cell $max_fanout 1e6 clock_gate_drive
+    # A smaller driver where 4 leaves or fewer follow, whose input the
+    # gate switches sooner
+    set drive_cell [expr {[llength $leaves] <= $max_fanout / 2 ? $leaf_cell : $tree_cell}]
+    drive_groups $leaves $drive_cell $max_fanout 1e6 clock_gate_drive
     if {[llength $leaves] > $max_fanout} {
         insert_buffer -buffer_cell $tree_cell -net [get_nets [$gated getName]] \
             -location [list $x [expr {$y + $row_height}]] -buffer_name clock_gate_drive -net_name clock_gate_drive
