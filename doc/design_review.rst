@@ -367,13 +367,16 @@ release 1.1 on.
        lane's skew and latest register grow.
      - moderate
      - A gate with more than 8 leaves feeds its drivers through a buffer
-       beside it and joins the heads a level up, which took the latest
-       register at the tree stage from 2.003 to 1.738 ns. The lane's skew
-       at the tree stage stays above release 1.0's (0.554 against
-       0.356 ns).
+       beside it and joins the heads a level up, a gate whose registers
+       spread beyond 400 um gets a copy beside each further group, and a
+       gate with 4 leaves or fewer drives a ``buf_8``. The routed lane's
+       latency is 1.021 to 1.420 ns and its skew 0.399 ns (release 1.0:
+       1.038 to 1.229 ns and 0.191 ns). Not closed: the lane's 1.3 ns share
+       and the flat 0.6 ns skew target are missed, though the 0.7 ns limit
+       holds.
      - ``make clock-report`` on the routed top: flat skew in ``func_w`` at
-       the slow corner within the 0.7 ns limit, with the margin given in
-       the power record; lane sign-off ``clocks`` and ``slack``.
+       the slow corner within the 0.7 ns limit; lane sign-off ``clocks``,
+       ``slack`` and ``equiv`` (the gate copies included).
    * - R33
      - Paths from free flops into the banks' first words, and from the
        banks into the free output register, cross the gate's offset, so

@@ -736,15 +736,16 @@ recorded in the strip demand record of the runs. The slot-multiplexed buses
 cut the long wires to 69, which made the present strip possible.
 
 The outline is given in the following table, from the layout of commit
-``9690cf9``. The strip is set by its floor, the context table plus two rows
-on each side, which its cells fill at 54.0%.
+``a33b723``. The strip takes the row count nearest its 54% utilization and
+is never lower than its floor, the context table plus two rows on each
+side. At this layout the two coincide.
 
 ============ ==================== ============ ===================
 Level        Outline (um)         Area (mm2)   Start utilization
 ============ ==================== ============ ===================
-lane         1010.88 x 1893.78    1.914        51.97%
-top          4134.72 x 2067.66    8.549        54.0% (strip)
-strip        4104.00 x 136.08     0.558
+lane         1010.40 x 1893.78    1.913        51.95%
+top          4132.80 x 2067.66    8.545        54.0% (strip)
+strip        4102.08 x 136.08     0.558
 channel      20.16 wide
 ============ ==================== ============ ===================
 

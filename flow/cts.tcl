@@ -197,7 +197,7 @@ foreach inst $gate_insts {
         foreach pin {CLK GATE SCE} {
             [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
         }
-        set net [odb::dbNet_create $block clock_gate_copy$gate_copies]
+        set net [odb::dbNet_create $block clock_gate_copy_clk$gate_copies]
         [$copy findITerm GCLK] connect $net
         foreach iterm $group {
             $iterm disconnect
