@@ -3,32 +3,32 @@ xbc_lane,bench_cancelled_negative_limit_imag,189
 xbc_lane,bench_cancelled_negative_limit_real,197
 xbc_lane,bench_cancelled_positive_limit_imag,198
 xbc_lane,bench_lane_cycles_per_sample,8
-xbc_lane,cell_area_um2,772974
-xbc_lane,core_area_um2,1.87024e+06
-xbc_lane,die_area_um2,1.91438e+06
+xbc_lane,cell_area_um2,788184
+xbc_lane,core_area_um2,1.86934e+06
+xbc_lane,die_area_um2,1.91348e+06
 xbc_lane,excepted_endpoints,0
 xbc_lane,exceptions,1
-xbc_lane,hold_slack_ns,0.076452
+xbc_lane,hold_slack_ns,0.010964
 xbc_lane,period_ns,7.512
-xbc_lane,power_mw,84.2044
-xbc_lane,setup_slack_ns,0.483767
-xbc_lane,synth_cells,31717
-xbc_lane,timed_endpoints,48621
-xbc_lane,wire_length_um,2.41797e+06
+xbc_lane,power_mw,67.2503
+xbc_lane,setup_slack_ns,0.723723
+xbc_lane,synth_cells,31428
+xbc_lane,timed_endpoints,49335
+xbc_lane,wire_length_um,2.65431e+06
 xbc_top,bench_lane_cycles_per_sample,8
-xbc_top,cell_area_um2,384751
-xbc_top,core_area_um2,542959
-xbc_top,die_area_um2,8.5492e+06
+xbc_top,cell_area_um2,390466
+xbc_top,core_area_um2,542705
+xbc_top,die_area_um2,8.54523e+06
 xbc_top,excepted_endpoints,2334
 xbc_top,exceptions,21
-xbc_top,hold_slack_ns,0.067625
+xbc_top,hold_slack_ns,0.066765
 xbc_top,max_delays_ns,26.928
 xbc_top,period_ns,7.512
-xbc_top,power_mw,372.794
-xbc_top,setup_slack_ns,0.097175
-xbc_top,synth_cells,12475
-xbc_top,timed_endpoints,24776
-xbc_top,wire_length_um,1.89263e+06
+xbc_top,power_mw,305.552
+xbc_top,setup_slack_ns,0.267823
+xbc_top,synth_cells,12492
+xbc_top,timed_endpoints,24784
+xbc_top,wire_length_um,1.95333e+06
 xbc_top_eco,bench_lane_cycles_per_sample,8
 xbc_top_eco,cell_area_um2,385074
 xbc_top_eco,core_area_um2,542959
