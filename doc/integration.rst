@@ -31,8 +31,8 @@ Placement
 Outline and pins
 ----------------
 
-The block is a 2:1 rectangle, 4201.92 x 2097.90 um in the top's final layout
-of the sign-off run on commit ``8f54b1d``. The four lanes stand in a row, lane
+The block is a 2:1 rectangle, 4132.80 x 2067.66 um in the top's final layout
+of the sign-off run on the layouts of commit ``1ec8745``. The four lanes stand in a row, lane
 0 at the west, over a full-width strip of top logic along the south edge. The
 clock pins sit at the SW corner, so the block is placed with that corner
 beside the chip's clock pads.
@@ -326,8 +326,8 @@ are given in the following table.
 ================= ====== ========= ======================================
 Level             Share  Drop      Run
 ================= ====== ========= ======================================
-top grid          1.0%   0.134%    top's sign-off run on commit ``8f54b1d``
-lane grid         1.5%   0.048%    lane's sign-off run on commit ``8d0c42d``
+top grid          1.0%   0.302%    top's sign-off run, layouts of ``1ec8745``
+lane grid         1.5%   0.059%    lane's sign-off run, layouts of ``1ec8745``
 ================= ====== ========= ======================================
 
 The top's figure was taken with a feed point on every bump of a 200 um grid,
@@ -335,10 +335,11 @@ VDD and VSS in a checkerboard, each on the nearest TopMetal2 strap of its net.
 A sparser feed gives a larger drop.
 
 At the sustained workload (the testbench's workload run in ``func_w`` at
-133.12 MHz, typical corner) the block takes 283 mW, from the top's sign-off
-run on commit ``8f54b1d``. Of that, 249 mW is in the macros: the four lanes at
-62.1 mW each, from the lane's sign-off run on commit ``8d0c42d``, and the
-context table. The figure is an estimate, for the reasons in section 11.
+133.12 MHz, typical corner) the block takes 305.6 mW, from the top's sign-off
+run on the layouts of commit ``1ec8745`` (release 1.0: 372.8 mW). Of that,
+269.6 mW is in the macros: the four lanes at 67.25 mW each, from the lane's
+sign-off run on the same layouts, and the context table. The figure is an
+estimate, for the reasons in section 11.
 
 Test
 ====
@@ -437,7 +438,7 @@ The figures and views above rest on the models in the following list:
   view is characterized at -55 C while the cells' is at -40 C, so every
   fast-corner figure that involves a macro pin, the fast Liberty views
   included, pairs two temperatures and is an estimate.
-* The 283 mW is taken at the typical corner alone, with the SRAMs' power from
+* The 305.6 mW is taken at the typical corner alone, with the SRAMs' power from
   the kit's Liberty tables and their activity from the kit's behavioral model,
   so it is an estimate.
 * The extraction rules are nominal only. The slow and fast SPEF are the

@@ -213,3 +213,44 @@ the release 1.1 ECO's final DEF.
      - 0
      - 8.55
      - ``eco_1_1.rst``
+   * - lane with circular buffers, one gate per word, floorplan
+     - working tree of ``03fc262``
+     - floorplan, die area 1,993,576 um2 over the 1,920,000 goal
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 1.99 (lane)
+     - ``power_1_2.rst``
+   * - lane with banked lines, high synthesis effort
+     - working tree of ``f2fe714``
+     - GDS, sign-off ``power`` 71.615 mW, over the 71.5 mW goal
+     - +0.550
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 1.914 (lane)
+     - ``power_1_2.rst``
+   * - lane with gated per-sample registers, tap line 8 x 2
+     - working tree of ``f2fe714``
+     - GDS, sign-off ``power`` 67.563 mW; tree-stage skew 1.348 ns
+     - +0.761
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 1.908 (lane)
+     - ``power_1_2.rst``
+   * - release 1.2 lane and top, main build
+     - ``1ec8745``
+     - GDS, whole sign-off PASS at both levels with ``--record``, every own
+       script passed
+     - +0.268
+     - 0
+     - +0.011
+     - 0
+     - 0
+     - 8.55
+     - ``power_1_2.rst``
