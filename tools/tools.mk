@@ -70,7 +70,6 @@ synthesize       = $(SYNTH) $(SYNTH_SCRIPT) top=$(1) files=$(2) sdc=$(3) mode=fu
 # so it runs in the real folder with its inputs one level below.
 EQUIV_WALL_S    ?= 1800
 EQUIV_JOB_LANE  := tools/eqcheck/lane.yaml
-EQUIV_JOB_TOP   := tools/eqcheck/top.yaml
 comma           := ,
 space           := $(empty) $(empty)
 EQUIV_LIBERTY   := $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIBS),'$(lib)')))
