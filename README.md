@@ -13,28 +13,77 @@ four times in `xbc_top`. The block runs at 133.12 MHz (`func_w`) or 96 MHz
 
 <img src="runs/xbc_top.png" width="480" alt="Routed top level: four lanes over the south strip, units colored">
 
-**Status: releases 1.0 and 1.1 are signed off; release 1.2, a power
-recovery on a new base, is in work.** Release 1.0 is commit `d01f656`: a
-clean checkout of it ran `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
-into an empty `build/` to SIGNOFF PASS at `xbc_lane` and `xbc_top`, in all
-three modes, with every own script passing (`runs/release_1_0.rst`).
-Release 1.1, commit `8396982`, added a hardware interlock on `MODE` writes
-as a functional ECO on 1.0's routed top (`runs/eco_1_1.rst`). The interlock
-is now part of the RTL and the benches, and the documents give it as the
-base design's function; the ECO stage has left the repository, and each
-earlier release is rebuilt from its own commit (Release notes).
-`signoff/pending` is empty.
+**Status: releases 1.0, 1.1 and 1.2 are signed off.** Release 1.2 is
+commit `1616581`, a power recovery on a new base: a clean checkout of it
+ran `make signoff THREADS=8 SIGNOFF_FLAGS=--release` into an empty
+`build/` to SIGNOFF PASS at `xbc_lane` and `xbc_top`, with both power goals
+met and every own script passing (`runs/power_1_2.rst`). The lane takes
+67.25 mW (release 1.0: 84.2 mW, -20.1%) and the top 305.55 mW (372.8 mW,
+-18.0%). The new base carries release 1.1's interlock on `MODE` writes in
+its RTL and benches, and the documents give it as the base design's
+function. Release 1.0 is commit `d01f656` and release 1.1 commit
+`8396982`; each is rebuilt from its own commit (Release notes).
+`signoff/pending` is empty. Commits after `1616581` change the documents,
+the run records and the lane's equivalence job of CI, none of which
+`make signoff` reads.
+
+## Targets and results
+
+The limits are the specification's (`signoff/*.limits.toml`); the other
+targets are its requirements. Every figure is release 1.2's, from the main
+build of the layouts of commit `1ec8745`, built at 8 threads: "sign-off"
+means that level's whole sign-off run with `--record` (SIGNOFF PASS, lane
+29 checks, top 30), and the own scripts ran on the same layouts.
+Release 1.0's figures are in `runs/release_1_0.rst` and release 1.1's in
+its release notes below.
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| lane power, sustained workload | at most 71.5 mW (release 1.0: 84.2) | 67.25 mW (-20.1%) | lane sign-off `power`, `goals` ([record](runs/power_1_2.rst)) |
+| top power, sustained workload | at most 317 mW (release 1.0: 372.8) | 305.55 mW (-18.0%) | top sign-off `power`, `goals` |
+| lane throughput | at most 8 cycles per sample | 8.000 | lane and top sign-off `bench` |
+| decision loop | at most 24 cycles | 21 | `make loop-length` |
+| longest latency, pins to output | 106 cycles (specification) | 106 cycles, lane 3 at `ALIGN_DELAY` 7 | bench run `pin_timing` |
+| mode switch settle | 6 `clk_nb` cycles (62.5 ns) | 45.3 ns at zero delay with both sources running (320 of 320 cases); 51.7 ns slow, 47.3 ns fast with SDF delays | `make mode-switch`, `make timed-sim` |
+| shortest `clk_core` phase | 3.756 ns | 3.756 ns at zero delay; 3.756 ns referred with SDF delays at both corners | `make mode-switch`, `make timed-sim` |
+| review races R18 to R24 | no short phase, table kept, `MODE` right | 418 of 418 inside-rule cases at each corner | `make timed-sim` |
+| review cases R28, R29 | outcome at each edge, no short phase inside the rule | 160 of 160; 36 of 36 inside | `make review-cases` |
+| delay lines equal their shift registers | proved | 4 of 4 by induction, instances checked | `make delay-line` |
+| testbench | passes, bit-exact against the model | 18 of 18 items (top); 11 of 11 items (lane) | sign-off `bench` |
+| mutants, top | at least 85% of all, 70% of control | 100% (30 of 30); control 95% (19 of 20) | top sign-off `mutants` |
+| mutants, lane | at least 85% of all, 70% of control | 96.7% (29 of 30); control 100% (20 of 20) | lane sign-off `mutants` |
+| mutants, gated storage | at least 85% of all, 70% of control | 96.7% (29 of 30); control 90% (18 of 20) in the release run | `make gating-mutants` |
+| coverage | 90% lines and branches | 99.4% lines, 99.4% branches (top), 100% (lane) | sign-off `coverage` |
+| lane equivalence, netlist to RTL | proved | equivalent | `make equiv-lane` |
+| lane setup, slow, W / N / shift | 0 ns | +0.724 / +2.921 / +17.713 ns | lane sign-off |
+| lane hold, fast | 0 ns | +0.011 ns | lane sign-off |
+| lane static drop | 1.5% | 0.059% | lane sign-off |
+| lane DRC, LVS, antennas | clean | clean | lane sign-off |
+| top setup, slow, W / N / shift | 0 ns | +0.268 / +0.660 / +0.420 ns | top sign-off |
+| top hold | 0 ns | +0.067 ns | top sign-off |
+| top static drop | 1.0% | 0.302%, bumps on a 200 um grid | top sign-off |
+| top DRC, LVS, antennas | clean | clean | top sign-off |
+| flat timing, slow, W / N / shift | 0 ns | +0.527 / +0.685 / +0.446 ns setup, +0.068 ns hold (fast), no failing endpoint | `make flat-timing` |
+| insertion, pin to every flop | 5.1 ns | 2.72 to 3.37 ns (W), 3.30 to 3.95 ns (shift) | `make clock-report`, slow |
+| skew across lanes and top | 0.7 ns (target 0.6) | 0.653 ns (W, N and shift): over the target | `make clock-report`, slow |
+| lane clock share | 1.3 ns inside a lane | 1.021 to 1.420 ns: over the share | `flow/timing_report.tcl`, routed lane |
+| scan shift, every chain | passes | 28 of 28 top chains, 6 of 6 lane chains | `make scan-shift` |
+| four-state, control outputs known after reset | passes | 1,310 checks | `make four-state` |
+| port check of the hand-off views | within 50 ps or 5% | passes in every mode at slow and fast | `make port-check` |
+| starting utilization | 52% lane, 54% strip | 51.95%, 54.0% | `make check-floorplan-*` |
+| outline | 2:1, at most 8.57 mm2 | 4132.80 x 2067.66 um, 8.545 mm2, 1.9988 | top floorplan |
+| lane outline | at most 1.92 mm2 | 1010.40 x 1893.78 um, 1.913 mm2 | lane floorplan |
 
 ## Open items
 
-`signoff/pending` is empty: no item is waived or open at either release.
+`signoff/pending` is empty: no item is waived or open at any release.
 
 Departures and weaknesses that no check fails, each in its record:
 
-- Release 1.1 accepts a `MODE` write whose request edge is the first or
-  second `clk_reg` edge after `rst_core_n` is asserted (and may at the
-  third), where its function refuses every write during that reset. The
-  interlock sees the reset through the `clk_reg` synchronizer, since an
+- Releases 1.1 and 1.2 accept a `MODE` write whose request edge is the
+  first or second `clk_reg` edge after `rst_core_n` is asserted (and may
+  at the third), where release 1.1's requested function refused every
+  write during that reset. The interlock sees the reset through the `clk_reg` synchronizer, since an
   asynchronous assertion taken straight into the decision could split
   `reg_ack`, `reg_err` and the write; such a write is harmless to
   `clk_core`, which the reset holds off (specification, `MODE` write
@@ -52,18 +101,42 @@ Departures and weaknesses that no check fails, each in its record:
   during `rst_reg_n` writes `MODE` with no answer. The interface and the
   integration notes give the rule that stands in at 1.0; release 1.1 fixes
   it.
+- Release 1.2's gated branches arrive later than the free ones in the
+  lane. Its routed latency is 1.021 to 1.420 ns against the
+  specification's 1.3 ns share inside a lane (release 1.0: 1.038 to 1.229
+  ns), and the flat skew across the block is 0.653 ns, under the 0.7 ns
+  limit but over the 0.6 ns target (release 1.0: 0.374 ns). Five tree
+  structures were tried (`runs/power_1_2.rst`); the gates' copies beside
+  their registers gave the best figure. The gate is the kit's single-drive
+  cell.
 - The flow times its routed stages on the nominal extraction, 12% under
   sign-off's capacitance at the slow corner, so the routed setup margin of
-  0.70 ns stands in for it; flat timing reads the same nominal extraction
-  (+0.594 ns in `func_w` and +1.024 ns in `func_n`, where sign-off reads
-  +0.394 and +0.097 ns).
-- The clock mux's select logic into the enable synchronizers sits by the
-  register port and holds the top's worst setup path (+0.097 ns, +0.091 ns
-  after the 1.1 ECO).
+  0.70 ns stands in for it; flat timing reads the same nominal extraction.
+  Release 1.2 did not take this up (`runs/power_1_2.rst`).
+- The clock mux's select logic into the enable synchronizers still sits by
+  the register port; release 1.2 did not move it to the clock corner.
+- The lane's hold margin at the fast corner is +0.011 ns in release 1.2
+  (release 1.0: +0.076 ns).
+- The power targets were written into the specification and the sign-off
+  configurations (`3a966e1`) after the lane's first trial runs of the
+  banked lines, not before them.
+- The lane's equivalence job lets an unknown value of the RTL stand for
+  any value, since the banks' read select reads out of range only from
+  states that no reset reaches; without that the proof gave no verdict.
+- The worst-case settling of three rows of the specification's interlock
+  table, with every wire at its bound, exceeds the clock mux rules' limits;
+  that worst case is not closed (specification, `MODE` write interlock
+  subsection).
+- At the top, 4 lane inputs (2 at release 1.0) lost their antenna cell to
+  a later repair that rebuffered their nets. They rest on the lane
+  abstract's antenna values, which the router and sign-off judge; no
+  stricter antenna deck was run.
 - The timed simulation models no metastability and runs the lanes as a port
   model (`runs/timed_simulation.rst`).
 - Three top and three lane mutants survive as equivalent
-  (`runs/mutants_closure.rst`).
+  (`runs/mutants_closure.rst`). In the draw over the gated storage, the
+  mutants that remove the gates' `!rst_n` term survive, as a term with no
+  effect on outputs must (review finding R35).
 - Later cleanups: the timed bench and the review benches' include repeat
   the top's port list, input ties and clock generators of the mode-switch
   and four-state benches, which one shared include could serve.
@@ -75,29 +148,32 @@ checks the lock, design, benches, mutants and coverage with the sign-off
 command, takes the lane through synthesis and placement, holds the placed
 lane to its constraint, macro, supply, floorplan and scan targets, proves the
 lane's netlist equal to its RTL, runs the early sign-off of both levels,
-places the top, and runs the mode-switch, loop-length and lane benches. Its
-last line is `N passed, M failed` (16 passed on commit `e4eac41`, in 10 minutes
-at 12 threads).
+places the top, and runs the mode-switch, loop-length, review and lane
+benches and the delay-line proofs. Its last line is `N passed, M failed`
+(18 passed on commit `cd6c226`, in 17 minutes at 6 threads).
 
 `make signoff` rebuilds both levels from RTL to GDS and runs their whole
 sign-off, the own scripts (flat timing, clock report, scan shift,
 four-state, mode switch, timed simulation, loop length, floorplan checks),
 the review cases of findings R28 and R29 (`make review-cases`), the
-hand-off views and their port check. `SIGNOFF_FLAGS=--release` applies the
+delay-line proofs (`make delay-line`), the mutants drawn over the lane's
+gated storage (`make gating-mutants`), the hand-off views and their port
+check. `SIGNOFF_FLAGS=--release` applies the
 release bars; `--record` writes `runs/signoff.csv`, in a run of its own.
 `make views` builds into `build/views/` the GDS, LEF with antenna values,
 Liberty per mode and corner, netlist, SPEF per corner and standalone SDC per
 mode (`doc/integration.rst`). `build/` should be a link to a folder outside
 the checkout; each stage redoes only when the content of its inputs changes.
 From a clean checkout into an empty build at 8 threads, `make signoff`
-took 34 minutes for release 1.0 alone (`d01f656`) and 57 minutes with
-release 1.1 (`8396982`). The released layouts were built at 8
+took 34 minutes for release 1.0 (`d01f656`), 57 minutes with release 1.1's
+ECO (`8396982`) and 36 minutes for release 1.2 (`1616581`). The released layouts were built at 8
 threads; the flow repeats exactly at a fixed thread count, so `THREADS=8`
 rebuilds them.
 
 Required tools: the `signoff` command, the synthesis, layout, simulation and
-equivalence tools named in `tools/README.rst`, Verilator, OpenROAD and
-KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`.
+equivalence tools named in `tools/README.rst`, Verilator, OpenROAD,
+KLayout, SymbiYosys with Yosys and Yices for the delay-line proofs, and the
+IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Release notes
 
@@ -172,6 +248,49 @@ commit after 1.0's steps. A clean checkout of it did so into an empty
     SIGNOFF PASS xbc_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     SIGNOFF PASS xbc_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
     SIGNOFF PASS xbc_top_eco: 31 passed; not applicable: lock, rebuilt, faults
+
+### 1.2: commit `1616581`, power recovery on a new base
+
+The base carries release 1.1's interlock in its RTL and benches, and the
+specification, the interface and the integration notes give it as the
+base design's function. On it, release 1.2 recovers power
+(`runs/power_1_2.rst`):
+
+- The tap engines' three delay lines, which clocked every word at every
+  edge, are banks of words behind one clock gate each, written in turn,
+  with a few lead stages and an output register (specification, power
+  section). Proofs show each line equal to its shift register
+  (`make delay-line`).
+- Registers that load once a slot or a sample (the engines' history
+  write, the rotator's products and results, the context state, the timing
+  error's read registers) load through clock gates.
+- The lane's tree stage builds the gated branches beside the free ones and
+  places a copy of a gate beside each group of its spread registers.
+- Synthesis runs at high effort, which keeps the lane within its die-area
+  goal with the banks' muxes; the strip takes the row count nearest its
+  54% utilization.
+
+| Figure | Release 1.0 | Release 1.2 |
+|---|---|---|
+| lane power | 84.2 mW | 67.25 mW (-20.1%) |
+| top power | 372.8 mW | 305.55 mW (-18.0%) |
+| top setup, slow, W / N / shift | +0.394 / +0.097 / +0.097 ns | +0.268 / +0.660 / +0.420 ns |
+| lane setup, slow, W | +0.484 ns | +0.724 ns |
+| hold, lane / top | +0.076 / +0.068 ns | +0.011 / +0.067 ns |
+| flat skew, slow, W | 0.374 ns | 0.653 ns |
+| lane latency, routed | 1.038 to 1.229 ns | 1.021 to 1.420 ns |
+| outline, top | 4134.72 x 2067.66 um | 4132.80 x 2067.66 um |
+
+The review of the gated storage (R32 to R40, `doc/design_review.rst`)
+left the lane's latency share and the flat skew target open (Open items).
+
+Release 1.2 is rebuilt from a checkout of `1616581` with `make signoff
+THREADS=8 SIGNOFF_FLAGS=--release`. A clean checkout of it did so into an
+empty `build/` in 36 minutes, and every step passed, with final DEFs equal
+to the main build's (`runs/power_1_2.rst`):
+
+    SIGNOFF PASS xbc_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS xbc_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
 
 ## Layout of the repository
 
