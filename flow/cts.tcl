@@ -210,12 +210,10 @@ foreach inst $gate_insts {
 }
 puts "cts: $gate_copies gate copies beside spread registers"
 
-# Each gate moves to the centroid of its registers and drives them
-# through one large buffer for every 8 leaves of at most 8. The gate has
-# a single drive strength, so where it needs several such buffers it
-# feeds them through one more beside it.
+# Each gate, with at most 64 registers after the copies, moves to the
+# centroid of its registers and drives them through one buffer and
+# leaves of at most 8.
 set gate_inputs {}
-set wide_gate_inputs {}
 set gated_count 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $gate_cell} {
@@ -227,26 +225,17 @@ foreach inst [$block getInsts] {
     lassign [centroid $registers] x y
     $inst setLocation [dbu $x] [dbu $y]
 
-    # Leaves as tight as one driver allows, or as the first level's span
-    # where a gate has more registers than 8 leaves can hold
+    # Leaves as tight as one driver allows
     set span [lindex $clock_level_spans 0]
-    if {[llength $registers] <= $max_fanout * $max_fanout} {
-        while {[llength [pin_groups $registers $max_fanout $span]] > $max_fanout} {
-            set span [expr {$span * 1.25}]
-        }
+    while {[llength [pin_groups $registers $max_fanout $span]] > $max_fanout} {
+        set span [expr {$span * 1.25}]
     }
     set leaves [drive_groups $registers $leaf_cell $max_fanout $span clock_leaf]
     # A smaller driver where 4 leaves or fewer follow, whose input the
     # gate switches sooner
     set drive_cell [expr {[llength $leaves] <= $max_fanout / 2 ? $leaf_cell : $tree_cell}]
-    drive_groups $leaves $drive_cell $max_fanout 1e6 clock_gate_drive
-    if {[llength $leaves] > $max_fanout} {
-        insert_buffer -buffer_cell $tree_cell -net [get_nets [$gated getName]] \
-            -location [list $x [expr {$y + $row_height}]] -buffer_name clock_gate_drive -net_name clock_gate_drive
-        lappend wide_gate_inputs [$inst findITerm CLK]
-    } else {
-        lappend gate_inputs [$inst findITerm CLK]
-    }
+    drive_pins $leaves $drive_cell clock_gate_drive {*}[centroid $leaves]
+    lappend gate_inputs [$inst findITerm CLK]
 }
 
 # ----------------------------------------------------------------------
@@ -256,12 +245,10 @@ foreach inst [$block getInsts] {
 # Levels from the leaves up to the heads. A gate's branch (gate, driver,
 # leaf) has as many cells as the three levels below a head, so the gates
 # join the nodes that the heads drive. It is about 0.08 ns slower at the
-# slow corner, since the gate is a weak cell. A gate with a buffer beside
-# it is a level deeper, so it joins the heads.
+# slow corner, since the gate is a weak cell.
 set clock_net [[$block findBTerm $clock_port] getNet]
 set sink_count [llength [clock_loads $clock_net]]
-set all_gate_inputs [concat $gate_inputs $wide_gate_inputs]
-set nodes [lmap iterm [clock_loads $clock_net] {expr {$iterm in $all_gate_inputs ? [continue] : $iterm}}]
+set nodes [lmap iterm [clock_loads $clock_net] {expr {$iterm in $gate_inputs ? [continue] : $iterm}}]
 set last [expr {[llength $clock_level_spans] - 1}]
 set height 0
 foreach span $clock_level_spans {
@@ -272,7 +259,7 @@ foreach span $clock_level_spans {
     set nodes [drive_groups $nodes $cell $max_fanout $span clock_level$height [expr {$height < $last}]]
     incr height
 }
-set free_heads [concat $nodes $wide_gate_inputs]
+set free_heads $nodes
 
 # ----------------------------------------------------------------------
 # Trunk
@@ -384,7 +371,7 @@ set sink_depths [dict create]
 $clock_net setSigType CLOCK
 tree_walk $clock_net 0
 set reached [tcl::mathop::+ {*}[dict values $sink_depths]]
-set expected [expr {$sink_count - [llength $all_gate_inputs] + $gated_count}]
+set expected [expr {$sink_count - [llength $gate_inputs] + $gated_count}]
 if {$reached != $expected} {
     error "the clock tree reaches $reached of $expected sinks"
 }
