@@ -121,12 +121,14 @@ def main():
     totals = [sum(r[2] for r in rows) * 1e3 for rows in runs]
     print("total mW: " + "  ".join(f"{t:.2f}" for t in totals))
 
-    tables = [tally(rows, group_of) for rows in runs]
-    show("By group", tables[0], tables[1] if len(tables) > 1 else None)
-    tables = [tally(rows, lambda n, c: unit_of(n)) for rows in runs]
-    show("By unit", tables[0], tables[1] if len(tables) > 1 else None)
-    tables = [tally(rows, engine_part) for rows in runs]
-    show("Inside the tap engines, both together", tables[0], tables[1] if len(tables) > 1 else None, limit=25)
+    views = [
+        ("By group", group_of, None),
+        ("By unit", lambda name, cell: unit_of(name), None),
+        ("Inside the tap engines, both together", engine_part, 25),
+    ]
+    for title, key, limit in views:
+        tables = [tally(rows, key) for rows in runs]
+        show(title, tables[0], tables[1] if len(tables) > 1 else None, limit=limit)
     return 0
 
 

@@ -93,10 +93,9 @@ else
 fi
 
 # Parameter sets of the tap engine
-prove vector_delay     PASS 20 5 3 0 "$rtl"
-prove tap_delay        PASS 28 8 2 1 "$rtl"
-prove forward_previous PASS 28 3 2 0 "$rtl"
-prove forward_second   PASS 28 3 2 1 "$rtl"
+while read -r instance width banks depth lead stages; do
+  prove "${instance#u_}" PASS "$width" "$banks" "$depth" "$lead" "$rtl"
+done <<< "$expected"
 
 # Bad input, the bank select wrapping one bank early
 mutant=$build/sources/xbc_lane_delay_line.sv
