@@ -366,10 +366,9 @@ release 1.1 on.
        the slow corner against 0.434 ns for three tree levels, and the
        lane's skew and latest register grow.
      - moderate
-     - A gate with more than 8 leaves feeds its drivers through a buffer
-       beside it and joins the heads a level up, a gate whose registers
-       spread beyond 400 um gets a copy beside each further group, and a
-       gate with 4 leaves or fewer drives a ``buf_8``. The routed lane's
+     - A gate whose registers spread beyond 400 um, or number more than
+       64, gets a copy beside each further group, and a gate with 4 leaves
+       or fewer drives a ``buf_8``. The routed lane's
        latency is 1.021 to 1.420 ns and its skew 0.399 ns (release 1.0:
        1.038 to 1.229 ns and 0.191 ns). Not closed: the lane's 1.3 ns share
        and the flat 0.6 ns skew target are missed, though the 0.7 ns limit

@@ -48,12 +48,14 @@ gate in place of a feedback mux, which also saves the mux.
 
 **Tree stage.** The lane's own tree builder gave each gate its own heads and
 roots. With 38 more gates that needed 9 roots at the clock pin, against the
-fanout limit of 8. The gates now join the nodes that the heads drive, and a
-gate with more than 8 leaves feeds its drivers through a buffer beside it
-and joins the heads (review finding R32). A gate whose registers spread
-beyond 400 um gets a copy beside each further group, and a gate with 4
-leaves or fewer drives them through a ``buf_8``. The gated branches still
-arrive later than the free ones (section 4).
+fanout limit of 8. The gates now join the nodes that the heads drive
+(review finding R32). A gate whose registers spread beyond 400 um, or
+number more than 64, gets a copy beside each further group, and a gate with
+4 leaves or fewer drives them through a ``buf_8``. An earlier step fed a
+gate of more than 8 leaves through a buffer beside it and joined it to the
+heads; with the copies no gate has more than 8 leaves, so that path was
+taken out (the routed lane is unchanged). The gated branches still arrive
+later than the free ones (section 4).
 
 **Synthesis effort.** The banked lines and their muxes added about 8,700 um2
 to the lane at the default effort, which would have put its outline, at 52%
