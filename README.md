@@ -24,8 +24,10 @@ its RTL and benches, and the documents give it as the base design's
 function. Release 1.0 is commit `d01f656` and release 1.1 commit
 `8396982`; each is rebuilt from its own commit (Release notes).
 `signoff/pending` is empty. Commits after `1616581` change the documents,
-the run records and the lane's equivalence job of CI, none of which
-`make signoff` reads.
+the run records and the lane's equivalence job of CI; two more take dead
+code out of the tree stage (the rebuilt lane's final DEF is unchanged)
+and read the delay-line proofs' parameter sets from the list that the
+proofs' instance check already holds (same proofs, same output).
 
 ## Targets and results
 
