@@ -17,7 +17,7 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 
 switch -- $lane_mode {
-    func_w     { set lane_clock clk_core ; set lane_period 7.512 }
+    func_w     { set lane_clock clk_core ; set lane_period 6.667 }
     func_n     { set lane_clock clk_core ; set lane_period 10.416 }
     scan_shift { set lane_clock clk_scan ; set lane_period 40.0 }
     default    { error "xbc_lane.sdc: unknown mode '$lane_mode'" }

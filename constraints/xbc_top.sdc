@@ -21,7 +21,7 @@ switch -- $top_mode {
     func_w {
         set core_source   clk_wb
         set core_other    clk_nb
-        set core_period   7.512
+        set core_period   6.667
         set beam_input    3.4
         set beam_output   2.65
     }
@@ -52,7 +52,7 @@ set mux_enable(clk_nb) [get_pins {u_clock_mux.u_enable_nb_sync.q*/Q}]
 # ----------------------------------------------------------------------
 
 # Both sources run in every mode: the mux synchronizers stay on them
-create_clock -name clk_wb  -period 7.512  [get_ports clk_wb]
+create_clock -name clk_wb  -period 6.667  [get_ports clk_wb]
 create_clock -name clk_nb  -period 10.416 [get_ports clk_nb]
 create_clock -name clk_reg -period 50.0   [get_ports clk_reg]
 if {$top_shift} {
@@ -169,10 +169,14 @@ if {!$top_shift} {
 # Asynchronous resets
 # ----------------------------------------------------------------------
 
+# Source periods, which bound the resets and the crossings below
+set wide_period    6.667
+set narrow_period  10.416
+
 # Both resets are asserted asynchronously and released through
 # synchronizers in each domain, so only a bound on their spread is
 # timed: every synchronizer sees the pin within one clk_wb period.
-set_max_delay -ignore_clock_latency 7.5 -from $reset_inputs
+set_max_delay -ignore_clock_latency $wide_period -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # ----------------------------------------------------------------------
@@ -184,8 +188,6 @@ set_false_path -hold -from $reset_inputs
 # with clock latency left out, so held data settles before the flag
 # that qualifies it. The sides have no fixed phase, so hold is not timed.
 set register_clock [expr {$top_shift ? "clk_scan" : "clk_reg"}]
-set wide_period    7.512
-set narrow_period  10.416
 
 # MODE into both enable synchronizers of the clock mux
 set mode_bound [expr {min($wide_period, [get_property [get_clocks $register_clock] period])}]

@@ -22,8 +22,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.512,
-      "target_ns": 7.512
+      "period_ns": 6.667,
+      "target_ns": 6.667
     }
   ],
   "reset": {

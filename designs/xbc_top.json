@@ -41,8 +41,8 @@
   "clocks": [
     {
       "port": "clk_wb",
-      "period_ns": 7.512,
-      "target_ns": 7.512
+      "period_ns": 6.667,
+      "target_ns": 6.667
     },
     {
       "port": "clk_nb",

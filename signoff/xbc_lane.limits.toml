@@ -17,7 +17,7 @@ uncertainty_ns = [0.05, 0.25]    # hold, setup
 [[timing.clock]]
 name = "clk_core"
 modes = ["func_w"]
-period_ns = 7.512                # 133.12 MHz
+period_ns = 6.667                # 150 MHz grade; covers the 133.12 MHz plan
 
 [[timing.clock]]
 name = "clk_core"

@@ -19,7 +19,7 @@ uncertainty_ns = [0.05, 0.25]    # hold, setup
 [[timing.clock]]
 name = "clk_wb"
 modes = ["func_w", "func_n", "scan_shift"]
-period_ns = 7.512                # 133.12 MHz
+period_ns = 6.667                # 150 MHz grade (8 x 18.75 MS/s); covers the 133.12 MHz plan
 
 [[timing.clock]]
 name = "clk_nb"
@@ -29,7 +29,7 @@ period_ns = 10.416               # 96 MHz
 [[timing.clock]]
 name = "clk_core"
 modes = ["func_w"]
-period_ns = 7.512
+period_ns = 6.667
 
 [[timing.clock]]
 name = "clk_core"
@@ -46,7 +46,8 @@ name = "clk_scan"
 modes = ["scan_shift"]
 period_ns = 40.0                 # 25 MHz shift
 
-# Port budgets, against the clock edge at the block pin
+# Port budgets, against the clock edge at the block pin; the same in ns at
+# both func_w grades
 
 [[timing.port]]
 name = ["s_beam*"]
