@@ -335,7 +335,7 @@ lane-smoke:
 	LANE_BUILD=$(BUILD)/lane_rtl/lane_tb bash tests/lane/run.sh
 
 four-state:
-	bash tests/four_state/run.sh
+	XBC_BUILD=$(BUILD)/four_state/run bash tests/four_state/run.sh
 
 # Proofs that each delay line of the tap engine equals its shift register
 delay-line:

@@ -7,7 +7,10 @@
 
 module four_state_tb;
 
-  localparam real WB_PERIOD    = 7.512;
+  // clk_wb at 6.667 ns, the grade that sign-off times. The check looks
+  // only for unknown outputs, which the period does not change.
+  localparam real WB_HIGH      = 3.333;
+  localparam real WB_LOW       = 3.334;
   localparam real NB_PERIOD    = 10.416;
   localparam real REG_PERIOD   = 50.0;
   localparam real SCAN_PERIOD  = 40.0;
@@ -71,7 +74,7 @@ module four_state_tb;
     #1.3;
     forever begin
       clk_wb = ~clk_wb;
-      #(WB_PERIOD / 2.0);
+      #(clk_wb ? WB_HIGH : WB_LOW);
     end
   end
 

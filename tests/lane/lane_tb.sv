@@ -9,7 +9,11 @@ module lane_tb;
 
   import xbc_trig_pkg::*;
 
-  localparam real PERIOD = 7.512;
+  // clk_core at 6.667 ns, the grade that sign-off times. The bench checks
+  // the lane against its model cycle by cycle, so the period does not
+  // change its outcome.
+  localparam real HIGH = 3.333;
+  localparam real LOW  = 3.334;
 
   logic        clk;
   logic        rst_n;
@@ -34,8 +38,13 @@ module lane_tb;
 
   xbc_lane dut (.*);
 
-  initial clk = 1'b0;
-  always #(PERIOD / 2.0) clk = ~clk;
+  initial begin
+    clk = 1'b0;
+    forever begin
+      #(clk ? HIGH : LOW);
+      clk = ~clk;
+    end
+  end
 
   // ------------------------------------------------------------------
   // Slot-level model of the specification

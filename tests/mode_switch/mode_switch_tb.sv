@@ -18,13 +18,11 @@
 module mode_switch_tb;
 
   // limits from the specification
-  localparam real MINIMUM_PHASE  = 3.756;
   localparam real SETTLE_LIMIT   = 62.5;
   localparam real RESTART_LIMIT  = 40.0;
   localparam int  STOPPED_RESTART_CYCLES = 11;
   localparam real STOP_LEAD      = 100.0;
   localparam real RESET_LENGTH   = 200.0;
-  localparam real WB_PERIOD      = 7.512;
   localparam real NB_PERIOD      = 10.416;
   localparam real REG_PERIOD     = 50.0;
   localparam real SCAN_PERIOD    = 40.0;
@@ -57,6 +55,26 @@ module mode_switch_tb;
   localparam int  HELD_SWITCH    = 1;
   localparam int  DURING_RESET   = 2;
   localparam int  NO_SOURCE      = -1;
+
+  // clk_wb period of the speed grade under test (+period_ns), 6.667 ns
+  // unless given. No clk_core phase may be shorter than half of it.
+  function automatic real period_argument();
+    real period;
+    if (!$value$plusargs("period_ns=%f", period)) begin
+      period = 6.667;
+    end
+    return period;
+  endfunction
+
+  // High phase of a source: half its period, rounded down to the 1 ps
+  // grid. A 6.667 ns clk_wb runs 3.333 ns high and 3.334 ns low, so the
+  // period stays exact and half of it is 3.333 ns on the grid.
+  function automatic real high_phase(input real period);
+    return $floor(period * 500.0 + 0.001) / 1000.0;
+  endfunction
+
+  real wb_period     = period_argument();
+  real minimum_phase = high_phase(wb_period);
 
   // ports of the top
   logic        clk_wb;
@@ -185,16 +203,16 @@ module mode_switch_tb;
       source_clock[s] = 1'b1;
       if (hold[s] == STOPPED_HIGH) begin
         wait (hold[s] == RUNNING);
-        #(source_period[s] / 2.0);
+        #(high_phase(source_period[s]));
       end else begin
-        #(source_period[s] / 2.0);
+        #(high_phase(source_period[s]));
       end
       last_fall[s] = $realtime;
       source_clock[s] = 1'b0;
       if (hold[s] == STOPPED_LOW) begin
         wait (hold[s] == RUNNING);
       end
-      nominal = $realtime + source_period[s] / 2.0;
+      nominal = $realtime + source_period[s] - high_phase(source_period[s]);
       next_rise = nominal;
       if (align_pending[s]) begin
         shift = align_reference[s] - nominal;
@@ -212,7 +230,7 @@ module mode_switch_tb;
   endtask
 
   initial begin
-    source_period[WB] = WB_PERIOD;
+    source_period[WB] = wb_period;
     source_period[NB] = NB_PERIOD;
     hold[WB] = RUNNING;
     hold[NB] = RUNNING;
@@ -238,7 +256,8 @@ module mode_switch_tb;
   // Releases a held source and gives the time of its first edge
   task automatic restart_source(input int s, output real first_edge);
     align_pending[s] = 1'b0;
-    first_edge = $realtime + source_period[s] / 2.0;
+    first_edge = $realtime + ((source_clock[s] === 1'b1) ? high_phase(source_period[s])
+                                                         : source_period[s] - high_phase(source_period[s]));
     hold[s] = RUNNING;
   endtask
 
@@ -304,7 +323,7 @@ module mode_switch_tb;
           shortest_high = width;
         end
       end
-      if (width < MINIMUM_PHASE - 0.0005) begin
+      if (width < minimum_phase - 0.0005) begin
         if (short_phases == 0) begin
           first_short_time = now;
         end
@@ -498,6 +517,7 @@ module mode_switch_tb;
   int  current_mode;
   real overall_shortest;
   real worst_settle;
+  real worst_stopping_settle;
   int  spread_index;
 
   function automatic void add_problem(inout string problems, input string text);
@@ -559,6 +579,19 @@ module mode_switch_tb;
     end
   endfunction
 
+  // A switch whose old source stops inside it is bounded by the write
+  // back 3 clk_reg cycles later, not by the settling limit, so its
+  // settling is kept apart
+  function automatic void note_stopping_settle(input real settle);
+    if (settle > worst_stopping_settle) begin
+      worst_stopping_settle = settle;
+    end
+  endfunction
+
+  function automatic string settle_value(input real settle);
+    return (settle < 0.0) ? "none" : $sformatf("%.3f", settle);
+  endfunction
+
   function automatic string source_name(input int s);
     return (s == WB) ? "W" : "N";
   endfunction
@@ -590,7 +623,7 @@ module mode_switch_tb;
   // Phases spread over the cycles of both sources, one pair a call
   function automatic real spread_phase(input int s);
     if (s == WB) begin
-      return ((3 * spread_index + 1) % 8) * WB_PERIOD / 8.0 + 0.23;
+      return ((3 * spread_index + 1) % 8) * wb_period / 8.0 + 0.23;
     end
     return ((5 * spread_index + 2) % 8) * NB_PERIOD / 8.0 + 0.31;
   endfunction
@@ -805,7 +838,7 @@ module mode_switch_tb;
     if (write_last) begin
       limit = SETTLE_LIMIT;
     end else if (switching && stopped_ahead) begin
-      limit = STOPPED_RESTART_CYCLES * ((plan.target == WB) ? WB_PERIOD : NB_PERIOD);
+      limit = STOPPED_RESTART_CYCLES * ((plan.target == WB) ? wb_period : NB_PERIOD);
     end else begin
       limit = RESTART_LIMIT;
     end
@@ -874,7 +907,7 @@ module mode_switch_tb;
     align_source(WB, plan.write_edge, phase_wb);
     align_source(NB, plan.write_edge, phase_nb);
     run_case(plan, problems, settle_part);
-    source_period[WB] = WB_PERIOD;
+    source_period[WB] = wb_period;
     source_period[NB] = NB_PERIOD;
 
     relative = phase_nb - phase_wb;
@@ -884,7 +917,7 @@ module mode_switch_tb;
     description = $sformatf("%s->%s %s, first rises wb +%.3f nb +%.3f ns after write, nb %.3f ns after wb",
                             source_name(old_source), source_name(plan.target), condition_name(condition),
                             phase_wb, phase_nb, relative);
-    if (period_wb != WB_PERIOD || period_nb != NB_PERIOD) begin
+    if (period_wb != wb_period || period_nb != NB_PERIOD) begin
       description = {description, $sformatf(", periods %.3f and %.3f ns", period_wb, period_nb)};
     end
     report(description, settle_part, problems);
@@ -893,7 +926,7 @@ module mode_switch_tb;
   // Switches to source s by a reported case when not already there
   task automatic ensure_mode(input int s);
     if (current_mode != s) begin
-      switch_case(RUNNING, 1.1 + 0.9 * (case_number % 7), 0.6 + 1.3 * (case_number % 7), WB_PERIOD, NB_PERIOD);
+      switch_case(RUNNING, 1.1 + 0.9 * (case_number % 7), 0.6 + 1.3 * (case_number % 7), wb_period, NB_PERIOD);
     end
   endtask
 
@@ -1504,7 +1537,7 @@ module mode_switch_tb;
     // restart from the new side's stop detection, then the stopped source
     // comes back and must not reach clk_core
     wait_until(request_edge + OBSERVE_LENGTH);
-    limit = STOPPED_RESTART_CYCLES * ((target == WB) ? WB_PERIOD : NB_PERIOD);
+    limit = STOPPED_RESTART_CYCLES * ((target == WB) ? wb_period : NB_PERIOD);
     settled = running_from(target, release_time, $realtime);
     restart_source(stopped, first_edge);
     #(RESTART_LENGTH);
@@ -1591,7 +1624,7 @@ module mode_switch_tb;
     first_settled = running_from(target, first_edge, second_edge);
     if (first_settled >= 0.0) begin
       first_settled = first_settled - first_edge;
-      note_switch_settle(first_settled);
+      note_stopping_settle(first_settled);
     end
     if (first_settled < 0.0) begin
       add_problem(problems, "first switch not settled before the write back");
@@ -1649,6 +1682,7 @@ module mode_switch_tb;
     spread_index = 0;
     overall_shortest = 1.0e9;
     worst_settle = -1.0;
+    worst_stopping_settle = -1.0;
     measuring = 1'b0;
     core_logging = 1'b0;
     last_core_edge = 0.0;
@@ -1678,20 +1712,20 @@ module mode_switch_tb;
       for (int p = 0; p < 10; p++) begin
         for (int direction = 0; direction < 2; direction++) begin
           if (p < 8) begin
-            period_wb = WB_PERIOD;
+            period_wb = wb_period;
             period_nb = NB_PERIOD;
             if (direction == 0) begin
-              phase_wb = p * WB_PERIOD / 8.0 + 0.05 + 0.11 * condition;
+              phase_wb = p * wb_period / 8.0 + 0.05 + 0.11 * condition;
               phase_nb = ((5 * p + 2 * condition) % 8) * NB_PERIOD / 8.0 + 0.37;
             end else begin
-              phase_wb = ((3 * p + condition + 1) % 8) * WB_PERIOD / 8.0 + 0.21;
+              phase_wb = ((3 * p + condition + 1) % 8) * wb_period / 8.0 + 0.21;
               phase_nb = p * NB_PERIOD / 8.0 + 0.13 + 0.07 * condition;
             end
           end else begin
             // clk_wb only slower, since its half period is the limit
-            period_wb = WB_PERIOD * (1.0 + 0.0005 * ($urandom % 5));
+            period_wb = wb_period * (1.0 + 0.0005 * ($urandom % 5));
             period_nb = NB_PERIOD * (1.0 + 0.001 * (real'($urandom % 7) - 3.0));
-            phase_wb = ($urandom % 7512) / 1000.0;
+            phase_wb = ($urandom % $rtoi(wb_period * 1000.0 + 0.5)) / 1000.0;
             phase_nb = ($urandom % 10416) / 1000.0;
           end
           switch_case(condition, phase_wb, phase_nb, period_wb, period_nb);
@@ -1702,10 +1736,10 @@ module mode_switch_tb;
     // core reset asserted at eight phases of each source, register reset alone
     for (int source = WB; source <= NB; source++) begin
       if (current_mode != source) begin
-        switch_case(RUNNING, 1.0, 2.0, WB_PERIOD, NB_PERIOD);
+        switch_case(RUNNING, 1.0, 2.0, wb_period, NB_PERIOD);
       end
       for (int p = 0; p < 8; p++) begin
-        reset_at_phase(CORE_RESET, (source == WB) ? (0.1 + p * WB_PERIOD / 8.0) : (0.1 + p * NB_PERIOD / 8.0),
+        reset_at_phase(CORE_RESET, (source == WB) ? (0.1 + p * wb_period / 8.0) : (0.1 + p * NB_PERIOD / 8.0),
                        ((3 * p + 1) % 8) * 1.37);
       end
       reset_at_phase(REG_RESET, 2.3, 0.0);
@@ -1717,12 +1751,12 @@ module mode_switch_tb;
     // clk_nb at sixteen phases against clk_wb, both directions
     for (int k = 0; k < 16; k++) begin
       for (int direction = 0; direction < 2; direction++) begin
-        phase_wb = 0.3 + ((5 * k + 3 * direction) % 8) * WB_PERIOD / 8.0;
+        phase_wb = 0.3 + ((5 * k + 3 * direction) % 8) * wb_period / 8.0;
         phase_nb = phase_wb + k * NB_PERIOD / 16.0 + 0.013;
         if (phase_nb >= NB_PERIOD) begin
           phase_nb = phase_nb - NB_PERIOD;
         end
-        switch_case(RUNNING, phase_wb, phase_nb, WB_PERIOD, NB_PERIOD);
+        switch_case(RUNNING, phase_wb, phase_nb, wb_period, NB_PERIOD);
       end
     end
 
@@ -1730,11 +1764,11 @@ module mode_switch_tb;
     for (int source = WB; source <= NB; source++) begin
       ensure_mode(source);
       for (int p = 0; p < 8; p++) begin
-        release_at_phases(p * WB_PERIOD / 8.0 + 0.03, ((3 * p + 1) % 8) * NB_PERIOD / 8.0 + 0.07,
+        release_at_phases(p * wb_period / 8.0 + 0.03, ((3 * p + 1) % 8) * NB_PERIOD / 8.0 + 0.07,
                           ((5 * p + 2) % 8) * 1.13);
       end
-      selected_period = (source == WB) ? WB_PERIOD : NB_PERIOD;
-      other_period = (source == WB) ? NB_PERIOD : WB_PERIOD;
+      selected_period = (source == WB) ? wb_period : NB_PERIOD;
+      other_period = (source == WB) ? NB_PERIOD : wb_period;
       near_selected = '{NEAR_EDGE, selected_period - NEAR_EDGE, selected_period / 2.0 - NEAR_EDGE,
                         selected_period / 2.0 + NEAR_EDGE, 0.3 * selected_period, 0.7 * selected_period};
       near_other = '{0.37 * other_period, 0.61 * other_period, 0.2 * other_period, 0.8 * other_period,
@@ -1869,15 +1903,16 @@ module mode_switch_tb;
       for (int level = STOPPED_HIGH; level <= STOPPED_LOW; level++) begin
         for (int p = 0; p < 4; p++) begin
           ensure_mode(source);
-          stopping_double_write_case(level, 0.1 + 0.6 * p * ((source == WB) ? WB_PERIOD : NB_PERIOD),
+          stopping_double_write_case(level, 0.1 + 0.6 * p * ((source == WB) ? wb_period : NB_PERIOD),
                                      p % 2, spread_phase(WB), spread_phase(NB));
           spread_index++;
         end
       end
     end
 
-    $display("mode switch: %0d of %0d cases passed, shortest phase %s ns, worst settle %s ns", passed,
-             case_number, phase_value(overall_shortest), (worst_settle < 0.0) ? "none" : $sformatf("%.3f", worst_settle));
+    $display("mode switch at %.3f ns: %0d of %0d cases passed, shortest phase %s ns of %.3f, worst settle %s ns of %.1f, %s ns with the old source stopping inside the switch",
+             wb_period, passed, case_number, phase_value(overall_shortest), minimum_phase, settle_value(worst_settle),
+             SETTLE_LIMIT, settle_value(worst_stopping_settle));
     if (failed != 0) begin
       $fatal(1, "mode switch failures");
     end
@@ -1887,7 +1922,7 @@ module mode_switch_tb;
   // watchdog
   initial begin
     #(2.0e6);
-    $display("mode switch: time-out after %0d cases", case_number);
+    $display("mode switch at %.3f ns: time-out after %0d cases", wb_period, case_number);
     $fatal(1, "time-out");
   end
 

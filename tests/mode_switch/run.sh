@@ -43,34 +43,54 @@ verilator --binary --timing -j 2 \
   -v "$memories/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   > "$build/compile.log" 2>&1 || { tail -40 "$build/compile.log"; echo "mode switch: build failed"; exit 1; }
 
-# Flops and memories start from random values
-status=0
-log=$build/run.log
-"$build/obj/Vmode_switch_tb" +seed="$seed" +verilator+seed+"$seed" +verilator+rand+reset+2 > "$log" 2>&1 || status=$?
-grep -E '^case [0-9]+ ' "$log" || true
+# Both speed grades of clk_wb from one build, side by side. Flops and
+# memories start from random values.
+periods="6.667 7.512"
+declare -A status
+for period in $periods; do
+  "$build/obj/Vmode_switch_tb" +seed="$seed" +verilator+seed+"$seed" +verilator+rand+reset+2 \
+    +period_ns="$period" > "$build/run_$period.log" 2>&1 &
+  status[$period]=$!
+done
+for period in $periods; do
+  if wait "${status[$period]}"; then status[$period]=0; else status[$period]=$?; fi
+done
 
 # Every case line carries a verdict, and the summary counts them all
-pattern='^mode switch: ([0-9]+) of ([0-9]+) cases passed, shortest phase ([0-9.]+|none) ns, worst settle ([0-9.]+|none) ns$'
-summary=$(grep -E "$pattern" "$log" | tail -1 || true)
-cases=$(grep -cE '^case [0-9]+ .*: (PASS|FAIL( \(.*\))?)$' "$log" || true)
-passes=$(grep -cE '^case [0-9]+ .*: PASS$' "$log" || true)
-problem=""
-if [ -z "$summary" ]; then
-  problem="no summary line"
-elif [[ "$summary" =~ $pattern ]]; then
-  if [ "${BASH_REMATCH[2]}" -ne "$cases" ] || [ "${BASH_REMATCH[1]}" -ne "$passes" ]; then
-    problem="summary disagrees with $passes of $cases case lines"
-  elif [ "$cases" -eq 0 ] || [ "$passes" -ne "$cases" ]; then
-    problem="$((cases - passes)) cases failed"
+overall=0
+summaries=()
+for period in $periods; do
+  log=$build/run_$period.log
+  grep -E '^case [0-9]+ ' "$log" | sed "s/^/$period ns: /" || true
+  number='([0-9.]+|none)'
+  pattern="^mode switch at ([0-9.]+) ns: ([0-9]+) of ([0-9]+) cases passed, shortest phase $number ns of [0-9.]+, worst settle $number ns of [0-9.]+, $number ns with the old source stopping inside the switch\$"
+  summary=$(grep -E "$pattern" "$log" | tail -1 || true)
+  cases=$(grep -cE '^case [0-9]+ .*: (PASS|FAIL( \(.*\))?)$' "$log" || true)
+  passes=$(grep -cE '^case [0-9]+ .*: PASS$' "$log" || true)
+  problem=""
+  if [ -z "$summary" ]; then
+    problem="no summary line"
+  elif [[ "$summary" =~ $pattern ]]; then
+    if [ "${BASH_REMATCH[1]}" != "$period" ]; then
+      problem="ran at ${BASH_REMATCH[1]} ns"
+    elif [ "${BASH_REMATCH[3]}" -ne "$cases" ] || [ "${BASH_REMATCH[2]}" -ne "$passes" ]; then
+      problem="summary disagrees with $passes of $cases case lines"
+    elif [ "$cases" -eq 0 ] || [ "$passes" -ne "$cases" ]; then
+      problem="$((cases - passes)) cases failed"
+    fi
   fi
-fi
-if [ -z "$problem" ] && [ "$status" -ne 0 ]; then
-  problem="simulation exit $status"
-fi
-if [ -n "$problem" ]; then
-  grep -vE '^case [0-9]+ |^mode switch: ' "$log" | tail -20 || true
-  echo "mode switch: FAIL, $problem"
-  [ -n "$summary" ] && echo "$summary"
-  exit 1
-fi
-echo "$summary"
+  if [ -z "$problem" ] && [ "${status[$period]}" -ne 0 ]; then
+    problem="simulation exit ${status[$period]}"
+  fi
+  if [ -n "$problem" ]; then
+    grep -vE '^case [0-9]+ |^mode switch at ' "$log" | tail -20 || true
+    summaries+=("mode switch at $period ns: FAIL, $problem")
+    [ -n "$summary" ] && summaries+=("$summary")
+    overall=1
+  else
+    summaries+=("$summary")
+  fi
+done
+printf '%s\n' "${summaries[@]}"
+[ "$overall" -eq 0 ] || { echo "mode switch: FAIL"; exit 1; }
+echo "mode switch: PASS at $periods ns"

@@ -8,7 +8,6 @@
 module reset_edge_tb;
 
   // Limits and periods
-  localparam real WB_HALF        = 3.756;
   localparam real NB_HALF        = 5.208;
   localparam real REG_OFFSET     = 3.3;
   localparam real EDGE_MATCH     = 0.01;
@@ -41,9 +40,9 @@ module reset_edge_tb;
     forever begin
       clk_wb = 1'b1;
       wb_rise = $realtime;
-      #(WB_HALF);
+      #(high_phase(wb_period));
       clk_wb = 1'b0;
-      #(WB_HALF);
+      #(wb_period - high_phase(wb_period));
     end
   end
 
@@ -471,7 +470,7 @@ module reset_edge_tb;
       end
     end
 
-    $display("reset edge: %0d of %0d cases passed", passes, cases);
+    $display("reset edge at %.3f ns: %0d of %0d cases passed", wb_period, passes, cases);
     verdict = (passes == cases && cases > 0) ? "BENCH PASS" : "BENCH FAIL";
     $display("%s", verdict);
     $finish;

@@ -54,6 +54,24 @@
 
   xbc_top dut (.*);
 
+  // clk_wb speed grade
+  // The period under test comes from +period_ns, 6.667 ns unless given.
+  // A source is high for half its period rounded down to the 1 ps grid,
+  // so a 6.667 ns clk_wb runs 3.333 ns high and 3.334 ns low.
+  function automatic real period_argument();
+    real period;
+    if (!$value$plusargs("period_ns=%f", period)) begin
+      period = 6.667;
+    end
+    return period;
+  endfunction
+
+  function automatic real high_phase(input real period);
+    return $floor(period * 500.0 + 0.001) / 1000.0;
+  endfunction
+
+  real wb_period = period_argument();
+
   // Idle inputs
   initial begin
     {s_beam0_tvalid, s_beam0_tdata, s_beam0_tid} = '0;

@@ -8,7 +8,6 @@
 module switch_back_tb;
 
   // Limits from the specification
-  localparam real MINIMUM_PHASE  = 3.756;
   localparam real SETTLE_LIMIT   = 62.5;
   localparam real STOP_LEAD      = 100.0;
 
@@ -26,13 +25,17 @@ module switch_back_tb;
 
   `include "review_top.svh"
 
+  // No clk_core phase may be shorter than half a clk_wb period
+  real minimum_phase = high_phase(wb_period);
+
   // ====================================================================
   // Clocks
   // ====================================================================
 
   // A source asked to stop holds the level given from its next edge to
   // that level, and resumes with its next edge at resume_time
-  real  half_period[2] = '{3.756, 5.208};
+  real  high_length[2] = '{high_phase(wb_period), 5.208};
+  real  low_length[2]  = '{wb_period - high_phase(wb_period), 5.208};
   real  last_rise[2]   = '{-1.0, -1.0};
   bit   stop_wanted[2];
   logic stop_level[2];
@@ -56,7 +59,7 @@ module switch_back_tb;
         #(resume_time[source] - $realtime);
         stopped[source] = 1'b0;
       end else begin
-        #(half_period[source]);
+        #(source_clock[source] ? high_length[source] : low_length[source]);
       end
     end
   endtask
@@ -189,6 +192,7 @@ module switch_back_tb;
   int  outside_short;
   int  cases;
   real inside_shortest = 1.0e9;
+  real inside_settle   = -1.0;
 
   function automatic string source_name(input int source);
     return (source == WB) ? "clk_wb" : "clk_nb";
@@ -233,6 +237,7 @@ module switch_back_tb;
     real   last_pulse_end;
     real   resume;
     real   phase;
+    real   period;
 
     problems = "";
     other = 1 - old;
@@ -275,7 +280,7 @@ module switch_back_tb;
         write_mode(back_edge, old, back_answer, back_cycle);
         begin
           source_rise(other, 2, back_edge, last_pulse_end);
-          last_pulse_end = last_pulse_end + half_period[other];
+          last_pulse_end = last_pulse_end + high_length[other];
           resume = last_pulse_end + gap;
           resume_time[old] = resume;
         end
@@ -284,7 +289,8 @@ module switch_back_tb;
     wait_until(((resume > back_edge) ? resume : back_edge) + OBSERVE_LENGTH);
     back_settled = running_from(old, back_edge, $realtime);
     phase = resume - last_rise[other];
-    phase = phase - 2.0 * half_period[other] * $floor(phase / (2.0 * half_period[other]));
+    period = high_length[other] + low_length[other];
+    phase = phase - period * $floor(phase / period);
 
     // Checks of the write back
     if (back_answer != "ack" || back_cycle != 2) begin
@@ -296,7 +302,7 @@ module switch_back_tb;
     if (back_settled < 0.0 || back_settled - back_edge > SETTLE_LIMIT) begin
       add_problem(problems, $sformatf("clk_core not on %s within %.1f ns of the write back", source_name(old), SETTLE_LIMIT));
     end
-    if (shortest_phase < MINIMUM_PHASE - PHASE_MARGIN) begin
+    if (shortest_phase < minimum_phase - PHASE_MARGIN) begin
       add_problem(problems, $sformatf("clk_core phase of %.3f ns at %.3f ns", shortest_phase, shortest_at));
     end
 
@@ -317,9 +323,15 @@ module switch_back_tb;
       if (shortest_phase < inside_shortest) begin
         inside_shortest = shortest_phase;
       end
+      if (away_settled >= 0.0 && away_settled - away_edge > inside_settle) begin
+        inside_settle = away_settled - away_edge;
+      end
+      if (back_settled >= 0.0 && back_settled - back_edge > inside_settle) begin
+        inside_settle = back_settled - back_edge;
+      end
     end else begin
       outside_cases++;
-      if (shortest_phase < MINIMUM_PHASE - PHASE_MARGIN) begin
+      if (shortest_phase < minimum_phase - PHASE_MARGIN) begin
         outside_short++;
       end
     end
@@ -368,8 +380,9 @@ module switch_back_tb;
       end
     end
 
-    $display("switch back: %0d of %0d inside cases passed, %0d of %0d outside cases with a short phase, shortest inside phase %.3f ns",
-             inside_passes, inside_cases, outside_short, outside_cases, inside_shortest);
+    $display("switch back at %.3f ns: %0d of %0d inside cases passed, %0d of %0d outside cases with a short phase, shortest inside phase %.3f ns of %.3f, worst inside settle %.3f ns of %.1f",
+             wb_period, inside_passes, inside_cases, outside_short, outside_cases, inside_shortest, minimum_phase,
+             inside_settle, SETTLE_LIMIT);
     verdict = (inside_passes == inside_cases && inside_cases > 0) ? "BENCH PASS" : "BENCH FAIL";
     $display("%s", verdict);
     $finish;

@@ -14,6 +14,9 @@ timing=${TIMING_DIR:-$root/build/timing}
 netlist=${TIMING_NETLIST:-$root/build/xbc_top/final/xbc_top.v}
 corners=${TIMING_CORNERS:-slow fast}
 
+# clk_wb at the 150 MHz grade that sign-off times, unless given
+period=${TIMING_PERIOD:-6.667}
+
 # The SRAM model keeps its timing checks, so FUNCTIONAL stays undefined.
 # The lanes stand as a port model.
 mkdir -p "$timing"
@@ -49,7 +52,7 @@ for corner in $corners; do
   rm -f "$timing/checks_$corner.txt"
   make -s --no-print-directory -C "$root" -f tools/tools.mk timed-run \
     TIMED_FILES="$timing/files.f" TIMED_TOP=timing_tb TIMED_SDF="$sdf" TIMED_SCOPE=timing_tb.dut \
-    TIMED_DELAYS="$delays" TIMED_CHECKS="$timing/checks_$corner.txt" TIMED_ARGS="+corner=$corner" \
+    TIMED_DELAYS="$delays" TIMED_CHECKS="$timing/checks_$corner.txt" TIMED_ARGS="+corner=$corner +period_ns=$period" \
     > "$timing/run_$corner.log" 2>&1 &
   status[$corner]=$!
 done
@@ -137,7 +140,7 @@ for corner in $corners; do
   # Annotation counts, each case line parsed, and the summary
   annotation=$(grep -E '^\[sdf\] ' "$log" | head -1 || true)
   case_pattern='^case [0-9]+ [A-Za-z0-9-]+ (inside|outside) .*, window [0-9.]+\.\.[0-9.]+ ns, checks [0-9]+ guarded [0-9]+ table [0-9]+ other: (PASS|FAIL \(.*\)|SEEN \(.*; .*\))$'
-  pattern="^timed $corner: ([0-9]+) of ([0-9]+) inside cases passed, ([0-9]+) outside cases, ([0-9]+) with a fault, .*$"
+  pattern="^timed $corner: ([0-9]+) of ([0-9]+) inside cases passed, ([0-9]+) outside cases, ([0-9]+) with a fault, .*, clk_wb $period ns$"
   summary=$(grep -E "$pattern" "$log" | tail -1 || true)
   lines=$(grep -c '^case ' "$sorted" || true)
   parsed=$(grep -cE "$case_pattern" "$sorted" || true)
@@ -178,7 +181,7 @@ for corner in $corners; do
     overall=1
   else
     echo "$summary"
-    echo "timed $corner: PASS, $passes of $inside inside cases, $((outside - seen)) of $outside outside cases with a fault"
+    echo "timed $corner: PASS at clk_wb $period ns, $passes of $inside inside cases, $((outside - seen)) of $outside outside cases with a fault"
   fi
 done
 exit $overall

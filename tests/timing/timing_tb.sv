@@ -21,14 +21,12 @@
 module timing_tb;
 
   // limits from the specification
-  localparam real MINIMUM_PHASE  = 3.756;
   localparam real SETTLE_LIMIT   = 62.5;
   localparam real RESTART_LIMIT  = 40.0;
   localparam real STOPPED_LIMIT  = 115.0;
   localparam real RESET_LENGTH   = 200.0;
   localparam real RULE_SPACING   = 200.0;
   localparam real RETRY_LIMIT    = 400.0;
-  localparam real WB_PERIOD      = 7.512;
   localparam real NB_PERIOD      = 10.416;
   localparam real REG_PERIOD     = 50.0;
   localparam real SCAN_PERIOD    = 40.0;
@@ -45,6 +43,25 @@ module timing_tb;
   localparam int  STOPPED_HIGH   = 1;
   localparam int  STOPPED_LOW    = 2;
   localparam int  PROBES         = 6;
+
+  // clk_wb period of the speed grade under test (+period_ns), 6.667 ns
+  // unless given. A source is high for half its period rounded down to
+  // the 1 ps grid, so a 6.667 ns clk_wb runs 3.333 ns high and 3.334 ns
+  // low, and no clk_core phase may be shorter than that high phase.
+  function automatic real period_argument();
+    real period;
+    if (!$value$plusargs("period_ns=%f", period)) begin
+      period = 6.667;
+    end
+    return period;
+  endfunction
+
+  function automatic real high_phase(input real period);
+    return $floor(period * 500.0 + 0.001) / 1000.0;
+  endfunction
+
+  real wb_period     = period_argument();
+  real minimum_phase = high_phase(wb_period);
 
   // ports of the top
   logic        clk_wb;
@@ -171,13 +188,13 @@ module timing_tb;
       if (hold[s] == STOPPED_HIGH) begin
         wait (hold[s] == RUNNING);
       end
-      #(source_period[s] / 2.0);
+      #(high_phase(source_period[s]));
       last_fall[s] = $realtime;
       source_clock[s] = 1'b0;
       if (hold[s] == STOPPED_LOW) begin
         wait (hold[s] == RUNNING);
       end
-      nominal = $realtime + source_period[s] / 2.0;
+      nominal = $realtime + source_period[s] - high_phase(source_period[s]);
       next_rise = nominal;
       if (align_pending[s]) begin
         shift = align_reference[s] - nominal;
@@ -195,7 +212,7 @@ module timing_tb;
   endtask
 
   initial begin
-    source_period[WB] = WB_PERIOD;
+    source_period[WB] = wb_period;
     source_period[NB] = NB_PERIOD;
     hold[WB] = RUNNING;
     hold[NB] = RUNNING;
@@ -226,7 +243,8 @@ module timing_tb;
   // A held source resumes with its first rise at rise_time
   task automatic resume_source(input int s, input real rise_time);
     real flag_time;
-    flag_time = (hold[s] == STOPPED_HIGH) ? rise_time - source_period[s] : rise_time - source_period[s] / 2.0;
+    flag_time = (hold[s] == STOPPED_HIGH) ? rise_time - source_period[s]
+                                          : rise_time - source_period[s] + high_phase(source_period[s]);
     #(flag_time - $realtime);
     align_pending[s] = 1'b0;
     hold[s] = RUNNING;
@@ -677,7 +695,7 @@ module timing_tb;
       if (value < case_referred) begin
         case_referred = value;
       end
-      if (value < MINIMUM_PHASE - TOLERANCE) begin
+      if (value < minimum_phase - TOLERANCE) begin
         add_problem(problems, $sformatf("high phase %.3f ns at %s at %.3f ns", case_high[p], probe_name[p],
                                         case_high_time[p]));
       end
@@ -685,7 +703,7 @@ module timing_tb;
       if (value < case_referred) begin
         case_referred = value;
       end
-      if (value < MINIMUM_PHASE - TOLERANCE) begin
+      if (value < minimum_phase - TOLERANCE) begin
         add_problem(problems, $sformatf("low phase %.3f ns at %s at %.3f ns", case_low[p], probe_name[p],
                                         case_low_time[p]));
       end
@@ -1224,7 +1242,7 @@ module timing_tb;
     check_mode(WB, problems, mode_value);
 
     // clk_wb back, then the write retried at every second edge
-    resume_time = $realtime + WB_PERIOD;
+    resume_time = $realtime + wb_period;
     resume_source(WB, resume_time);
     refusals = 0;
     error = 1'b1;
@@ -1557,8 +1575,8 @@ module timing_tb;
     end
     match_window = lag + 0.5;
     for (int p = 0; p < PROBES; p++) begin
-      shrink_high[p] = WB_PERIOD / 2.0 - steady_high[p];
-      shrink_low[p] = WB_PERIOD / 2.0 - steady_low[p];
+      shrink_high[p] = high_phase(wb_period) - steady_high[p];
+      shrink_low[p] = wb_period - high_phase(wb_period) - steady_low[p];
     end
     $display("calibration %s: steady clk_wb phases high/low ns mux %.3f/%.3f table %.3f/%.3f lane0 %.3f/%.3f lane1 %.3f/%.3f lane2 %.3f/%.3f lane3 %.3f/%.3f, mux lag %.3f ns",
              corner, steady_high[0], steady_low[0], steady_high[1], steady_low[1], steady_high[2], steady_low[2],
@@ -1585,7 +1603,7 @@ module timing_tb;
     for (int condition = RUNNING; condition <= STOPPED_LOW; condition++) begin
       for (int p = 0; p < 8; p++) begin
         for (int direction = 0; direction < 2; direction++) begin
-          phase_wb = ((3 * p + direction + condition) % 8) * WB_PERIOD / 8.0 + 0.05 + 0.11 * condition;
+          phase_wb = ((3 * p + direction + condition) % 8) * wb_period / 8.0 + 0.05 + 0.11 * condition;
           phase_nb = ((5 * p + 2 * direction) % 8) * NB_PERIOD / 8.0 + 0.13 + 0.07 * condition;
           switch_case("switch", condition, phase_wb, phase_nb, OBSERVE_LENGTH);
         end
@@ -1673,7 +1691,7 @@ module timing_tb;
       reference = next_reg_rise($realtime + 900.0) + 10.0;
       stopped_reset_case("R24", 1'b0, $sformatf("first clk_nb rise 1 ns before clk_wb rise %0d", k), STOPPED_HIGH,
                          grid_rise(WB, reference, 0.7 + 10.0 / 9.0, reference) - reference
-                         + (k - 1) * WB_PERIOD - 1.0, 0.0, 1'b0, 10.0);
+                         + (k - 1) * wb_period - 1.0, 0.0, 1'b0, 10.0);
       recover();
     end
 
@@ -1685,10 +1703,10 @@ module timing_tb;
       end
     end
 
-    $display("timed %s: %0d of %0d inside cases passed, %0d outside cases, %0d with a fault, shortest phase at the mux high %s low %s ns, steady shrink high %.3f low %.3f ns, shortest referred phase %s ns, worst settle %s ns",
+    $display("timed %s: %0d of %0d inside cases passed, %0d outside cases, %0d with a fault, shortest phase at the mux high %s low %s ns, steady shrink high %.3f low %.3f ns, shortest referred phase %s ns of %.3f, worst settle %s ns, clk_wb %.3f ns",
              corner, inside_passed, inside_cases, outside_cases, outside_faults, phase_value(shortest_mux_high),
-             phase_value(shortest_mux_low), shrink_high[0], shrink_low[0], phase_value(shortest_referred),
-             (worst_settle < 0.0) ? "none" : $sformatf("%.3f", worst_settle));
+             phase_value(shortest_mux_low), shrink_high[0], shrink_low[0], phase_value(shortest_referred), minimum_phase,
+             (worst_settle < 0.0) ? "none" : $sformatf("%.3f", worst_settle), wb_period);
     $finish;
   end
 

@@ -5,7 +5,7 @@
 # ======================================================================
 set -e
 cd "$(dirname "$0")/../.."
-out=build/top_rtl/clock_mux
+out=${CLOCK_MUX_BUILD:-build/top_rtl/clock_mux}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p $out
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
@@ -14,16 +14,20 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
   $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v \
   tests/top/xbc_top_clock_mux_tb.sv > $out/build.log 2>&1 || { tail -30 $out/build.log; exit 1; }
 status=0
-# Old source stopped 200 ns and 40 ns before the MODE write
-for lead in 200 40; do
-  for offset in 0.4:0.0 1.7:2.2 3.1:6.1 4.6:1.3 6.2:3.9 7.9:7.0 9.3:5.1 10.1:0.8; do
-    nb=${offset%:*}
-    wb=${offset#*:}
-    log=$out/run_${lead}_$offset.log
-    echo "stop lead $lead ns, clk_nb offset $nb ns, clk_wb offset $wb ns"
-    $out/obj/Vxbc_top_clock_mux_tb +lead=$lead +nb_offset=$nb +wb_offset=$wb "$@" > $log 2>&1 || true
-    grep -E "settled|FAIL|shortest" $log || true
-    grep -q "^BENCH PASS" $log || status=1
+# Both clk_wb speed grades, the old source stopped 200 ns and 40 ns
+# before the MODE write
+for period in 6.667 7.512; do
+  for lead in 200 40; do
+    for offset in 0.4:0.0 1.7:2.2 3.1:6.1 4.6:1.3 6.2:3.9 7.9:7.0 9.3:5.1 10.1:0.8; do
+      nb=${offset%:*}
+      wb=${offset#*:}
+      log=$out/run_${period}_${lead}_$offset.log
+      echo "clk_wb $period ns, stop lead $lead ns, clk_nb offset $nb ns, clk_wb offset $wb ns"
+      $out/obj/Vxbc_top_clock_mux_tb +period_ns=$period +lead=$lead +nb_offset=$nb +wb_offset=$wb "$@" > $log 2>&1 || true
+      grep -E "settled|FAIL|shortest" $log || true
+      grep -q "^clk_wb period $period ns" $log || status=1
+      grep -q "^BENCH PASS" $log || status=1
+    done
   done
 done
 exit $status

@@ -7,9 +7,29 @@
 
 module xbc_top_clock_mux_tb;
 
-  localparam real WB_HALF = 3.756;
   localparam real NB_HALF = 5.208;
   localparam real LIMIT   = 62.5;
+
+  // clk_wb period of the speed grade under test (+period_ns), 6.667 ns
+  // unless given. A source is high for half its period rounded down to
+  // the 1 ps grid, so a 6.667 ns clk_wb runs 3.333 ns high and 3.334 ns
+  // low, and no clk_core phase may be shorter than that high phase.
+  function automatic real period_argument();
+    real period;
+    if (!$value$plusargs("period_ns=%f", period)) begin
+      period = 6.667;
+    end
+    return period;
+  endfunction
+
+  function automatic real high_phase(input real period);
+    return $floor(period * 500.0 + 0.001) / 1000.0;
+  endfunction
+
+  real wb_period     = period_argument();
+  real wb_high       = high_phase(wb_period);
+  real wb_low        = wb_period - high_phase(wb_period);
+  real minimum_phase = high_phase(wb_period);
 
   logic clk_wb = 1'b0;
   logic clk_nb = 1'b0;
@@ -49,7 +69,7 @@ module xbc_top_clock_mux_tb;
     void'($value$plusargs("wb_offset=%f", wb_offset));
     #(wb_offset);
     forever begin
-      #(WB_HALF);
+      #(clk_wb ? wb_high : wb_low);
       if (stop_wb == 0) clk_wb = ~clk_wb;
       else if (stop_wb == 1) clk_wb = 1'b0;
       else clk_wb = 1'b1;
@@ -77,7 +97,7 @@ module xbc_top_clock_mux_tb;
     if (last_edge != 0 && ($realtime - last_edge) < shortest) begin
       shortest = $realtime - last_edge;
     end
-    if (last_edge != 0 && ($realtime - last_edge) < 3.7555) begin
+    if (last_edge != 0 && ($realtime - last_edge) < minimum_phase - 0.0005) begin
       errors++;
       $display("FAIL: clk_core phase of %0.3f ns at %0.3f", $realtime - last_edge, $realtime);
     end
@@ -226,7 +246,7 @@ module xbc_top_clock_mux_tb;
     rst_core_n = 1'b1;
     #300;
 
-    $display("shortest clk_core phase %0.3f ns", shortest);
+    $display("clk_wb period %0.3f ns, shortest clk_core phase %0.3f ns of %0.3f", wb_period, shortest, minimum_phase);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

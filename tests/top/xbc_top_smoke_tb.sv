@@ -7,9 +7,29 @@
 
 module xbc_top_smoke_tb;
 
-  localparam real WB_HALF  = 3.756;
   localparam real NB_HALF  = 5.208;
   localparam real REG_HALF = 25.0;
+
+  // clk_wb period of the speed grade under test (+period_ns), 6.667 ns
+  // unless given. A source is high for half its period rounded down to
+  // the 1 ps grid, so a 6.667 ns clk_wb runs 3.333 ns high and 3.334 ns
+  // low, and no clk_core phase may be shorter than that high phase.
+  function automatic real period_argument();
+    real period;
+    if (!$value$plusargs("period_ns=%f", period)) begin
+      period = 6.667;
+    end
+    return period;
+  endfunction
+
+  function automatic real high_phase(input real period);
+    return $floor(period * 500.0 + 0.001) / 1000.0;
+  endfunction
+
+  real wb_period     = period_argument();
+  real wb_high       = high_phase(wb_period);
+  real wb_low        = wb_period - high_phase(wb_period);
+  real minimum_phase = high_phase(wb_period);
 
   logic        clk_wb = 1'b0;
   logic        clk_nb = 1'b0;
@@ -39,7 +59,7 @@ module xbc_top_smoke_tb;
 
   // Clocks
   always begin
-    #(WB_HALF);
+    #(clk_wb ? wb_high : wb_low);
     if (run_wb) clk_wb = ~clk_wb;
   end
 
@@ -215,11 +235,15 @@ module xbc_top_smoke_tb;
   // Core clock phases: no high or low phase under half a clk_wb period
   realtime last_edge = 0;
   int  short_phases = 0;
+  real shortest_phase = 1.0e9;
 
   // From a random start state both gates can be open until the reset has
   // reached them, so phases are checked once it has
   always @(dut.clk_core) begin
-    if ($time > 300 && last_edge != 0 && ($realtime - last_edge) < 3.75) begin
+    if ($time > 300 && last_edge != 0 && ($realtime - last_edge) < shortest_phase) begin
+      shortest_phase = $realtime - last_edge;
+    end
+    if ($time > 300 && last_edge != 0 && ($realtime - last_edge) < minimum_phase - 0.0005) begin
       short_phases++;
       $display("short clk_core phase of %0.3f ns at %0t", $realtime - last_edge, $time);
     end
@@ -406,7 +430,7 @@ module xbc_top_smoke_tb;
     write_ok(16'h0001, 32'd0);
     #100;
     measure_core(period);
-    check(period > 7.4 && period < 7.6, $sformatf("wideband period %0.3f", period));
+    check(period > wb_period - 0.1 && period < wb_period + 0.1, $sformatf("wideband period %0.3f", period));
 
     // Stopped core clock: time-out, busy, then the late answer is dropped
     run_wb = 1'b0;
@@ -525,11 +549,12 @@ module xbc_top_smoke_tb;
     repeat (4) @(posedge clk_reg);
     read_expect(16'h0001, 32'd0);
     measure_core(period);
-    check(period > 7.4 && period < 7.6, $sformatf("wideband period after both resets %0.3f", period));
+    check(period > wb_period - 0.1 && period < wb_period + 0.1, $sformatf("wideband period after both resets %0.3f", period));
 
     check(slot_errors == 0, $sformatf("%0d lane slots off the 8-cycle grid or stagger", slot_errors));
     check(unknown_outputs == 0, $sformatf("%0d cycles with unknown control outputs", unknown_outputs));
     check(short_phases == 0, $sformatf("%0d short clk_core phases", short_phases));
+    $display("clk_wb period %0.3f ns, shortest clk_core phase %0.3f ns of %0.3f", wb_period, shortest_phase, minimum_phase);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -7,7 +7,10 @@
 
 module loop_length_tb;
 
-  localparam real PERIOD  = 7.512;
+  // clk_core at 6.667 ns, the grade that sign-off times. The bench counts
+  // cycles, so the period does not change its outcome.
+  localparam real HIGH    = 3.333;
+  localparam real LOW     = 3.334;
   localparam int  CONTEXT = 11;
   localparam int  SAMPLES = 40;
 
@@ -34,8 +37,13 @@ module loop_length_tb;
 
   xbc_lane dut (.*);
 
-  initial clk = 1'b0;
-  always #(PERIOD / 2.0) clk = ~clk;
+  initial begin
+    clk = 1'b0;
+    forever begin
+      #(clk ? HIGH : LOW);
+      clk = ~clk;
+    end
+  end
 
   // Tap macro 0 wrapper pins
   wire       read_enable   = dut.g_engine[0].u_engine.u_taps.u_macro.A_REN;
