@@ -55,6 +55,11 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 $lane_outputs
 set_max_fanout 8 [current_design]
 
+# Slew limits of the specification, well inside the cells' own: long
+# data nets at a slow edge cost the next cell more than a buffer does
+set_max_transition 0.80 [current_design]
+set_max_transition -clock_path 0.40 [all_clocks]
+
 # ----------------------------------------------------------------------
 # Ports on the lane clock
 # ----------------------------------------------------------------------

@@ -115,6 +115,11 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [concat $beam_outputs $register_outputs $scan_outputs]
 set_max_fanout 8 [current_design]
 
+# Slew limits of the specification, well inside the cells' own: long
+# data nets at a slow edge cost the next cell more than a buffer does
+set_max_transition 0.80 [current_design]
+set_max_transition -clock_path 0.40 [all_clocks]
+
 # ----------------------------------------------------------------------
 # Beam streams and register port
 # ----------------------------------------------------------------------
@@ -133,13 +138,17 @@ if {!$top_shift} {
     set_output_delay -clock clk_reg -min 0.0  $register_outputs
 } else {
     # In shift both domains run on clk_scan, and the functional ports
-    # get 40% of its period each way, from the registers' mean arrival
+    # get 40% of its period each way, from the registers' mean arrival.
+    # The beam outputs count from the pin as in the functional modes,
+    # since the output bank is clocked ahead of the balanced tree.
     set shift_budget  [expr {0.4 * $core_period}]
     set shift_outside [at_mean_arrival clk_scan]
     set_input_delay  {*}$shift_outside -max $shift_budget [concat $beam_inputs $register_inputs]
     set_input_delay  {*}$shift_outside -min 0.0           [concat $beam_inputs $register_inputs]
-    set_output_delay {*}$shift_outside -max $shift_budget [concat $beam_outputs $register_outputs]
-    set_output_delay {*}$shift_outside -min 0.0           [concat $beam_outputs $register_outputs]
+    set_output_delay {*}$shift_outside -max $shift_budget $register_outputs
+    set_output_delay {*}$shift_outside -min 0.0           $register_outputs
+    set_output_delay -clock clk_scan -max $shift_budget $beam_outputs
+    set_output_delay -clock clk_scan -min 0.0           $beam_outputs
 }
 
 # ----------------------------------------------------------------------

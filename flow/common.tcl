@@ -18,6 +18,7 @@ if {[file tail $build_dir] eq $level} {
 }
 
 source [file join $flow_dir kit.tcl]
+source [file join $flow_dir spef.tcl]
 source [file join $flow_dir $level.tcl]
 
 if {[info exists ::env(NETLIST)]} {
@@ -261,24 +262,35 @@ proc draw_picture {def image {area ""}} {
     return 1
 }
 
-# Copy of a nominal SPEF for one corner, which differs only in its
-# capacitance unit
-proc write_corner_spef {nominal corner target} {
-    global capacitance_scale
-    set channel [open $nominal r]
-    fconfigure $channel -translation binary
-    set text [read $channel]
-    close $channel
-    set head_end [string first "*D_NET" $text]
-    set head [string range $text 0 [expr {$head_end - 1}]]
-    if {[regsub {\*C_UNIT 1 PF} $head "*C_UNIT $capacitance_scale($corner) PF" head] != 1} {
-        error "no capacitance unit of 1 PF in $nominal"
+# Routed parasitics at sign-off's capacitance of each corner: the
+# nominal extraction, written once and read again in a scaled copy for
+# each corner. A session of scenes names each copy in its scenes; one
+# of corners reads each for its corner, and one of a single corner reads
+# the first.
+proc read_corner_parasitics {directory corners {scenes {}}} {
+    global rcx_rules
+    set_extraction_rules_file $rcx_rules
+    extract_parasitics -ext_model_file $rcx_rules
+    set nominal [file join $directory parasitics_nominal.spef]
+    write_spef $nominal
+    foreach corner $corners {
+        set path [file join $directory parasitics_$corner.spef]
+        write_corner_spef $nominal $corner $path
+        if {[llength $scenes]} {
+            read_spef -name $corner $path
+        } elseif {[llength $corners] > 1} {
+            read_spef -corner $corner $path
+        } else {
+            read_spef $path
+        }
     }
-    set channel [open $target w]
-    fconfigure $channel -translation binary
-    puts -nonewline $channel $head
-    puts -nonewline $channel [string range $text $head_end end]
-    close $channel
+    foreach scene $scenes {
+        if {![regexp {^(.*)_([a-z]+)$} $scene -> mode corner] || $corner ni $corners} {
+            error "scene $scene names no corner of $corners"
+        }
+        define_scene $scene -mode $mode -liberty [scene_libraries $corner $mode] -spef $corner
+    }
+    file delete $nominal
 }
 
 # Copy of an SDC without its set_driving_cell lines. A timing view would

@@ -356,8 +356,7 @@ foreach {layer adjustment} $layer_adjustments {
 # router's patches
 set markers_before [router_check [file join $stage drc_before.rpt]]
 set antennas_before [check_antennas -report_file [file join $stage antenna_before.rpt]]
-set_extraction_rules_file $rcx_rules
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+read_corner_parasitics $stage $corners [expr {$all_modes ? $scenes : {}}]
 set scenes_before [scene_figures]
 set limits_before [limit_counts]
 
@@ -398,7 +397,7 @@ if {[violation_count $found]} {
     # Margins of the level, as its routing stage keeps them
     set slew_margin [setting slew_margin [setting design_margin 20]]
     set cap_margin [setting cap_margin [setting design_margin 20]]
-    set setup_margin [setting routed_setup_margin 0.0]
+    set setup_margin [setting eco_setup_margin 0.0]
     set hold_margin [setting routed_hold_margin [setting hold_margin 0.03]]
     if {$all_modes} {
         set_pin_hold_margins $hold_margin
@@ -469,7 +468,7 @@ if {[violation_count $found]} {
     write_def [file join $stage $level.def]
     write_verilog [file join $stage $level.v]
 
-    extract_parasitics -ext_model_file $rcx_rules -for_timing
+    read_corner_parasitics $stage $corners [expr {$all_modes ? $scenes : {}}]
     set scenes_after [scene_figures]
     report_sessions eco $corners
 } else {

@@ -108,11 +108,9 @@ detailed_route -output_drc $violations -bottom_routing_layer $min_routing_layer 
 dict set figures antennas [check_antennas -report_file [file join $stage antenna.rpt]]
 dict set figures router_violations [router_markers $violations]
 
-# Extracted timing and limits. Sign-off takes the slow corner with a
-# larger RC than these rules, so the limits keep their margin here too,
-# and the nets that they touch are routed again.
-set_extraction_rules_file $rcx_rules
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+# Extracted timing and limits at each corner's capacitance, as sign-off
+# reads them. The nets that the repairs touch are routed again.
+read_corner_parasitics $stage $corners
 dict set figures detailed_route [slack_summary "detailed route"]
 remove_fillers
 global_route -start_incremental
@@ -141,7 +139,7 @@ write_db [file join $stage $level.odb]
 write_def [file join $stage $level.def]
 write_verilog [file join $stage $level.v]
 
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+read_corner_parasitics $stage $corners
 dict set figures detailed_route_repaired [slack_summary "detailed route, repaired"]
 dict set figures limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 

@@ -18,8 +18,8 @@ source $rc_script
 
 # Routed stages are extracted, the others estimated from placement
 if {$stage_name in {route final eco}} {
-    extract_parasitics -ext_model_file $rcx_rules -for_timing
-    set parasitics extracted
+    read_corner_parasitics $stage [list $corner]
+    set parasitics "extracted, $corner capacitance"
 } else {
     estimate_parasitics -placement
     set parasitics placement
@@ -90,3 +90,26 @@ write_metrics [file join $stage timing_${mode}_$corner.metrics] $figures
 dict for {key value} $figures {
     puts [format "report: %-18s %s" $key $value]
 }
+
+# ----------------------------------------------------------------------
+# Slack at every endpoint
+# ----------------------------------------------------------------------
+
+# Registers' data pins, the SRAMs' inputs and the output ports, kept for
+# the comparison with sign-off's timing of the same layout
+set endpoints [concat [all_registers -data_pins] [all_outputs]]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach pin [get_pins -quiet [$inst getName]/*] {
+            if {[get_property $pin direction] eq "input" && ![get_property $pin is_register_clock]} {
+                lappend endpoints $pin
+            }
+        }
+    }
+}
+set channel [open [file join $stage endpoints_${mode}_$corner.tsv] w]
+foreach pin [lsort -unique $endpoints] {
+    puts $channel [join [list [string map {\\ {}} [get_full_name $pin]] \
+        [get_property $pin slack_max] [get_property $pin slack_min]] \t]
+}
+close $channel

@@ -16,7 +16,7 @@ read_mode_sdc $mode
 set_propagated_clock [all_clocks]
 source $rc_script
 if {$::env(REPORT_STAGE) in {route final}} {
-    extract_parasitics -ext_model_file $rcx_rules -for_timing
+    read_corner_parasitics $stage [list $corner]
 } else {
     estimate_parasitics -placement
 }

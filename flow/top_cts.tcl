@@ -72,6 +72,20 @@ foreach pin_name $blocking_select_pins {
     lassign [split $pin_name /] inst_name pin
     lappend frontier [[[$block findInst $inst_name] findITerm $pin] getNet]
 }
+
+# The enables' next state joins MODE with the mux's own flops. Placed by
+# the register port, it took the flops' wires 3 mm east and back, so it
+# joins the corner cells too and only MODE's wire crosses the strip.
+set enable_stages 0
+foreach inst [$block getInsts] {
+    if {[regexp -- $enable_first_stage_pattern [$inst getName]]} {
+        lappend frontier [[$inst findITerm D] getNet]
+        incr enable_stages
+    }
+}
+if {$enable_stages != 2} {
+    error "found $enable_stages enable synchronizer first stages, expected 2"
+}
 while {[llength $frontier]} {
     set frontier [lassign $frontier net]
     set driver [$net getFirstOutput]
@@ -244,6 +258,144 @@ if {[llength $port_buffers]} {
 puts "cts: [llength $port_buffers] ports buffered after the tree"
 
 # ----------------------------------------------------------------------
+# Early branch to the output bank
+# ----------------------------------------------------------------------
+
+# An output has the period less uncertainty and the 2.65 ns budget from
+# the edge at the pin, so the output registers need their clock well
+# ahead of the balanced tree, which waits for the lanes' own latency.
+# They leave the tree for a branch of their own: a trunk of large
+# buffers from the mux output along the strip, then a head, a middle
+# level and leaves beside the bank.
+set bank_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential]
+        && [regexp -- $port_register_pattern [string map {\\ {}} [$inst getName]]]} {
+        lappend bank_pins [$inst findITerm CLK]
+    }
+}
+if {[llength $bank_pins] == 0} {
+    error "no output bank registers match $port_register_pattern"
+}
+
+proc clock_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Off the tree, with any buffer that is left without loads
+set orphans {}
+foreach iterm $bank_pins {
+    lappend orphans [[$iterm getNet] getName]
+    $iterm disconnect
+}
+set orphans [lsort -unique $orphans]
+set removed_tree 0
+while {[llength $orphans]} {
+    set orphans [lassign $orphans name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [clock_loads $net]] > 0} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^clkbuf} [[$driver getInst] getName]]} {
+        continue
+    }
+    set inst [$driver getInst]
+    set input [[[$inst findITerm A] getNet] getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed_tree
+    lappend orphans $input
+}
+
+# A buffer of the branch at a place, driving the given pins
+set branch_count 0
+proc branch_buffer {master x y loads} {
+    global block branch_cells
+    incr ::branch_count
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] bank_clock_$::branch_count]
+    set net [odb::dbNet_create $block bank_clock_net_$::branch_count]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    foreach iterm $loads {
+        $iterm connect $net
+    }
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+    lappend branch_cells [$inst getName]
+    return $inst
+}
+set branch_cells {}
+
+proc pin_centroid {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        set sum_x [expr {$sum_x + [microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+        set sum_y [expr {$sum_y + [microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+    }
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# Groups of at most the fanout limit, in rows across the bank
+proc fanout_groups {iterms size} {
+    set keyed {}
+    foreach iterm $iterms {
+        lassign [pin_centroid [list $iterm]] x y
+        lappend keyed [list [expr {int($y / 40.0)}] $x $iterm]
+    }
+    set sorted [lsort -index 0 -integer [lsort -index 1 -real $keyed]]
+    set groups {}
+    for {set start 0} {$start < [llength $sorted]} {incr start $size} {
+        lappend groups [lmap entry [lrange $sorted $start [expr {$start + $size - 1}]] {lindex $entry 2}]
+    }
+    return $groups
+}
+
+set level_pins $bank_pins
+set level_cells [list $clock_leaf_cell $clock_tree_cell $clock_tree_cell]
+set branch_levels 0
+while {[llength $level_pins] > 1 || $branch_levels == 0} {
+    set cell [lindex $level_cells [expr {min($branch_levels, [llength $level_cells] - 1)}]]
+    set next {}
+    foreach group [fanout_groups $level_pins $cts_cluster_size] {
+        lassign [pin_centroid $group] x y
+        set inst [branch_buffer $cell $x $y $group]
+        lappend next [$inst findITerm A]
+    }
+    set level_pins $next
+    incr branch_levels
+}
+set head_input [lindex $level_pins 0]
+lassign [pin_centroid [list $head_input]] head_x head_y
+
+# Trunk from the mux output, one large buffer a step along the strip
+set trunk_pin [lindex $level_pins 0]
+set trunk_stages [expr {int(ceil(($head_x - $corner_x) / $bank_trunk_step))}]
+for {set stage_index $trunk_stages} {$stage_index >= 1} {incr stage_index -1} {
+    set x [expr {$corner_x + ($head_x - $corner_x) * ($stage_index - 1) / double($trunk_stages)}]
+    set y [expr {$corner_y + ($head_y - $corner_y) * ($stage_index - 1) / double($trunk_stages)}]
+    set inst [branch_buffer $clock_tree_cell $x $y [list $trunk_pin]]
+    set trunk_pin [$inst findITerm A]
+}
+lassign [split $core_mux_output /] mux_name mux_pin
+$trunk_pin connect [[[$block findInst $mux_name] findITerm $mux_pin] getNet]
+detailed_placement
+set_dont_touch [get_cells $branch_cells]
+estimate_parasitics -placement
+set bank_clock_pins [lmap iterm $bank_pins {get_pins [[$iterm getInst] getName]/CLK}]
+set bank_mean [mean_arrival $bank_clock_pins]
+puts [format "cts: output bank of %d registers on an early branch of %d cells (%d trunk, %d levels), %d tree cells freed, mean %.3f" \
+    [llength $bank_pins] [llength $branch_cells] $trunk_stages $branch_levels $removed_tree $bank_mean]
+
+# ----------------------------------------------------------------------
 # Lane branches against the top's own registers
 # ----------------------------------------------------------------------
 
@@ -267,9 +419,18 @@ if {$view_latency > 0.05} {
 }
 set figures [dict create lane_latency_ns [format %.3f $lane_inside] lane_latency_source $latency_source]
 
-set top_registers [registers_behind $core_mux_pin]
+set bank_names [lmap pin $bank_clock_pins {get_full_name $pin}]
+set top_registers [lmap pin [registers_behind $core_mux_pin] {
+    if {[get_full_name $pin] in $bank_names} {
+        continue
+    }
+    set pin
+}]
 set top_mean [mean_arrival $top_registers]
 dict set figures top_registers [llength $top_registers]
+dict set figures bank_registers [llength $bank_pins]
+dict set figures bank_branch_cells [llength $branch_cells]
+dict set figures bank_mean_ns [format %.3f $bank_mean]
 dict set figures top_mean_before_ns [format %.3f $top_mean]
 foreach pin $lane_pins {
     set name [get_full_name $pin]

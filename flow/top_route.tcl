@@ -146,15 +146,24 @@ dict set figures router_violations [detailed_route -check_only -output_drc $viol
 # Extracted timing, repaired in every scene. The repair runs every
 # time, since the wider margins at the lanes and the port registers do
 # not show in the worst slacks.
-set_extraction_rules_file $rcx_rules
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+read_corner_parasitics $stage $corners $scenes
 dict set figures detailed_route [scene_summary "route: detailed route" $scenes]
+
+# The repair extracts between its rounds and times what it extracts, so
+# its scenes go back to the nominal extraction, and its setup margin
+# stands for the corners' capacitance
+foreach scene $scenes {
+    regexp {^(.*)_([a-z]+)$} $scene -> mode corner
+    define_scene $scene -mode $mode -liberty [scene_libraries $corner $mode]
+}
+extract_parasitics -ext_model_file $rcx_rules -for_timing
 set_pin_hold_margins $routed_hold_margin
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
     -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin] \
     -extract_args [list -ext_model_file $rcx_rules]
 dict set figures antennas [check_antennas -report_file [file join $stage antenna.rpt]]
 dict set figures router_violations [detailed_route -check_only -output_drc $violations]
+read_corner_parasitics $stage $corners $scenes
 dict set figures detailed_route_repaired [scene_summary "route: detailed route, repaired" $scenes]
 
 # ----------------------------------------------------------------------

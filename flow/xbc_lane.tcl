@@ -122,6 +122,7 @@ set design_margin         20
 # uncertainty of 0.25 ns into the lane's minimum period, so the lane keeps
 # more than that in hand.
 set setup_margin          0.35
+set eco_setup_margin      0.05
 
 # Hold margins. Sign-off reads the fast corner with a smaller RC, where
 # 0.03 ns here left 8 ps; the SRAMs' input pins ask 0.1 ns.

@@ -112,6 +112,7 @@ set register_mux_output   u_clock_mux.u_test_register.u_mux/X
 set register_mux_scan_input u_clock_mux.u_test_register.u_mux/A1
 # Select pins of the muxes that block a source stopped high
 set blocking_select_pins  {u_clock_mux.u_block_wb.u_mux/S u_clock_mux.u_block_nb.u_mux/S}
+set enable_first_stage_pattern {^u_clock_mux\.u_enable_(wb|nb)_sync\.first_stage}
 
 # Registers that go beside their data pins, and how far in from the
 # core edge. The output banks only: capture registers moved to the west
@@ -121,6 +122,11 @@ set port_register_inset   40.0
 
 # Large buffers only: the trunk runs 3.7 mm along the strip
 set cts_buffers           {sg13g2_buf_8 sg13g2_buf_16}
+set clock_leaf_cell       sg13g2_buf_8
+set clock_tree_cell       sg13g2_buf_16
+
+# Early branch to the output bank: trunk buffers this far apart in um
+set bank_trunk_step       450.0
 set cts_cluster_size      8
 set cts_max_skew          0.30
 set cts_max_slew          0.20
@@ -138,15 +144,15 @@ set lane_pad_tolerance    0.10
 set scan_pad_cell         sg13g2_dlygate4sd1_1
 set scan_pad_tolerance    0.15
 
-# Margins for what sign-off's extraction adds over the flow's: 12% more
-# capacitance at the slow corner. On the routed design it cost a long
-# crossing path 0.54 ns and took reset nets 20% over their slew limit,
-# so the repairs keep half of each slew limit and a fifth of each load
-# limit in hand. The routed margin covers a slot bus path that read 0.50 ns
-# less in sign-off than in the flow (871c488).
+# Setup margins. The routed stages read each corner's capacitance as
+# sign-off does (12% over the nominal extraction at the slow corner), but
+# the routed repair extracts nominally between its rounds, which cost
+# the output paths 0.14 ns. The ECO stage repairs on the corner's
+# capacitance and keeps only a small margin.
 set setup_margin          0.10
-set routed_setup_margin   0.70
-set slew_margin           50
+set routed_setup_margin   0.20
+set eco_setup_margin      0.05
+set slew_margin           25
 set cap_margin            20
 
 # Hold margins. Sign-off's extraction read up to 30 ps less hold than

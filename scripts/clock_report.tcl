@@ -14,6 +14,7 @@ set out_dir      [input CLOCK_OUT         [file join $build_dir clocks]]
 
 set insertion_limit 5.1
 set skew_limit      0.7
+set bank_limit      3.0
 
 # ----------------------------------------------------------------------
 # One mode and corner
@@ -54,6 +55,10 @@ if {[info exists ::env(FLAT_MODE)]} {
             # The mux's own synchronizers run on the sources ahead of it
             if {$clock in {clk_wb clk_nb} && [string match u_clock_mux.* $name]} {
                 set clock ${clock}_synchronizers
+            }
+            # The output bank hangs on an early branch of its own
+            if {[regexp {^g_lane\[\d\]\.u_output\.} [string map {\\ {}} $name]]} {
+                set clock ${clock}_output_bank
             }
             dict lappend rows [list $clock $partition] [list $arrival $name $early]
         }
@@ -134,9 +139,9 @@ file mkdir $out_dir
 # Clocks judged in each mode: the core clock from its source through the
 # mux, and the register domain's own clock outside shift
 array set judged {
-    func_w     {clk_core clk_reg}
-    func_n     {clk_core clk_reg}
-    scan_shift {clk_scan}
+    func_w     {clk_core clk_reg clk_core_output_bank}
+    func_n     {clk_core clk_reg clk_core_output_bank}
+    scan_shift {clk_scan clk_scan_output_bank}
 }
 array set core_source {func_w clk_wb func_n clk_nb scan_shift clk_scan}
 
@@ -173,8 +178,12 @@ foreach mode $modes {
                 if {$maximum > $insertion_limit || $skew > $skew_limit} {
                     set verdict FAIL
                 }
+                # The output bank must lead the balanced tree by its budget
+                if {[string match *_output_bank $clock] && $maximum > $bank_limit} {
+                    set verdict "FAIL over $bank_limit"
+                }
                 # The core clock must come from the mode's source and reach every lane
-                if {$clock ne "clk_reg" && ($source ne $core_source($mode) || [llength $partitions] != 5 || ($mode ne "scan_shift" && $mux <= 0))} {
+                if {$clock ne "clk_reg" && ![string match *_output_bank $clock] && ($source ne $core_source($mode) || [llength $partitions] != 5 || ($mode ne "scan_shift" && $mux <= 0))} {
                     set verdict "FAIL source $source, parts $partitions"
                 }
                 if {$verdict ne "PASS"} {
@@ -199,7 +208,7 @@ set summary [file join $out_dir summary.rpt]
 set channel [open $summary w]
 foreach target [list $channel stdout] {
     puts $target "clock insertion and skew, flat, propagated, late rising arrival with the 5% late derate, in ns"
-    puts $target "limits: insertion $insertion_limit, skew $skew_limit over every flop and SRAM on the clock"
+    puts $target "limits: insertion $insertion_limit, skew $skew_limit over every flop and SRAM on the clock; the output bank apart, at most $bank_limit"
     puts $target "ocv: latest late arrival less earliest early arrival, not judged, since every setup and hold check applies OCV to its own clock paths"
     puts $target [format "%-11s %-6s %-24s %-9s %6s %7s %7s %7s %7s %7s  %s" mode corner clock source count min max mean skew ocv verdict]
     foreach line $lines {

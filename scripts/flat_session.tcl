@@ -12,6 +12,10 @@ set sdc_file     [file join $project_dir constraints xbc_top.sdc]
 set modes        {func_w func_n scan_shift}
 set corners      {slow fast}
 
+# Corner capacitance of the extractions
+source [file join $project_dir flow kit.tcl]
+source [file join $project_dir flow spef.tcl]
+
 # Kit views
 set platform_dir [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
 set sram_dir     [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_sram]
@@ -48,7 +52,15 @@ proc load_flat {corner top_netlist top_spef lane_netlist lane_spef} {
     read_verilog $top_netlist
     link_design -hier xbc_top
 
-    read_spef $top_spef
+    # Each level's nominal extraction at the corner's capacitance, as
+    # sign-off reads it
+    set spef_dir [file join $::build_dir flat spef]
+    file mkdir $spef_dir
+    set top_corner_spef [file join $spef_dir xbc_top_[pid]_$corner.spef]
+    set lane_corner_spef [file join $spef_dir xbc_lane_[pid]_$corner.spef]
+    write_corner_spef $top_spef $corner $top_corner_spef
+    write_corner_spef $lane_spef $corner $lane_corner_spef
+    read_spef $top_corner_spef
     # Lane copies, by their module, which linking makes unique
     set lanes {}
     foreach module_inst [[ord::get_db_block] getModInsts] {
@@ -62,8 +74,9 @@ proc load_flat {corner top_netlist top_spef lane_netlist lane_spef} {
         exit 1
     }
     foreach lane $lanes {
-        read_spef -path $lane $lane_spef
+        read_spef -path $lane $lane_corner_spef
     }
+    file delete $top_corner_spef $lane_corner_spef
     return $lanes
 }
 

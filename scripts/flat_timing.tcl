@@ -107,7 +107,7 @@ foreach target [list $channel stdout] {
     puts $target "flat timing of xbc_top with its lanes, propagated clocks, times in ns, nv: failing endpoints"
     puts $target "top  $top_netlist $top_spef"
     puts $target "lane $lane_netlist $lane_spef, read into every lane copy"
-    puts $target "each level has one extracted SPEF, which both corners read"
+    puts $target "each level has one extracted SPEF, read at each corner's capacitance (slow 1.12, fast 0.88)"
     puts $target $header
     foreach row $rows {
         puts $target [format "%-11s %-6s %5s %10s %10s %10s %10s %8s %8s  %s" {*}$row]
