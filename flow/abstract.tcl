@@ -27,6 +27,7 @@ if {![info exists ::env(MODE)]} {
     puts "abstract: antenna values $counts"
     # Corners differ only in their capacitance unit
     if {$routed} {
+        set_cut_resistances
         extract_parasitics -ext_model_file $rcx_rules
         set nominal [file join $stage nominal.spef]
         write_spef $nominal

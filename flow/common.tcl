@@ -270,11 +270,12 @@ proc draw_picture {def image {area ""}} {
 proc read_corner_parasitics {directory corners {scenes {}}} {
     global rcx_rules
     set_extraction_rules_file $rcx_rules
+    set_cut_resistances
     extract_parasitics -ext_model_file $rcx_rules
-    set nominal [file join $directory parasitics_nominal.spef]
+    set nominal [file join $directory parasitics_[pid]_nominal.spef]
     write_spef $nominal
     foreach corner $corners {
-        set path [file join $directory parasitics_$corner.spef]
+        set path [file join $directory parasitics_[pid]_$corner.spef]
         write_corner_spef $nominal $corner $path
         if {[llength $scenes]} {
             read_spef -name $corner $path
@@ -290,7 +291,7 @@ proc read_corner_parasitics {directory corners {scenes {}}} {
         }
         define_scene $scene -mode $mode -liberty [scene_libraries $corner $mode] -spef $corner
     }
-    file delete $nominal
+    file delete $nominal {*}[lmap corner $corners {file join $directory parasitics_[pid]_$corner.spef}]
 }
 
 # Copy of an SDC without its set_driving_cell lines. A timing view would

@@ -231,10 +231,10 @@ foreach inst [$block getInsts] {
         set span [expr {$span * 1.25}]
     }
     set leaves [drive_groups $registers $leaf_cell $max_fanout $span clock_leaf]
-    # A smaller driver where 4 leaves or fewer follow, whose input the
-    # gate switches sooner
-    set drive_cell [expr {[llength $leaves] <= $max_fanout / 2 ? $leaf_cell : $tree_cell}]
-    drive_pins $leaves $drive_cell clock_gate_drive {*}[centroid $leaves]
+    # The gate is a single-drive cell, and the large buffer's input took
+    # its output to 0.49 ns of slew at the slow corner, so each gate
+    # drives the smaller one
+    drive_pins $leaves $leaf_cell clock_gate_drive {*}[centroid $leaves]
     lappend gate_inputs [$inst findITerm CLK]
 }
 

@@ -17,6 +17,11 @@ set capacitance_scale(slow) 1.12
 set capacitance_scale(typ)  1.00
 set capacitance_scale(fast) 0.88
 
+# Cut resistances of the technology LEF, in ohms. The platform's RC
+# script sets them ten times lower for its estimates, which left long
+# routed nets 0.1 ns fast, so extraction takes these.
+set cut_resistance        {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
 # Corners, as the Liberty files end
 set corner_names(slow)    slow_1p08V_125C
 set corner_names(typ)     typ_1p20V_25C

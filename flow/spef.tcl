@@ -22,3 +22,16 @@ proc write_corner_spef {nominal corner target} {
     puts -nonewline $channel [string range $text $head_end end]
     close $channel
 }
+
+# The technology's cut resistances, ahead of an extraction
+proc set_cut_resistances {} {
+    global cut_resistance
+    set tech [[ord::get_db] getTech]
+    dict for {name ohms} $cut_resistance {
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL"} {
+            error "no cut layer $name"
+        }
+        $layer setResistance $ohms
+    }
+}

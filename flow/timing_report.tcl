@@ -95,8 +95,9 @@ dict for {key value} $figures {
 # Slack at every endpoint
 # ----------------------------------------------------------------------
 
-# Registers' data pins, the SRAMs' inputs and the output ports, kept for
-# the comparison with sign-off's timing of the same layout
+# Registers' data pins, the SRAMs' inputs, the output ports and the ends
+# of each group's worst paths, kept for the comparison with sign-off's
+# timing of the same layout
 set endpoints [concat [all_registers -data_pins] [all_outputs]]
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -105,6 +106,11 @@ foreach inst [[ord::get_db_block] getInsts] {
                 lappend endpoints $pin
             }
         }
+    }
+}
+foreach side {max min} {
+    foreach path_end [find_timing_paths -path_delay $side -group_path_count 200 -endpoint_path_count 1] {
+        lappend endpoints [$path_end pin]
     }
 }
 set channel [open [file join $stage endpoints_${mode}_$corner.tsv] w]

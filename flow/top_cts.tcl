@@ -522,7 +522,7 @@ if {[llength $tie_buffers]} {
 }
 dict set figures tie_buffers_removed [llength $tie_buffers]
 repair_tie_fanout -separation $tie_separation
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design_free_scan_enable -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 
 # Hold in every scene at once, shift paths included. The inputs' 0 ns

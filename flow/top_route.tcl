@@ -114,7 +114,7 @@ dict set figures global_route [scene_summary "route: global route" $scenes]
 # setup once extracted.
 global_route -start_incremental
 set_opt_config -close_reachable 1 -keep_port_buffers 1
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design_free_scan_enable -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
@@ -156,6 +156,7 @@ foreach scene $scenes {
     regexp {^(.*)_([a-z]+)$} $scene -> mode corner
     define_scene $scene -mode $mode -liberty [scene_libraries $corner $mode]
 }
+set_cut_resistances
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 set_pin_hold_margins $routed_hold_margin
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \

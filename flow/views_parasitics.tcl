@@ -10,6 +10,7 @@ file mkdir $views_dir
 read_db [file join $level_dir final $level.odb]
 
 # Nominal extraction, with the rules that the final stage uses
+set_cut_resistances
 extract_parasitics -ext_model_file $rcx_rules
 set nominal [file join $views_dir ${level}_typ.spef]
 write_spef $nominal
