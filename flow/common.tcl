@@ -430,8 +430,18 @@ proc annotate_pin_antennas {lef_path} {
     return $counts
 }
 
-# Buffers that repairs put behind tie cells, found through every net that
-# a tie drives
+# Output of a buffer or an inverter
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "[$inst getName] has no output"
+}
+
+# Buffers and inverters that repairs put behind tie cells, found through
+# every net that a tie drives
 proc tie_buffer_names {} {
     set names {}
     set nets {}
@@ -448,9 +458,9 @@ proc tie_buffer_names {} {
         set nets [lassign $nets net]
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+            if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
                 lappend names [$inst getName]
-                set output [[$inst findITerm X] getNet]
+                set output [[output_iterm $inst] getNet]
                 if {$output ne "NULL"} {
                     lappend nets $output
                 }
@@ -476,7 +486,9 @@ proc tie_each_load {buffer_names} {
     set count 0
     foreach buffer $buffers {
         set driver $buffer
+        set inversions 0
         while {![regexp {^sg13g2_tie} [[$driver getMaster] getName]]} {
+            incr inversions [regexp {^sg13g2_inv_} [[$driver getMaster] getName]]
             set input [[$driver findITerm A] getNet]
             set driver ""
             foreach iterm [$input getITerms] {
@@ -485,9 +497,11 @@ proc tie_each_load {buffer_names} {
                 }
             }
         }
-        set tie_master [$driver getMaster]
-        set tie_pin [expr {[regexp {tiehi} [$tie_master getName]] ? "L_HI" : "L_LO"}]
-        foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+        # Inverters behind the tie flip the value that the loads take
+        set high [expr {[regexp {tiehi} [[$driver getMaster] getName]] ^ ($inversions % 2)}]
+        set tie_master [$db findMaster [expr {$high ? "sg13g2_tiehi" : "sg13g2_tielo"}]]
+        set tie_pin [expr {$high ? "L_HI" : "L_LO"}]
+        foreach iterm [[[output_iterm $buffer] getNet] getITerms] {
             set load [$iterm getInst]
             if {![$iterm isInputSignal] || $load in $buffers} {
                 continue
