@@ -178,6 +178,16 @@ proc mean_arrival {pins} {
     return [expr {[llength $pins] ? $sum / [llength $pins] : 0.0}]
 }
 
+# Limits repair of a one-mode session with scan_en free. It is constant
+# under the mode's case analysis, so no session times its nets, and
+# sign-off reads their slew too.
+proc repair_limits_scan_free {margin} {
+    set port [get_ports $::scan_enable_port]
+    unset_case_analysis $port
+    repair_design -slew_margin $margin -cap_margin $margin
+    set_case_analysis [expr {$::env(XBC_MODE) eq "scan_shift" ? 1 : 0}] $port
+}
+
 # Constraints of one mode, chosen by XBC_MODE
 proc read_mode_sdc {mode} {
     set ::env(XBC_MODE) $mode

@@ -250,6 +250,10 @@ foreach net [unbuffered_ports] {
         -buffer_name port_buffer -net_name port_buffer_net]
     lappend port_buffers [get_full_name $inst]
 }
+# The scan_en buffer stays free, since its net reaches every scan flop
+# and the limits repair builds a tree behind it
+set scan_enable_loads [lmap pin [get_pins -quiet -of_objects [get_nets -of_objects [get_ports $scan_enable_port]]] {get_full_name [$pin instance]}]
+set port_buffers [lmap name $port_buffers {expr {$name in $scan_enable_loads ? [continue] : $name}}]
 if {[llength $port_buffers]} {
     set_dont_touch [get_cells $port_buffers]
     detailed_placement
