@@ -59,6 +59,28 @@ proc scene_figures {} {
     return $figures
 }
 
+# Slew misses on scan_en's nets, which are constant in every mode, so
+# that only a session with scan_en free times them
+proc scan_enable_slews {} {
+    set modes [expr {$::all_modes ? $::modes : [list $::main_mode]}]
+    foreach mode $modes {
+        if {$::all_modes} {
+            set_mode $mode
+        }
+        unset_case_analysis [get_ports $::scan_enable_port]
+    }
+    if {$::all_modes} {
+        set_mode $::main_mode
+    }
+    set count [sta::max_slew_violation_count]
+    if {$::all_modes} {
+        reread_modes
+    } else {
+        set_case_analysis [expr {$::env(XBC_MODE) eq "scan_shift" ? 1 : 0}] [get_ports $::scan_enable_port]
+    }
+    return $count
+}
+
 proc limit_counts {} {
     return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
         [sta::max_fanout_violation_count]]
@@ -359,6 +381,7 @@ set antennas_before [check_antennas -report_file [file join $stage antenna_befor
 read_corner_parasitics $stage $corners [expr {$all_modes ? $scenes : {}}]
 set scenes_before [scene_figures]
 set limits_before [limit_counts]
+set scan_slews_before [scan_enable_slews]
 
 # ----------------------------------------------------------------------
 # Violations
@@ -369,6 +392,9 @@ set limits_before [limit_counts]
 set ties_before [tie_buffer_names]
 set lane_pins_before [unprotected_lane_inputs]
 set found [violations $scenes_before $sessions_before $limits_before $antennas_before $markers_before $ties_before]
+if {$scan_slews_before > 0} {
+    dict lappend found limits "$scan_slews_before scan_en pins over the slew limit"
+}
 dict for {kind list} $found {
     foreach violation $list {
         puts "eco: $kind violation $violation"
@@ -413,7 +439,11 @@ if {[violation_count $found]} {
         tie_each_load $ties_before
     }
     if {[llength [dict get $found limits]]} {
-        repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+        if {$all_modes} {
+            repair_design_free_scan_enable -slew_margin $slew_margin -cap_margin $cap_margin
+        } else {
+            repair_limits_scan_free $slew_margin
+        }
     }
     if {[llength [dict get $found setup]]} {
         repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again
@@ -511,6 +541,8 @@ dict set figures router_markers_before $markers_before
 dict set figures router_markers_after $markers_after
 dict set figures antennas_before $antennas_before
 dict set figures antennas_after $antennas_after
+dict set figures scan_enable_slews_before $scan_slews_before
+dict set figures scan_enable_slews_after [scan_enable_slews]
 dict set figures lane_inputs_without_cell_before [llength $lane_pins_before]
 dict set figures lane_inputs_without_cell_after [llength $lane_pins_after]
 
