@@ -26,9 +26,13 @@ The block is built in IHP SG13G2 as two levels: the lane partition
 crossbar, the context table, the register port and the clock muxes.
 
 A lane accepts one sample in every slot of 8 ``clk_core`` cycles and delivers
-one cancelled sample in every slot, which is 16.64 MS/s per beam at
-133.12 MHz and 12 MS/s at 96 MHz. Ports and registers are specified in the
-interface document.
+one cancelled sample in every slot, which is 18.75 MS/s per beam at
+150 MHz, 16.64 MS/s at 133.12 MHz and 12 MS/s at 96 MHz. Ports and
+registers are specified in the interface document.
+
+The layout is timed at the 150 MHz grade of ``clk_wb`` (6.667 ns), which a
+wideband channelizer at 8 x 18.75 MS/s needs. The same layout serves the
+133.12 MHz plan, as the speed grades subsection of the timing budgets shows.
 
 Clocks, modes and resets
 ========================
@@ -42,7 +46,7 @@ corner.
 ============ ======================== ========= =====================================
 Clock        Source                   Period    Relation
 ============ ======================== ========= =====================================
-``clk_wb``   wideband channelizer     7.512 ns  asynchronous to ``clk_nb``
+``clk_wb``   wideband channelizer     6.667 ns  asynchronous to ``clk_nb``
 ``clk_nb``   narrowband channelizer   10.416 ns asynchronous
 ``clk_core`` glitch-free mux output   source's  generated from the selected source
 ``clk_reg``  register port            50 ns     asynchronous to all
@@ -95,8 +99,8 @@ stopped.
 
 The mux meets the following rules, shown in the mode-switch simulation:
 
-* No ``clk_core`` high or low phase is shorter than 3.756 ns, half of a
-  133.12 MHz period.
+* No ``clk_core`` high or low phase is shorter than half the ``clk_wb``
+  period in force: 3.333 ns at 150 MHz and 3.756 ns at 133.12 MHz.
 * ``clk_core`` runs from the new source within 6 ``clk_nb`` cycles (62.5 ns)
   of the ``clk_reg`` edge that writes ``MODE``, with the old source running,
   stopped high or stopped low. A stopped source is one that has not toggled
@@ -276,6 +280,13 @@ new cycles and the wires in the worst case. After a release the core leaves
 reset 2 ``clk_core`` cycles after the restart, at most 105.2 ns (``func_w``)
 and 142.9 ns (``func_n``) after the release.
 
+The table's figures are those of the 133.12 MHz plan. At 150 MHz the
+mode-switch simulation settles a write within 42.6 ns (45.3 ns at
+133.12 MHz), and the worst figures, which add wires bounded by one
+``clk_wb`` period and count source cycles, are shorter than at
+133.12 MHz, so the table bounds both grades. The worst figures were not
+derived again at 150 MHz.
+
 The worst figures of the first, third and fourth rows exceed the limits of
 the mux rules in the clock mux subsection (62.5 ns, 40 ns and 11 cycles).
 Those rules are shown at zero delay in the mode-switch simulation and with
@@ -317,7 +328,8 @@ Software switches modes as follows:
 
 #. Stop beam traffic and wait until every lane has delivered its last output,
    at most 106 ``clk_core`` cycles after the last sample at the pins (output
-   path subsection), which is 0.80 us at 133.12 MHz and 1.11 us at 96 MHz.
+   path subsection), which is 0.71 us at 150 MHz, 0.80 us at 133.12 MHz and
+   1.11 us at 96 MHz.
 #. Write ``MODE``. The write is acknowledged from the ``clk_reg`` domain. A
    write that ends with ``reg_err`` has changed nothing and is written again.
 #. Wait 1 us, then resume traffic on the new source's timing.
@@ -672,7 +684,7 @@ context table   word address             as in the interface document
 =============== ======================== =========================================
 
 Every pin of these macros is on one long edge, on Metal2. Their slow-corner
-clock-to-output is about 5.3 ns, which leaves about 1.7 ns of a 7.512 ns
+clock-to-output is about 5.3 ns, which leaves about 0.9 ns of a 6.667 ns
 cycle after uncertainty and OCV, so read data is registered in flops at the
 pins and the macro clock is balanced to those flops. ``A_DLY`` and ``B_DLY``
 are tied high and the BIST pins inactive. Every macro sits behind a wrapper,
@@ -769,7 +781,12 @@ trunk along the strip to the farthest lane pin (3.7 mm)   1.3 ns
 inside a lane                                             1.3 ns
 total insertion, limit 5.1 ns                             3.7 ns
 skew target, limit 0.7 ns                                 0.6 ns
+output bank, on its own branch from the mux output        3.0 ns
 ========================================================= ========
+
+The output bank is judged apart from the balanced sinks. Its insertion must
+not exceed 3.0 ns, which leaves the output paths of the timing budgets
+subsection their margin at 150 MHz.
 
 The top's branches are padded to match the lane latency given by the lane's
 timing views. In ``scan_shift`` the register domain's branch is padded on the
@@ -817,12 +834,15 @@ recovers at least 15% of release 1.0's power at both levels, with every other
 target as in 1.0. The targets are given in the following table, and the
 project's sign-off configurations hold them as goals.
 
-=========== ===================== ===========
-Level       Release 1.0           Target
-=========== ===================== ===========
-lane        84.2 mW               71.5 mW
-top         372.8 mW              317 mW
-=========== ===================== ===========
+=========== ===================== =========== =====================
+Level       Release 1.0           Target      Target at 150 MHz
+=========== ===================== =========== =====================
+lane        84.2 mW               71.5 mW     80.5 mW
+top         372.8 mW              317 mW      357 mW
+=========== ===================== =========== =====================
+
+At the 150 MHz grade the workload runs at 6.667 ns, and the targets keep
+release 1.2's energy per sample, its targets times 150 / 133.12.
 
 The top's figure counts each lane at its own sign-off figure. Storage that
 loads once a slot, once a sample or once in several edges loads through a
@@ -863,14 +883,49 @@ lane outputs         2.65 ns       3.65 ns       before the next edge
 register port        20 ns         20 ns         ``clk_reg``, each way
 ==================== ============= ============= ==========================
 
-An output path has 7.512 - 0.25 - 2.65 = 4.61 ns from the pin edge, and
-after 5% OCV about 4.39 ns for insertion, clock-to-output and the pin wire.
-The output registers therefore sit at the east edge and take the early end of
-the insertion window: at 3.1 ns of insertion the path is
-1.05 x (3.1 + 0.39 + 0.19) = 3.86 ns, a margin of about 0.75 ns. Input hold
+An output path has 6.667 - 0.25 - 2.65 = 3.767 ns from the pin edge, and
+after 5% OCV about 3.59 ns for insertion, clock-to-output and the pin wire.
+The balanced tree reaches the top's registers at about 3.4 ns, because it
+waits for the lanes' own latency, so the output registers sit at the east
+edge on an early branch of their own from the mux output. At 2.7 ns of
+insertion the path is 1.05 x (2.7 + 0.44 + 0.16) = 3.47 ns, a margin of
+about 0.3 ns. The branch is a trunk of large buffers along the strip, a
+head, a middle level and leaves beside the bank, and the bank's insertion
+must stay at or below 3.0 ns. The beam outputs are timed from the pin in
+``scan_shift`` too, since the bank is clocked ahead of the tree's mean
+arrival. Input hold
 with a 0 ns minimum needs a data delay longer than the insertion at both
 corners, so delay cells stand in front of every input capture flop beside the
 pins. Uncertainty is 0.25 ns for setup and 50 ps for hold, with 5% OCV.
+
+Both levels limit slew to 0.80 ns on data nets and 0.50 ns on clock nets at
+every corner. A data net at 1.2 to 1.6 ns of slew cost the next cell about
+0.5 ns at the slow corner, and 0.80 ns keeps that under a buffer's delay.
+The kit's clock gate has one drive strength and reaches 0.43 to 0.49 ns on
+its own output at the slow corner, which sets the clock limit. The
+registers' clock pins are held to 150 ps at the typical corner by sign-off. The nets of
+``scan_en``, which is constant in every mode, are held to the data limit
+too.
+
+Speed grades
+------------
+
+The limits time ``func_w`` at 6.667 ns. The 133.12 MHz plan runs the same
+layout at 7.512 ns. Every setup check and port budget is looser at the
+longer period, because the budgets are fixed in nanoseconds, and hold
+checks do not depend on the period. The checks that depend on the period
+otherwise are covered as follows.
+
+* No path is timed on a half cycle. The lockup latches sit on the scan
+  chains, which shift on ``clk_scan`` in both grades.
+* The minimum ``clk_core`` phase is half the ``clk_wb`` period in force, so
+  it is longer at 133.12 MHz. ``make mode-switch`` shows it at both periods.
+* The settling of the mux counts cycles of the sources, so it is shown at
+  both periods by ``make mode-switch``, within 6 ``clk_nb`` cycles of the
+  ``MODE`` write in both.
+* The crossing bounds X7 to X9 are one ``clk_wb`` period at 150 MHz, which
+  is tighter than one period at 133.12 MHz. X10 and X11 are one
+  ``clk_core`` period, so they are tighter at 150 MHz too.
 
 Every path across the lane boundary is registered on both sides. The lane's
 own budgets follow from the top: an input arrives at most 40% of the period
@@ -942,7 +997,7 @@ only hold is cut, the other check stays.
        chain, and the tester reads them only in shift.
      - the scan ports subsection below
    * - X7
-     - ``set_max_delay -ignore_clock_latency 7.5`` and
+     - ``set_max_delay -ignore_clock_latency 6.667`` and
        ``set_false_path -hold`` from ``rst_core_n`` and ``rst_reg_n``, top
      - all
      - Both pins are asynchronous and reach only synchronizers. The bound
@@ -950,7 +1005,7 @@ only hold is cut, the other check stays.
      - sign-off ``crossings``, testbench runs ``resets`` and
        ``loaded_resets``
    * - X8
-     - ``set_max_delay -ignore_clock_latency`` 7.512 ns to ``clk_wb`` and
+     - ``set_max_delay -ignore_clock_latency`` 6.667 ns to ``clk_wb`` and
        10.416 ns to ``clk_nb`` from ``clk_reg`` (``clk_scan`` in
        ``scan_shift``), with ``set_false_path -hold``, top
      - all
@@ -958,7 +1013,7 @@ only hold is cut, the other check stays.
        faster side's period, and the sides have no fixed phase.
      - sign-off ``crossings``, mode-switch simulation
    * - X9
-     - ``set_max_delay -ignore_clock_latency 7.512`` from ``clk_wb`` to
+     - ``set_max_delay -ignore_clock_latency 6.667`` from ``clk_wb`` to
        ``clk_nb`` and back, with ``set_false_path -hold``, top
      - all
      - Cross-coupled enables and source toggles of the mux, each into a

@@ -254,3 +254,44 @@ the release 1.1 ECO's final DEF.
      - 0
      - 8.55
      - ``power_1_2.rst``
+   * - release 1.2's flow at 6.667 ns, top
+     - ``02e7bbc``
+     - GDS, flow's own ECO timing (nominal extraction)
+     - -0.309
+     - -36.5
+     - +0.059
+     - 0
+     - 0
+     - not measured
+     - ``speed_1_3.rst``
+   * - early output branch, corner capacitance, top
+     - ``660c293``
+     - GDS, sign-off timing groups: setup -0.104, 88 slew pins
+     - -0.104
+     - -0.104
+     - +0.050
+     - 0
+     - 0
+     - not measured
+     - ``speed_1_3.rst``
+   * - cut resistances, ties behind inverters, top
+     - ``abf5d14``
+     - GDS, sign-off timing groups: slack pass, 38 ``scan_en`` slew pins
+     - +0.181
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - not measured
+     - ``speed_1_3.rst``
+   * - ``scan_en`` repaired in the lane, lane
+     - ``f98007d``
+     - GDS, sign-off timing groups, power and goals: all timing groups
+       pass, 76.24 mW
+     - +0.169
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - not measured
+     - ``speed_1_3.rst``

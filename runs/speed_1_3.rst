@@ -1,0 +1,305 @@
+.. ======================================================================
+.. speed_1_3.rst
+.. Release 1.3 runs at the 150 MHz grade
+.. ======================================================================
+
+=====================================
+Release 1.3 at 150 MHz
+=====================================
+
+Release 1.3 times ``func_w`` at 6.667 ns (150 MHz) at both levels, from
+RTL as a new base layout. The limits changed only in that period. Each
+figure below names the build that made it. Builds ran on the main build
+folder at 8 threads, each from the committed scripts of the commit named.
+
+1. Where the time went
+======================
+
+Release 1.2's flow, run unchanged at 6.667 ns (constraints of ``02e7bbc``),
+closed the lane in its own timing (+0.100 ns at slow, nominal extraction)
+but not the top, whose worst endpoints were all beam outputs (-0.309 ns).
+The classes of path that release 1.2's sign-off showed are given in the
+following table with their cause and fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 30 22
+
+   * - Path
+     - Cause in the reports
+     - Fix
+     - Result
+   * - register port request address to the crossing's answer data, under
+       X10
+     - an ``inv_1`` driving 237 fF at 1.21 ns of slew
+     - slew limits in the SDC (0.80 ns data, 0.50 ns clock), repaired
+       like any other path
+     - no longer among the worst 20 endpoints of any mode
+   * - slot counter through seven buffers into lane 0's slice
+     - an ``a22oi_1`` driving 113 fF at 1.48 ns of slew
+     - the same slew limits; no RTL change (section 5)
+     - see section 4
+   * - beam outputs
+     - the output registers took their clock at 3.48 ns, 12 buffer levels
+       below the mux, behind the lanes' own latency
+     - an early branch from the mux output to the output bank
+     - bank insertion 2.64 ns mean at cts
+   * - lane, sequencer tokens into engine 1
+     - fanout across both engines
+     - resynthesis at 6.667 ns; no RTL change (section 5)
+     - lane setup positive in every run since
+   * - flow against sign-off
+     - routed stages timed on the nominal extraction with the platform's
+       via resistances, ten times below the technology LEF's
+     - corner capacitance (1.12 slow, 0.88 fast) and the LEF's cut
+       resistances in every routed extraction
+     - section 3
+
+2. Attempts that decided something
+==================================
+
+**First run with the early branch** (``660c293`` less its last edits).
+Routed stages read the corner capacitance, the output bank hung on its own
+branch (mean 2.66 ns), and both SDCs set slew limits. The beam outputs
+were still timed from the tree's mean arrival in ``scan_shift``, where the
+bank now launched 0.7 ns early. Hold repair put a 0.37 ns delay cell on
+every output to meet shift hold, and the functional outputs lost setup:
+the top's ECO ended at -0.429 ns on ``m_beam2_tdata[10]``, with shift hold
+at -0.210 ns. The beam outputs are now timed from the pin in
+``scan_shift`` too, as in the functional modes.
+
+**Second run** (``660c293``). The flow closed the top at 0.000 ns and
++0.050 ns hold. Sign-off's timing groups on that layout found three
+things. Setup missed by 0.104 ns from the core reset synchronizer into
+lane 0's ``rst_n``. Slew broke the new data limit on 88 pins of the
+``scan_en`` tree (up to 3.17 ns, single-drive buffers), which no mode
+times because ``scan_en`` is constant in each. The lane broke the data
+limit on 105 reset pins (1.48 ns). The correlation table showed the flow
+0.09 to 0.10 ns optimistic on the outputs and the reset path. Comparing
+the reset path stage by stage, every long clock net read 0.03 to 0.08 ns
+more in sign-off: sign-off extracts with the technology LEF's cut
+resistances (20 ohm a via), while the flow kept the platform RC script's
+2 ohm. With the LEF's values the flow's launch clock on that path read
+within 0.08 ns of sign-off's, now on the pessimistic side.
+
+**Third run** (``7f59534``). Every extraction sets the cut resistances,
+the top's limit repairs run with ``scan_en`` free, and each lane clock gate
+drives the smaller buffer. Results in section 4.
+
+3. Correlation
+==============
+
+``scripts/correlation.py`` compares the flow's slack with sign-off's on the
+20 worst endpoints of sign-off's setup checks (slow) and hold checks (fast)
+in each mode, from the flow's ECO-stage timing sessions
+(``endpoints_MODE_CORNER.tsv``) and sign-off's ``sta.tsv`` of the same
+layout. It fails where a difference exceeds 50 ps, and stops with an error
+where an endpoint or a table is missing (seen on a missing table, and on
+the clock mux's blocking-mux select pins before the flow's tables held the
+ends of each group's worst paths).
+
+The flow's figures of the top's routed layout of ``abf5d14`` and sign-off's
+timing groups on the same layout agree within 41 ps on all 120 endpoints
+(20 setup and 20 hold in each mode), so the ECO stage's setup margin is
+0.05 ns and the routed repair's 0.20 ns (which covers its nominal
+extraction between rounds). The whole table is the output of
+``scripts/correlation.py`` on that run. The two worst endpoints of each mode and check are given in the following
+table (ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 48 10 10 10
+
+   * - Mode
+     - Check
+     - Endpoint
+     - Sign-off
+     - Flow
+     - Flow less sign-off
+   * - ``func_w``
+     - setup
+     - ``u_lane0/rst_n``
+     - 0.181
+     - 0.140
+     - -0.041
+   * - ``func_w``
+     - setup
+     - ``g_beam[4].u_capture.sample_data[1]$_DFF_P_/D``
+     - 0.194
+     - 0.210
+     - +0.016
+   * - ``func_w``
+     - hold
+     - ``u_clock_mux.u_enable_nb_sync.q$_DFF_P_/D``
+     - 0.073
+     - 0.073
+     - +0.000
+   * - ``func_w``
+     - hold
+     - ``u_clock_mux.u_toggle_nb_sync.q$_DFF_PP0_/D``
+     - 0.079
+     - 0.080
+     - +0.001
+   * - ``func_n``
+     - setup
+     - ``u_clock_mux.u_block_wb.u_mux/S``
+     - 0.905
+     - 0.896
+     - -0.009
+   * - ``func_n``
+     - setup
+     - ``u_clock_mux.quiet_nb_in_wb[0]$_DFFE_PP1P_/D``
+     - 0.956
+     - 0.955
+     - -0.001
+   * - ``func_n``
+     - hold
+     - ``u_clock_mux.u_enable_nb_sync.q$_DFF_P_/D``
+     - 0.073
+     - 0.073
+     - +0.000
+   * - ``func_n``
+     - hold
+     - ``u_clock_mux.u_toggle_nb_sync.q$_DFF_PP0_/D``
+     - 0.079
+     - 0.080
+     - +0.001
+   * - ``scan_shift``
+     - setup
+     - ``u_clock_mux.u_block_wb.u_mux/S``
+     - 0.523
+     - 0.512
+     - -0.011
+   * - ``scan_shift``
+     - setup
+     - ``u_clock_mux.u_block_nb.u_mux/S``
+     - 0.563
+     - 0.557
+     - -0.006
+   * - ``scan_shift``
+     - hold
+     - ``u_clock_mux.u_enable_nb_sync.q$_DFF_P_/D``
+     - 0.073
+     - 0.073
+     - +0.000
+   * - ``scan_shift``
+     - hold
+     - ``u_clock_mux.u_toggle_nb_sync.q$_DFF_PP0_/D``
+     - 0.079
+     - 0.080
+     - +0.001
+
+On the lane's layout of the same commit the flow reads setup up to
+0.112 ns worse than sign-off on 37 of 120 endpoints (func_w setup on the
+rotator and the engines' tap arithmetic, and the hold ends of every mode),
+and never better by more than 50 ps. The cause was not found in the time
+of this release; the flow is pessimistic there, so its repairs leave more
+margin than sign-off needs, and the check fails on the lane as it stands.
+Before the cut resistances were set (``660c293``), 39 of the top's 120
+endpoints differed by more than 50 ps, the outputs and the core reset
+path by 0.09 to 0.10 ns on the optimistic side.
+
+4. Results
+==========
+
+Sign-off's timing groups (corners, parasitics, slack, clocks, electrical,
+sdc, constrained, exceptions) ran on each level's layout of ``abf5d14``
+(``signoff run --only``), with the figures in the following table. Release
+1.2's figures at 7.512 ns come from its release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.2, 7.512 ns
+     - ``abf5d14``, 6.667 ns
+     - Note
+   * - top setup, slow, worst of every mode
+     - +0.268 ns
+     - +0.181 ns
+     - core reset into lane 0
+   * - top hold, fast
+     - +0.067 ns
+     - +0.073 ns
+     -
+   * - lane setup, slow
+     - +0.724 ns
+     - +0.181 ns
+     -
+   * - lane hold, fast
+     - +0.011 ns
+     - +0.100 ns
+     -
+   * - output bank insertion, mean, at cts
+     - 3.48 ns (on the tree)
+     - 2.68 ns
+     - early branch
+   * - lane insertion, routed, slow
+     - 1.021 to 1.420 ns
+     - 1.151 to 1.776 ns
+     - cut resistances now read
+   * - electrical
+     - pass
+     - 38 top and 30 lane ``scan_en`` pins over 0.80 ns
+     - repaired in ``f98007d``
+
+Slack, clocks (the output bank listed as an offset), sdc, constrained and
+exceptions passed at both levels. The electrical misses were the
+``scan_en`` nets, which the next commit repairs; its layouts are in
+section 6.
+
+5. Not done
+===========
+
+* No whole sign-off run and no release run at 6.667 ns. Power, the
+  function, logic, layout and decks groups, flat timing, the clock report,
+  the port check and the timed simulation were not run on 1.3's layouts.
+* The sequencer's tokens and the slot counter were not replicated. The lane
+  met 6.667 ns after synthesis at that period, and the slot counter's path
+  into lane 0's slice is no longer among the worst endpoints, so no report
+  asked for the change.
+* The lane's gated branches are not balanced by delay. With the LEF's cut
+  resistances the lane's latency reads 1.151 to 1.776 ns, over its 1.3 ns
+  share, and the tree's budget table was not derived again.
+* The mux's settling table and its worst case were not derived again, and
+  the architecture changes had no fresh review.
+* The lane's correlation fails (flow pessimistic by up to 0.112 ns).
+
+6. Layouts of ``f98007d``
+=========================
+
+The lane of ``f98007d`` (build folder of that commit, 8 threads) ran
+sign-off's timing groups with power and goals (``signoff run --only``):
+every timing group passed, with setup +0.169 ns at slow, hold +0.099 ns at
+fast, clock latency 1.275 ns and skew 0.547 ns as sign-off reads them, and
+power 76.24 mW against the 80.5 mW goal (release 1.2: 67.25 mW at
+7.512 ns). The goals check itself stops on the die-area goal, whose figure
+only the placement check measures, which that run left out.
+
+The top of ``f98007d`` passed slack (setup +0.181 ns at slow), clocks,
+sdc, constrained and exceptions, and still missed electrical on 28
+``scan_en`` pins at 1.16 ns, behind single-drive buffers that the routed
+repairs had left. ``0569b12`` makes the ECO stage count and repair slew on
+``scan_en``'s nets; its top is section 7.
+
+7. Layouts of ``0569b12``
+=========================
+
+The ECO stage of ``0569b12``'s top found 29 ``scan_en`` pins over the slew
+limit and 15 buffers behind tie cells, and repaired both (29 to 0). Its
+rerouting lengthened the context table's read-data nets: its own timing
+then read setup -0.051 ns at slow from the SRAM's ``A_DOUT`` to
+``u_context_table.read_data[14]`` and one capacitance miss at
+``A_DOUT[7]`` (0.07 pF against 0.06 pF). The stage repairs only the kinds
+that failed before it, so it left them. The SRAM's read path has about
+0.9 ns after its clock-to-output at 6.667 ns, and its read-data registers
+must stay at its pins. Sign-off was not run on this layout.
+
+Lines from the ECO stage's metrics::
+
+    scan_enable_slews_before     29
+    scan_enable_slews_after      0
+    scene_func_w_slow_repaired   setup -0.051 tns -0.086 hold 0.240 tns 0.000
+    Warning: eco: setup violation left, func_w_slow alone -0.051
+    Warning: eco: limits violation left, func_w_slow alone 0/1/0

@@ -8,31 +8,41 @@ derotate, slice (QPSK or 8PSK) and measure Gardner timing error, for up to 32
 MF-TDMA carriers each. The top level holds the beam alignment buffers, the
 slot-multiplexed beam bus and crossbar, the context table, the register port
 and the glitch-free clock mux. The lane `xbc_lane` is hardened once and placed
-four times in `xbc_top`. The block runs at 133.12 MHz (`func_w`) or 96 MHz
-(`func_n`), with scan shift (`scan_shift`) on the same layout.
+four times in `xbc_top`. The block runs at 150 MHz or 133.12 MHz
+(`func_w`, timed at the 150 MHz grade) or 96 MHz (`func_n`), with scan
+shift (`scan_shift`) on the same layout.
 
-<img src="runs/xbc_top.png" width="480" alt="Routed top level: four lanes over the south strip, units colored">
+<img src="runs/xbc_top.png" width="480" alt="Routed top level at 6.667 ns: four lanes over the south strip, units colored">
 
-**Status: releases 1.0, 1.1 and 1.2 are signed off.** Release 1.2 is
-commit `1616581`, a power recovery on a new base: a clean checkout of it
-ran `make signoff THREADS=8 SIGNOFF_FLAGS=--release` into an empty
-`build/` to SIGNOFF PASS at `xbc_lane` and `xbc_top`, with both power goals
-met and every own script passing (`runs/power_1_2.rst`). The lane takes
-67.25 mW (release 1.0: 84.2 mW, -20.1%) and the top 305.55 mW (372.8 mW,
--18.0%). The new base carries release 1.1's interlock on `MODE` writes in
-its RTL and benches, and the documents give it as the base design's
-function. Release 1.0 is commit `d01f656` and release 1.1 commit
-`8396982`; each is rebuilt from its own commit (Release notes).
-`signoff/pending` is empty. Commits after `1616581` change the documents,
-the run records and the lane's equivalence job of CI; two more take dead
-code out of the tree stage (the rebuilt lane's final DEF is unchanged)
-and read the delay-line proofs' parameter sets from the list that the
-proofs' instance check already holds (same proofs, same output).
+The pictures in `runs/` show the layouts of `f98007d` at 6.667 ns (release
+1.3, not signed off).
+
+**Status: releases 1.0, 1.1 and 1.2 are signed off; release 1.3 is open
+and not signed off.** Release 1.3 times `func_w` at the 150 MHz grade
+(6.667 ns), which the limits now give. The main branch builds at that
+period, and its layouts do not yet pass sign-off (Release notes, 1.3, and
+`runs/speed_1_3.rst`), so release 1.2 stands as the signed-off base at
+133.12 MHz.
+
+Release 1.2 is commit `1616581`, a power recovery on a new base: a clean
+checkout of it ran `make signoff THREADS=8 SIGNOFF_FLAGS=--release` into an
+empty `build/` to SIGNOFF PASS at `xbc_lane` and `xbc_top`, with both power
+goals met and every own script passing (`runs/power_1_2.rst`). The lane
+takes 67.25 mW (release 1.0: 84.2 mW, -20.1%) and the top 305.55 mW
+(372.8 mW, -18.0%). The new base carries release 1.1's interlock on `MODE`
+writes in its RTL and benches, and the documents give it as the base
+design's function. Release 1.0 is commit `d01f656` and release 1.1 commit
+`8396982`; each is rebuilt from its own commit (Release notes). A checkout
+of `1616581` keeps the 7.512 ns limits of its own time, so its `lock`
+check fails against today's lock and passes as not applicable without
+one. `signoff/pending` is empty.
 
 ## Targets and results
 
 The limits are the specification's (`signoff/*.limits.toml`); the other
-targets are its requirements. Every figure is release 1.2's, from the main
+targets are its requirements. The table gives release 1.2's figures at
+7.512 ns; the limits now time `func_w` at 6.667 ns, and release 1.3's
+figures so far are in its release notes. Every figure here is release 1.2's, from the main
 build of the layouts of commit `1ec8745`, built at 8 threads: "sign-off"
 means that level's whole sign-off run with `--record` (SIGNOFF PASS, lane
 29 checks, top 30), and the own scripts ran on the same layouts.
@@ -78,7 +88,37 @@ its release notes below.
 
 ## Open items
 
-`signoff/pending` is empty: no item is waived or open at any release.
+`signoff/pending` is empty: no item is waived at any release. Release 1.3
+is not signed off, so its open items are listed here rather than as
+pending rows.
+
+Release 1.3 (150 MHz grade) is open, with these items
+(`runs/speed_1_3.rst`):
+
+- Not signed off. No whole sign-off run and no release run have been made
+  on 1.3's layouts; the timing groups (slack, clocks, electrical, sdc,
+  constrained, exceptions, corners, parasitics) have. The checks of the
+  function, logic, layout and decks groups, power and the own scripts
+  (`make own-signoff`, `make timed-sim`, `make port-check`) have not run
+  at 6.667 ns.
+- The lane's clock latency is 1.151 to 1.776 ns (share 1.3 ns), read with
+  the technology's cut resistances; the gated branches are not yet
+  balanced by delay. The flat skew against the 0.6 ns target and the
+  tree's budget table with measured figures are not yet derived again.
+- The flow reads the lane's setup up to 0.112 ns worse than sign-off on
+  37 of 120 endpoints (pessimistic), cause not found.
+- The sequencer's tokens and the slot counter are not replicated. Their
+  paths meet 6.667 ns without it in the timing groups' runs.
+- The mux's settling table and its worst case with every wire at its bound
+  are not derived again at 6.667 ns; the table's 7.512 ns figures bound
+  both grades (specification). Exceptions X7 to X11 take the new period;
+  X12 stays 1.5 ns.
+- The architecture changes (the output bank's branch, the select logic at
+  the corner) have had no fresh review, and `doc/design_review.rst` has no
+  rows for them.
+- The top's ECO stage repairs only the kinds of violation that it found,
+  so on `0569b12` its rerouting left the context table's read path at
+  -0.051 ns and one capacitance miss (`runs/speed_1_3.rst`).
 
 Departures and weaknesses that no check fails, each in its record:
 
@@ -293,6 +333,55 @@ to the main build's (`runs/power_1_2.rst`):
 
     SIGNOFF PASS xbc_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     SIGNOFF PASS xbc_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+### 1.3: open, the 150 MHz grade of `func_w`
+
+Release 1.3 times `clk_wb` and `func_w`'s `clk_core` at 6.667 ns, as the
+limits now give, on release 1.2's base, and the same layout serves the
+133.12 MHz plan (specification, speed grades subsection). It is not signed
+off: no whole sign-off run has been made on its layouts. The work so far
+(`runs/speed_1_3.rst`):
+
+- The routed stages, the ECO stage and flat timing read each corner's
+  capacitance (1.12 and 0.88 times the nominal extraction) with the
+  technology LEF's cut resistances, as sign-off does. The top's flow and
+  sign-off agree within 41 ps on the 20 worst setup and hold endpoints of
+  each mode (`scripts/correlation.py`); the routed setup margin falls from
+  0.70 to 0.20 ns and the ECO stage's is 0.05 ns. On the lane the flow
+  reads up to 0.112 ns worse than sign-off, a cause not yet found.
+- The output bank hangs on an early branch from the mux output (mean
+  insertion 2.6 ns against 3.48 ns behind the balanced tree), and the beam
+  outputs are timed from the pin in every mode.
+- Both levels' constraints limit slew to 0.80 ns on data and 0.50 ns on
+  clock nets. `scan_en`'s tree and the loads behind tie cells and their
+  inverters, which no timing session sees, are repaired for it.
+- The logic in front of the mux's enable synchronizers sits with the
+  corner cells.
+- The own benches run at 6.667 ns, and the mode-switch, review and top
+  clock-mux benches at both 6.667 and 7.512 ns, each with the minimum
+  phase of the period in force (3.333 and 3.756 ns).
+- The power goals are 80.5 mW (lane) and 357 mW (top), release 1.2's
+  targets times 150 / 133.12.
+
+Sign-off's timing groups ran on the layouts of `f98007d` (lane with power
+and goals), each with `signoff run --only`, against release 1.2's release
+run:
+
+| Figure | Release 1.2, 7.512 ns | `f98007d`, 6.667 ns |
+|---|---|---|
+| lane setup / hold | +0.724 / +0.011 ns | +0.169 / +0.099 ns |
+| top setup / hold | +0.268 / +0.067 ns | +0.181 / +0.073 ns |
+| lane power (goal 80.5 mW) | 67.25 mW | 76.24 mW |
+| lane clock latency, skew (sign-off) | | 1.275 ns, 0.547 ns |
+| output bank insertion, mean at cts | 3.48 ns | 2.61 ns |
+| electrical | pass | lane pass; top 28 `scan_en` pins at 1.16 ns |
+
+On the layouts of `0569b12`, whose ECO stage repairs `scan_en`'s slew,
+the top's flow repaired those 29 pins and then read setup -0.051 ns from
+the context table's SRAM into its read-data registers, with one
+capacitance miss on `A_DOUT[7]`, after the ECO's rerouting. Sign-off was
+not run on that layout. Release 1.3 therefore has no layout that passes
+every timing group at both levels at once.
 
 ## Layout of the repository
 
