@@ -178,14 +178,28 @@ proc mean_arrival {pins} {
     return [expr {[llength $pins] ? $sum / [llength $pins] : 0.0}]
 }
 
-# Limits repair of a one-mode session with scan_en free. It is constant
-# under the mode's case analysis, so no session times its nets, and
-# sign-off reads their slew too.
-proc repair_limits_scan_free {margin} {
-    set port [get_ports $::scan_enable_port]
-    unset_case_analysis $port
-    repair_design -slew_margin $margin -cap_margin $margin
-    set_case_analysis [expr {$::env(XBC_MODE) eq "scan_shift" ? 1 : 0}] $port
+# A script run with scan_en free in every mode of the session. scan_en is
+# constant under each mode's case analysis, so no session times its
+# nets, and sign-off reads their slew too. A session of the top's modes
+# reads them all again afterwards; a one-mode session sets its case again.
+proc with_scan_enable_free {body} {
+    set all_modes [expr {[info exists ::lane_master] && [llength [info commands reread_modes]]}]
+    if {$all_modes} {
+        foreach mode $::modes {
+            set_mode $mode
+            unset_case_analysis [get_ports $::scan_enable_port]
+        }
+        set_mode $::main_mode
+    } else {
+        unset_case_analysis [get_ports $::scan_enable_port]
+    }
+    set result [uplevel 1 $body]
+    if {$all_modes} {
+        reread_modes
+    } else {
+        set_case_analysis [expr {$::env(XBC_MODE) eq "scan_shift" ? 1 : 0}] [get_ports $::scan_enable_port]
+    }
+    return $result
 }
 
 # Constraints of one mode, chosen by XBC_MODE

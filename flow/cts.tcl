@@ -410,7 +410,7 @@ puts [format "cts: SRAM clock pins at %.3f ns, their %d read-data registers at %
 
 # Limits with room for the slow corner's larger RC, which sign-off takes
 set design_margin [setting design_margin 20]
-repair_limits_scan_free $design_margin
+with_scan_enable_free {repair_design -slew_margin $design_margin -cap_margin $design_margin}
 repair_timing -setup -setup_margin [setting setup_margin 0.0]
 detailed_placement
 estimate_parasitics -placement

@@ -59,26 +59,10 @@ proc scene_figures {} {
     return $figures
 }
 
-# Slew misses on scan_en's nets, which are constant in every mode, so
-# that only a session with scan_en free times them
+# Slew misses on scan_en's nets, which only a session with scan_en free
+# times
 proc scan_enable_slews {} {
-    set modes [expr {$::all_modes ? $::modes : [list $::main_mode]}]
-    foreach mode $modes {
-        if {$::all_modes} {
-            set_mode $mode
-        }
-        unset_case_analysis [get_ports $::scan_enable_port]
-    }
-    if {$::all_modes} {
-        set_mode $::main_mode
-    }
-    set count [sta::max_slew_violation_count]
-    if {$::all_modes} {
-        reread_modes
-    } else {
-        set_case_analysis [expr {$::env(XBC_MODE) eq "scan_shift" ? 1 : 0}] [get_ports $::scan_enable_port]
-    }
-    return $count
+    return [with_scan_enable_free {sta::max_slew_violation_count}]
 }
 
 proc limit_counts {} {
@@ -439,11 +423,7 @@ if {[violation_count $found]} {
         tie_each_load $ties_before
     }
     if {[llength [dict get $found limits]]} {
-        if {$all_modes} {
-            repair_design_free_scan_enable -slew_margin $slew_margin -cap_margin $cap_margin
-        } else {
-            repair_limits_scan_free $slew_margin
-        }
+        with_scan_enable_free {repair_design -slew_margin $slew_margin -cap_margin $cap_margin}
     }
     if {[llength [dict get $found setup]]} {
         repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again

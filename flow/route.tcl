@@ -72,7 +72,7 @@ dict set figures global_route [slack_summary "global route"]
 # where the routes' wires lost it
 global_route -start_incremental
 set design_margin [setting design_margin 20]
-repair_limits_scan_free $design_margin
+with_scan_enable_free {repair_design -slew_margin $design_margin -cap_margin $design_margin}
 if {[sta::worst_slack -max] < [setting setup_margin 0.0]} {
     repair_timing -setup -setup_margin [setting setup_margin 0.0]
 }
@@ -114,7 +114,7 @@ read_corner_parasitics $stage $corners
 dict set figures detailed_route [slack_summary "detailed route"]
 remove_fillers
 global_route -start_incremental
-repair_limits_scan_free $design_margin
+with_scan_enable_free {repair_design -slew_margin $design_margin -cap_margin $design_margin}
 if {[sta::worst_slack -max] < [setting setup_margin 0.0]} {
     repair_timing -setup -setup_margin [setting setup_margin 0.0]
 }

@@ -253,7 +253,12 @@ foreach net [unbuffered_ports] {
 # The scan_en buffer stays free, since its net reaches every scan flop
 # and the limits repair builds a tree behind it
 set scan_enable_loads [lmap pin [get_pins -quiet -of_objects [get_nets -of_objects [get_ports $scan_enable_port]]] {get_full_name [$pin instance]}]
-set port_buffers [lmap name $port_buffers {expr {$name in $scan_enable_loads ? [continue] : $name}}]
+set port_buffers [lmap name $port_buffers {
+    if {$name in $scan_enable_loads} {
+        continue
+    }
+    set name
+}]
 if {[llength $port_buffers]} {
     set_dont_touch [get_cells $port_buffers]
     detailed_placement
@@ -526,7 +531,7 @@ if {[llength $tie_buffers]} {
 }
 dict set figures tie_buffers_removed [llength $tie_buffers]
 repair_tie_fanout -separation $tie_separation
-repair_design_free_scan_enable -slew_margin $slew_margin -cap_margin $cap_margin
+with_scan_enable_free {repair_design -slew_margin $slew_margin -cap_margin $cap_margin}
 repair_timing -setup -setup_margin $setup_margin
 
 # Hold in every scene at once, shift paths included. The inputs' 0 ns

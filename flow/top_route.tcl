@@ -114,7 +114,7 @@ dict set figures global_route [scene_summary "route: global route" $scenes]
 # setup once extracted.
 global_route -start_incremental
 set_opt_config -close_reachable 1 -keep_port_buffers 1
-repair_design_free_scan_enable -slew_margin $slew_margin -cap_margin $cap_margin
+with_scan_enable_free {repair_design -slew_margin $slew_margin -cap_margin $cap_margin}
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion

@@ -213,17 +213,3 @@ proc lane_view_latency {path slew} {
         }
     }
 }
-
-# Limits repair with scan_en free in every mode. It is constant in each
-# mode, so no scene times its nets, and sign-off reads their slew too.
-proc repair_design_free_scan_enable {args} {
-    global modes main_mode scan_enable_port
-    foreach mode $modes {
-        set_mode $mode
-        unset_case_analysis [get_ports $scan_enable_port]
-    }
-    set_mode $main_mode
-    repair_design {*}$args
-    reread_modes
-}
-
