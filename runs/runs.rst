@@ -295,3 +295,14 @@ the release 1.1 ECO's final DEF.
      - 0
      - not measured
      - ``speed_1_3.rst``
+   * - ECO repairs ``scan_en`` slew, top
+     - ``0569b12``
+     - GDS, sign-off timing groups: setup -0.027 and ``A_DOUT[7]`` at
+       64.66 fF on the context table's read path, the rest pass
+     - -0.027
+     - -0.034
+     - +0.055
+     - 0
+     - 0
+     - not measured
+     - ``speed_1_3.rst``

@@ -294,7 +294,18 @@ then read setup -0.051 ns at slow from the SRAM's ``A_DOUT`` to
 ``A_DOUT[7]`` (0.07 pF against 0.06 pF). The stage repairs only the kinds
 that failed before it, so it left them. The SRAM's read path has about
 0.9 ns after its clock-to-output at 6.667 ns, and its read-data registers
-must stay at its pins. Sign-off was not run on this layout.
+must stay at its pins.
+
+Sign-off's timing groups on these layouts (``signoff run --only``) passed
+every group at the lane (setup +0.169 ns, hold +0.099 ns). At the top the
+``scan_en`` pins passed, and two misses remain, both rows in
+``signoff/pending``::
+
+    fail setup/func_w/slow_1p08V_125C: -0.026859 ns (at least 0), u_context_table.u_sram.u_macro/A_DOUT[14] to u_context_table.read_data[14]$_DFF_P_/D; 2 of 7635 endpoints miss
+    fail capacitance/func_w/slow_1p08V_125C: 1 pins over; worst u_context_table.u_sram.u_macro/A_DOUT[7] 64.66 fF (at most 64)
+
+Hold was +0.055 ns at fast; clocks, sdc, constrained and exceptions
+passed.
 
 Lines from the ECO stage's metrics::
 

@@ -35,7 +35,7 @@ design's function. Release 1.0 is commit `d01f656` and release 1.1 commit
 `8396982`; each is rebuilt from its own commit (Release notes). A checkout
 of `1616581` keeps the 7.512 ns limits of its own time, so its `lock`
 check fails against today's lock and passes as not applicable without
-one. `signoff/pending` is empty.
+one; its `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -88,9 +88,9 @@ its release notes below.
 
 ## Open items
 
-`signoff/pending` is empty: no item is waived at any release. Release 1.3
-is not signed off, so its open items are listed here rather than as
-pending rows.
+`signoff/pending` holds release 1.3's two sign-off misses on the layouts of
+`0569b12`; no item is waived at any earlier release. Release 1.3 is not
+signed off, and its other open items are listed here.
 
 Release 1.3 (150 MHz grade) is open, with these items
 (`runs/speed_1_3.rst`):
@@ -118,7 +118,8 @@ Release 1.3 (150 MHz grade) is open, with these items
   rows for them.
 - The top's ECO stage repairs only the kinds of violation that it found,
   so on `0569b12` its rerouting left the context table's read path at
-  -0.051 ns and one capacitance miss (`runs/speed_1_3.rst`).
+  -0.027 ns and `A_DOUT[7]` at 64.66 fF against 64 fF in sign-off
+  (`signoff/pending`, `runs/speed_1_3.rst`).
 
 Departures and weaknesses that no check fails, each in its record:
 
@@ -379,11 +380,13 @@ run:
 | electrical | pass | lane pass; top 28 `scan_en` pins at 1.16 ns |
 
 On the layouts of `0569b12`, whose ECO stage repairs `scan_en`'s slew,
-the top's flow repaired those 29 pins and then read setup -0.051 ns from
-the context table's SRAM into its read-data registers, with one
-capacitance miss on `A_DOUT[7]`, after the ECO's rerouting. Sign-off was
-not run on that layout. Release 1.3 therefore has no layout that passes
-every timing group at both levels at once.
+sign-off's timing groups (`signoff run --only`) pass every group at the
+lane (setup +0.169 ns, hold +0.099 ns). At the top the `scan_en` pins
+pass, and the ECO's rerouting left two misses on the context table's
+SRAM read-data nets: setup -0.027 ns on 2 endpoints into its read-data
+registers, and 64.66 fF on `A_DOUT[7]` against 64 fF. Both are rows in
+`signoff/pending`. Release 1.3 therefore has no layout that passes every
+timing group at both levels at once.
 
 ## Layout of the repository
 
