@@ -193,9 +193,8 @@ lane to its constraint, macro, supply, floorplan and scan targets, proves the
 lane's netlist equal to its RTL, runs the early sign-off of both levels,
 places the top, and runs the mode-switch, loop-length, review and lane
 benches and the delay-line proofs. Its last line is `N passed, M failed`
-(18 passed on commit `0569b12`, in 21 minutes at 6 threads from a clean
-checkout with an empty HOME; the later commits change only documents and
-run records).
+(18 passed on commit `b21b596`, in 16 minutes at 12 threads from a clean
+checkout with an empty HOME).
 
 `make signoff` rebuilds both levels from RTL to GDS and runs their whole
 sign-off, the own scripts (flat timing, clock report, scan shift,
