@@ -63,6 +63,7 @@ module xbc_top (
 );
 
   logic              clk_core;
+  logic              clk_bank;
   logic              clk_register;
   logic              core_rst_n;
   logic              register_rst_n;
@@ -179,6 +180,7 @@ module xbc_top (
     .test_mode    (test_mode),
     .mode_narrow  (mode_narrow),
     .clk_core     (clk_core),
+    .clk_bank     (clk_bank),
     .clk_register (clk_register)
   );
 
@@ -305,7 +307,7 @@ module xbc_top (
     xbc_top_output_bank #(
       .LANE (lane)
     ) u_output (
-      .clk           (clk_core),
+      .clk           (clk_bank),
       .rst_n         (core_rst_n),
       .chain_valid   (chain_valid[4]),
       .chain_lane    (chain_lane[4]),

@@ -12,6 +12,7 @@ module xbc_top_clock_mux (
   input  logic test_mode,
   input  logic mode_narrow,
   output logic clk_core,
+  output logic clk_bank,
   output logic clk_register
 );
 
@@ -261,6 +262,15 @@ module xbc_top_clock_mux (
     .clk_1   (clk_scan),
     .select  (test_mode),
     .clk_out (clk_core)
+  );
+
+  // The output bank's own test mux. Its functional side leads the core
+  // tree, and its scan side is padded into the core window.
+  xbc_clock_mux2 u_test_bank (
+    .clk_0   (clk_functional),
+    .clk_1   (clk_scan),
+    .select  (test_mode),
+    .clk_out (clk_bank)
   );
 
   xbc_clock_mux2 u_test_register (

@@ -37,6 +37,7 @@ module xbc_top_clock_mux_tb;
   logic rst_core_n = 1'b0;
   logic mode_narrow = 1'b0;
   logic clk_core;
+  logic clk_bank;
   logic clk_register;
 
   // 0 running, 1 stopped low, 2 stopped high
@@ -61,6 +62,7 @@ module xbc_top_clock_mux_tb;
     .test_mode    (1'b0),
     .mode_narrow  (mode_narrow),
     .clk_core     (clk_core),
+    .clk_bank     (clk_bank),
     .clk_register (clk_register)
   );
 
@@ -102,6 +104,15 @@ module xbc_top_clock_mux_tb;
       $display("FAIL: clk_core phase of %0.3f ns at %0.3f", $realtime - last_edge, $realtime);
     end
     last_edge = $realtime;
+  end
+
+  // The output bank's clock follows clk_core outside test
+  always @(clk_core, clk_bank) begin
+    #0.001;
+    if (clk_bank !== clk_core) begin
+      errors++;
+      $display("FAIL: clk_bank %b against clk_core %b at %0.3f", clk_bank, clk_core, $realtime);
+    end
   end
 
   // Time from a request to the first clk_core rise on the new source,
