@@ -43,7 +43,7 @@ switch -- $top_mode {
 set top_shift [expr {$top_mode eq "scan_shift"}]
 
 # Clock network cells, instantiated by hand in the RTL
-set mux_output         [get_pins u_clock_mux.u_test_core.u_mux/X]
+set mux_output         [get_pins u_clock_mux.u_combine.u_or/X]
 set mux_enable(clk_wb) [get_pins {u_clock_mux.u_enable_wb_sync.q*/Q}]
 set mux_enable(clk_nb) [get_pins {u_clock_mux.u_enable_nb_sync.q*/Q}]
 
@@ -63,8 +63,9 @@ if {$top_shift} {
 # Test and clock selection
 # ----------------------------------------------------------------------
 
-# test_mode is static. It selects clk_scan at both test muxes, for the
-# core and for the register domain, and holds the synchronized resets.
+# test_mode is static. It selects clk_scan at the three test muxes, for
+# the core, the output bank and the register domain, and holds the
+# synchronized resets.
 set_case_analysis $top_shift [get_ports test_mode]
 
 # scan_en is held low in the functional modes and high in shift, which
@@ -80,7 +81,8 @@ if {!$top_shift} {
     set_case_analysis 0 $mux_enable($core_other)
 
     # clk_core is the selected source, delayed through its gate, the
-    # blocking mux, the OR and the test mux
+    # blocking mux and the OR. It reaches the core tree and the output
+    # bank's branch through their own test muxes.
     create_generated_clock -name clk_core -source [get_ports $core_source] \
         -master_clock $core_source -divide_by 1 $mux_output
 }
@@ -140,17 +142,13 @@ if {!$top_shift} {
     set_output_delay -clock clk_reg -min 0.0  $register_outputs
 } else {
     # In shift both domains run on clk_scan, and the functional ports
-    # get 40% of its period each way, from the registers' mean arrival.
-    # The beam outputs count from the pin as in the functional modes,
-    # since the output bank is clocked ahead of the balanced tree.
+    # get 40% of its period each way, from the registers' mean arrival
     set shift_budget  [expr {0.4 * $core_period}]
     set shift_outside [at_mean_arrival clk_scan]
     set_input_delay  {*}$shift_outside -max $shift_budget [concat $beam_inputs $register_inputs]
     set_input_delay  {*}$shift_outside -min 0.0           [concat $beam_inputs $register_inputs]
-    set_output_delay {*}$shift_outside -max $shift_budget $register_outputs
-    set_output_delay {*}$shift_outside -min 0.0           $register_outputs
-    set_output_delay -clock clk_scan -max $shift_budget $beam_outputs
-    set_output_delay -clock clk_scan -min 0.0           $beam_outputs
+    set_output_delay {*}$shift_outside -max $shift_budget [concat $beam_outputs $register_outputs]
+    set_output_delay {*}$shift_outside -min 0.0           [concat $beam_outputs $register_outputs]
 }
 
 # ----------------------------------------------------------------------

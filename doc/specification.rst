@@ -76,8 +76,9 @@ The mux selects ``clk_wb`` or ``clk_nb`` by ``MODE[0]``, which lives in the
 ``clk_reg`` domain. Each source has a clock gate whose enable comes through a
 two-stage synchronizer in that source's domain. The enables are cross-coupled,
 so a source is gated on only after the other one has been seen gated off. The
-two gated clocks are combined by an OR gate, and a test mux behind it selects
-``clk_scan`` when ``test_mode`` is high.
+two gated clocks are combined by an OR gate. Two test muxes behind it select
+``clk_scan`` when ``test_mode`` is high, one for the core tree and one for
+the output bank's branch, and a third selects it for the register domain.
 
 Each source also toggles a flop in every cycle, and the other side watches it
 through a synchronizer. A source whose toggle has not changed for 3 cycles of
@@ -726,7 +727,8 @@ top strip along the south edge. Lane 0 is at the west and lane 3 at the east.
 The channels between lanes are plain and at most 30 um wide. The outline
 follows from 52% starting utilization in each lane and 54% in the strip,
 counting cells and macros over the core. The strip is sized from its area and
-is never lower than the context table plus two rows on each side.
+is never lower than the context table with three rows below it and one
+above.
 
 The strip follows the data flow from west to east. The clock muxes and reset
 synchronizers sit at the SW corner beside the clock pins and the alignment
@@ -736,7 +738,10 @@ at the middle of the strip above the register port pins, so the 128 wires of
 the crossbar slices, each under its own lane, and the output chain runs east
 to the output bank beside the output pins. The context table sits at the east
 end under lane 3, with its pins facing south, and leaves 190 um for the
-output bank at the east edge, so only the output chain crosses it. Every lane
+output bank at the east edge, so only the output chain crosses it. The two
+lowest rows run on under the table, one row clear of its pin edge, and hold
+its read registers. Behind a full keep-out the middle read pins lay 200 um
+from the nearest row, and their nets reached the pins' 64 fF limit. Every lane
 pin but ``clk`` therefore lies in the west 38% of the lane's south edge. Beam
 input and output pins lie within the strip's height on Metal3 and Metal5. Top
 signals are not routed over the lanes.
@@ -749,8 +754,8 @@ cut the long wires to 69, which made the present strip possible.
 
 The outline is given in the following table, from the layout of commit
 ``a33b723``. The strip takes the row count nearest its 54% utilization and
-is never lower than its floor, the context table plus two rows on each
-side. At this layout the two coincide.
+is never lower than its floor, the context table with three rows below and
+one above. At this layout the two coincide.
 
 ============ ==================== ============ ===================
 Level        Outline (um)         Area (mm2)   Start utilization
@@ -781,7 +786,7 @@ trunk along the strip to the farthest lane pin (3.7 mm)   1.3 ns
 inside a lane                                             1.3 ns
 total insertion, limit 5.1 ns                             3.7 ns
 skew target, limit 0.7 ns                                 0.6 ns
-output bank, on its own branch from the mux output        3.0 ns
+output bank, on its own test mux and branch               3.0 ns
 ========================================================= ========
 
 The output bank is judged apart from the balanced sinks. Its insertion must
@@ -789,9 +794,11 @@ not exceed 3.0 ns, which leaves the output paths of the timing budgets
 subsection their margin at 150 MHz.
 
 The top's branches are padded to match the lane latency given by the lane's
-timing views. In ``scan_shift`` the register domain's branch is padded on the
-scan input of its own test mux, so every flop on ``clk_scan`` lies in the core
-window while the functional ``clk_reg`` insertion stays short.
+timing views. In ``scan_shift`` the register domain's branch and the output
+bank's branch are each padded on the scan input of their own test mux, so
+every flop on ``clk_scan`` lies in the core window while the functional
+``clk_reg`` insertion stays short and the bank stays early in ``func_w`` and
+``func_n``.
 
 Insertion and skew are measured on the routed layout, flat across the top
 and the four lanes with each level's extracted parasitics and propagated
@@ -800,9 +807,10 @@ the clock pin of the block through the mux, with the 5% late derate that the
 setup checks apply. The sinks are the clock pins of every edge-triggered flop
 and every SRAM clock pin (``A_CLK``, ``B_CLK``) on the mux output's clock,
 which is ``clk_core`` in ``func_w`` and ``func_n`` and ``clk_scan`` in
-``scan_shift``. The register domain's flops count with the core's only in
-``scan_shift``. In ``func_w`` and ``func_n`` they are judged as ``clk_reg``,
-a clock of their own, against the same limits.
+``scan_shift``. The register domain's flops and the output bank count with
+the core's only in ``scan_shift``. In ``func_w`` and ``func_n`` the register
+domain is judged as ``clk_reg``, a clock of their own, against the same
+limits, and the bank against its own limit.
 
 Clock-gate cells are not counted, and neither are the lockup latches, which
 sit where a chain crosses tree branches to absorb the skew between them.
@@ -819,8 +827,9 @@ less the earliest early arrival, which carries the 5% early derate. It is not
 judged against 0.7 ns, because every setup and hold check already applies the
 5% OCV to its own launch and capture clock paths, after the shared part of
 the tree is credited back. In ``scan_shift`` this figure is larger than in
-``func_w`` and ``func_n``, because the register domain's padded branch then
-adds its sinks to the core's on ``clk_scan``.
+``func_w`` and ``func_n``, because the padded branches of the register
+domain and the output bank then add their sinks to the core's on
+``clk_scan``.
 
 Lanes carry their grid on Metal5 (horizontal) and TopMetal1 (vertical), with
 Metal5 straps crossing the macros' Metal4 supply pins, and bring VDD and VSS
@@ -887,13 +896,19 @@ An output path has 6.667 - 0.25 - 2.65 = 3.767 ns from the pin edge, and
 after 5% OCV about 3.59 ns for insertion, clock-to-output and the pin wire.
 The balanced tree reaches the top's registers at about 3.4 ns, because it
 waits for the lanes' own latency, so the output registers sit at the east
-edge on an early branch of their own from the mux output. At 2.7 ns of
-insertion the path is 1.05 x (2.7 + 0.44 + 0.16) = 3.47 ns, a margin of
-about 0.3 ns. The branch is a trunk of large buffers along the strip, a
-head, a middle level and leaves beside the bank, and the bank's insertion
-must stay at or below 3.0 ns. The beam outputs are timed from the pin in
-``scan_shift`` too, since the bank is clocked ahead of the tree's mean
-arrival. Input hold
+edge on an early branch of their own, behind a test mux of their own. At
+2.7 ns of insertion the path is 1.05 x (2.7 + 0.44 + 0.16) = 3.47 ns, a
+margin of about 0.3 ns. The branch is a trunk of large buffers along the
+strip, a head, a middle level and leaves beside the bank, and the bank's
+insertion must stay at or below 3.0 ns.
+
+In ``scan_shift`` the ports count from the tree's mean arrival (40% of the
+``clk_scan`` period each way). A bank that led the tree there too would
+launch its outputs ahead of that reference and miss output hold (-0.34 ns
+at the slow corner), and delay cells on the outputs would cost the
+functional output paths the same time. The bank's test mux therefore takes
+``clk_scan`` through delay cells that bring the bank into the core window
+in shift, while its functional side keeps the early branch. Input hold
 with a 0 ns minimum needs a data delay longer than the insertion at both
 corners, so delay cells stand in front of every input capture flop beside the
 pins. Uncertainty is 0.25 ns for setup and 50 ps for hold, with 5% OCV.
@@ -979,10 +994,11 @@ only hold is cut, the other check stays.
      - mode-switch simulation, 320 of 320 cases (run record *Release 1.1
        ECO runs*, section Own scripts on the ECO layout)
    * - X4
-     - ``create_generated_clock clk_core`` on the core test mux output, top
+     - ``create_generated_clock clk_core`` on the mux's OR gate output, top
      - ``func_w``, ``func_n``
-     - The selected source, delayed through its gate, blocking mux, OR gate
-       and test mux, under one name in both modes.
+     - The selected source, delayed through its gate, blocking mux and OR
+       gate, under one name in both modes. It reaches the core tree and the
+       output bank through their test muxes, which ``test_mode`` holds.
      - ``make clock-report``
    * - X5
      - ``set_false_path -setup -from scan_in*``, top

@@ -186,7 +186,7 @@ if {$level eq "xbc_top"} {
     set core_width [expr {$lane_count * $lane_width + ($lane_count - 1) * $lane_channel}]
     set core_width [snap $core_width $site_width]
     set strip_needed [expr {$strip_cells / $core_utilization / $core_width}]
-    set strip_least [expr {$table_height + 2 * $table_rows_each_side * $row_height}]
+    set strip_least [expr {$table_height + ($table_rows_below + $table_rows_above) * $row_height}]
     # The row count nearest the strip's utilization, so that it starts
     # within half a row of it, and never under the floor
     set strip_height [expr {max(round($strip_needed / $row_height) * $row_height, [snap $strip_least $row_height])}]
@@ -215,7 +215,7 @@ if {$level eq "xbc_top"} {
     # Context table at the east end, under lane 3's pin-free half, with the
     # output bank between it and the east pins
     set table_x [snap_down [expr {$x0 + $core_width - $table_east_gap - $table_width}] $site_width]
-    set table_y [expr {$y0 + $table_rows_each_side * $row_height}]
+    set table_y [expr {$y0 + $table_rows_below * $row_height}]
     place_fixed $table $table_x $table_y $table_orient
     dict set metrics macro_table "[$table getName] MX [format %.2f $table_x] [format %.2f $table_y]"
 }
@@ -227,6 +227,44 @@ if {$level eq "xbc_top"} {
 # Rows too short beside a macro get no cells
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo \
     -row_min_width $row_min_width -row_min_height $row_min_height
+
+# Rows under the table's pins
+# The keep-out would leave the middle pins 200 um from the nearest row,
+# and their read nets over the pins' capacitance limit. The lowest rows
+# run on under the table, one row clear of its pin edge, and take its
+# read registers.
+if {$level eq "xbc_top"} {
+    set table_box [$table getBBox]
+    set table_middle [expr {([$table_box xMin] + [$table_box xMax]) / 2}]
+    set pin_rows 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] > [$table_box yMin] - [dbu $row_height] || [$box xMax] > $table_middle} {
+            continue
+        }
+        set east NULL
+        foreach other [$block getRows] {
+            set other_box [$other getBBox]
+            if {[$other_box yMin] == [$box yMin] && [$other_box xMin] > $table_middle} {
+                set east $other
+            }
+        }
+        if {$east eq "NULL"} {
+            error "no row east of the table at y [microns [$box yMin]]"
+        }
+        set gap_start [$box xMax]
+        set gap_end [[$east getBBox] xMin]
+        set site [$row getSite]
+        set sites [expr {($gap_end - $gap_start) / [$site getWidth]}]
+        odb::dbRow_create $block table_pin_row_$pin_rows $site $gap_start [$box yMin] \
+            [$row getOrient] HORIZONTAL $sites [$site getWidth]
+        incr pin_rows
+    }
+    if {$pin_rows != $table_pin_rows} {
+        error "made $pin_rows rows under the table, planned $table_pin_rows"
+    }
+    dict set metrics table_pin_rows $pin_rows
+}
 
 source [file join $flow_dir pins.tcl]
 source [file join $flow_dir scan_swap.tcl]

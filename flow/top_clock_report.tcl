@@ -33,9 +33,12 @@ proc arrival {pin} {
 # lane counts at its pin plus the latency that its view gives.
 set view [string map [list @MODE@ $mode] [lindex [dict get $extra_libs $corner] 0]]
 set lane_inside [lane_view_latency $view $lane_pin_slew]
-set groups [dict create core {} register {} lane {} table {}]
+set groups [dict create core {} bank {} register {} lane {} table {}]
 foreach pin [registers_behind [get_pins $core_mux_output]] {
     dict lappend groups core [list $pin 0.0]
+}
+foreach pin [registers_behind [get_pins $bank_mux_output]] {
+    dict lappend groups bank [list $pin 0.0]
 }
 foreach pin [registers_behind [get_pins $register_mux_output]] {
     dict lappend groups register [list $pin 0.0]
@@ -69,7 +72,8 @@ dict for {group sinks} $groups {
     dict set figures ${group}_min_ns [format %.3f [lindex $values 0]]
     dict set figures ${group}_max_ns [format %.3f [lindex $values end]]
     dict set figures ${group}_mean_ns [format %.3f $mean]
-    if {$group ne "register" || $mode eq "scan_shift"} {
+    # The register domain and the output bank join the core window in shift only
+    if {$group ni {register bank} || $mode eq "scan_shift"} {
         lappend all {*}$values
     }
 }

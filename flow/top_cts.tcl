@@ -273,9 +273,9 @@ puts "cts: [llength $port_buffers] ports buffered after the tree"
 # An output has the period less uncertainty and the 2.65 ns budget from
 # the edge at the pin, so the output registers need their clock well
 # ahead of the balanced tree, which waits for the lanes' own latency.
-# They leave the tree for a branch of their own: a trunk of large
-# buffers from the mux output along the strip, then a head, a middle
-# level and leaves beside the bank.
+# They hang on a test mux of their own, off the tree, and take a branch
+# of their own: a trunk of large buffers from that mux along the strip,
+# then a head, a middle level and leaves beside the bank.
 set bank_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isSequential]
@@ -287,40 +287,50 @@ if {[llength $bank_pins] == 0} {
     error "no output bank registers match $port_register_pattern"
 }
 
-proc clock_loads {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
+proc pin_centroid {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        set sum_x [expr {$sum_x + [microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+        set sum_y [expr {$sum_y + [microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
     }
-    return $loads
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
 
-# Off the tree, with any buffer that is left without loads
-set orphans {}
-foreach iterm $bank_pins {
-    lappend orphans [[$iterm getNet] getName]
-    $iterm disconnect
+# Every load of the bank mux's net, which the tree builder left alone,
+# moves to the branch: the bank's registers and the lockup latches that
+# they launch into. A latch stands at the flop that it feeds, so one far
+# from the bank would stretch a leaf net of the early branch.
+lassign [split $bank_mux_output /] mux_name mux_pin
+set bank_net [[[$block findInst $mux_name] findITerm $mux_pin] getNet]
+set bank_loads {}
+foreach iterm [$bank_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend bank_loads $iterm
+    }
 }
-set orphans [lsort -unique $orphans]
-set removed_tree 0
-while {[llength $orphans]} {
-    set orphans [lassign $orphans name]
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [llength [clock_loads $net]] > 0} {
+foreach iterm $bank_pins {
+    if {$iterm ni $bank_loads} {
+        error "[[$iterm getInst] getName] is not clocked by the bank mux"
+    }
+}
+foreach iterm $bank_loads {
+    if {$iterm in $bank_pins} {
         continue
     }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^clkbuf} [[$driver getInst] getName]]} {
-        continue
+    lassign [pin_centroid [list $iterm]] x y
+    set nearest 1e9
+    foreach pin $bank_pins {
+        lassign [pin_centroid [list $pin]] bank_x bank_y
+        set nearest [expr {min($nearest, abs($x - $bank_x) + abs($y - $bank_y))}]
     }
-    set inst [$driver getInst]
-    set input [[[$inst findITerm A] getNet] getName]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    incr removed_tree
-    lappend orphans $input
+    if {$nearest > $bank_load_reach} {
+        error "[[$iterm getInst] getName] on the bank's clock lies [format %.0f $nearest] um from the bank"
+    }
+}
+foreach iterm $bank_loads {
+    $iterm disconnect
 }
 
 # A buffer of the branch at a place, driving the given pins
@@ -342,16 +352,6 @@ proc branch_buffer {master x y loads} {
 }
 set branch_cells {}
 
-proc pin_centroid {iterms} {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $iterms {
-        set box [[$iterm getInst] getBBox]
-        set sum_x [expr {$sum_x + [microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
-        set sum_y [expr {$sum_y + [microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
-    }
-    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
-}
 
 # Groups of at most the fanout limit, in rows across the bank
 proc fanout_groups {iterms size} {
@@ -368,7 +368,7 @@ proc fanout_groups {iterms size} {
     return $groups
 }
 
-set level_pins $bank_pins
+set level_pins $bank_loads
 set level_cells [list $clock_leaf_cell $clock_tree_cell $clock_tree_cell]
 set branch_levels 0
 while {[llength $level_pins] > 1 || $branch_levels == 0} {
@@ -394,15 +394,14 @@ for {set stage_index $trunk_stages} {$stage_index >= 1} {incr stage_index -1} {
     set inst [branch_buffer $clock_tree_cell $x $y [list $trunk_pin]]
     set trunk_pin [$inst findITerm A]
 }
-lassign [split $core_mux_output /] mux_name mux_pin
-$trunk_pin connect [[[$block findInst $mux_name] findITerm $mux_pin] getNet]
+$trunk_pin connect $bank_net
 detailed_placement
 set_dont_touch [get_cells $branch_cells]
 estimate_parasitics -placement
 set bank_clock_pins [lmap iterm $bank_pins {get_pins [[$iterm getInst] getName]/CLK}]
 set bank_mean [mean_arrival $bank_clock_pins]
-puts [format "cts: output bank of %d registers on an early branch of %d cells (%d trunk, %d levels), %d tree cells freed, mean %.3f" \
-    [llength $bank_pins] [llength $branch_cells] $trunk_stages $branch_levels $removed_tree $bank_mean]
+puts [format "cts: output bank of %d registers and %d other loads on an early branch of %d cells (%d trunk, %d levels), mean %.3f" \
+    [llength $bank_pins] [expr {[llength $bank_loads] - [llength $bank_pins]}] [llength $branch_cells] $trunk_stages $branch_levels $bank_mean]
 
 # ----------------------------------------------------------------------
 # Lane branches against the top's own registers
@@ -470,7 +469,7 @@ set top_late [expr {$latest_lane - $top_mean}]
 dict set figures top_pad_needed_ns [format %.3f $top_late]
 
 # ----------------------------------------------------------------------
-# Register domain in scan shift
+# Register domain and output bank in scan shift
 # ----------------------------------------------------------------------
 
 # In shift clk_scan reaches the register domain through its own short
@@ -494,6 +493,32 @@ while {$shortfall > $scan_pad_tolerance && $step < 40} {
 dict set figures register_scan_pad_cells $step
 dict set figures register_scan_left_ns [format %.3f $shortfall]
 puts [format "cts: register scan branch padded by %d cells, %.3f ns short of the core" $step $shortfall]
+
+# The bank's branch leads the tree by design, so in shift its test mux's
+# scan input is padded alike. Its registers then shift in the core window
+# and hold the beam outputs against the tree's mean arrival. The padding
+# must reach the mean at both corners, since a hold cell on an output
+# would cost the functional output paths its delay.
+proc bank_shortfall {} {
+    set worst -1e9
+    foreach scene {scan_shift_slow scan_shift_fast} {
+        set short [expr {[scene_mean_arrival $::top_registers $scene] - [scene_mean_arrival $::bank_clock_pins $scene]}]
+        set worst [expr {max($worst, $short)}]
+    }
+    return $worst
+}
+set bank_scan_pin [get_pins $bank_mux_scan_input]
+set shortfall [bank_shortfall]
+dict set figures bank_scan_shortfall_ns [format %.3f $shortfall]
+set step 0
+while {$shortfall > 0.0 && $step < 40} {
+    pad_pin $bank_scan_pin $scan_pad_cell 1 scan_bank_pad_[incr step]
+    estimate_parasitics -placement
+    set shortfall [bank_shortfall]
+}
+dict set figures bank_scan_pad_cells $step
+dict set figures bank_scan_left_ns [format %.3f $shortfall]
+puts [format "cts: bank scan branch padded by %d cells, %.3f ns short of the core at the worse corner" $step $shortfall]
 set_mode $main_mode
 set_dont_touch [get_cells $corner_names_list]
 

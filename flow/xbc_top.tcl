@@ -29,7 +29,11 @@ set lane_count            4
 set lane_channel          20.16
 set lane_pattern          {u_lane\D*([0-3])}
 set table_pattern         {table|context}
-set table_rows_each_side  2
+# Rows between the table and the core edges: three below, where its read
+# registers get rows of their own under the pins, one above
+set table_rows_below      3
+set table_rows_above      1
+set table_pin_rows        2
 # The table sits under the east part of lane 3, whose pins all lie in the
 # west 38%, and leaves the output bank 180 um beside the east pins
 set table_east_gap        190.08
@@ -102,12 +106,14 @@ set max_fanout            8
 # Clock tree
 # ----------------------------------------------------------------------
 
-# Corner cells: the mux, its synchronizers and both test muxes
+# Corner cells: the mux, its synchronizers and the three test muxes
 set corner_cells_pattern  {^u_clock_mux\.}
 set corner_cells_x        60.0
 set corner_cells_y        10.0
 set source_clock_ports    {clk_wb clk_nb}
 set core_mux_output       u_clock_mux.u_test_core.u_mux/X
+set bank_mux_output       u_clock_mux.u_test_bank.u_mux/X
+set bank_mux_scan_input   u_clock_mux.u_test_bank.u_mux/A1
 set register_mux_output   u_clock_mux.u_test_register.u_mux/X
 set register_mux_scan_input u_clock_mux.u_test_register.u_mux/A1
 # Select pins of the muxes that block a source stopped high
@@ -127,6 +133,8 @@ set clock_tree_cell       sg13g2_buf_16
 
 # Early branch to the output bank: trunk buffers this far apart in um
 set bank_trunk_step       450.0
+# Farthest that a lockup latch on the bank's clock may lie from the bank
+set bank_load_reach       100.0
 set cts_cluster_size      8
 set cts_max_skew          0.30
 set cts_max_slew          0.20

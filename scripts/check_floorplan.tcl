@@ -82,8 +82,8 @@ foreach inst [$block getInsts] {
 # Utilization and outline
 # ----------------------------------------------------------------------
 
-# The strip may stand at its least height, table and two rows each side,
-# and then runs below its target
+# The strip may stand at its least height, the table and its rows below
+# and above, and then runs below its target
 # The specification's starting utilization: 52% in a lane, 54% in the strip
 set target_utilization [expr {$level eq "xbc_top" ? 0.54 : 0.52}]
 set start [dict get $metrics start_utilization]
@@ -114,12 +114,18 @@ if {$level eq "xbc_top"} {
 # Keep-outs and rows beside macros
 # ----------------------------------------------------------------------
 
+# The table keeps one row clear on its pin edge, where its read
+# registers sit
 set halo [dbu $macro_halo]
 set intruders 0
 foreach macro $blocks {
     set box [$macro getBBox]
+    set south $halo
+    if {$level eq "xbc_top" && [regexp -- $table_pattern [$macro getName]]} {
+        set south [dbu $row_height]
+    }
     set xl [expr {[$box xMin] - $halo + 1}]
-    set yl [expr {[$box yMin] - $halo + 1}]
+    set yl [expr {[$box yMin] - $south + 1}]
     set xh [expr {[$box xMax] + $halo - 1}]
     set yh [expr {[$box yMax] + $halo - 1}]
     foreach inst [$block getInsts] {
@@ -139,8 +145,13 @@ verdict [expr {$intruders == 0}] keep_out "$intruders cells within $macro_halo u
 
 set stacks [dict create]
 set narrow 0
+set pin_rows 0
 foreach row [$block getRows] {
     set box [$row getBBox]
+    if {[string match table_pin_row_* [$row getName]]} {
+        incr pin_rows
+        continue
+    }
     if {[$box dx] < [dbu $row_min_width]} {
         incr narrow
     }
@@ -166,6 +177,9 @@ dict for {span rows} $stacks {
 }
 verdict [expr {$narrow == 0 && $short == 0}] rows_beside_macros \
     "$narrow rows under $row_min_width um wide, $short stacks under $row_min_height um high"
+if {$level eq "xbc_top"} {
+    verdict [expr {$pin_rows == $table_pin_rows}] table_pin_rows "$pin_rows rows under the table's pins, planned $table_pin_rows"
+}
 
 # ----------------------------------------------------------------------
 # Pin sides and layers

@@ -56,8 +56,9 @@ if {[info exists ::env(FLAT_MODE)]} {
             if {$clock in {clk_wb clk_nb} && [string match u_clock_mux.* $name]} {
                 set clock ${clock}_synchronizers
             }
-            # The output bank hangs on an early branch of its own
-            if {[regexp {^g_lane\[\d\]\.u_output\.} [string map {\\ {}} $name]]} {
+            # The output bank hangs on an early branch of its own outside
+            # shift, and is padded into the core window in shift
+            if {$mode ne "scan_shift" && [regexp {^g_lane\[\d\]\.u_output\.} [string map {\\ {}} $name]]} {
                 set clock ${clock}_output_bank
             }
             dict lappend rows [list $clock $partition] [list $arrival $name $early]
@@ -141,7 +142,7 @@ file mkdir $out_dir
 array set judged {
     func_w     {clk_core clk_reg clk_core_output_bank}
     func_n     {clk_core clk_reg clk_core_output_bank}
-    scan_shift {clk_scan clk_scan_output_bank}
+    scan_shift {clk_scan}
 }
 array set core_source {func_w clk_wb func_n clk_nb scan_shift clk_scan}
 

@@ -32,20 +32,12 @@ sdc  = ["constraints/xbc_top.sdc"]
 # ----------------------------------------------------------------------
 
 # In shift both domains run on clk_scan, and the functional ports have
-# 40% of its period each way. The beam outputs count from the pin, as in
-# the functional modes, since the output bank is clocked ahead of the
-# balanced tree.
+# 40% of its period each way
 [[timing.port]]
-name       = ["s_beam*", "reg_*"]
+name       = ["s_beam*", "m_beam*", "reg_*"]
 modes      = ["scan_shift"]
 input_pct  = [0, 40]
 output_pct = [0, 40]
-
-[[timing.port]]
-name       = ["m_beam*"]
-modes      = ["scan_shift"]
-output_pct = [0, 40]
-against    = "pin"
 
 # Chains run on the mode's core clock, 40% of its period each way
 [[timing.port]]
@@ -58,7 +50,7 @@ output_pct = [0, 40]
 # tree budget)
 [[timing.offset]]
 name   = ["g_lane*.u_output.*"]
-reason = "output registers clocked ahead of the balanced tree on a branch of their own, for the output budget at the pin"
+reason = "output registers clocked ahead of the balanced tree in the functional modes, on a branch and test mux of their own, for the output budget at the pin"
 
 [[timing.port]]
 name    = "*"
