@@ -53,6 +53,7 @@ FAST_LIBS       := $(CELL_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 
 # One level: $(call synthesize,TOP,FILE_LIST,SDC,OUT_DIR,EXTRA_WORDS,BLOCK_LIBS)
 SYNTH_SCRIPT    := tools/synth.tcl
+ROUTER_HOOKS    := tools/router_hooks.tcl
 synthesize       = $(SYNTH) $(SYNTH_SCRIPT) top=$(1) files=$(2) sdc=$(3) mode=func_w out=$(4) \
                    threads=$(THREADS) "libs=$(SLOW_LIBS) $(6)" lef=$(TECH_LEF) $(5) \
                    > $(4)/synth.log 2>&1
@@ -111,7 +112,7 @@ simulate         = $(SIM) sim $(SIM_MODELS) -f $(1) --top $(2) --seed $(3) $(4)
 # ----------------------------------------------------------------------
 
 # A stage script of the flow: $(call layout,LEVEL,SCRIPT)
-layout           = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
+layout           = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) ROUTER_HOOKS=$(ROUTER_HOOKS) \
                    PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
                    $(PNR) -threads $(THREADS) -exit $(2)
 
