@@ -170,7 +170,7 @@ bench:
 
 # Each stage redoes when its inputs' digest changes: the stage before it,
 # the constraints and the flow's scripts
-FLOW_SCRIPTS     = $(wildcard flow/*.tcl)
+FLOW_SCRIPTS     = $(wildcard flow/*.tcl) $(ROUTER_HOOKS)
 LANE_VIEWS       = $(wildcard $(BUILD)/xbc_lane/abstract/*)
 
 $(BUILD)/xbc_lane/floorplan/inputs.sha: $(LANE_NETLIST) FORCE
@@ -199,9 +199,9 @@ $(BUILD)/xbc_top/place/xbc_top.odb: $(BUILD)/xbc_top/place/inputs.sha
 
 # Clock tree, routing and the final database of the lane, each from the
 # stage before it and the scripts that the lane's later stages read
-LANE_LATE_SCRIPTS = flow/common.tcl flow/kit.tcl flow/xbc_lane.tcl flow/cts.tcl \
+LANE_LATE_SCRIPTS = flow/common.tcl flow/kit.tcl flow/spef.tcl flow/xbc_lane.tcl flow/cts.tcl \
                     flow/route.tcl flow/eco.tcl flow/finish.tcl flow/timing_report.tcl \
-                    flow/abstract.tcl flow/merge_gds.py scripts/picture.tcl
+                    flow/abstract.tcl flow/merge_gds.py scripts/picture.tcl $(ROUTER_HOOKS)
 
 $(BUILD)/xbc_lane/cts/inputs.sha: $(BUILD)/xbc_lane/place/xbc_lane.odb FORCE
 	$(call digest,$(BUILD)/xbc_lane/place/xbc_lane.odb $(wildcard constraints/xbc_lane*.sdc) $(LANE_LATE_SCRIPTS),$(PNR))

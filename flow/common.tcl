@@ -19,6 +19,10 @@ if {[file tail $build_dir] eq $level} {
 
 source [file join $flow_dir kit.tcl]
 source [file join $flow_dir spef.tcl]
+
+# Estimate settings in the router's own commands
+set router_hooks [expr {[info exists ::env(ROUTER_HOOKS)] ? $::env(ROUTER_HOOKS) : [file join $project_dir tools router_hooks.tcl]}]
+source $router_hooks
 source [file join $flow_dir $level.tcl]
 
 if {[info exists ::env(NETLIST)]} {
@@ -293,7 +297,7 @@ proc draw_picture {def image {area ""}} {
 # the first.
 proc read_corner_parasitics {directory corners {scenes {}}} {
     global rcx_rules
-    set_extraction_rules_file $rcx_rules
+    use_extraction_rules $rcx_rules
     set_cut_resistances
     extract_parasitics -ext_model_file $rcx_rules
     set nominal [file join $directory parasitics_[pid]_nominal.spef]

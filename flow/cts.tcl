@@ -162,11 +162,29 @@ proc pin_groups {iterms size span {separate 0}} {
     return [concat [pin_groups $first $size $span] [pin_groups $second $size $span]]
 }
 
-# One buffer over the given pins, returning its input pin
+# One buffer or inverter over the given pins, returning its input pin.
+# The resizer inserts buffers only, so an inverter is wired here, with
+# names numbered as the resizer numbers its own: a net and a cell of one
+# name break the netlist for other tools.
 proc drive_pins {iterms cell name x y} {
-    set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap iterm $iterms {get_pins [$iterm getName /]}] \
-        -location [list $x $y] -buffer_name $name -net_name $name]
-    return [[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm A]
+    if {![string match sg13g2_inv* $cell]} {
+        set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap iterm $iterms {get_pins [$iterm getName /]}] \
+            -location [list $x $y] -buffer_name $name -net_name $name]
+        return [[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm A]
+    }
+    set block [ord::get_db_block]
+    set input_net [[lindex $iterms 0] getNet]
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name[incr ::inverter_count]]
+    set output_net [odb::dbNet_create $block $name[incr ::inverter_count]]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $output_net
+    }
+    [$inverter findITerm A] connect $input_net
+    [$inverter findITerm Y] connect $output_net
+    $inverter setLocation [dbu $x] [dbu $y]
+    $inverter setPlacementStatus PLACED
+    return [$inverter findITerm A]
 }
 
 # One buffer over each group, at the group's centroid
@@ -182,16 +200,18 @@ proc drive_groups {iterms cell size span name {separate 0}} {
 # Clock gates and their branches
 # ----------------------------------------------------------------------
 
-# A gate whose registers spread wider than the third level's span, or
-# number more than 8 leaves can hold, gets a copy for each further group,
-# with the same clock, enable and test enable, so that every gate stands
-# beside its registers. The weak gate cannot drive a long branch in time:
-# the spread history registers of the engines arrived 0.3 ns late.
+# A gate whose registers spread wider than the third level's span, lie
+# on both sides of a macro row, or number more than 8 leaves can hold,
+# gets a copy for each further group, with the same clock, enable and
+# test enable, so that every gate stands beside its registers. The weak
+# gate cannot drive a long branch in time: the spread history registers
+# of the engines arrived 0.3 ns late, and those on both sides of an
+# engine's delay-line SRAM 0.2 ns after every other register.
 set gate_copies 0
 set gate_insts [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $gate_cell ? $inst : [continue]}}]
 foreach inst $gate_insts {
     set registers [clock_loads [[$inst findITerm GCLK] getNet]]
-    set groups [pin_groups $registers [expr {$max_fanout * $max_fanout}] [lindex $clock_level_spans 2]]
+    set groups [pin_groups $registers [expr {$max_fanout * $max_fanout}] [lindex $clock_level_spans 2] 1]
     foreach group [lrange $groups 1 end] {
         set copy [odb::dbInst_create $block [$inst getMaster] clock_gate_copy[incr gate_copies]]
         foreach pin {CLK GATE SCE} {
@@ -242,33 +262,32 @@ foreach inst [$block getInsts] {
 # Free registers, SRAM clock pins and lockup latches
 # ----------------------------------------------------------------------
 
-# Levels from the leaves up to the heads. A gate's branch (gate, driver,
-# leaf) has as many cells as the three levels below a head, so the gates
-# join the nodes that the heads drive. It is about 0.08 ns slower at the
-# slow corner, since the gate is a weak cell.
+# Levels from the leaves up to the heads. The free nodes below the heads
+# and the gates' clock pins are the heads' loads.
 set clock_net [[$block findBTerm $clock_port] getNet]
 set sink_count [llength [clock_loads $clock_net]]
 set nodes [lmap iterm [clock_loads $clock_net] {expr {$iterm in $gate_inputs ? [continue] : $iterm}}]
 set last [expr {[llength $clock_level_spans] - 1}]
-set height 0
-foreach span $clock_level_spans {
+for {set height 0} {$height < $last} {incr height} {
     set cell [expr {$height == 0 ? $leaf_cell : $tree_cell}]
-    if {$height == $last} {
-        lappend nodes {*}$gate_inputs
-    }
-    set nodes [drive_groups $nodes $cell $max_fanout $span clock_level$height [expr {$height < $last}]]
-    incr height
+    set nodes [drive_groups $nodes $cell $max_fanout [lindex $clock_level_spans $height] clock_level$height 1]
 }
-set free_heads $nodes
+set head_loads [concat $nodes $gate_inputs]
 
 # ----------------------------------------------------------------------
 # Trunk
 # ----------------------------------------------------------------------
 
-# Roots stand at the clock pin. Heads are gathered into branches with a
-# relay part of the way out; a far branch has a root of its own, and the
-# near branches share one root, whose larger load holds them back toward
-# the far ones.
+# Heads drive the gates and the free nodes, relays part of the way out
+# drive the heads, and roots at the clock pin drive the relays. A far
+# branch has a root of its own, and the near branches share one root,
+# whose larger load holds them back toward the far ones. Relays and
+# heads are inverters, which switch in about half a buffer's time, and
+# as a pair keep the clock's sense.
+set head_cell [setting clock_head_cell $tree_cell]
+set relay_cell [setting clock_relay_cell $tree_cell]
+set heads [drive_groups $head_loads $head_cell $max_fanout [lindex $clock_level_spans $last] clock_head 1]
+
 set pin_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
 set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 set pin_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
@@ -278,18 +297,30 @@ proc pin_distance {x y} {
 proc relay {iterms name} {
     lassign [centroid $iterms] x y
     set share $::clock_relay_share
-    return [drive_pins $iterms $::tree_cell $name \
+    return [drive_pins $iterms $::relay_cell $name \
         [expr {$::pin_x + $share * ($x - $::pin_x)}] [expr {$::pin_y + $share * ($y - $::pin_y)}]]
 }
 
-set root_loads {}
+set far_branches {}
 set near_loads {}
-foreach branch [pin_groups $free_heads $max_fanout $clock_branch_span] {
+foreach branch [pin_groups $heads $max_fanout $clock_branch_span] {
     set input [relay $branch clock_relay]
-    if {[pin_distance {*}[centroid $branch]] > $clock_far_distance} {
-        lappend root_loads [list $input]
+    set distance [pin_distance {*}[centroid $branch]]
+    if {$distance > $clock_far_distance} {
+        lappend far_branches [list $input $distance]
     } else {
         lappend near_loads $input
+    }
+}
+
+# Each root loads the clock pin, so the farthest branches take at most
+# all roots but one, and the others join the near root
+set root_loads {}
+foreach row [lsort -real -decreasing -index 1 $far_branches] {
+    if {[llength $root_loads] < $clock_root_count - 1} {
+        lappend root_loads [list [lindex $row 0]]
+    } else {
+        lappend near_loads [lindex $row 0]
     }
 }
 if {[llength $near_loads]} {
@@ -306,19 +337,23 @@ foreach loads $root_loads {
 
 # Each cell of the tree to the median of its driver and its loads,
 # from the top down, which takes the corners out of the paths
+proc output_net {inst} {
+    foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            return [$pin getNet]
+        }
+    }
+    return ""
+}
+
 proc relocate {net} {
     foreach iterm [clock_loads $net] {
         set inst [$iterm getInst]
-        set output ""
-        foreach pin [$inst getITerms] {
-            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
-                set output [$pin getNet]
-            }
-        }
-        if {$output eq "" || ![regexp {^clock_(root|relay|gate|level|leaf)} [$inst getName]] && [[$inst getMaster] getName] ne $::gate_cell} {
+        set output [output_net $inst]
+        if {$output eq "" || ![regexp {^clock_(root|relay|head|gate|level|leaf)} [$inst getName]] && [[$inst getMaster] getName] ne $::gate_cell} {
             continue
         }
-        if {[regexp {^clock_(level|leaf)} [$inst getName]]} {
+        if {[regexp {^clock_(head|level|leaf)} [$inst getName]]} {
             lassign [pin_place [clock_driver $net]] driver_x driver_y
             set xs [list $driver_x]
             set ys [list $driver_y]
@@ -337,22 +372,28 @@ proc relocate {net} {
 relocate $clock_net
 detailed_placement
 
-# The router takes the trunk's long nets to Metal4 and Metal5, while the
-# placement estimate prices them on the lower layers, so the insertion
-# reported at this stage reads about 0.25 ns over the routed one.
+# Double width and spacing on the upper nets, down to the heads and the
+# gates' drivers, which halves the resistance of the long wires and keeps
+# coupling off them. With double spacing alone the routed lane's latest
+# sink came 0.06 ns later.
+create_ndr -name clock_wide -spacing *2 -width *2
+assign_ndr -ndr clock_wide -net [$clock_net getName]
+foreach inst [$block getInsts] {
+    if {[regexp {^clock_(root|relay|head|gate_drive)} [$inst getName]]} {
+        assign_ndr -ndr clock_wide -net [[output_net $inst] getName]
+    }
+}
 
-# Every sink reached, no net over the fanout limit, and every net of the
-# tree marked as a clock net for the estimates and the router
-proc tree_walk {net depth} {
+# Every sink reached with the clock's own sense, no net over the fanout
+# limit, and every net of the tree marked as a clock net for the
+# estimates and the router
+proc tree_walk {net depth inversions} {
     foreach iterm [clock_loads $net] {
         set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
         set output ""
-        if {[string match sg13g2_buf* [[$inst getMaster] getName]] || [[$inst getMaster] getName] eq $::gate_cell} {
-            foreach pin [$inst getITerms] {
-                if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
-                    set output [$pin getNet]
-                }
-            }
+        if {[regexp {^sg13g2_(buf|inv)} $master] || $master eq $::gate_cell} {
+            set output [output_net $inst]
         }
         if {$output ne "" && [[$iterm getMTerm] getName] in {A CLK}} {
             if {[llength [clock_loads $output]] > $::max_fanout} {
@@ -360,8 +401,11 @@ proc tree_walk {net depth} {
             }
             incr ::tree_cells
             $output setSigType CLOCK
-            tree_walk $output [expr {$depth + 1}]
+            tree_walk $output [expr {$depth + 1}] [expr {$inversions + [string match sg13g2_inv* $master]}]
         } else {
+            if {$inversions % 2} {
+                error "clock pin [$iterm getName /] is reached through $inversions inverters"
+            }
             dict incr ::sink_depths $depth
         }
     }
@@ -369,7 +413,7 @@ proc tree_walk {net depth} {
 set tree_cells 0
 set sink_depths [dict create]
 $clock_net setSigType CLOCK
-tree_walk $clock_net 0
+tree_walk $clock_net 0 0
 set reached [tcl::mathop::+ {*}[dict values $sink_depths]]
 set expected [expr {$sink_count - [llength $gate_inputs] + $gated_count}]
 if {$reached != $expected} {
@@ -377,15 +421,159 @@ if {$reached != $expected} {
 }
 puts [format "cts: %d tree cells and gates, sinks by depth %s" $tree_cells $sink_depths]
 
-# Double spacing on the upper nets, down to the heads and the gates'
-# drivers, against coupling on the long wires
-create_ndr -name clock_spacing -spacing *2 -width *1
-assign_ndr -ndr clock_spacing -net [$clock_net getName]
-foreach inst [$block getInsts] {
-    if {[regexp "^clock_(root|relay|gate_drive|level$last)" [$inst getName]]} {
-        assign_ndr -ndr clock_spacing -net [[[$inst findITerm X] getNet] getName]
+# ----------------------------------------------------------------------
+# Balance by arrival
+# ----------------------------------------------------------------------
+
+# Arrivals are estimated on a global route with the extraction rules,
+# the technology LEF's cut resistances and each corner's capacitance, as
+# the routed stages extract. The trunk's long nets detour around the
+# SRAM rows with a via at each jog, which a placement estimate does not
+# see: it read the routed lane's latest sink 0.3 ns early, and the
+# global route within 0.1 ns. The repairs below go back to the stage's
+# own estimates.
+set_propagated_clock [all_clocks]
+use_extraction_rules $rcx_rules
+use_estimate_cut_resistances $cut_resistance
+global_route -allow_congestion
+
+proc estimate_routed {} {
+    global stage corners
+    set base [file join $stage balance]
+    estimate_parasitics -global_routing -spef_file $base.spef
+    foreach corner $corners {
+        set estimate [expr {[llength $corners] > 1 ? "${base}_$corner.spef" : "$base.spef"}]
+        set scaled ${base}_${corner}_scaled.spef
+        write_corner_spef $estimate $corner $scaled
+        if {[llength $corners] > 1} {
+            read_spef -corner $corner $scaled
+        } else {
+            read_spef $scaled
+        }
+        file delete $estimate $scaled
     }
 }
+estimate_routed
+
+proc arrival {iterm} {
+    return [sta::time_sta_ui [sta::Pin_arrival [get_pins [$iterm getName /]] rise max]]
+}
+
+# Earliest and latest arrival among the sinks below a pin of the tree
+proc sinks_below {iterm} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set output [output_net $inst]
+    if {$output eq "" || !([regexp {^sg13g2_(buf|inv)} $master] || $master eq $::gate_cell)
+            || [[$iterm getMTerm] getName] ni {A CLK}} {
+        set time [arrival $iterm]
+        if {abs($time) > 1e6} {
+            return {1e9 -1e9}
+        }
+        return [list $time $time]
+    }
+    set earliest 1e9
+    set latest -1e9
+    foreach load [clock_loads $output] {
+        lassign [sinks_below $load] early late
+        set earliest [expr {min($earliest, $early)}]
+        set latest [expr {max($latest, $late)}]
+    }
+    return [list $earliest $latest]
+}
+
+# Relays move from the root of the latest sinks to the root whose sinks
+# end earliest, the relay of earliest sinks first, while that brings the
+# latest sink forward. The near root's load holds its relays back, and
+# how far depends on the gates below them.
+set roots [lmap iterm [clock_loads $clock_net] {$iterm getInst}]
+for {set move 0} {$move < $max_fanout} {incr move} {
+    set root_latest [dict create]
+    foreach root $roots {
+        dict set root_latest $root [lindex [sinks_below [$root findITerm A]] 1]
+    }
+    set ranked [lsort -real -stride 2 -index 1 $root_latest]
+    set early_root [lindex $ranked 0]
+    set late_root [lindex $ranked end-1]
+    set latest [lindex $ranked end]
+    set relays [clock_loads [output_net $late_root]]
+    if {[llength $relays] < 2 || [llength [clock_loads [output_net $early_root]]] >= $max_fanout} {
+        break
+    }
+    set candidate [lindex [lsort -real -index 1 [lmap relay $relays {list $relay [lindex [sinks_below $relay] 1]}]] 0 0]
+    global_route -start_incremental
+    $candidate disconnect
+    $candidate connect [output_net $early_root]
+    global_route -end_incremental
+    estimate_routed
+    set moved_latest [tcl::mathfunc::max {*}[lmap root $roots {lindex [sinks_below [$root findITerm A]] 1}]]
+    if {$moved_latest >= $latest} {
+        global_route -start_incremental
+        $candidate disconnect
+        $candidate connect [output_net $late_root]
+        global_route -end_incremental
+        estimate_routed
+        break
+    }
+    puts [format "cts: relay [[$candidate getInst] getName] to [$early_root getName], latest sink %.3f to %.3f ns" $latest $moved_latest]
+}
+
+# Cells of the tree whose sinks start more than the skew target before
+# the latest sink take a smaller size, from the heads down, as long as
+# none of their sinks passes the latest and the slew at their loads stays
+# within the limit
+set latest [tcl::mathfunc::max {*}[lmap root $roots {lindex [sinks_below [$root findITerm A]] 1}]]
+set window [setting clock_skew_target 0.2]
+set slew_limit [setting clock_slew_limit 0.15]
+set resize_margin [setting clock_resize_margin 0.05]
+set smaller_cells {
+    sg13g2_inv_16 sg13g2_inv_8
+    sg13g2_inv_8  sg13g2_inv_4
+    sg13g2_buf_16 sg13g2_buf_8
+    sg13g2_buf_8  sg13g2_buf_4
+}
+proc load_slew {inst} {
+    set slew 0.0
+    foreach load [clock_loads [output_net $inst]] {
+        set slew [expr {max($slew, [sta::time_sta_ui [sta::Pin_slew [get_pins [$load getName /]] rise max]])}]
+    }
+    return $slew
+}
+set resized 0
+foreach pattern {clock_head* clock_level* clock_gate_drive* clock_leaf*} {
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [$inst getName]]} {
+            continue
+        }
+        while {[dict exists $smaller_cells [[$inst getMaster] getName]]
+                && [lindex [sinks_below [$inst findITerm A]] 0] < $latest - $window} {
+            set previous [$inst getMaster]
+            $inst swapMaster [[ord::get_db] findMaster [dict get $smaller_cells [$previous getName]]]
+            if {[lindex [sinks_below [$inst findITerm A]] 1] > $latest - $resize_margin || [load_slew $inst] > $slew_limit} {
+                $inst swapMaster $previous
+                break
+            }
+            incr resized
+        }
+    }
+}
+puts "cts: $resized steps to smaller cells on early branches"
+
+# ----------------------------------------------------------------------
+# Arrivals
+# ----------------------------------------------------------------------
+
+# The earliest and latest sinks as the global route foretells them
+set sink_arrivals {}
+foreach pin [concat [all_registers -clock_pins] [lindex [sram_pins] 0]] {
+    set arrival [sta::time_sta_ui [sta::Pin_arrival $pin rise max]]
+    if {abs($arrival) < 1e6} {
+        lappend sink_arrivals $arrival
+    }
+}
+set sink_arrivals [lsort -real $sink_arrivals]
+puts [format "cts: insertion on the global route %.3f to %.3f ns" [lindex $sink_arrivals 0] [lindex $sink_arrivals end]]
+source $rc_script
 
 # Port budgets follow the tree, so the constraints are read again
 set ::clock_tree_built 1
@@ -454,6 +642,8 @@ dict set figures clock_insertion_mean_ns [format %.3f [expr {[tcl::mathop::+ {*}
 dict set figures clock_insertion_min_ns [format %.3f [lindex $arrivals 0]]
 dict set figures clock_insertion_max_ns [format %.3f [lindex $arrivals end]]
 dict set figures clock_skew_ns [format %.3f [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+dict set figures clock_insertion_global_route_min_ns [format %.3f [lindex $sink_arrivals 0]]
+dict set figures clock_insertion_global_route_max_ns [format %.3f [lindex $sink_arrivals end]]
 
 foreach corner $corners {
     dict set figures wns_${corner}_ns [format %.3f [sta::worst_slack -max -scene $corner]]

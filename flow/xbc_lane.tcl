@@ -99,20 +99,34 @@ set max_fanout            8
 # Clock tree
 # ----------------------------------------------------------------------
 
-# Cells of the tree
+# Cells of the tree. Relays and heads are inverters, in pairs.
 set clock_gate_cell       sg13g2_slgcp_1
 set clock_leaf_cell       sg13g2_buf_8
 set clock_tree_cell       sg13g2_buf_16
+set clock_relay_cell      sg13g2_inv_16
+set clock_head_cell       sg13g2_inv_16
 
 # Widest span of a group in um, from the leaves up to the heads. Groups
-# below the heads never cross a macro row.
+# up to the heads never cross a macro row.
 set clock_level_spans     {60 200 400 400}
 
-# Heads farther than this from the clock pin, in um along x and y, get
-# roots of their own. Relays stand this share of the way to a branch.
+# Branches farther than this from the clock pin, in um along x and y, get
+# roots of their own, at most all roots but one. Relays stand this share
+# of the way to a branch.
 set clock_far_distance    1200
 set clock_branch_span     600
 set clock_relay_share     0.7
+set clock_root_count      4
+
+# Balance of the built tree, in ns as the global route foretells the
+# routed lane. Branches whose sinks start more than the skew target
+# before the latest sink get smaller cells, which end the margin before
+# it, since the estimate misses the routed lane by up to 0.1 ns. The
+# slew limit at the slow corner leaves room under the 150 ps of
+# sign-off's typical corner.
+set clock_skew_target     0.20
+set clock_resize_margin   0.05
+set clock_slew_limit      0.15
 set corners               {slow fast}
 
 # Slew and load kept this far, in percent, under the limits
