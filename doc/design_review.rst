@@ -20,7 +20,11 @@ clock mux and the definition of the clock measurement. Findings R27 to R31
 come from the reviews of release 1.1's interlock on ``MODE`` writes, R28 to
 R31 from that of its final patch. Findings R32 to R40 come from the review of
 release 1.2's gated storage: the tap engines' banked delay lines, the
-per-sample registers behind clock gates and the lane's tree stage. Their
+per-sample registers behind clock gates and the lane's tree stage.
+Findings R41 to R47 come from the review of release 1.3's changes: the
+output bank's early branch and test mux, the clock mux's select logic at
+the corner, the slew limits, the context table's read rows and the lane's
+tree balanced by delay. Their
 fixes are in the
 RTL, in rules of the specification and the integration notes, or in wording.
 The following table gives the failing case, its severity, the fix and the
@@ -445,3 +449,68 @@ release 1.1 on.
      - wording
      - Corrected.
      - None needed (wording).
+   * - R41
+     - The output bank leads the balanced tree by about 0.7 ns in
+       ``func_w`` and ``func_n``, so the skew over every flop of
+       ``clk_core``, the bank included, is well over the 0.7 ns limit.
+     - serious
+     - Kept by design: the output budget at 150 MHz leaves the bank no
+       other clock (specification, timing budgets). The bank is declared as
+       an offset group with its reason in the top's sign-off configuration,
+       judged apart against a 3.0 ns insertion bound, and in ``scan_shift``
+       padded into the core window. The README's targets table gives the
+       skew without the bank and states the bank's lead.
+     - Sign-off's ``clocks`` check with the offset group, and
+       ``make clock-report``, which judges the bank apart in the functional
+       modes and in the core window in shift.
+   * - R42
+     - The pulse rule and the settling at 133.12 MHz are shown with routed
+       delays only at the period of the timed simulation, and no bench
+       watches ``clk_bank`` with delays.
+     - minor
+     - The timed simulation takes the period as an argument; the 150 MHz
+       run is the one that the release requires.
+     - ``make mode-switch`` at both periods (zero delay, both minimum
+       phases); the timed simulation at 6.667 ns. A timed run at 7.512 ns
+       and a ``clk_bank`` probe are not done (README open items).
+   * - R43
+     - A lockup latch on the bank's clock stands at the flop that it feeds.
+       Far from the bank, it would join a leaf group of the early branch and
+       stretch that leaf net under a don't-touch.
+     - minor
+     - The clock-tree stage stops with an error when a load of the bank's
+       clock other than a bank register lies more than 100 um from the
+       nearest bank register. The one latch on the present layout lies
+       36 um away.
+     - The stage's check, seen to fail with the bound set to 1 um.
+   * - R44
+     - Power at the 133.12 MHz plan is no longer measured on the layout
+       that must serve it.
+     - minor
+     - Not measured. Dynamic power scales with the clock, so the 150 MHz
+       figures bound it, and the README says it is derived, not measured.
+     - None (listed as open in the README).
+   * - R45
+     - The README and the run record said that the beam outputs are timed
+       from the pin in every mode, which the constraints no longer do in
+       ``scan_shift``.
+     - wording
+     - Corrected.
+     - None needed (wording).
+   * - R46
+     - A constraint comment named two test muxes, the speed-grade section
+       said that no path is timed on a half cycle, and one sentence of the
+       clock measurement was ungrammatical.
+     - wording
+     - Corrected; the lockup latches' half-cycle paths are named and are
+       looser at the longer period.
+     - None needed (wording).
+   * - R47
+     - Balancing the lane's branches by delay could raise every branch to
+       the latest one, and the top's padding and input hold cells with it.
+     - minor
+     - The lane's tree lowers its late branches instead: the latest sink
+       moved from 1.748 ns to 1.455 ns at the slow corner, with hold at
+       both corners repaired in the lane.
+     - The lane's flow timing report and sign-off's ``slack`` and
+       ``clocks`` at both corners; ``make clock-report`` on the top.

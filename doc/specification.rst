@@ -809,8 +809,8 @@ and every SRAM clock pin (``A_CLK``, ``B_CLK``) on the mux output's clock,
 which is ``clk_core`` in ``func_w`` and ``func_n`` and ``clk_scan`` in
 ``scan_shift``. The register domain's flops and the output bank count with
 the core's only in ``scan_shift``. In ``func_w`` and ``func_n`` the register
-domain is judged as ``clk_reg``, a clock of their own, against the same
-limits, and the bank against its own limit.
+domain is judged as ``clk_reg``, its own clock, against the same limits,
+and the bank against its own limit.
 
 Clock-gate cells are not counted, and neither are the lockup latches, which
 sit where a chain crosses tree branches to absorb the skew between them.
@@ -931,8 +931,10 @@ longer period, because the budgets are fixed in nanoseconds, and hold
 checks do not depend on the period. The checks that depend on the period
 otherwise are covered as follows.
 
-* No path is timed on a half cycle. The lockup latches sit on the scan
-  chains, which shift on ``clk_scan`` in both grades.
+* The only half-cycle paths are those through the lockup latches. They
+  are timed in the functional modes too, since the kit's scan flops have
+  setup and hold arcs without a condition, and like every setup check they
+  are looser at the longer period.
 * The minimum ``clk_core`` phase is half the ``clk_wb`` period in force, so
   it is longer at 133.12 MHz. ``make mode-switch`` shows it at both periods.
 * The settling of the mux counts cycles of the sources, so it is shown at

@@ -120,6 +120,29 @@ foreach inst $select_logic {
     lappend corner_cells $inst
 }
 puts "cts: [llength $select_logic] select cells to the corner, [llength $select_buffers] buffers removed"
+
+# Placement buffered the clock ports' nets toward the test muxes, which
+# then sat by their loads: clk_scan ran 2.6 mm east and back to the
+# corner. Those buffers go with the muxes' move.
+set clock_port_buffers {}
+foreach port $clock_ports {
+    set frontier [list [[$block findBTerm $port] getNet]]
+    while {[llength $frontier]} {
+        set frontier [lassign $frontier net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]
+                && [$inst getName] ni $clock_port_buffers} {
+                lappend clock_port_buffers [$inst getName]
+                lappend frontier [[$inst findITerm X] getNet]
+            }
+        }
+    }
+}
+if {[llength $clock_port_buffers]} {
+    remove_buffers {*}$clock_port_buffers
+}
+puts "cts: [llength $clock_port_buffers] buffers removed from the clock ports' nets"
 detailed_placement
 foreach inst $corner_cells {
     $inst setPlacementStatus FIRM

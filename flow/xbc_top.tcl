@@ -111,6 +111,7 @@ set corner_cells_pattern  {^u_clock_mux\.}
 set corner_cells_x        60.0
 set corner_cells_y        10.0
 set source_clock_ports    {clk_wb clk_nb}
+set clock_ports           {clk_wb clk_nb clk_reg clk_scan}
 set core_mux_output       u_clock_mux.u_test_core.u_mux/X
 set bank_mux_output       u_clock_mux.u_test_bank.u_mux/X
 set bank_mux_scan_input   u_clock_mux.u_test_bank.u_mux/A1
