@@ -29,7 +29,6 @@ module timing_tb;
   localparam real RETRY_LIMIT    = 400.0;
   localparam real NB_PERIOD      = 10.416;
   localparam real REG_PERIOD     = 50.0;
-  localparam real SCAN_PERIOD    = 40.0;
 
   // bench settings
   localparam real REG_OFFSET     = 3.3;
@@ -144,12 +143,12 @@ module timing_tb;
     end
   end
 
+  // clk_scan runs in shift only, and every case here is functional. A
+  // toggling scan input would also lend its own arc delay to the test
+  // mux's output edges, since the simulator takes the arc of the input
+  // that changed last.
   initial begin
     clk_scan = 1'b0;
-    forever begin
-      #(SCAN_PERIOD / 2.0);
-      clk_scan = ~clk_scan;
-    end
   end
 
   function automatic real next_reg_rise(input real after);
