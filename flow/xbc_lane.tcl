@@ -17,8 +17,9 @@ set extra_libs            {slow {} typ {} fast {}}
 # Floorplan
 # ----------------------------------------------------------------------
 
-# Outline
-set core_utilization      0.52
+# Outline. Synthesized at 6.667 ns, the lane's cells fill 1.9228 mm2 at
+# 52.0%, over the 1.92 mm2 die-area goal, so it starts at 52.2%.
+set core_utilization      0.522
 set core_margin           {7.56 7.56 7.68 7.68}
 set strip_height_plan     136.08
 
