@@ -495,6 +495,11 @@ dict set figures top_pad_needed_ns [format %.3f $top_late]
 # Register domain and output bank in scan shift
 # ----------------------------------------------------------------------
 
+# The port constraints of shift count from the tree's mean arrival, so
+# they are read again on the built tree before the padding below
+set ::clock_tree_built 1
+reread_modes
+
 # In shift clk_scan reaches the register domain through its own short
 # branch, so delay cells in front of that mux's scan input bring those
 # registers into the core window. The functional clk_reg path stays short.
@@ -520,13 +525,23 @@ puts [format "cts: register scan branch padded by %d cells, %.3f ns short of the
 # The bank's branch leads the tree by design, so in shift its test mux's
 # scan input is padded alike. Its registers then shift in the core window
 # and hold the beam outputs against the tree's mean arrival. The padding
-# must reach the mean at both corners, since a hold cell on an output
-# would cost the functional output paths its delay.
+# must reach the mean at both corners and leave the outputs a hold margin,
+# since a hold cell on an output would cost the functional output paths
+# its delay.
 proc bank_shortfall {} {
     set worst -1e9
     foreach scene {scan_shift_slow scan_shift_fast} {
         set short [expr {[scene_mean_arrival $::top_registers $scene] - [scene_mean_arrival $::bank_clock_pins $scene]}]
         set worst [expr {max($worst, $short)}]
+
+        # The beam outputs' hold against the constraints' reference register
+        sta::redirect_string_begin
+        report_checks -path_delay min -to [get_ports $::beam_output_ports] -scene $scene -digits 4 -format end
+        set text [sta::redirect_string_end]
+        if {![regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)} $text -> slack]} {
+            error "no hold check on the beam outputs in $scene"
+        }
+        set worst [expr {max($worst, $::bank_hold_target - $slack)}]
     }
     return $worst
 }

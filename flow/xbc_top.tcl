@@ -136,6 +136,9 @@ set clock_tree_cell       sg13g2_buf_16
 set bank_trunk_step       450.0
 # Farthest that a lockup latch on the bank's clock may lie from the bank
 set bank_load_reach       100.0
+# Hold margin of the beam outputs in shift that the bank's scan padding leaves
+set bank_hold_target      0.10
+set beam_output_ports     {m_beam*}
 set cts_cluster_size      8
 set cts_max_skew          0.30
 set cts_max_slew          0.20
