@@ -34,6 +34,24 @@ proc input {name default} {
 # Kit views of one corner, both netlists linked and both levels'
 # parasitics, the lane's read into each of its four copies. Returns the
 # lane copies' names.
+# A corner's copy of a SPEF. The hand-off views' SPEFs already carry
+# the corner's capacitance unit and are copied as they are; a nominal
+# extraction is scaled.
+proc corner_copy {spef corner target} {
+    global capacitance_scale
+    set channel [open $spef r]
+    set head [read $channel 2000]
+    close $channel
+    if {[regexp {\*C_UNIT ([0-9.]+) PF} $head -> unit] && $unit != 1.0} {
+        if {abs($unit - $capacitance_scale($corner)) > 1e-6} {
+            error "$spef carries a capacitance unit of $unit PF, not the $corner corner's"
+        }
+        file copy -force $spef $target
+    } else {
+        write_corner_spef $spef $corner $target
+    }
+}
+
 proc load_flat {corner top_netlist top_spef lane_netlist lane_spef} {
     global platform_dir sram_dir srams cell_corner sram_corner threads
     set_thread_count $threads
@@ -58,8 +76,8 @@ proc load_flat {corner top_netlist top_spef lane_netlist lane_spef} {
     file mkdir $spef_dir
     set top_corner_spef [file join $spef_dir xbc_top_[pid]_$corner.spef]
     set lane_corner_spef [file join $spef_dir xbc_lane_[pid]_$corner.spef]
-    write_corner_spef $top_spef $corner $top_corner_spef
-    write_corner_spef $lane_spef $corner $lane_corner_spef
+    corner_copy $top_spef $corner $top_corner_spef
+    corner_copy $lane_spef $corner $lane_corner_spef
     read_spef $top_corner_spef
     # Lane copies, by their module, which linking makes unique
     set lanes {}
