@@ -726,7 +726,9 @@ The outline is a 2:1 rectangle with the four lanes in a row over a full-width
 top strip along the south edge. Lane 0 is at the west and lane 3 at the east.
 The channels between lanes are plain and at most 30 um wide. The outline
 follows from 52% starting utilization in each lane and 54% in the strip,
-counting cells and macros over the core. The strip is sized from its area and
+counting cells and macros over the core. Synthesized at 6.667 ns, the
+lane starts at 52.2%, since at 52.0% its die exceeded the 1.92 mm2 goal
+by 0.15%. The strip is sized from its area and
 is never lower than the context table with three rows below it and one
 above.
 
@@ -908,8 +910,13 @@ launch its outputs ahead of that reference and miss output hold (-0.34 ns
 at the slow corner), and delay cells on the outputs would cost the
 functional output paths the same time. The bank's test mux therefore takes
 ``clk_scan`` through delay cells that bring the bank into the core window
-in shift, while its functional side keeps the early branch. Input hold
-with a 0 ns minimum needs a data delay longer than the insertion at both
+in shift and leave the outputs 0.10 ns of hold at both corners, while its
+functional side keeps the early branch. The delay cells grow 3.4 times
+from the fast to the slow corner, more than the tree, so at slow the bank
+shifts up to 0.7 ns after the tree's mean, and the flat skew in shift
+exceeds its limit (README, open items).
+
+Input hold with a 0 ns minimum needs a data delay longer than the insertion at both
 corners, so delay cells stand in front of every input capture flop beside the
 pins. Uncertainty is 0.25 ns for setup and 50 ps for hold, with 5% OCV.
 

@@ -314,3 +314,139 @@ Lines from the ECO stage's metrics::
     scene_func_w_slow_repaired   setup -0.051 tns -0.086 hold 0.240 tns 0.000
     Warning: eco: setup violation left, func_w_slow alone -0.051
     Warning: eco: limits violation left, func_w_slow alone 0/1/0
+
+8. Shift outputs, the table's read rows and the lane's tree
+=========================================================
+
+**Sign-off refused the shift budget at the pin.** Sign-off now fails its
+``lock`` check where a file that is not locked sets ``timing.port.against``,
+which the top's configuration did for the beam outputs in ``scan_shift``.
+Timed from the tree's mean arrival instead, the layouts of ``0569b12``
+missed output hold in shift (timing groups, ``signoff run --only``)::
+
+    fail output_hold/scan_shift/slow_1p08V_125C: -0.33605 ns (at least 0), g_lane[1].u_output.m_tvalid$_DFF_PN0_/Q to m_beam1_tvalid; 152 of 214 endpoints miss
+    fail output_hold/scan_shift/fast_1p32V_m40C: -0.19361 ns (at least 0), g_lane[1].u_output.m_tvalid$_DFF_PN0_/Q to m_beam1_tvalid
+
+Delay on the outputs cannot serve: hold in shift wants the data at the
+port after the tree's mean arrival (3.3 to 3.5 ns at slow), and setup in
+``func_w`` wants it before 3.767 ns, so clock-to-output and the port
+buffer (0.65 ns) leave no window. The bank's clock therefore differs by
+mode: ``u_test_bank``, a test mux of its own, takes the OR of the gated
+sources in the functional modes (the early branch) and ``clk_scan``
+through delay cells in shift, which the clock-tree stage adds until the
+bank reaches the core's mean at both corners.
+
+**First build of the bank mux** (``f8d2a19`` less its last edits). The
+bank's mean insertion rose from 2.61 to 3.98 ns: a lockup latch stood on
+the bank mux's net, outside the tree, and the mux drove 0.70 pF to it and
+to the trunk (1.16 ns). The stage now moves every load of that net onto
+the branch, and stops if a load other than a bank register lies more than
+100 um from the bank.
+
+**Second build.** The bank was padded to the core's mean at the slow
+corner only, which left it early at the fast one; hold repair put a
+0.35 ns delay cell on the outputs and ``func_w`` output setup fell to
+-0.053 ns. Padding to the mean at both corners (4 to 6 cells) removed the
+hold cells from the outputs: the ECO stage ended at +0.069 ns setup and
++0.228 ns hold, and shift output hold at +0.197 ns.
+
+**The context table's read nets.** Behind the full keep-out the nearest
+row lay 200 um from the table's middle read pins, so ``A_DOUT`` nets ran
+270 to 360 um and reached the pins' 64 fF limit (the two pending rows of
+``0569b12``). The table now has three rows below and one above, and the
+two lowest rows run under it one row clear of its pin edge. The longest
+read net fell from 357 um to 107 um, and sign-off's timing groups on that
+build passed both former pending items (setup +0.113 ns, hold +0.065 ns).
+
+**A detour on** ``clk_scan``. The same run failed port skew in shift,
+1.241 ns against 1.2 ns, with the register domain's registers at 6.70 ns
+against a mean of 5.46 ns. Placement had buffered ``clk_scan`` toward the
+bank mux while that mux sat by its loads in the east, so the net ran
+2.6 mm east and back to the corner after the clock-tree stage moved the
+mux home, 2.7 ns before the core's test mux. The stage now removes the
+buffers on the clock ports' nets when it moves the muxes. The register
+domain's scan branch then needed 7 delay cells instead of 20.
+
+**The lane's tree balanced by delay** (``428e733``). Relays and heads are
+inverter pairs, gate copies split at SRAM rows, long clock nets take a
+double-width rule, and after the tree the stage moves relays and steps
+early branches down by arrivals estimated on a global route with the
+extraction rules, the LEF's cut resistances and each corner's
+capacitance. A placement estimate read the routed lane's latest sink
+0.3 ns early. The routed lane reads 1.085 to 1.455 ns at slow (0.370 ns
+spread; ``f98007d``: 1.151 to 1.776 ns) and 0.483 to 0.705 ns at fast.
+The 1.3 ns share is still missed by 0.155 ns, in the north-west trunk,
+which detours around the SRAM rows.
+
+**The lane's die area.** The lane's whole sign-off run on those layouts
+failed its die-area goal: synthesized at 6.667 ns, its cells filled
+1.9228 mm2 at 52.0%, 0.15% over the locked 1.92 mm2. The lane now starts
+at 52.2% (52.18%, within the floorplan check's 1% of 52%) and its die is
+1.9153 mm2. On that placement the routed lane reads 1.178 to 1.609 ns
+of clock insertion at slow, and its timing groups, placement, size and
+goals pass (setup +0.069, hold +0.052 ns, power 72.48 mW).
+
+**Hold cells on the outputs again.** With the new lane the clock-tree
+stage's hold repair put a 0.39 ns delay cell on ``m_beam1_tvalid``
+(``func_w`` setup -0.064 ns after the ECO): the constraints' reference in
+shift is the register nearest the mean of every register, which the
+lanes' registers dominate, and it lay later at the fast corner than the
+top registers' mean that the padding aimed at. The stage now reads the
+modes again on the built tree and pads until the beam outputs also keep
+a hold margin in both shift scenes. No hold cell stands on an output
+since.
+
+**Skew in shift.** The flat clock report (``make clock-report``) then
+failed in ``scan_shift`` at slow, where the bank is the latest sink and a
+lane's the earliest. Three attempts were made, each a full build of the
+top from the clock-tree stage, with the figures of the flat report:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 32
+
+   * - Bank's scan padding
+     - Skew, shift, slow
+     - Bank, latest
+     - Other result
+   * - delay cells to the top registers' mean at both corners
+       (``2a03f4f``)
+     - 0.769 ns
+     - 3.234 ns
+     - a hold cell on an output once the lane changed (``func_w`` setup
+       -0.064 ns)
+   * - delay cells until the outputs keep 0.10 ns of hold in shift
+       (``09319ce``)
+     - 0.979 ns
+     - 3.438 ns
+     - every sign-off timing group passes
+   * - buffers until the outputs keep 0.06 ns of hold (not committed)
+     - 0.758 ns
+     - 3.246 ns
+     - slew on ``test_mode``'s net 0.98 ns against 0.80 ns in sign-off
+
+The limit is 0.7 ns. The delay cells grow 3.4 times from fast to slow and
+buffers about 2.2 times, against about 1.7 times for the bank's
+wire-dominated trunk, so padding the bank to the reference at the fast
+corner leaves it late at slow. The lanes' own spread (0.43 ns at slow)
+and their arrival 0.27 ns before the tree's mean take up the rest. The
+second layout is the release candidate, and the skew in shift stays an
+open item with its best figure of 0.758 ns. In ``func_w`` and ``func_n``
+the flat skew is 0.643 ns, within the 0.7 ns limit and over the 0.6 ns
+target.
+
+**The timed simulation.** On ``2a03f4f``'s layouts it failed 3 of 401
+inside cases at slow (shortest referred phase 3.322 ns of 3.333) and, at
+7.512 ns, 2 of 418 at fast. A trace of one case showed the core test
+mux's output falling 11 ps early::
+
+    DBG 806773.5010 ... or=0 core=1     (A0 falls, output falls 0.274 ns later)
+    DBG 806780.1680 ... or=0 core=1     (A0 falls, output falls 0.263 ns later)
+
+The bench ran ``clk_scan`` at 25 MHz in every case, and the simulator
+takes the arc of the input that changed last, so a ``clk_scan`` edge lent
+the mux's A1 arc (0.262 ns) to an edge that A0 caused (0.273 ns). On
+``0569b12`` the A1 arc was the slower one, which only lengthened phases.
+``clk_scan`` runs in shift only and every case is functional, so the
+bench now holds it low; on the same layout and SDF every inside case
+passes at both corners.
