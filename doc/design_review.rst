@@ -510,7 +510,7 @@ release 1.1 on.
        the latest one, and the top's padding and input hold cells with it.
      - minor
      - The lane's tree lowers its late branches instead: the latest sink
-       moved from 1.748 ns to 1.455 ns at the slow corner, with hold at
-       both corners repaired in the lane.
+       moved from 1.748 ns to 1.609 ns at the slow corner on the layouts
+       of ``09319ce``, with hold at both corners repaired in the lane.
      - The lane's flow timing report and sign-off's ``slack`` and
        ``clocks`` at both corners; ``make clock-report`` on the top.

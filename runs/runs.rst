@@ -306,3 +306,47 @@ the release 1.1 ECO's final DEF.
      - 0
      - not measured
      - ``speed_1_3.rst``
+   * - bank test mux, read rows under the table, top
+     - ``f8d2a19``
+     - GDS, sign-off timing groups: both former pending items pass,
+       port skew in shift 1.241 ns (``clk_scan`` detour)
+     - +0.113
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - not measured
+     - ``speed_1_3.rst``
+   * - clock ports' buffers removed, lane tree by delay, top
+     - ``2a03f4f``
+     - GDS, sign-off timing groups: all pass; lane die area over its goal
+       in the lane's whole run
+     - +0.247
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - not measured
+     - ``speed_1_3.rst``
+   * - lane at 52.2%, bank padded for output hold, both levels
+     - ``09319ce``
+     - GDS, whole sign-off runs: SIGNOFF PASS at both levels; flat skew
+       in shift 0.979 ns
+     - +0.069 lane, +0.307 top
+     - 0
+     - +0.052 lane, +0.017 top
+     - 0
+     - 0
+     - lane 1.9153 mm2, top 8.553 mm2
+     - ``speed_1_3.rst``
+   * - bank padded with buffers, top (not committed)
+     - ``09319ce`` and a change
+     - GDS, sign-off timing groups: slew 0.98 ns on ``test_mode``'s net;
+       flat skew in shift 0.758 ns
+     - +0.155
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - not measured
+     - ``speed_1_3.rst``
