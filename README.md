@@ -14,15 +14,18 @@ shift (`scan_shift`) on the same layout.
 
 <img src="runs/xbc_top.png" width="480" alt="Routed top level at 6.667 ns: four lanes over the south strip, units colored">
 
-The pictures in `runs/` show the layouts of `f98007d` at 6.667 ns (release
-1.3, not signed off).
+The pictures in `runs/` show the layouts of `09319ce` at 6.667 ns (release
+1.3).
 
-**Status: releases 1.0, 1.1 and 1.2 are signed off; release 1.3 is open
-and not signed off.** Release 1.3 times `func_w` at the 150 MHz grade
-(6.667 ns), which the limits now give. The main branch builds at that
-period, and its layouts do not yet pass sign-off (Release notes, 1.3, and
-`runs/speed_1_3.rst`), so release 1.2 stands as the signed-off base at
-133.12 MHz.
+**Status: releases 1.0, 1.1 and 1.2 are signed off; release 1.3 is open.**
+Release 1.3 times `func_w` at the 150 MHz grade (6.667 ns), which the
+limits now give. On the layouts of `09319ce` (committed with their
+records in `525cd85`) both levels' whole sign-off runs end in SIGNOFF PASS
+with both power goals met and `signoff/pending` empty, but two own checks
+are open: the flat clock skew in `scan_shift` (0.979 ns against the
+0.7 ns limit) and the lane's 1.3 ns clock share (1.609 ns). Release 1.3 is
+therefore not signed off, and release 1.2 stands as the signed-off base at
+133.12 MHz (Release notes, 1.3, and `runs/speed_1_3.rst`).
 
 Release 1.2 is commit `1616581`, a power recovery on a new base: a clean
 checkout of it ran `make signoff THREADS=8 SIGNOFF_FLAGS=--release` into an
@@ -40,88 +43,69 @@ one; its `signoff/pending` is empty.
 ## Targets and results
 
 The limits are the specification's (`signoff/*.limits.toml`); the other
-targets are its requirements. The table gives release 1.2's figures at
-7.512 ns; the limits now time `func_w` at 6.667 ns, and release 1.3's
-figures so far are in its release notes. Every figure here is release 1.2's, from the main
-build of the layouts of commit `1ec8745`, built at 8 threads: "sign-off"
-means that level's whole sign-off run with `--record` (SIGNOFF PASS, lane
-29 checks, top 30), and the own scripts ran on the same layouts.
-Release 1.0's figures are in `runs/release_1_0.rst` and release 1.1's in
-its release notes below.
+targets are its requirements. The table gives release 1.3's figures at
+6.667 ns, from the main build of the layouts of `09319ce` at 8 threads:
+"sign-off" means that level's whole sign-off run with `--record` (SIGNOFF
+PASS, lane 29 checks, top 30), and the own scripts ran on the same
+layouts. Release 1.2's figures are in its release notes, release 1.0's in
+`runs/release_1_0.rst`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| lane power, sustained workload | at most 71.5 mW (release 1.0: 84.2) | 67.25 mW (-20.1%) | lane sign-off `power`, `goals` ([record](runs/power_1_2.rst)) |
-| top power, sustained workload | at most 317 mW (release 1.0: 372.8) | 305.55 mW (-18.0%) | top sign-off `power`, `goals` |
+| lane power, sustained workload | at most 80.5 mW (1.2: 67.25 at 7.512 ns) | 72.48 mW | lane sign-off `power`, `goals` |
+| top power, sustained workload | at most 357 mW (1.2: 305.55 at 7.512 ns) | 331.75 mW | top sign-off `power`, `goals` |
 | lane throughput | at most 8 cycles per sample | 8.000 | lane and top sign-off `bench` |
-| decision loop | at most 24 cycles | 21 | `make loop-length` |
-| longest latency, pins to output | 106 cycles (specification) | 106 cycles, lane 3 at `ALIGN_DELAY` 7 | bench run `pin_timing` |
-| mode switch settle | 6 `clk_nb` cycles (62.5 ns) | 45.3 ns at zero delay with both sources running (320 of 320 cases); 51.7 ns slow, 47.3 ns fast with SDF delays | `make mode-switch`, `make timed-sim` |
-| shortest `clk_core` phase | 3.756 ns | 3.756 ns at zero delay; 3.756 ns referred with SDF delays at both corners | `make mode-switch`, `make timed-sim` |
-| review races R18 to R24 | no short phase, table kept, `MODE` right | 418 of 418 inside-rule cases at each corner | `make timed-sim` |
-| review cases R28, R29 | outcome at each edge, no short phase inside the rule | 160 of 160; 36 of 36 inside | `make review-cases` |
-| delay lines equal their shift registers | proved | 4 of 4 by induction, instances checked | `make delay-line` |
-| testbench | passes, bit-exact against the model | 18 of 18 items (top); 11 of 11 items (lane) | sign-off `bench` |
+| testbench | passes, bit-exact against the model | 18 of 18 items (top); 11 of 11 (lane) | sign-off `bench` |
 | mutants, top | at least 85% of all, 70% of control | 100% (30 of 30); control 95% (19 of 20) | top sign-off `mutants` |
 | mutants, lane | at least 85% of all, 70% of control | 96.7% (29 of 30); control 100% (20 of 20) | lane sign-off `mutants` |
-| mutants, gated storage | at least 85% of all, 70% of control | 96.7% (29 of 30); control 90% (18 of 20) in the release run | `make gating-mutants` |
 | coverage | 90% lines and branches | 99.4% lines, 99.4% branches (top), 100% (lane) | sign-off `coverage` |
-| lane equivalence, netlist to RTL | proved | equivalent | `make equiv-lane` |
-| lane setup, slow, W / N / shift | 0 ns | +0.724 / +2.921 / +17.713 ns | lane sign-off |
-| lane hold, fast | 0 ns | +0.011 ns | lane sign-off |
-| lane static drop | 1.5% | 0.059% | lane sign-off |
-| lane DRC, LVS, antennas | clean | clean | lane sign-off |
-| top setup, slow, W / N / shift | 0 ns | +0.268 / +0.660 / +0.420 ns | top sign-off |
-| top hold | 0 ns | +0.067 ns | top sign-off |
-| top static drop | 1.0% | 0.302%, bumps on a 200 um grid | top sign-off |
-| top DRC, LVS, antennas | clean | clean | top sign-off |
-| flat timing, slow, W / N / shift | 0 ns | +0.527 / +0.685 / +0.446 ns setup, +0.068 ns hold (fast), no failing endpoint | `make flat-timing` |
-| insertion, pin to every flop | 5.1 ns | 2.72 to 3.37 ns (W), 3.30 to 3.95 ns (shift) | `make clock-report`, slow |
-| skew across lanes and top | 0.7 ns (target 0.6) | 0.653 ns (W, N and shift): over the target | `make clock-report`, slow |
-| lane clock share | 1.3 ns inside a lane | 1.021 to 1.420 ns: over the share | `flow/timing_report.tcl`, routed lane |
+| lane setup, slow, W / N / shift | 0 ns | +0.069 / +2.916 / +18.290 ns | lane sign-off |
+| lane hold, fast | 0 ns | +0.052 ns (1.2: +0.011) | lane sign-off |
+| top setup, slow, W / N / shift | 0 ns | +0.313 / +0.760 / +0.674 ns | top sign-off |
+| top hold, fast | 0 ns | +0.017 ns (1.2: +0.067) | top sign-off |
+| static drop | 1.5% lane, 1.0% top | 0.086%, 0.153% | sign-off `ir` |
+| DRC, LVS, antennas | clean | clean at both levels | sign-off |
+| outline | 2:1, at most 8.57 mm2; lane at most 1.92 mm2 | 8.553 mm2; lane 1.9153 mm2 at 52.2% start | sign-off `goals` |
+| flat timing, slow, W / N / shift | 0 ns | +0.076 / +0.751 / +0.664 ns setup, +0.039 ns hold (fast) | `make flat-timing` |
+| insertion, pin to every flop | 5.1 ns | 2.96 to 3.61 ns (W, slow) | `make clock-report` |
+| skew across lanes and top, W and N | 0.7 ns (target 0.6) | 0.643 ns: over the target | `make clock-report`, slow |
+| skew across lanes and top, shift | 0.7 ns | 0.979 ns: **fails** | `make clock-report`, slow |
+| output bank insertion | at most 3.0 ns | 2.75 to 2.82 ns | `make clock-report`, slow |
+| lane clock share | 1.3 ns inside a lane | 1.178 to 1.609 ns: over the share | `flow/timing_report.tcl`, routed lane |
+| timed simulation, 150 MHz | no short phase, settle in 62.5 ns | 401 of 401 inside cases at slow and fast, shortest referred phase 3.333 ns of 3.333 | `make timed-sim` |
 | scan shift, every chain | passes | 28 of 28 top chains, 6 of 6 lane chains | `make scan-shift` |
-| four-state, control outputs known after reset | passes | 1,310 checks | `make four-state` |
 | port check of the hand-off views | within 50 ps or 5% | passes in every mode at slow and fast | `make port-check` |
-| starting utilization | 52% lane, 54% strip | 51.95%, 54.0% | `make check-floorplan-*` |
-| outline | 2:1, at most 8.57 mm2 | 4132.80 x 2067.66 um, 8.545 mm2, 1.9988 | top floorplan |
-| lane outline | at most 1.92 mm2 | 1010.40 x 1893.78 um, 1.913 mm2 | lane floorplan |
+| mode switch, both periods | no phase under 3.333 / 3.756 ns, settle in 62.5 ns | 320 of 320 at each period (CI of `525cd85`) | `make mode-switch` |
 
 ## Open items
 
-`signoff/pending` holds release 1.3's two sign-off misses on the layouts of
-`0569b12`; no item is waived at any earlier release. Release 1.3 is not
-signed off, and its other open items are listed here.
+`signoff/pending` is empty, and no item is waived at any release. Release
+1.3 has these open items (`runs/speed_1_3.rst`):
 
-Release 1.3 (150 MHz grade) is open, with these items
-(`runs/speed_1_3.rst`):
+- The flat clock skew in `scan_shift` is 0.979 ns at slow against the
+  0.7 ns limit. The output bank's scan clock is padded until the beam
+  outputs hold in shift at the fast corner, and the delay cells grow 3.4
+  times from fast to slow, so the bank shifts 0.70 ns after the tree's
+  mean at slow. Three paddings were tried (best 0.758 ns with buffers,
+  which broke the slew limit on `test_mode`'s net); the cause and a fix
+  that needs no such trade are open.
+- The lane's clock share is 1.178 to 1.609 ns at slow against 1.3 ns. The
+  branches are balanced by delay on a global-route estimate, which reads
+  the routed north-west trunk up to 0.16 ns early.
+- The flat skew in `func_w` and `func_n` is 0.643 ns, within the 0.7 ns
+  limit and over the 0.6 ns target.
+- The flow reads the lane's setup up to 0.112 ns worse than sign-off
+  (measured on `abf5d14`), cause not found.
+- Power at the 133.12 MHz plan is not measured on the 150 MHz layout; the
+  150 MHz figures bound it (review finding R44).
+- The timed simulation runs at 150 MHz only, and no timed bench probes
+  `clk_bank` (R42). The settling table is not derived again at 6.667 ns.
+- The sequencer's tokens and the slot counter are not replicated; their
+  paths meet 6.667 ns without it.
+- Top hold in shift at fast is +0.017 ns, between the slice chain and the
+  output bank.
 
-- Not signed off. No whole sign-off run and no release run have been made
-  on 1.3's layouts; the timing groups (slack, clocks, electrical, sdc,
-  constrained, exceptions, corners, parasitics) have. The checks of the
-  function, logic, layout and decks groups, power and the own scripts
-  (`make own-signoff`, `make timed-sim`, `make port-check`) have not run
-  at 6.667 ns.
-- The lane's clock latency is 1.151 to 1.776 ns (share 1.3 ns), read with
-  the technology's cut resistances; the gated branches are not yet
-  balanced by delay. The flat skew against the 0.6 ns target and the
-  tree's budget table with measured figures are not yet derived again.
-- The flow reads the lane's setup up to 0.112 ns worse than sign-off on
-  37 of 120 endpoints (pessimistic), cause not found.
-- The sequencer's tokens and the slot counter are not replicated. Their
-  paths meet 6.667 ns without it in the timing groups' runs.
-- The mux's settling table and its worst case with every wire at its bound
-  are not derived again at 6.667 ns; the table's 7.512 ns figures bound
-  both grades (specification). Exceptions X7 to X11 take the new period;
-  X12 stays 1.5 ns.
-- The architecture changes (the output bank's branch, the select logic at
-  the corner) have had no fresh review, and `doc/design_review.rst` has no
-  rows for them.
-- The top's ECO stage repairs only the kinds of violation that it found,
-  so on `0569b12` its rerouting left the context table's read path at
-  -0.027 ns and `A_DOUT[7]` at 64.66 fF against 64 fF in sign-off
-  (`signoff/pending`, `runs/speed_1_3.rst`).
-
-Departures and weaknesses that no check fails, each in its record:
+Departures and weaknesses that no check fails, each in its record (the items that name release 1.2 describe that release):
 
 - Releases 1.1 and 1.2 accept a `MODE` write whose request edge is the
   first or second `clk_reg` edge after `rst_core_n` is asserted (and may
@@ -193,8 +177,8 @@ lane to its constraint, macro, supply, floorplan and scan targets, proves the
 lane's netlist equal to its RTL, runs the early sign-off of both levels,
 places the top, and runs the mode-switch, loop-length, review and lane
 benches and the delay-line proofs. Its last line is `N passed, M failed`
-(18 passed on commit `b21b596`, in 16 minutes at 12 threads from a clean
-checkout with an empty HOME).
+(18 passed on commit `525cd85`, at 6 threads from a clean checkout with
+an empty HOME, beside a release run).
 
 `make signoff` rebuilds both levels from RTL to GDS and runs their whole
 sign-off, the own scripts (flat timing, clock report, scan shift,
@@ -339,53 +323,49 @@ to the main build's (`runs/power_1_2.rst`):
 ### 1.3: open, the 150 MHz grade of `func_w`
 
 Release 1.3 times `clk_wb` and `func_w`'s `clk_core` at 6.667 ns, as the
-limits now give, on release 1.2's base, and the same layout serves the
-133.12 MHz plan (specification, speed grades subsection). It is not signed
-off: no whole sign-off run has been made on its layouts. The work so far
+limits give, on release 1.2's base, and the same layout serves the
+133.12 MHz plan (specification, speed grades subsection). Its changes
 (`runs/speed_1_3.rst`):
 
-- The routed stages, the ECO stage and flat timing read each corner's
-  capacitance (1.12 and 0.88 times the nominal extraction) with the
-  technology LEF's cut resistances, as sign-off does. The top's flow and
-  sign-off agree within 41 ps on the 20 worst setup and hold endpoints of
-  each mode (`scripts/correlation.py`); the routed setup margin falls from
-  0.70 to 0.20 ns and the ECO stage's is 0.05 ns. On the lane the flow
-  reads up to 0.112 ns worse than sign-off, a cause not yet found.
-- The output bank hangs on an early branch from the mux output (mean
-  insertion 2.6 ns against 3.48 ns behind the balanced tree), and the beam
-  outputs are timed from the pin in every mode.
-- Both levels' constraints limit slew to 0.80 ns on data and 0.50 ns on
-  clock nets. `scan_en`'s tree and the loads behind tie cells and their
-  inverters, which no timing session sees, are repaired for it.
-- The logic in front of the mux's enable synchronizers sits with the
-  corner cells.
-- The own benches run at 6.667 ns, and the mode-switch, review and top
-  clock-mux benches at both 6.667 and 7.512 ns, each with the minimum
-  phase of the period in force (3.333 and 3.756 ns).
-- The power goals are 80.5 mW (lane) and 357 mW (top), release 1.2's
-  targets times 150 / 133.12.
+- Routed stages, the ECO stage and flat timing read each corner's
+  capacitance with the technology LEF's cut resistances, as sign-off
+  does; the top's flow and sign-off agree within 41 ps.
+- The output bank has a test mux of its own (`u_test_bank`) and an early
+  branch in the functional modes (insertion 2.75 to 2.82 ns), and in
+  shift its scan input is padded into the core window, so the beam
+  outputs are timed from the tree's mean arrival in `scan_shift` like the
+  other functional ports.
+- The context table's two lowest rows run under it, so its read
+  registers sit under the pins (longest read net 107 um, from 357 um).
+- Both levels limit slew to 0.80 ns on data and 0.50 ns on clock nets;
+  the mux's select logic sits at the clock corner; the clock ports' nets
+  lose placement's buffers when the muxes move to the corner.
+- The lane's tree is balanced by delay (inverter relays and heads), and
+  the lane starts at 52.2% to meet its die-area goal.
+- The timed bench holds `clk_scan` low in its functional cases.
 
-Sign-off's timing groups ran on the layouts of `f98007d` (lane with power
-and goals), each with `signoff run --only`, against release 1.2's release
-run:
-
-| Figure | Release 1.2, 7.512 ns | `f98007d`, 6.667 ns |
+| Figure | Release 1.2, 7.512 ns | Release 1.3, 6.667 ns (`09319ce`) |
 |---|---|---|
-| lane setup / hold | +0.724 / +0.011 ns | +0.169 / +0.099 ns |
-| top setup / hold | +0.268 / +0.067 ns | +0.181 / +0.073 ns |
-| lane power (goal 80.5 mW) | 67.25 mW | 76.24 mW |
-| lane clock latency, skew (sign-off) | | 1.275 ns, 0.547 ns |
-| output bank insertion, mean at cts | 3.48 ns | 2.61 ns |
-| electrical | pass | lane pass; top 28 `scan_en` pins at 1.16 ns |
+| lane power (goal) | 67.25 mW (71.5) | 72.48 mW (80.5) |
+| top power (goal) | 305.55 mW (317) | 331.75 mW (357) |
+| lane setup / hold | +0.724 / +0.011 ns | +0.069 / +0.052 ns |
+| top setup / hold | +0.268 / +0.067 ns | +0.307 / +0.017 ns |
+| flat skew, W / shift | 0.653 / 0.653 ns | 0.643 / 0.979 ns |
+| lane clock share | 1.021 to 1.420 ns | 1.178 to 1.609 ns |
+| output bank insertion | 3.48 ns (on the tree) | 2.75 to 2.82 ns |
 
-On the layouts of `0569b12`, whose ECO stage repairs `scan_en`'s slew,
-sign-off's timing groups (`signoff run --only`) pass every group at the
-lane (setup +0.169 ns, hold +0.099 ns). At the top the `scan_en` pins
-pass, and the ECO's rerouting left two misses on the context table's
-SRAM read-data nets: setup -0.027 ns on 2 endpoints into its read-data
-registers, and 64.66 fF on `A_DOUT[7]` against 64 fF. Both are rows in
-`signoff/pending`. Release 1.3 therefore has no layout that passes every
-timing group at both levels at once.
+A clean checkout of `525cd85`, in a folder whose `../shared` holds the
+lock, ran `make signoff THREADS=8 SIGNOFF_FLAGS=--release` into an empty
+`build/` in 42 minutes. Both levels' sign-off passed under the release
+bars, with final DEFs equal to the main build's:
+
+    SIGNOFF PASS xbc_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS xbc_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every own script of that run passed but `own-signoff`, whose clock report
+failed on the skew in `scan_shift` (0.979 ns), so its scan-shift step did
+not run there; it passed on the main build of the same layouts. Release
+1.3 is therefore not signed off (Open items).
 
 ## Layout of the repository
 
