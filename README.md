@@ -354,8 +354,8 @@ limits give, on release 1.2's base, and the same layout serves the
 | lane clock share | 1.021 to 1.420 ns | 1.178 to 1.609 ns |
 | output bank insertion | 3.48 ns (on the tree) | 2.75 to 2.82 ns |
 
-A clean checkout of `525cd85`, in a folder whose `../shared` holds the
-lock, ran `make signoff THREADS=8 SIGNOFF_FLAGS=--release` into an empty
+A clean checkout of `525cd85`, placed beside the lock so that the `lock`
+check applies, ran `make signoff THREADS=8 SIGNOFF_FLAGS=--release` into an empty
 `build/` in 42 minutes. Both levels' sign-off passed under the release
 bars, with final DEFs equal to the main build's:
 
