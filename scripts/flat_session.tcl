@@ -31,13 +31,11 @@ proc input {name default} {
     return $default
 }
 
-# Kit views of one corner, both netlists linked and both levels'
-# parasitics, the lane's read into each of its four copies. Returns the
-# lane copies' names.
-# A corner's copy of a SPEF. The hand-off views' SPEFs already carry
-# the corner's capacitance unit and are copied as they are; a nominal
-# extraction is scaled.
-proc corner_copy {spef corner target} {
+# One level's parasitics at a corner's capacitance, as sign-off reads
+# them: the path to read. A hand-off view's SPEF already carries the
+# corner's unit and is read as it is; a nominal extraction is written
+# again to the target with that unit.
+proc corner_spef {spef corner target} {
     global capacitance_scale
     set channel [open $spef r]
     set head [read $channel 2000]
@@ -46,12 +44,15 @@ proc corner_copy {spef corner target} {
         if {abs($unit - $capacitance_scale($corner)) > 1e-6} {
             error "$spef carries a capacitance unit of $unit PF, not the $corner corner's"
         }
-        file copy -force $spef $target
-    } else {
-        write_corner_spef $spef $corner $target
+        return $spef
     }
+    write_corner_spef $spef $corner $target
+    return $target
 }
 
+# Kit views of one corner, both netlists linked and both levels'
+# parasitics, the lane's read into each of its four copies. Returns the
+# lane copies' names.
 proc load_flat {corner top_netlist top_spef lane_netlist lane_spef} {
     global platform_dir sram_dir srams cell_corner sram_corner threads
     set_thread_count $threads
@@ -70,14 +71,11 @@ proc load_flat {corner top_netlist top_spef lane_netlist lane_spef} {
     read_verilog $top_netlist
     link_design -hier xbc_top
 
-    # Each level's nominal extraction at the corner's capacitance, as
-    # sign-off reads it
+    # Each level's extraction at the corner's capacitance
     set spef_dir [file join $::build_dir flat spef]
     file mkdir $spef_dir
-    set top_corner_spef [file join $spef_dir xbc_top_[pid]_$corner.spef]
-    set lane_corner_spef [file join $spef_dir xbc_lane_[pid]_$corner.spef]
-    corner_copy $top_spef $corner $top_corner_spef
-    corner_copy $lane_spef $corner $lane_corner_spef
+    set top_corner_spef [corner_spef $top_spef $corner [file join $spef_dir xbc_top_[pid]_$corner.spef]]
+    set lane_corner_spef [corner_spef $lane_spef $corner [file join $spef_dir xbc_lane_[pid]_$corner.spef]]
     read_spef $top_corner_spef
     # Lane copies, by their module, which linking makes unique
     set lanes {}
@@ -94,7 +92,11 @@ proc load_flat {corner top_netlist top_spef lane_netlist lane_spef} {
     foreach lane $lanes {
         read_spef -path $lane $lane_corner_spef
     }
-    file delete $top_corner_spef $lane_corner_spef
+    foreach {path source} [list $top_corner_spef $top_spef $lane_corner_spef $lane_spef] {
+        if {$path ne $source} {
+            file delete $path
+        }
+    }
     return $lanes
 }
 

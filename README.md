@@ -72,10 +72,10 @@ layouts. Release 1.2's figures are in its release notes, release 1.0's in
 | skew across lanes and top, shift | 0.7 ns | 0.979 ns: **fails** | `make clock-report`, slow |
 | output bank insertion | at most 3.0 ns | 2.75 to 2.82 ns | `make clock-report`, slow |
 | lane clock share | 1.3 ns inside a lane | 1.178 to 1.609 ns: over the share | `flow/timing_report.tcl`, routed lane |
-| timed simulation, 150 MHz | no short phase, settle in 62.5 ns | 401 of 401 inside cases at slow and fast, shortest referred phase 3.333 ns of 3.333 | `make timed-sim` |
+| timed simulation, 150 MHz | no short phase, settle in 62.5 ns | 401 of 401 inside cases at slow and fast, shortest referred phase 3.333 ns of 3.333 (release run of `525cd85`) | `make timed-sim` |
 | scan shift, every chain | passes | 28 of 28 top chains, 6 of 6 lane chains | `make scan-shift` |
 | port check of the hand-off views | within 50 ps or 5% | passes in every mode at slow and fast | `make port-check` |
-| mode switch, both periods | no phase under 3.333 / 3.756 ns, settle in 62.5 ns | 320 of 320 at each period (CI of `525cd85`) | `make mode-switch` |
+| mode switch, both periods | no phase under 3.333 / 3.756 ns, settle in 62.5 ns | 320 of 320 at each period, shortest phase 3.333 / 3.756 ns (release run of `525cd85`) | `make mode-switch` |
 
 ## Open items
 
