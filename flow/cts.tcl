@@ -200,18 +200,26 @@ proc drive_groups {iterms cell size span name {separate 0}} {
 # Clock gates and their branches
 # ----------------------------------------------------------------------
 
-# A gate whose registers spread wider than the third level's span, lie
-# on both sides of a macro row, or number more than 8 leaves can hold,
-# gets a copy for each further group, with the same clock, enable and
-# test enable, so that every gate stands beside its registers. The weak
-# gate cannot drive a long branch in time: the spread history registers
-# of the engines arrived 0.3 ns late, and those on both sides of an
-# engine's delay-line SRAM 0.2 ns after every other register.
+# Each gate's registers get leaves of at most 8 within the first span,
+# and the gate drives at most clock_gate_leaves of them. A gate with
+# more leaves gets a copy for each further group, with the same clock,
+# enable and test enable, so that every gate stands beside its leaves.
+# The gate has a single drive, so it takes only a few leaves itself: the
+# buffer that stood between each gate and up to eight leaves cost every
+# gated branch 0.2 ns.
+set gate_leaves [setting clock_gate_leaves 2]
 set gate_copies 0
+set gate_inputs {}
+set gated_count 0
 set gate_insts [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $gate_cell ? $inst : [continue]}}]
 foreach inst $gate_insts {
     set registers [clock_loads [[$inst findITerm GCLK] getNet]]
-    set groups [pin_groups $registers [expr {$max_fanout * $max_fanout}] [lindex $clock_level_spans 2] 1]
+    incr gated_count [llength $registers]
+    set leaves [drive_groups $registers $leaf_cell $max_fanout [lindex $clock_level_spans 0] clock_leaf 1]
+    set groups [pin_groups $leaves $gate_leaves [lindex $clock_level_spans 0] 1]
+    lassign [centroid [lindex $groups 0]] x y
+    $inst setLocation [dbu $x] [dbu $y]
+    lappend gate_inputs [$inst findITerm CLK]
     foreach group [lrange $groups 1 end] {
         set copy [odb::dbInst_create $block [$inst getMaster] clock_gate_copy[incr gate_copies]]
         foreach pin {CLK GATE SCE} {
@@ -226,37 +234,10 @@ foreach inst $gate_insts {
         lassign [centroid $group] x y
         $copy setLocation [dbu $x] [dbu $y]
         $copy setPlacementStatus PLACED
+        lappend gate_inputs [$copy findITerm CLK]
     }
 }
-puts "cts: $gate_copies gate copies beside spread registers"
-
-# Each gate, with at most 64 registers after the copies, moves to the
-# centroid of its registers and drives them through one buffer and
-# leaves of at most 8.
-set gate_inputs {}
-set gated_count 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $gate_cell} {
-        continue
-    }
-    set gated [[$inst findITerm GCLK] getNet]
-    set registers [clock_loads $gated]
-    incr gated_count [llength $registers]
-    lassign [centroid $registers] x y
-    $inst setLocation [dbu $x] [dbu $y]
-
-    # Leaves as tight as one driver allows
-    set span [lindex $clock_level_spans 0]
-    while {[llength [pin_groups $registers $max_fanout $span]] > $max_fanout} {
-        set span [expr {$span * 1.25}]
-    }
-    set leaves [drive_groups $registers $leaf_cell $max_fanout $span clock_leaf]
-    # The gate is a single-drive cell, and the large buffer's input took
-    # its output to 0.49 ns of slew at the slow corner, so each gate
-    # drives the smaller one
-    drive_pins $leaves $leaf_cell clock_gate_drive {*}[centroid $leaves]
-    lappend gate_inputs [$inst findITerm CLK]
-}
+puts "cts: [llength $gate_insts] gates and $gate_copies copies beside their leaves"
 
 # ----------------------------------------------------------------------
 # Free registers, SRAM clock pins and lockup latches
@@ -279,11 +260,9 @@ set head_loads [concat $nodes $gate_inputs]
 # ----------------------------------------------------------------------
 
 # Heads drive the gates and the free nodes, relays part of the way out
-# drive the heads, and roots at the clock pin drive the relays. A far
-# branch has a root of its own, and the near branches share one root,
-# whose larger load holds them back toward the far ones. Relays and
-# heads are inverters, which switch in about half a buffer's time, and
-# as a pair keep the clock's sense.
+# drive the heads, and roots at the clock pin drive the relays. Relays
+# and heads are inverters, which switch in about half a buffer's time,
+# and as a pair keep the clock's sense.
 set head_cell [setting clock_head_cell $tree_cell]
 set relay_cell [setting clock_relay_cell $tree_cell]
 set heads [drive_groups $head_loads $head_cell $max_fanout [lindex $clock_level_spans $last] clock_head 1]
@@ -291,40 +270,99 @@ set heads [drive_groups $head_loads $head_cell $max_fanout [lindex $clock_level_
 set pin_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
 set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 set pin_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-proc pin_distance {x y} {
-    return [expr {abs($x - $::pin_x) + abs($y - $::pin_y)}]
+
+# Wires from the clock pin to a slab behind a macro row run up the
+# channel beside the macros, since the macros block Metal1 to Metal4.
+# Relays stand on that path: placed on the straight line, the relay of
+# a branch behind an SRAM row sent its wires around the row twice, for
+# 0.1 ns more on the latest sink. Branches in the channel itself keep
+# the straight line, which spreads their wires over its width.
+set channel_x ""
+set macro_boxes [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+if {[llength $macro_boxes]} {
+    set macro_left [microns [tcl::mathfunc::min {*}[lmap box $macro_boxes {$box xMin}]]]
+    set macro_right [microns [tcl::mathfunc::max {*}[lmap box $macro_boxes {$box xMax}]]]
+    set die [$block getDieArea]
+    if {[microns [$die xMax]] - $macro_right >= $macro_left - [microns [$die xMin]]} {
+        set channel_x [expr {$macro_right + $macro_halo}]
+    } else {
+        set channel_x [expr {$macro_left - $macro_halo}]
+    }
 }
+
+# Corners of the path from the clock pin to a place
+proc trunk_path {x y} {
+    if {$::channel_x eq "" || [macro_slab $y] == [macro_slab $::pin_y]
+            || ($x - $::channel_x) * ($::channel_x - $::pin_x) >= 0} {
+        return [list $::pin_x $::pin_y $x $y]
+    }
+    return [list $::pin_x $::pin_y $::channel_x $::pin_y $::channel_x $y $x $y]
+}
+
+proc pin_distance {x y} {
+    set length 0.0
+    foreach {x0 y0} [lrange [trunk_path $x $y] 0 end-2] {x1 y1} [lrange [trunk_path $x $y] 2 end] {
+        set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    return $length
+}
+
+# Place at a share of the path's length
+proc trunk_point {x y share} {
+    set remaining [expr {$share * [pin_distance $x $y]}]
+    set path [trunk_path $x $y]
+    foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+        set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$step > 0 && $remaining <= $step} {
+            set part [expr {$remaining / $step}]
+            return [list [expr {$x0 + $part * ($x1 - $x0)}] [expr {$y0 + $part * ($y1 - $y0)}]]
+        }
+        set remaining [expr {$remaining - $step}]
+    }
+    return [list $x $y]
+}
+
 proc relay {iterms name} {
     lassign [centroid $iterms] x y
-    set share $::clock_relay_share
-    return [drive_pins $iterms $::relay_cell $name \
-        [expr {$::pin_x + $share * ($x - $::pin_x)}] [expr {$::pin_y + $share * ($y - $::pin_y)}]]
+    return [drive_pins $iterms $::relay_cell $name {*}[trunk_point $x $y $::clock_relay_share]]
 }
 
 set far_branches {}
-set near_loads {}
-foreach branch [pin_groups $heads $max_fanout $clock_branch_span] {
+set near_branches {}
+foreach branch [pin_groups $heads $max_fanout $clock_branch_span 1] {
     set input [relay $branch clock_relay]
-    set distance [pin_distance {*}[centroid $branch]]
-    if {$distance > $clock_far_distance} {
-        lappend far_branches [list $input $distance]
+    set row [list $input [pin_distance {*}[centroid $branch]]]
+    if {[lindex $row 1] > $clock_far_distance} {
+        lappend far_branches $row
     } else {
-        lappend near_loads $input
+        lappend near_branches $row
     }
 }
 
-# Each root loads the clock pin, so the farthest branches take at most
-# all roots but one, and the others join the near root
-set root_loads {}
-foreach row [lsort -real -decreasing -index 1 $far_branches] {
-    if {[llength $root_loads] < $clock_root_count - 1} {
-        lappend root_loads [list [lindex $row 0]]
-    } else {
-        lappend near_loads [lindex $row 0]
-    }
+# Each root loads the clock pin, so the far branches share all roots but
+# one, in order of distance, and the near branches take the last, whose
+# larger load holds them back toward the far ones. Where the near root
+# would pass the fanout limit, its farthest branches go to the far roots.
+set near_branches [lsort -real -index 1 $near_branches]
+while {[llength $near_branches] > $max_fanout} {
+    lappend far_branches [lindex $near_branches end]
+    set near_branches [lrange $near_branches 0 end-1]
 }
-if {[llength $near_loads]} {
-    lappend root_loads $near_loads
+set root_loads {}
+set far_roots [expr {min($clock_root_count - 1, [llength $far_branches])}]
+set far_branches [lsort -real -decreasing -index 1 $far_branches]
+for {set index 0} {$index < $far_roots} {incr index} {
+    set first [expr {$index * [llength $far_branches] / $far_roots}]
+    set next [expr {($index + 1) * [llength $far_branches] / $far_roots}]
+    lappend root_loads [lmap row [lrange $far_branches $first [expr {$next - 1}]] {lindex $row 0}]
+}
+if {[llength $near_branches]} {
+    lappend root_loads [lmap row $near_branches {lindex $row 0}]
+}
+foreach loads $root_loads {
+    if {[llength $loads] > $max_fanout} {
+        error "a clock root would drive [llength $loads] relays"
+    }
 }
 if {[llength $root_loads] > $max_fanout} {
     error "the clock pin would drive [llength $root_loads] roots"
@@ -372,14 +410,14 @@ proc relocate {net} {
 relocate $clock_net
 detailed_placement
 
-# Double width and spacing on the upper nets, down to the heads and the
-# gates' drivers, which halves the resistance of the long wires and keeps
-# coupling off them. With double spacing alone the routed lane's latest
-# sink came 0.06 ns later.
+# Double width and spacing on the nets down to the heads' outputs, which
+# halves the resistance of the long wires and keeps coupling off them.
+# With double spacing alone the routed lane's latest sink came 0.06 ns
+# later.
 create_ndr -name clock_wide -spacing *2 -width *2
 assign_ndr -ndr clock_wide -net [$clock_net getName]
 foreach inst [$block getInsts] {
-    if {[regexp {^clock_(root|relay|head|gate_drive)} [$inst getName]]} {
+    if {[regexp {^clock_(root|relay|head)} [$inst getName]]} {
         assign_ndr -ndr clock_wide -net [[output_net $inst] getName]
     }
 }
@@ -519,7 +557,7 @@ for {set move 0} {$move < $max_fanout} {incr move} {
 }
 
 # Cells of the tree whose sinks start more than the skew target before
-# the latest sink take a smaller size, from the heads down, as long as
+# the latest sink take a smaller size, from the relays down, as long as
 # none of their sinks passes the latest and the slew at their loads stays
 # within the limit
 set latest [tcl::mathfunc::max {*}[lmap root $roots {lindex [sinks_below [$root findITerm A]] 1}]]
@@ -529,8 +567,10 @@ set resize_margin [setting clock_resize_margin 0.05]
 set smaller_cells {
     sg13g2_inv_16 sg13g2_inv_8
     sg13g2_inv_8  sg13g2_inv_4
+    sg13g2_inv_4  sg13g2_inv_2
     sg13g2_buf_16 sg13g2_buf_8
     sg13g2_buf_8  sg13g2_buf_4
+    sg13g2_buf_4  sg13g2_buf_2
 }
 proc load_slew {inst} {
     set slew 0.0
@@ -540,7 +580,7 @@ proc load_slew {inst} {
     return $slew
 }
 set resized 0
-foreach pattern {clock_head* clock_level* clock_gate_drive* clock_leaf*} {
+foreach pattern {clock_relay* clock_head* clock_level* clock_leaf*} {
     foreach inst [$block getInsts] {
         if {![string match $pattern [$inst getName]]} {
             continue
@@ -558,6 +598,66 @@ foreach pattern {clock_head* clock_level* clock_gate_drive* clock_leaf*} {
     }
 }
 puts "cts: $resized steps to smaller cells on early branches"
+
+# Relays, heads, gates and the free levels, in that order, whose sinks
+# all still arrive more than the skew target before the latest sink get
+# buffers ahead of them, a round at a time, and a buffer that takes one
+# of its sinks past the latest less the resize margin comes out again.
+# Branches next to the clock pin arrive 0.5 ns before those behind the
+# far SRAM rows, more than the smaller cells can hold back.
+set delay_cell [setting clock_delay_cell sg13g2_buf_4]
+set delays 0
+proc clock_input {inst} {
+    set pin [$inst findITerm A]
+    return [expr {$pin eq "NULL" ? [$inst findITerm CLK] : $pin}]
+}
+foreach pattern {clock_relay* clock_head* gate clock_level*} {
+    for {set round 0} {$round < 4} {incr round} {
+        set added {}
+        global_route -start_incremental
+        foreach inst [$block getInsts] {
+            set kind [expr {[[$inst getMaster] getName] eq $gate_cell ? "gate" : [$inst getName]}]
+            if {![string match $pattern $kind]} {
+                continue
+            }
+            if {[lindex [sinks_below [clock_input $inst]] 1] < $latest - $window} {
+                set input [drive_pins [list [clock_input $inst]] $delay_cell clock_delay {*}[pin_place [clock_input $inst]]]
+                [output_net [$input getInst]] setSigType CLOCK
+                lappend added [list $inst $input]
+            }
+        }
+        global_route -end_incremental
+        if {![llength $added]} {
+            break
+        }
+        estimate_routed
+        set removed 0
+        global_route -start_incremental
+        foreach pair $added {
+            lassign $pair inst input
+            if {[lindex [sinks_below [clock_input $inst]] 1] <= $latest - $resize_margin} {
+                continue
+            }
+            set buffer [$input getInst]
+            set output [output_net $buffer]
+            [clock_input $inst] disconnect
+            [clock_input $inst] connect [$input getNet]
+            $input disconnect
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+            incr removed
+        }
+        global_route -end_incremental
+        if {$removed} {
+            estimate_routed
+        }
+        incr delays [expr {[llength $added] - $removed}]
+        if {$removed == [llength $added]} {
+            break
+        }
+    }
+}
+puts "cts: $delays buffers ahead of early branches"
 
 # ----------------------------------------------------------------------
 # Arrivals

@@ -108,12 +108,14 @@ set clock_relay_cell      sg13g2_inv_16
 set clock_head_cell       sg13g2_inv_16
 
 # Widest span of a group in um, from the leaves up to the heads. Groups
-# up to the heads never cross a macro row.
-set clock_level_spans     {60 200 400 400}
+# up to the heads never cross a macro row. A gate drives at most two
+# leaves, and a free branch has one level between its leaves and head.
+set clock_level_spans     {60 200 400}
+set clock_gate_leaves     2
 
-# Branches farther than this from the clock pin, in um along x and y, get
-# roots of their own, at most all roots but one. Relays stand this share
-# of the way to a branch.
+# Branches farther than this from the clock pin, in um along the trunk's
+# path, share all roots but one. Relays stand this share of the way
+# along that path.
 set clock_far_distance    1200
 set clock_branch_span     600
 set clock_relay_share     0.7
@@ -121,13 +123,15 @@ set clock_root_count      4
 
 # Balance of the built tree, in ns as the global route foretells the
 # routed lane. Branches whose sinks start more than the skew target
-# before the latest sink get smaller cells, which end the margin before
-# it, since the estimate misses the routed lane by up to 0.1 ns. The
-# slew limit at the slow corner leaves room under the 150 ps of
-# sign-off's typical corner.
+# before the latest sink get smaller cells, then delay buffers, which
+# end the margin before it, since the estimate misses the routed lane by
+# up to 0.1 ns. With 0.05 a held-back branch in the north-east became
+# the routed latest sink. The slew limit at the slow corner leaves room
+# under the 150 ps of sign-off's typical corner.
 set clock_skew_target     0.20
-set clock_resize_margin   0.05
+set clock_resize_margin   0.10
 set clock_slew_limit      0.15
+set clock_delay_cell      sg13g2_buf_4
 set corners               {slow fast}
 
 # Slew and load kept this far, in percent, under the limits
