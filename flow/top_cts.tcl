@@ -143,6 +143,69 @@ if {[llength $clock_port_buffers]} {
     remove_buffers {*}$clock_port_buffers
 }
 puts "cts: [llength $clock_port_buffers] buffers removed from the clock ports' nets"
+
+# Placement buffered test_mode toward the test muxes while they sat by
+# the reset logic in the east, so their selects hung at the end of a
+# chain of 15 buffers that ran 2 mm east and back to the corner, at up
+# to 0.94 ns of slew. Its loads among the corner cells take a buffer of
+# their own there, on the port's net, and the chain's ends that then
+# drive nothing go.
+set test_port_net [[$block findBTerm $test_mode_port] getNet]
+set corner_test_loads {}
+set frontier [list $test_port_net]
+while {[llength $frontier]} {
+    set frontier [lassign $frontier net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+            lappend frontier [[$inst findITerm X] getNet]
+        } elseif {[regexp -- $corner_cells_pattern [$inst getName]]} {
+            lappend corner_test_loads $iterm
+        }
+    }
+}
+set corner_test_names [lmap iterm $corner_test_loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+foreach pin_name $test_select_pins {
+    if {$pin_name ni $corner_test_names} {
+        error "$pin_name is not on test_mode's buffers"
+    }
+}
+set select_net [odb::dbNet_create $block test_select]
+set select_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] test_select_buffer]
+[$select_buffer findITerm A] connect $test_port_net
+[$select_buffer findITerm X] connect $select_net
+foreach iterm $corner_test_loads {
+    $iterm disconnect
+    $iterm connect $select_net
+}
+$select_buffer setLocation [dbu $corner_x] [dbu $corner_y]
+$select_buffer setPlacementStatus PLACED
+lappend corner_cells $select_buffer
+set idle_buffers {}
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        set output [$inst findITerm X]
+        if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] || $output eq "NULL"
+            || [$inst isDoNotTouch] || [$inst getName] in $idle_buffers} {
+            continue
+        }
+        set net [$output getNet]
+        if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+            lappend idle_buffers [$inst getName]
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            set found 1
+        }
+    }
+}
+puts "cts: [llength $corner_test_loads] test_mode loads at the corner on a buffer of their own, [llength $idle_buffers] idle buffers removed"
 detailed_placement
 foreach inst $corner_cells {
     $inst setPlacementStatus FIRM
@@ -463,22 +526,79 @@ dict set figures bank_registers [llength $bank_pins]
 dict set figures bank_branch_cells [llength $branch_cells]
 dict set figures bank_mean_ns [format %.3f $bank_mean]
 dict set figures top_mean_before_ns [format %.3f $top_mean]
+
+# The top's leaf nets read later once routed than a placement estimate
+# has them. On the layouts of 09319ce the routed top registers arrived at
+# a mean of 3.545 ns against this stage's 3.208, and the lanes' pins at
+# 1.89 to 1.95 ns against 1.80 to 1.88, so the lanes went unpadded and
+# their registers shifted up to 0.3 ns before the top's. A global route
+# with the extraction rules, read at each corner's capacitance as the
+# routed stages extract, gave 3.486 and 1.87 to 1.90 ns: the gap between
+# the top's registers and each lane pin within 0.01 ns of the routed one.
+# Both sides are read on that estimate in a session of their own, which
+# leaves this session's scenes and parasitics to the repairs below, and
+# each side's difference from the placement estimate is carried into the
+# comparison.
+set balance_db [file join $stage balance.odb]
+set balance_out [file join $stage balance.txt]
+write_db $balance_db
+file delete $balance_out
+set ::env(BALANCE_DB) $balance_db
+set ::env(BALANCE_OUT) $balance_out
+if {[catch {exec [info nameofexecutable] -threads $threads -exit [file join $flow_dir top_balance.tcl] \
+            >& [file join $stage balance.log]} message] || ![file exists $balance_out]} {
+    error "global route estimate failed: $message (see [file join $stage balance.log])"
+}
+set channel [open $balance_out r]
+set balance [read $channel]
+close $channel
+file delete $balance_db
+if {[dict get $balance top_count] != [llength $top_registers]} {
+    error "the estimate counts [dict get $balance top_count] top registers, this stage [llength $top_registers]"
+}
+set top_earliest [dict get $balance top_earliest]
+set top_mean_routed [dict get $balance top_mean]
+set top_latest [dict get $balance top_latest]
+set lane_routed [dict get $balance lane]
+dict set figures top_earliest_global_route_ns [format %.3f $top_earliest]
+dict set figures top_mean_global_route_ns [format %.3f $top_mean_routed]
+dict set figures top_latest_global_route_ns [format %.3f $top_latest]
+puts [format "cts: top registers at %.3f to %.3f, mean %.3f, on a global route; mean %.3f on placement" \
+    $top_earliest $top_latest $top_mean_routed $top_mean]
+
+# A lane's registers span its view's shortest to longest clock path
+# behind its pin. A lane whose middle comes more than the tolerance
+# before the top registers' mean is padded in front of its pin. The top's
+# registers crowd toward their latest, so a lane a little early of their
+# mean keeps the window of both near the lane's own spread.
+set lane_shortest [lane_view_latency $view_path $lane_pin_slew min_clock_tree_path]
+if {$latency_source ne "lane view"} {
+    set lane_shortest $lane_inside
+} elseif {$lane_shortest <= 0.0} {
+    error "$view_path gives the longest clock path but not the shortest"
+}
+set lane_middle [expr {($lane_shortest + $lane_inside) / 2.0}]
+dict set figures lane_latency_shortest_ns [format %.3f $lane_shortest]
+set lane_shifts {}
 foreach pin $lane_pins {
     set name [get_full_name $pin]
-    set lane_at [expr {[arrival $pin] + $lane_inside}]
-    dict set figures lane_at_[string map {/ _} $name]_ns [format %.3f $lane_at]
-    puts [format "cts: %s latency %.3f, its registers at %.3f, top registers at %.3f" \
-        $name [arrival $pin] $lane_at $top_mean]
+    set lane_shift_routed [expr {[dict get $lane_routed $name] - [arrival $pin]}]
+    dict set lane_shifts $name $lane_shift_routed
+    set lane_at [expr {[arrival $pin] + $lane_shift_routed}]
+    puts [format "cts: %s at %.3f, its registers at %.3f to %.3f, top registers at %.3f to %.3f, mean %.3f (global route)" \
+        $name $lane_at [expr {$lane_at + $lane_shortest}] [expr {$lane_at + $lane_inside}] $top_earliest $top_latest $top_mean_routed]
 
-    # A lane that comes early is padded in front of its pin
     set step 0
-    while {$top_mean - $lane_at > $lane_pad_tolerance && $step < 16} {
+    while {$top_mean_routed - ($lane_at + $lane_middle) > $lane_pad_tolerance && $step < 16} {
         pad_pin $pin $lane_pad_cell 1 lane_pad_[incr step]_[string map {/ _ . _} $name]
         estimate_parasitics -placement
-        set lane_at [expr {[arrival $pin] + $lane_inside}]
+        set lane_at [expr {[arrival $pin] + $lane_shift_routed}]
     }
+    dict set figures lane_at_[string map {/ _} $name]_ns [format %.3f [expr {$lane_at + $lane_inside}]]
+    dict set figures lane_pads_[string map {/ _} $name] $step
     if {$step} {
-        puts [format "cts: %s padded by %d cells to %.3f" $name $step $lane_at]
+        puts [format "cts: %s padded by %d cells, its registers at %.3f to %.3f" \
+            $name $step [expr {$lane_at + $lane_shortest}] [expr {$lane_at + $lane_inside}]]
     }
 }
 
@@ -486,9 +606,10 @@ foreach pin $lane_pins {
 # later; its lead is only recorded
 set latest_lane -1e9
 foreach pin $lane_pins {
-    set latest_lane [expr {max($latest_lane, [arrival $pin] + $lane_inside)}]
+    set name [get_full_name $pin]
+    set latest_lane [expr {max($latest_lane, [arrival $pin] + [dict get $lane_shifts $name] + $lane_middle)}]
 }
-set top_late [expr {$latest_lane - $top_mean}]
+set top_late [expr {$latest_lane - $top_mean_routed}]
 dict set figures top_pad_needed_ns [format %.3f $top_late]
 
 # ----------------------------------------------------------------------
@@ -522,41 +643,6 @@ dict set figures register_scan_pad_cells $step
 dict set figures register_scan_left_ns [format %.3f $shortfall]
 puts [format "cts: register scan branch padded by %d cells, %.3f ns short of the core" $step $shortfall]
 
-# The bank's branch leads the tree by design, so in shift its test mux's
-# scan input is padded alike. Its registers then shift in the core window
-# and hold the beam outputs against the tree's mean arrival. The padding
-# must reach the mean at both corners and leave the outputs a hold margin,
-# since a hold cell on an output would cost the functional output paths
-# its delay.
-proc bank_shortfall {} {
-    set worst -1e9
-    foreach scene {scan_shift_slow scan_shift_fast} {
-        set short [expr {[scene_mean_arrival $::top_registers $scene] - [scene_mean_arrival $::bank_clock_pins $scene]}]
-        set worst [expr {max($worst, $short)}]
-
-        # The beam outputs' hold against the constraints' reference register
-        sta::redirect_string_begin
-        report_checks -path_delay min -to [get_ports $::beam_output_ports] -scene $scene -digits 4 -format end
-        set text [sta::redirect_string_end]
-        if {![regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)} $text -> slack]} {
-            error "no hold check on the beam outputs in $scene"
-        }
-        set worst [expr {max($worst, $::bank_hold_target - $slack)}]
-    }
-    return $worst
-}
-set bank_scan_pin [get_pins $bank_mux_scan_input]
-set shortfall [bank_shortfall]
-dict set figures bank_scan_shortfall_ns [format %.3f $shortfall]
-set step 0
-while {$shortfall > 0.0 && $step < 40} {
-    pad_pin $bank_scan_pin $scan_pad_cell 1 scan_bank_pad_[incr step]
-    estimate_parasitics -placement
-    set shortfall [bank_shortfall]
-}
-dict set figures bank_scan_pad_cells $step
-dict set figures bank_scan_left_ns [format %.3f $shortfall]
-puts [format "cts: bank scan branch padded by %d cells, %.3f ns short of the core at the worse corner" $step $shortfall]
 set_mode $main_mode
 set_dont_touch [get_cells $corner_names_list]
 
@@ -596,6 +682,51 @@ dict set figures tie_buffers_removed [llength $tie_buffers]
 repair_tie_fanout -separation $tie_separation
 with_scan_enable_free {repair_design -slew_margin $slew_margin -cap_margin $cap_margin}
 repair_timing -setup -setup_margin $setup_margin
+
+# The bank's branch leads the tree by design, so in shift its test mux's
+# scan input is padded too, until the beam outputs keep a hold margin
+# against the constraints' reference register at both corners, since a
+# hold cell on an output would cost the functional output paths its
+# delay. Hold is the only aim: padding the bank to the top registers'
+# mean as well left it 0.70 ns after the tree's mean at the slow corner
+# (09319ce), where it was the latest sink of the flat skew in shift.
+# The padding follows the setup repair, which speeds up the output
+# paths: padded ahead of it, 144 of the 152 outputs lost their margin
+# and took delay cells in the hold repair.
+proc bank_shortfall {} {
+    set worst -1e9
+    foreach scene {scan_shift_slow scan_shift_fast} {
+        # The beam outputs' hold against the constraints' reference register
+        sta::redirect_string_begin
+        report_checks -path_delay min -to [get_ports $::beam_output_ports] -scene $scene -digits 4 -format end
+        set text [sta::redirect_string_end]
+        if {![regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)} $text -> slack]} {
+            error "no hold check on the beam outputs in $scene"
+        }
+        set worst [expr {max($worst, $::bank_hold_target - $slack)}]
+    }
+    return $worst
+}
+set_mode scan_shift
+unset_dont_touch [get_cells $corner_names_list]
+set bank_scan_pin [get_pins $bank_mux_scan_input]
+set shortfall [bank_shortfall]
+dict set figures bank_scan_shortfall_ns [format %.3f $shortfall]
+set step 0
+while {$shortfall > 0.0 && $step < 40} {
+    pad_pin $bank_scan_pin $bank_scan_pad_cell 1 scan_bank_pad_[incr step]
+    estimate_parasitics -placement
+    set shortfall [bank_shortfall]
+}
+dict set figures bank_scan_pad_cells $step
+dict set figures bank_scan_left_ns [format %.3f $shortfall]
+puts [format "cts: bank scan branch padded by %d cells, %.3f ns short of the core at the worse corner" $step $shortfall]
+set bank_pads [lsearch -all -inline -glob $padding_cells scan_bank_pad_*]
+if {[llength $bank_pads]} {
+    set_dont_touch [get_cells $bank_pads]
+}
+set_mode $main_mode
+set_dont_touch [get_cells $corner_names_list]
 
 # Hold in every scene at once, shift paths included. The inputs' 0 ns
 # minimum puts delay cells in front of every capture register, beside

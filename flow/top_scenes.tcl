@@ -188,12 +188,14 @@ proc registers_behind {pin} {
 }
 
 # A lane's latency behind its clock pin, from its timing view, read at a
-# given slew on the pin; 0 where the view carries none
-proc lane_view_latency {path slew} {
+# given slew on the pin: its longest clock path, or the arc named; 0
+# where the view carries none
+proc lane_view_latency {path slew {arc max_clock_tree_path}} {
     set channel [open $path r]
     set text [read $channel]
     close $channel
-    if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\s*\((\w*)\)\s*\{\s*values\s*\(\s*"([^"]+)"} $text -> template values]} {
+    set pattern [format {timing_type\s*:\s*%s\s*;\s*cell_rise\s*\((\w*)\)\s*\{\s*values\s*\(\s*"([^"]+)"} $arc]
+    if {![regexp $pattern $text -> template values]} {
         return 0.0
     }
     set values [lmap value [split $values ","] {string trim $value}]

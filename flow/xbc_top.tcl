@@ -117,6 +117,9 @@ set bank_mux_output       u_clock_mux.u_test_bank.u_mux/X
 set bank_mux_scan_input   u_clock_mux.u_test_bank.u_mux/A1
 set register_mux_output   u_clock_mux.u_test_register.u_mux/X
 set register_mux_scan_input u_clock_mux.u_test_register.u_mux/A1
+# Test mode port and the selects of the three test muxes
+set test_mode_port        test_mode
+set test_select_pins      {u_clock_mux.u_test_core.u_mux/S u_clock_mux.u_test_bank.u_mux/S u_clock_mux.u_test_register.u_mux/S}
 # Select pins of the muxes that block a source stopped high
 set blocking_select_pins  {u_clock_mux.u_block_wb.u_mux/S u_clock_mux.u_block_nb.u_mux/S}
 set enable_first_stage_pattern {^u_clock_mux\.u_enable_(wb|nb)_sync\.first_stage}
@@ -155,6 +158,7 @@ set lane_pad_tolerance    0.10
 # Register branch padding for scan shift
 set scan_pad_cell         sg13g2_dlygate4sd1_1
 set scan_pad_tolerance    0.15
+set bank_scan_pad_cell    sg13g2_buf_2
 
 # Setup margins. The routed stages read each corner's capacitance as
 # sign-off does (12% over the nominal extraction at the slow corner), but
