@@ -197,6 +197,68 @@ proc snapshot {} {
     return [dict create cells $cells nets $nets]
 }
 
+# Ends that miss setup in their own session of a mode at the slow corner
+# get the drivers on their worst path sized up where one drives its net
+# at more than the slew given, in rounds. A session of every mode and
+# corner mixes the forwarded core clock's latencies across the corners,
+# and its repair never reached these ends. Returns the cells resized.
+proc size_weak_drivers {slew_limit margin rounds} {
+    set resized {}
+    for {set round 0} {$round < $rounds} {incr round} {
+        set count [llength $resized]
+        foreach mode $::modes {
+            set path [file join $::stage endpoints_${mode}_slow.tsv]
+            if {![file exists $path]} {
+                error "no endpoint slacks in $path"
+            }
+            set channel [open $path r]
+            set ends {}
+            while {[gets $channel line] >= 0} {
+                lassign [split $line \t] name setup
+                if {[string is double -strict $setup] && $setup < $margin} {
+                    lappend ends $name
+                }
+            }
+            close $channel
+            foreach name $ends {
+                set end_pin [get_pins -quiet $name]
+                if {$end_pin eq ""} {
+                    set end_pin [get_ports -quiet $name]
+                }
+                if {$end_pin eq ""} {
+                    error "no pin or port $name"
+                }
+                foreach path_end [find_timing_paths -to $end_pin -path_delay max -scenes ${mode}_slow] {
+                    foreach point [get_property $path_end points] {
+                        set pin [get_property $point pin]
+                        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"
+                                || [get_property $pin is_clock] || [get_property $pin slew_max] <= $slew_limit} {
+                            continue
+                        }
+                        set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+                        if {$inst eq "NULL" || [$inst isDoNotTouch]
+                                || ![regexp {^(sg13g2_\w+)_(\d+)$} [[$inst getMaster] getName] -> family size]} {
+                            continue
+                        }
+                        foreach larger {2 4 8 16} {
+                            set master [[ord::get_db] findMaster ${family}_$larger]
+                            if {$larger > $size && $master ne "NULL" && "${family}_$larger" ni $::dont_use_cells} {
+                                $inst swapMaster $master
+                                lappend resized [$inst getName]
+                                break
+                            }
+                        }
+                    }
+                }
+            }
+        }
+        if {[llength $resized] == $count} {
+            break
+        }
+    }
+    return [lsort -unique $resized]
+}
+
 # Nets that the router's report names
 proc marked_nets {path} {
     set channel [open $path r]
@@ -408,6 +470,7 @@ if {[violation_count $found]} {
     set slew_margin [setting slew_margin [setting design_margin 20]]
     set cap_margin [setting cap_margin [setting design_margin 20]]
     set setup_margin [setting eco_setup_margin 0.0]
+    set eco_setup_moves [setting eco_setup_moves {}]
     set hold_margin [setting routed_hold_margin [setting hold_margin 0.03]]
     if {$all_modes} {
         set_pin_hold_margins $hold_margin
@@ -426,7 +489,12 @@ if {[violation_count $found]} {
         with_scan_enable_free {repair_design -slew_margin $slew_margin -cap_margin $cap_margin}
     }
     if {[llength [dict get $found setup]]} {
-        repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again
+        repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again {*}$eco_setup_moves
+        set size_slew [setting eco_size_slew 0.0]
+        if {$size_slew > 0.0} {
+            set sized [size_weak_drivers $size_slew $setup_margin 2]
+            puts "eco: [llength $sized] weak drivers sized up on ends that miss setup"
+        }
     }
 
     # Ends that meet the hold margin are left as they are. The lane's

@@ -168,6 +168,12 @@ set bank_scan_pad_cell    sg13g2_buf_2
 set setup_margin          0.10
 set routed_setup_margin   0.20
 set eco_setup_margin      0.05
+# The top's ECO sizes up the drivers above this slew on the paths of
+# the ends that miss setup in a session of their own. In a session of
+# every mode and corner the forwarded core clock mixes the corners'
+# latencies: its repair saw the input captures 0.5 ns short, which one
+# corner alone does not show, and took back every step.
+set eco_size_slew         0.25
 set slew_margin           25
 set cap_margin            20
 
