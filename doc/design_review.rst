@@ -24,7 +24,10 @@ per-sample registers behind clock gates and the lane's tree stage.
 Findings R41 to R47 come from the review of release 1.3's changes: the
 output bank's early branch and test mux, the clock mux's select logic at
 the corner, the slew limits, the context table's read rows and the lane's
-tree balanced by delay. Their
+tree balanced by delay. Findings R48 to R57 come from the review of the
+lane's shorter tree, the lanes' padding against a global-route estimate,
+the bank's scan padding, ``test_mode``'s buffer at the corner and the top
+ECO's sizing of weak drivers. Their
 fixes are in the
 RTL, in rules of the specification and the integration notes, or in wording.
 The following table gives the failing case, its severity, the fix and the
@@ -514,3 +517,80 @@ release 1.1 on.
        of ``09319ce``, with hold at both corners repaired in the lane.
      - The lane's flow timing report and sign-off's ``slack`` and
        ``clocks`` at both corners; ``make clock-report`` on the top.
+   * - R48
+     - The specification still said that delay cells bring the bank into
+       the core window in shift, while the flow pads it with buffers for
+       hold alone.
+     - moderate
+     - The specification gives the buffers, their aim and their place
+       after the setup repair.
+     - ``make clock-report``: skew in shift 0.620 ns on the layouts of
+       ``5eb13bf``, within the 0.7 ns limit.
+   * - R49
+     - Only the three test muxes' selects were to move off ``test_mode``'s
+       long buffer chain, so other corner loads on it could keep its slew.
+     - moderate
+     - Every corner cell reached from the port through buffers alone
+       moves to the corner buffer. On this netlist those are the three
+       selects; the reset bypass gates take ``test_mode`` through logic.
+     - Sign-off's ``electrical`` at every corner (passes).
+   * - R50
+     - A top register without a clock arrival in the global-route session
+       would enter the mean as -1e9 ns, and no lane would be padded.
+     - moderate
+     - The session stops with an error on such a register or lane pin.
+     - Not exercised on a bad input.
+   * - R51
+     - A lane view without a shortest clock path would read as 0 ns and
+       pad each lane about 0.45 ns late.
+     - moderate
+     - The stage stops with an error unless the view gives both arcs.
+     - Not exercised on a bad input.
+   * - R52
+     - The bank's padding is judged on a placement estimate, which reads
+       the top 0.3 ns early, so the routed outputs can lose their hold
+       margin and take delay cells.
+     - moderate
+     - Open. On ``5eb13bf`` the routed repair put delay cells on 58 beam
+       outputs, and their setup kept +0.122 ns.
+     - Sign-off's ``slack``: output setup in ``func_w`` and output hold in
+       ``scan_shift``.
+   * - R53
+     - The ECO decides which kinds to repair before it sizes drivers, so a
+       miss that its own repairs create is not repaired.
+     - moderate
+     - Open. A build with lanes padded to 0.05 ns ended an input capture
+       0.130 ns short in sign-off after the ECO's slew and tie repair; that
+       layout was not kept. The stage warns on what is left.
+     - Sign-off's ``slack``; the ECO's closing sessions of each mode and
+       corner.
+   * - R54
+     - The lane's delay buffers balance the tree at the slow corner only,
+       where the late branches are wire-bound.
+     - moderate
+     - None. The lane's fast-corner hold is +0.090 ns in sign-off and the
+       flat skew at fast 0.261 ns.
+     - Sign-off's ``slack`` at the fast corner; ``make clock-report`` at
+       fast.
+   * - R55
+     - Scan chains stitched by each register's original gate now cross
+       the gate copies' branches without a lockup latch.
+     - minor
+     - None. Hold repair covers the shift paths (lane hold in shift
+       +0.090 ns).
+     - Sign-off's ``slack`` in ``scan_shift``; the scan-shift simulation
+       runs without delays and does not see it.
+   * - R56
+     - The idle-buffer sweep ignored ``dont_touch``, and the selects were
+       rewired without checking that ``test_mode`` drove them.
+     - minor
+     - The sweep skips ``dont_touch`` cells, and the stage stops if a
+       select is not on ``test_mode``'s buffers.
+     - Sign-off's ``equiv`` and ``lvs``.
+   * - R57
+     - ``top_pad_needed_ns`` compared the lanes with the top's latest
+       register, and ``padding_cells`` leaves out the bank's pads.
+     - minor
+     - The figure compares the lanes' middle with the top's mean again;
+       the bank's pads have their own figure (``bank_scan_pad_cells``).
+     - None needed (figures).

@@ -778,29 +778,39 @@ Clock tree and power
 ====================
 
 One tree serves all three modes from the corner mux. Its budget at the slow
-corner is given in the following table.
+corner is given in the following table, beside the figures of the flat
+clock report on the layouts of ``5eb13bf`` (``func_w``, slow, late arrival
+with the 5% derate).
 
-========================================================= ========
-Segment                                                   Budget
-========================================================= ========
-pin buffer, source gates, OR gate, test mux and root      1.1 ns
-trunk along the strip to the farthest lane pin (3.7 mm)   1.3 ns
-inside a lane                                             1.3 ns
-total insertion, limit 5.1 ns                             3.7 ns
-skew target, limit 0.7 ns                                 0.6 ns
-output bank, on its own test mux and branch               3.0 ns
-========================================================= ========
+========================================================= ======== =====================
+Segment                                                   Budget   Measured
+========================================================= ======== =====================
+pin buffer, source gates, OR gate, test mux and root      1.1 ns   0.90 ns to the test mux
+trunk along the strip to the farthest lane pin (3.7 mm)   1.3 ns   1.35 to 1.44 ns
+inside a lane                                             1.3 ns   1.11 to 1.39 ns
+total insertion, limit 5.1 ns                             3.7 ns   3.24 to 3.62 ns
+skew target, limit 0.7 ns                                 0.6 ns   0.38 ns (shift 0.62)
+output bank, on its own test mux and branch               3.0 ns   2.76 to 2.83 ns
+========================================================= ======== =====================
+
+The trunk's figure holds the buffers in front of each lane pin (two to
+six), which bring the lanes' registers level with the top's. The lane
+misses its share by 0.09 ns at its north-west corner, whose wires run
+round the SRAM rows through the channel beside them.
 
 The output bank is judged apart from the balanced sinks. Its insertion must
 not exceed 3.0 ns, which leaves the output paths of the timing budgets
 subsection their margin at 150 MHz.
 
-The top's branches are padded to match the lane latency given by the lane's
-timing views. In ``scan_shift`` the register domain's branch and the output
-bank's branch are each padded on the scan input of their own test mux, so
-every flop on ``clk_scan`` lies in the core window while the functional
-``clk_reg`` insertion stays short and the bank stays early in ``func_w`` and
-``func_n``.
+Each lane's clock pin is padded until the middle of its registers' span,
+from the shortest to the longest clock path of the lane's timing view,
+comes within 0.10 ns of the top registers' mean. Both sides are read on a
+global route at each corner's capacitance, since a placement estimate
+reads the top's leaf nets about 0.3 ns early. In ``scan_shift`` the
+register domain's branch and the output bank's branch are each padded on
+the scan input of their own test mux, so every flop on ``clk_scan`` lies
+in the core window while the functional ``clk_reg`` insertion stays short
+and the bank stays early in ``func_w`` and ``func_n``.
 
 Insertion and skew are measured on the routed layout, flat across the top
 and the four lanes with each level's extracted parasitics and propagated
@@ -909,12 +919,13 @@ In ``scan_shift`` the ports count from the tree's mean arrival (40% of the
 launch its outputs ahead of that reference and miss output hold (-0.34 ns
 at the slow corner), and delay cells on the outputs would cost the
 functional output paths the same time. The bank's test mux therefore takes
-``clk_scan`` through delay cells that bring the bank into the core window
-in shift and leave the outputs 0.10 ns of hold at both corners, while its
-functional side keeps the early branch. The delay cells grow 3.4 times
-from the fast to the slow corner, more than the tree, so at slow the bank
-shifts up to 0.7 ns after the tree's mean, and the flat skew in shift
-exceeds its limit (README, open items).
+``clk_scan`` through buffers that leave the outputs 0.10 ns of hold at both
+corners, while its functional side keeps the early branch. Buffers grow
+about 2.2 times from the fast to the slow corner, as the tree does, so the
+bank stays in the core window in shift at slow. Delay cells, which grow
+3.4 times, put it 0.7 ns after the tree's mean there. The padding follows
+the setup repair, which speeds up the output paths and would otherwise
+eat the hold margin.
 
 Input hold with a 0 ns minimum needs a data delay longer than the insertion at both
 corners, so delay cells stand in front of every input capture flop beside the

@@ -350,3 +350,48 @@ the release 1.1 ECO's final DEF.
      - 0
      - not measured
      - ``speed_1_3.rst``
+   * - top, lanes padded on an in-session global route, bank by hold
+       (7 threads, not committed)
+     - ``4e1560a`` and a change
+     - GDS, clock report: flat skew 0.610 / 0.740 ns (W / shift)
+     - -0.69
+     - -1.32
+     - +0.056
+     - 0
+     - 0
+     - not measured
+     - ``speed_1_3.rst``
+   * - top, estimate in its own session, bank after the setup repair
+       (not committed)
+     - ``4e1560a`` and a change
+     - GDS, sign-off timing groups: one setup miss; flat skew 0.476 /
+       0.517 ns
+     - -0.024
+     - -0.024
+     - +0.068
+     - 0
+     - 0
+     - not measured
+     - ``speed_1_3.rst``
+   * - lane with the shorter tree, top balanced on it, both levels
+     - ``5eb13bf``
+     - GDS, whole sign-off runs: SIGNOFF PASS at both levels; flat skew
+       0.381 / 0.620 ns
+     - +0.092 lane, +0.122 top
+     - 0
+     - +0.090 lane, +0.068 top
+     - 0
+     - 0
+     - lane 1.9153 mm2, top 8.553 mm2
+     - ``speed_1_3.rst``
+   * - and lanes padded to within 0.05 ns of the top (not committed)
+     - ``5eb13bf`` and a change
+     - GDS, sign-off timing groups: setup miss at an input capture; flat
+       skew 0.360 / 0.533 ns
+     - -0.130
+     - not measured
+     - +0.067
+     - 0
+     - 0
+     - not measured
+     - ``speed_1_3.rst``

@@ -450,3 +450,195 @@ the mux's A1 arc (0.262 ns) to an edge that A0 caused (0.273 ns). On
 ``clk_scan`` runs in shift only and every case is functional, so the
 bench now holds it low; on the same layout and SDF every inside case
 passes at both corners.
+
+9. The lane's tree, one level shorter
+=====================================
+
+On the layouts of ``09319ce`` the routed lane read 1.178 to 1.609 ns of
+clock insertion at slow, over its 1.3 ns share. Its latest sink, an SRAM
+clock pin in the north-west, sat behind six stages (root, relay, head and
+three levels) of 0.19 to 0.28 ns each. With 7,149 sinks and a fanout of 8
+the tree needs fewer levels. The stage now builds free branches with one
+level between leaves and heads, each clock gate drives at most two leaves
+itself (with copies of the gate for further groups) in place of the
+buffer that stood after it, relays of branches behind an SRAM row stand
+on the path through the channel beside the rows, and early branches are
+held back by smaller cells and then by delay buffers. Three builds of the
+lane from its clock-tree stage gave the following figures (routed, slow,
+``func_w``; setup and hold in the flow's own timing).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 12 13 13
+
+   * - Build
+     - Insertion
+     - Spread
+     - Setup
+     - Hold, fast
+   * - ``09319ce``
+     - 1.178 to 1.609 ns
+     - 0.431 ns
+     - +0.070 ns
+     - +0.041 ns
+   * - one level fewer, gates drive their leaves, relays and roots
+       rearranged
+     - 0.887 to 1.500 ns
+     - 0.613 ns
+     - +0.083 ns
+     - +0.092 ns
+   * - and delay buffers ahead of early branches, relays on the channel
+       path
+     - 1.109 to 1.410 ns
+     - 0.301 ns
+     - +0.130 ns
+     - +0.047 ns
+   * - and a 0.10 ns margin under the latest sink (kept)
+     - 1.108 to 1.393 ns
+     - 0.286 ns
+     - +0.055 ns
+     - +0.099 ns
+
+The 1.3 ns share is still missed by 0.093 ns, over the whole north half
+of the lane (about 1,200 sinks above 1.30 ns). The SRAM rows span x = 8
+to 710 um and block Metal1 to Metal4, and the clock pin sits at x = 505
+um, so every wire to a region behind a row runs up the east channel: the
+north-west registers lie about 2.3 mm of wire from the pin. The routed
+trunk reaches its northern relays 0.03 to 0.14 ns after the global-route
+estimate, its nets jogging through the channel with about 20 single-cut
+vias each. The clock gate has one drive strength, and gate and leaf
+alone take about 0.48 ns. This is the third recorded attempt at the
+share (release 1.2's tree, the balance by delay of section 8, and this
+one); the share stays an open item with 1.393 ns, limited by the macro
+rows' blockage and the gate's drive. The tree now has 2,489 cells and
+gates (1,809 before), 307 of them delay buffers.
+
+10. Clock balance of lanes, top and bank
+========================================
+
+**Cause.** On the layouts of ``09319ce`` the flat skew in ``scan_shift``
+was 0.979 ns, between a lane's earliest register (2.459 ns) and the output
+bank (3.438 ns). Two things put it there. First, the top's clock-tree stage
+compared each lane pin, plus the latency of the lane's view, with the top
+registers' mean on a placement estimate, which read that mean at 3.208 ns
+where the routed top gave 3.545 ns, so no lane was padded and every lane
+shifted about 0.3 ns ahead of the top. Second, the bank's scan input was
+padded with delay cells to the top registers' mean at both corners, and
+those cells grow 3.4 times from the fast to the slow corner.
+
+**Estimate.** A global route of the built tree, extracted with the rules
+and the cut resistances and read at each corner's capacitance, was
+compared with the placement estimate and the routed top of ``09319ce``
+(``func_w``, slow):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Estimate
+     - Top registers, mean
+     - Lane clock pins
+   * - placement
+     - 3.208 ns
+     - 1.803 to 1.882 ns
+   * - global route, nominal capacitance
+     - 3.366 ns
+     - 1.808 to 1.837 ns
+   * - global route, corner capacitance
+     - 3.486 ns
+     - 1.866 to 1.897 ns
+   * - routed and extracted
+     - 3.545 ns
+     - 1.892 to 1.948 ns
+
+The last estimate gives the gap between the top's registers and each lane
+pin within 0.01 ns of the routed one. The clock-tree stage now reads both
+sides on it, in a session of its own (``flow/top_balance.tcl``), and pads
+each lane pin until the middle of the lane's view latency span comes within
+0.10 ns of the top registers' mean. The same global route in the stage's
+own session left placement's buffers on the bank's output nets in the
+repair that followed (``func_w`` -0.80 ns against +0.10 ns without it),
+which is why it runs apart.
+
+**Bank.** The bank's scan padding now aims only at the beam outputs' hold
+(0.10 ns in both shift scenes), with buffers, whose delay grows about 2.2
+times from fast to slow, and it runs after the setup repair. Padded ahead
+of that repair, 144 of the 152 outputs lost their margin to the repair's
+faster output paths and took delay cells in the hold repair.
+
+**test_mode.** A run with buffer padding failed sign-off's slew check on
+the test muxes' selects (0.94 ns against 0.80 ns). Placement had buffered
+``test_mode`` toward the muxes while they sat by the reset logic, so the
+selects hung at the end of 15 buffers that ran 2 mm east and back to the
+corner. The corner cells' ``test_mode`` loads now take a buffer of their
+own at the corner.
+
+**The last setup miss.** With the clocks balanced, one endpoint missed
+setup (sign-off -0.024 ns, slot counter into lane 0's slice, through an
+``inv_1`` driving 75 fF at 0.48 ns of slew). The ECO stage's repair, which
+times every mode and corner in one session, read the input captures
+0.5 ns short there (the forwarded core clock mixes the corners' latencies)
+and took back every step. The top's ECO now also sizes up each driver
+above 0.25 ns of slew on the worst path of every end that misses setup in
+its own slow session: seven cells took that path from -0.132 ns to
++0.012 ns in the flow's timing.
+
+The attempts, each a build of the top from its clock-tree stage, the
+first seven on the lane of ``09319ce`` and the last two on the lane of
+section 9 (figures of the flat clock report, slow corner):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 13 13 28
+
+   * - Change
+     - Skew, W
+     - Skew, shift
+     - Other result
+   * - lanes on an in-session global route (nominal capacitance, two of
+       four padded), bank by hold 0.06 ns with delay cells (7 threads)
+     - 0.610 ns
+     - 0.740 ns
+     - placement at 7 threads differs; output setup -0.69 ns
+   * - the same with buffers on the bank (7 threads)
+     - 0.609 ns
+     - 0.609 ns
+     - select slew 0.94 ns in sign-off
+   * - corner capacitance, lanes padded to the top's latest register
+     - 0.509 ns
+     - 0.509 ns
+     - repair left output paths at -0.80 ns
+   * - estimate in its own session, ``test_mode`` at the corner
+     - 0.521 ns
+     - 0.558 ns
+     - 145 outputs took delay cells
+   * - lanes padded to the top's mean, bank target 0.10 ns
+     - not run
+     - not run
+     - 148 outputs took delay cells
+   * - bank padded after the setup repair
+     - 0.476 ns
+     - 0.517 ns
+     - sign-off timing: one miss, -0.024 ns
+   * - ECO sizing of weak drivers
+     - as above
+     - as above
+     - flow +0.012 ns
+   * - the lane of section 9 (``5eb13bf``, kept)
+     - 0.381 ns
+     - 0.620 ns
+     - sign-off timing passes, +0.122 ns
+   * - and lanes padded to within 0.05 ns of the top's mean
+     - 0.360 ns
+     - 0.533 ns
+     - sign-off setup -0.130 ns at an input capture
+
+On the last layout the ECO stage's repair of ``scan_en`` slews and tie
+buffers moved cells on the input captures' delay chains, and the path
+from ``s_beam1_tdata[16]`` ended 0.130 ns short in sign-off, after the
+stage had judged which kinds to repair. The layout of ``5eb13bf`` stands.
+Its flat skew in ``scan_shift``, 0.620 ns, is within the 0.7 ns limit and
+0.020 ns over the 0.6 ns target: the bank's scan branch, padded until the
+outputs keep their hold, is the latest sink (3.346 ns) and lane 1's
+earliest register (2.725 ns) the earliest, two buffers of about 0.1 ns
+in front of that lane's pin leaving its middle 0.10 ns before the top's mean.

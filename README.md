@@ -14,18 +14,20 @@ shift (`scan_shift`) on the same layout.
 
 <img src="runs/xbc_top.png" width="480" alt="Routed top level at 6.667 ns: four lanes over the south strip, units colored">
 
-The pictures in `runs/` show the layouts of `09319ce` at 6.667 ns (release
+The pictures in `runs/` show the layouts of `5eb13bf` at 6.667 ns (release
 1.3).
 
 **Status: releases 1.0, 1.1 and 1.2 are signed off; release 1.3 is open.**
 Release 1.3 times `func_w` at the 150 MHz grade (6.667 ns), which the
-limits now give. On the layouts of `09319ce` (committed with their
-records in `525cd85`) both levels' whole sign-off runs end in SIGNOFF PASS
-with both power goals met and `signoff/pending` empty, but two own checks
-are open: the flat clock skew in `scan_shift` (0.979 ns against the
-0.7 ns limit) and the lane's 1.3 ns clock share (1.609 ns). Release 1.3 is
-therefore not signed off, and release 1.2 stands as the signed-off base at
-133.12 MHz (Release notes, 1.3, and `runs/speed_1_3.rst`).
+limits now give. On the layouts of `5eb13bf` both levels' whole sign-off
+runs end in SIGNOFF PASS with both power goals met and `signoff/pending`
+empty, and every own script passes, the flat clock report included
+(skew 0.381 ns in `func_w` and `func_n`, 0.620 ns in `scan_shift`, limit
+0.7 ns). Two targets stay missed after three recorded attempts each: the
+lane's 1.3 ns clock share (1.393 ns) and the 0.6 ns skew target in
+`scan_shift` (0.620 ns). Release 1.3 is therefore not signed off, and
+release 1.2 stands as the signed-off base at 133.12 MHz (Release notes,
+1.3, and `runs/speed_1_3.rst`).
 
 Release 1.2 is commit `1616581`, a power recovery on a new base: a clean
 checkout of it ran `make signoff THREADS=8 SIGNOFF_FLAGS=--release` into an
@@ -44,7 +46,7 @@ one; its `signoff/pending` is empty.
 
 The limits are the specification's (`signoff/*.limits.toml`); the other
 targets are its requirements. The table gives release 1.3's figures at
-6.667 ns, from the main build of the layouts of `09319ce` at 8 threads:
+6.667 ns, from the main build of the layouts of `5eb13bf` at 8 threads:
 "sign-off" means that level's whole sign-off run with `--record` (SIGNOFF
 PASS, lane 29 checks, top 30), and the own scripts ran on the same
 layouts. Release 1.2's figures are in its release notes, release 1.0's in
@@ -52,58 +54,61 @@ layouts. Release 1.2's figures are in its release notes, release 1.0's in
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| lane power, sustained workload | at most 80.5 mW (1.2: 67.25 at 7.512 ns) | 72.48 mW | lane sign-off `power`, `goals` |
-| top power, sustained workload | at most 357 mW (1.2: 305.55 at 7.512 ns) | 331.75 mW | top sign-off `power`, `goals` |
+| lane power, sustained workload | at most 80.5 mW (1.2: 67.25 at 7.512 ns) | 78.42 mW | lane sign-off `power`, `goals` |
+| top power, sustained workload | at most 357 mW (1.2: 305.55 at 7.512 ns) | 355.66 mW | top sign-off `power`, `goals` |
 | lane throughput | at most 8 cycles per sample | 8.000 | lane and top sign-off `bench` |
 | testbench | passes, bit-exact against the model | 18 of 18 items (top); 11 of 11 (lane) | sign-off `bench` |
 | mutants, top | at least 85% of all, 70% of control | 100% (30 of 30); control 95% (19 of 20) | top sign-off `mutants` |
 | mutants, lane | at least 85% of all, 70% of control | 96.7% (29 of 30); control 100% (20 of 20) | lane sign-off `mutants` |
 | coverage | 90% lines and branches | 99.4% lines, 99.4% branches (top), 100% (lane) | sign-off `coverage` |
-| lane setup, slow, W / N / shift | 0 ns | +0.069 / +2.916 / +18.290 ns | lane sign-off |
-| lane hold, fast | 0 ns | +0.052 ns (1.2: +0.011) | lane sign-off |
-| top setup, slow, W / N / shift | 0 ns | +0.313 / +0.760 / +0.674 ns | top sign-off |
-| top hold, fast | 0 ns | +0.017 ns (1.2: +0.067) | top sign-off |
-| static drop | 1.5% lane, 1.0% top | 0.086%, 0.153% | sign-off `ir` |
+| lane setup, slow, W / N / shift | 0 ns | +0.092 / +2.833 / +18.322 ns | lane sign-off |
+| lane hold, fast | 0 ns | +0.090 ns (1.2: +0.011) | lane sign-off |
+| top setup, slow, W / N / shift | 0 ns | +0.122 / +0.678 / +0.621 ns | top sign-off |
+| top hold, fast | 0 ns | +0.068 ns (1.2: +0.067) | top sign-off |
+| static drop | 1.5% lane, 1.0% top | 0.096%, 0.159% | sign-off `ir` |
 | DRC, LVS, antennas | clean | clean at both levels | sign-off |
 | outline | 2:1, at most 8.57 mm2; lane at most 1.92 mm2 | 8.553 mm2; lane 1.9153 mm2 at 52.2% start | sign-off `goals` |
-| flat timing, slow, W / N / shift | 0 ns | +0.076 / +0.751 / +0.664 ns setup, +0.039 ns hold (fast) | `make flat-timing` |
-| insertion, pin to every flop | 5.1 ns | 2.96 to 3.61 ns (W, slow) | `make clock-report` |
-| skew across lanes and top, W and N | 0.7 ns (target 0.6) | 0.643 ns: over the target | `make clock-report`, slow |
-| skew across lanes and top, shift | 0.7 ns | 0.979 ns: **fails** | `make clock-report`, slow |
-| output bank insertion | at most 3.0 ns | 2.75 to 2.82 ns | `make clock-report`, slow |
-| lane clock share | 1.3 ns inside a lane | 1.178 to 1.609 ns: over the share | `flow/timing_report.tcl`, routed lane |
-| timed simulation, 150 MHz | no short phase, settle in 62.5 ns | 401 of 401 inside cases at slow and fast, shortest referred phase 3.333 ns of 3.333 (release run of `525cd85`) | `make timed-sim` |
+| flat timing, slow, W / N / shift | 0 ns | +0.065 / +0.672 / +0.615 ns setup, +0.040 ns hold (fast) | `make flat-timing` |
+| insertion, pin to every flop | 5.1 ns | 3.24 to 3.62 ns (W, slow) | `make clock-report` |
+| skew across lanes and top, W and N | 0.7 ns (target 0.6) | 0.381 ns | `make clock-report`, slow |
+| skew across lanes and top, shift | 0.7 ns (target 0.6) | 0.620 ns: within the limit, over the target | `make clock-report`, slow |
+| output bank insertion | at most 3.0 ns | 2.76 to 2.83 ns | `make clock-report`, slow |
+| lane clock share | 1.3 ns inside a lane | 1.108 to 1.393 ns: over the share | `flow/timing_report.tcl`, routed lane |
+| timed simulation, 150 MHz | no short phase, settle in 62.5 ns | 401 of 401 inside cases at slow and fast, shortest referred phase 3.333 ns of 3.333 | `make timed-sim` |
 | scan shift, every chain | passes | 28 of 28 top chains, 6 of 6 lane chains | `make scan-shift` |
 | port check of the hand-off views | within 50 ps or 5% | passes in every mode at slow and fast | `make port-check` |
-| mode switch, both periods | no phase under 3.333 / 3.756 ns, settle in 62.5 ns | 320 of 320 at each period, shortest phase 3.333 / 3.756 ns (release run of `525cd85`) | `make mode-switch` |
+| mode switch, both periods | no phase under 3.333 / 3.756 ns, settle in 62.5 ns | 320 of 320 at each period, shortest phase 3.333 / 3.756 ns | `make mode-switch` |
 
 ## Open items
 
 `signoff/pending` is empty, and no item is waived at any release. Release
 1.3 has these open items (`runs/speed_1_3.rst`):
 
-- The flat clock skew in `scan_shift` is 0.979 ns at slow against the
-  0.7 ns limit. The output bank's scan clock is padded until the beam
-  outputs hold in shift at the fast corner, and the delay cells grow 3.4
-  times from fast to slow, so the bank shifts 0.70 ns after the tree's
-  mean at slow. Three paddings were tried (best 0.758 ns with buffers,
-  which broke the slew limit on `test_mode`'s net); the cause and a fix
-  that needs no such trade are open.
-- The lane's clock share is 1.178 to 1.609 ns at slow against 1.3 ns. The
-  branches are balanced by delay on a global-route estimate, which reads
-  the routed north-west trunk up to 0.16 ns early.
-- The flat skew in `func_w` and `func_n` is 0.643 ns, within the 0.7 ns
-  limit and over the 0.6 ns target.
+- The lane's clock share is 1.108 to 1.393 ns at slow against 1.3 ns,
+  after three recorded attempts (release 1.2's tree at 1.420 ns, the
+  balance by delay at 1.609 ns, and the shorter tree at 1.393 ns). The
+  SRAM rows block Metal1 to Metal4 across most of the lane's width, so the
+  wires to its north-west half run up the channel beside them (about
+  2.3 mm from the pin), and the clock gate has one drive strength.
+- The flat skew in `scan_shift` is 0.620 ns at slow, within the 0.7 ns
+  limit and over the 0.6 ns target. The bank's scan branch, padded until
+  the beam outputs keep their hold, is the latest sink. Padding the lanes
+  to within 0.05 ns of the top gave 0.533 ns, but that layout missed setup
+  by 0.130 ns after the ECO (review finding R53), so it was not kept.
+- The routed repair put delay cells on 58 beam outputs for their hold in
+  `scan_shift`, since the bank's padding is judged on a placement estimate
+  (R52); their setup in `func_w` keeps +0.122 ns.
+- The top's power is 355.66 mW against its 357 mW goal; the lane's shorter
+  tree added 5.9 mW a lane (2,489 tree cells and gates against 1,809).
 - The flow reads the lane's setup up to 0.112 ns worse than sign-off
   (measured on `abf5d14`), cause not found.
 - Power at the 133.12 MHz plan is not measured on the 150 MHz layout; the
   150 MHz figures bound it (review finding R44).
 - The timed simulation runs at 150 MHz only, and no timed bench probes
   `clk_bank` (R42). The settling table is not derived again at 6.667 ns.
-- The sequencer's tokens and the slot counter are not replicated; their
-  paths meet 6.667 ns without it.
-- Top hold in shift at fast is +0.017 ns, between the slice chain and the
-  output bank.
+- The sequencer's tokens and the slot counter are not replicated. Their
+  paths meet 6.667 ns without it, the slot counter's path into lane 0's
+  slice only after the ECO sized its drivers on one build of the top.
 
 Departures and weaknesses that no check fails, each in its record (the items that name release 1.2 describe that release):
 
@@ -154,8 +159,8 @@ Departures and weaknesses that no check fails, each in its record (the items tha
   table, with every wire at its bound, exceeds the clock mux rules' limits;
   that worst case is not closed (specification, `MODE` write interlock
   subsection).
-- At the top, 4 lane inputs (2 at release 1.0) lost their antenna cell to
-  a later repair that rebuffered their nets. They rest on the lane
+- At the top of `5eb13bf`, 9 lane inputs (release 1.2: 4, release 1.0:
+  2) lost their antenna cell to a later repair that rebuffered their nets. They rest on the lane
   abstract's antenna values, which the router and sign-off judge; no
   stricter antenna deck was run.
 - The timed simulation models no metastability and runs the lanes as a port
@@ -340,32 +345,40 @@ limits give, on release 1.2's base, and the same layout serves the
 - Both levels limit slew to 0.80 ns on data and 0.50 ns on clock nets;
   the mux's select logic sits at the clock corner; the clock ports' nets
   lose placement's buffers when the muxes move to the corner.
-- The lane's tree is balanced by delay (inverter relays and heads), and
-  the lane starts at 52.2% to meet its die-area goal.
+- The lane's tree has one level fewer, each clock gate drives its own
+  leaves, relays stand on the path round the SRAM rows, and early branches
+  are held back by delay; the lane starts at 52.2% to meet its die-area
+  goal.
+- The top pads each lane pin until the lane's registers sit level with the
+  top's, both read on a global route at each corner's capacitance, and
+  the bank's scan branch is padded with buffers for the outputs' hold
+  after the setup repair. `test_mode`'s corner loads have a buffer at the
+  corner.
+- The top's ECO sizes up weak drivers on the paths of ends that miss setup
+  in their own session.
 - The timed bench holds `clk_scan` low in its functional cases.
 
-| Figure | Release 1.2, 7.512 ns | Release 1.3, 6.667 ns (`09319ce`) |
+| Figure | Release 1.2, 7.512 ns | Release 1.3, 6.667 ns (`5eb13bf`) |
 |---|---|---|
-| lane power (goal) | 67.25 mW (71.5) | 72.48 mW (80.5) |
-| top power (goal) | 305.55 mW (317) | 331.75 mW (357) |
-| lane setup / hold | +0.724 / +0.011 ns | +0.069 / +0.052 ns |
-| top setup / hold | +0.268 / +0.067 ns | +0.307 / +0.017 ns |
-| flat skew, W / shift | 0.653 / 0.653 ns | 0.643 / 0.979 ns |
-| lane clock share | 1.021 to 1.420 ns | 1.178 to 1.609 ns |
-| output bank insertion | 3.48 ns (on the tree) | 2.75 to 2.82 ns |
+| lane power (goal) | 67.25 mW (71.5) | 78.42 mW (80.5) |
+| top power (goal) | 305.55 mW (317) | 355.66 mW (357) |
+| lane setup / hold | +0.724 / +0.011 ns | +0.092 / +0.090 ns |
+| top setup / hold | +0.268 / +0.067 ns | +0.122 / +0.068 ns |
+| flat skew, W / shift | 0.653 / 0.653 ns | 0.381 / 0.620 ns |
+| lane clock share | 1.021 to 1.420 ns | 1.108 to 1.393 ns |
+| output bank insertion | 3.48 ns (on the tree) | 2.76 to 2.83 ns |
 
-A clean checkout of `525cd85`, placed beside the lock so that the `lock`
-check applies, ran `make signoff THREADS=8 SIGNOFF_FLAGS=--release` into an empty
-`build/` in 42 minutes. Both levels' sign-off passed under the release
-bars, with final DEFs equal to the main build's:
+The energy per sample stays within release 1.2's: the power goals are
+release 1.2's targets times 150 / 133.12.
 
-    SIGNOFF PASS xbc_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF PASS xbc_top: 31 passed; not applicable: frozen, rebuilt, faults
+The main build of `5eb13bf`, beside the lock, gave these verdicts in both
+levels' whole sign-off runs with `--record`:
 
-Every own script of that run passed but `own-signoff`, whose clock report
-failed on the skew in `scan_shift` (0.979 ns), so its scan-shift step did
-not run there; it passed on the main build of the same layouts. Release
-1.3 is therefore not signed off (Open items).
+    SIGNOFF PASS xbc_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS xbc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Every own script passed on the same layouts. Release 1.3 is not signed
+off, since two targets stay missed (Open items).
 
 ## Layout of the repository
 
