@@ -23,7 +23,8 @@ limits now give. On the layouts of `5eb13bf` both levels' whole sign-off
 runs end in SIGNOFF PASS with both power goals met and `signoff/pending`
 empty, and every own script passes, the flat clock report included
 (skew 0.381 ns in `func_w` and `func_n`, 0.620 ns in `scan_shift`, limit
-0.7 ns). Two targets stay missed after three recorded attempts each: the
+0.7 ns). The release run of `69d4f99` from a clean checkout confirms it
+(Release notes, 1.3). Two targets stay missed after three recorded attempts each: the
 lane's 1.3 ns clock share (1.393 ns) and the 0.6 ns skew target in
 `scan_shift` (0.620 ns). Release 1.3 is therefore not signed off, and
 release 1.2 stands as the signed-off base at 133.12 MHz (Release notes,
@@ -377,8 +378,20 @@ levels' whole sign-off runs with `--record`:
     SIGNOFF PASS xbc_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS xbc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-Every own script passed on the same layouts. Release 1.3 is not signed
-off, since two targets stay missed (Open items).
+Every own script passed on the same layouts. A clean checkout of
+`69d4f99`, placed beside the lock so that the `lock` check applies, ran
+`make signoff THREADS=8 SIGNOFF_FLAGS=--release` into an empty `build/` in
+49 minutes. Both levels' sign-off passed under the release bars, every own
+step passed, the clock report included, and the final DEFs equal the main
+build's:
+
+    SIGNOFF PASS xbc_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS xbc_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+CI (`bash .ci/run`, clean clone, empty HOME, 6 threads) passed 18 of 18 on
+`69d4f99`. Release 1.3 is not signed off, since two targets stay missed
+after three attempts each (Open items): the lane's 1.3 ns clock share
+(1.393 ns) and the 0.6 ns skew target in `scan_shift` (0.620 ns).
 
 ## Layout of the repository
 
