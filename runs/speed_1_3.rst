@@ -642,3 +642,29 @@ Its flat skew in ``scan_shift``, 0.620 ns, is within the 0.7 ns limit and
 outputs keep their hold, is the latest sink (3.346 ns) and lane 1's
 earliest register (2.725 ns) the earliest, two buffers of about 0.1 ns
 in front of that lane's pin leaving its middle 0.10 ns before the top's mean.
+
+11. Release run of ``69d4f99``
+==============================
+
+A clean checkout of ``69d4f99``, placed beside the lock, ran ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--release`` into an empty build folder in 49
+minutes. Both levels passed sign-off under the release bars, every own step
+passed, and both final DEFs equal the main build's::
+
+    SIGNOFF PASS xbc_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS xbc_top: 31 passed; not applicable: frozen, rebuilt, faults
+    clock report: PASS
+    scan: top PASS
+    timed slow: PASS at clk_wb 6.667 ns, 401 of 401 inside cases, 9 of 19 outside cases with a fault
+    timed fast: PASS at clk_wb 6.667 ns, 401 of 401 inside cases, 9 of 19 outside cases with a fault
+    port check: PASS
+
+Two targets stay missed after three recorded attempts each: the lane's
+1.3 ns clock share (1.393 ns, section 9) and the 0.6 ns skew target in
+``scan_shift`` (0.620 ns, section 10). Release 1.3 is therefore not signed
+off.
+
+On the main build of the same layouts the timed simulation at 133.12 MHz
+(``TIMING_PERIOD=7.512 make timed-sim``, not part of ``make signoff``) passed
+418 of 418 inside cases at both corners, shortest referred phase 3.756 ns of
+3.756.

@@ -76,6 +76,7 @@ layouts. Release 1.2's figures are in its release notes, release 1.0's in
 | output bank insertion | at most 3.0 ns | 2.76 to 2.83 ns | `make clock-report`, slow |
 | lane clock share | 1.3 ns inside a lane | 1.108 to 1.393 ns: over the share | `flow/timing_report.tcl`, routed lane |
 | timed simulation, 150 MHz | no short phase, settle in 62.5 ns | 401 of 401 inside cases at slow and fast, shortest referred phase 3.333 ns of 3.333 | `make timed-sim` |
+| timed simulation, 133.12 MHz | no short phase, settle in 62.5 ns | 418 of 418 inside cases at slow and fast, shortest referred phase 3.756 ns of 3.756 | `TIMING_PERIOD=7.512 make timed-sim` |
 | scan shift, every chain | passes | 28 of 28 top chains, 6 of 6 lane chains | `make scan-shift` |
 | port check of the hand-off views | within 50 ps or 5% | passes in every mode at slow and fast | `make port-check` |
 | mode switch, both periods | no phase under 3.333 / 3.756 ns, settle in 62.5 ns | 320 of 320 at each period, shortest phase 3.333 / 3.756 ns | `make mode-switch` |
@@ -105,8 +106,10 @@ layouts. Release 1.2's figures are in its release notes, release 1.0's in
   (measured on `abf5d14`), cause not found.
 - Power at the 133.12 MHz plan is not measured on the 150 MHz layout; the
   150 MHz figures bound it (review finding R44).
-- The timed simulation runs at 150 MHz only, and no timed bench probes
-  `clk_bank` (R42). The settling table is not derived again at 6.667 ns.
+- The timed simulation at 133.12 MHz runs by hand (`TIMING_PERIOD=7.512
+  make timed-sim`, 418 of 418 at both corners on `5eb13bf`), not in `make
+  signoff`, and no timed bench probes `clk_bank` (R42). The settling table
+  is not derived again at 6.667 ns.
 - The sequencer's tokens and the slot counter are not replicated. Their
   paths meet 6.667 ns without it, the slot counter's path into lane 0's
   slice only after the ECO sized its drivers on one build of the top.
