@@ -470,7 +470,6 @@ if {[violation_count $found]} {
     set slew_margin [setting slew_margin [setting design_margin 20]]
     set cap_margin [setting cap_margin [setting design_margin 20]]
     set setup_margin [setting eco_setup_margin 0.0]
-    set eco_setup_moves [setting eco_setup_moves {}]
     set hold_margin [setting routed_hold_margin [setting hold_margin 0.03]]
     if {$all_modes} {
         set_pin_hold_margins $hold_margin
@@ -489,7 +488,7 @@ if {[violation_count $found]} {
         with_scan_enable_free {repair_design -slew_margin $slew_margin -cap_margin $cap_margin}
     }
     if {[llength [dict get $found setup]]} {
-        repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again {*}$eco_setup_moves
+        repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again
         set size_slew [setting eco_size_slew 0.0]
         if {$size_slew > 0.0} {
             set sized [size_weak_drivers $size_slew $setup_margin 2]
