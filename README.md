@@ -392,7 +392,9 @@ build's:
     SIGNOFF PASS xbc_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 CI (`bash .ci/run`, clean clone, empty HOME, 6 threads) passed 18 of 18 on
-`69d4f99`. Release 1.3 is not signed off, since two targets stay missed
+`69d4f99`. The later commit `e1c98c6` removes an unused setting from the
+ECO stage; a rebuild of both levels from floorplan with it gave final DEFs
+and netlists byte-identical to the main build of `5eb13bf`. Release 1.3 is not signed off, since two targets stay missed
 after three attempts each (Open items): the lane's 1.3 ns clock share
 (1.393 ns) and the 0.6 ns skew target in `scan_shift` (0.620 ns).
 
