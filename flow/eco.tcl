@@ -457,10 +457,24 @@ set antenna_rounds 0
 # Repair
 # ----------------------------------------------------------------------
 
-if {[violation_count $found]} {
-    file mkdir [file join $stage before]
-    foreach path [glob -nocomplain -directory $stage timing_* report_*] {
-        file rename -force $path [file join $stage before [file tail $path]]
+# A pass repairs the kinds that fail, routes and times again. A later
+# pass, where the level allows one, takes what the pass before left: its
+# own repairs can cost another end its margin, as a slew repair on the
+# input captures' delay chains once did.
+set passes [setting eco_passes 1]
+set pass 0
+set todo $found
+set ties_todo $ties_before
+set sessions_after $sessions_before
+while {[violation_count $todo] && $pass < $passes} {
+    incr pass
+    if {$pass == 1} {
+        file mkdir [file join $stage before]
+        foreach path [glob -nocomplain -directory $stage timing_* report_*] {
+            file rename -force $path [file join $stage before [file tail $path]]
+        }
+    } else {
+        puts "eco: pass $pass repairs what pass [expr {$pass - 1}] left"
     }
     remove_fillers
     set before [snapshot]
@@ -481,13 +495,13 @@ if {[violation_count $found]} {
     # Only the kinds that fail are repaired, to their margins. The repairs
     # move no cells for wire length and leave the tree, so that the patch
     # stays local.
-    if {[llength [dict get $found ties]]} {
-        tie_each_load $ties_before
+    if {[llength [dict get $todo ties]]} {
+        tie_each_load $ties_todo
     }
-    if {[llength [dict get $found limits]]} {
+    if {[llength [dict get $todo limits]]} {
         with_scan_enable_free {repair_design -slew_margin $slew_margin -cap_margin $cap_margin}
     }
-    if {[llength [dict get $found setup]]} {
+    if {[llength [dict get $todo setup]]} {
         repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again
         set size_slew [setting eco_size_slew 0.0]
         if {$size_slew > 0.0} {
@@ -498,7 +512,7 @@ if {[violation_count $found]} {
 
     # Ends that meet the hold margin are left as they are. The lane's
     # shift paths are timed in its main mode with scan_en free.
-    if {[llength [dict get $found hold]]} {
+    if {[llength [dict get $todo hold]]} {
         if {!$all_modes} {
             set scan_enable [get_ports $scan_enable_port]
             unset_case_analysis $scan_enable
@@ -510,7 +524,11 @@ if {[violation_count $found]} {
     }
 
     # Nets under the router's markers are routed again too
-    set changes [settle $before [marked_nets [file join $stage drc_before.rpt]]]
+    set marker_report [file join $stage [expr {$pass == 1 ? "drc_before.rpt" : "drc.rpt"}]]
+    set round [settle $before [marked_nets $marker_report]]
+    foreach key {added resized moved removed rerouted} {
+        dict lappend changes $key {*}[dict get $round $key]
+    }
     end_global_route
     route_details
 
@@ -548,13 +566,16 @@ if {[violation_count $found]} {
     read_corner_parasitics $stage $corners [expr {$all_modes ? $scenes : {}}]
     set scenes_after [scene_figures]
     report_sessions eco $corners
-} else {
+    set sessions_after [session_figures]
+    set ties_todo [tie_buffer_names]
+    set todo [violations {} $sessions_after {0 0 0} $antennas_after $markers_after $ties_todo]
+}
+if {$pass == 0} {
     puts "eco: nothing to repair; the routed database stands unchanged"
     foreach suffix {odb def v} {
         file mtime [file join $stage $level.$suffix] [clock seconds]
     }
 }
-set sessions_after [session_figures]
 set left [violations {} $sessions_after {0 0 0} $antennas_after $markers_after [tie_buffer_names]]
 set lane_pins_after [unprotected_lane_inputs]
 dict for {kind list} $left {
@@ -577,6 +598,7 @@ close $channel
 
 set figures [dict create level $level]
 dict set figures changed [expr {[violation_count $found] > 0}]
+dict set figures passes $pass
 dict set figures violations_before [violation_count $found]
 dict set figures violations_after [violation_count $left]
 foreach key {added resized moved removed} {

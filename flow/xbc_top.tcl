@@ -153,7 +153,7 @@ set lane_clock_pin        clk
 set lane_latency_fallback 1.30
 set lane_pad_cell         sg13g2_buf_8
 set lane_pin_slew         0.15
-set lane_pad_tolerance    0.10
+set lane_pad_tolerance    0.05
 
 # Register branch padding for scan shift
 set scan_pad_cell         sg13g2_dlygate4sd1_1
@@ -174,6 +174,8 @@ set eco_setup_margin      0.05
 # latencies: its repair saw the input captures 0.5 ns short, which one
 # corner alone does not show, and took back every step.
 set eco_size_slew         0.25
+# A second ECO pass takes what the first one's repairs leave
+set eco_passes            2
 set slew_margin           25
 set cap_margin            20
 
