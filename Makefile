@@ -362,6 +362,11 @@ $(TIMING_DIR)/xbc_top_%.sdf: $(BUILD)/xbc_top/final/xbc_top.odb scripts/write_sd
 timed-sim: $(TIMING_DIR)/xbc_top_slow.sdf $(TIMING_DIR)/xbc_top_fast.sdf
 	TIMING_DIR=$(TIMING_DIR) bash tests/timing/run.sh
 
+# The same SDF at the 133.12 MHz plan's clk_wb period
+timed-sim-plan: $(TIMING_DIR)/xbc_top_slow.sdf $(TIMING_DIR)/xbc_top_fast.sdf
+	TIMING_DIR=$(BUILD)/timing_7512 TIMING_SDF_SLOW=$(TIMING_DIR)/xbc_top_slow.sdf \
+	    TIMING_SDF_FAST=$(TIMING_DIR)/xbc_top_fast.sdf TIMING_PERIOD=7.512 bash tests/timing/run.sh
+
 # ----------------------------------------------------------------------
 # Housekeeping
 # ----------------------------------------------------------------------
@@ -413,7 +418,7 @@ endef
 .PHONY: signoff
 signoff:
 	$(call run_steps,signoff,signoff-lane views-lane signoff-top own-signoff four-state \
-	    mode-switch review-cases delay-line gating-mutants timed-sim loop-length check-floorplan-lane check-floorplan-top \
+	    mode-switch review-cases delay-line gating-mutants timed-sim timed-sim-plan loop-length check-floorplan-lane check-floorplan-top \
 	    views port-check)
 
 # Bump feed points of the top's grid, from its final DEF; the result is
