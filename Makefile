@@ -267,7 +267,7 @@ $(BUILD)/xbc_top/final/xbc_top.gds: $(BUILD)/xbc_top/final/inputs.sha
 # final database. A level with nothing to repair keeps its routed
 # database unchanged; eco/eco.metrics holds the figures before and after.
 ECO_SCRIPTS      = flow/eco.tcl flow/top_scenes.tcl
-ECO_SUMMARY      = changed|violations_|cells_|nets_rerouted|router_markers_after|antennas_after|wall_s
+ECO_SUMMARY      = changed|passes|violations_|cells_|nets_rerouted|router_markers_after|antennas_after|wall_s
 
 $(BUILD)/xbc_lane/eco/inputs.sha: $(BUILD)/xbc_lane/route/xbc_lane.odb FORCE
 	$(call digest,$(BUILD)/xbc_lane/route/xbc_lane.odb $(wildcard constraints/xbc_lane*.sdc) $(LANE_LATE_SCRIPTS) $(ECO_SCRIPTS),$(PNR))

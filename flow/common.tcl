@@ -535,8 +535,16 @@ proc tie_each_load {buffer_names} {
                 continue
             }
             incr count
+
+            # A later ECO pass finds the ties of the earlier one
+            while {[$block findInst tie_load_$count] ne "NULL" || [$block findNet tie_load_net_$count] ne "NULL"} {
+                incr count
+            }
             set tie [odb::dbInst_create $block $tie_master tie_load_$count]
             set net [odb::dbNet_create $block tie_load_net_$count]
+            if {$tie eq "NULL" || $net eq "NULL"} {
+                error "tie_each_load: tie_load_$count could not be created"
+            }
             [$tie findITerm $tie_pin] connect $net
             set held [$load isDoNotTouch]
             $load setDoNotTouch 0

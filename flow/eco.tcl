@@ -475,7 +475,13 @@ while {[violation_count $todo] && $pass < $passes} {
         }
     } else {
         puts "eco: pass $pass repairs what pass [expr {$pass - 1}] left"
+        dict for {kind list} $todo {
+            foreach violation $list {
+                puts "eco: pass $pass $kind violation $violation"
+            }
+        }
     }
+    set pass_antenna_rounds 0
     remove_fillers
     set before [snapshot]
     global_route -start_incremental
@@ -534,7 +540,8 @@ while {[violation_count $todo] && $pass < $passes} {
 
     # Antennas of rerouted nets, a few rounds at most
     set antennas_after [check_antennas]
-    while {$antennas_after > 0 && $antenna_rounds < 3} {
+    while {$antennas_after > 0 && $pass_antenna_rounds < 3} {
+        incr pass_antenna_rounds
         incr antenna_rounds
         set before [snapshot]
         global_route -start_incremental

@@ -169,10 +169,10 @@ set setup_margin          0.10
 set routed_setup_margin   0.20
 set eco_setup_margin      0.05
 # The top's ECO sizes up the drivers above this slew on the paths of
-# the ends that miss setup in a session of their own. In a session of
-# every mode and corner the forwarded core clock mixes the corners'
-# latencies: its repair saw the input captures 0.5 ns short, which one
-# corner alone does not show, and took back every step.
+# the ends that miss setup in a session of their own. Its session of
+# every mode and corner also times each scene without parasitics, where
+# the input captures read 0.5 ns short, so its own repair chases those
+# ends and leaves the real misses.
 set eco_size_slew         0.25
 # A second ECO pass takes what the first one's repairs leave
 set eco_passes            2
