@@ -5,10 +5,13 @@
 
 `timescale 1ns/1ps
 
-// Internal probes: the mux output pin, the context table macro and the
-// two inputs of the gate combiner
+// Internal probes: the mux output pins of the core and the output bank,
+// the context table macro and the two inputs of the gate combiner
 `ifndef CORE_MUX_PIN
 `define CORE_MUX_PIN dut.\u_clock_mux.u_test_core.u_mux .X
+`endif
+`ifndef BANK_MUX_PIN
+`define BANK_MUX_PIN dut.\u_clock_mux.u_test_bank.u_mux .X
 `endif
 `ifndef COMBINER
 `define COMBINER dut.\u_clock_mux.u_combine.u_or
@@ -42,6 +45,8 @@ module timing_tb;
   localparam int  STOPPED_HIGH   = 1;
   localparam int  STOPPED_LOW    = 2;
   localparam int  PROBES         = 6;
+  localparam int  BANK_PROBES    = 21;
+  localparam int  ALL_PROBES     = PROBES + BANK_PROBES;
 
   // clk_wb period of the speed grade under test (+period_ns), 6.667 ns
   // unless given. A source is high for half its period rounded down to
@@ -61,6 +66,18 @@ module timing_tb;
 
   real wb_period     = period_argument();
   real minimum_phase = high_phase(wb_period);
+
+  // clk_bank limit, the same as clk_core's. +bank_phase_ns can only
+  // raise it, so that a run can show the bank check failing.
+  function automatic real bank_limit_argument();
+    real limit;
+    if (!$value$plusargs("bank_phase_ns=%f", limit) || limit < minimum_phase) begin
+      limit = minimum_phase;
+    end
+    return limit;
+  endfunction
+
+  real bank_minimum_phase = bank_limit_argument();
 
   // ports of the top
   logic        clk_wb;
@@ -273,7 +290,7 @@ module timing_tb;
   // ====================================================================
 
   // Mux output, the table macro clock pin and the four lane clock pins
-  wire [PROBES-1:0] probe;
+  wire [ALL_PROBES-1:0] probe;
   assign probe[0] = `CORE_MUX_PIN;
   assign probe[1] = `TABLE_MACRO .A_CLK;
   assign probe[2] = dut.u_lane0.clk;
@@ -281,23 +298,55 @@ module timing_tb;
   assign probe[4] = dut.u_lane2.clk;
   assign probe[5] = dut.u_lane3.clk;
 
-  string probe_name [PROBES] = '{"mux", "table", "lane0", "lane1", "lane2", "lane3"};
+  // clk_bank at its test mux output and at one register on each of the
+  // 20 leaf nets of the bank branch. The registers are picked from the
+  // routed tree, so a tree with other leaf groups needs a new pick.
+  assign probe[6]  = `BANK_MUX_PIN;
+  assign probe[7]  = dut.\g_lane[0].u_output.m_tdata[17]$_DFFE_PP_ .CLK;
+  assign probe[8]  = dut.\g_lane[0].u_output.m_tvalid$_DFF_PN0_ .CLK;
+  assign probe[9]  = dut.\g_lane[0].u_output.m_tdata[13]$_DFFE_PP_ .CLK;
+  assign probe[10] = dut.\g_lane[0].u_output.m_tdata[15]$_DFFE_PP_ .CLK;
+  assign probe[11] = dut.\g_lane[0].u_output.m_tdata[1]$_DFFE_PP_ .CLK;
+  assign probe[12] = dut.\g_lane[1].u_output.m_tid[0]$_DFFE_PN0P_ .CLK;
+  assign probe[13] = dut.\g_lane[2].u_output.m_tvalid$_DFF_PN0_ .CLK;
+  assign probe[14] = dut.\g_lane[3].u_output.m_tvalid$_DFF_PN0_ .CLK;
+  assign probe[15] = dut.\g_lane[0].u_output.m_tid[0]$_DFFE_PN0P_ .CLK;
+  assign probe[16] = dut.\g_lane[2].u_output.m_tid[3]$_DFFE_PN0P_ .CLK;
+  assign probe[17] = dut.\g_lane[0].u_output.m_tdata[3]$_DFFE_PP_ .CLK;
+  assign probe[18] = dut.\g_lane[2].u_output.m_tid[4]$_DFFE_PN0P_ .CLK;
+  assign probe[19] = dut.\g_lane[0].u_output.m_tid[3]$_DFFE_PN0P_ .CLK;
+  assign probe[20] = dut.\g_lane[1].u_output.m_tid[3]$_DFFE_PN0P_ .CLK;
+  assign probe[21] = dut.\g_lane[0].u_output.m_tdata[27]$_DFFE_PP_ .CLK;
+  assign probe[22] = dut.\g_lane[0].u_output.m_tid[2]$_DFFE_PN0P_ .CLK;
+  assign probe[23] = dut.\g_lane[1].u_output.m_tid[2]$_DFFE_PN0P_ .CLK;
+  assign probe[24] = dut.\g_lane[0].u_output.m_tid[4]$_DFFE_PN0P_ .CLK;
+  assign probe[25] = dut.\g_lane[0].u_output.m_tdata[0]$_DFFE_PP_ .CLK;
+  assign probe[26] = dut.\g_lane[2].u_output.m_tdata[19]$_DFFE_PP_ .CLK;
 
-  real probe_edge [PROBES];
-  real case_high [PROBES];
-  real case_low [PROBES];
-  real case_high_time [PROBES];
-  real case_low_time [PROBES];
-  real steady_high [PROBES];
-  real steady_low [PROBES];
-  real shrink_high [PROBES];
-  real shrink_low [PROBES];
+  string probe_name [ALL_PROBES] = '{"mux", "table", "lane0", "lane1", "lane2", "lane3", "bank mux",
+                                     "bank0 m_tdata[17]", "bank0 m_tvalid", "bank0 m_tdata[13]",
+                                     "bank0 m_tdata[15]", "bank0 m_tdata[1]", "bank1 m_tid[0]",
+                                     "bank2 m_tvalid", "bank3 m_tvalid", "bank0 m_tid[0]", "bank2 m_tid[3]",
+                                     "bank0 m_tdata[3]", "bank2 m_tid[4]", "bank0 m_tid[3]", "bank1 m_tid[3]",
+                                     "bank0 m_tdata[27]", "bank0 m_tid[2]", "bank1 m_tid[2]", "bank0 m_tid[4]",
+                                     "bank0 m_tdata[0]", "bank2 m_tdata[19]"};
+
+  real probe_edge [ALL_PROBES];
+  real case_high [ALL_PROBES];
+  real case_low [ALL_PROBES];
+  real case_high_time [ALL_PROBES];
+  real case_low_time [ALL_PROBES];
+  real steady_high [ALL_PROBES];
+  real steady_low [ALL_PROBES];
+  real shrink_high [ALL_PROBES];
+  real shrink_low [ALL_PROBES];
   int  unknown_edges;
+  int  bank_unknown_edges;
   bit  measuring;
   bit  calibrating;
 
   // A glitch of zero width shows as a phase of 0 ns
-  for (genvar p = 0; p < PROBES; p++) begin : g_probe
+  for (genvar p = 0; p < ALL_PROBES; p++) begin : g_probe
     always @(probe[p]) begin
       real width;
       width = $realtime - probe_edge[p];
@@ -318,8 +367,10 @@ module timing_tb;
           if (calibrating && width < steady_high[p]) begin
             steady_high[p] = width;
           end
-        end else begin
+        end else if (p < PROBES) begin
           unknown_edges++;
+        end else begin
+          bank_unknown_edges++;
         end
       end
       probe_edge[p] = $realtime;
@@ -647,6 +698,9 @@ module timing_tb;
   real shortest_mux_high;
   real shortest_mux_low;
   real shortest_referred;
+  real shortest_bank_high;
+  real shortest_bank_low;
+  real shortest_bank_referred;
 
   // What an outside case ends with, printed beside its faults
   string case_facts;
@@ -662,11 +716,12 @@ module timing_tb;
     table_rises.delete();
     table_writes.delete();
     logging = 1'b1;
-    for (int p = 0; p < PROBES; p++) begin
+    for (int p = 0; p < ALL_PROBES; p++) begin
       case_high[p] = 1.0e9;
       case_low[p] = 1.0e9;
     end
     unknown_edges = 0;
+    bank_unknown_edges = 0;
     both_open = 0;
     table_unknown = 0;
     case_facts = "";
@@ -686,8 +741,14 @@ module timing_tb;
     return (width > 1.0e8) ? "none" : $sformatf("%.3f", width);
   endfunction
 
-  function automatic void check_phases(inout string problems, output real case_referred);
-    real value;
+  function automatic void check_phases(inout string problems, output real case_referred, output real bank_referred);
+    real   value;
+    real   worst_value;
+    int    worst;
+    int    short_count;
+    int    missing;
+    string first_missing;
+
     case_referred = 1.0e9;
     for (int p = 0; p < PROBES; p++) begin
       value = referred(p, 1'b1, case_high[p]);
@@ -716,6 +777,52 @@ module timing_tb;
     if (table_unknown != 0) begin
       add_problem(problems, $sformatf("%0d table edges with unknown controls", table_unknown));
     end
+
+    // clk_bank, one problem for its shortest high and one for its
+    // shortest low phase, since a short pulse reaches every probe
+    bank_referred = 1.0e9;
+    for (int high = 1; high >= 0; high--) begin
+      worst = PROBES;
+      worst_value = 1.0e9;
+      short_count = 0;
+      for (int p = PROBES; p < ALL_PROBES; p++) begin
+        value = referred(p, high, high ? case_high[p] : case_low[p]);
+        if (value < worst_value) begin
+          worst_value = value;
+          worst = p;
+        end
+        if (value < bank_minimum_phase - TOLERANCE) begin
+          short_count++;
+        end
+      end
+      if (worst_value < bank_referred) begin
+        bank_referred = worst_value;
+      end
+      if (short_count != 0) begin
+        add_problem(problems, $sformatf("%s phase %.3f ns at %s at %.3f ns, %0d of %0d clk_bank probes short",
+                                        high ? "high" : "low", high ? case_high[worst] : case_low[worst],
+                                        probe_name[worst], high ? case_high_time[worst] : case_low_time[worst],
+                                        short_count, BANK_PROBES));
+      end
+    end
+
+    // Every bank probe shows both phases wherever the mux output does
+    missing = 0;
+    for (int p = PROBES; p < ALL_PROBES; p++) begin
+      if (case_high[0] < 1.0e8 && case_low[0] < 1.0e8 && (case_high[p] > 1.0e8 || case_low[p] > 1.0e8)) begin
+        if (missing == 0) begin
+          first_missing = probe_name[p];
+        end
+        missing++;
+      end
+    end
+    if (missing != 0) begin
+      add_problem(problems, $sformatf("no clk_bank phase at %0d of %0d probes, first %s", missing, BANK_PROBES,
+                                      first_missing));
+    end
+    if (bank_unknown_edges != 0) begin
+      add_problem(problems, $sformatf("%0d unknown clk_bank edges", bank_unknown_edges));
+    end
   endfunction
 
   function automatic string settle_text(input real settle, input real limit, input string event_name);
@@ -738,8 +845,9 @@ module timing_tb;
     string problems;
     string verdict;
     real   case_referred;
+    real   bank_referred;
     problems = problems_in;
-    check_phases(problems, case_referred);
+    check_phases(problems, case_referred, bank_referred);
     logging = 1'b0;
     case_number++;
     if (in_rule) begin
@@ -758,6 +866,17 @@ module timing_tb;
       end
       if (case_referred < shortest_referred) begin
         shortest_referred = case_referred;
+      end
+      for (int p = PROBES; p < ALL_PROBES; p++) begin
+        if (case_high[p] < shortest_bank_high) begin
+          shortest_bank_high = case_high[p];
+        end
+        if (case_low[p] < shortest_bank_low) begin
+          shortest_bank_low = case_low[p];
+        end
+      end
+      if (bank_referred < shortest_bank_referred) begin
+        shortest_bank_referred = bank_referred;
       end
     end else begin
       outside_cases++;
@@ -1510,6 +1629,10 @@ module timing_tb;
     real    phase_nb;
     real    steady_start;
     real    lag;
+    real    bank_shrink_high;
+    real    bank_shrink_low;
+    int     bank_short_high;
+    int     bank_short_low;
     int     mode_value;
     int     word;
     string  problems;
@@ -1531,10 +1654,13 @@ module timing_tb;
     shortest_mux_high = 1.0e9;
     shortest_mux_low = 1.0e9;
     shortest_referred = 1.0e9;
+    shortest_bank_high = 1.0e9;
+    shortest_bank_low = 1.0e9;
+    shortest_bank_referred = 1.0e9;
     measuring = 1'b0;
     calibrating = 1'b0;
     match_window = 2.0;
-    for (int p = 0; p < PROBES; p++) begin
+    for (int p = 0; p < ALL_PROBES; p++) begin
       probe_edge[p] = 0.0;
       steady_high[p] = 1.0e9;
       steady_low[p] = 1.0e9;
@@ -1573,7 +1699,7 @@ module timing_tb;
       end
     end
     match_window = lag + 0.5;
-    for (int p = 0; p < PROBES; p++) begin
+    for (int p = 0; p < ALL_PROBES; p++) begin
       shrink_high[p] = high_phase(wb_period) - steady_high[p];
       shrink_low[p] = wb_period - high_phase(wb_period) - steady_low[p];
     end
@@ -1581,7 +1707,33 @@ module timing_tb;
              corner, steady_high[0], steady_low[0], steady_high[1], steady_low[1], steady_high[2], steady_low[2],
              steady_high[3], steady_low[3], steady_high[4], steady_low[4], steady_high[5], steady_low[5], lag);
 
+    // clk_bank's steady phases, with the shortest of each among its registers
     problems = "";
+    bank_short_high = PROBES + 1;
+    bank_short_low = PROBES + 1;
+    bank_shrink_high = -1.0e9;
+    bank_shrink_low = -1.0e9;
+    for (int p = PROBES; p < ALL_PROBES; p++) begin
+      if (steady_high[p] > 1.0e8 || steady_low[p] > 1.0e8) begin
+        add_problem(problems, $sformatf("no steady clk_bank phase at %s", probe_name[p]));
+      end
+      if (p > PROBES && steady_high[p] < steady_high[bank_short_high]) begin
+        bank_short_high = p;
+      end
+      if (p > PROBES && steady_low[p] < steady_low[bank_short_low]) begin
+        bank_short_low = p;
+      end
+      if (shrink_high[p] > bank_shrink_high) begin
+        bank_shrink_high = shrink_high[p];
+      end
+      if (shrink_low[p] > bank_shrink_low) begin
+        bank_shrink_low = shrink_low[p];
+      end
+    end
+    $display("calibration %s: steady clk_wb phases high/low ns bank mux %.3f/%.3f, bank registers high %.3f at %s, low %.3f at %s",
+             corner, steady_high[PROBES], steady_low[PROBES], steady_high[bank_short_high],
+             probe_name[bank_short_high], steady_low[bank_short_low], probe_name[bank_short_low]);
+
     restarted = running_from(WB, steady_start - 300.0, $realtime);
     if (restarted >= 0.0) begin
       restarted = restarted - (steady_start - 300.0);
@@ -1702,9 +1854,11 @@ module timing_tb;
       end
     end
 
-    $display("timed %s: %0d of %0d inside cases passed, %0d outside cases, %0d with a fault, shortest phase at the mux high %s low %s ns, steady shrink high %.3f low %.3f ns, shortest referred phase %s ns of %.3f, worst settle %s ns, clk_wb %.3f ns",
+    $display("timed %s: %0d of %0d inside cases passed, %0d outside cases, %0d with a fault, shortest phase at the mux high %s low %s ns, steady shrink high %.3f low %.3f ns, shortest referred phase %s ns of %.3f, shortest phase at the bank high %s low %s ns, bank steady shrink high %.3f low %.3f ns, shortest referred bank phase %s ns of %.3f, worst settle %s ns, clk_wb %.3f ns",
              corner, inside_passed, inside_cases, outside_cases, outside_faults, phase_value(shortest_mux_high),
              phase_value(shortest_mux_low), shrink_high[0], shrink_low[0], phase_value(shortest_referred), minimum_phase,
+             phase_value(shortest_bank_high), phase_value(shortest_bank_low), bank_shrink_high, bank_shrink_low,
+             phase_value(shortest_bank_referred), bank_minimum_phase,
              (worst_settle < 0.0) ? "none" : $sformatf("%.3f", worst_settle), wb_period);
     $finish;
   end
