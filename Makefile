@@ -380,7 +380,7 @@ clean:
 
 # Checks that the sign-off command leaves out, on the final netlists of
 # both levels. They read the layouts as they stand and never rebuild them.
-.PHONY: flat-timing clock-report scan-shift own-signoff
+.PHONY: flat-timing clock-report scan-shift mux-wires own-signoff
 OWN_SIGNOFF_ENV  = BUILD_DIR=$(BUILD) THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
 
 # Top and lanes flat, each mode and corner, into build/flat
@@ -395,7 +395,12 @@ clock-report:
 scan-shift:
 	$(OWN_SIGNOFF_ENV) bash scripts/scan_shift/run.sh
 
-own-signoff: flat-timing clock-report scan-shift
+# Crossing wires of the clock mux against their checked bounds, on
+# sign-off's slow parasitics of the top, into build/mux_wires
+mux-wires:
+	$(OWN_SIGNOFF_ENV) $(PNR) -threads $(THREADS) -exit scripts/mux_wires.tcl
+
+own-signoff: flat-timing clock-report scan-shift mux-wires
 
 # ----------------------------------------------------------------------
 # Whole build

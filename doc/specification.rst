@@ -245,57 +245,179 @@ follows:
 
 The settling time after each event is given in the following table, from
 the request edge of the ``MODE`` write or from the release of ``rst_core_n``
-at the pin. The first figure of each cell is the longest of the mode-switch
-simulation, at zero delay. The worst figure adds the ``MODE`` wire (X8), the
-enable and toggle wires (X9) and the reset wire (X7) at their bounds of one
-``clk_wb`` period, and one cycle for each synchronizer whose first stage goes
-metastable. The count of ``clk_reg`` cycles covers the worst figure.
+at the pin, to the first ``clk_core`` pulse from the new or restarted
+source. Each cell gives the figure at 150 MHz and, in parentheses, at
+133.12 MHz, with ``clk_nb`` at 10.416 ns and ``clk_reg`` at 50 ns in both.
+The simulated figure is the longest of the mode-switch simulation, at zero
+delay. The worst figure at the exception bounds adds the wires at the
+bounds of their constraint exceptions and one cycle for each synchronizer
+whose first stage goes metastable. The wire bounds are one ``clk_wb``
+period for the reset wire (X7), the enable and toggle wires (X9) and the
+``MODE`` wire into the ``clk_wb`` synchronizer (X8), and 10.416 ns for the
+``MODE`` wire into the ``clk_nb`` synchronizer. At 133.12 MHz that column
+takes the bounds of that plan, one period of 7.512 ns, which are looser
+than the present constraints. The worst figure at the checked bounds adds
+the same cycles with the wires at the tighter bounds that
+``make mux-wires`` checks on the routed top, given with the routed wires
+below. The count of ``clk_reg`` cycles covers every figure of its row.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 25 9 13 14 13 17 9
 
    * - Event
-     - To ``func_w``
-     - To ``func_n``
+     - To
+     - Simulated, ns
+     - Worst at exception bounds, ns
+     - Worst at checked bounds, ns
+     - Limit
+     - ``clk_reg`` cycles
    * - ``MODE`` write, old source running or stopped for 100 ns
-     - 45.3 ns simulated. Worst 71.7 ns to the new enable and 79.2 ns to its
-       first pulse. 2 cycles.
-     - 45.3 ns simulated. Worst 68.8 ns to the new enable and 79.2 ns to its
-       first pulse. 2 cycles.
+     - ``func_w``
+     - 38.6 (41.5)
+     - 75.0 (79.2)
+     - 62.4 (65.8)
+     - 62.5 ns, met at 150 MHz only
+     - 2
+   * -
+     - ``func_n``
+     - 42.6 (45.3)
+     - 75.0 (79.2)
+     - 66.2 (68.7)
+     - 62.5 ns, exceeded
+     - 2
    * - ``MODE`` write, old source stopping inside the switch
-     - 74.4 ns simulated, 116.8 ns worst, 3 cycles
-     - 92.8 ns simulated, 131.3 ns worst, 3 cycles
+     - ``func_w``
+     - 66.1 (74.4)
+     - 115.0 (124.3)
+     - 102.4 (110.9)
+     - 150 ns hold-off, met
+     - 3
+   * -
+     - ``func_n``
+     - 92.8 (92.8)
+     - 137.5 (141.7)
+     - 128.7 (131.2)
+     - 150 ns hold-off, met
+     - 3
    * - Release of ``rst_core_n``, other source running
-     - 31.2 ns simulated (either mode), 37.6 ns worst, 1 cycle
-     - 31.2 ns simulated (either mode), 49.2 ns worst, 1 cycle
+     - ``func_w``
+     - 20.0 (22.5)
+     - 33.3 (37.6)
+     - 32.7 (36.0)
+     - 40 ns, met
+     - 1
+   * -
+     - ``func_n``
+     - 31.2 (31.2)
+     - 48.3 (49.2)
+     - 47.7 (47.7)
+     - 40 ns, exceeded
+     - 1
    * - Release of ``rst_core_n``, other source stopped with its gate on
-     - 81.5 ns simulated, 97.6 ns worst, 2 cycles
-     - 114.3 ns simulated, 132.5 ns worst, 3 cycles
+     - ``func_w``
+     - 72.3 (82.1)
+     - 86.7 (97.7)
+     - 86.0 (96.1)
+     - 11 cycles, 73.3 ns (82.6 ns), exceeded
+     - 2
+   * -
+     - ``func_n``
+     - 114.3 (114.3)
+     - 131.7 (132.5)
+     - 131.0 (131.0)
+     - 11 cycles, 114.6 ns, exceeded
+     - 3
 
-An old source that stops before its gate is off has its last edge at most 2
-of its own cycles after the write. The new side takes it as stopped within 6
-of its own cycles after that edge and opens its gate 2 cycles later, so the
-second row settles within 2 old plus 8 new cycles, and within 4 old plus 9
-new cycles and the wires in the worst case. After a release the core leaves
-reset 2 ``clk_core`` cycles after the restart, at most 105.2 ns (``func_w``)
-and 142.9 ns (``func_n``) after the release.
+Each synchronizer counts 3 cycles of its own clock from the arrival of its
+input in the worst figures: up to one cycle until the first stage samples
+it, one for the metastable first stage and one for the second stage. At
+zero delay it counts up to 2. The worst figures are composed as given in
+the following table, where a switch runs from the old source (o) to the new
+source (n) and a release restarts the selected source (s).
 
-The table's figures are those of the 133.12 MHz plan. At 150 MHz the
-mode-switch simulation settles a write within 42.6 ns (45.3 ns at
-133.12 MHz), and the worst figures, which add wires bounded by one
-``clk_wb`` period and count source cycles, are shorter than at
-133.12 MHz, so the table bounds both grades. The worst figures were not
-derived again at 150 MHz.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
 
-The worst figures of the first, third and fourth rows exceed the limits of
-the mux rules in the clock mux subsection (62.5 ns, 40 ns and 11 cycles).
-Those rules are shown at zero delay in the mode-switch simulation and with
-the routed layout's delays in the timed simulation, and their worst case with
-every wire at its bound is not closed. The interlock relies only on the
+   * - Event
+     - Wires
+     - Cycles
+   * - ``MODE`` write, old source running
+     - X8 into the old side, X9 from the old enable into the new side
+     - 3 o for the old enable to fall, 3 n for the new enable to rise, 1 n
+       to the first pulse
+   * - ``MODE`` write, old source stopping inside the switch
+     - X8 into the old side, X9 from the old toggle into the new side
+     - 3 o to the old source's last edge, 3 n for the toggle synchronizer,
+       4 n to see the toggle still, 2 n for the new enable, 1 n to the first
+       pulse
+   * - Release of ``rst_core_n``, other source running
+     - X7
+     - 3 s for the enable synchronizer, 1 s to the first pulse
+   * - Release of ``rst_core_n``, other source stopped with its gate on
+     - X7
+     - 3 s for the source's reset synchronizer, 6 s for the quiet count from
+       -3 to 3, 2 s for the new enable, 1 s to the first pulse
+
+The new enable has passed its synchronizer, and the mux has settled, one
+cycle of the new source before the first pulse. An old source that stops
+before its gate is off has its last edge at most 2 of its own cycles after
+the write at zero delay, or 3 cycles and the ``MODE`` wire in the worst
+case, where it stops high at the edge that drops its enable. The new side
+takes it as stopped 6 of its own cycles after that edge at zero delay, so
+the second row settles within 2 old plus 9 new cycles there. After a
+release the core leaves reset 2 ``clk_core`` cycles after the restart, at
+most 93.3 ns (``func_w``) and 142.1 ns (``func_n``) after the release at
+150 MHz with the wires at their exception bounds (105.2 ns and 142.9 ns at
+133.12 MHz).
+
+The routed wires of the top of ``eb6a9c1`` at the slow corner and their
+checked bounds are given in the following table. Each figure is the data arrival from the
+launching register or pin, with clock latency left out as in the
+exceptions, plus the setup or recovery time of the first synchronizer
+stage. The wires are timed in ``func_w`` with the settled enables of X3
+lifted, so that the enable wires are timed too.
+
+========================================================= ==== ========= ====== =======
+Wire                                                      Id   Exception Routed Checked
+========================================================= ==== ========= ====== =======
+``rst_core_n`` to the mux's reset pins                    X7   6.667 ns  4.05   6.0 ns
+``MODE`` into the ``clk_wb`` enable synchronizer          X8   6.667 ns  2.64   3.0 ns
+``MODE`` into the ``clk_nb`` enable synchronizer          X8   10.416 ns 2.73   3.0 ns
+``clk_wb`` enable into the ``clk_nb`` enable synchronizer X9   6.667 ns  0.97   1.5 ns
+``clk_nb`` enable into the ``clk_wb`` enable synchronizer X9   6.667 ns  1.05   1.5 ns
+``clk_wb`` toggle into the ``clk_nb`` stop detector       X9   6.667 ns  0.55   1.5 ns
+``clk_nb`` toggle into the ``clk_wb`` stop detector       X9   6.667 ns  0.55   1.5 ns
+Each enable into the other side's override synchronizer   X9   6.667 ns  0.87   1.5 ns
+========================================================= ==== ========= ====== =======
+
+Clock latency, which the worst figures leave out like the exceptions, puts
+the ``MODE`` register 1.4 ns after the ``clk_reg`` pin and the mux output
+1.1 ns after the source clock at the synchronizers, at the slow corner. The
+metastable cycle that each synchronizer counts is larger than that. A first
+stage that resolves to the old value only moves the capture to the next
+edge, which the cycle of waiting already allows for.
+
+With the wires at their exception bounds the worst figures of the first,
+third and fourth rows exceed the limits of the mux rules in the clock mux
+subsection (62.5 ns, 40 ns and 11 cycles) at both grades. With the checked
+bounds the switch to ``func_w`` meets 62.5 ns at 150 MHz, 0.1 ns inside
+it. The other figures stay above their limits, and most would at any wire
+delay, because their cycles alone exceed the limit: 3 ``clk_wb`` plus 4
+``clk_nb`` cycles for a switch to ``func_n`` at 133.12 MHz (64.2 ns), 4
+``clk_nb`` cycles for a restart in ``func_n`` (41.7 ns) and 12 cycles of
+the selected source for a restart behind a stopped source. A switch to
+``func_n`` at 150 MHz would need its ``MODE`` and enable wires within
+0.84 ns together, against 3.62 ns routed, and a switch to ``func_w`` at
+133.12 MHz within 1.20 ns, against 3.78 ns routed. Those rules are shown at
+zero delay in the mode-switch simulation and with the routed layout's
+delays in the timed simulation, and the figures above stay listed as their
+worst case with every wire at its bound. The interlock relies only on the
 counts of ``clk_reg`` cycles. The ``clk_reg`` period must therefore be at
 least 44 ns, because below 43.8 ns the 3 cycles of the hold-off would not
-cover the 131.3 ns of the second row. In ``scan_shift`` the port runs on
+cover the 131.3 ns to the new enable of the second row at 133.12 MHz with
+the wires at their exception bounds. In ``scan_shift`` the port runs on
 ``clk_scan`` (40 ns), where ``clk_core`` is ``clk_scan`` and the mux output is
 not used.
 
@@ -1039,7 +1161,7 @@ only hold is cut, the other check stays.
      - Both pins are asynchronous and reach only synchronizers. The bound
        lets every synchronizer see the pin within one ``clk_wb`` period.
      - sign-off ``crossings``, testbench runs ``resets`` and
-       ``loaded_resets``
+       ``loaded_resets``, ``make mux-wires`` (routed, 6.0 ns)
    * - X8
      - ``set_max_delay -ignore_clock_latency`` 6.667 ns to ``clk_wb`` and
        10.416 ns to ``clk_nb`` from ``clk_reg`` (``clk_scan`` in
@@ -1047,14 +1169,16 @@ only hold is cut, the other check stays.
      - all
      - ``MODE`` into both enable synchronizers of the mux. The bound is the
        faster side's period, and the sides have no fixed phase.
-     - sign-off ``crossings``, mode-switch simulation
+     - sign-off ``crossings``, mode-switch simulation, ``make mux-wires``
+       (routed, 3.0 ns)
    * - X9
      - ``set_max_delay -ignore_clock_latency 6.667`` from ``clk_wb`` to
        ``clk_nb`` and back, with ``set_false_path -hold``, top
      - all
      - Cross-coupled enables and source toggles of the mux, each into a
        two-stage synchronizer.
-     - sign-off ``crossings``, mode-switch simulation
+     - sign-off ``crossings``, mode-switch simulation, ``make mux-wires``
+       (routed, 1.5 ns)
    * - X10
      - ``set_max_delay -ignore_clock_latency`` of one ``clk_core`` period
        from ``clk_reg`` to ``clk_core``, with ``set_false_path -hold``, top
