@@ -27,7 +27,8 @@ the corner, the slew limits, the context table's read rows and the lane's
 tree balanced by delay. Findings R48 to R57 come from the review of the
 lane's shorter tree, the lanes' padding against a global-route estimate,
 the bank's scan padding, ``test_mode``'s buffer at the corner and the top
-ECO's sizing of weak drivers. Their
+ECO's sizing of weak drivers. Findings R58 to R67 come from the review of
+the top ECO's second pass and the lanes padded to within 0.05 ns. Their
 fixes are in the
 RTL, in rules of the specification and the integration notes, or in wording.
 The following table gives the failing case, its severity, the fix and the
@@ -471,11 +472,16 @@ release 1.1 on.
        delays only at the period of the timed simulation, and no bench
        watches ``clk_bank`` with delays.
      - minor
-     - The timed simulation takes the period as an argument; the 150 MHz
-       run is the one that the release requires.
+     - The timed simulation runs at both periods in ``make signoff``
+       (``timed-sim`` at 6.667 ns, ``timed-sim-plan`` at 7.512 ns), and
+       its bench holds ``clk_bank`` to the same phase rule as
+       ``clk_core``, at the bank's test mux and at one register on each of
+       the branch's 20 leaf nets.
      - ``make mode-switch`` at both periods (zero delay, both minimum
-       phases); the timed simulation at 6.667 ns. A timed run at 7.512 ns
-       and a ``clk_bank`` probe are not done (README open items).
+       phases); ``make timed-sim`` and ``make timed-sim-plan`` at both
+       corners. The bank check was seen to fail with its limit raised to
+       3.340 ns (281 of 401 inside cases) and with its mux probe on a
+       held clock.
    * - R43
      - A lockup latch on the bank's clock stands at the flop that it feeds.
        Far from the bank, it would join a leaf group of the early branch and
@@ -559,9 +565,15 @@ release 1.1 on.
      - The ECO decides which kinds to repair before it sizes drivers, so a
        miss that its own repairs create is not repaired.
      - moderate
-     - Open. A build with lanes padded to 0.05 ns ended an input capture
-       0.130 ns short in sign-off after the ECO's slew and tie repair; that
-       layout was not kept. The stage warns on what is left.
+     - The top's ECO makes a second pass on what the first one leaves
+       (``eco_passes``). With the lanes padded to 0.05 ns, the same first
+       pass had left an input capture 0.130 ns short in sign-off, and on
+       ``eb6a9c1`` it left ``func_w`` at slow at -0.068 ns in its own
+       session, from which the second pass starts. After the second pass
+       sign-off passes (+0.030 ns), though which of its
+       repairs took the miss back is not shown, since most of them worked
+       on ends that met (R58, R60). The stage still warns on what is left
+       after the last pass.
      - Sign-off's ``slack``; the ECO's closing sessions of each mode and
        corner.
    * - R54
@@ -594,3 +606,120 @@ release 1.1 on.
      - The figure compares the lanes' middle with the top's mean again;
        the bank's pads have their own figure (``bank_scan_pad_cells``).
      - None needed (figures).
+   * - R58
+     - The top's ECO session times each scene twice. ``define_scenes``
+       makes six scenes without parasitics, and ``read_corner_parasitics``
+       adds six more under the same names, and both sets are timed. A
+       second pass adds six more on its own extraction. On the routed top
+       of ``eb6a9c1`` the bare ``func_w_slow`` scene reads -0.656 ns at
+       ``g_beam[5].u_capture.sample_context[2]`` (+0.417 ns with
+       parasitics), the end at which pass 2's setup repair started, and
+       the bare ``scan_shift_slow`` scene -0.471 ns at an output's scan
+       input. Pass 2 resized 82 cells (75 of them down) and changed 25
+       for hold on ends that met. With each scene defined once, all six
+       scenes equal the single sessions within 1 ps at every one of 8,514
+       ends, so the mixed forwarded-clock latency that the records gave as
+       the cause of the input captures' phantom misses does not show on
+       this layout. The routed stage and the balance session define their
+       scenes in the same way.
+     - serious
+     - Open. The bare scenes only add pessimism, since every scene with
+       parasitics is timed too, and sign-off judges the layout (setup
+       +0.030 ns, hold +0.067 ns). Each scene is to be defined once with
+       its parasitics, the stage is to stop when the worst slack over all
+       scenes differs from that of the named ones, and the need for
+       ``eco_size_slew`` is to be judged again after a rebuild. Not built
+       in this release.
+     - An STA session of the ECO's scenes on the routed and ECO'd tops of
+       ``eb6a9c1``: over all scenes -0.656 / -0.471 ns and -0.127 /
+       -0.471 ns, against +0.093 / +0.068 and +0.095 / +0.068 ns in the
+       named scenes.
+   * - R59
+     - ``tie_each_load`` named its ties ``tie_load_N`` from 1 at every
+       call, so a second ECO pass that finds buffers behind ties would
+       stop on an existing name ("invalid command name NULL").
+     - moderate
+     - New names count on past the ties and nets already present, and the
+       stage stops with an error naming the tie if one cannot be created.
+       The layouts of ``eb6a9c1`` are unchanged by it.
+     - A session on the ECO'd top that puts a buffer behind an existing
+       tie and calls ``tie_each_load`` on it: the earlier proc stops with
+       the error above, the present one makes a new tie.
+   * - R60
+     - Pass 2 printed only that it ran. Its reports overwrite those of
+       pass 1, and the make summary left out the pass count.
+     - moderate
+     - Each later pass now prints the violations that it starts from
+       (on ``eb6a9c1``: ``func_w_slow alone -0.068``), and
+       ``passes`` is in ``eco.metrics`` and the make summary. The reports
+       of each pass still overwrite the earlier ones (open).
+     - The top's ECO log and metrics of each build.
+   * - R61
+     - Sign-off gives +0.030 ns of setup in ``func_w`` at slow, from
+       ``s_beam1_tid[0]`` to ``g_beam[1].u_capture.sample_context[0]``,
+       where the flow gives +0.096 ns. With sign-off's SPEF the flow's
+       session reads +0.032 ns, so the gap lies in the extraction, as on
+       the lane (speed record, correlation). The path keeps two ``inv_1``
+       drivers at 0.45 and 0.51 ns of slew, and the ECO's rerouting of
+       neighbours cost it 0.080 ns of coupling. This is the top's smallest
+       setup margin so far (``5eb13bf``: +0.122 ns).
+     - moderate
+     - Open. The flow's routed timing is to take the same extraction as
+       sign-off, which the correlation record of the lane shows closes
+       the gap. Listed in the README.
+     - Sign-off's ``slack`` in ``func_w`` at slow; an STA session of the
+       ECO'd top with each extraction.
+   * - R62
+     - State shared by the passes: the antenna rounds counted over both
+       passes, ``scan_en`` slews join the repair kinds only before pass 1,
+       sizing reads endpoint tables from before its own pass's
+       ``repair_timing``, and a violation left after the last pass is only
+       a warning.
+     - minor
+     - Antenna rounds are now counted in each pass (three at most), with
+       the total in ``eco.metrics``. The rest is open; sign-off's
+       ``electrical``, ``antenna`` and ``slack`` judge what is left.
+     - ``eco.metrics`` (``antennas_after``, ``scan_enable_slews_after``,
+       ``violations_after``); sign-off.
+   * - R63
+     - ``set_pin_hold_margins`` also reaches the ``reg_rdata`` outputs in
+       ``scan_shift`` through their reference register (``reg_rdata[25]``
+       at fast from +0.111 to -0.039 ns), and a reread of the modes,
+       which the ``scan_en`` wrapper of ``repair_design`` runs, takes that
+       back while the pin margins stay.
+     - minor
+     - Open. The margins are to be set just before each hold repair and
+       kept off the reference registers of output ports.
+     - An STA session of the ECO'd top with the margins set once, twice
+       and after a reread.
+   * - R64
+     - ``reg_rdata[25]`` reads +0.052 ns of hold in ``scan_shift`` at fast
+       in flat timing, +0.111 ns in the flow and +0.240 ns in sign-off,
+       because each session takes the output's reference register from its
+       own mean arrival.
+     - minor
+     - None needed for the layout. Sign-off's worst hold in shift is
+       +0.067 ns.
+     - Sign-off's ``slack`` in ``scan_shift``; ``make flat-timing``.
+   * - R65
+     - The fast skew rose from 0.261 to 0.306 ns in every mode, and
+       ``clk_reg``'s insertion by 0.06 to 0.075 ns at slow. The lane
+       padding is judged in ``func_w`` at slow alone, and one pad step
+       (a ``buf_8``, about 0.10 ns) is twice the tolerance.
+     - minor
+     - Recorded in the speed record; within the 0.7 ns and 5.1 ns limits.
+     - ``make clock-report`` at slow and fast; sign-off's ``clocks``.
+   * - R66
+     - The change rested on a partial sign-off, with the top's power
+       1.34 mW under its goal on the previous layout.
+     - moderate
+     - The whole sign-off runs of ``eb6a9c1`` pass at both levels, the
+       top's power 355.60 mW against 357 mW.
+     - The whole sign-off runs with ``--record``.
+   * - R67
+     - The README, the speed record, R53, the pending list and the top's
+       comment on ``eco_size_slew`` described the earlier layout or gave
+       the mixed forwarded-clock latency as the cause.
+     - moderate
+     - Updated with this layout's figures and R58's finding.
+     - None needed (wording).

@@ -189,15 +189,73 @@ table (ns).
      - 0.080
      - +0.001
 
-On the lane's layout of the same commit the flow reads setup up to
-0.112 ns worse than sign-off on 37 of 120 endpoints (func_w setup on the
-rotator and the engines' tap arithmetic, and the hold ends of every mode),
-and never better by more than 50 ps. The cause was not found in the time
-of this release; the flow is pessimistic there, so its repairs leave more
-margin than sign-off needs, and the check fails on the lane as it stands.
-Before the cut resistances were set (``660c293``), 39 of the top's 120
-endpoints differed by more than 50 ps, the outputs and the core reset
-path by 0.09 to 0.10 ns on the optimistic side.
+On the lane's layout of the same commit the flow read setup up to
+0.112 ns worse than sign-off on 37 of 120 endpoints. On the lane of
+``5eb13bf``, which ``eb6a9c1`` keeps unchanged, ``scripts/correlation.py``
+fails with 31 of 120 endpoints over 50 ps, at most 0.153 ns. The flow is
+pessimistic on ``func_w`` setup (the rotator and the engines' tap
+arithmetic) and optimistic by up to 0.082 ns on the clock gates' enables
+in ``func_n`` and by 0.064 ns on two hold ends (``history_write_data_q``)
+in every mode. Before the cut resistances were set (``660c293``), 39 of
+the top's 120 endpoints differed by more than 50 ps, the outputs and the
+core reset path by 0.09 to 0.10 ns on the optimistic side.
+
+**Cause.** The flow's timing sessions take their parasitics from the
+router's own extraction, and sign-off takes its own from OpenROAD's
+``extract_parasitics`` with the same rules file. OpenROAD's extraction of
+the final DEF with default options is identical, name map and nets, to
+sign-off's nominal file, and both sides scale it by 1.12 and 0.88 for the
+corners. Each experiment below is a session like
+``flow/timing_report.tcl`` on the lane's ECO database, with one thing
+changed. The session as built reproduces the ECO stage's endpoint tables
+exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Session
+     - Endpoints over 50 ps (of 120)
+   * - as built
+     - 31, largest 0.153 ns
+   * - sign-off's SPEF of the corner in place of the flow's extraction
+     - 0, largest 0.016 ns
+   * - sign-off's SPEF on the clock nets only
+     - ``func_w`` setup 11 (0.108 ns), the others 0
+   * - sign-off's SPEF on the other nets only
+     - ``func_w`` setup 1, hold 2 (0.065 ns), ``func_n`` setup 18
+   * - the router's older extraction engine
+     - 27, largest 0.122 ns
+
+The router's extraction reads 4% more capacitance in all (401.6 against
+385.8 pF nominal), 12% more on clock nets and 17% more on the wide clock
+trunks, where it also reads up to a third less resistance
+(``clock_root13814``: 182.0 fF and 717 ohms against 163.1 fF and 998
+ohms). On ``u_rotator.imag_imag[23]`` the trunk wire to ``clock_relay231``
+is 0.103 ns in the flow against 0.145 ns with sign-off's SPEF, so both
+clocks arrive 0.04 to 0.05 ns early, and the added load slows the data
+path by 0.109 ns: 0.186 ns of slack against sign-off's 0.310 ns. Liberty,
+uncertainty, derates, drivers, loads, clock propagation and reconvergence
+credit agree within 1 ps once the SPEF is the same. A second, smaller
+cause lies in the port budgets: ``flow/timing_report.tcl`` reads the
+constraints before the parasitics, so the reference register of the
+lane's budgets is picked on an unloaded tree (``u_tap_delay.data_out[20]``
+where sign-off picks ``u_vector_delay.g_bank[1].word[2][13]``), which
+moves the port hold ends by up to 0.16 ns, none among the 20 worst.
+
+**Fix, not applied.** Taking the routed parasitics from OpenROAD's
+extraction in ``read_corner_parasitics`` and reading the constraints after
+them gave, in the ECO stage's report sessions on the same layout, 0 of 120
+endpoints over 50 ps (largest 0.010 ns), ``func_w`` setup +0.084 ns
+(sign-off +0.092) and hold +0.090 ns (sign-off +0.090). Each session then
+takes 16 s more for the extraction. The change also alters every routed
+repair, whose margins were set against the router's extraction, and no
+build was run with it in this release, so the lane's check stays failing
+and the flow keeps its margins. The lane's output ports read 0.09 to
+0.12 ns below sign-off even with its SPEF, from the reference register's
+arrival (late in sign-off, early with reconvergence credit in the flow, as
+inferred from the slack), and the hand-off SPEF also comes from the
+router's extraction.
 
 4. Results
 ==========
@@ -316,7 +374,7 @@ Lines from the ECO stage's metrics::
     Warning: eco: limits violation left, func_w_slow alone 0/1/0
 
 8. Shift outputs, the table's read rows and the lane's tree
-=========================================================
+===========================================================
 
 **Sign-off refused the shift budget at the pin.** Sign-off now fails its
 ``lock`` check where a file that is not locked sets ``timing.port.against``,
@@ -632,12 +690,16 @@ section 9 (figures of the flat clock report, slow corner):
      - 0.360 ns
      - 0.533 ns
      - sign-off setup -0.130 ns at an input capture
+   * - and a second ECO pass (``eb6a9c1``, kept, section 12)
+     - 0.360 ns
+     - 0.531 ns
+     - sign-off timing passes, +0.030 ns
 
 On the last layout the ECO stage's repair of ``scan_en`` slews and tie
 buffers moved cells on the input captures' delay chains, and the path
 from ``s_beam1_tdata[16]`` ended 0.130 ns short in sign-off, after the
-stage had judged which kinds to repair. The layout of ``5eb13bf`` stands.
-Its flat skew in ``scan_shift``, 0.620 ns, is within the 0.7 ns limit and
+stage had judged which kinds to repair, so the layout of ``5eb13bf`` stood
+at first (section 12 takes the attempt up again). Its flat skew in ``scan_shift``, 0.620 ns, is within the 0.7 ns limit and
 0.020 ns over the 0.6 ns target: the bank's scan branch, padded until the
 outputs keep their hold, is the latest sink (3.346 ns) and lane 1's
 earliest register (2.725 ns) the earliest, two buffers of about 0.1 ns
@@ -668,3 +730,236 @@ On the main build of the same layouts the timed simulation at 133.12 MHz
 (``TIMING_PERIOD=7.512 make timed-sim``, not part of ``make signoff``) passed
 418 of 418 inside cases at both corners, shortest referred phase 3.756 ns of
 3.756.
+
+12. Lanes within 0.05 ns and a second ECO pass
+==============================================
+
+**Cause.** The attempt at the end of section 10 padded the lanes to within
+0.05 ns of the top registers' mean and met the 0.6 ns target in
+``scan_shift`` (0.533 ns), but the ECO stage decides which kinds to repair
+once, from the routed layout. Its first pass repaired 16 ``scan_en`` pins
+over the slew limit and 13 buffers behind tie cells, and the rerouting
+cost an input capture 0.130 ns of setup. The stage saw the miss in its
+closing sessions and only warned.
+
+**Fix.** The ECO now makes further passes where the level allows
+(``eco_passes``, 2 at the top, 1 in the lane). A later pass takes the kinds
+that the sessions of each mode and corner still show after the one
+before, prints them, and repairs, routes and times again. The lanes are
+padded to within 0.05 ns (``lane_pad_tolerance``), which gave lanes 1 and
+3 a third ``buf_8`` (pads 6, 3, 3 and 3 against 6, 2, 3 and 2). The lane's
+layout is unchanged, its final DEF byte for byte. The review of the change
+(findings R58 to R67) found that the ECO's session also times every scene
+without parasitics, and that most of the second pass's 97 resizes worked
+on ends that met in the sessions of each mode and corner (R58), so which
+repair took the input capture back is not shown. A rebuild with the
+per-pass log of ``039a1bd`` (byte-identical layouts) shows that the second
+pass started from ``func_w`` at slow at -0.068 ns in its own session.
+Sign-off passes on the result.
+
+The figures of the two layouts are given in the following table (slow
+corner, sign-off's whole runs and the flat clock report unless named).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - ``5eb13bf``
+     - ``eb6a9c1``
+   * - top sign-off
+     - SIGNOFF PASS (30)
+     - SIGNOFF PASS (30)
+   * - top setup / hold (fast)
+     - +0.122 / +0.068 ns
+     - +0.030 / +0.067 ns
+   * - top power
+     - 355.66 mW
+     - 355.60 mW
+   * - flat skew, ``func_w`` and ``func_n``
+     - 0.381 ns
+     - 0.360 ns
+   * - flat skew, ``scan_shift``
+     - 0.620 ns
+     - 0.531 ns
+   * - flat skew at fast, every mode
+     - 0.261 ns
+     - 0.306 ns
+   * - insertion, ``func_w``
+     - 3.24 to 3.62 ns
+     - 3.32 to 3.68 ns
+   * - output bank insertion
+     - 2.76 to 2.83 ns
+     - 2.74 to 2.80 ns
+   * - ``clk_reg`` insertion
+     - 1.347 to 1.361 ns
+     - 1.423 to 1.439 ns
+   * - flat timing, ``func_w`` setup / hold (fast, worst mode)
+     - +0.065 / +0.040 ns
+     - +0.065 / +0.052 ns
+   * - beam outputs with a delay cell
+     - 58
+     - 2
+   * - ECO cells added, resized, moved, removed
+     - 27, 0, 0, 17
+     - 93, 151, 81, 16
+   * - ECO passes
+     - 1
+     - 2
+
+In ``scan_shift`` the bank's scan branch stays the latest sink (3.339 ns)
+and the earliest register now arrives at 2.808 ns. With the lanes later
+against the bank, only 2 beam outputs kept a delay cell for shift hold
+(finding R52). The price is setup: the worst end in sign-off is
+``s_beam1_tid[0]`` into ``g_beam[1].u_capture.sample_context[0]`` at
++0.030 ns, where the flow reads +0.096 ns. With sign-off's SPEF the flow
+reads +0.032 ns on that path, so the gap lies in the extraction, as in the
+lane's correlation (section 3, finding R61). The ``clk_reg`` rise of
+0.07 ns and the fast skew were not traced (R65); both are far inside their
+limits.
+
+The fourth attempt at the 0.6 ns skew target meets it on a layout that
+signs off, and the target is closed. The shift hold and the sign-off
+excerpts of this layout::
+
+    SIGNOFF PASS xbc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    figures: ... power_mw=355.6 period_ns=6.667 setup_slack_ns=0.029934 hold_slack_ns=0.067151
+    scan_shift  slow   clk_scan   32111   2.808   3.339   2.987   0.531   0.798  PASS
+    func_w      slow   clk_core   31867   3.323   3.683   3.501   0.360   0.676  PASS
+
+Every own script passed on this layout: flat timing, the clock report,
+scan shift (28 of 28 top chains, 6 of 6 lane), four-state, and the timed
+simulation at 6.667 ns (401 of 401 at both corners) and at 7.512 ns (418
+of 418), with the probe of section 14.
+
+13. Settling of the clock mux at 150 MHz
+========================================
+
+The specification's table of settling times held the figures of the
+133.12 MHz plan, and its worst figures had not been derived again. They
+were derived again from the RTL of the mux, checked against the old
+figures, and taken a second time with the routed wires of the layouts of
+``5eb13bf`` under tighter bounds that a new check holds.
+
+A synchronizer counts 3 cycles of its own clock from the arrival of its
+input in the worst case (one of waiting, one for a metastable first stage,
+one for the second stage) and 2 at zero delay. The terms of each row are
+given in the following table, with the old source o, the new source n and
+the selected source s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Worst figure
+   * - ``MODE`` write, old source running
+     - X8 into o + 3 o + X9 enable o to n + 4 n
+   * - ``MODE`` write, old source stopping inside the switch
+     - X8 into o + 3 o + X9 toggle o to n + 10 n (3 for the toggle
+       synchronizer, 4 until the quiet count reaches 3, 2 for the enable,
+       1 to the pulse)
+   * - Release of ``rst_core_n``, other source running
+     - X7 + 4 s
+   * - Release of ``rst_core_n``, other source stopped with its gate on
+     - X7 + 12 s (3 for the source's reset synchronizer, 6 for the quiet
+       count from -3, 2 for the enable, 1 to the pulse)
+
+With the wires at the 133.12 MHz plan's bounds (7.512 ns, and 10.416 ns
+for X8 into the ``clk_nb`` synchronizer) these terms give every old worst
+figure. The old table's first-row figures ran to the new enable (71.7 and
+68.8 ns) and to the first pulse (79.2 ns), its second row to the new
+enable, and its third and fourth rows to the first pulse. The fourth
+row's ``func_w`` figure is 97.656 ns, which the old table cut to 97.6 ns.
+The old simulated figures gave the worst of both directions in both
+columns, and the old 81.5 ns of the fourth row came from a retry case,
+where a core reset inside a switch from a stopped ``clk_nb`` restarts at
+82.095 ns.
+
+``make mode-switch`` gave the zero-delay figures at both periods (320 of
+320 cases each, worst write settling 42.648 ns at 6.667 ns and 45.295 ns
+at 7.512 ns). The new check ``make mux-wires`` (``scripts/mux_wires.tcl``)
+times the routed wires of the mux on sign-off's slow extraction, in
+``func_w`` with the settled enables of X3 lifted, and fails on a wire over
+its checked bound, on a group without paths, on a path that no max delay
+exception covers and on a missing database or extraction. On ``5eb13bf``::
+
+    X7  rst_core_n to mux resets          6   5.037   5.262   6.00  PASS
+    X8  MODE to wb enable                 1   2.407   2.653   3.00  PASS
+    X8  MODE to nb enable                 1   2.511   2.730   3.00  PASS
+    X9  wb enable to nb enable            1   0.757   0.956   1.50  PASS
+    X9  nb enable to wb enable            1   0.853   1.099   1.50  PASS
+    X9  wb toggle to nb stop detector     1   0.337   0.559   1.50  PASS
+    X9  nb toggle to wb stop detector     1   0.530   0.862   1.50  PASS
+    X9  wb enable to nb override          1   0.356   0.590   1.50  PASS
+    X9  nb enable to wb override          1   0.568   0.920   1.50  PASS
+    mux wires: PASS
+
+It was seen to fail with ``MUX_WIRES_BOUNDS="X8 2.5"`` (two FAIL lines), in
+``scan_shift`` (``X7 ... FAIL, no paths``), on a missing SPEF or database
+and on an unknown bound, each with exit status 1. The branch for a path
+under no exception was not seen to fail. ``rst_core_n`` passes 30 buffers
+and the ``test_mode`` gate on its way to the mux and uses 5.3 ns of its
+6.667 ns. On the layouts of ``eb6a9c1`` the check passes with X7 at
+4.045 ns, X8 at 2.643 and 2.732 ns and X9 at 1.051 ns at most, and the
+specification gives those figures.
+
+The worst figures before and after, in ns at 150 MHz with the 133.12 MHz
+figures in parentheses, are given in the following table.
+
+=================================== ===== =============== ============= ============== ==========
+Row and target                      Limit Old table       Exception     Checked bounds Verdict
+=================================== ===== =============== ============= ============== ==========
+Write, running, ``func_w``          62.5  (79.2)          75.0 (79.2)   62.4 (65.8)    met at 150
+Write, running, ``func_n``          62.5  (79.2)          75.0 (79.2)   66.2 (68.7)    listed
+Write, stopping, ``func_w``         150   (116.8 enable)  115.0 (124.3) 102.4 (110.9)  met
+Write, stopping, ``func_n``         150   (131.3 enable)  137.5 (141.7) 128.7 (131.2)  met
+Release, running, ``func_w``        40    (37.6)          33.3 (37.6)   32.7 (36.0)    met
+Release, running, ``func_n``        40    (49.2)          48.3 (49.2)   47.7 (47.7)    listed
+Release, stopped, ``func_w``        73.3  (97.6)          86.7 (97.7)   86.0 (96.1)    listed
+Release, stopped, ``func_n``        114.6 (132.5)         131.7 (132.5) 131.0 (131.0)  listed
+=================================== ===== =============== ============= ============== ==========
+
+Only the switch to ``func_w`` at 150 MHz closes, 0.08 ns inside 62.5 ns.
+A switch to ``func_n`` would need its ``MODE`` and enable wires within
+0.84 ns together (3.61 ns routed), and cannot meet 62.5 ns at 133.12 MHz
+at any delay. The restarts exceed 40 ns in ``func_n`` and 11 cycles behind
+a stopped source by their cycles alone. These figures stay listed in the
+specification. The figures count a full cycle for each metastable first
+stage on top of the cycle of waiting, as the old table did; without it
+every row but the restart behind a stopped source would meet its limit
+with the checked bounds. The check reads the slow corner only, and X10 to
+X12 do not enter the table and were not bounded again.
+
+14. Timed probe of the output bank's clock
+==========================================
+
+The timed simulation now holds ``clk_bank`` to the same phase rule as
+``clk_core`` (no phase under half the ``clk_wb`` period in force, less the
+probe's own steady shrink), at the bank's test mux output and at one
+register on each of the branch's 20 leaf nets. A case also fails when the
+core mux shows both phases and a bank probe does not. The ``clk_core``
+probes, rule and case lines are unchanged. ``make signoff`` now runs the
+bench at both periods (``timed-sim``, ``timed-sim-plan``). On the layouts
+of ``eb6a9c1`` (phases in ns, raw shortest high and low, then referred):
+
+====== ====== ========= ============= ========== ============= ========== ========
+Period Corner Inside    ``clk_core``  Referred   ``clk_bank``  Referred   Settle
+====== ====== ========= ============= ========== ============= ========== ========
+6.667  slow   401 / 401 3.462 / 3.205 3.333      3.464 / 3.151 3.334      47.868
+6.667  fast   401 / 401 3.388 / 3.279 3.333      3.389 / 3.244 3.334      43.448
+7.512  slow   418 / 418 3.885 / 3.627 3.756      3.887 / 3.573 3.756      49.696
+7.512  fast   418 / 418 3.811 / 3.701 3.756      3.812 / 3.666 3.756      46.916
+====== ====== ========= ============= ========== ============= ========== ========
+
+The check was seen to fail on the layouts of ``5eb13bf`` with its limit
+raised to 3.340 ns by ``+bank_phase_ns`` (281 of 401 inside cases failed
+at both corners, each on the bank's low phase alone, with the
+``clk_core`` figures unchanged), and with the bank mux probe on
+``clk_scan``, which the bench holds low (0 of 401 passed). The registers
+are picked from this layout's leaf groups, so a tree with other groups may
+leave a leaf unwatched until the pick is renewed. Phases are referred to
+each probe's steady shrink, so the tree's own duty distortion is not
+judged (the bank registers' steady low phase is 3.148 ns at slow on
+``5eb13bf``). The bank's scan side and its lockup latch are not exercised,
+since the bench is functional only.

@@ -14,21 +14,19 @@ shift (`scan_shift`) on the same layout.
 
 <img src="runs/xbc_top.png" width="480" alt="Routed top level at 6.667 ns: four lanes over the south strip, units colored">
 
-The pictures in `runs/` show the layouts of `5eb13bf` at 6.667 ns (release
+The pictures in `runs/` show the layouts of `eb6a9c1` at 6.667 ns (release
 1.3).
 
 **Status: releases 1.0, 1.1 and 1.2 are signed off; release 1.3 is open.**
 Release 1.3 times `func_w` at the 150 MHz grade (6.667 ns), which the
-limits now give. On the layouts of `5eb13bf` both levels' whole sign-off
-runs end in SIGNOFF PASS with both power goals met and `signoff/pending`
-empty, and every own script passes, the flat clock report included
-(skew 0.381 ns in `func_w` and `func_n`, 0.620 ns in `scan_shift`, limit
-0.7 ns). The release run of `69d4f99` from a clean checkout confirms it
-(Release notes, 1.3). Two targets stay missed after three recorded attempts each: the
-lane's 1.3 ns clock share (1.393 ns) and the 0.6 ns skew target in
-`scan_shift` (0.620 ns). Release 1.3 is therefore not signed off, and
-release 1.2 stands as the signed-off base at 133.12 MHz (Release notes,
-1.3, and `runs/speed_1_3.rst`).
+limits now give. On the layouts of `eb6a9c1` both levels' whole sign-off
+runs end in SIGNOFF PASS with both power goals met, and every own script
+passes, the flat clock report included (skew 0.360 ns in `func_w` and
+`func_n`, 0.531 ns in `scan_shift`, limit 0.7 ns, target 0.6 ns). One
+target stays missed after three recorded attempts: the lane's 1.3 ns clock
+share (1.393 ns), listed in `signoff/pending`. Release 1.3 is therefore
+not signed off, and release 1.2 stands as the signed-off base at
+133.12 MHz (Release notes, 1.3, and `runs/speed_1_3.rst`).
 
 Release 1.2 is commit `1616581`, a power recovery on a new base: a clean
 checkout of it ran `make signoff THREADS=8 SIGNOFF_FLAGS=--release` into an
@@ -47,7 +45,7 @@ one; its `signoff/pending` is empty.
 
 The limits are the specification's (`signoff/*.limits.toml`); the other
 targets are its requirements. The table gives release 1.3's figures at
-6.667 ns, from the main build of the layouts of `5eb13bf` at 8 threads:
+6.667 ns, from the main build of the layouts of `eb6a9c1` at 8 threads:
 "sign-off" means that level's whole sign-off run with `--record` (SIGNOFF
 PASS, lane 29 checks, top 30), and the own scripts ran on the same
 layouts. Release 1.2's figures are in its release notes, release 1.0's in
@@ -56,7 +54,7 @@ layouts. Release 1.2's figures are in its release notes, release 1.0's in
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | lane power, sustained workload | at most 80.5 mW (1.2: 67.25 at 7.512 ns) | 78.42 mW | lane sign-off `power`, `goals` |
-| top power, sustained workload | at most 357 mW (1.2: 305.55 at 7.512 ns) | 355.66 mW | top sign-off `power`, `goals` |
+| top power, sustained workload | at most 357 mW (1.2: 305.55 at 7.512 ns) | 355.60 mW | top sign-off `power`, `goals` |
 | lane throughput | at most 8 cycles per sample | 8.000 | lane and top sign-off `bench` |
 | testbench | passes, bit-exact against the model | 18 of 18 items (top); 11 of 11 (lane) | sign-off `bench` |
 | mutants, top | at least 85% of all, 70% of control | 100% (30 of 30); control 95% (19 of 20) | top sign-off `mutants` |
@@ -64,27 +62,30 @@ layouts. Release 1.2's figures are in its release notes, release 1.0's in
 | coverage | 90% lines and branches | 99.4% lines, 99.4% branches (top), 100% (lane) | sign-off `coverage` |
 | lane setup, slow, W / N / shift | 0 ns | +0.092 / +2.833 / +18.322 ns | lane sign-off |
 | lane hold, fast | 0 ns | +0.090 ns (1.2: +0.011) | lane sign-off |
-| top setup, slow, W / N / shift | 0 ns | +0.122 / +0.678 / +0.621 ns | top sign-off |
-| top hold, fast | 0 ns | +0.068 ns (1.2: +0.067) | top sign-off |
+| top setup, slow, W / N / shift | 0 ns | +0.030 / +0.704 / +0.661 ns | top sign-off |
+| top hold, fast | 0 ns | +0.067 ns (1.2: +0.067) | top sign-off |
 | static drop | 1.5% lane, 1.0% top | 0.096%, 0.159% | sign-off `ir` |
 | DRC, LVS, antennas | clean | clean at both levels | sign-off |
 | outline | 2:1, at most 8.57 mm2; lane at most 1.92 mm2 | 8.553 mm2; lane 1.9153 mm2 at 52.2% start | sign-off `goals` |
-| flat timing, slow, W / N / shift | 0 ns | +0.065 / +0.672 / +0.615 ns setup, +0.040 ns hold (fast) | `make flat-timing` |
-| insertion, pin to every flop | 5.1 ns | 3.24 to 3.62 ns (W, slow) | `make clock-report` |
-| skew across lanes and top, W and N | 0.7 ns (target 0.6) | 0.381 ns | `make clock-report`, slow |
-| skew across lanes and top, shift | 0.7 ns (target 0.6) | 0.620 ns: within the limit, over the target | `make clock-report`, slow |
-| output bank insertion | at most 3.0 ns | 2.76 to 2.83 ns | `make clock-report`, slow |
+| flat timing, slow, W / N / shift | 0 ns | +0.065 / +0.694 / +0.651 ns setup, +0.052 ns hold (fast) | `make flat-timing` |
+| insertion, pin to every flop | 5.1 ns | 3.32 to 3.68 ns (W, slow) | `make clock-report` |
+| skew across lanes and top, W and N | 0.7 ns (target 0.6) | 0.360 ns | `make clock-report`, slow |
+| skew across lanes and top, shift | 0.7 ns (target 0.6) | 0.531 ns | `make clock-report`, slow |
+| output bank insertion | at most 3.0 ns | 2.74 to 2.80 ns | `make clock-report`, slow |
 | lane clock share | 1.3 ns inside a lane | 1.108 to 1.393 ns: over the share | `flow/timing_report.tcl`, routed lane |
-| timed simulation, 150 MHz | no short phase, settle in 62.5 ns | 401 of 401 inside cases at slow and fast, shortest referred phase 3.333 ns of 3.333 | `make timed-sim` |
-| timed simulation, 133.12 MHz | no short phase, settle in 62.5 ns | 418 of 418 inside cases at slow and fast, shortest referred phase 3.756 ns of 3.756 | `TIMING_PERIOD=7.512 make timed-sim` |
+| timed simulation, 150 MHz | no short phase on `clk_core` or `clk_bank`, settle in 62.5 ns | 401 of 401 inside cases at slow and fast, shortest referred phase 3.333 ns of 3.333 (bank 3.334) | `make timed-sim` |
+| timed simulation, 133.12 MHz | no short phase on `clk_core` or `clk_bank`, settle in 62.5 ns | 418 of 418 inside cases at slow and fast, shortest referred phase 3.756 ns of 3.756 (bank 3.756) | `make timed-sim-plan` |
+| clock mux wires, routed | X7 6.0, X8 3.0, X9 1.5 ns (checked bounds) | 4.045, 2.732, 1.051 ns | `make mux-wires` |
 | scan shift, every chain | passes | 28 of 28 top chains, 6 of 6 lane chains | `make scan-shift` |
 | port check of the hand-off views | within 50 ps or 5% | passes in every mode at slow and fast | `make port-check` |
 | mode switch, both periods | no phase under 3.333 / 3.756 ns, settle in 62.5 ns | 320 of 320 at each period, shortest phase 3.333 / 3.756 ns | `make mode-switch` |
 
 ## Open items
 
-`signoff/pending` is empty, and no item is waived at any release. Release
-1.3 has these open items (`runs/speed_1_3.rst`):
+`signoff/pending` lists the one missed target of release 1.3, under a key
+of the project's own (`release_1_3:lane_clock_share`). No sign-off item is
+pending or waived at any release. Release 1.3 has these open items
+(`runs/speed_1_3.rst`, `doc/design_review.rst`):
 
 - The lane's clock share is 1.108 to 1.393 ns at slow against 1.3 ns,
   after three recorded attempts (release 1.2's tree at 1.420 ns, the
@@ -92,27 +93,32 @@ layouts. Release 1.2's figures are in its release notes, release 1.0's in
   SRAM rows block Metal1 to Metal4 across most of the lane's width, so the
   wires to its north-west half run up the channel beside them (about
   2.3 mm from the pin), and the clock gate has one drive strength.
-- The flat skew in `scan_shift` is 0.620 ns at slow, within the 0.7 ns
-  limit and over the 0.6 ns target. The bank's scan branch, padded until
-  the beam outputs keep their hold, is the latest sink. Padding the lanes
-  to within 0.05 ns of the top gave 0.533 ns, but that layout missed setup
-  by 0.130 ns after the ECO (review finding R53), so it was not kept.
-- The routed repair put delay cells on 58 beam outputs for their hold in
-  `scan_shift`, since the bank's padding is judged on a placement estimate
-  (R52); their setup in `func_w` keeps +0.122 ns.
-- The top's power is 355.66 mW against its 357 mW goal; the lane's shorter
-  tree added 5.9 mW a lane (2,489 tree cells and gates against 1,809).
-- The flow reads the lane's setup up to 0.112 ns worse than sign-off
-  (measured on `abf5d14`), cause not found.
+- The top's ECO session times every scene twice, once without parasitics
+  (review finding R58). Those scenes only add pessimism, and sign-off
+  judges the result, but most of the ECO's second pass on `eb6a9c1` went
+  to ends that met. The routed stage and the balance session define their
+  scenes in the same way. The fix is named in R58 and not built.
+- The flow's routed timing takes the router's own extraction, which reads
+  the clock trunks 12 to 17% heavier than sign-off's extraction. The lane's
+  correlation therefore fails (31 of 120 endpoints over 50 ps, at most
+  0.153 ns, the flow pessimistic on `func_w` setup and optimistic by up to
+  0.082 ns elsewhere), and the top's worst setup end reads +0.096 ns in
+  the flow against +0.030 ns in sign-off (R61). Taking the flow's
+  parasitics from the same extraction as sign-off brought the lane to 0 of
+  120 in a trial of the report sessions; it is not built (speed record,
+  section 3).
+- The top's setup margin in sign-off is +0.030 ns (`5eb13bf`: +0.122 ns),
+  and its power 355.60 mW against the 357 mW goal.
 - Power at the 133.12 MHz plan is not measured on the 150 MHz layout; the
   150 MHz figures bound it (review finding R44).
-- The timed simulation at 133.12 MHz runs by hand (`TIMING_PERIOD=7.512
-  make timed-sim`, 418 of 418 at both corners on `5eb13bf`), not in `make
-  signoff`, and no timed bench probes `clk_bank` (R42). The settling table
-  is not derived again at 6.667 ns.
+- Of the settling table's worst cases with every wire at its checked bound,
+  only the switch to `func_w` at 150 MHz now meets its mux rule; the
+  others stay listed with their figures (specification, `MODE` write
+  interlock subsection).
 - The sequencer's tokens and the slot counter are not replicated. Their
-  paths meet 6.667 ns without it, the slot counter's path into lane 0's
-  slice only after the ECO sized its drivers on one build of the top.
+  paths meet 6.667 ns without it.
+- Further ECO state shared by its passes (R62, R63) and the per-pass
+  reports (R60) are listed in the review.
 
 Departures and weaknesses that no check fails, each in its record (the items that name release 1.2 describe that release):
 
@@ -159,11 +165,7 @@ Departures and weaknesses that no check fails, each in its record (the items tha
 - The lane's equivalence job lets an unknown value of the RTL stand for
   any value, since the banks' read select reads out of range only from
   states that no reset reaches; without that the proof gave no verdict.
-- The worst-case settling of three rows of the specification's interlock
-  table, with every wire at its bound, exceeds the clock mux rules' limits;
-  that worst case is not closed (specification, `MODE` write interlock
-  subsection).
-- At the top of `5eb13bf`, 9 lane inputs (release 1.2: 4, release 1.0:
+- At the top of `eb6a9c1`, 9 lane inputs (release 1.2: 4, release 1.0:
   2) lost their antenna cell to a later repair that rebuffered their nets. They rest on the lane
   abstract's antenna values, which the router and sign-off judge; no
   stricter antenna deck was run.
@@ -190,8 +192,9 @@ benches and the delay-line proofs. Its last line is `N passed, M failed`
 an empty HOME, beside a release run).
 
 `make signoff` rebuilds both levels from RTL to GDS and runs their whole
-sign-off, the own scripts (flat timing, clock report, scan shift,
-four-state, mode switch, timed simulation, loop length, floorplan checks),
+sign-off, the own scripts (flat timing, clock report, scan shift, the
+clock mux wires, four-state, mode switch, timed simulation at both
+`clk_wb` periods, loop length, floorplan checks),
 the review cases of findings R28 and R29 (`make review-cases`), the
 delay-line proofs (`make delay-line`), the mutants drawn over the lane's
 gated storage (`make gating-mutants`), the hand-off views and their port
@@ -359,44 +362,39 @@ limits give, on release 1.2's base, and the same layout serves the
   after the setup repair. `test_mode`'s corner loads have a buffer at the
   corner.
 - The top's ECO sizes up weak drivers on the paths of ends that miss setup
-  in their own session.
-- The timed bench holds `clk_scan` low in its functional cases.
+  in their own session, and makes a second pass on what its first pass
+  leaves. The lanes are padded to within 0.05 ns of the top's mean.
+- The timed bench holds `clk_scan` low in its functional cases and holds
+  `clk_bank` to the same phase rule as `clk_core`; `make signoff` runs it
+  at both periods.
+- The specification's settling table is derived again at both grades, with
+  the routed mux wires under checked bounds (`make mux-wires`).
 
-| Figure | Release 1.2, 7.512 ns | Release 1.3, 6.667 ns (`5eb13bf`) |
+| Figure | Release 1.2, 7.512 ns | Release 1.3, 6.667 ns (`eb6a9c1`) |
 |---|---|---|
 | lane power (goal) | 67.25 mW (71.5) | 78.42 mW (80.5) |
-| top power (goal) | 305.55 mW (317) | 355.66 mW (357) |
+| top power (goal) | 305.55 mW (317) | 355.60 mW (357) |
 | lane setup / hold | +0.724 / +0.011 ns | +0.092 / +0.090 ns |
-| top setup / hold | +0.268 / +0.067 ns | +0.122 / +0.068 ns |
-| flat skew, W / shift | 0.653 / 0.653 ns | 0.381 / 0.620 ns |
+| top setup / hold | +0.268 / +0.067 ns | +0.030 / +0.067 ns |
+| flat skew, W / shift | 0.653 / 0.653 ns | 0.360 / 0.531 ns |
 | lane clock share | 1.021 to 1.420 ns | 1.108 to 1.393 ns |
-| output bank insertion | 3.48 ns (on the tree) | 2.76 to 2.83 ns |
+| output bank insertion | 3.48 ns (on the tree) | 2.74 to 2.80 ns |
 
 The energy per sample stays within release 1.2's: the power goals are
 release 1.2's targets times 150 / 133.12.
 
-The main build of `5eb13bf`, beside the lock, gave these verdicts in both
+The main build of `eb6a9c1`, beside the lock, gave these verdicts in both
 levels' whole sign-off runs with `--record`:
 
     SIGNOFF PASS xbc_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS xbc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-Every own script passed on the same layouts. A clean checkout of
-`69d4f99`, placed beside the lock so that the `lock` check applies, ran
-`make signoff THREADS=8 SIGNOFF_FLAGS=--release` into an empty `build/` in
-49 minutes. Both levels' sign-off passed under the release bars, every own
-step passed, the clock report included, and the final DEFs equal the main
-build's:
+Every own script passed on the same layouts. The earlier layouts of
+`5eb13bf` also signed off (top setup +0.122 ns, flat skew in `scan_shift`
+0.620 ns), and the release run of `69d4f99` confirmed them.
 
-    SIGNOFF PASS xbc_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF PASS xbc_top: 31 passed; not applicable: frozen, rebuilt, faults
-
-CI (`bash .ci/run`, clean clone, empty HOME, 6 threads) passed 18 of 18 on
-`69d4f99`. The later commit `e1c98c6` removes an unused setting from the
-ECO stage; a rebuild of both levels from floorplan with it gave final DEFs
-and netlists byte-identical to the main build of `5eb13bf`. Release 1.3 is not signed off, since two targets stay missed
-after three attempts each (Open items): the lane's 1.3 ns clock share
-(1.393 ns) and the 0.6 ns skew target in `scan_shift` (0.620 ns).
+Release 1.3 is not signed off, since the lane's 1.3 ns clock share stays
+missed after three attempts (1.393 ns, `signoff/pending`, Open items).
 
 ## Layout of the repository
 
