@@ -963,3 +963,29 @@ each probe's steady shrink, so the tree's own duty distortion is not
 judged (the bank registers' steady low phase is 3.148 ns at slow on
 ``5eb13bf``). The bank's scan side and its lockup latch are not exercised,
 since the bench is functional only.
+
+15. Release run of ``587e1ea``
+==============================
+
+A clean checkout of ``587e1ea``, placed beside the lock, ran ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--release`` into an empty build folder in 46
+minutes. Both levels passed sign-off under the release bars, every own
+step passed, and the final DEFs of both levels and the top's netlist equal
+those of the main build of ``eb6a9c1``::
+
+    SIGNOFF PASS xbc_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS xbc_top: 31 passed; not applicable: frozen, rebuilt, faults
+    flat timing: PASS
+    clock report: PASS
+    mux wires: PASS
+    scan: top PASS
+    mode switch: PASS at 6.667 7.512 ns
+    timed slow: PASS at clk_wb 6.667 ns, 401 of 401 inside cases, 9 of 19 outside cases with a fault
+    timed fast: PASS at clk_wb 7.512 ns, 418 of 418 inside cases, 9 of 19 outside cases with a fault
+    port check: PASS
+
+The flat skew in ``scan_shift`` is 0.531 ns there as well, so the 0.6 ns
+target is met. The lane's 1.3 ns clock share stays missed (1.393 ns, three
+attempts, section 9), and ``signoff/pending`` lists it, so release 1.3 is
+not signed off. CI passed 18 of 18 on the same commit at 6 threads from a
+clean clone with an empty HOME.

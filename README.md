@@ -188,7 +188,7 @@ lane to its constraint, macro, supply, floorplan and scan targets, proves the
 lane's netlist equal to its RTL, runs the early sign-off of both levels,
 places the top, and runs the mode-switch, loop-length, review and lane
 benches and the delay-line proofs. Its last line is `N passed, M failed`
-(18 passed on commit `525cd85`, at 6 threads from a clean checkout with
+(18 passed on commit `587e1ea`, at 6 threads from a clean checkout with
 an empty HOME, beside a release run).
 
 `make signoff` rebuilds both levels from RTL to GDS and runs their whole
@@ -206,7 +206,8 @@ mode (`doc/integration.rst`). `build/` should be a link to a folder outside
 the checkout; each stage redoes only when the content of its inputs changes.
 From a clean checkout into an empty build at 8 threads, `make signoff`
 took 34 minutes for release 1.0 (`d01f656`), 57 minutes with release 1.1's
-ECO (`8396982`) and 36 minutes for release 1.2 (`1616581`). The released layouts were built at 8
+ECO (`8396982`), 36 minutes for release 1.2 (`1616581`) and 46 minutes for
+the 1.3 candidate `587e1ea`. The released layouts were built at 8
 threads; the flow repeats exactly at a fixed thread count, so `THREADS=8`
 rebuilds them.
 
@@ -389,9 +390,22 @@ levels' whole sign-off runs with `--record`:
     SIGNOFF PASS xbc_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS xbc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-Every own script passed on the same layouts. The earlier layouts of
-`5eb13bf` also signed off (top setup +0.122 ns, flat skew in `scan_shift`
-0.620 ns), and the release run of `69d4f99` confirmed them.
+Every own script passed on the same layouts. A clean checkout of
+`587e1ea`, placed beside the lock so that the `lock` check applies, ran
+`make signoff THREADS=8 SIGNOFF_FLAGS=--release` into an empty `build/` in
+46 minutes. Both levels' sign-off passed under the release bars, every own
+step passed (the clock report, the mux wires and the timed simulation at
+both periods included), and the final DEFs and the top's netlist equal the
+main build's:
+
+    SIGNOFF PASS xbc_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS xbc_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+CI (`bash .ci/run`, clean clone, empty HOME, 6 threads) passed 18 of 18
+on `587e1ea`; the later commits change only the README and the speed
+record. The earlier layouts of `5eb13bf` also signed off (top setup
++0.122 ns, flat skew in `scan_shift` 0.620 ns), and the release run of
+`69d4f99` confirmed them.
 
 Release 1.3 is not signed off, since the lane's 1.3 ns clock share stays
 missed after three attempts (1.393 ns, `signoff/pending`, Open items).
