@@ -989,3 +989,20 @@ target is met. The lane's 1.3 ns clock share stays missed (1.393 ns, three
 attempts, section 9), and ``signoff/pending`` lists it, so release 1.3 is
 not signed off. CI passed 18 of 18 on the same commit at 6 threads from a
 clean clone with an empty HOME.
+
+16. Antennas behind the lane pins
+=================================
+
+At the top of ``eb6a9c1`` 9 lane inputs have no antenna cell of their own,
+since a later repair rebuffered their nets, and rest on the lane
+abstract's antenna values. Sign-off's deck counts a diode that only a
+higher metal joins to the gate. A copy of the kit's antenna deck, changed
+so that a net with such a diode still counts its full ratio, ran on the
+top's final GDS with the lanes merged (482,815 instances in ``xbc_lane``)
+in 17 minutes::
+
+    klayout -b -r strict.drc -rd input=xbc_top.gds -rd topcell=xbc_top -rd report=antenna.lyrdb
+
+It reported no item in any of its 31 rules (Ant.a to Ant.i, each metal
+and via). The run is a probe: it was not seen to fail on a bad input, and
+the copy of the deck is not part of the repository.

@@ -167,8 +167,11 @@ Departures and weaknesses that no check fails, each in its record (the items tha
   states that no reset reaches; without that the proof gave no verdict.
 - At the top of `eb6a9c1`, 9 lane inputs (release 1.2: 4, release 1.0:
   2) lost their antenna cell to a later repair that rebuffered their nets. They rest on the lane
-  abstract's antenna values, which the router and sign-off judge; no
-  stricter antenna deck was run.
+  abstract's antenna values, which the router and sign-off judge. A
+  stricter copy of the kit's antenna deck, which counts no diode that
+  only a higher metal joins, found no violation on the merged top GDS
+  (`runs/speed_1_3.rst`, section 16); it was run once, as a probe, and
+  not seen to fail on a bad input.
 - The timed simulation models no metastability and runs the lanes as a port
   model (`runs/timed_simulation.rst`).
 - Three top and three lane mutants survive as equivalent
