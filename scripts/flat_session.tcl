@@ -31,25 +31,6 @@ proc input {name default} {
     return $default
 }
 
-# One level's parasitics at a corner's capacitance, as sign-off reads
-# them: the path to read. A hand-off view's SPEF already carries the
-# corner's unit and is read as it is; a nominal extraction is written
-# again to the target with that unit.
-proc corner_spef {spef corner target} {
-    global capacitance_scale
-    set channel [open $spef r]
-    set head [read $channel 2000]
-    close $channel
-    if {[regexp {\*C_UNIT ([0-9.]+) PF} $head -> unit] && $unit != 1.0} {
-        if {abs($unit - $capacitance_scale($corner)) > 1e-6} {
-            error "$spef carries a capacitance unit of $unit PF, not the $corner corner's"
-        }
-        return $spef
-    }
-    write_corner_spef $spef $corner $target
-    return $target
-}
-
 # Kit views of one corner, both netlists linked and both levels'
 # parasitics, the lane's read into each of its four copies. Returns the
 # lane copies' names.

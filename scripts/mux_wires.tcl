@@ -42,23 +42,14 @@ read_views $corner $mode
 read_db $database
 
 # A nominal extraction is scaled to the corner, a corner one read as it is
-set channel [open $spef r]
-set head [read $channel 2000]
-close $channel
-if {![regexp {\*C_UNIT ([0-9.]+) PF} $head -> unit]} {
-    puts "mux wires: FAIL, no capacitance unit in $spef"
+set corner_copy [file join $out_dir ${level}_[pid]_$corner.spef]
+if {[catch {corner_spef $spef $corner $corner_copy} path]} {
+    puts "mux wires: FAIL, $path"
     exit 1
 }
-if {$unit == 1.0} {
-    set corner_spef [file join $out_dir ${level}_[pid]_$corner.spef]
-    write_corner_spef $spef $corner $corner_spef
-    read_spef $corner_spef
-    file delete $corner_spef
-} elseif {abs($unit - $capacitance_scale($corner)) < 1e-6} {
-    read_spef $spef
-} else {
-    puts "mux wires: FAIL, $spef carries $unit PF, not the $corner corner's $capacitance_scale($corner)"
-    exit 1
+read_spef $path
+if {$path ne $spef} {
+    file delete $path
 }
 
 set ::clock_tree_built 1
