@@ -577,13 +577,17 @@ while {[violation_count $todo] && $pass < $passes} {
     set ties_todo [tie_buffer_names]
     set todo [violations {} $sessions_after {0 0 0} $antennas_after $markers_after $ties_todo]
 }
+
+# What the last pass left, or the routed database's own misses
 if {$pass == 0} {
     puts "eco: nothing to repair; the routed database stands unchanged"
     foreach suffix {odb def v} {
         file mtime [file join $stage $level.$suffix] [clock seconds]
     }
+    set left [violations {} $sessions_after {0 0 0} $antennas_after $markers_after [tie_buffer_names]]
+} else {
+    set left $todo
 }
-set left [violations {} $sessions_after {0 0 0} $antennas_after $markers_after [tie_buffer_names]]
 set lane_pins_after [unprotected_lane_inputs]
 dict for {kind list} $left {
     foreach violation $list {
