@@ -405,8 +405,14 @@ main build's:
     SIGNOFF PASS xbc_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 CI (`bash .ci/run`, clean clone, empty HOME, 6 threads) passed 18 of 18
-on `587e1ea`; the later commits change only the README and the speed
-record. The earlier layouts of `5eb13bf` also signed off (top setup
+on `587e1ea`. Of the later commits, `c1db199` gives the flat scripts and
+the mux-wire check one reader of corner parasitics and `0b12419` drops a
+repeated count in the ECO stage; a rebuild of both levels from floorplan
+at 8 threads gave final DEFs and netlists byte-identical to the main
+build of `eb6a9c1`, the clock report, flat timing, port check and mux
+wires passed on them, and CI passed 18 of 18 on `0b12419` (8 threads).
+The release run was not repeated on these commits. The others change
+only the README and the speed record. The earlier layouts of `5eb13bf` also signed off (top setup
 +0.122 ns, flat skew in `scan_shift` 0.620 ns), and the release run of
 `69d4f99` confirmed them.
 
