@@ -27,10 +27,8 @@ if {![info exists ::env(MODE)]} {
     puts "abstract: antenna values $counts"
     # Corners differ only in their capacitance unit
     if {$routed} {
-        set_cut_resistances
-        extract_parasitics -ext_model_file $rcx_rules
         set nominal [file join $stage nominal.spef]
-        write_spef $nominal
+        extract_nominal $stage $nominal
         foreach each [array names corner_names] {
             write_corner_spef $nominal $each [file join $stage $each.spef]
         }

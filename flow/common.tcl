@@ -290,6 +290,35 @@ proc draw_picture {def image {area ""}} {
     return 1
 }
 
+# Nominal extraction of the current layout in OpenROAD, through a DEF,
+# with default options as sign-off extracts. The router's own extraction
+# read 4% more wire capacitance than sign-off's, 12% more on clock nets
+# and up to a third less resistance on the wide clock trunks, so the
+# flow's setup and hold strayed from sign-off's by up to 0.15 ns (speed
+# record, correlation).
+proc extract_nominal {directory nominal} {
+    global sram_dir macro_masters extra_lefs flow_dir
+    set def [file join $directory extract_[pid].def]
+    write_def $def
+    set lefs {}
+    foreach master $macro_masters {
+        lappend lefs [file join $sram_dir lef $master.lef]
+    }
+    lappend lefs {*}$extra_lefs
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_SPEF) $nominal
+    set ::env(EXTRACT_LEFS) $lefs
+    set log [file join $directory extract_[pid].log]
+    set extractor [expr {[info exists ::env(EXTRACTOR)] ? $::env(EXTRACTOR) : "openroad"}]
+    if {[catch {exec $extractor -threads $::threads -no_splash -exit [file join $flow_dir extract.tcl] >& $log} message]} {
+        error "extraction failed: $message (see $log)"
+    }
+    if {![file exists $nominal] || [file size $nominal] == 0} {
+        error "extraction wrote no parasitics $nominal (see $log)"
+    }
+    file delete $def $log
+}
+
 # Routed parasitics at sign-off's capacitance of each corner: the
 # nominal extraction, written once and read again in a scaled copy for
 # each corner. A session of scenes names each copy in its scenes; one
@@ -297,11 +326,12 @@ proc draw_picture {def image {area ""}} {
 # the first.
 proc read_corner_parasitics {directory corners {scenes {}}} {
     global rcx_rules
+    # The rules and cut resistances stay in force for the session's
+    # later estimates
     use_extraction_rules $rcx_rules
     set_cut_resistances
-    extract_parasitics -ext_model_file $rcx_rules
     set nominal [file join $directory parasitics_[pid]_nominal.spef]
-    write_spef $nominal
+    extract_nominal $directory $nominal
     foreach corner $corners {
         set path [file join $directory parasitics_[pid]_$corner.spef]
         write_corner_spef $nominal $corner $path

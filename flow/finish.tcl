@@ -18,9 +18,7 @@ write_def [file join $stage $level.def]
 write_verilog [file join $stage $level.v]
 
 # Parasitics for the top's flat timing
-set_cut_resistances
-extract_parasitics -ext_model_file $rcx_rules
-write_spef [file join $stage $level.spef]
+extract_nominal $stage [file join $stage $level.spef]
 
 # ----------------------------------------------------------------------
 # GDS

@@ -12,15 +12,21 @@ set stage [stage_dir $stage_name]
 read_views $corner $mode
 read_db [file join $stage $level.odb]
 set ::clock_tree_built 1
-read_mode_sdc $mode
-set_propagated_clock [all_clocks]
 source $rc_script
 
-# Routed stages are extracted, the others estimated from placement
-if {$stage_name in {route final eco}} {
+# Routed stages are extracted ahead of the constraints, since the port
+# budgets count from the register nearest the mean clock arrival, which
+# the constraints pick as they are read (speed record, correlation)
+set routed [expr {$stage_name in {route final eco}}]
+if {$routed} {
     read_corner_parasitics $stage [list $corner]
     set parasitics "extracted, $corner capacitance"
-} else {
+}
+read_mode_sdc $mode
+set_propagated_clock [all_clocks]
+
+# Earlier stages are estimated from placement
+if {!$routed} {
     estimate_parasitics -placement
     set parasitics placement
 }

@@ -17,9 +17,7 @@ write_db [file join $stage $level.odb]
 write_def [file join $stage $level.def]
 write_verilog [file join $stage $level.v]
 
-set_cut_resistances
-extract_parasitics -ext_model_file $rcx_rules
-write_spef [file join $stage $level.spef]
+extract_nominal $stage [file join $stage $level.spef]
 
 # ----------------------------------------------------------------------
 # GDS

@@ -9,11 +9,9 @@ file mkdir $views_dir
 
 read_db [file join $level_dir final $level.odb]
 
-# Nominal extraction, with the rules that the final stage uses
-set_cut_resistances
-extract_parasitics -ext_model_file $rcx_rules
+# Nominal extraction, as the final stage and sign-off extract
 set nominal [file join $views_dir ${level}_typ.spef]
-write_spef $nominal
+extract_nominal $views_dir $nominal
 
 # Slow and fast copies with the corners' capacitance
 foreach corner {slow fast} {

@@ -26,10 +26,8 @@ if {![file exists $nominal]} {
     if {![info exists ::env(SDF_DATABASE)]} {
         error "no parasitics $nominal"
     }
-    set_cut_resistances
-    extract_parasitics -ext_model_file $rcx_rules
     set nominal [file join $sdf_dir ${level}_${corner}_nominal.spef]
-    write_spef $nominal
+    extract_nominal $sdf_dir $nominal
 }
 set spef [file join $sdf_dir ${level}_$corner.spef]
 write_corner_spef $nominal $corner $spef
