@@ -320,11 +320,9 @@ proc extract_nominal {directory nominal} {
 }
 
 # Routed parasitics at sign-off's capacitance of each corner: the
-# nominal extraction, written once and read again in a scaled copy for
-# each corner. A session of scenes names each copy in its scenes; one
-# of corners reads each for its corner, and one of a single corner reads
-# the first.
-proc read_corner_parasitics {directory corners {scenes {}}} {
+# nominal extraction, written once and scaled in a copy for each corner.
+# Returns the copies' paths by corner.
+proc write_corner_parasitics {directory corners} {
     global rcx_rules
     # The rules and cut resistances stay in force for the session's
     # later estimates
@@ -332,9 +330,22 @@ proc read_corner_parasitics {directory corners {scenes {}}} {
     set_cut_resistances
     set nominal [file join $directory parasitics_[pid]_nominal.spef]
     extract_nominal $directory $nominal
+    set paths [dict create]
     foreach corner $corners {
         set path [file join $directory parasitics_[pid]_$corner.spef]
         write_corner_spef $nominal $corner $path
+        dict set paths $corner $path
+    }
+    file delete $nominal
+    return $paths
+}
+
+# The corner copies read into the session. A session of scenes names
+# each copy in its scenes; one of corners reads each for its corner,
+# and one of a single corner reads the first.
+proc read_corner_parasitics {directory corners {scenes {}}} {
+    set paths [write_corner_parasitics $directory $corners]
+    dict for {corner path} $paths {
         if {[llength $scenes]} {
             read_spef -name $corner $path
         } elseif {[llength $corners] > 1} {
@@ -349,7 +360,19 @@ proc read_corner_parasitics {directory corners {scenes {}}} {
         }
         define_scene $scene -mode $mode -liberty [scene_libraries $corner $mode] -spef $corner
     }
-    file delete $nominal {*}[lmap corner $corners {file join $directory parasitics_[pid]_$corner.spef}]
+    file delete {*}[dict values $paths]
+}
+
+# The corner copies kept under each corner's name, for scenes that the
+# session has yet to define. A scene cannot be taken back, so a session
+# that defines its scenes once, with their parasitics, times each mode
+# and corner once.
+proc read_named_parasitics {directory corners} {
+    set paths [write_corner_parasitics $directory $corners]
+    dict for {corner path} $paths {
+        read_spef -name $corner $path
+    }
+    file delete {*}[dict values $paths]
 }
 
 # Copy of an SDC without its set_driving_cell lines. A timing view would

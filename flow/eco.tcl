@@ -373,29 +373,49 @@ proc route_details {} {
 }
 
 # ----------------------------------------------------------------------
+# Sessions
+# ----------------------------------------------------------------------
+
+# Each pass runs in a session of its own, and a fresh session after it
+# takes the figures of what it left. A session defines each scene once,
+# with its parasitics: the timer keeps a scene once defined, so a scene
+# defined again, or one defined before the extraction, stays timed on
+# its old parasitics, and a repair then chases ends that meet (design
+# review, R58). ECO_SESSION numbers the session; the first starts from
+# the routed database and the later ones from this stage's.
+set session [expr {[info exists ::env(ECO_SESSION)] ? $::env(ECO_SESSION) : 1}]
+set eco_script [file normalize [info script]]
+if {$session > 1} {
+    set source_dir $stage
+}
+
+# ----------------------------------------------------------------------
 # Timing before, a session for each mode and corner
 # ----------------------------------------------------------------------
 
 # The routed database stands as this stage's result until a repair
 # writes another. The copy takes the time of now, and again at the end
-# when it stands, since make judges the stage by it.
-foreach suffix {odb def v} {
-    set path [file join $source_dir $level.$suffix]
-    if {![file exists $path]} {
-        error "no routed $path"
+# when it stands, since make judges the stage by it. A later session
+# starts from the reports that the pass before it wrote.
+if {$session == 1} {
+    foreach suffix {odb def v} {
+        set path [file join $source_dir $level.$suffix]
+        if {![file exists $path]} {
+            error "no routed $path"
+        }
+        file copy -force $path [file join $stage $level.$suffix]
+        file mtime [file join $stage $level.$suffix] [clock seconds]
     }
-    file copy -force $path [file join $stage $level.$suffix]
-    file mtime [file join $stage $level.$suffix] [clock seconds]
+    foreach old [glob -nocomplain -directory $stage timing_* report_* drc*.rpt antenna*.rpt changes.txt eco.metrics session_*] {
+        file delete -force $old
+    }
+    file delete -force [file join $stage before]
+    report_sessions eco $corners
 }
-foreach old [glob -nocomplain -directory $stage timing_* report_* drc*.rpt antenna*.rpt changes.txt eco.metrics] {
-    file delete -force $old
-}
-file delete -force [file join $stage before]
-report_sessions eco $corners
 set sessions_before [session_figures]
 
 # ----------------------------------------------------------------------
-# Routed database
+# Database
 # ----------------------------------------------------------------------
 
 if {$all_modes} {
@@ -403,8 +423,6 @@ if {$all_modes} {
     read_scene_views $corners
     read_db [file join $source_dir $level.odb]
     set ::clock_tree_built 1
-    set scenes [define_scenes $corners]
-    reread_modes
 } else {
     read_corner_views $corners
     read_db [file join $source_dir $level.odb]
@@ -413,18 +431,25 @@ if {$all_modes} {
     set_propagated_clock [all_clocks]
     set scenes $corners
 }
-source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Router and antenna checks come ahead of extraction, which drops the
-# router's patches
-set markers_before [router_check [file join $stage drc_before.rpt]]
-set antennas_before [check_antennas -report_file [file join $stage antenna_before.rpt]]
-read_corner_parasitics $stage $corners [expr {$all_modes ? $scenes : {}}]
+# Router and antenna checks, then the extraction and, at the top, the
+# scenes on it
+set check_suffix [expr {$session == 1 ? "before" : "session$session"}]
+set markers_before [router_check [file join $stage drc_$check_suffix.rpt]]
+set antennas_before [check_antennas -report_file [file join $stage antenna_$check_suffix.rpt]]
+if {$all_modes} {
+    read_named_parasitics $stage $corners
+    set scenes [define_scenes $corners 1]
+    reread_modes
+} else {
+    read_corner_parasitics $stage $corners
+}
+source $rc_script
 set scenes_before [scene_figures]
 set limits_before [limit_counts]
 set scan_slews_before [scan_enable_slews]
@@ -434,23 +459,26 @@ set scan_slews_before [scan_enable_slews]
 # ----------------------------------------------------------------------
 
 # Constant nets carry no timing, so the repairs' buffers behind tie cells
-# show only in sign-off's slew check, which reads every net
+# show only in sign-off's slew check, which reads every net. The first
+# session also judges its scenes and scan_en's slews; a later one takes
+# what the sessions of each mode and corner give.
 set ties_before [tie_buffer_names]
 set lane_pins_before [unprotected_lane_inputs]
-set found [violations $scenes_before $sessions_before $limits_before $antennas_before $markers_before $ties_before]
-if {$scan_slews_before > 0} {
-    dict lappend found limits "$scan_slews_before scan_en pins over the slew limit"
+if {$session == 1} {
+    set found [violations $scenes_before $sessions_before $limits_before $antennas_before $markers_before $ties_before]
+    if {$scan_slews_before > 0} {
+        dict lappend found limits "$scan_slews_before scan_en pins over the slew limit"
+    }
+} else {
+    set found [violations {} $sessions_before {0 0 0} $antennas_before $markers_before $ties_before]
 }
 dict for {kind list} $found {
     foreach violation $list {
-        puts "eco: $kind violation $violation"
+        puts "eco: session $session $kind violation $violation"
     }
 }
 
 set changes [dict create added {} resized {} moved {} removed {} rerouted {}]
-set markers_after $markers_before
-set antennas_after $antennas_before
-set scenes_after $scenes_before
 set antenna_rounds 0
 
 # ----------------------------------------------------------------------
@@ -462,11 +490,9 @@ set antenna_rounds 0
 # own repairs can cost another end its margin, as a slew repair on the
 # input captures' delay chains once did.
 set passes [setting eco_passes 1]
-set pass 0
-set todo $found
-set ties_todo $ties_before
-set sessions_after $sessions_before
-while {[violation_count $todo] && $pass < $passes} {
+set pass [expr {$session - 1}]
+set repaired [expr {[violation_count $found] && $pass < $passes}]
+if {$repaired} {
     incr pass
     if {$pass == 1} {
         file mkdir [file join $stage before]
@@ -475,13 +501,7 @@ while {[violation_count $todo] && $pass < $passes} {
         }
     } else {
         puts "eco: pass $pass repairs what pass [expr {$pass - 1}] left"
-        dict for {kind list} $todo {
-            foreach violation $list {
-                puts "eco: pass $pass $kind violation $violation"
-            }
-        }
     }
-    set pass_antenna_rounds 0
     remove_fillers
     set before [snapshot]
     global_route -start_incremental
@@ -501,13 +521,13 @@ while {[violation_count $todo] && $pass < $passes} {
     # Only the kinds that fail are repaired, to their margins. The repairs
     # move no cells for wire length and leave the tree, so that the patch
     # stays local.
-    if {[llength [dict get $todo ties]]} {
-        tie_each_load $ties_todo
+    if {[llength [dict get $found ties]]} {
+        tie_each_load $ties_before
     }
-    if {[llength [dict get $todo limits]]} {
+    if {[llength [dict get $found limits]]} {
         with_scan_enable_free {repair_design -slew_margin $slew_margin -cap_margin $cap_margin}
     }
-    if {[llength [dict get $todo setup]]} {
+    if {[llength [dict get $found setup]]} {
         repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again
         set size_slew [setting eco_size_slew 0.0]
         if {$size_slew > 0.0} {
@@ -518,7 +538,7 @@ while {[violation_count $todo] && $pass < $passes} {
 
     # Ends that meet the hold margin are left as they are. The lane's
     # shift paths are timed in its main mode with scan_en free.
-    if {[llength [dict get $todo hold]]} {
+    if {[llength [dict get $found hold]]} {
         if {!$all_modes} {
             set scan_enable [get_ports $scan_enable_port]
             unset_case_analysis $scan_enable
@@ -530,8 +550,7 @@ while {[violation_count $todo] && $pass < $passes} {
     }
 
     # Nets under the router's markers are routed again too
-    set marker_report [file join $stage [expr {$pass == 1 ? "drc_before.rpt" : "drc.rpt"}]]
-    set round [settle $before [marked_nets $marker_report]]
+    set round [settle $before [marked_nets [file join $stage drc_$check_suffix.rpt]]]
     foreach key {added resized moved removed rerouted} {
         dict lappend changes $key {*}[dict get $round $key]
     }
@@ -539,9 +558,7 @@ while {[violation_count $todo] && $pass < $passes} {
     route_details
 
     # Antennas of rerouted nets, a few rounds at most
-    set antennas_after [check_antennas]
-    while {$antennas_after > 0 && $pass_antenna_rounds < 3} {
-        incr pass_antenna_rounds
+    while {[check_antennas] > 0 && $antenna_rounds < 3} {
         incr antenna_rounds
         set before [snapshot]
         global_route -start_incremental
@@ -552,30 +569,68 @@ while {[violation_count $todo] && $pass < $passes} {
         }
         end_global_route
         route_details
-        set antennas_after [check_antennas]
     }
-    dict for {key names} $changes {
-        dict set changes $key [lsort -unique $names]
-    }
-
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
 
-    set markers_after [router_check [file join $stage drc.rpt]]
-    set antennas_after [check_antennas -report_file [file join $stage antenna.rpt]]
-
-    # Written ahead of extraction, which drops the router's patches
     write_db [file join $stage $level.odb]
     write_def [file join $stage $level.def]
     write_verilog [file join $stage $level.v]
-
-    read_corner_parasitics $stage $corners [expr {$all_modes ? $scenes : {}}]
-    set scenes_after [scene_figures]
     report_sessions eco $corners
-    set sessions_after [session_figures]
-    set ties_todo [tie_buffer_names]
-    set todo [violations {} $sessions_after {0 0 0} $antennas_after $markers_after $ties_todo]
+
+    # The next session times what this pass left, and repairs it where
+    # the level allows another pass
+    set log [file join $stage session_[expr {$session + 1}].log]
+    set ::env(ECO_SESSION) [expr {$session + 1}]
+    if {[catch {exec [info nameofexecutable] -threads $::threads -exit $eco_script >& $log} message]} {
+        error "eco: session [expr {$session + 1}] failed: $message (see $log)"
+    }
+    set ::env(ECO_SESSION) $session
+    set state_path [file join $stage session_[expr {$session + 1}].state]
+    if {![file exists $state_path]} {
+        error "eco: session [expr {$session + 1}] left no state $state_path"
+    }
+    set next [dict create]
+    set channel [open $state_path r]
+    while {[gets $channel line] >= 0} {
+        if {[string trim $line] ne ""} {
+            lassign $line key value
+            dict set next $key $value
+        }
+    }
+    close $channel
+    foreach key {changes antenna_rounds pass final} {
+        if {![dict exists $next $key]} {
+            error "eco: session [expr {$session + 1}] state has no $key"
+        }
+    }
+    dict for {key names} [dict get $next changes] {
+        dict lappend changes $key {*}$names
+    }
+    dict for {key names} $changes {
+        dict set changes $key [lsort -unique $names]
+    }
+    incr antenna_rounds [dict get $next antenna_rounds]
+    set pass [dict get $next pass]
+    set final [dict get $next final]
+} else {
+    # What this session found is what the stage leaves
+    set final [dict create scenes $scenes_before sessions $sessions_before \
+        markers $markers_before antennas $antennas_before scan_slews $scan_slews_before \
+        lane_pins [llength $lane_pins_before] left $found]
+}
+
+# A later session hands its figures back and ends here
+if {$session > 1} {
+    set channel [open [file join $stage session_$session.state] w]
+    puts $channel [list changes $changes]
+    puts $channel [list antenna_rounds $antenna_rounds]
+    puts $channel [list pass $pass]
+    puts $channel [list final $final]
+    close $channel
+    puts "eco: session $session done, pass $pass"
+    exit
 }
 
 # What the last pass left, or the routed database's own misses
@@ -584,11 +639,8 @@ if {$pass == 0} {
     foreach suffix {odb def v} {
         file mtime [file join $stage $level.$suffix] [clock seconds]
     }
-    set left [violations {} $sessions_after {0 0 0} $antennas_after $markers_after [tie_buffer_names]]
-} else {
-    set left $todo
 }
-set lane_pins_after [unprotected_lane_inputs]
+set left [dict get $final left]
 dict for {kind list} $left {
     foreach violation $list {
         puts "Warning: eco: $kind violation left, $violation"
@@ -608,7 +660,7 @@ foreach key {added resized moved removed rerouted} {
 close $channel
 
 set figures [dict create level $level]
-dict set figures changed [expr {[violation_count $found] > 0}]
+dict set figures changed [expr {$pass > 0}]
 dict set figures passes $pass
 dict set figures violations_before [violation_count $found]
 dict set figures violations_after [violation_count $left]
@@ -618,23 +670,26 @@ foreach key {added resized moved removed} {
 dict set figures nets_rerouted [llength [dict get $changes rerouted]]
 dict set figures antenna_rounds $antenna_rounds
 dict set figures router_markers_before $markers_before
-dict set figures router_markers_after $markers_after
+dict set figures router_markers_after [dict get $final markers]
 dict set figures antennas_before $antennas_before
-dict set figures antennas_after $antennas_after
+dict set figures antennas_after [dict get $final antennas]
 dict set figures scan_enable_slews_before $scan_slews_before
-dict set figures scan_enable_slews_after [scan_enable_slews]
+dict set figures scan_enable_slews_after [dict get $final scan_slews]
 dict set figures lane_inputs_without_cell_before [llength $lane_pins_before]
-dict set figures lane_inputs_without_cell_after [llength $lane_pins_after]
+dict set figures lane_inputs_without_cell_after [dict get $final lane_pins]
 
-# Scenes of the repair session, the last with its margins in place
+# Scenes of the first session and of the session after the last pass,
+# each defined once with its parasitics and timed without the repairs'
+# margins
+set scenes_after [dict get $final scenes]
 dict for {scene row} $scenes_before {
     dict set figures scene_${scene}_before [format "setup %s tns %s hold %s tns %s" {*}$row]
-    dict set figures scene_${scene}_repaired [format "setup %s tns %s hold %s tns %s" {*}[dict get $scenes_after $scene]]
+    dict set figures scene_${scene}_after [format "setup %s tns %s hold %s tns %s" {*}[dict get $scenes_after $scene]]
 }
 dict set figures scene_limits_before [format "slew %s cap %s fanout %s" {*}$limits_before]
 
 # Each mode and corner alone, before and after
-foreach {phase values} [list before $sessions_before after $sessions_after] {
+foreach {phase values} [list before $sessions_before after [dict get $final sessions]] {
     dict for {name row} $values {
         dict set figures ${name}_$phase [format "setup %s tns %s hold %s tns %s slew %s cap %s fanout %s" {*}$row]
     }

@@ -145,27 +145,23 @@ dict set figures router_violations [detailed_route -check_only -output_drc $viol
 
 # Extracted timing, repaired in every scene. The repair runs every
 # time, since the wider margins at the lanes and the port registers do
-# not show in the worst slacks.
-read_corner_parasitics $stage $corners $scenes
-dict set figures detailed_route [scene_summary "route: detailed route" $scenes]
-
-# The repair extracts between its rounds and times what it extracts, so
-# its scenes go back to the nominal extraction, and its setup margin
-# stands for the corners' capacitance
-foreach scene $scenes {
-    regexp {^(.*)_([a-z]+)$} $scene -> mode corner
-    define_scene $scene -mode $mode -liberty [scene_libraries $corner $mode]
-}
+# not show in the worst slacks. It extracts between its rounds and times
+# what it extracts in the scenes of the global route, so no scene here
+# takes a SPEF of its own: a scene defined again beside them would keep
+# its first parasitics, and the repair would chase ends that meet
+# (design review, R58). Its setup margin stands for the corners'
+# capacitance; the report sessions below time each mode and corner on
+# sign-off's extraction.
 set_cut_resistances
 extract_parasitics -ext_model_file $rcx_rules -for_timing
+dict set figures detailed_route [scene_summary "route: detailed route, nominal extraction" $scenes]
 set_pin_hold_margins $routed_hold_margin
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
     -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin] \
     -extract_args [list -ext_model_file $rcx_rules]
 dict set figures antennas [check_antennas -report_file [file join $stage antenna.rpt]]
 dict set figures router_violations [detailed_route -check_only -output_drc $violations]
-read_corner_parasitics $stage $corners $scenes
-dict set figures detailed_route_repaired [scene_summary "route: detailed route, repaired" $scenes]
+dict set figures detailed_route_repaired [scene_summary "route: detailed route, repaired, nominal extraction" $scenes]
 
 # ----------------------------------------------------------------------
 # Checkpoint and reports

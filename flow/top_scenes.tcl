@@ -46,8 +46,10 @@ proc read_scene_views {corners} {
     }
 }
 
-# Constraints and scenes of every mode; the main mode stays current
-proc define_scenes {corners} {
+# Constraints and scenes of every mode; the main mode stays current.
+# With parasitics set, each scene times the corner's parasitics that
+# read_named_parasitics has kept under the corner's name.
+proc define_scenes {corners {parasitics 0}} {
     global modes main_mode sdc_file
     set scenes {}
     foreach mode [concat [list $main_mode] [lsearch -all -inline -not $modes $main_mode]] {
@@ -58,7 +60,11 @@ proc define_scenes {corners} {
             set_propagated_clock [all_clocks]
         }
         foreach corner $corners {
-            define_scene ${mode}_$corner -mode $mode -liberty [scene_libraries $corner $mode]
+            if {$parasitics} {
+                define_scene ${mode}_$corner -mode $mode -liberty [scene_libraries $corner $mode] -spef $corner
+            } else {
+                define_scene ${mode}_$corner -mode $mode -liberty [scene_libraries $corner $mode]
+            }
             lappend scenes ${mode}_$corner
         }
     }
