@@ -148,7 +148,15 @@ if {!$top_shift} {
     set_input_delay  {*}$shift_outside -max $shift_budget [concat $beam_inputs $register_inputs]
     set_input_delay  {*}$shift_outside -min 0.0           [concat $beam_inputs $register_inputs]
     set_output_delay {*}$shift_outside -max $shift_budget [concat $beam_outputs $register_outputs]
-    set_output_delay {*}$shift_outside -min 0.0           [concat $beam_outputs $register_outputs]
+    set_output_delay {*}$shift_outside -min 0.0           $beam_outputs
+    # A session of the top alone takes the mean over the top's registers,
+    # and the flat tree's mean, which the lanes' registers dominate, lies
+    # later at the fast corner. The ECO holds the register outputs to a
+    # later reference by the allowance that its settings give (none in
+    # sign-off, which times the budget as given); these outputs have 40%
+    # of the period for setup, so the cells that hold them cost nothing.
+    set shift_hold_allowance [expr {[info exists ::shift_output_hold_allowance] ? $::shift_output_hold_allowance : 0.0}]
+    set_output_delay {*}$shift_outside -min [expr {-$shift_hold_allowance}] $register_outputs
 }
 
 # ----------------------------------------------------------------------

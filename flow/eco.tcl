@@ -18,6 +18,10 @@ set antenna_cell [setting antenna_cell sg13g2_antennanp]
 # a session of all modes reads before the shift scenes exist.
 set all_modes [info exists lane_master]
 
+# The ECO's sessions, and the report sessions it runs, hold the register
+# outputs in shift to a later reference (constraints, shift ports)
+set ::shift_output_hold_allowance [setting eco_shift_output_hold_allowance 0.0]
+
 # ----------------------------------------------------------------------
 # Procedures
 # ----------------------------------------------------------------------

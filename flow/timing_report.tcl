@@ -9,6 +9,12 @@ set corner $::env(REPORT_CORNER)
 set stage_name $::env(REPORT_STAGE)
 set stage [stage_dir $stage_name]
 
+# The ECO's report sessions time its allowance on the register outputs
+# in shift, as its own sessions do (constraints, shift ports)
+if {$stage_name eq "eco"} {
+    set ::shift_output_hold_allowance [setting eco_shift_output_hold_allowance 0.0]
+}
+
 read_views $corner $mode
 read_db [file join $stage $level.odb]
 set ::clock_tree_built 1
