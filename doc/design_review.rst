@@ -623,17 +623,20 @@ release 1.1 on.
        this layout. The routed stage and the balance session define their
        scenes in the same way.
      - serious
-     - Open. The bare scenes only add pessimism, since every scene with
-       parasitics is timed too, and sign-off judges the layout (setup
-       +0.030 ns, hold +0.067 ns). Each scene is to be defined once with
-       its parasitics, the stage is to stop when the worst slack over all
-       scenes differs from that of the named ones, and the need for
-       ``eco_size_slew`` is to be judged again after a rebuild. Not built
-       in this release.
-     - An STA session of the ECO's scenes on the routed and ECO'd tops of
-       ``eb6a9c1``: over all scenes -0.656 / -0.471 ns and -0.127 /
-       -0.471 ns, against +0.093 / +0.068 and +0.095 / +0.068 ns in the
-       named scenes.
+     - Fixed in the ECO and the routed stage, open in the balance
+       session. Each ECO pass now runs in a session of its own, which
+       reads the extraction before it defines each scene once with its
+       parasitics, and a fresh session after the last pass takes the
+       figures of what it left. The routed stage's repair times only the
+       scenes of its global route, on its own extraction between rounds,
+       and the report sessions time the result. The balance session
+       (``flow/top_balance.tcl``) still defines its scenes bare and again
+       on the global route's SPEF; its lane padding is judged by the
+       routed flat clock report. ``eco_size_slew`` stays, not judged
+       again.
+     - ``eco.metrics``: each scene of the first and the last session
+       against the sessions of each mode and corner; the top's sign-off
+       ``slack`` (speed record, section 17).
    * - R59
      - ``tie_each_load`` named its ties ``tie_load_N`` from 1 at every
        call, so a second ECO pass that finds buffers behind ties would
@@ -664,11 +667,12 @@ release 1.1 on.
        neighbours cost it 0.080 ns of coupling. This is the top's smallest
        setup margin so far (``5eb13bf``: +0.122 ns).
      - moderate
-     - Open. The flow's routed timing is to take the same extraction as
-       sign-off, which the correlation record of the lane shows closes
-       the gap. Listed in the README.
-     - Sign-off's ``slack`` in ``func_w`` at slow; an STA session of the
-       ECO'd top with each extraction.
+     - Fixed. The routed stages, the hand-off SPEF and the lane's timing
+       views take OpenROAD's extraction with default options, as sign-off
+       extracts, in place of the router's (speed record, section 17).
+     - ``scripts/correlation.py`` on the 120 worst endpoints of each level
+       against sign-off's timing groups: 0 over 50 ps at both levels
+       (speed record, section 17).
    * - R62
      - State shared by the passes: the antenna rounds counted over both
        passes, ``scan_en`` slews join the repair kinds only before pass 1,

@@ -372,7 +372,7 @@ most 93.3 ns (``func_w``) and 142.1 ns (``func_n``) after the release at
 150 MHz with the wires at their exception bounds (105.2 ns and 142.9 ns at
 133.12 MHz).
 
-The routed wires of the top of ``eb6a9c1`` at the slow corner and their
+The routed wires of the top of ``95b4487`` at the slow corner and their
 checked bounds are given in the following table. Each figure is the data arrival from the
 launching register or pin, with clock latency left out as in the
 exceptions, plus the setup or recovery time of the first synchronizer
@@ -382,15 +382,20 @@ lifted, so that the enable wires are timed too.
 ========================================================= ==== ========= ====== =======
 Wire                                                      Id   Exception Routed Checked
 ========================================================= ==== ========= ====== =======
-``rst_core_n`` to the mux's reset pins                    X7   6.667 ns  4.05   6.0 ns
-``MODE`` into the ``clk_wb`` enable synchronizer          X8   6.667 ns  2.64   3.0 ns
+``rst_core_n`` to the mux's reset pins                    X7   6.667 ns  6.06   6.0 ns
+``MODE`` into the ``clk_wb`` enable synchronizer          X8   6.667 ns  2.66   3.0 ns
 ``MODE`` into the ``clk_nb`` enable synchronizer          X8   10.416 ns 2.73   3.0 ns
-``clk_wb`` enable into the ``clk_nb`` enable synchronizer X9   6.667 ns  0.97   1.5 ns
-``clk_nb`` enable into the ``clk_wb`` enable synchronizer X9   6.667 ns  1.05   1.5 ns
-``clk_wb`` toggle into the ``clk_nb`` stop detector       X9   6.667 ns  0.55   1.5 ns
-``clk_nb`` toggle into the ``clk_wb`` stop detector       X9   6.667 ns  0.55   1.5 ns
-Each enable into the other side's override synchronizer   X9   6.667 ns  0.87   1.5 ns
+``clk_wb`` enable into the ``clk_nb`` enable synchronizer X9   6.667 ns  0.95   1.5 ns
+``clk_nb`` enable into the ``clk_wb`` enable synchronizer X9   6.667 ns  1.03   1.5 ns
+``clk_wb`` toggle into the ``clk_nb`` stop detector       X9   6.667 ns  0.72   1.5 ns
+``clk_nb`` toggle into the ``clk_wb`` stop detector       X9   6.667 ns  0.57   1.5 ns
+Each enable into the other side's override synchronizer   X9   6.667 ns  0.89   1.5 ns
 ========================================================= ==== ========= ====== =======
+
+On this layout the reset wire exceeds its checked bound by 0.06 ns, and
+``make mux-wires`` fails on it. The settling figures below take the
+checked bounds; with the routed 6.06 ns the release row in ``func_w``
+gives 32.7 ns against 40 ns, and no verdict changes.
 
 Clock latency, which the worst figures leave out like the exceptions, puts
 the ``MODE`` register 1.4 ns after the ``clk_reg`` pin and the mux output
@@ -901,24 +906,28 @@ Clock tree and power
 
 One tree serves all three modes from the corner mux. Its budget at the slow
 corner is given in the following table, beside the figures of the flat
-clock report on the layouts of ``5eb13bf`` (``func_w``, slow, late arrival
-with the 5% derate).
+clock report on the layouts of ``95b4487`` (``func_w``, slow, late arrival
+with the 5% derate, each level's parasitics as sign-off extracts them).
+The first two rows were measured on the layouts of ``5eb13bf`` and not
+again; the lane's row is the routed lane's own report.
 
 ========================================================= ======== =====================
 Segment                                                   Budget   Measured
 ========================================================= ======== =====================
 pin buffer, source gates, OR gate, test mux and root      1.1 ns   0.90 ns to the test mux
 trunk along the strip to the farthest lane pin (3.7 mm)   1.3 ns   1.35 to 1.44 ns
-inside a lane                                             1.3 ns   1.11 to 1.39 ns
-total insertion, limit 5.1 ns                             3.7 ns   3.24 to 3.62 ns
-skew target, limit 0.7 ns                                 0.6 ns   0.38 ns (shift 0.62)
-output bank, on its own test mux and branch               3.0 ns   2.76 to 2.83 ns
+inside a lane                                             1.3 ns   1.10 to 1.48 ns
+total insertion, limit 5.1 ns                             3.7 ns   3.27 to 3.74 ns
+skew target, limit 0.7 ns                                 0.6 ns   0.47 ns (shift 0.51)
+output bank, on its own test mux and branch               3.0 ns   2.75 to 2.83 ns
 ========================================================= ======== =====================
 
 The trunk's figure holds the buffers in front of each lane pin (two to
 six), which bring the lanes' registers level with the top's. The lane
-misses its share by 0.09 ns at its north-west corner, whose wires run
-round the SRAM rows through the channel beside them.
+misses its share by 0.18 ns in its north half, whose wires run round the
+SRAM rows through the channel beside them. Sign-off's extraction takes
+the double-width trunk wires at the minimum width's resistance; the
+router's extraction, which halves it, read the same tree at 1.39 ns.
 
 The output bank is judged apart from the balanced sinks. Its insertion must
 not exceed 3.0 ns, which leaves the output paths of the timing budgets

@@ -3,32 +3,32 @@ xbc_lane,bench_cancelled_negative_limit_imag,189
 xbc_lane,bench_cancelled_negative_limit_real,197
 xbc_lane,bench_cancelled_positive_limit_imag,198
 xbc_lane,bench_lane_cycles_per_sample,8
-xbc_lane,cell_area_um2,853301
+xbc_lane,cell_area_um2,854454
 xbc_lane,core_area_um2,1.87115e+06
 xbc_lane,die_area_um2,1.91529e+06
 xbc_lane,excepted_endpoints,0
 xbc_lane,exceptions,1
-xbc_lane,hold_slack_ns,0.089566
+xbc_lane,hold_slack_ns,0.099881
 xbc_lane,period_ns,6.667
-xbc_lane,power_mw,78.4178
-xbc_lane,setup_slack_ns,0.092466
+xbc_lane,power_mw,78.4285
+xbc_lane,setup_slack_ns,0.093142
 xbc_lane,synth_cells,32107
 xbc_lane,timed_endpoints,51111
-xbc_lane,wire_length_um,2.59899e+06
+xbc_lane,wire_length_um,2.60331e+06
 xbc_top,bench_lane_cycles_per_sample,8
-xbc_top,cell_area_um2,406389
+xbc_top,cell_area_um2,408189
 xbc_top,core_area_um2,543213
 xbc_top,die_area_um2,8.55317e+06
 xbc_top,excepted_endpoints,2334
 xbc_top,exceptions,21
-xbc_top,hold_slack_ns,0.067151
+xbc_top,hold_slack_ns,0.072878
 xbc_top,max_delays_ns,18.583
 xbc_top,period_ns,6.667
-xbc_top,power_mw,355.604
-xbc_top,setup_slack_ns,0.029934
+xbc_top,power_mw,355.681
+xbc_top,setup_slack_ns,0.15224
 xbc_top,synth_cells,12478
 xbc_top,timed_endpoints,24796
-xbc_top,wire_length_um,2.00635e+06
+xbc_top,wire_length_um,1.99711e+06
 xbc_top_eco,bench_lane_cycles_per_sample,8
 xbc_top_eco,cell_area_um2,385074
 xbc_top_eco,core_area_um2,542959

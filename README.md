@@ -14,19 +14,26 @@ shift (`scan_shift`) on the same layout.
 
 <img src="runs/xbc_top.png" width="480" alt="Routed top level at 6.667 ns: four lanes over the south strip, units colored">
 
-The pictures in `runs/` show the layouts of `eb6a9c1` at 6.667 ns (release
+The pictures in `runs/` show the layouts of `95b4487` at 6.667 ns (release
 1.3).
 
 **Status: releases 1.0, 1.1 and 1.2 are signed off; release 1.3 is open.**
 Release 1.3 times `func_w` at the 150 MHz grade (6.667 ns), which the
-limits now give. On the layouts of `eb6a9c1` both levels' whole sign-off
-runs end in SIGNOFF PASS with both power goals met, and every own script
-passes, the flat clock report included (skew 0.360 ns in `func_w` and
-`func_n`, 0.531 ns in `scan_shift`, limit 0.7 ns, target 0.6 ns). One
-target stays missed after three recorded attempts: the lane's 1.3 ns clock
-share (1.393 ns), listed in `signoff/pending`. Release 1.3 is therefore
-not signed off, and release 1.2 stands as the signed-off base at
-133.12 MHz (Release notes, 1.3, and `runs/speed_1_3.rst`).
+limits now give. The layout stages now time on the same extraction as
+sign-off, and the flow's slack and sign-off's agree within 0.010 ns on the
+120 worst endpoints of each level (`runs/correlation_1_3.rst`). On the
+layouts of `95b4487` both levels' whole sign-off runs end in SIGNOFF PASS
+with both power goals met, and every own script but one passes, the flat
+clock report included (skew 0.465 ns in `func_w` and `func_n`, 0.509 ns
+in `scan_shift`, limit 0.7 ns, target 0.6 ns). `make mux-wires` fails:
+the core reset's wire to the clock mux (X7) takes 6.060 ns against its
+checked bound of 6.0 ns (one period, 6.667 ns, in the constraints); the
+settling table's verdicts stay as they are with it. One target stays
+missed after three recorded attempts: the lane's 1.3 ns clock share, 1.475 ns as
+sign-off extracts the lane (the router's extraction read 1.393 ns),
+listed in `signoff/pending`. Release 1.3 is therefore not signed off, and
+release 1.2 stands as the signed-off base at 133.12 MHz (Release notes,
+1.3, and `runs/speed_1_3.rst`).
 
 Release 1.2 is commit `1616581`, a power recovery on a new base: a clean
 checkout of it ran `make signoff THREADS=8 SIGNOFF_FLAGS=--release` into an
@@ -45,7 +52,7 @@ one; its `signoff/pending` is empty.
 
 The limits are the specification's (`signoff/*.limits.toml`); the other
 targets are its requirements. The table gives release 1.3's figures at
-6.667 ns, from the main build of the layouts of `eb6a9c1` at 8 threads:
+6.667 ns, from the main build of the layouts of `95b4487` at 8 threads:
 "sign-off" means that level's whole sign-off run with `--record` (SIGNOFF
 PASS, lane 29 checks, top 30), and the own scripts ran on the same
 layouts. Release 1.2's figures are in its release notes, release 1.0's in
@@ -53,29 +60,30 @@ layouts. Release 1.2's figures are in its release notes, release 1.0's in
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| lane power, sustained workload | at most 80.5 mW (1.2: 67.25 at 7.512 ns) | 78.42 mW | lane sign-off `power`, `goals` |
-| top power, sustained workload | at most 357 mW (1.2: 305.55 at 7.512 ns) | 355.60 mW | top sign-off `power`, `goals` |
+| lane power, sustained workload | at most 80.5 mW (1.2: 67.25 at 7.512 ns) | 78.43 mW | lane sign-off `power`, `goals` |
+| top power, sustained workload | at most 357 mW (1.2: 305.55 at 7.512 ns) | 355.68 mW | top sign-off `power`, `goals` |
 | lane throughput | at most 8 cycles per sample | 8.000 | lane and top sign-off `bench` |
 | testbench | passes, bit-exact against the model | 18 of 18 items (top); 11 of 11 (lane) | sign-off `bench` |
 | mutants, top | at least 85% of all, 70% of control | 100% (30 of 30); control 95% (19 of 20) | top sign-off `mutants` |
 | mutants, lane | at least 85% of all, 70% of control | 96.7% (29 of 30); control 100% (20 of 20) | lane sign-off `mutants` |
 | coverage | 90% lines and branches | 99.4% lines, 99.4% branches (top), 100% (lane) | sign-off `coverage` |
-| lane setup, slow, W / N / shift | 0 ns | +0.092 / +2.833 / +18.322 ns | lane sign-off |
-| lane hold, fast | 0 ns | +0.090 ns (1.2: +0.011) | lane sign-off |
-| top setup, slow, W / N / shift | 0 ns | +0.030 / +0.704 / +0.661 ns | top sign-off |
-| top hold, fast | 0 ns | +0.067 ns (1.2: +0.067) | top sign-off |
-| static drop | 1.5% lane, 1.0% top | 0.096%, 0.159% | sign-off `ir` |
+| lane setup, slow, W / N / shift | 0 ns | +0.093 / +2.836 / +18.281 ns | lane sign-off |
+| lane hold, fast | 0 ns | +0.100 ns (1.2: +0.011) | lane sign-off |
+| top setup, slow, W / N / shift | 0 ns | +0.152 / +0.152 / +0.675 ns | top sign-off |
+| top hold, fast | 0 ns | +0.073 ns (1.2: +0.067) | top sign-off |
+| static drop | 1.5% lane, 1.0% top | 0.096%, 0.209% | sign-off `ir` |
 | DRC, LVS, antennas | clean | clean at both levels | sign-off |
 | outline | 2:1, at most 8.57 mm2; lane at most 1.92 mm2 | 8.553 mm2; lane 1.9153 mm2 at 52.2% start | sign-off `goals` |
-| flat timing, slow, W / N / shift | 0 ns | +0.065 / +0.694 / +0.651 ns setup, +0.052 ns hold (fast) | `make flat-timing` |
-| insertion, pin to every flop | 5.1 ns | 3.32 to 3.68 ns (W, slow) | `make clock-report` |
-| skew across lanes and top, W and N | 0.7 ns (target 0.6) | 0.360 ns | `make clock-report`, slow |
-| skew across lanes and top, shift | 0.7 ns (target 0.6) | 0.531 ns | `make clock-report`, slow |
-| output bank insertion | at most 3.0 ns | 2.74 to 2.80 ns | `make clock-report`, slow |
-| lane clock share | 1.3 ns inside a lane | 1.108 to 1.393 ns: over the share | `flow/timing_report.tcl`, routed lane |
+| flat timing, slow, W / N / shift | 0 ns | +0.094 / +0.152 / +0.675 ns setup, +0.014 ns hold (fast, `scan_shift`) | `make flat-timing` |
+| insertion, pin to every flop | 5.1 ns | 3.27 to 3.74 ns (W, slow) | `make clock-report` |
+| skew across lanes and top, W and N | 0.7 ns (target 0.6) | 0.465 ns | `make clock-report`, slow |
+| skew across lanes and top, shift | 0.7 ns (target 0.6) | 0.509 ns | `make clock-report`, slow |
+| output bank insertion | at most 3.0 ns | 2.75 to 2.83 ns | `make clock-report`, slow |
+| lane clock share | 1.3 ns inside a lane | 1.096 to 1.475 ns: over the share | `flow/timing_report.tcl`, routed lane |
+| flow against sign-off | within 50 ps on the 20 worst setup and hold ends of each mode | 0 of 120 over at each level, at most 0.010 ns (lane) and 0.004 ns (top) | `scripts/correlation.py` |
 | timed simulation, 150 MHz | no short phase on `clk_core` or `clk_bank`, settle in 62.5 ns | 401 of 401 inside cases at slow and fast, shortest referred phase 3.333 ns of 3.333 (bank 3.334) | `make timed-sim` |
 | timed simulation, 133.12 MHz | no short phase on `clk_core` or `clk_bank`, settle in 62.5 ns | 418 of 418 inside cases at slow and fast, shortest referred phase 3.756 ns of 3.756 (bank 3.756) | `make timed-sim-plan` |
-| clock mux wires, routed | X7 6.0, X8 3.0, X9 1.5 ns (checked bounds) | 4.045, 2.732, 1.051 ns | `make mux-wires` |
+| clock mux wires, routed | X7 6.0, X8 3.0, X9 1.5 ns (checked bounds) | 6.060 (FAIL, over its 6.0 bound), 2.727, 1.034 | `make mux-wires` |
 | scan shift, every chain | passes | 28 of 28 top chains, 6 of 6 lane chains | `make scan-shift` |
 | port check of the hand-off views | within 50 ps or 5% | passes in every mode at slow and fast | `make port-check` |
 | mode switch, both periods | no phase under 3.333 / 3.756 ns, settle in 62.5 ns | 320 of 320 at each period, shortest phase 3.333 / 3.756 ns | `make mode-switch` |
@@ -87,28 +95,34 @@ of the project's own (`release_1_3:lane_clock_share`). No sign-off item is
 pending or waived at any release. Release 1.3 has these open items
 (`runs/speed_1_3.rst`, `doc/design_review.rst`):
 
-- The lane's clock share is 1.108 to 1.393 ns at slow against 1.3 ns,
-  after three recorded attempts (release 1.2's tree at 1.420 ns, the
-  balance by delay at 1.609 ns, and the shorter tree at 1.393 ns). The
-  SRAM rows block Metal1 to Metal4 across most of the lane's width, so the
-  wires to its north-west half run up the channel beside them (about
-  2.3 mm from the pin), and the clock gate has one drive strength.
-- The top's ECO session times every scene twice, once without parasitics
-  (review finding R58). Those scenes only add pessimism, and sign-off
-  judges the result, but most of the ECO's second pass on `eb6a9c1` went
-  to ends that met. The routed stage and the balance session define their
-  scenes in the same way. The fix is named in R58 and not built.
-- The flow's routed timing takes the router's own extraction, which reads
-  the clock trunks 12 to 17% heavier than sign-off's extraction. The lane's
-  correlation therefore fails (31 of 120 endpoints over 50 ps, at most
-  0.153 ns, the flow pessimistic on `func_w` setup and optimistic by up to
-  0.082 ns elsewhere), and the top's worst setup end reads +0.096 ns in
-  the flow against +0.030 ns in sign-off (R61). Taking the flow's
-  parasitics from the same extraction as sign-off brought the lane to 0 of
-  120 in a trial of the report sessions; it is not built (speed record,
-  section 3).
-- The top's setup margin in sign-off is +0.030 ns (`5eb13bf`: +0.122 ns),
-  and its power 355.60 mW against the 357 mW goal.
+- The lane's clock share is 1.096 to 1.475 ns at slow against 1.3 ns, as
+  sign-off extracts the lane, after three recorded attempts (release 1.2's
+  tree at 1.420 ns, the balance by delay at 1.609 ns, and the shorter tree
+  at 1.393 ns, each as the router's extraction read it). The SRAM rows
+  block Metal1 to Metal4 across most of the lane's width, so the wires to
+  its north half run up the channel beside them (about 2.3 mm from the
+  pin to the north-west), sign-off's extraction takes the double-width
+  trunks at the minimum width's resistance (1,103 ohms on the root net
+  where the router read 740), and the clock gate has one drive strength.
+- `make mux-wires` fails on the layouts of `95b4487`: `rst_core_n` reaches
+  the clock mux's reset pins 6.060 ns after the pin, with the recovery
+  time, against the checked bound of 6.0 ns (`eb6a9c1`: 4.045 ns). The
+  top's clock-tree stage rebuffered the net through the reset logic in
+  the east half with 45 buffers where 22 stood before. The sign-off bound
+  (6.667 ns) holds, and with 6.060 ns the release row of the settling
+  table in `func_w` gives 32.7 ns against 40 ns, so no verdict changes.
+  One attempt, the checked bound as a constraint in every stage, moved
+  the placement and left the core reset into lane 1 at -0.167 ns of setup
+  after two ECO passes, and was not kept (speed record, section 17).
+- The balance session of the top's clock-tree stage still defines its
+  scenes twice, bare and on its global route's SPEF (review finding R58,
+  fixed in the ECO and the routed stage).
+- The top's ECO holds the register outputs in `scan_shift` against a
+  reference 0.15 ns later than the top's own (speed record, section 17):
+  flat timing counts the shift ports from the mean over every register,
+  which the lanes' registers put 0.12 ns later at the fast corner.
+  Sign-off times the budget as given. Flat timing's worst hold is
+  +0.014 ns there.
 - Power at the 133.12 MHz plan is not measured on the 150 MHz layout; the
   150 MHz figures bound it (review finding R44).
 - Of the settling table's worst cases with every wire at its checked bound,
@@ -165,13 +179,14 @@ Departures and weaknesses that no check fails, each in its record (the items tha
 - The lane's equivalence job lets an unknown value of the RTL stand for
   any value, since the banks' read select reads out of range only from
   states that no reset reaches; without that the proof gave no verdict.
-- At the top of `eb6a9c1`, 9 lane inputs (release 1.2: 4, release 1.0:
-  2) lost their antenna cell to a later repair that rebuffered their nets. They rest on the lane
-  abstract's antenna values, which the router and sign-off judge. A
-  stricter copy of the kit's antenna deck, which counts no diode that
-  only a higher metal joins, found no violation on the merged top GDS
+- At the top of `95b4487`, 4 lane inputs (`eb6a9c1`: 9, release 1.2: 4,
+  release 1.0: 2) lost their antenna cell to a later repair that
+  rebuffered their nets. They rest on the lane abstract's antenna values,
+  which the router and sign-off judge. A stricter copy of the kit's
+  antenna deck, which counts no diode that only a higher metal joins,
+  found no violation on the merged top GDS of `eb6a9c1`
   (`runs/speed_1_3.rst`, section 16); it was run once, as a probe, and
-  not seen to fail on a bad input.
+  not seen to fail on a bad input, and not on the layouts of `95b4487`.
 - The timed simulation models no metastability and runs the lanes as a port
   model (`runs/timed_simulation.rst`).
 - Three top and three lane mutants survive as equivalent
@@ -343,9 +358,11 @@ limits give, on release 1.2's base, and the same layout serves the
 133.12 MHz plan (specification, speed grades subsection). Its changes
 (`runs/speed_1_3.rst`):
 
-- Routed stages, the ECO stage and flat timing read each corner's
-  capacitance with the technology LEF's cut resistances, as sign-off
-  does; the top's flow and sign-off agree within 41 ps.
+- The layout stages take their routed parasitics, the hand-off SPEF and
+  the lane's timing views from OpenROAD's extraction with default
+  options, as sign-off extracts, and read each corner's capacitance as
+  sign-off does; the flow and sign-off agree within 0.010 ns on the 120
+  worst endpoints of each level (`runs/correlation_1_3.rst`).
 - The output bank has a test mux of its own (`u_test_bank`) and an early
   branch in the functional modes (insertion 2.75 to 2.82 ns), and in
   shift its scan input is padded into the core window, so the beam
@@ -366,23 +383,26 @@ limits give, on release 1.2's base, and the same layout serves the
   after the setup repair. `test_mode`'s corner loads have a buffer at the
   corner.
 - The top's ECO sizes up weak drivers on the paths of ends that miss setup
-  in their own session, and makes a second pass on what its first pass
-  leaves. The lanes are padded to within 0.05 ns of the top's mean.
+  in their own session, and may make a second pass on what its first
+  pass leaves. Each pass runs in a session of its own that defines each
+  scene once with its parasitics. The lanes are padded to within 0.05 ns
+  of the top's mean. The ECO holds the register outputs in `scan_shift`
+  against the flat tree's later reference.
 - The timed bench holds `clk_scan` low in its functional cases and holds
   `clk_bank` to the same phase rule as `clk_core`; `make signoff` runs it
   at both periods.
 - The specification's settling table is derived again at both grades, with
   the routed mux wires under checked bounds (`make mux-wires`).
 
-| Figure | Release 1.2, 7.512 ns | Release 1.3, 6.667 ns (`eb6a9c1`) |
+| Figure | Release 1.2, 7.512 ns | Release 1.3, 6.667 ns (`95b4487`) |
 |---|---|---|
-| lane power (goal) | 67.25 mW (71.5) | 78.42 mW (80.5) |
-| top power (goal) | 305.55 mW (317) | 355.60 mW (357) |
-| lane setup / hold | +0.724 / +0.011 ns | +0.092 / +0.090 ns |
-| top setup / hold | +0.268 / +0.067 ns | +0.030 / +0.067 ns |
-| flat skew, W / shift | 0.653 / 0.653 ns | 0.360 / 0.531 ns |
-| lane clock share | 1.021 to 1.420 ns | 1.108 to 1.393 ns |
-| output bank insertion | 3.48 ns (on the tree) | 2.74 to 2.80 ns |
+| lane power (goal) | 67.25 mW (71.5) | 78.43 mW (80.5) |
+| top power (goal) | 305.55 mW (317) | 355.68 mW (357) |
+| lane setup / hold | +0.724 / +0.011 ns | +0.093 / +0.100 ns |
+| top setup / hold | +0.268 / +0.067 ns | +0.152 / +0.073 ns |
+| flat skew, W / shift | 0.653 / 0.653 ns | 0.465 / 0.509 ns |
+| lane clock share | 1.021 to 1.420 ns (router's extraction) | 1.096 to 1.475 ns (sign-off's extraction) |
+| output bank insertion | 3.48 ns (on the tree) | 2.75 to 2.83 ns |
 
 The energy per sample stays within release 1.2's: the power goals are
 release 1.2's targets times 150 / 133.12.
