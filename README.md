@@ -31,9 +31,11 @@ checked bound of 6.0 ns (one period, 6.667 ns, in the constraints); the
 settling table's verdicts stay as they are with it. One target stays
 missed after three recorded attempts: the lane's 1.3 ns clock share, 1.475 ns as
 sign-off extracts the lane (the router's extraction read 1.393 ns),
-listed in `signoff/pending`. Release 1.3 is therefore not signed off, and
-release 1.2 stands as the signed-off base at 133.12 MHz (Release notes,
-1.3, and `runs/speed_1_3.rst`).
+listed in `signoff/pending`. A release run of a clean checkout of
+`1273492` (the records of those layouts) gave the same layouts and
+verdicts. Release 1.3 is therefore not signed off, and release 1.2 stands
+as the signed-off base at 133.12 MHz (Release notes, 1.3, and
+`runs/speed_1_3.rst`).
 
 Release 1.2 is commit `1616581`, a power recovery on a new base: a clean
 checkout of it ran `make signoff THREADS=8 SIGNOFF_FLAGS=--release` into an
@@ -111,9 +113,11 @@ pending or waived at any release. Release 1.3 has these open items
   the east half with 45 buffers where 22 stood before. The sign-off bound
   (6.667 ns) holds, and with 6.060 ns the release row of the settling
   table in `func_w` gives 32.7 ns against 40 ns, so no verdict changes.
-  One attempt, the checked bound as a constraint in every stage, moved
-  the placement and left the core reset into lane 1 at -0.167 ns of setup
-  after two ECO passes, and was not kept (speed record, section 17).
+  Two attempts were not kept (speed record, section 17): the checked
+  bound as a constraint in every stage moved the placement and left the
+  core reset into lane 1 at -0.167 ns of setup after two ECO passes, and
+  the bound in the ECO alone left the wire 0.154 ns short of it in the
+  flow's timing after two passes.
 - The balance session of the top's clock-tree stage still defines its
   scenes twice, bare and on its global route's SPEF (review finding R58,
   fixed in the ECO and the routed stage).
@@ -206,7 +210,7 @@ lane to its constraint, macro, supply, floorplan and scan targets, proves the
 lane's netlist equal to its RTL, runs the early sign-off of both levels,
 places the top, and runs the mode-switch, loop-length, review and lane
 benches and the delay-line proofs. Its last line is `N passed, M failed`
-(18 passed on commit `587e1ea`, at 6 threads from a clean checkout with
+(18 passed on commit `1273492`, at 6 threads from a clean checkout with
 an empty HOME, beside a release run).
 
 `make signoff` rebuilds both levels from RTL to GDS and runs their whole
@@ -221,11 +225,14 @@ release bars; `--record` writes `runs/signoff.csv`, in a run of its own.
 `make views` builds into `build/views/` the GDS, LEF with antenna values,
 Liberty per mode and corner, netlist, SPEF per corner and standalone SDC per
 mode (`doc/integration.rst`). `build/` should be a link to a folder outside
-the checkout; each stage redoes only when the content of its inputs changes.
+the checkout; each stage redoes only when the content of its inputs changes,
+or when `BUILD` names the folder by another path, since each stage's
+digest lists its inputs by path.
 From a clean checkout into an empty build at 8 threads, `make signoff`
 took 34 minutes for release 1.0 (`d01f656`), 57 minutes with release 1.1's
-ECO (`8396982`), 36 minutes for release 1.2 (`1616581`) and 46 minutes for
-the 1.3 candidate `587e1ea`. The released layouts were built at 8
+ECO (`8396982`), 36 minutes for release 1.2 (`1616581`), 46 minutes for
+the 1.3 candidate `587e1ea` and 54 minutes for `1273492`, whose layout
+stages extract in OpenROAD. The released layouts were built at 8
 threads; the flow repeats exactly at a fixed thread count, so `THREADS=8`
 rebuilds them.
 
@@ -407,37 +414,44 @@ limits give, on release 1.2's base, and the same layout serves the
 The energy per sample stays within release 1.2's: the power goals are
 release 1.2's targets times 150 / 133.12.
 
-The main build of `eb6a9c1`, beside the lock, gave these verdicts in both
+The main build of `95b4487`, beside the lock, gave these verdicts in both
 levels' whole sign-off runs with `--record`:
 
     SIGNOFF PASS xbc_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS xbc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-Every own script passed on the same layouts. A clean checkout of
-`587e1ea`, placed beside the lock so that the `lock` check applies, ran
+A clean checkout of `1273492`, which adds only the records of those
+layouts, placed beside the lock so that the `lock` check applies, ran
 `make signoff THREADS=8 SIGNOFF_FLAGS=--release` into an empty `build/` in
-46 minutes. Both levels' sign-off passed under the release bars, every own
-step passed (the clock report, the mux wires and the timed simulation at
-both periods included), and the final DEFs and the top's netlist equal the
-main build's:
+54 minutes. Both levels' sign-off passed under the release bars, and the
+final DEFs of both levels and the top's netlist equal the main build's:
 
     SIGNOFF PASS xbc_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS xbc_top: 31 passed; not applicable: frozen, rebuilt, faults
+    flat timing: PASS
+    clock report: PASS
+    scan: lane PASS, top PASS
+    mux wires: FAIL
+    X7  rst_core_n to mux resets          6   5.834   6.060   6.00  FAIL
+    mode switch: PASS at 6.667 7.512 ns
+    timed slow: PASS at clk_wb 6.667 ns, 401 of 401 inside cases, 10 of 19 outside cases with a fault
+    timed fast: PASS at clk_wb 7.512 ns, 418 of 418 inside cases, 9 of 19 outside cases with a fault
+    port check: PASS
 
-CI (`bash .ci/run`, clean clone, empty HOME, 6 threads) passed 18 of 18
-on `587e1ea`. Of the later commits, `c1db199` gives the flat scripts and
-the mux-wire check one reader of corner parasitics and `0b12419` drops a
-repeated count in the ECO stage; a rebuild of both levels from floorplan
-at 8 threads gave final DEFs and netlists byte-identical to the main
-build of `eb6a9c1`, the clock report, flat timing, port check and mux
-wires passed on them, and CI passed 18 of 18 on `0b12419` (8 threads).
-The release run was not repeated on these commits. The others change
-only the README and the speed record. The earlier layouts of `5eb13bf` also signed off (top setup
-+0.122 ns, flat skew in `scan_shift` 0.620 ns), and the release run of
-`69d4f99` confirmed them.
+Every other step passed (four-state, the review cases, the delay-line
+proofs, the gating mutants, the timed simulation at both periods and
+corners, loop length, both floorplan checks and the views); the make
+target ends with status 2 for the mux-wire step alone (Open items). CI
+(`bash .ci/run`, clean clone, empty HOME, 6 threads) passed 18 of 18 on
+`95b4487` and on `1273492`. The later commits change only the README and
+the speed record. The earlier layouts of `eb6a9c1` (release run of
+`587e1ea`) and `5eb13bf` (release run of `69d4f99`) also signed off,
+with the router's extraction in the flow.
 
-Release 1.3 is not signed off, since the lane's 1.3 ns clock share stays
-missed after three attempts (1.393 ns, `signoff/pending`, Open items).
+Release 1.3 is not signed off: the lane's 1.3 ns clock share stays
+missed after three attempts (1.475 ns as sign-off extracts it,
+`signoff/pending`), and the mux-wire check fails on the core reset's wire
+after two (Open items).
 
 ## Layout of the repository
 
