@@ -194,9 +194,9 @@ set sram_hold_margin      0.10
 # mean: on the layouts of the flow with sign-off's extraction the flat
 # tree's mean lay 0.121 ns after the top's at the fast corner, and flat
 # timing missed hold on eight reg_rdata outputs by up to 0.053 ns. Held
-# in the clock-tree stage too, it changed that stage's hold repair on
-# the reset nets enough that its last setup repair was taken back
-# (speed record, section 17).
+# in the clock-tree stage too, it changed that stage's hold repair (428
+# ends against 396), and the stage's last setup repair, which ended worse
+# in full timing, was taken back (speed record, section 17).
 set eco_shift_output_hold_allowance 0.15
 set capture_ports         {s_beam* reg_req reg_write reg_addr* reg_wdata* scan_in*}
 set table_clock_pins      {u_context_table.u_sram.u_macro/A_CLK}

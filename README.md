@@ -443,8 +443,8 @@ proofs, the gating mutants, the timed simulation at both periods and
 corners, loop length, both floorplan checks and the views); the make
 target ends with status 2 for the mux-wire step alone (Open items). CI
 (`bash .ci/run`, clean clone, empty HOME, 6 threads) passed 18 of 18 on
-`95b4487` and on `1273492`. The later commits change only the README and
-the speed record. The earlier layouts of `eb6a9c1` (release run of
+`95b4487` and on `1273492`. The later commits change only the README, the
+speed record and a comment in `flow/xbc_top.tcl`. The earlier layouts of `eb6a9c1` (release run of
 `587e1ea`) and `5eb13bf` (release run of `69d4f99`) also signed off,
 with the router's extraction in the flow.
 
