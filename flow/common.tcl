@@ -340,25 +340,17 @@ proc write_corner_parasitics {directory corners} {
     return $paths
 }
 
-# The corner copies read into the session. A session of scenes names
-# each copy in its scenes; one of corners reads each for its corner,
-# and one of a single corner reads the first.
-proc read_corner_parasitics {directory corners {scenes {}}} {
+# The corner copies read into the session: a session of corners reads
+# each for its corner, and one of a single corner reads the first. A
+# session of scenes reads them with read_named_parasitics.
+proc read_corner_parasitics {directory corners} {
     set paths [write_corner_parasitics $directory $corners]
     dict for {corner path} $paths {
-        if {[llength $scenes]} {
-            read_spef -name $corner $path
-        } elseif {[llength $corners] > 1} {
+        if {[llength $corners] > 1} {
             read_spef -corner $corner $path
         } else {
             read_spef $path
         }
-    }
-    foreach scene $scenes {
-        if {![regexp {^(.*)_([a-z]+)$} $scene -> mode corner] || $corner ni $corners} {
-            error "scene $scene names no corner of $corners"
-        }
-        define_scene $scene -mode $mode -liberty [scene_libraries $corner $mode] -spef $corner
     }
     file delete {*}[dict values $paths]
 }
