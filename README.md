@@ -443,8 +443,12 @@ proofs, the gating mutants, the timed simulation at both periods and
 corners, loop length, both floorplan checks and the views); the make
 target ends with status 2 for the mux-wire step alone (Open items). CI
 (`bash .ci/run`, clean clone, empty HOME) passed 18 of 18 on `95b4487`
-and `1273492` at 6 threads and on `4678397` at 8 threads. The later commits change only the README, the
-speed record and a comment in `flow/xbc_top.tcl`. The earlier layouts of `eb6a9c1` (release run of
+and `1273492` at 6 threads and on `4678397` at 8 threads. The later
+commits change only the README, the speed record, a comment in
+`flow/xbc_top.tcl` and, in `f8a6d00`, the branch of
+`read_corner_parasitics` for scenes, which no stage called any more (the
+lane's ECO report session of `func_w` at slow gave the same figures and
+endpoint table without it). The earlier layouts of `eb6a9c1` (release run of
 `587e1ea`) and `5eb13bf` (release run of `69d4f99`) also signed off,
 with the router's extraction in the flow.
 
