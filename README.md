@@ -92,8 +92,9 @@ layouts. Release 1.2's figures are in its release notes, release 1.0's in
 
 ## Open items
 
-`signoff/pending` lists the one missed target of release 1.3, under a key
-of the project's own (`release_1_3:lane_clock_share`). No sign-off item is
+`signoff/pending` lists the two misses of release 1.3, under keys of the
+project's own: the lane's clock share (`release_1_3:lane_clock_share`) and
+the mux-wire check's X7 wire (`release_1_3:mux_wire_x7`). No sign-off item is
 pending or waived at any release. Release 1.3 has these open items
 (`runs/speed_1_3.rst`, `doc/design_review.rst`):
 
