@@ -444,7 +444,7 @@ proofs, the gating mutants, the timed simulation at both periods and
 corners, loop length, both floorplan checks and the views); the make
 target ends with status 2 for the mux-wire step alone (Open items). CI
 (`bash .ci/run`, clean clone, empty HOME) passed 18 of 18 on `95b4487`
-and `1273492` at 6 threads and on `4678397` at 8 threads. The later
+and `1273492` at 6 threads and on `4678397` and `65d9900` at 8 threads. The later
 commits change only the README, the speed record, a comment in
 `flow/xbc_top.tcl` and, in `f8a6d00`, the branch of
 `read_corner_parasitics` for scenes, which no stage called any more (the
