@@ -226,14 +226,14 @@ table. Each length holds with ``clk_reg`` and at least one source running.
      - Core datapath, lanes, core registers and both halves of the register
        crossing. ``clk_core`` stops at a falling edge of its source and
        restarts on release.
-     - 200 ns (4 ``clk_reg`` cycles)
+     - 200 ns and at least 4 ``clk_reg`` cycles
    * - ``rst_reg_n``
      - The ``clk_reg`` side of the register port and, through a synchronizer,
        the core half of the crossing.
-     - 200 ns, which covers 19 ``clk_core`` cycles
+     - 200 ns and at least 4 ``clk_reg`` cycles
    * - both together
      - Also ``MODE``, to 0 (``func_w``).
-     - 200 ns with both asserted
+     - 200 ns and at least 4 ``clk_reg`` cycles with both asserted
 
 The two resets are either asserted together, overlapping by at least
 200 ns, or at least 200 ns apart. ``MODE`` resets when both have been seen

@@ -69,7 +69,8 @@ and in the phase 0 that follows are therefore an overrun, and samples in
 phases 0 and 7 of one slot are not. A sample that arrives while
 ``rst_core_n`` is asserted, or during the synchronized release that follows
 it, is dropped and not counted, because ``clk_core`` is stopped or its
-counters are held in reset.
+counters are held in reset. ``m_beamL_tvalid`` is low from the assertion of
+``rst_core_n`` until the lane's first output after the core leaves reset.
 
 A source that presents samples on an 8-cycle grid in phase with the slot
 counter never overruns. A source on an 8-cycle grid out of phase with it also
@@ -86,7 +87,10 @@ Handshake
 ---------
 
 A transfer starts in the first ``clk_reg`` cycle in which ``reg_req`` is high
-while the port is idle. The master holds ``reg_write``, ``reg_addr`` and
+while the port is idle. Counts of a transfer run from its request edge, the
+``clk_reg`` edge that first samples ``reg_req`` with the port idle, to the
+edge that samples the answer, so an answer in the second cycle is sampled at
+the first edge. The master holds ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` stable, and ``reg_req`` high, until it samples ``reg_ack`` or
 ``reg_err`` high. The port raises exactly one of them for one cycle, with
 ``reg_rdata`` valid in that cycle for a read (zero for a write or an error).
@@ -96,13 +100,12 @@ following cycle.
 
 Registers in the ``clk_reg`` domain (ID and MODE) answer in the second cycle
 of the transfer. Every other address crosses into ``clk_core``. With
-``clk_core`` running, a crossing transfer completes within 12 ``clk_reg``
-cycles of ``reg_req`` under full traffic on all four lanes (the bound covers
-the two synchronizers, at most 8 ``clk_core`` cycles of wait for a table slot,
-and the return).
+``clk_core`` running, a crossing transfer is answered by the 12th edge under
+full traffic on all four lanes (the bound covers the two synchronizers, at
+most 8 ``clk_core`` cycles of wait for a table slot, and the return).
 
-A crossing transfer that gets no answer within 32 ``clk_reg`` cycles ends
-with ``reg_err``. The crossing then stays busy until the late answer has
+A crossing transfer with no answer from the core by the 31st edge ends with
+``reg_err``, sampled at the 32nd edge. The crossing then stays busy until the late answer has
 arrived and been discarded, and every crossing transfer in the meantime ends
 with ``reg_err`` in its second cycle. An abandoned write can still take effect
 in the core when ``clk_core`` restarts. Accesses to ID and MODE are served
@@ -291,8 +294,10 @@ context                                   slot before it uses the old state, a s
                                           from earlier samples are discarded.
 ``CTX_CLEAR`` and a sample of another     Independent.
 context
-``CTX_ENABLE`` write and traffic          The new enables apply from the next slot. A sample of
-                                          a disabled context is dropped and counted.
+``CTX_ENABLE`` write and traffic          A sample uses the enables held in the ``in_slot``
+                                          cycle of its lane, cycle 2L + 9 of the
+                                          specification's crossbar table. A sample of a
+                                          disabled context is dropped and counted.
 Counter write (clear) and an increment    The clear wins; the increment in that cycle is lost.
 in the same cycle
 ``ALIGN_DELAY`` or ``LANE_SELECT`` write  Applies from the next slot; the order against traffic
@@ -305,9 +310,9 @@ Core register access while ``rst_core_n`` Ends with ``reg_err`` in its second cy
 is asserted or its release is pending     ``MODE`` reads are answered with ``reg_ack``, and a
                                           ``MODE`` write ends as subsection ``MODE`` writes
                                           gives (design review finding R30).
-Register access while ``clk_core`` is     Ends with ``reg_err`` after 32 ``clk_reg`` cycles; the
-stopped (old source stopped, no reset)    crossing then answers ``reg_err`` until the late
-                                          answer is discarded.
+Register access while ``clk_core`` is     Ends with ``reg_err`` at the time-out of subsection
+stopped (old source stopped, no reset)    Handshake; the crossing then answers ``reg_err``
+                                          until the late answer is discarded.
 ``rst_reg_n`` during an open transfer     The transfer is dropped, no ``reg_ack`` or ``reg_err``
                                           is given for it after the 2 cycles in which the
                                           reset is synchronized, and both halves of the crossing
@@ -318,9 +323,9 @@ stopped (old source stopped, no reset)    crossing then answers ``reg_err`` unti
                                           answered later (subsection ``MODE`` writes). Not
                                           allowed: the master holds ``reg_req`` low while
                                           ``rst_reg_n`` is asserted.
-``rst_core_n`` during an open transfer    The transfer ends with ``reg_err`` within 32
-                                          ``clk_reg`` cycles, or with ``reg_ack`` if its answer
-                                          had already crossed. The crossing returns to idle.
+``rst_core_n`` during an open transfer    The transfer ends with ``reg_err`` by the time-out of
+                                          subsection Handshake, or with ``reg_ack`` if its
+                                          answer had already crossed. The crossing returns to idle.
                                           A context table write may still take effect, at the
                                           latest at the first ``clk_core`` edge after the
                                           restart.

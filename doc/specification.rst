@@ -180,11 +180,11 @@ clock mux subsection. ``rst_reg_n`` alone leaves the lanes, their outputs and
 ``clk_core`` as they were. In ``scan_shift`` ``test_mode`` holds every
 synchronized reset inactive.
 
-The minimum length of each reset is 200 ns (4 ``clk_reg`` cycles). For
-``rst_core_n`` it covers the register side's 3-cycle view of the reset and at
-least 2 cycles of either source at the mux. For ``rst_reg_n`` it covers the
-2-stage synchronizer in ``clk_reg`` and, with ``clk_core`` running, at least
-19 ``clk_core`` cycles for the core half's synchronizer. If ``clk_core`` is
+The minimum length of each reset is 200 ns and at least 4 ``clk_reg``
+cycles. For ``rst_core_n`` it covers the register side's 3-cycle view of the
+reset and at least 2 cycles of either source at the mux. For ``rst_reg_n`` it
+covers the 2-stage synchronizer in ``clk_reg`` and, with ``clk_core``
+running, at least 19 ``clk_core`` cycles for the core half's synchronizer. If ``clk_core`` is
 stopped for the whole of a ``rst_reg_n`` pulse the core half keeps its state,
 and the register side answers crossing accesses with ``reg_err`` until the two
 halves agree again. The last access may then be served once more when
@@ -481,7 +481,9 @@ the beam's alignment buffer at the start of slot t+1. At every slot start
 every buffer advances by one entry, which is invalid when no sample arrived in
 the previous slot, so a missing sample or a silent beam never holds back
 another beam. A second sample that arrives in one slot is an overrun: the
-first is kept, and the second is dropped and counted.
+first is kept, and the second is dropped and counted. ``OVERRUN_COUNT[B]`` is
+loaded at the end of the second cycle after the one in which the second
+sample is valid at the pins.
 
 Each buffer holds 8 entries, and the entry pushed at slot k leaves at slot
 k + ``ALIGN_DELAY[B]``. All entries are invalid after the core reset.
@@ -529,6 +531,8 @@ table lookup, macro cycle           2L + 6       6      8      10     12
 table read data loaded              at 2L + 7    7      9      11     13
 port load                           at 2L + 8    8      10     12     14
 ``in_slot`` at the lane             2L + 9       9      11     13     15
+``MISMATCH_COUNT[L]`` loaded        at 2L + 9    9      11     13     15
+``DROP_COUNT[L]`` loaded            at 2L + 12   12     14     16     18
 =================================== ============ ====== ====== ====== ======
 
 Context table
@@ -602,10 +606,10 @@ then copies the request flag into the acknowledge flag, with the read data
 held beside it. The ``clk_reg`` half sees the acknowledge through a
 synchronizer and ends the transfer.
 
-A transfer that has no answer after 32 ``clk_reg`` cycles ends with
-``reg_err``. The ``clk_reg`` half keeps the payload and answers every later
-crossing access with ``reg_err`` until the flags agree again, which discards
-the late answer.
+A transfer that has no answer by the time-out of the interface document's
+handshake subsection ends with ``reg_err``. The ``clk_reg`` half keeps the
+payload and answers every later crossing access with ``reg_err`` until the
+flags agree again, which discards the late answer.
 
 Lane
 ====
