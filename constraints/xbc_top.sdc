@@ -214,7 +214,8 @@ set mode_bound [expr {min($narrow_period, [get_property [get_clocks $register_cl
 set_max_delay -ignore_clock_latency $mode_bound -from [get_clocks $register_clock] -to [get_clocks clk_nb]
 set_false_path -hold -from [get_clocks $register_clock] -to [get_clocks clk_nb]
 
-# Cross-coupled enables and source toggles between the two sources
+# Cross-coupled enables, source toggles and takeover clears between the
+# two sources
 set_max_delay -ignore_clock_latency $wide_period -from [get_clocks clk_wb] -to [get_clocks clk_nb]
 set_false_path -hold -from [get_clocks clk_wb] -to [get_clocks clk_nb]
 set_max_delay -ignore_clock_latency $wide_period -from [get_clocks clk_nb] -to [get_clocks clk_wb]
@@ -224,6 +225,8 @@ set_false_path -hold -from [get_clocks clk_nb] -to [get_clocks clk_wb]
 # with the other side's enable and override. The select must follow the
 # edge that sets them well within half a clk_wb period, or clk_core has
 # one short low phase, as the timed simulation of the mode switch shows.
+# The same bound holds the takeover clear that drops a stale select one
+# edge before the new enable rises.
 set_max_delay -ignore_clock_latency 1.5 \
     -to [get_pins {u_clock_mux.u_block_wb.u_mux/S u_clock_mux.u_block_nb.u_mux/S}]
 

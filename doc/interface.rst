@@ -316,8 +316,8 @@ stopped (old source stopped, no reset)    Handshake; the crossing then answers `
 ``rst_reg_n`` during an open transfer     The transfer is dropped, no ``reg_ack`` or ``reg_err``
                                           is given for it after the 2 cycles in which the
                                           reset is synchronized, and both halves of the crossing
-                                          return to idle. A write in the core may or may not
-                                          take effect. ``MODE`` and ``clk_core`` do not change.
+                                          return to idle. A write in the core takes effect at
+                                          most once. ``MODE`` and ``clk_core`` do not change.
 ``MODE`` write requested while            Served at the first edge after the assertion, taken
 ``rst_reg_n`` is asserted                 without an answer at the second, and neither taken nor
                                           answered later (subsection ``MODE`` writes). Not

@@ -89,6 +89,16 @@ so an old source that resumes later cannot reach ``clk_core``. At the planned
 frequencies a running source toggles the watched flop at least once in every
 2 cycles of the other side, so a running source is never taken as stopped.
 
+Each side's force and the second stage of its enable synchronizer run on that
+side's source alone. While that source is stopped they keep what they held
+at its stop or from power-up, and ``rst_core_n`` does not reach them. A side
+that takes the other source as stopped therefore clears the other side's
+force with a pulse of one cycle of its own clock, at the edge at which its
+own force rises. Only a running side needs its force to hold a stopped gate
+off. The pulse ends one edge before the new enable rises, while the new gate
+is still closed, so it cuts no pulse, and the stopped gate is held off by the
+new side's own force.
+
 ``rst_core_n`` resets each side's toggle and its watch of the other source
 through a reset synchronizer on that side's own source, so they are released
 on that clock. A source that is stopped stays in reset and its toggle does not
@@ -156,13 +166,14 @@ Reset             Effect
 ================= ================================================================
 ``rst_core_n``    Clears the first stage of both mux enable synchronizers, so
                   ``clk_core`` stops at a falling edge of its source and never
-                  gives a short pulse. Resets the mux's toggles and stop
-                  detectors through a reset synchronizer on each source, and
-                  the core datapath, the lanes, the core registers and both
-                  halves of the register crossing. On release ``clk_core``
-                  restarts on the source that ``MODE`` selects, and the core's
-                  reset is released 2 ``clk_core`` cycles later through a
-                  synchronizer. The context table keeps its contents.
+                  gives a short pulse. Resets the mux's toggles, stop
+                  detectors and takeover pulses through a reset synchronizer
+                  on each source, and the core datapath, the lanes, the core
+                  registers and both halves of the register crossing. On
+                  release ``clk_core`` restarts on the source that ``MODE``
+                  selects, and the core's reset is released 2 ``clk_core``
+                  cycles later through a synchronizer. The context table
+                  keeps its contents.
 ``rst_reg_n``     Resets the ``clk_reg`` side of the register port and, through a
                   synchronizer in ``clk_core``, the core half of the crossing.
                   Both assertion and release are synchronized in every domain
@@ -170,7 +181,8 @@ Reset             Effect
                   write enable and ``MODE``'s write enable, which it does not
                   reset. ``MODE``'s write enable also requires the synchronized
                   ``rst_reg_n`` inactive, so the cleared transfer flops cannot
-                  write ``MODE``.
+                  write ``MODE``. The request flag of the crossing keeps its
+                  value (register crossing subsection).
 both together     Also reset ``MODE`` to 0 (``func_w``), when both have been
                   seen asserted in ``clk_reg``.
 ================= ================================================================
@@ -184,11 +196,11 @@ The minimum length of each reset is 200 ns and at least 4 ``clk_reg``
 cycles. For ``rst_core_n`` it covers the register side's 3-cycle view of the
 reset and at least 2 cycles of either source at the mux. For ``rst_reg_n`` it
 covers the 2-stage synchronizer in ``clk_reg`` and, with ``clk_core``
-running, at least 19 ``clk_core`` cycles for the core half's synchronizer. If ``clk_core`` is
-stopped for the whole of a ``rst_reg_n`` pulse the core half keeps its state,
-and the register side answers crossing accesses with ``reg_err`` until the two
-halves agree again. The last access may then be served once more when
-``clk_core`` restarts.
+running, at least 19 ``clk_core`` cycles for the core half's synchronizer.
+If ``clk_core`` is stopped for the whole of a ``rst_reg_n`` pulse the core
+half keeps its state. An access that was still open there is then served
+when ``clk_core`` restarts, and until its answer has been seen the register
+side answers crossing accesses with ``reg_err``.
 
 A register access can start in the first ``clk_reg`` cycle after
 ``rst_reg_n`` is released (2 cycles after the pin, through the synchronizer).
@@ -443,10 +455,11 @@ the first ``clk_reg`` edge after the assertion at the pin is served as usual.
 One first sampled at the second edge, with the port idle at the first, is
 taken but its answer is cleared, so a ``MODE`` write there changes ``MODE``
 and ``clk_core`` with neither ``reg_ack`` nor ``reg_err`` (design review
-finding R28). From the third edge until the synchronized release no request
-is taken or answered, and ``MODE`` changes only by the reset of both. Each of
-these counts moves one edge later when the synchronizer's first stage
-resolves to the old value (design review finding R31). The master therefore
+finding R28). A crossing access taken there is served at most once. From
+the third edge until the synchronized release no request is taken or
+answered, and ``MODE`` changes only by the reset of both. Each of these
+counts moves one edge later when the synchronizer's first stage resolves to
+the old value (design review finding R31). The master therefore
 holds ``reg_req`` low while ``rst_reg_n`` is asserted.
 
 Mode-switch procedure
@@ -610,6 +623,17 @@ A transfer that has no answer by the time-out of the interface document's
 handshake subsection ends with ``reg_err``. The ``clk_reg`` half keeps the
 payload and answers every later crossing access with ``reg_err`` until the
 flags agree again, which discards the late answer.
+
+Only a transfer and the core reset change the request flag. ``rst_reg_n``
+leaves it as it is, so the reset makes no flag change that the core half
+could take for a request, whichever of the two synchronizers in ``clk_core``
+resolves first. The core half enters its register reset after the
+``clk_reg`` half has dropped any open transfer. In the first cycle of that
+reset it returns to idle and takes the request flag, as its synchronizer
+shows it then, for answered, and it serves nothing while the reset lasts. An
+access that was open is therefore served at most once, and a request that
+reaches the core half later is served after the release. Both halves then
+agree, and the next transfer starts from idle.
 
 Lane
 ====
@@ -1189,7 +1213,8 @@ only hold is cut, the other check stays.
        ``clk_nb`` and back, with ``set_false_path -hold``, top
      - all
      - Cross-coupled enables and source toggles of the mux, each into a
-       two-stage synchronizer.
+       two-stage synchronizer, and each side's takeover pulse into the clear
+       of the other side's force, whose source is stopped when it comes.
      - sign-off ``crossings``, mode-switch simulation, ``make mux-wires``
        (routed, 1.5 ns)
    * - X10
@@ -1213,7 +1238,9 @@ only hold is cut, the other check stays.
      - A source stopped high is cut by its blocking mux, whose select rises
        with the other side's enable and override. Far later than 1.5 ns
        after that edge, ``clk_core`` gets one low phase shorter than half a
-       period. The bound tightens X9 on these two pins.
+       period. A takeover pulse drops a stale select one edge before the new
+       enable rises, inside the same bound. The bound tightens X9 on these
+       two pins.
      - ``make timed-sim`` at the slow and fast corners
 
 Sign-off listings
@@ -1251,7 +1278,9 @@ test that covers them. The lane has one clock and no crossing entry.
      - the ``clk_reg`` side's synchronized reset
      - Reaches the core half of the register crossing through its own
        two-stage synchronizer in ``clk_core``, so that half enters reset only
-       after the ``clk_reg`` side.
+       after the ``clk_reg`` side. The reset leaves the request flag as it
+       is, and the core half takes it for answered as it enters the reset,
+       so the order of the two synchronizers does not matter.
      - sign-off ``crossings``, testbench run ``loaded_resets``
    * - S4
      - top, crossing, synchronizer
@@ -1342,6 +1371,13 @@ test that covers them. The lane has one clock and no crossing entry.
      - Synthesis simplifies their next state with the sequencer's reachable
        slot phases, so they match the RTL only from reachable states.
      - sequential equivalence of the synthesized lane (``make equiv-lane``)
+   * - S19
+     - top, crossing, other
+     - the mux's takeover pulses to the other side's force
+     - A one-cycle pulse of the side that takes the other source as stopped,
+       into the asynchronous clear of a flop whose clock is then stopped.
+     - mode-switch simulation (both resets after both sources stopped),
+       clock mux simulation (``clk_nb`` still from power-up)
 
 Scan ports in the functional modes
 ----------------------------------

@@ -33,6 +33,8 @@ module xbc_top_clock_mux (
   logic enable_wb_seen_nb;
   logic force_nb;
   logic force_wb;
+  logic takeover_wb;
+  logic takeover_nb;
   logic select_wb;
   logic select_nb;
   logic enable_wb;
@@ -173,15 +175,46 @@ module xbc_top_clock_mux (
     .q     (enable_wb_seen_nb)
   );
 
-  // No reset: an override that ended at once would unblock a source
-  // stopped high at any instant. It ends with its own enable instead, at
-  // an edge of its own source.
-  always_ff @(posedge clk_wb) begin
-    force_nb <= stopped_nb | (force_nb & enable_wb & enable_nb_seen_wb);
+  // Takeover pulses
+  // A side that takes the other source as stopped clears that side's
+  // override of it for one cycle. The stopped side's flops keep any value
+  // from power-up or from before the stop, and only a running side needs
+  // its override, so the stale one is cleared while the new gate is still
+  // closed, one edge before the new enable rises.
+  always_ff @(posedge clk_wb or negedge wb_rst_n) begin
+    if (!wb_rst_n) begin
+      takeover_wb <= 1'b0;
+    end else begin
+      takeover_wb <= stopped_nb & ~force_nb;
+    end
   end
 
-  always_ff @(posedge clk_nb) begin
-    force_wb <= stopped_wb | (force_wb & enable_nb & enable_wb_seen_nb);
+  always_ff @(posedge clk_nb or negedge nb_rst_n) begin
+    if (!nb_rst_n) begin
+      takeover_nb <= 1'b0;
+    end else begin
+      takeover_nb <= stopped_wb & ~force_wb;
+    end
+  end
+
+  // Overrides
+  // rst_core_n does not clear them: an override that ended at once would
+  // unblock a source stopped high at any instant. Each ends with its own
+  // enable, at an edge of its own source, or by the other side's takeover.
+  always_ff @(posedge clk_wb or posedge takeover_nb) begin
+    if (takeover_nb) begin
+      force_nb <= 1'b0;
+    end else begin
+      force_nb <= stopped_nb | (force_nb & enable_wb & enable_nb_seen_wb);
+    end
+  end
+
+  always_ff @(posedge clk_nb or posedge takeover_wb) begin
+    if (takeover_wb) begin
+      force_wb <= 1'b0;
+    end else begin
+      force_wb <= stopped_wb | (force_wb & enable_nb & enable_wb_seen_nb);
+    end
   end
 
   // Cross-coupled enables

@@ -38,6 +38,7 @@ module xbc_top_crossing_core (
 
   state_t     state;
   logic       request_seen;
+  logic       register_reset_seen;
   logic       pending;
   logic       is_context;
   logic       is_clear;
@@ -64,8 +65,8 @@ module xbc_top_crossing_core (
   assign is_clear   = (request_address == 9'h028);
   assign uses_table = is_context | (is_clear & request_write);
 
-  // Register access, served at once
-  assign register_write = (state == IDLE) & pending & ~uses_table & request_write;
+  // Register access, served at once, never in the register reset
+  assign register_write = (state == IDLE) & pending & ~uses_table & request_write & register_rst_n;
 
   // Table access in a register slot (odd phase, issued from an even one)
   assign table_access  = (state == TABLE_WAIT) & ~phase[0];
@@ -80,13 +81,28 @@ module xbc_top_crossing_core (
   assign clear_phase   = {clear_lane, 1'b0};
 
   // Access sequence
+  // The register reset returns this half to idle and, in its first cycle,
+  // takes the request flag as it is seen then for answered. An access
+  // still open here is then served at most once, and a request that the
+  // clk_reg side makes before this half has left the reset is served
+  // after it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      register_reset_seen <= 1'b0;
+    end else begin
+      register_reset_seen <= ~register_rst_n;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= IDLE;
       answer_flag <= 1'b0;
     end else if (!register_rst_n) begin
-      state       <= IDLE;
-      answer_flag <= 1'b0;
+      state <= IDLE;
+      if (!register_reset_seen) begin
+        answer_flag <= request_seen;
+      end
     end else begin
       case (state)
         IDLE: begin

@@ -34,6 +34,7 @@ module xbc_top_register_port (
   logic       waiting;
   logic [4:0] wait_cycles;
   logic       start;
+  logic       crossing_start;
   logic       is_id;
   logic       is_mode;
   logic       is_core;
@@ -85,7 +86,8 @@ module xbc_top_register_port (
   assign is_core = (reg_addr[15:8] == 8'h01) || ((reg_addr[15:6] == 10'd0) && low_mapped);
 
   // A transfer starts when the port is idle and not answering
-  assign start = reg_req & ~waiting & ~reg_ack & ~reg_err;
+  assign start          = reg_req & ~waiting & ~reg_ack & ~reg_err;
+  assign crossing_start = rst_n & start & is_core & ~core_in_reset & ~crossing_busy;
 
   // MODE interlock
   // A MODE write is refused while the core is seen in reset, because the
@@ -112,7 +114,6 @@ module xbc_top_register_port (
       reg_ack      <= 1'b0;
       reg_err      <= 1'b0;
       reg_rdata    <= 32'd0;
-      request_flag <= 1'b0;
       waiting      <= 1'b0;
       wait_cycles  <= 5'd0;
     end else begin
@@ -137,27 +138,33 @@ module xbc_top_register_port (
         end else if (is_mode && (!reg_write || mode_open)) begin
           reg_ack   <= 1'b1;
           reg_rdata <= reg_write ? 32'd0 : {31'd0, mode_narrow};
-        end else if (!is_core || core_in_reset || crossing_busy) begin
+        end else if (!crossing_start) begin
           reg_err <= 1'b1;
         end else begin
-          request_flag <= ~request_flag;
-          waiting      <= 1'b1;
-          wait_cycles  <= 5'd0;
+          waiting     <= 1'b1;
+          wait_cycles <= 5'd0;
         end
-      end
-
-      // The core's reset returns both halves of the crossing to idle
-      if (core_in_reset) begin
-        request_flag <= 1'b0;
       end
     end
   end
 
-  // Crossing payload, held without reset
-  // After a reset of this side alone the core half may still serve the
-  // last request once more, so the payload must survive it.
+  // Request flag
+  // The register reset leaves the flag as it is, so that it makes no
+  // change that the core half could take for a request. The core's reset
+  // returns both halves of the crossing to idle.
   always_ff @(posedge clk) begin
-    if (start && is_core && !core_in_reset && !crossing_busy) begin
+    if (core_in_reset) begin
+      request_flag <= 1'b0;
+    end else if (crossing_start) begin
+      request_flag <= ~request_flag;
+    end
+  end
+
+  // Crossing payload, held without reset
+  // The core half may serve a request taken just before a reset of this
+  // side alone after that reset, so the payload must survive it.
+  always_ff @(posedge clk) begin
+    if (crossing_start) begin
       request_address <= reg_addr[8:0];
       request_write   <= reg_write;
       request_data    <= reg_wdata;

@@ -107,12 +107,18 @@ reason = "asserted and released through two-stage synchronizers in clk_reg and i
 [[crossing]]
 scheme = "reset"
 from   = ["u_resets.u_register.g_sync_assert.u_sync.q"]
-reason = "the clk_reg side's synchronized reset reaches the core half of the register crossing through its own two-stage synchronizer in clk_core, so that half enters reset only after the clk_reg side"
+reason = "the clk_reg side's synchronized reset reaches the core half of the register crossing through its own two-stage synchronizer in clk_core, so that half enters reset only after the clk_reg side; the reset leaves the request flag as it is and the core half takes it for answered as it enters the reset"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_clock_mux.toggle_wb", "u_clock_mux.toggle_nb"]
 reason = "each source toggles a flop that the other source watches to find a stopped clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_clock_mux.takeover_wb", "u_clock_mux.takeover_nb"]
+to     = ["u_clock_mux.force_wb", "u_clock_mux.force_nb"]
+reason = "a side that takes the other source as stopped clears that side's force with a one-cycle pulse into its asynchronous clear, while the other source is stopped"
 
 [[crossing]]
 scheme   = "synchroniser"
