@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ======================================================================
 # run.sh
-# Builds and runs the review benches of R28 and R29
+# Builds and runs the review benches
 # ======================================================================
 
 set -euo pipefail
@@ -9,7 +9,7 @@ set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 sources=${REVIEW_SOURCES:-$root}
-benches=${REVIEW_BENCHES:-reset_edge switch_back}
+benches=${REVIEW_BENCHES:-reset_edge switch_back register_reset}
 plusargs=${REVIEW_ARGS:-}
 mkdir -p "${REVIEW_BUILD:-$root/build/review}"
 build=$(cd "${REVIEW_BUILD:-$root/build/review}" && pwd)
@@ -46,7 +46,7 @@ for bench in $benches; do
     # A run passes on its last line, with its summary at the period asked
     last=$(grep -v '^[[:space:]]*$' "$log" | tail -n 1 || true)
     failed=$(grep -cE '^case [0-9]+.*: FAIL' "$log" || true)
-    summary=$(grep -E "^(reset edge|switch back) at $period ns: " "$log" || true)
+    summary=$(grep -E "^(reset edge|switch back|register reset) at $period ns: " "$log" || true)
     [ -n "$summary" ] && echo "$summary"
     if [ "$code" -eq 0 ] && [ "$last" = "BENCH PASS" ] && [ "$failed" -eq 0 ] && [ -n "$summary" ]; then
       echo "review: $bench at $period ns: PASS in $seconds s ($log)"
