@@ -24,7 +24,8 @@ export XBC_MODE ?= func_w
 
 .DELETE_ON_ERROR:
 .PHONY: ci-function ci-lane-function check-flow-lane check-flow-top check-floorplan-lane \
-        check-floorplan-top mode-switch loop-length lane-smoke four-state review-cases delay-line gating-mutants timed-sim
+        check-floorplan-top mode-switch clock-mux loop-length lane-smoke four-state review-cases delay-line gating-mutants \
+        timed-sim
 .PHONY: all synth-lane synth-top equiv-lane early-lane early-top \
         check-design validate bench floorplan-lane place-lane \
         cts-lane route-lane eco-lane finish-lane views-lane signoff-lane \
@@ -328,6 +329,9 @@ check-floorplan-top: $(BUILD)/xbc_top/place/xbc_top.odb
 mode-switch:
 	XBC_BUILD=$(BUILD)/mode_switch/run bash tests/mode_switch/run.sh
 
+clock-mux:
+	CLOCK_MUX_BUILD=$(BUILD)/top_rtl/clock_mux sh tests/top/run_clock_mux.sh
+
 loop-length:
 	LANE_BUILD=$(BUILD)/lane_rtl/loop_length bash tests/lane/loop_length/run.sh
 
@@ -423,7 +427,7 @@ endef
 .PHONY: signoff
 signoff:
 	$(call run_steps,signoff,signoff-lane views-lane signoff-top own-signoff four-state \
-	    mode-switch review-cases delay-line gating-mutants timed-sim timed-sim-plan loop-length check-floorplan-lane check-floorplan-top \
+	    mode-switch clock-mux review-cases delay-line gating-mutants timed-sim timed-sim-plan loop-length check-floorplan-lane check-floorplan-top \
 	    views port-check)
 
 # Bump feed points of the top's grid, from its final DEF; the result is

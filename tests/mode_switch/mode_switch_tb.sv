@@ -33,6 +33,12 @@ module mode_switch_tb;
   localparam real MODE_HOLD_OFF  = 100.0;
   localparam real RETRY_LIMIT    = 400.0;
 
+  // With the selected source running, a MODE write is accepted by the
+  // 7th clk_reg edge after the release, also with the other source
+  // stopped with its gate on
+  localparam int  ACCEPT_EDGE    = 7;
+  localparam real ACCEPT_LIMIT   = 350.0;
+
   // bench settings
   localparam real REG_OFFSET     = 3.3;
   localparam real EDGE_MATCH     = 0.2;
@@ -1559,6 +1565,138 @@ module mode_switch_tb;
            settle_part, problems);
   endtask
 
+  // Both sources stopped in func_n, clk_wb first and long enough for the
+  // clk_nb side to take it as stopped, so that side's flops keep the
+  // force on clk_wb once clk_nb stops too. clk_wb then resumes, both
+  // resets return MODE to 0, and MODE 0 is written at every second edge
+  // from the first clk_reg edge after the release. clk_core must restart
+  // on clk_wb, and stay there when clk_nb restarts.
+  task automatic both_stopped_reset_case(input int wb_level, input int nb_level, input real wb_lead,
+                                         input real nb_lead, input real resume_lead, input real phase_wb);
+    int    refusals;
+    int    cycles;
+    int    accepted_index;
+    bit    error;
+    bit    accepted;
+    real   case_start;
+    real   wb_stop;
+    real   nb_stop;
+    real   resume_time;
+    real   assert_time;
+    real   release_time;
+    real   first_request;
+    real   request_edge;
+    real   taken_edge;
+    real   settled;
+    real   continued;
+    real   limit;
+    real   first_edge;
+    string problems;
+    string settle_part;
+    string outcome;
+
+    problems = "";
+    start_case();
+    case_start = $realtime;
+
+    // clk_wb stops, clk_core stays on clk_nb
+    hold[WB] = wb_level;
+    wait_until($realtime + wb_period + ALIGN_STEP + EDGE_MATCH);
+    wb_stop = last_edge(WB);
+    wait_until(wb_stop + wb_lead);
+    if (source_clock[WB] !== (wb_level == STOPPED_HIGH) || last_edge(WB) != wb_stop) begin
+      add_problem(problems, "clk_wb not stopped as set");
+    end
+    settled = running_from(NB, case_start, $realtime);
+    if (settled < 0.0 || settled > case_start + NB_PERIOD + ALIGN_STEP + EDGE_MATCH) begin
+      add_problem(problems, "clk_core left clk_nb when clk_wb stopped");
+    end
+
+    // clk_nb stops, then clk_wb resumes with MODE still 1
+    hold[NB] = nb_level;
+    wait_until($realtime + NB_PERIOD + ALIGN_STEP + EDGE_MATCH);
+    nb_stop = last_edge(NB);
+    wait_until(nb_stop + nb_lead);
+    restart_source(WB, resume_time);
+    release_time = resume_time + resume_lead + RESET_LENGTH;
+    assert_time = release_time - RESET_LENGTH;
+    align_source(WB, release_time, -phase_wb);
+
+    // both resets with clk_wb running
+    wait_until(assert_time);
+    if (source_clock[NB] !== (nb_level == STOPPED_HIGH) || last_edge(NB) != nb_stop) begin
+      add_problem(problems, "clk_nb not stopped as set");
+    end
+    if (edges_between(nb_stop + EDGE_MATCH, $realtime) != 0) begin
+      add_problem(problems, $sformatf("clk_core moved in func_n with clk_nb stopped, %0d edges",
+                                      edges_between(nb_stop + EDGE_MATCH, $realtime)));
+    end
+    assert_resets(BOTH_RESETS);
+    wait_until(release_time);
+    if (align_pending[WB]) begin
+      add_problem(problems, "phase not reached");
+    end
+    release_resets();
+
+    // The request is held from the first edge, so the edge that took it
+    // follows from the cycle of its answer.
+    refusals = 0;
+    accepted = 1'b0;
+    first_request = next_reg_rise(release_time + 0.001);
+    request_edge = first_request;
+    taken_edge = first_request;
+    while (!accepted && request_edge - first_request <= 8.0 * REG_PERIOD) begin
+      quick_write(request_edge, WB, error, cycles);
+      taken_edge = request_edge + (cycles - 1) * REG_PERIOD;
+      if (error) begin
+        refusals++;
+        request_edge = taken_edge + 2.0 * REG_PERIOD;
+      end else begin
+        accepted = 1'b1;
+      end
+    end
+    accepted_index = $rtoi((taken_edge - first_request) / REG_PERIOD + 0.5) + 1;
+    if (!accepted) begin
+      add_problem(problems, $sformatf("never accepted, last answer to the request at edge %0d", accepted_index));
+    end else if (accepted_index > ACCEPT_EDGE || taken_edge - release_time > ACCEPT_LIMIT + 0.001) begin
+      add_problem(problems, $sformatf("accepted at edge %0d, %.3f ns after the release", accepted_index,
+                                      taken_edge - release_time));
+    end
+
+    // restart on clk_wb from the release, MODE 0
+    wait_until(((taken_edge > release_time + OBSERVE_LENGTH) ? taken_edge : release_time + OBSERVE_LENGTH)
+               + REG_PERIOD);
+    limit = STOPPED_RESTART_CYCLES * wb_period;
+    settled = running_from(WB, release_time, $realtime);
+    if (settled < 0.0) begin
+      add_problem(problems, $sformatf("clk_core not on clk_wb, %0d edges in %.0f ns after the release",
+                                      edges_between(release_time, $realtime), $realtime - release_time));
+    end
+    check_mode(WB, problems);
+
+    // clk_nb restarts and must not move clk_core
+    restart_source(NB, first_edge);
+    #(RESTART_LENGTH);
+    continued = running_from(WB, release_time, $realtime);
+    if (settled >= 0.0 && (continued < 0.0 || continued - settled > 0.001)) begin
+      add_problem(problems, "lost clk_wb on restart of clk_nb");
+    end
+    if (settled >= 0.0) begin
+      settled = settled - release_time;
+    end
+    check_settle(problems, settled, limit);
+    settle_part = settle_text(settled, limit, "release");
+    current_mode = WB;
+
+    outcome = accepted ? $sformatf("accepted at edge %0d, %.3f ns after the release", accepted_index,
+                                   taken_edge - release_time)
+                       : "never accepted";
+    report($sformatf("func_n, wb %s, nb %s %.3f ns later, wb resumed %.3f ns later, both resets %.3f ns later, MODE 0 retried from the first edge, %0d refused, %s at %s",
+                     condition_name(wb_level), condition_name(nb_level), nb_stop - wb_stop, resume_time - nb_stop,
+                     assert_time - resume_time, refusals, outcome, release_phases),
+           settle_part, problems);
+  endtask
+
   // A switch whose old source stops stop_delay after the write, inside the
   // switch, so that the new side waits for its stop detection. The write
   // back is refused at the second edge and retried at the fourth, or made
@@ -1906,6 +2044,23 @@ module mode_switch_tb;
           stopping_double_write_case(level, 0.1 + 0.6 * p * ((source == WB) ? wb_period : NB_PERIOD),
                                      p % 2, spread_phase(WB), spread_phase(NB));
           spread_index++;
+        end
+      end
+    end
+
+    // both sources stopped in func_n, clk_wb first, then both resets with
+    // clk_wb running, at the shortest, longest and mixed gaps
+    for (int wb_level = STOPPED_HIGH; wb_level <= STOPPED_LOW; wb_level++) begin
+      for (int nb_level = STOPPED_HIGH; nb_level <= STOPPED_LOW; nb_level++) begin
+        for (int p = 0; p < 3; p++) begin
+          phase_wb = ((3 * p + 2 * wb_level + nb_level) % 8) * wb_period / 8.0 + 0.17;
+          ensure_mode(NB);
+          case (p)
+            0:       both_stopped_reset_case(wb_level, nb_level, 200.3, 200.1, 200.2, phase_wb);
+            1:       both_stopped_reset_case(wb_level, nb_level, 588.7, 588.1, 590.3, phase_wb);
+            default: both_stopped_reset_case(wb_level, nb_level, 241.9 + 97.3 * wb_level, 517.3 - 61.1 * nb_level,
+                                             377.1 + 23.9 * (wb_level + nb_level), phase_wb);
+          endcase
         end
       end
     end

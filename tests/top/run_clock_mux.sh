@@ -6,14 +6,24 @@
 set -e
 cd "$(dirname "$0")/../.."
 out=${CLOCK_MUX_BUILD:-build/top_rtl/clock_mux}
+rtl=${CLOCK_MUX_RTL:-rtl}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+# The clk_nb flops set at power-up, the only internal names of the bench
+force_path=${FORCE_WB_PATH:-dut.force_wb}
+enable_path=${ENABLE_NB_PATH:-dut.u_enable_nb_sync.q}
+
 mkdir -p $out
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
   --top-module xbc_top_clock_mux_tb --Mdir $out/obj \
-  rtl/xbc_sync.sv rtl/xbc_reset_sync.sv rtl/xbc_clock_gate.sv rtl/xbc_clock_or.sv rtl/xbc_clock_mux2.sv rtl/xbc_top_clock_mux.sv \
+  -DFORCE_WB_PATH=$force_path -DENABLE_NB_PATH=$enable_path \
+  $rtl/xbc_sync.sv $rtl/xbc_reset_sync.sv $rtl/xbc_clock_gate.sv $rtl/xbc_clock_or.sv $rtl/xbc_clock_mux2.sv \
+  $rtl/xbc_top_clock_mux.sv \
   $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v \
   tests/top/xbc_top_clock_mux_tb.sv > $out/build.log 2>&1 || { tail -30 $out/build.log; exit 1; }
 status=0
+runs=0
+failed=0
 # Both clk_wb speed grades, the old source stopped 200 ns and 40 ns
 # before the MODE write
 for period in 6.667 7.512; do
@@ -25,9 +35,38 @@ for period in 6.667 7.512; do
       echo "clk_wb $period ns, stop lead $lead ns, clk_nb offset $nb ns, clk_wb offset $wb ns"
       $out/obj/Vxbc_top_clock_mux_tb +period_ns=$period +lead=$lead +nb_offset=$nb +wb_offset=$wb "$@" > $log 2>&1 || true
       grep -E "settled|FAIL|shortest" $log || true
-      grep -q "^clk_wb period $period ns" $log || status=1
-      grep -q "^BENCH PASS" $log || status=1
+      runs=$((runs + 1))
+      if ! grep -q "^clk_wb period $period ns" $log || ! grep -q "^BENCH PASS" $log; then
+        status=1
+        failed=$((failed + 1))
+      fi
     done
   done
 done
+
+# Wideband-only board: clk_nb low from time 0, the clk_nb side's force
+# and enable at each power-up value, every other flop random
+seed=1
+for period in 6.667 7.512; do
+  for start in 0:0 0:1 1:0 1:1; do
+    for reset in 200:0.0 400:3.7 263.1:5.2; do
+      force=${start%:*}
+      enable=${start#*:}
+      length=${reset%:*}
+      wb=${reset#*:}
+      log=$out/wideband_${period}_${start}_$length.log
+      echo "clk_wb $period ns, wideband only, force_wb $force enable_nb $enable, rst_core_n $length ns, clk_wb offset $wb ns, seed $seed"
+      $out/obj/Vxbc_top_clock_mux_tb +wideband_only +period_ns=$period +force_wb=$force +enable_nb=$enable \
+        +reset_length=$length +wb_offset=$wb +verilator+rand+reset+2 +verilator+seed+$seed "$@" > $log 2>&1 || true
+      grep -E "power-up state|settled|FAIL|shortest" $log || true
+      runs=$((runs + 1))
+      if ! grep -q "^clk_wb period $period ns" $log || ! grep -q "^BENCH PASS" $log; then
+        status=1
+        failed=$((failed + 1))
+      fi
+      seed=$((seed + 1))
+    done
+  done
+done
+echo "clock mux: $((runs - failed)) of $runs runs passed"
 exit $status

@@ -5,6 +5,16 @@
 
 `timescale 1ns/1ps
 
+// The two flops of the clk_nb side that no reset reaches while clk_nb is
+// stopped, set at time 0 on a wideband-only board. The run script names
+// them.
+`ifndef FORCE_WB_PATH
+`define FORCE_WB_PATH dut.force_wb
+`endif
+`ifndef ENABLE_NB_PATH
+`define ENABLE_NB_PATH dut.u_enable_nb_sync.q
+`endif
+
 module xbc_top_clock_mux_tb;
 
   localparam real NB_HALF = 5.208;
@@ -31,10 +41,38 @@ module xbc_top_clock_mux_tb;
   real wb_low        = wb_period - high_phase(wb_period);
   real minimum_phase = high_phase(wb_period);
 
+  // Wideband-only board (+wideband_only): clk_nb held low from time 0,
+  // the two clk_nb flops that no reset reaches set by +force_wb and
+  // +enable_nb, and rst_core_n released after +reset_length ns
+  localparam int  RESTART_CYCLES = 11;
+  localparam real COUNT_LENGTH   = 2000.0;
+  localparam real SECOND_RESET   = 300.0;
+
+  function automatic bit flag_argument(input string name);
+    int value;
+    if (!$value$plusargs({name, "=%d"}, value)) begin
+      value = 0;
+    end
+    return value != 0;
+  endfunction
+
+  function automatic real length_argument();
+    real length;
+    if (!$value$plusargs("reset_length=%f", length)) begin
+      length = 200.0;
+    end
+    return length;
+  endfunction
+
+  bit  wideband_only = $test$plusargs("wideband_only");
+  bit  force_wb_start = flag_argument("force_wb");
+  bit  enable_nb_start = flag_argument("enable_nb");
+  real reset_length = length_argument();
+
   logic clk_wb = 1'b0;
   logic clk_nb = 1'b0;
   logic clk_reg = 1'b0;
-  logic rst_core_n = 1'b0;
+  logic rst_core_n = 1'b1;
   logic mode_narrow = 1'b0;
   logic clk_core;
   logic clk_bank;
@@ -91,8 +129,15 @@ module xbc_top_clock_mux_tb;
 
   always #25 clk_reg = ~clk_reg;
 
+  int nb_edges = 0;
+
   always @(posedge clk_wb) last_wb_rise = $realtime;
   always @(posedge clk_nb) last_nb_rise = $realtime;
+  always @(clk_nb) begin
+    if ($realtime > 0.0) begin
+      nb_edges++;
+    end
+  end
 
   // Phase check on every clk_core edge
   always @(clk_core) begin
@@ -196,9 +241,117 @@ module xbc_top_clock_mux_tb;
     #(lead - 0.1);
   endtask
 
+  // clk_core from the release of rst_core_n: the first rise on clk_wb
+  // within RESTART_CYCLES, then every clk_wb rise and no other rise
+  // until COUNT_LENGTH after the release
+  realtime wb_rise_log[$];
+  realtime core_rise_log[$];
+  bit      rise_logging = 1'b0;
+
+  always @(posedge clk_wb) if (rise_logging) wb_rise_log.push_back($realtime);
+  always @(posedge clk_core) if (rise_logging) core_rise_log.push_back($realtime);
+
+  function automatic bit logged_at(ref realtime times[$], input realtime when);
+    foreach (times[i]) begin
+      if (times[i] > when - 0.001 && times[i] < when + 0.001) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic check_wideband_restart(input string label);
+    realtime release_time;
+    realtime first_rise;
+    int      matched;
+    int      foreign;
+    int      missed;
+    release_time = $realtime;
+    wb_rise_log.delete();
+    core_rise_log.delete();
+    rise_logging = 1'b1;
+    #(COUNT_LENGTH);
+    rise_logging = 1'b0;
+
+    first_rise = -1.0;
+    matched = 0;
+    foreign = 0;
+    foreach (core_rise_log[i]) begin
+      if (logged_at(wb_rise_log, core_rise_log[i])) begin
+        if (first_rise < 0.0) begin
+          first_rise = core_rise_log[i];
+        end
+        matched++;
+      end else begin
+        foreign++;
+      end
+    end
+    missed = 0;
+    foreach (wb_rise_log[i]) begin
+      if (first_rise >= 0.0 && wb_rise_log[i] > first_rise && wb_rise_log[i] < release_time + COUNT_LENGTH - 0.01
+          && !logged_at(core_rise_log, wb_rise_log[i])) begin
+        missed++;
+      end
+    end
+    if (first_rise < 0.0 || first_rise - release_time > RESTART_CYCLES * wb_period || foreign != 0
+        || missed != 0) begin
+      errors++;
+      $display("FAIL: %s, first clk_wb rise on clk_core %s ns after the release (limit %0.3f), %0d rises in %0.0f ns, %0d off clk_wb, %0d clk_wb rises missed",
+               label, (first_rise < 0.0) ? "none" : $sformatf("%0.3f", first_rise - release_time),
+               RESTART_CYCLES * wb_period, matched, COUNT_LENGTH, foreign, missed);
+    end else begin
+      $display("%s settled after %0.3f ns (%0.1f clk_wb cycles), %0d rises in %0.0f ns", label,
+               first_rise - release_time, (first_rise - release_time) / wb_period, matched, COUNT_LENGTH);
+    end
+  endtask
+
+  // The deposit precedes the fall of rst_core_n at time 0, so that the
+  // reset, as an edge, still clears any of these flops that it reaches.
   initial begin
     void'($value$plusargs("break=%d", break_check));
     void'($value$plusargs("lead=%f", lead));
+    if (wideband_only) begin
+      stop_nb = 1;
+      `FORCE_WB_PATH = force_wb_start;
+      `ENABLE_NB_PATH = enable_nb_start;
+    end
+    rst_core_n = 1'b0;
+    if (wideband_only) begin
+      wideband_only_case();
+    end else begin
+      switch_cases();
+    end
+
+    if (wideband_only && nb_edges != 0) begin
+      errors++;
+      $display("FAIL: clk_nb toggled %0d times", nb_edges);
+    end
+    $display("clk_wb period %0.3f ns, shortest clk_core phase %0.3f ns of %0.3f", wb_period, shortest, minimum_phase);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // Power-up with clk_nb never running, then a second rst_core_n pulse
+  task automatic wideband_only_case();
+    string label;
+    label = $sformatf("wideband only, force_wb %0b enable_nb %0b", force_wb_start, enable_nb_start);
+    #0.001;
+    $display("power-up state in rst_core_n: force_wb %0b enable_nb %0b", `FORCE_WB_PATH, `ENABLE_NB_PATH);
+    #(reset_length - 0.001);
+    rst_core_n = 1'b1;
+    check_wideband_restart($sformatf("%s, power-up reset of %0.1f ns", label, reset_length));
+    #1.3;
+    rst_core_n = 1'b0;
+    #(SECOND_RESET);
+    rst_core_n = 1'b1;
+    check_wideband_restart($sformatf("%s, second reset of %0.1f ns", label, SECOND_RESET));
+  endtask
+
+  task automatic switch_cases();
     #200;
     rst_core_n = 1'b1;
     #300;
@@ -256,14 +409,6 @@ module xbc_top_clock_mux_tb;
     #200;
     rst_core_n = 1'b1;
     #300;
-
-    $display("clk_wb period %0.3f ns, shortest clk_core phase %0.3f ns of %0.3f", wb_period, shortest, minimum_phase);
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL: %0d errors", errors);
-    end
-    $finish;
-  end
+  endtask
 
 endmodule
