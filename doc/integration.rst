@@ -302,12 +302,11 @@ finding R29), and the interlock does not check it.
 
 With both sources running the switch takes about 46 ns from W to N and 43 ns
 from N to W, against 6 ``clk_nb`` cycles (62.5 ns), and no ``clk_core`` phase
-is shorter than 3.756 ns. The mode-switch simulation passed 320 of 320
+is shorter than 3.756 ns. The mode-switch simulation passed 343 of 343
 cases, with a worst settling of 45.3 ns with both sources running and 92.8 ns
-with the old source stopping inside the switch (run record *Release 1.1 ECO
-runs*, section Own scripts on the ECO layout). Samples that arrive during a
-switch are dropped or processed, the order is free, and no context state is
-lost.
+with the old source stopping inside the switch (run record *Release 1.3 at
+150 MHz*, section 19). Samples that arrive during a switch are dropped or
+processed, the order is free, and no context state is lost.
 
 Power
 =====

@@ -384,30 +384,27 @@ most 93.3 ns (``func_w``) and 142.1 ns (``func_n``) after the release at
 150 MHz with the wires at their exception bounds (105.2 ns and 142.9 ns at
 133.12 MHz).
 
-The routed wires of the top of ``95b4487`` at the slow corner and their
-checked bounds are given in the following table. Each figure is the data arrival from the
-launching register or pin, with clock latency left out as in the
-exceptions, plus the setup or recovery time of the first synchronizer
-stage. The wires are timed in ``func_w`` with the settled enables of X3
-lifted, so that the enable wires are timed too.
+The routed wires of the top of ``c903443`` at the slow corner and their
+checked bounds are given in the following table. Each figure is the data
+arrival from the launching register or pin, with clock latency left out
+as in the exceptions, plus the setup or recovery time of the first
+synchronizer stage or the override's clear. The wires are timed in
+``func_w`` with the settled enables of X3 lifted, so that the enable wires
+are timed too. Every wire is within its checked bound.
 
 ========================================================= ==== ========= ====== =======
 Wire                                                      Id   Exception Routed Checked
 ========================================================= ==== ========= ====== =======
-``rst_core_n`` to the mux's reset pins                    X7   6.667 ns  6.06   6.0 ns
-``MODE`` into the ``clk_wb`` enable synchronizer          X8   6.667 ns  2.66   3.0 ns
-``MODE`` into the ``clk_nb`` enable synchronizer          X8   10.416 ns 2.73   3.0 ns
-``clk_wb`` enable into the ``clk_nb`` enable synchronizer X9   6.667 ns  0.95   1.5 ns
-``clk_nb`` enable into the ``clk_wb`` enable synchronizer X9   6.667 ns  1.03   1.5 ns
-``clk_wb`` toggle into the ``clk_nb`` stop detector       X9   6.667 ns  0.72   1.5 ns
-``clk_nb`` toggle into the ``clk_wb`` stop detector       X9   6.667 ns  0.57   1.5 ns
-Each enable into the other side's override synchronizer   X9   6.667 ns  0.89   1.5 ns
+``rst_core_n`` to the mux's reset pins                    X7   6.667 ns  5.35   6.0 ns
+``MODE`` into the ``clk_wb`` enable synchronizer          X8   6.667 ns  2.93   3.0 ns
+``MODE`` into the ``clk_nb`` enable synchronizer          X8   10.416 ns 2.97   3.0 ns
+``clk_wb`` enable into the ``clk_nb`` enable synchronizer X9   6.667 ns  1.00   1.5 ns
+``clk_nb`` enable into the ``clk_wb`` enable synchronizer X9   6.667 ns  1.10   1.5 ns
+``clk_wb`` toggle into the ``clk_nb`` stop detector       X9   6.667 ns  0.73   1.5 ns
+``clk_nb`` toggle into the ``clk_wb`` stop detector       X9   6.667 ns  0.74   1.5 ns
+Each enable into the other side's override synchronizer   X9   6.667 ns  0.91   1.5 ns
+Each takeover pulse into the other side's override clear  X9   6.667 ns  1.07   1.5 ns
 ========================================================= ==== ========= ====== =======
-
-On this layout the reset wire exceeds its checked bound by 0.06 ns, and
-``make mux-wires`` fails on it. The settling figures below take the
-checked bounds; with the routed 6.06 ns the release row in ``func_w``
-gives 32.7 ns against 40 ns, and no verdict changes.
 
 Clock latency, which the worst figures leave out like the exceptions, puts
 the ``MODE`` register 1.4 ns after the ``clk_reg`` pin and the mux output
@@ -934,8 +931,9 @@ Clock tree and power
 
 One tree serves all three modes from the corner mux. Its budget at the slow
 corner is given in the following table, beside the figures of the flat
-clock report on the layouts of ``95b4487`` (``func_w``, slow, late arrival
-with the 5% derate, each level's parasitics as sign-off extracts them).
+clock report on the top of ``c903443`` and its lanes, the layout of
+``95b4487`` (``func_w``, slow, late arrival with the 5% derate, each
+level's parasitics as sign-off extracts them).
 The first two rows were measured on the layouts of ``5eb13bf`` and not
 again; the lane's row is the routed lane's own report.
 
@@ -945,9 +943,9 @@ Segment                                                   Budget   Measured
 pin buffer, source gates, OR gate, test mux and root      1.1 ns   0.90 ns to the test mux
 trunk along the strip to the farthest lane pin (3.7 mm)   1.3 ns   1.35 to 1.44 ns
 inside a lane                                             1.3 ns   1.10 to 1.48 ns
-total insertion, limit 5.1 ns                             3.7 ns   3.27 to 3.74 ns
-skew target, limit 0.7 ns                                 0.6 ns   0.47 ns (shift 0.51)
-output bank, on its own test mux and branch               3.0 ns   2.75 to 2.83 ns
+total insertion, limit 5.1 ns                             3.7 ns   3.41 to 3.87 ns
+skew target, limit 0.7 ns                                 0.6 ns   0.46 ns (shift 0.48)
+output bank, on its own test mux and branch               3.0 ns   2.76 to 2.82 ns
 ========================================================= ======== =====================
 
 The trunk's figure holds the buffers in front of each lane pin (two to
@@ -987,8 +985,8 @@ Clock-gate cells are not counted, and neither are the lockup latches, which
 sit where a chain crosses tree branches to absorb the skew between them.
 Every flop of the clock mux is also left out, because it is clocked straight
 from ``clk_wb`` or ``clk_nb`` and not by the tree. These are the enable and
-reset synchronizers, the toggles, their watchers, the stop counters and the
-force flops, and the report lists them apart. In each mode the insertion is
+reset synchronizers, the toggles, their watchers, the stop counters, the
+takeover flops and the force flops, and the report lists them apart. In each mode the insertion is
 the largest arrival and the skew the largest less the smallest arrival over
 the sinks of each judged clock, lanes and top together. Both are judged at
 the slow corner, where the tree is slowest, and at the fast corner.
@@ -1170,8 +1168,8 @@ only hold is cut, the other check stays.
      - ``MODE`` is static in operation and changes only with every lane
        idle, so each mode holds the settled enables and only its own source
        reaches ``clk_core``.
-     - mode-switch simulation, 320 of 320 cases (run record *Release 1.1
-       ECO runs*, section Own scripts on the ECO layout)
+     - mode-switch simulation, 343 of 343 cases (run record *Release 1.3
+       at 150 MHz*, section 19)
    * - X4
      - ``create_generated_clock clk_core`` on the mux's OR gate output, top
      - ``func_w``, ``func_n``

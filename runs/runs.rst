@@ -395,3 +395,36 @@ the release 1.1 ECO's final DEF.
      - 0
      - not measured
      - ``speed_1_3.rst``
+   * - top from RTL after the clock mux and register reset repair, on
+       the lane of ``95b4487``
+     - ``c903443``
+     - GDS, whole sign-off runs: SIGNOFF PASS at both levels; flat skew
+       0.462 / 0.482 ns; flat shift hold -0.054 ns
+     - +0.093 lane, +0.261 top
+     - 0
+     - +0.100 lane, +0.068 top
+     - 0
+     - 0
+     - lane 1.9153 mm2, top 8.553 mm2
+     - ``speed_1_3.rst``
+   * - and the ECO's shift allowance on the beam outputs, 0.15 ns, then
+       0.08 ns (not committed)
+     - ``c903443`` and a change
+     - GDS, the flow's reports: setup miss on beam outputs in ``func_w``
+     - -0.180, then -0.110
+     - not measured
+     - +0.068
+     - not measured
+     - not measured
+     - not measured
+     - ``speed_1_3.rst``
+   * - and the bank's scan padding aimed at 0.22 ns (not committed)
+     - ``c903443`` and a change
+     - GDS, the flow's reports: setup miss on two beam outputs
+     - -0.594
+     - -1.183
+     - +0.068
+     - not measured
+     - not measured
+     - not measured
+     - ``speed_1_3.rst``

@@ -14,28 +14,29 @@ shift (`scan_shift`) on the same layout.
 
 <img src="runs/xbc_top.png" width="480" alt="Routed top level at 6.667 ns: four lanes over the south strip, units colored">
 
-The pictures in `runs/` show the layouts of `95b4487` at 6.667 ns (release
-1.3).
+The pictures in `runs/` show the top of `c903443` on the lane of
+`95b4487`, at 6.667 ns (release 1.3).
 
 **Status: releases 1.0, 1.1 and 1.2 are signed off; release 1.3 is open.**
 Release 1.3 times `func_w` at the 150 MHz grade (6.667 ns), which the
-limits now give. The layout stages now time on the same extraction as
-sign-off, and the flow's slack and sign-off's agree within 0.010 ns on the
-120 worst endpoints of each level (`runs/correlation_1_3.rst`). On the
-layouts of `95b4487` both levels' whole sign-off runs end in SIGNOFF PASS
-with both power goals met, and every own script but one passes, the flat
-clock report included (skew 0.465 ns in `func_w` and `func_n`, 0.509 ns
-in `scan_shift`, limit 0.7 ns, target 0.6 ns). `make mux-wires` fails:
-the core reset's wire to the clock mux (X7) takes 6.060 ns against its
-checked bound of 6.0 ns (one period, 6.667 ns, in the constraints); the
-settling table's verdicts stay as they are with it. One target stays
-missed after three recorded attempts: the lane's 1.3 ns clock share, 1.475 ns as
-sign-off extracts the lane (the router's extraction read 1.393 ns),
-listed in `signoff/pending`. A release run of a clean checkout of
-`1273492` (the records of those layouts) gave the same layouts and
-verdicts. Release 1.3 is therefore not signed off, and release 1.2 stands
-as the signed-off base at 133.12 MHz (Release notes, 1.3, and
-`runs/speed_1_3.rst`).
+limits now give. Two faults of the top's RTL are repaired in `c903443`:
+the clock mux could hold `clk_core` off for good behind a stopped
+`clk_nb`, and `rst_reg_n` alone could serve the last register write a
+second time. Directed tests show both on the RTL before and neither
+after (`make clock-mux`, `make mode-switch`, `make review-cases`), and
+the top was laid out again from RTL on the lane of `95b4487`. On those
+layouts both levels' whole sign-off runs end in SIGNOFF PASS in all three
+modes with both power goals met, and the flow's slack and sign-off's
+agree within 0.044 ns on the 120 worst endpoints of each level
+(`runs/correlation_1_3.rst`). Every own script passes but flat timing,
+which misses hold on the beam outputs in `scan_shift` at the fast corner
+by 0.054 ns against the flat tree's mean arrival, after three recorded
+attempts; sign-off's timing of those outputs passes. The lane's 1.3 ns
+clock share also stays missed after three recorded attempts (1.475 ns as
+sign-off extracts it). Both misses are listed in `signoff/pending`.
+Release 1.3 is therefore not signed off, and release 1.2 stands as the
+signed-off base at 133.12 MHz (Release notes, 1.3, and
+`runs/speed_1_3.rst`, sections 17 to 19).
 
 Release 1.2 is commit `1616581`, a power recovery on a new base: a clean
 checkout of it ran `make signoff THREADS=8 SIGNOFF_FLAGS=--release` into an
@@ -54,7 +55,8 @@ one; its `signoff/pending` is empty.
 
 The limits are the specification's (`signoff/*.limits.toml`); the other
 targets are its requirements. The table gives release 1.3's figures at
-6.667 ns, from the main build of the layouts of `95b4487` at 8 threads:
+6.667 ns, from the main build of the top of `c903443` and the lane of
+`95b4487` at 8 threads:
 "sign-off" means that level's whole sign-off run with `--record` (SIGNOFF
 PASS, lane 29 checks, top 30), and the own scripts ran on the same
 layouts. Release 1.2's figures are in its release notes, release 1.0's in
@@ -63,7 +65,7 @@ layouts. Release 1.2's figures are in its release notes, release 1.0's in
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | lane power, sustained workload | at most 80.5 mW (1.2: 67.25 at 7.512 ns) | 78.43 mW | lane sign-off `power`, `goals` |
-| top power, sustained workload | at most 357 mW (1.2: 305.55 at 7.512 ns) | 355.68 mW | top sign-off `power`, `goals` |
+| top power, sustained workload | at most 357 mW (1.2: 305.55 at 7.512 ns) | 355.56 mW | top sign-off `power`, `goals` |
 | lane throughput | at most 8 cycles per sample | 8.000 | lane and top sign-off `bench` |
 | testbench | passes, bit-exact against the model | 18 of 18 items (top); 11 of 11 (lane) | sign-off `bench` |
 | mutants, top | at least 85% of all, 70% of control | 100% (30 of 30); control 95% (19 of 20) | top sign-off `mutants` |
@@ -71,30 +73,33 @@ layouts. Release 1.2's figures are in its release notes, release 1.0's in
 | coverage | 90% lines and branches | 99.4% lines, 99.4% branches (top), 100% (lane) | sign-off `coverage` |
 | lane setup, slow, W / N / shift | 0 ns | +0.093 / +2.836 / +18.281 ns | lane sign-off |
 | lane hold, fast | 0 ns | +0.100 ns (1.2: +0.011) | lane sign-off |
-| top setup, slow, W / N / shift | 0 ns | +0.152 / +0.152 / +0.675 ns | top sign-off |
-| top hold, fast | 0 ns | +0.073 ns (1.2: +0.067) | top sign-off |
-| static drop | 1.5% lane, 1.0% top | 0.096%, 0.209% | sign-off `ir` |
+| top setup, slow, W / N / shift | 0 ns | +0.261 / +0.273 / +0.273 ns | top sign-off |
+| top hold, fast | 0 ns | +0.068 ns (1.2: +0.067) | top sign-off |
+| static drop | 1.5% lane, 1.0% top | 0.096%, 0.168% | sign-off `ir` |
 | DRC, LVS, antennas | clean | clean at both levels | sign-off |
 | outline | 2:1, at most 8.57 mm2; lane at most 1.92 mm2 | 8.553 mm2; lane 1.9153 mm2 at 52.2% start | sign-off `goals` |
-| flat timing, slow, W / N / shift | 0 ns | +0.094 / +0.152 / +0.675 ns setup, +0.014 ns hold (fast, `scan_shift`) | `make flat-timing` |
-| insertion, pin to every flop | 5.1 ns | 3.27 to 3.74 ns (W, slow) | `make clock-report` |
-| skew across lanes and top, W and N | 0.7 ns (target 0.6) | 0.465 ns | `make clock-report`, slow |
-| skew across lanes and top, shift | 0.7 ns (target 0.6) | 0.509 ns | `make clock-report`, slow |
-| output bank insertion | at most 3.0 ns | 2.75 to 2.83 ns | `make clock-report`, slow |
+| flat timing, slow, W / N / shift | 0 ns | +0.094 / +0.273 / +0.273 ns setup; hold -0.054 ns on 152 beam outputs (fast, `scan_shift`): FAIL | `make flat-timing` |
+| insertion, pin to every flop | 5.1 ns | 3.41 to 3.87 ns (W, slow) | `make clock-report` |
+| skew across lanes and top, W and N | 0.7 ns (target 0.6) | 0.462 ns | `make clock-report`, slow |
+| skew across lanes and top, shift | 0.7 ns (target 0.6) | 0.482 ns | `make clock-report`, slow |
+| output bank insertion | at most 3.0 ns | 2.76 to 2.82 ns | `make clock-report`, slow |
 | lane clock share | 1.3 ns inside a lane | 1.096 to 1.475 ns: over the share | `flow/timing_report.tcl`, routed lane |
-| flow against sign-off | within 50 ps on the 20 worst setup and hold ends of each mode | 0 of 120 over at each level, at most 0.010 ns (lane) and 0.004 ns (top) | `scripts/correlation.py` |
+| flow against sign-off | within 50 ps on the 20 worst setup and hold ends of each mode | 0 of 120 over at each level, at most 0.010 ns (lane) and 0.044 ns (top) | `scripts/correlation.py` |
 | timed simulation, 150 MHz | no short phase on `clk_core` or `clk_bank`, settle in 62.5 ns | 401 of 401 inside cases at slow and fast, shortest referred phase 3.333 ns of 3.333 (bank 3.334) | `make timed-sim` |
 | timed simulation, 133.12 MHz | no short phase on `clk_core` or `clk_bank`, settle in 62.5 ns | 418 of 418 inside cases at slow and fast, shortest referred phase 3.756 ns of 3.756 (bank 3.756) | `make timed-sim-plan` |
-| clock mux wires, routed | X7 6.0, X8 3.0, X9 1.5 ns (checked bounds) | 6.060 (FAIL, over its 6.0 bound), 2.727, 1.034 | `make mux-wires` |
+| clock mux wires, routed | X7 6.0, X8 3.0, X9 1.5 ns (checked bounds) | 5.353, 2.969, 1.096 | `make mux-wires` |
 | scan shift, every chain | passes | 28 of 28 top chains, 6 of 6 lane chains | `make scan-shift` |
 | port check of the hand-off views | within 50 ps or 5% | passes in every mode at slow and fast | `make port-check` |
-| mode switch, both periods | no phase under 3.333 / 3.756 ns, settle in 62.5 ns | 320 of 320 at each period, shortest phase 3.333 / 3.756 ns | `make mode-switch` |
+| mode switch, both periods | no phase under 3.333 / 3.756 ns, settle in 62.5 ns; restart within 11 cycles and `MODE` accepted by the 7th edge after both resets behind a stopped `clk_nb` | 343 of 343 at each period, shortest phase 3.333 / 3.756 ns | `make mode-switch` |
+| clock mux, `clk_nb` still from power-up | restart on `clk_wb` within 11 cycles from every power-up state | 56 of 56 runs, at most 10.9 cycles | `make clock-mux` |
+| `rst_reg_n` alone after crossing transfers | no access served again, counters keep their counts | 4 of 4 cases at each period | `make review-cases` |
 
 ## Open items
 
 `signoff/pending` lists the two misses of release 1.3, under keys of the
 project's own: the lane's clock share (`release_1_3:lane_clock_share`) and
-the mux-wire check's X7 wire (`release_1_3:mux_wire_x7`). No sign-off item is
+flat timing's hold on the beam outputs in `scan_shift`
+(`release_1_3:flat_shift_hold`). No sign-off item is
 pending or waived at any release. Release 1.3 has these open items
 (`runs/speed_1_3.rst`, `doc/design_review.rst`):
 
@@ -107,18 +112,29 @@ pending or waived at any release. Release 1.3 has these open items
   pin to the north-west), sign-off's extraction takes the double-width
   trunks at the minimum width's resistance (1,103 ohms on the root net
   where the router read 740), and the clock gate has one drive strength.
-- `make mux-wires` fails on the layouts of `95b4487`: `rst_core_n` reaches
-  the clock mux's reset pins 6.060 ns after the pin, with the recovery
-  time, against the checked bound of 6.0 ns (`eb6a9c1`: 4.045 ns). The
-  top's clock-tree stage rebuffered the net through the reset logic in
-  the east half with 45 buffers where 22 stood before. The sign-off bound
-  (6.667 ns) holds, and with 6.060 ns the release row of the settling
-  table in `func_w` gives 32.7 ns against 40 ns, so no verdict changes.
-  Two attempts were not kept (speed record, section 17): the checked
-  bound as a constraint in every stage moved the placement and left the
-  core reset into lane 1 at -0.167 ns of setup after two ECO passes, and
-  the bound in the ECO alone left the wire 0.154 ns short of it in the
-  flow's timing after two passes.
+- `make flat-timing` fails on the layouts of `c903443`: 152 beam outputs
+  miss hold in `scan_shift` at the fast corner by up to 0.054 ns, counted
+  from the mean clock arrival over every register, which the lanes'
+  registers put about 0.12 ns after the top's own mean. The flow and
+  sign-off time the top against the top's mean, where those outputs keep
+  at least +0.076 ns (sign-off's worst output hold in shift is
+  +0.200 ns). On `95b4487` the same padding rule of the bank's scan branch
+  had happened to leave +0.014 ns. Three attempts were not kept (speed
+  record, section 19): the ECO's shift allowance on the beam outputs at
+  0.15 ns and at 0.08 ns cost their `func_w` setup (-0.180 and
+  -0.110 ns), since each output's shift hold and functional setup share
+  one data path, and the bank's scan padding aimed 0.22 ns past the top's
+  mean met flat hold (+0.047 ns) but left two outputs at -0.594 ns of
+  setup after the clock-tree stage's repair.
+- The core reset's wire to the clock mux (X7) now takes 5.353 ns against
+  its checked bound of 6.0 ns; on the layout of `95b4487` it took
+  6.060 ns. Nothing in the flow bounds it, so a later layout can miss
+  again.
+- The directed tests of the two repaired faults run at zero delay. The
+  earlier resolution of the request flag's synchronizer against the core
+  half's register reset is not simulated, and the restart behind a
+  stopped `clk_nb` takes up to 10.9 of its 11 allowed cycles there. The
+  mux bench reaches the power-up states by depositing two named flops.
 - The balance session of the top's clock-tree stage still defines its
   scenes twice, bare and on its global route's SPEF (review finding R58,
   fixed in the ECO and the routed stage).
@@ -184,14 +200,14 @@ Departures and weaknesses that no check fails, each in its record (the items tha
 - The lane's equivalence job lets an unknown value of the RTL stand for
   any value, since the banks' read select reads out of range only from
   states that no reset reaches; without that the proof gave no verdict.
-- At the top of `95b4487`, 4 lane inputs (`eb6a9c1`: 9, release 1.2: 4,
-  release 1.0: 2) lost their antenna cell to a later repair that
+- At the top of `c903443`, 6 lane inputs (`95b4487`: 4, `eb6a9c1`: 9,
+  release 1.2: 4, release 1.0: 2) lost their antenna cell to a later repair that
   rebuffered their nets. They rest on the lane abstract's antenna values,
   which the router and sign-off judge. A stricter copy of the kit's
   antenna deck, which counts no diode that only a higher metal joins,
   found no violation on the merged top GDS of `eb6a9c1`
   (`runs/speed_1_3.rst`, section 16); it was run once, as a probe, and
-  not seen to fail on a bad input, and not on the layouts of `95b4487`.
+  not seen to fail on a bad input, and not on the later layouts.
 - The timed simulation models no metastability and runs the lanes as a port
   model (`runs/timed_simulation.rst`).
 - Three top and three lane mutants survive as equivalent
@@ -209,16 +225,17 @@ checks the lock, design, benches, mutants and coverage with the sign-off
 command, takes the lane through synthesis and placement, holds the placed
 lane to its constraint, macro, supply, floorplan and scan targets, proves the
 lane's netlist equal to its RTL, runs the early sign-off of both levels,
-places the top, and runs the mode-switch, loop-length, review and lane
-benches and the delay-line proofs. Its last line is `N passed, M failed`
+places the top, and runs the mode-switch, clock mux, loop-length, review
+and lane benches and the delay-line proofs. Its last line is `N passed, M failed`
 (18 passed on commit `1273492`, at 6 threads from a clean checkout with
 an empty HOME, beside a release run).
 
 `make signoff` rebuilds both levels from RTL to GDS and runs their whole
 sign-off, the own scripts (flat timing, clock report, scan shift, the
-clock mux wires, four-state, mode switch, timed simulation at both
-`clk_wb` periods, loop length, floorplan checks),
-the review cases of findings R28 and R29 (`make review-cases`), the
+clock mux wires, four-state, mode switch, the clock mux bench, timed
+simulation at both `clk_wb` periods, loop length, floorplan checks), the
+review cases of findings R28 and R29 and of `rst_reg_n` alone after
+crossing transfers (`make review-cases`), the
 delay-line proofs (`make delay-line`), the mutants drawn over the lane's
 gated storage (`make gating-mutants`), the hand-off views and their port
 check. `SIGNOFF_FLAGS=--release` applies the
@@ -401,29 +418,38 @@ limits give, on release 1.2's base, and the same layout serves the
   at both periods.
 - The specification's settling table is derived again at both grades, with
   the routed mux wires under checked bounds (`make mux-wires`).
+- `c903443` repairs two faults of the top's RTL. A side of the clock mux
+  that takes the other source as stopped clears that side's force with a
+  one-cycle pulse, so a stale force and enable of a stopped `clk_nb` no
+  longer hold `clk_wb` off through every reset (and the same on the other
+  side). `rst_reg_n` leaves the crossing's request flag as it is, and the
+  core half takes the flag for answered as it enters its register reset
+  and serves nothing in it, so the reset no longer serves the last access
+  again. The top was laid out again from RTL (speed record, section 19).
 
-| Figure | Release 1.2, 7.512 ns | Release 1.3, 6.667 ns (`95b4487`) |
+| Figure | Release 1.2, 7.512 ns | Release 1.3, 6.667 ns (top of `c903443`, lane of `95b4487`) |
 |---|---|---|
 | lane power (goal) | 67.25 mW (71.5) | 78.43 mW (80.5) |
-| top power (goal) | 305.55 mW (317) | 355.68 mW (357) |
+| top power (goal) | 305.55 mW (317) | 355.56 mW (357) |
 | lane setup / hold | +0.724 / +0.011 ns | +0.093 / +0.100 ns |
-| top setup / hold | +0.268 / +0.067 ns | +0.152 / +0.073 ns |
-| flat skew, W / shift | 0.653 / 0.653 ns | 0.465 / 0.509 ns |
+| top setup / hold | +0.268 / +0.067 ns | +0.261 / +0.068 ns |
+| flat skew, W / shift | 0.653 / 0.653 ns | 0.462 / 0.482 ns |
 | lane clock share | 1.021 to 1.420 ns (router's extraction) | 1.096 to 1.475 ns (sign-off's extraction) |
-| output bank insertion | 3.48 ns (on the tree) | 2.75 to 2.83 ns |
+| output bank insertion | 3.48 ns (on the tree) | 2.76 to 2.82 ns |
 
 The energy per sample stays within release 1.2's: the power goals are
 release 1.2's targets times 150 / 133.12.
 
-The main build of `95b4487`, beside the lock, gave these verdicts in both
-levels' whole sign-off runs with `--record`:
+The main build of the top of `c903443` on the lane of `95b4487`, beside
+the lock, gave these verdicts in both levels' whole sign-off runs with
+`--record`:
 
     SIGNOFF PASS xbc_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS xbc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-A clean checkout of `1273492`, which adds only the records of those
-layouts, placed beside the lock so that the `lock` check applies, ran
-`make signoff THREADS=8 SIGNOFF_FLAGS=--release` into an empty `build/` in
+Before the repair, a clean checkout of `1273492`, which adds only the
+records of the layouts of `95b4487`, placed beside the lock so that the
+`lock` check applies, ran `make signoff THREADS=8 SIGNOFF_FLAGS=--release` into an empty `build/` in
 54 minutes. Both levels' sign-off passed under the release bars, and the
 final DEFs of both levels and the top's netlist equal the main build's:
 
@@ -453,10 +479,11 @@ endpoint table without it). The earlier layouts of `eb6a9c1` (release run of
 `587e1ea`) and `5eb13bf` (release run of `69d4f99`) also signed off,
 with the router's extraction in the flow.
 
-Release 1.3 is not signed off: the lane's 1.3 ns clock share stays
-missed after three attempts (1.475 ns as sign-off extracts it,
-`signoff/pending`), and the mux-wire check fails on the core reset's wire
-after two (Open items).
+No release run has been made of the repaired layouts yet. Release 1.3 is
+not signed off: the lane's 1.3 ns clock share (1.475 ns as sign-off
+extracts it) and flat timing's hold on the beam outputs in `scan_shift`
+(-0.054 ns) each stay missed after three attempts (`signoff/pending`,
+Open items).
 
 ## Layout of the repository
 
