@@ -426,7 +426,7 @@ endef
 # its levels check reads the lane's verdict.
 .PHONY: signoff
 signoff:
-	$(call run_steps,signoff,signoff-lane views-lane signoff-top own-signoff four-state \
+	$(call run_steps,signoff,signoff-lane views-lane signoff-top flat-timing clock-report scan-shift mux-wires four-state \
 	    mode-switch clock-mux review-cases delay-line gating-mutants timed-sim timed-sim-plan loop-length check-floorplan-lane check-floorplan-top \
 	    views port-check)
 
