@@ -33,8 +33,10 @@ which misses hold on the beam outputs in `scan_shift` at the fast corner
 by 0.054 ns against the flat tree's mean arrival, after three recorded
 attempts; sign-off's timing of those outputs passes. The lane's 1.3 ns
 clock share also stays missed after three recorded attempts (1.475 ns as
-sign-off extracts it). Both misses are listed in `signoff/pending`.
-Release 1.3 is therefore not signed off, and release 1.2 stands as the
+sign-off extracts it). Both misses are listed in `signoff/pending`. A
+release run of a clean checkout of `f683d6b` (the records of those
+layouts) gave the same layouts and verdicts. Release 1.3 is therefore not
+signed off, and release 1.2 stands as the
 signed-off base at 133.12 MHz (Release notes, 1.3, and
 `runs/speed_1_3.rst`, sections 17 to 19).
 
@@ -227,7 +229,7 @@ lane to its constraint, macro, supply, floorplan and scan targets, proves the
 lane's netlist equal to its RTL, runs the early sign-off of both levels,
 places the top, and runs the mode-switch, clock mux, loop-length, review
 and lane benches and the delay-line proofs. Its last line is `N passed, M failed`
-(18 passed on commit `1273492`, at 6 threads from a clean checkout with
+(19 passed on commit `f683d6b`, at 6 threads from a clean checkout with
 an empty HOME, beside a release run).
 
 `make signoff` rebuilds both levels from RTL to GDS and runs their whole
@@ -249,9 +251,9 @@ digest lists its inputs by path.
 From a clean checkout into an empty build at 8 threads, `make signoff`
 took 34 minutes for release 1.0 (`d01f656`), 57 minutes with release 1.1's
 ECO (`8396982`), 36 minutes for release 1.2 (`1616581`), 46 minutes for
-the 1.3 candidate `587e1ea` and 54 minutes for `1273492`, whose layout
-stages extract in OpenROAD. The released layouts were built at 8
-threads; the flow repeats exactly at a fixed thread count, so `THREADS=8`
+the 1.3 candidate `587e1ea`, 54 minutes for `1273492`, whose layout
+stages extract in OpenROAD, and 53 minutes for `f683d6b`. The released
+layouts were built at 8 threads; the flow repeats exactly at a fixed thread count, so `THREADS=8`
 rebuilds them.
 
 Required tools: the `signoff` command, the synthesis, layout, simulation and
@@ -479,8 +481,31 @@ endpoint table without it). The earlier layouts of `eb6a9c1` (release run of
 `587e1ea`) and `5eb13bf` (release run of `69d4f99`) also signed off,
 with the router's extraction in the flow.
 
-No release run has been made of the repaired layouts yet. Release 1.3 is
-not signed off: the lane's 1.3 ns clock share (1.475 ns as sign-off
+A clean checkout of `f683d6b`, the records of the repaired layouts,
+placed beside the lock, ran `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` into an empty `build/` in 53 minutes. The final
+DEFs of both levels and the top's netlist equal the main build's:
+
+    SIGNOFF PASS xbc_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS xbc_top: 31 passed; not applicable: frozen, rebuilt, faults
+    flat timing: FAIL
+    mode switch: PASS at 6.667 7.512 ns
+    clock mux: 56 of 56 runs passed
+    timed slow: PASS at clk_wb 6.667 ns, 401 of 401 inside cases, 9 of 19 outside cases with a fault
+    timed fast: PASS at clk_wb 7.512 ns, 418 of 418 inside cases, 9 of 19 outside cases with a fault
+    port check: PASS
+
+Every other step passed (four-state, the review cases, the delay-line
+proofs, the gating mutants, loop length, both floorplan checks and the
+views), and the make target ended with status 2 for flat timing (Open
+items). At that commit the four own scripts formed one step that stopped
+at flat timing, so the clock report, scan shift and the mux wires ran
+afterwards in the same checkout and passed; `07bb8f2` makes each a step
+of its own (speed record, section 20). CI (`bash .ci/run`, clean clone,
+empty HOME) passed 19 of 19 on `f683d6b` at 6 threads. The later commits
+change only `make signoff`'s steps and the records.
+
+Release 1.3 is not signed off: the lane's 1.3 ns clock share (1.475 ns as sign-off
 extracts it) and flat timing's hold on the beam outputs in `scan_shift`
 (-0.054 ns) each stay missed after three attempts (`signoff/pending`,
 Open items).
