@@ -253,8 +253,8 @@ took 34 minutes for release 1.0 (`d01f656`), 57 minutes with release 1.1's
 ECO (`8396982`), 36 minutes for release 1.2 (`1616581`), 46 minutes for
 the 1.3 candidate `587e1ea`, 54 minutes for `1273492`, whose layout
 stages extract in OpenROAD, and 53 minutes for `f683d6b`. The released
-layouts were built at 8 threads; the flow repeats exactly at a fixed thread count, so `THREADS=8`
-rebuilds them.
+layouts were built at 8 threads; the flow repeats exactly at a fixed
+thread count, so `THREADS=8` rebuilds them.
 
 Required tools: the `signoff` command, the synthesis, layout, simulation and
 equivalence tools named in `tools/README.rst`, Verilator, OpenROAD,
