@@ -36,9 +36,8 @@ clock share also stays missed after three recorded attempts (1.475 ns as
 sign-off extracts it). Both misses are listed in `signoff/pending`. A
 release run of a clean checkout of `f683d6b` (the records of those
 layouts) gave the same layouts and verdicts. Release 1.3 is therefore not
-signed off, and release 1.2 stands as the
-signed-off base at 133.12 MHz (Release notes, 1.3, and
-`runs/speed_1_3.rst`, sections 17 to 19).
+signed off, and release 1.2 stands as the signed-off base at 133.12 MHz
+(Release notes, 1.3, and `runs/speed_1_3.rst`, sections 17 to 20).
 
 Release 1.2 is commit `1616581`, a power recovery on a new base: a clean
 checkout of it ran `make signoff THREADS=8 SIGNOFF_FLAGS=--release` into an
@@ -137,6 +136,10 @@ pending or waived at any release. Release 1.3 has these open items
   half's register reset is not simulated, and the restart behind a
   stopped `clk_nb` takes up to 10.9 of its 11 allowed cycles there. The
   mux bench reaches the power-up states by depositing two named flops.
+  By reasoning, not simulated: a takeover pulse comes only when a side's
+  own force rises, so if both sources stop within a few cycles of each
+  other, each side may keep the other forced, and only a reset with one
+  source running clears that.
 - The balance session of the top's clock-tree stage still defines its
   scenes twice, bare and on its global route's SPEF (review finding R58,
   fixed in the ECO and the routed stage).
