@@ -433,6 +433,28 @@ module register_reset_tb;
     return answers_seen - answers_taken;
   endfunction
 
+  // The next accesses after a reset, the services since first_service and
+  // any answer outside a transfer
+  task automatic check_after_reset(input int first_service, input int expected_before[3], inout string problems,
+                                   inout string after_problems, output string service_text);
+    write_and_read_back(after_problems);
+    wait_until($realtime + 1.0);
+    service_check(first_service, expected_before, problems, service_text);
+    if (strays() != stray_before) begin
+      add_problem(after_problems, $sformatf("%s outside a transfer", counted(strays() - stray_before, "answer")));
+    end
+  endtask
+
+  // One more reset, idle after it or not
+  task automatic count_idle_reset(input string after_problems);
+    resets++;
+    idle_resets++;
+    if (after_problems != "") begin
+      failed_idle++;
+      add_problem(idle_problems, $sformatf("reset %0d: %s", resets, after_problems));
+    end
+  endtask
+
   // Case 1: counter cleared before rst_reg_n alone, in func_w
   task automatic counter_case();
     string       problems;
@@ -499,19 +521,9 @@ module register_reset_tb;
     if (during != 0) begin
       add_problem(problems, $sformatf("%s between the clear's answer and the read (%s)", counted(during, "service"), during_text));
     end
-    write_and_read_back(after_problems);
-    wait_until($realtime + 1.0);
-    service_check(first_service, expected_before, problems, service_text);
-    if (strays() != stray_before) begin
-      add_problem(after_problems, $sformatf("%s outside a transfer", counted(strays() - stray_before, "answer")));
-    end
+    check_after_reset(first_service, expected_before, problems, after_problems, service_text);
 
-    resets++;
-    idle_resets++;
-    if (after_problems != "") begin
-      failed_idle++;
-      add_problem(idle_problems, $sformatf("reset %0d: %s", resets, after_problems));
-    end
+    count_idle_reset(after_problems);
     $display("reset %0d, func_w, counter case: %s", resets, (after_problems == "") ? "idle after" : {"not idle after (", after_problems, ")"});
     case_lines[0] = $sformatf("case 1 counter clear then rst_reg_n alone, func_w: crossing transfer %0d clears MISMATCH_COUNT[0], answered at %.1f ns, rst_reg_n low 200 ns at %.1f ns, read 2 us after the release: %s, %s in between, %s: %s",
                               transfers, clear_answer, assert_time, count_text, counted(during, "service"), service_text,
@@ -608,21 +620,11 @@ module register_reset_tb;
     if (during != 0) begin
       add_problem(problems, $sformatf("%s during the reset (%s)", counted(during, "service"), during_text));
     end
-    write_and_read_back(after_problems);
-    wait_until($realtime + 1.0);
-    service_check(first_service, expected_before, problems, service_text);
-    if (strays() != stray_before) begin
-      add_problem(after_problems, $sformatf("%s outside a transfer", counted(strays() - stray_before, "answer")));
-    end
+    check_after_reset(first_service, expected_before, problems, after_problems, service_text);
 
     // Report
-    resets++;
-    idle_resets++;
+    count_idle_reset(after_problems);
     variant_resets[mode]++;
-    if (after_problems != "") begin
-      failed_idle++;
-      add_problem(idle_problems, $sformatf("reset %0d: %s", resets, after_problems));
-    end
     if (problems != "") begin
       variant_failures[mode]++;
       variant_list[mode] = {variant_list[mode], (variant_list[mode] == "") ? "" : " ", $sformatf("%0d", resets)};

@@ -24,6 +24,16 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
 status=0
 runs=0
 failed=0
+
+# A run passes with its summary at the period asked and BENCH PASS
+judge() {
+  runs=$((runs + 1))
+  if ! grep -q "^clk_wb period $2 ns" $1 || ! grep -q "^BENCH PASS" $1; then
+    status=1
+    failed=$((failed + 1))
+  fi
+}
+
 # Both clk_wb speed grades, the old source stopped 200 ns and 40 ns
 # before the MODE write
 for period in 6.667 7.512; do
@@ -35,11 +45,7 @@ for period in 6.667 7.512; do
       echo "clk_wb $period ns, stop lead $lead ns, clk_nb offset $nb ns, clk_wb offset $wb ns"
       $out/obj/Vxbc_top_clock_mux_tb +period_ns=$period +lead=$lead +nb_offset=$nb +wb_offset=$wb "$@" > $log 2>&1 || true
       grep -E "settled|FAIL|shortest" $log || true
-      runs=$((runs + 1))
-      if ! grep -q "^clk_wb period $period ns" $log || ! grep -q "^BENCH PASS" $log; then
-        status=1
-        failed=$((failed + 1))
-      fi
+      judge $log $period
     done
   done
 done
@@ -59,11 +65,7 @@ for period in 6.667 7.512; do
       $out/obj/Vxbc_top_clock_mux_tb +wideband_only +period_ns=$period +force_wb=$force +enable_nb=$enable \
         +reset_length=$length +wb_offset=$wb +verilator+rand+reset+2 +verilator+seed+$seed "$@" > $log 2>&1 || true
       grep -E "power-up state|settled|FAIL|shortest" $log || true
-      runs=$((runs + 1))
-      if ! grep -q "^clk_wb period $period ns" $log || ! grep -q "^BENCH PASS" $log; then
-        status=1
-        failed=$((failed + 1))
-      fi
+      judge $log $period
       seed=$((seed + 1))
     done
   done
