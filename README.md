@@ -506,9 +506,9 @@ at flat timing, so the clock report, scan shift and the mux wires ran
 afterwards in the same checkout and passed; `07bb8f2` makes each a step
 of its own (speed record, section 20). CI (`bash .ci/run`, clean clone,
 empty HOME) passed 19 of 19 on `f683d6b` at 6 threads and on `8e56da4`
-at 8 threads. The later commits change only `make signoff`'s steps, the
-records, and in `d8f2ba6` the structure of two benches, whose results are
-unchanged.
+at 8 threads, and on `4519e0c` at 8 threads after `d8f2ba6` restructured
+two benches without changing their results. The later commits change
+only the README.
 
 Release 1.3 is not signed off: the lane's 1.3 ns clock share (1.475 ns as sign-off
 extracts it) and flat timing's hold on the beam outputs in `scan_shift`
