@@ -214,8 +214,8 @@ set mode_bound [expr {min($narrow_period, [get_property [get_clocks $register_cl
 set_max_delay -ignore_clock_latency $mode_bound -from [get_clocks $register_clock] -to [get_clocks clk_nb]
 set_false_path -hold -from [get_clocks $register_clock] -to [get_clocks clk_nb]
 
-# Cross-coupled enables, source toggles and takeover clears between the
-# two sources
+# Cross-coupled enables, source toggles and claims between the two
+# sources
 set_max_delay -ignore_clock_latency $wide_period -from [get_clocks clk_wb] -to [get_clocks clk_nb]
 set_false_path -hold -from [get_clocks clk_wb] -to [get_clocks clk_nb]
 set_max_delay -ignore_clock_latency $wide_period -from [get_clocks clk_nb] -to [get_clocks clk_wb]
@@ -225,10 +225,16 @@ set_false_path -hold -from [get_clocks clk_nb] -to [get_clocks clk_wb]
 # with the other side's enable and override. The select must follow the
 # edge that sets them well within half a clk_wb period, or clk_core has
 # one short low phase, as the timed simulation of the mode switch shows.
-# The same bound holds the takeover clear that drops a stale select one
-# edge before the new enable rises.
+# The same bound holds the claims, whose owner moves a block only while
+# the gate behind it is closed or its source is stopped.
 set_max_delay -ignore_clock_latency 1.5 \
     -to [get_pins {u_clock_mux.u_block_wb.u_mux/S u_clock_mux.u_block_nb.u_mux/S}]
+
+# A side's claim moves its own block only while its gate is closed, so
+# the gating hold check that the blocking mux infers against that side's
+# clock does not apply. The clock mux bench asserts it at every claim.
+set_false_path -hold -from [get_cells u_clock_mux.claim_wb*] -to [get_pins u_clock_mux.u_block_wb.u_mux/S]
+set_false_path -hold -from [get_cells u_clock_mux.claim_nb*] -to [get_pins u_clock_mux.u_block_nb.u_mux/S]
 
 if {!$top_shift} {
     # Register crossing: request flag and held address and write data

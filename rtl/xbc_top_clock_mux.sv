@@ -33,8 +33,14 @@ module xbc_top_clock_mux (
   logic enable_wb_seen_nb;
   logic force_nb;
   logic force_wb;
-  logic takeover_wb;
-  logic takeover_nb;
+  logic claim_due_wb;
+  logic claim_due_nb;
+  logic claim_wb;
+  logic claim_nb;
+  logic claim_nb_seen_wb;
+  logic claim_wb_seen_nb;
+  logic forces_idle;
+  logic owner_wb;
   logic select_wb;
   logic select_nb;
   logic enable_wb;
@@ -175,46 +181,77 @@ module xbc_top_clock_mux (
     .q     (enable_wb_seen_nb)
   );
 
-  // Takeover pulses
-  // A side that takes the other source as stopped clears that side's
-  // override of it for one cycle. The stopped side's flops keep any value
-  // from power-up or from before the stop, and only a running side needs
-  // its override, so the stale one is cleared while the new gate is still
-  // closed, one edge before the new enable rises.
-  always_ff @(posedge clk_wb or negedge wb_rst_n) begin
+  // Claims
+  // A side's force stops with its own source, so a stopped side can hold
+  // a stale force on the other gate. Only the side that last took the
+  // other source as stopped owns the forces: a side claims them while it
+  // takes the other source as stopped, unless its own gate is open and
+  // blocked. A resumed side whose flops still hold its stop is in that
+  // state, so it claims only once its gate has closed, where the claim
+  // moves no block.
+  assign claim_due_wb = stopped_nb & ~(enable_wb & block_wb);
+  assign claim_due_nb = stopped_wb & ~(enable_nb & block_nb);
+
+  xbc_sync #(
+    .WIDTH        (1),
+    .RESET_VALUE  (1'b0),
+    .RESET_STAGES (0)
+  ) u_claim_nb_seen (
+    .clk   (clk_wb),
+    .rst_n (1'b1),
+    .d     (claim_nb),
+    .q     (claim_nb_seen_wb)
+  );
+
+  xbc_sync #(
+    .WIDTH        (1),
+    .RESET_VALUE  (1'b0),
+    .RESET_STAGES (0)
+  ) u_claim_wb_seen (
+    .clk   (clk_nb),
+    .rst_n (1'b1),
+    .d     (claim_wb),
+    .q     (claim_wb_seen_nb)
+  );
+
+  // In its own reset a side clears its claim, which defines both claims
+  // once both sources have run through a reset. It does so only while
+  // neither force is in use, where the owner moves no block.
+  assign forces_idle = ~(enable_nb & force_wb) & ~(enable_wb & force_nb);
+
+  always_ff @(posedge clk_wb) begin
     if (!wb_rst_n) begin
-      takeover_wb <= 1'b0;
-    end else begin
-      takeover_wb <= stopped_nb & ~force_nb;
+      if (forces_idle) begin
+        claim_wb <= 1'b0;
+      end
+    end else if (claim_due_wb) begin
+      claim_wb <= ~claim_nb_seen_wb;
     end
   end
 
-  always_ff @(posedge clk_nb or negedge nb_rst_n) begin
+  always_ff @(posedge clk_nb) begin
     if (!nb_rst_n) begin
-      takeover_nb <= 1'b0;
-    end else begin
-      takeover_nb <= stopped_wb & ~force_wb;
+      if (forces_idle) begin
+        claim_nb <= 1'b0;
+      end
+    end else if (claim_due_nb) begin
+      claim_nb <= claim_wb_seen_nb;
     end
   end
+
+  // The claims differ while the clk_wb side owns the forces
+  assign owner_wb = claim_wb ^ claim_nb;
 
   // Overrides
-  // rst_core_n does not clear them: an override that ended at once would
-  // unblock a source stopped high at any instant. Each ends with its own
-  // enable, at an edge of its own source, or by the other side's takeover.
-  always_ff @(posedge clk_wb or posedge takeover_nb) begin
-    if (takeover_nb) begin
-      force_nb <= 1'b0;
-    end else begin
-      force_nb <= stopped_nb | (force_nb & enable_wb & enable_nb_seen_wb);
-    end
+  // No reset reaches them: an override that ended at once would unblock
+  // a source stopped high at any instant. Each ends with its own enable,
+  // at an edge of its own source.
+  always_ff @(posedge clk_wb) begin
+    force_nb <= stopped_nb | (force_nb & enable_wb & enable_nb_seen_wb);
   end
 
-  always_ff @(posedge clk_nb or posedge takeover_wb) begin
-    if (takeover_wb) begin
-      force_wb <= 1'b0;
-    end else begin
-      force_wb <= stopped_wb | (force_wb & enable_nb & enable_wb_seen_nb);
-    end
+  always_ff @(posedge clk_nb) begin
+    force_wb <= stopped_wb | (force_wb & enable_nb & enable_wb_seen_nb);
   end
 
   // Cross-coupled enables
@@ -265,9 +302,10 @@ module xbc_top_clock_mux (
   // Forced gate-off
   // A source stopped high holds its gate latch closed with the enable on,
   // so the overriding side blocks that gated clock behind the gate. The
-  // block rises with the new enable, one source edge before its first pulse.
-  assign block_wb = enable_nb & force_wb;
-  assign block_nb = enable_wb & force_nb;
+  // block rises with the new enable, one source edge before its first
+  // pulse, and only the owner's force counts.
+  assign block_wb = enable_nb & force_wb & ~owner_wb;
+  assign block_nb = enable_wb & force_nb &  owner_wb;
 
   xbc_clock_mux2 u_block_wb (
     .clk_0   (gated_wb),

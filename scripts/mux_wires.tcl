@@ -70,10 +70,9 @@ foreach side {wb nb} {
 # Wire groups
 # ----------------------------------------------------------------------
 
-# Exception, name, launching port or pins, capturing pins. The forces'
-# clear pins take the takeover pulses, not the reset.
+# Exception, name, launching port or pins, capturing pins
 set groups {
-    {X7 "rst_core_n to mux resets"        {port rst_core_n}                       {u_clock_mux.*/RESET_B} {u_clock_mux.force_*}}
+    {X7 "rst_core_n to mux resets"        {port rst_core_n}                       {u_clock_mux.*/RESET_B}}
     {X8 "MODE to wb enable"               {pin u_register_port.mode_narrow*/Q}    {u_clock_mux.u_enable_wb_sync.first_stage*/D}}
     {X8 "MODE to nb enable"               {pin u_register_port.mode_narrow*/Q}    {u_clock_mux.u_enable_nb_sync.first_stage*/D}}
     {X9 "wb enable to nb enable"          {pin u_clock_mux.u_enable_wb_sync.q*/Q} {u_clock_mux.u_enable_nb_sync.first_stage*/D}}
@@ -82,8 +81,8 @@ set groups {
     {X9 "nb toggle to wb stop detector"   {pin u_clock_mux.toggle_nb*/Q}          {u_clock_mux.u_toggle_nb_sync.first_stage*/D}}
     {X9 "wb enable to nb override"        {pin u_clock_mux.u_enable_wb_sync.q*/Q} {u_clock_mux.u_enable_wb_seen.first_stage*/D}}
     {X9 "nb enable to wb override"        {pin u_clock_mux.u_enable_nb_sync.q*/Q} {u_clock_mux.u_enable_nb_seen.first_stage*/D}}
-    {X9 "wb takeover to nb override"      {pin u_clock_mux.takeover_wb*/Q}        {u_clock_mux.force_wb*/RESET_B}}
-    {X9 "nb takeover to wb override"      {pin u_clock_mux.takeover_nb*/Q}        {u_clock_mux.force_nb*/RESET_B}}
+    {X9 "wb claim to nb claim view"       {pin u_clock_mux.claim_wb*/Q}           {u_clock_mux.u_claim_wb_seen.first_stage*/D}}
+    {X9 "nb claim to wb claim view"       {pin u_clock_mux.claim_nb*/Q}           {u_clock_mux.u_claim_nb_seen.first_stage*/D}}
 }
 
 # The figure judged is what a set_max_delay of the bound sees: the data
@@ -94,15 +93,10 @@ file delete -force $report
 set failed 0
 set lines {}
 foreach group $groups {
-    lassign $group exception name from to exclude
+    lassign $group exception name from to
     lassign $from kind pattern
     set starts [expr {$kind eq "port" ? [get_ports -quiet $pattern] : [get_pins -quiet $pattern]}]
-    set ends {}
-    foreach end [get_pins -quiet $to] {
-        if {$exclude eq "" || ![string match $exclude [get_full_name $end]]} {
-            lappend ends $end
-        }
-    }
+    set ends [get_pins -quiet $to]
     set worst ""
     set count 0
     if {[llength $starts] && [llength $ends]} {

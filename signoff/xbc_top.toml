@@ -116,9 +116,20 @@ reason = "each source toggles a flop that the other source watches to find a sto
 
 [[crossing]]
 scheme = "other"
-from   = ["u_clock_mux.takeover_wb", "u_clock_mux.takeover_nb"]
-to     = ["u_clock_mux.force_wb", "u_clock_mux.force_nb"]
-reason = "a side that takes the other source as stopped clears that side's force with a one-cycle pulse into its asynchronous clear, while the other source is stopped"
+from   = ["u_clock_mux.claim_nb", "u_clock_mux.force_wb", "u_clock_mux.u_enable_nb_sync.q"]
+to     = ["u_clock_mux.claim_wb"]
+reason = "the clk_wb side's claim reads the owner and the clk_nb side's force and enable on its gate, which hold still whenever the claim can take them: clk_nb is stopped, or the force on that gate is off"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_clock_mux.claim_wb", "u_clock_mux.force_nb", "u_clock_mux.u_enable_wb_sync.q"]
+to     = ["u_clock_mux.claim_nb"]
+reason = "the clk_nb side's claim reads the owner and the clk_wb side's force and enable on its gate, which hold still whenever the claim can take them: clk_wb is stopped, or the force on that gate is off"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clock_mux.claim_wb", "u_clock_mux.claim_nb"]
+reason = "each side's claim on the forces, which the other side reads through a two-stage synchronizer to claim them in turn"
 
 [[crossing]]
 scheme   = "synchroniser"
