@@ -9,14 +9,17 @@ out=${CLOCK_MUX_BUILD:-build/top_rtl/clock_mux}
 rtl=${CLOCK_MUX_RTL:-rtl}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
-# The clk_nb flops set at power-up, the only internal names of the bench
+# The clk_nb flops set at power-up, the only internal names of the bench.
+# An empty CLAIM_NB_PATH builds the bench for a mux without a claim.
 force_path=${FORCE_WB_PATH:-dut.force_wb}
 enable_path=${ENABLE_NB_PATH:-dut.u_enable_nb_sync.q}
+claim_path=${CLAIM_NB_PATH-dut.claim_nb}
+claim_define=${claim_path:+-DCLAIM_NB_PATH=$claim_path}
 
 mkdir -p $out
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
   --top-module xbc_top_clock_mux_tb --Mdir $out/obj \
-  -DFORCE_WB_PATH=$force_path -DENABLE_NB_PATH=$enable_path \
+  -DFORCE_WB_PATH=$force_path -DENABLE_NB_PATH=$enable_path $claim_define \
   $rtl/xbc_sync.sv $rtl/xbc_reset_sync.sv $rtl/xbc_clock_gate.sv $rtl/xbc_clock_or.sv $rtl/xbc_clock_mux2.sv \
   $rtl/xbc_top_clock_mux.sv \
   $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v \
@@ -25,10 +28,11 @@ status=0
 runs=0
 failed=0
 
-# A run passes with its summary at the period asked and BENCH PASS
+# A run passes with its summary at the period asked, BENCH PASS and the
+# line asked for, if any
 judge() {
   runs=$((runs + 1))
-  if ! grep -q "^clk_wb period $2 ns" $1 || ! grep -q "^BENCH PASS" $1; then
+  if ! grep -q "^clk_wb period $2 ns" $1 || ! grep -q "^BENCH PASS" $1 || ! grep -q "${3:-^BENCH PASS}" $1; then
     status=1
     failed=$((failed + 1))
   fi
@@ -50,23 +54,50 @@ for period in 6.667 7.512; do
   done
 done
 
-# Wideband-only board: clk_nb low from time 0, the clk_nb side's force
-# and enable at each power-up value, every other flop random
+# Wideband-only board: clk_nb low from time 0, the clk_nb side's force,
+# enable and claim at each power-up value, every other flop random
 seed=1
+starts="0:0:0 0:0:1 0:1:0 0:1:1 1:0:0 1:0:1 1:1:0 1:1:1"
+[ -n "$claim_path" ] || starts="0:0 0:1 1:0 1:1"
 for period in 6.667 7.512; do
-  for start in 0:0 0:1 1:0 1:1; do
+  for start in $starts; do
     for reset in 200:0.0 400:3.7 263.1:5.2; do
-      force=${start%:*}
+      force=${start%%:*}
       enable=${start#*:}
+      enable=${enable%%:*}
+      claim=${start##*:}
+      [ -n "$claim_path" ] || claim=0
       length=${reset%:*}
       wb=${reset#*:}
       log=$out/wideband_${period}_${start}_$length.log
-      echo "clk_wb $period ns, wideband only, force_wb $force enable_nb $enable, rst_core_n $length ns, clk_wb offset $wb ns, seed $seed"
+      echo "clk_wb $period ns, wideband only, force_wb $force enable_nb $enable claim_nb $claim, rst_core_n $length ns, clk_wb offset $wb ns, seed $seed"
       $out/obj/Vxbc_top_clock_mux_tb +wideband_only +period_ns=$period +force_wb=$force +enable_nb=$enable \
-        +reset_length=$length +wb_offset=$wb +verilator+rand+reset+2 +verilator+seed+$seed "$@" > $log 2>&1 || true
+        +claim_nb=$claim +reset_length=$length +wb_offset=$wb +verilator+rand+reset+2 +verilator+seed+$seed "$@" \
+        > $log 2>&1 || true
       grep -E "power-up state|settled|FAIL|shortest" $log || true
       judge $log $period
       seed=$((seed + 1))
+    done
+  done
+done
+
+# Both sources stopped, the second k of its own rises after the first
+# one's last edge, then the switch away from it and its resume. At
+# 6.667 ns the offset puts a clk_wb rise 1.865 ns after the last clk_nb
+# fall.
+for period in 6.667 7.512; do
+  for first in nb wb; do
+    for levels in low:low low:high high:low high:high; do
+      for edges in 2 3 4 5 6 7 8 9 10 11 14 50 150; do
+        first_level=${levels%:*}
+        second_level=${levels#*:}
+        log=$out/stopped_${period}_${first}_${levels}_$edges.log
+        echo "clk_wb $period ns, clk_$first stopped $first_level first, the other stopped $second_level $edges rises later"
+        $out/obj/Vxbc_top_clock_mux_tb +period_ns=$period +stop_first=$first +first_level=$first_level \
+          +second_level=$second_level +second_edges=$edges +stop_time=1200 +wb_offset=0.06 "$@" > $log 2>&1 || true
+        grep -E "^check|^BENCH FAIL|FAIL: .*settled" $log || true
+        judge $log $period "^check B, .*: PASS"
+      done
     done
   done
 done

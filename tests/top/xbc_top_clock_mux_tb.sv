@@ -5,9 +5,9 @@
 
 `timescale 1ns/1ps
 
-// The two flops of the clk_nb side that no reset reaches while clk_nb is
+// The flops of the clk_nb side that no reset reaches while clk_nb is
 // stopped, set at time 0 on a wideband-only board. The run script names
-// them.
+// them, and leaves the claim out for a mux that has none.
 `ifndef FORCE_WB_PATH
 `define FORCE_WB_PATH dut.force_wb
 `endif
@@ -67,7 +67,41 @@ module xbc_top_clock_mux_tb;
   bit  wideband_only = $test$plusargs("wideband_only");
   bit  force_wb_start = flag_argument("force_wb");
   bit  enable_nb_start = flag_argument("enable_nb");
+  bit  claim_nb_start = flag_argument("claim_nb");
   real reset_length = length_argument();
+
+  // Both sources stopped (+stop_first=nb or wb): the first source stops
+  // at its first rise after +stop_time ns, at +first_level (low or high),
+  // and the second +second_edges of its own rises after the first one's
+  // last edge, at +second_level. Low means after the next fall.
+  localparam real STOP_GAP      = 500.0;
+  localparam real SWITCH_LENGTH = 2000.0;
+  localparam real RESUME_LENGTH = 2000.0;
+
+  function automatic int level_argument(input string name);
+    string level;
+    if (!$value$plusargs({name, "=%s"}, level)) begin
+      return 0;
+    end
+    if (level == "low") return 1;
+    if (level == "high") return 2;
+    return 0;
+  endfunction
+
+  function automatic real stop_time_argument();
+    real stop_time;
+    if (!$value$plusargs("stop_time=%f", stop_time)) begin
+      stop_time = 1200.0;
+    end
+    return stop_time;
+  endfunction
+
+  bit    both_stopped = $test$plusargs("stop_first");
+  string stop_first = "";
+  int    first_level = level_argument("first_level");
+  int    second_level = level_argument("second_level");
+  int    second_edges = 0;
+  real   stop_time = stop_time_argument();
 
   logic clk_wb = 1'b0;
   logic clk_nb = 1'b0;
@@ -90,6 +124,9 @@ module xbc_top_clock_mux_tb;
   realtime last_wb_rise = 0;
   realtime last_nb_rise = 0;
   real     shortest = 1000.0;
+  real     window_shortest = 1000.0;
+  realtime request_time = 0;
+  realtime settled_time = 0;
 
   xbc_top_clock_mux dut (
     .clk_wb       (clk_wb),
@@ -144,12 +181,38 @@ module xbc_top_clock_mux_tb;
     if (last_edge != 0 && ($realtime - last_edge) < shortest) begin
       shortest = $realtime - last_edge;
     end
+    if (last_edge != 0 && ($realtime - last_edge) < window_shortest) begin
+      window_shortest = $realtime - last_edge;
+    end
     if (last_edge != 0 && ($realtime - last_edge) < minimum_phase - 0.0005) begin
       errors++;
       $display("FAIL: clk_core phase of %0.3f ns at %0.3f", $realtime - last_edge, $realtime);
     end
     last_edge = $realtime;
   end
+
+`ifdef CLAIM_NB_PATH
+  // A side's claim moves its own block only with its gate closed, the
+  // condition of the false path on the blocking mux's gating hold check
+  task automatic check_claim(input bit narrow);
+    logic claim_before;
+    logic block_before;
+    logic enable_before;
+    claim_before  = narrow ? dut.claim_nb  : dut.claim_wb;
+    block_before  = narrow ? dut.block_nb  : dut.block_wb;
+    enable_before = narrow ? dut.enable_nb : dut.enable_wb;
+    #0.001;
+    if ((narrow ? dut.claim_nb : dut.claim_wb) !== claim_before
+        && (narrow ? dut.block_nb : dut.block_wb) !== block_before && enable_before !== 1'b0) begin
+      errors++;
+      $display("FAIL: %s claim moved its block with the gate open at %0.3f", narrow ? "clk_nb" : "clk_wb",
+               $realtime - 0.001);
+    end
+  endtask
+
+  always @(posedge clk_wb) check_claim(1'b0);
+  always @(posedge clk_nb) check_claim(1'b1);
+`endif
 
   // The output bank's clock follows clk_core outside test
   always @(clk_core, clk_bank) begin
@@ -188,6 +251,8 @@ module xbc_top_clock_mux_tb;
         matched = 0;
       end
     end
+    request_time = request;
+    settled_time = (matched < 4) ? -1.0 : settled;
     if (matched < 4 || settled - request > (break_check == 1 ? 10.0 : LIMIT)) begin
       errors++;
       $display("FAIL: %s settled after %0.3f ns", label, settled - request);
@@ -314,10 +379,15 @@ module xbc_top_clock_mux_tb;
       stop_nb = 1;
       `FORCE_WB_PATH = force_wb_start;
       `ENABLE_NB_PATH = enable_nb_start;
+`ifdef CLAIM_NB_PATH
+      `CLAIM_NB_PATH = claim_nb_start;
+`endif
     end
     rst_core_n = 1'b0;
     if (wideband_only) begin
       wideband_only_case();
+    end else if (both_stopped) begin
+      both_stopped_case();
     end else begin
       switch_cases();
     end
@@ -335,12 +405,209 @@ module xbc_top_clock_mux_tb;
     $finish;
   end
 
+  // clk_core edges against one source's edges over a window. Edges within
+  // 10 ps of either end are left out, because a source edge and the
+  // change of the logging flag in one time step fall in either order.
+  bit      edge_logging = 1'b0;
+  realtime wb_rises[$];
+  realtime wb_falls[$];
+  realtime nb_rises[$];
+  realtime nb_falls[$];
+  realtime core_rises[$];
+  realtime core_falls[$];
+  int      core_rise_count;
+  int      source_rise_count;
+  int      foreign_rises;
+  int      missed_rises;
+  int      stray_falls;
+
+  always @(posedge clk_wb) if (edge_logging) wb_rises.push_back($realtime);
+  always @(negedge clk_wb) if (edge_logging) wb_falls.push_back($realtime);
+  always @(posedge clk_nb) if (edge_logging) nb_rises.push_back($realtime);
+  always @(negedge clk_nb) if (edge_logging) nb_falls.push_back($realtime);
+  always @(posedge clk_core) if (edge_logging) core_rises.push_back($realtime);
+  always @(negedge clk_core) if (edge_logging) core_falls.push_back($realtime);
+
+  function automatic int inside_count(ref realtime times[$], input realtime first, input realtime last);
+    int count;
+    count = 0;
+    foreach (times[i]) begin
+      if (times[i] > first + 0.01 && times[i] < last - 0.01) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int unmatched(ref realtime times[$], ref realtime others[$], input realtime first,
+                                   input realtime last);
+    int count;
+    count = 0;
+    foreach (times[i]) begin
+      if (times[i] > first + 0.01 && times[i] < last - 0.01 && !logged_at(others, times[i])) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic count_edges(input bit narrow, input real length);
+    realtime first;
+    realtime last;
+    wb_rises.delete();
+    wb_falls.delete();
+    nb_rises.delete();
+    nb_falls.delete();
+    core_rises.delete();
+    core_falls.delete();
+    first = $realtime;
+    edge_logging = 1'b1;
+    #(length);
+    edge_logging = 1'b0;
+    last = $realtime;
+
+    core_rise_count = inside_count(core_rises, first, last);
+    if (narrow) begin
+      source_rise_count = inside_count(nb_rises, first, last);
+      foreign_rises = unmatched(core_rises, nb_rises, first, last);
+      missed_rises = unmatched(nb_rises, core_rises, first, last);
+      stray_falls = unmatched(core_falls, nb_falls, first, last) + unmatched(nb_falls, core_falls, first, last);
+    end else begin
+      source_rise_count = inside_count(wb_rises, first, last);
+      foreign_rises = unmatched(core_rises, wb_rises, first, last);
+      missed_rises = unmatched(wb_rises, core_rises, first, last);
+      stray_falls = unmatched(core_falls, wb_falls, first, last) + unmatched(wb_falls, core_falls, first, last);
+    end
+  endtask
+
+  function automatic string edge_summary(input string source);
+    string summary;
+    string level;
+    summary = $sformatf("%0d clk_core rises, %0d off %s, %0d of %0d %s rises missed, %0d falls apart",
+                        core_rise_count, foreign_rises, source, missed_rises, source_rise_count, source,
+                        stray_falls);
+    if (core_rise_count == 0) begin
+      level = "unknown";
+      if (clk_core === 1'b1) level = "high";
+      if (clk_core === 1'b0) level = "low";
+      summary = {summary, ", clk_core held ", level};
+    end
+    return {summary, $sformatf(", shortest phase %0.3f ns", window_shortest)};
+  endfunction
+
+  // Source control by side
+  task automatic set_stop(input bit wideband, input int level);
+    if (wideband) stop_wb = level;
+    else stop_nb = level;
+  endtask
+
+  task automatic wait_rise(input bit wideband);
+    if (wideband) @(posedge clk_wb);
+    else @(posedge clk_nb);
+  endtask
+
+  task automatic wait_fall(input bit wideband);
+    if (wideband) @(negedge clk_wb);
+    else @(negedge clk_nb);
+  endtask
+
+  // Both sources stopped, the second one a given count of its own rises
+  // after the first one's last edge. The mux then switches to the first
+  // source after it has resumed, and later the second one resumes.
+  task automatic both_stopped_case();
+    bit      narrow;
+    bit      second_wideband;
+    string   new_name;
+    string   old_name;
+    string   switch_label;
+    string   level_name[3];
+    string   verdict;
+    string   settle;
+    int      errors_before;
+    realtime first_last;
+    realtime second_last;
+    bit      pass;
+
+    level_name[0] = "running";
+    level_name[1] = "low";
+    level_name[2] = "high";
+    void'($value$plusargs("stop_first=%s", stop_first));
+    void'($value$plusargs("second_edges=%d", second_edges));
+    if ((stop_first != "nb" && stop_first != "wb") || first_level == 0 || second_level == 0 || second_edges < 1) begin
+      $display("BENCH FAIL: +stop_first, +first_level, +second_level or +second_edges missing or wrong");
+      $finish;
+    end
+    narrow = (stop_first == "nb");
+    second_wideband = narrow;
+    new_name = narrow ? "clk_nb" : "clk_wb";
+    old_name = narrow ? "clk_wb" : "clk_nb";
+    switch_label = narrow ? "W to N" : "N to W";
+
+    // Start on the second source
+    #200;
+    rst_core_n = 1'b1;
+    #300;
+    if (!narrow) begin
+      switch_to(1'b1, "W to N, both running");
+      #500;
+    end
+    if ($realtime < stop_time) begin
+      #(stop_time - $realtime);
+    end
+
+    // First stop
+    errors_before = errors;
+    window_shortest = 1000.0;
+    wait_rise(!second_wideband);
+    set_stop(!second_wideband, first_level);
+    if (first_level == 1) wait_fall(!second_wideband);
+    first_last = $realtime;
+
+    // Second stop
+    repeat (second_edges) wait_rise(second_wideband);
+    set_stop(second_wideband, second_level);
+    if (second_level == 1) wait_fall(second_wideband);
+    second_last = $realtime;
+    $display("%s stopped %s at %0.3f ns, %s stopped %s at %0.3f ns, %0d of its rises later", new_name,
+             level_name[first_level], first_last, old_name, level_name[second_level], second_last, second_edges);
+
+    // New source back, then the switch
+    #(STOP_GAP);
+    set_stop(!second_wideband, 0);
+    #(STOP_GAP);
+    switch_to(narrow, $sformatf("%s, %s stopped %s", switch_label, old_name, level_name[second_level]));
+    count_edges(narrow, request_time + SWITCH_LENGTH - $realtime);
+    pass = errors == errors_before && foreign_rises == 0 && missed_rises == 0 && stray_falls == 0;
+    if (!pass) errors++;
+    verdict = pass ? "PASS" : "FAIL";
+    settle = "not settled";
+    if (settled_time >= 0.0) settle = $sformatf("settled after %0.3f ns", settled_time - request_time);
+    $display("check A, %s away from stopped %s: %s, %s, %s", switch_label, old_name, verdict, settle,
+             edge_summary(new_name));
+
+    // Old source back after the switch
+    errors_before = errors;
+    window_shortest = 1000.0;
+    set_stop(second_wideband, 0);
+    count_edges(narrow, RESUME_LENGTH);
+    pass = errors == errors_before && foreign_rises == 0 && missed_rises == 0 && stray_falls == 0;
+    if (!pass) errors++;
+    verdict = pass ? "PASS" : "FAIL";
+    $display("check B, %s resumed after the switch: %s, %s", old_name, verdict, edge_summary(new_name));
+  endtask
+
   // Power-up with clk_nb never running, then a second rst_core_n pulse
   task automatic wideband_only_case();
     string label;
-    label = $sformatf("wideband only, force_wb %0b enable_nb %0b", force_wb_start, enable_nb_start);
+    label = $sformatf("wideband only, force_wb %0b enable_nb %0b claim_nb %0b", force_wb_start, enable_nb_start,
+                      claim_nb_start);
     #0.001;
+`ifdef CLAIM_NB_PATH
+    $display("power-up state in rst_core_n: force_wb %0b enable_nb %0b claim_nb %0b", `FORCE_WB_PATH, `ENABLE_NB_PATH,
+             `CLAIM_NB_PATH);
+`else
     $display("power-up state in rst_core_n: force_wb %0b enable_nb %0b", `FORCE_WB_PATH, `ENABLE_NB_PATH);
+`endif
     #(reset_length - 0.001);
     rst_core_n = 1'b1;
     check_wideband_restart($sformatf("%s, power-up reset of %0.1f ns", label, reset_length));
