@@ -293,7 +293,11 @@ A source that the mux has taken as stopped must stay stopped until
 ``MODE`` write, or 115 ns after the release of ``rst_core_n``, in the cases
 that the specification's clock mux subsection gives. The mux forces the
 stopped source's gate off whatever its level, so a source that resumes before
-then can give one short ``clk_core`` phase.
+then can give one short ``clk_core`` phase. The same holds when both sources
+have stopped, in either order. Software then switches to the source that
+resumes first, and the other one stays stopped until ``clk_core`` runs from
+the new source. After that the other source can resume at any time, and it
+does not reach ``clk_core``.
 
 After ``MODE`` has switched away from a source that was taken as stopped,
 software switches back to that source only after it has resumed and run for

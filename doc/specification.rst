@@ -91,17 +91,24 @@ frequencies a running source toggles the watched flop at least once in every
 
 Each side's force and the second stage of its enable synchronizer run on that
 side's source alone. While that source is stopped they keep what they held
-at its stop or from power-up, and ``rst_core_n`` does not reach them. A side
-that takes the other source as stopped therefore clears the other side's
-force with a pulse of one cycle of its own clock, at the edge at which its
-own force rises. Only a running side needs its force to hold a stopped gate
-off. The pulse ends one edge before the new enable rises, while the new gate
-is still closed, so it cuts no pulse, and the stopped gate is held off by the
-new side's own force.
+at its stop or from power-up, and ``rst_core_n`` does not reach them, so a
+stopped side can hold a force on the other gate that no longer applies.
+Each side therefore also keeps a claim flop, and only the side that claimed
+last owns the forces. The other side's force then blocks nothing. A side
+claims while it takes the other source as stopped, by setting its claim
+against its synchronized view of the other side's claim, so the claim needs
+no edge of the stopped source. A side whose gate is open but blocked by the
+other side's force does not claim. That is the state of a source that
+resumes after it was taken as stopped, since its stop detector can still
+hold the stop from before. Such a side claims only once its enable has
+fallen and its gate is closed. A claim therefore moves a block only behind
+a closed gate or in front of a stopped source.
 
 ``rst_core_n`` resets each side's toggle and its watch of the other source
 through a reset synchronizer on that side's own source, so they are released
-on that clock. A source that is stopped stays in reset and its toggle does not
+on that clock. The claims have no reset. A side in its own reset clears its
+claim while neither side's force is in use, where the owner moves no block,
+so both claims are defined once both sources have run through a reset. A source that is stopped stays in reset and its toggle does not
 change, so the other side takes it as stopped. A running source starts to
 toggle 3 of its own cycles after the release. After its own release a side
 therefore takes the other source as stopped no earlier than its sixth cycle,
@@ -127,7 +134,11 @@ These rules hold when a source that is taken as stopped stays stopped until
 ``clk_core`` runs from the other source, which is at most 62.5 ns after the
 ``MODE`` write and at most 115 ns after the release of ``rst_core_n`` in the
 cases above. The force does not wait for the old source's level, so an old
-source that resumes before then can give one short ``clk_core`` phase.
+source that resumes before then can give one short ``clk_core`` phase. The
+rules also hold after both sources have stopped, in either order and at
+either level. A switch to the source that has resumed then settles as from
+a stopped source, and the other source's later resume does not reach
+``clk_core``.
 
 The mux has one known fault (design review finding R29). A source that stops
 with its gate open keeps its enable set, and once the other side has taken it
@@ -166,11 +177,12 @@ Reset             Effect
 ================= ================================================================
 ``rst_core_n``    Clears the first stage of both mux enable synchronizers, so
                   ``clk_core`` stops at a falling edge of its source and never
-                  gives a short pulse. Resets the mux's toggles, stop
-                  detectors and takeover pulses through a reset synchronizer
-                  on each source, and the core datapath, the lanes, the core
-                  registers and both halves of the register crossing. On
-                  release ``clk_core`` restarts on the source that ``MODE``
+                  gives a short pulse. Resets the mux's toggles and stop
+                  detectors through a reset synchronizer on each source, and
+                  clears each side's claim there while no force is in use.
+                  Resets the core datapath, the lanes, the core registers
+                  and both halves of the register crossing. On release
+                  ``clk_core`` restarts on the source that ``MODE``
                   selects, and the core's reset is released 2 ``clk_core``
                   cycles later through a synchronizer. The context table
                   keeps its contents.
@@ -986,7 +998,8 @@ sit where a chain crosses tree branches to absorb the skew between them.
 Every flop of the clock mux is also left out, because it is clocked straight
 from ``clk_wb`` or ``clk_nb`` and not by the tree. These are the enable and
 reset synchronizers, the toggles, their watchers, the stop counters, the
-takeover flops and the force flops, and the report lists them apart. In each mode the insertion is
+claims and their watchers, and the force flops, and the report lists them
+apart. In each mode the insertion is
 the largest arrival and the skew the largest less the smallest arrival over
 the sinks of each judged clock, lanes and top together. Both are judged at
 the slow corner, where the tree is slowest, and at the fast corner.
@@ -1210,9 +1223,9 @@ only hold is cut, the other check stays.
      - ``set_max_delay -ignore_clock_latency 6.667`` from ``clk_wb`` to
        ``clk_nb`` and back, with ``set_false_path -hold``, top
      - all
-     - Cross-coupled enables and source toggles of the mux, each into a
-       two-stage synchronizer, and each side's takeover pulse into the clear
-       of the other side's force, whose source is stopped when it comes.
+     - Cross-coupled enables, source toggles and claims of the mux, each
+       into a two-stage synchronizer. Each side's claim also reads the other
+       side's claim, force and enable directly (S19).
      - sign-off ``crossings``, mode-switch simulation, ``make mux-wires``
        (routed, 1.5 ns)
    * - X10
@@ -1236,10 +1249,20 @@ only hold is cut, the other check stays.
      - A source stopped high is cut by its blocking mux, whose select rises
        with the other side's enable and override. Far later than 1.5 ns
        after that edge, ``clk_core`` gets one low phase shorter than half a
-       period. A takeover pulse drops a stale select one edge before the new
-       enable rises, inside the same bound. The bound tightens X9 on these
-       two pins.
+       period. A claim moves a select only behind a closed gate or in front
+       of a stopped source, inside the same bound. The bound tightens X9 on
+       these two pins.
      - ``make timed-sim`` at the slow and fast corners
+   * - X13
+     - ``set_false_path -hold`` from each side's claim to the select pin of
+       that side's blocking mux, top
+     - all
+     - Inside ``clk_wb`` and inside ``clk_nb``. The mux infers a gating hold
+       check of its select against the gated clock, but a side's claim
+       moves its own block only while its gate is closed. The functional
+       modes hold the enables settled, which leaves the check only in
+       ``scan_shift``, where ``clk_scan`` drives the core.
+     - assertion in ``make clock-mux`` at every claim
 
 Sign-off listings
 -----------------
@@ -1371,16 +1394,25 @@ test that covers them. The lane has one clock and no crossing entry.
      - sequential equivalence of the synthesized lane (``make equiv-lane``)
    * - S19
      - top, crossing, other
-     - the mux's takeover pulses to the other side's force
-     - A one-cycle pulse of the side that takes the other source as stopped,
-       into the asynchronous clear of a flop whose clock is then stopped.
-     - mode-switch simulation (both resets after both sources stopped),
-       clock mux simulation (``clk_nb`` still from power-up)
+     - the other side's claim, force and enable into each side's claim
+     - A side sets its claim only while it takes the other source as
+       stopped, and clears it in its own reset only while neither force is
+       in use. The signals it reads then hold still, because the other
+       source is stopped or its force on this side's gate is off.
+     - clock mux simulation (both sources stopped, and ``clk_nb`` still from
+       power-up), mode-switch simulation
+   * - S20
+     - top, crossing, synchronizer
+     - the mux's claims
+     - Each side reads the other side's claim through a two-stage
+       synchronizer and claims against that view.
+     - sign-off ``crossings``, clock mux simulation
 
 Scan ports in the functional modes
 ----------------------------------
 
-X5 and X6 are the only exceptions inside one clock. In ``func_w`` and
+X5 and X6 are the only exceptions inside ``clk_core``, and X13 is the only
+one inside a source clock. In ``func_w`` and
 ``func_n`` the scan ports are constrained on ``clk_core``, and the case
 analysis of X2 holds ``scan_en`` low, as the chip holds it in operation.
 ``scan_in`` then reaches only the scan data pin of the first flop of each
