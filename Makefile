@@ -331,6 +331,7 @@ mode-switch:
 
 clock-mux:
 	CLOCK_MUX_BUILD=$(BUILD)/top_rtl/clock_mux sh tests/top/run_clock_mux.sh
+	CLOCK_MUX_RANDOM_BUILD=$(BUILD)/top_rtl/clock_mux_random sh tests/top/run_clock_mux_random.sh
 
 loop-length:
 	LANE_BUILD=$(BUILD)/lane_rtl/loop_length bash tests/lane/loop_length/run.sh
