@@ -29,6 +29,8 @@ module xbc_top_clock_mux (
   logic [2:0] quiet_wb_in_nb;
   logic stopped_nb;
   logic stopped_wb;
+  logic enable_latched_wb;
+  logic enable_latched_nb;
   logic enable_nb_seen_wb;
   logic enable_wb_seen_nb;
   logic force_nb;
@@ -158,7 +160,19 @@ module xbc_top_clock_mux (
   // Stopped-source override
   // A stopped source leaves its enable stuck on. The other side then
   // overrides it, and keeps the override until that enable has been seen
-  // off, so a restarting old source cannot reach clk_core.
+  // off, so a restarting old source cannot reach clk_core. A gate's latch
+  // keeps the enable through each high phase, so a source that stops high
+  // at the edge that drops its enable still has its gate open. The other
+  // side therefore watches the enable as the latch holds it, sampled at
+  // the falling edge.
+  always_ff @(negedge clk_wb) begin
+    enable_latched_wb <= enable_wb;
+  end
+
+  always_ff @(negedge clk_nb) begin
+    enable_latched_nb <= enable_nb;
+  end
+
   xbc_sync #(
     .WIDTH        (1),
     .RESET_VALUE  (1'b0),
@@ -166,7 +180,7 @@ module xbc_top_clock_mux (
   ) u_enable_nb_seen (
     .clk   (clk_wb),
     .rst_n (wb_rst_n),
-    .d     (enable_nb),
+    .d     (enable_latched_nb),
     .q     (enable_nb_seen_wb)
   );
 
@@ -177,7 +191,7 @@ module xbc_top_clock_mux (
   ) u_enable_wb_seen (
     .clk   (clk_nb),
     .rst_n (nb_rst_n),
-    .d     (enable_wb),
+    .d     (enable_latched_wb),
     .q     (enable_wb_seen_nb)
   );
 

@@ -128,6 +128,11 @@ reason = "the clk_nb side's claim reads the owner and the clk_wb side's force an
 
 [[crossing]]
 scheme = "synchroniser"
+from   = ["u_clock_mux.enable_latched_wb", "u_clock_mux.enable_latched_nb"]
+reason = "each side's enable as its gate's latch holds it, sampled at the falling edge, which the other side reads through a two-stage synchronizer to end its force"
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["u_clock_mux.claim_wb", "u_clock_mux.claim_nb"]
 reason = "each side's claim on the forces, which the other side reads through a two-stage synchronizer to claim them in turn"
 
