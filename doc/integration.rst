@@ -297,7 +297,11 @@ then can give one short ``clk_core`` phase. The same holds when both sources
 have stopped, in either order. Software then switches to the source that
 resumes first, and the other one stays stopped until ``clk_core`` runs from
 the new source. After that the other source can resume at any time, and it
-does not reach ``clk_core``.
+does not reach ``clk_core``. A ``MODE`` write that leaves a source that has
+resumed after it was taken as stopped waits until that source has run for
+100 ns. A source that is stopped and forced off when ``rst_core_n`` is
+asserted stays stopped until ``clk_core`` has restarted from the selected
+source after the release. The register port checks neither rule.
 
 After ``MODE`` has switched away from a source that was taken as stopped,
 software switches back to that source only after it has resumed and run for

@@ -85,7 +85,11 @@ through a synchronizer. A source whose toggle has not changed for 3 cycles of
 the other side's clock is taken as stopped. The new side then forces the old
 gate off, whether the old source stopped high or low, and gates its own source
 on. The force holds until the new side has seen the old source's enable off,
-so an old source that resumes later cannot reach ``clk_core``. At the planned
+so an old source that resumes later cannot reach ``clk_core``. A gate's latch
+keeps its enable through each high phase, so a source that stops high at the
+edge that drops its enable still has its gate open. The new side therefore
+watches the old enable as the latch holds it, sampled at the old source's
+falling edge. At the planned
 frequencies a running source toggles the watched flop at least once in every
 2 cycles of the other side, so a running source is never taken as stopped.
 
@@ -134,9 +138,11 @@ These rules hold when a source that is taken as stopped stays stopped until
 ``clk_core`` runs from the other source, which is at most 62.5 ns after the
 ``MODE`` write and at most 115 ns after the release of ``rst_core_n`` in the
 cases above. The force does not wait for the old source's level, so an old
-source that resumes before then can give one short ``clk_core`` phase. The
-rules also hold after both sources have stopped, in either order and at
-either level. A switch to the source that has resumed then settles as from
+source that resumes before then can give one short ``clk_core`` phase. A
+``MODE`` write that leaves a source that has resumed after it was taken as
+stopped waits until that source has run for 100 ns, since until then the
+other side can still take it as stopped. The rules also hold after both
+sources have stopped, in either order and at either level. A switch to the source that has resumed then settles as from
 a stopped source, and the other source's later resume does not reach
 ``clk_core``.
 
@@ -177,7 +183,12 @@ Reset             Effect
 ================= ================================================================
 ``rst_core_n``    Clears the first stage of both mux enable synchronizers, so
                   ``clk_core`` stops at a falling edge of its source and never
-                  gives a short pulse. Resets the mux's toggles and stop
+                  gives a short pulse. The reset also ends the force on a
+                  stopped source. A source stopped high with its gate on
+                  then holds ``clk_core`` high until the other side takes it
+                  as stopped again after the release, and a stopped source
+                  must not resume before ``clk_core`` has restarted from the
+                  selected one. Resets the mux's toggles and stop
                   detectors through a reset synchronizer on each source, and
                   clears each side's claim there while no force is in use.
                   Resets the core datapath, the lanes, the core registers
@@ -414,7 +425,7 @@ Wire                                                      Id   Exception Routed 
 ``clk_nb`` enable into the ``clk_wb`` enable synchronizer X9   6.667 ns  1.10   1.5 ns
 ``clk_wb`` toggle into the ``clk_nb`` stop detector       X9   6.667 ns  0.73   1.5 ns
 ``clk_nb`` toggle into the ``clk_wb`` stop detector       X9   6.667 ns  0.74   1.5 ns
-Each enable into the other side's override synchronizer   X9   6.667 ns  0.91   1.5 ns
+Each latched enable into the other override synchronizer  X9   6.667 ns  0.91   1.5 ns
 Each takeover pulse into the other side's override clear  X9   6.667 ns  1.07   1.5 ns
 ========================================================= ==== ========= ====== =======
 
@@ -1223,8 +1234,8 @@ only hold is cut, the other check stays.
      - ``set_max_delay -ignore_clock_latency 6.667`` from ``clk_wb`` to
        ``clk_nb`` and back, with ``set_false_path -hold``, top
      - all
-     - Cross-coupled enables, source toggles and claims of the mux, each
-       into a two-stage synchronizer. Each side's claim also reads the other
+     - Cross-coupled enables, latched enables, source toggles and claims of
+       the mux, each into a two-stage synchronizer. Each side's claim also reads the other
        side's claim, force and enable directly (S19).
      - sign-off ``crossings``, mode-switch simulation, ``make mux-wires``
        (routed, 1.5 ns)
@@ -1406,6 +1417,13 @@ test that covers them. The lane has one clock and no crossing entry.
      - the mux's claims
      - Each side reads the other side's claim through a two-stage
        synchronizer and claims against that view.
+     - sign-off ``crossings``, clock mux simulation
+   * - S21
+     - top, crossing, synchronizer
+     - the mux's latched enables
+     - Each side samples its enable at the falling edge, as its gate's latch
+       holds it, and the other side reads that through a two-stage
+       synchronizer to end its force.
      - sign-off ``crossings``, clock mux simulation
 
 Scan ports in the functional modes
