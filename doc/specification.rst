@@ -88,8 +88,8 @@ on. The force holds until the new side has seen the old source's enable off,
 so an old source that resumes later cannot reach ``clk_core``. A gate's latch
 keeps its enable through each high phase, so a source that stops high at the
 edge that drops its enable still has its gate open. The new side therefore
-watches the old enable as the latch holds it, sampled at the old source's
-falling edge. At the planned
+also watches the old enable of the cycle before, which the latch can still
+hold, and ends its force only once both are off. At the planned
 frequencies a running source toggles the watched flop at least once in every
 2 cycles of the other side, so a running source is never taken as stopped.
 
@@ -425,7 +425,8 @@ Wire                                                      Id   Exception Routed 
 ``clk_nb`` enable into the ``clk_wb`` enable synchronizer X9   6.667 ns  1.10   1.5 ns
 ``clk_wb`` toggle into the ``clk_nb`` stop detector       X9   6.667 ns  0.73   1.5 ns
 ``clk_nb`` toggle into the ``clk_wb`` stop detector       X9   6.667 ns  0.74   1.5 ns
-Each latched enable into the other override synchronizer  X9   6.667 ns  0.91   1.5 ns
+Each enable into the other side's override synchronizer   X9   6.667 ns  0.91   1.5 ns
+Each held enable into the other override synchronizer     X9   6.667 ns  0.91   1.5 ns
 Each takeover pulse into the other side's override clear  X9   6.667 ns  1.07   1.5 ns
 ========================================================= ==== ========= ====== =======
 
@@ -1234,7 +1235,7 @@ only hold is cut, the other check stays.
      - ``set_max_delay -ignore_clock_latency 6.667`` from ``clk_wb`` to
        ``clk_nb`` and back, with ``set_false_path -hold``, top
      - all
-     - Cross-coupled enables, latched enables, source toggles and claims of
+     - Cross-coupled enables, held enables, source toggles and claims of
        the mux, each into a two-stage synchronizer. Each side's claim also reads the other
        side's claim, force and enable directly (S19).
      - sign-off ``crossings``, mode-switch simulation, ``make mux-wires``
@@ -1420,10 +1421,10 @@ test that covers them. The lane has one clock and no crossing entry.
      - sign-off ``crossings``, clock mux simulation
    * - S21
      - top, crossing, synchronizer
-     - the mux's latched enables
-     - Each side samples its enable at the falling edge, as its gate's latch
-       holds it, and the other side reads that through a two-stage
-       synchronizer to end its force.
+     - the mux's held enables
+     - Each side keeps its enable of the cycle before, which its gate's
+       latch can still hold, and the other side reads it through a
+       two-stage synchronizer to end its force.
      - sign-off ``crossings``, clock mux simulation
 
 Scan ports in the functional modes

@@ -29,8 +29,10 @@ module xbc_top_clock_mux (
   logic [2:0] quiet_wb_in_nb;
   logic stopped_nb;
   logic stopped_wb;
-  logic enable_latched_wb;
-  logic enable_latched_nb;
+  logic enable_held_wb;
+  logic enable_held_nb;
+  logic [1:0] enable_nb_seen_pair;
+  logic [1:0] enable_wb_seen_pair;
   logic enable_nb_seen_wb;
   logic enable_wb_seen_nb;
   logic force_nb;
@@ -161,39 +163,42 @@ module xbc_top_clock_mux (
   // A stopped source leaves its enable stuck on. The other side then
   // overrides it, and keeps the override until that enable has been seen
   // off, so a restarting old source cannot reach clk_core. A gate's latch
-  // keeps the enable through each high phase, so a source that stops high
-  // at the edge that drops its enable still has its gate open. The other
-  // side therefore watches the enable as the latch holds it, sampled at
-  // the falling edge.
-  always_ff @(negedge clk_wb) begin
-    enable_latched_wb <= enable_wb;
+  // keeps the enable of the low phase through the high phase, so a source
+  // that stops high at the edge that drops its enable still has its gate
+  // open. The other side therefore also watches the enable of the cycle
+  // before, and ends its override only once both are off.
+  always_ff @(posedge clk_wb) begin
+    enable_held_wb <= enable_wb;
   end
 
-  always_ff @(negedge clk_nb) begin
-    enable_latched_nb <= enable_nb;
+  always_ff @(posedge clk_nb) begin
+    enable_held_nb <= enable_nb;
   end
 
   xbc_sync #(
-    .WIDTH        (1),
-    .RESET_VALUE  (1'b0),
+    .WIDTH        (2),
+    .RESET_VALUE  (2'b00),
     .RESET_STAGES (2)
   ) u_enable_nb_seen (
     .clk   (clk_wb),
     .rst_n (wb_rst_n),
-    .d     (enable_latched_nb),
-    .q     (enable_nb_seen_wb)
+    .d     ({enable_held_nb, enable_nb}),
+    .q     (enable_nb_seen_pair)
   );
 
   xbc_sync #(
-    .WIDTH        (1),
-    .RESET_VALUE  (1'b0),
+    .WIDTH        (2),
+    .RESET_VALUE  (2'b00),
     .RESET_STAGES (2)
   ) u_enable_wb_seen (
     .clk   (clk_nb),
     .rst_n (nb_rst_n),
-    .d     (enable_latched_wb),
-    .q     (enable_wb_seen_nb)
+    .d     ({enable_held_wb, enable_wb}),
+    .q     (enable_wb_seen_pair)
   );
+
+  assign enable_nb_seen_wb = |enable_nb_seen_pair;
+  assign enable_wb_seen_nb = |enable_wb_seen_pair;
 
   // Claims
   // A side's force stops with its own source, so a stopped side can hold

@@ -79,8 +79,10 @@ set groups {
     {X9 "nb enable to wb enable"          {pin u_clock_mux.u_enable_nb_sync.q*/Q} {u_clock_mux.u_enable_wb_sync.first_stage*/D}}
     {X9 "wb toggle to nb stop detector"   {pin u_clock_mux.toggle_wb*/Q}          {u_clock_mux.u_toggle_wb_sync.first_stage*/D}}
     {X9 "nb toggle to wb stop detector"   {pin u_clock_mux.toggle_nb*/Q}          {u_clock_mux.u_toggle_nb_sync.first_stage*/D}}
-    {X9 "wb latched enable to nb side"    {pin u_clock_mux.enable_latched_wb*/Q}  {u_clock_mux.u_enable_wb_seen.first_stage*/D}}
-    {X9 "nb latched enable to wb side"    {pin u_clock_mux.enable_latched_nb*/Q}  {u_clock_mux.u_enable_nb_seen.first_stage*/D}}
+    {X9 "wb enable to nb override"        {pin u_clock_mux.u_enable_wb_sync.q*/Q} {u_clock_mux.u_enable_wb_seen.first_stage*/D}}
+    {X9 "nb enable to wb override"        {pin u_clock_mux.u_enable_nb_sync.q*/Q} {u_clock_mux.u_enable_nb_seen.first_stage*/D}}
+    {X9 "wb held enable to nb override"   {pin u_clock_mux.enable_held_wb*/Q}     {u_clock_mux.u_enable_wb_seen.first_stage*/D}}
+    {X9 "nb held enable to wb override"   {pin u_clock_mux.enable_held_nb*/Q}     {u_clock_mux.u_enable_nb_seen.first_stage*/D}}
     {X9 "wb claim to nb claim view"       {pin u_clock_mux.claim_wb*/Q}           {u_clock_mux.u_claim_wb_seen.first_stage*/D}}
     {X9 "nb claim to wb claim view"       {pin u_clock_mux.claim_nb*/Q}           {u_clock_mux.u_claim_nb_seen.first_stage*/D}}
 }

@@ -128,8 +128,8 @@ reason = "the clk_nb side's claim reads the owner and the clk_wb side's force an
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_clock_mux.enable_latched_wb", "u_clock_mux.enable_latched_nb"]
-reason = "each side's enable as its gate's latch holds it, sampled at the falling edge, which the other side reads through a two-stage synchronizer to end its force"
+from   = ["u_clock_mux.enable_held_wb", "u_clock_mux.enable_held_nb"]
+reason = "each side's enable of the cycle before, which its gate's latch can still hold, read by the other side through a two-stage synchronizer to end its force"
 
 [[crossing]]
 scheme = "synchroniser"
