@@ -101,5 +101,39 @@ for period in 6.667 7.512; do
     done
   done
 done
+
+# The old source stopped with its gate on, the switch away from it, then
+# its resume for 1 to 5 of its own rises, a stop at either level and
+# another resume some time later or none. From run to run the first
+# resume steps through 7 points 1.3 ns apart, to meet the new source at
+# several phases.
+index=0
+for period in 6.667 7.512; do
+  for old in wb nb; do
+    for levels in low:low low:high high:low high:high; do
+      for rises in 1 2 3 4 5; do
+        for resume in none 10 20 25 36; do
+          old_level=${levels%:*}
+          burst_level=${levels#*:}
+          step=$((index * 13 % 91))
+          delay=$((1000 + step / 10)).$((step % 10))
+          index=$((index + 1))
+          again="stays stopped"
+          resume_argument=
+          if [ $resume != none ]; then
+            again="back $resume ns later"
+            resume_argument=+burst_resume=$resume
+          fi
+          log=$out/burst_${period}_${old}_${levels}_${rises}_$resume.log
+          echo "clk_wb $period ns, clk_$old stopped $old_level, back $delay ns after the write for $rises rises, stopped $burst_level, $again"
+          $out/obj/Vxbc_top_clock_mux_tb +period_ns=$period +burst_old=$old +old_level=$old_level \
+            +burst_rises=$rises +burst_level=$burst_level +burst_delay=$delay $resume_argument "$@" > $log 2>&1 || true
+          grep -E "^check|^BENCH FAIL|FAIL: .*settled" $log || true
+          judge $log $period "^check D, .*: PASS"
+        done
+      done
+    done
+  done
+done
 echo "clock mux: $((runs - failed)) of $runs runs passed"
 exit $status

@@ -18,10 +18,15 @@ module xbc_top_clock_mux_random_tb;
   localparam real RUN_LENGTH   = 200000.0;
   localparam real WATCHDOG     = 20000.0;
 
-  // Random run and stop intervals, log-uniform
+  // Random run and stop intervals, log-uniform. With +brief a third of
+  // the runs are instead 1 to 15 rises of the source, and a third of the
+  // stops 1 to 15 of its cycles, both uniform.
   localparam real START_STOPPED     = 0.25;
   localparam real INTERVAL_SHORTEST = 20.0;
   localparam real INTERVAL_LONGEST  = 3000.0;
+  localparam real BRIEF_CHANCE      = 1.0 / 3.0;
+  localparam int  BRIEF_LONGEST     = 15;
+  localparam int  BRIEF_RUNS_LEAST  = 20;
 
   // Software rules
   localparam real WRITE_CHANCE  = 0.25;
@@ -64,6 +69,7 @@ module xbc_top_clock_mux_random_tb;
   real minimum_phase = wb_high;
   int  seed          = seed_argument();
   bit  trace         = $test$plusargs("trace");
+  bit  brief         = $test$plusargs("brief");
 
   logic clk_wb = 1'b0;
   logic clk_nb = 1'b0;
@@ -110,6 +116,22 @@ module xbc_top_clock_mux_random_tb;
     return on_grid(INTERVAL_SHORTEST * $exp(uniform(stream) * $ln(INTERVAL_LONGEST / INTERVAL_SHORTEST)));
   endfunction
 
+  // The brief draws are made only with +brief, so that the other runs keep
+  // their streams.
+  function automatic real stop_interval(input int side);
+    if (brief && uniform(side) < BRIEF_CHANCE) begin
+      return on_grid((1.0 + uniform(side) * (BRIEF_LONGEST - 1)) * (high_time[side] + low_time[side]));
+    end
+    return interval(side);
+  endfunction
+
+  function automatic int brief_rises(input int side);
+    if (brief && uniform(side) < BRIEF_CHANCE) begin
+      return 1 + int'($floor(uniform(side) * BRIEF_LONGEST));
+    end
+    return 0;
+  endfunction
+
   // Source and switch state
   real     high_time[2];
   real     low_time[2];
@@ -119,6 +141,7 @@ module xbc_top_clock_mux_random_tb;
   realtime last_rise[2] = '{-1.0, -1.0};
   realtime hit_rise[2] = '{-1.0, -1.0};
   int      stop_count[2] = '{0, 0};
+  int      brief_runs = 0;
   logic [1:0] locked = 2'b00;
 
   // The release of rst_core_n counts as a switch to clk_wb
@@ -178,18 +201,21 @@ module xbc_top_clock_mux_random_tb;
   endtask
 
   // Run and stop a source forever. A stop starts right after the edge
-  // that leaves the source at the level drawn. A source stopped from
-  // power-up keeps the random power-up state of its own flops.
+  // that leaves the source at the level drawn, and a brief run counts the
+  // resume among its rises. A source stopped from power-up keeps the
+  // random power-up state of its own flops.
   task automatic drive_source(input int side);
     realtime run_end;
     logic    level;
+    int      rises;
+    int      rises_done;
     if (uniform(side) < START_STOPPED) begin
       if (uniform(side) < 0.5) toggle(side);
       stop_count[side]++;
       if (switch_pending && side != selected) locked[side] = 1'b1;
       if (trace) $display("%0.3f: %s stopped from power-up %0s", $realtime, source_name(side),
                           source_level(side) ? "high" : "low");
-      #(interval(side));
+      #(stop_interval(side));
       wait_resume(side);
     end else begin
       #(on_grid(uniform(side) * (high_time[side] + low_time[side])));
@@ -200,9 +226,18 @@ module xbc_top_clock_mux_random_tb;
       run_start[side] = $realtime;
       if (trace) $display("%0.3f: %s resumes", $realtime, source_name(side));
 
-      run_end = $realtime + interval(side);
-      while ($realtime < run_end) begin
-        next_edge(side);
+      rises = brief_rises(side);
+      if (rises == 0) begin
+        run_end = $realtime + interval(side);
+        while ($realtime < run_end) begin
+          next_edge(side);
+        end
+      end else begin
+        rises_done = source_level(side);
+        while (rises_done < rises) begin
+          next_edge(side);
+          rises_done += source_level(side);
+        end
       end
       level = uniform(side) < 0.5;
       if (source_level(side) != level) begin
@@ -211,10 +246,14 @@ module xbc_top_clock_mux_random_tb;
       running[side] = 1'b0;
       stop_start[side] = $realtime;
       stop_count[side]++;
+      if (rises != 0 && side != selected && !switch_pending) brief_runs++;
       if (switch_pending && side != selected) locked[side] = 1'b1;
-      if (trace) $display("%0.3f: %s stops %0s", $realtime, source_name(side), level ? "high" : "low");
+      if (trace) begin
+        $display("%0.3f: %s stops %0s%s", $realtime, source_name(side), level ? "high" : "low",
+                 rises != 0 ? $sformatf(" after %0d rises", rises) : "");
+      end
 
-      #(interval(side));
+      #(stop_interval(side));
       wait_resume(side);
     end
   endtask
@@ -347,7 +386,9 @@ module xbc_top_clock_mux_random_tb;
   end
 
   // Power-up, release, run and summary
-  int errors;
+  int    errors;
+  string variant;
+  string brief_summary;
 
   initial begin
     high_time[WIDEBAND] = wb_high;
@@ -370,12 +411,23 @@ module xbc_top_clock_mux_random_tb;
     rst_core_n = 1'b1;
     #(RUN_LENGTH - RESET_LENGTH);
 
-    $display("seed %0d, clk_wb %0.3f ns, %0.0f ns: %0d writes, %0d clk_wb and %0d clk_nb stops, %0d clk_core rises and %0d source rises checked, %0d foreign, %0d missed, %0d short phases, shortest phase %0.3f ns of %0.3f",
-             seed, wb_period, $realtime, writes, stop_count[WIDEBAND], stop_count[NARROWBAND], core_rises_checked,
-             source_rises_checked, foreign_rises, missed_rises, short_phases, shortest, minimum_phase);
+    variant = "";
+    brief_summary = "";
+    if (brief) begin
+      variant = "brief intervals, ";
+      brief_summary = $sformatf("%0d brief runs of the other source, ", brief_runs);
+    end
+    $display("seed %0d, clk_wb %0.3f ns, %s%0.0f ns: %0d writes, %0d clk_wb and %0d clk_nb stops, %s%0d clk_core rises and %0d source rises checked, %0d foreign, %0d missed, %0d short phases, shortest phase %0.3f ns of %0.3f",
+             seed, wb_period, variant, $realtime, writes, stop_count[WIDEBAND], stop_count[NARROWBAND],
+             brief_summary, core_rises_checked, source_rises_checked, foreign_rises, missed_rises, short_phases,
+             shortest, minimum_phase);
     errors = foreign_rises + missed_rises + short_phases;
     if (writes < WRITES_LEAST || core_rises_checked < RISES_LEAST || source_rises_checked < RISES_LEAST) begin
       $display("FAIL: fewer than %0d writes or %0d checked rises", WRITES_LEAST, RISES_LEAST);
+      errors++;
+    end
+    if (brief && brief_runs < BRIEF_RUNS_LEAST) begin
+      $display("FAIL: fewer than %0d brief runs of the other source", BRIEF_RUNS_LEAST);
       errors++;
     end
     if (errors == 0) begin

@@ -103,6 +103,30 @@ module xbc_top_clock_mux_tb;
   int    second_edges = 0;
   real   stop_time = stop_time_argument();
 
+  // Brief resume of the old source (+burst_old=wb or nb): the old source
+  // stops at +old_level with its gate on, and MODE switches away from it.
+  // +burst_delay ns after the write (1000 unless given) it resumes for
+  // +burst_rises of its own rises and stops at +burst_level. It resumes for
+  // good +burst_resume ns after that stop, or stays stopped without it.
+  localparam real OLD_STOP_LEAD = 200.0;
+  localparam real BURST_WINDOW  = 1000.0;
+
+  function automatic real burst_argument(input string name, input real fallback);
+    real value;
+    if (!$value$plusargs({name, "=%f"}, value)) begin
+      value = fallback;
+    end
+    return value;
+  endfunction
+
+  bit    burst = $test$plusargs("burst_old");
+  string burst_old = "";
+  int    old_level = level_argument("old_level");
+  int    burst_level = level_argument("burst_level");
+  int    burst_rises = 0;
+  real   burst_delay = burst_argument("burst_delay", 1000.0);
+  real   burst_resume = burst_argument("burst_resume", -1.0);
+
   logic clk_wb = 1'b0;
   logic clk_nb = 1'b0;
   logic clk_reg = 1'b0;
@@ -112,7 +136,9 @@ module xbc_top_clock_mux_tb;
   logic clk_bank;
   logic clk_register;
 
-  // 0 running, 1 stopped low, 2 stopped high
+  // 0 running, 1 stopped low, 2 stopped high, 3 held at its level. A held
+  // source resumes with an edge at the time it is set running, or at the
+  // end of its own phase if that comes later.
   int      stop_wb = 0;
   int      stop_nb = 0;
   real     wb_offset = 0.0;
@@ -147,9 +173,10 @@ module xbc_top_clock_mux_tb;
     #(wb_offset);
     forever begin
       #(clk_wb ? wb_high : wb_low);
+      if (stop_wb == 3) wait (stop_wb != 3);
       if (stop_wb == 0) clk_wb = ~clk_wb;
       else if (stop_wb == 1) clk_wb = 1'b0;
-      else clk_wb = 1'b1;
+      else if (stop_wb == 2) clk_wb = 1'b1;
     end
   end
 
@@ -158,9 +185,10 @@ module xbc_top_clock_mux_tb;
     #(nb_offset);
     forever begin
       #(NB_HALF);
+      if (stop_nb == 3) wait (stop_nb != 3);
       if (stop_nb == 0) clk_nb = ~clk_nb;
       else if (stop_nb == 1) clk_nb = 1'b0;
-      else clk_nb = 1'b1;
+      else if (stop_nb == 2) clk_nb = 1'b1;
     end
   end
 
@@ -388,6 +416,8 @@ module xbc_top_clock_mux_tb;
       wideband_only_case();
     end else if (both_stopped) begin
       both_stopped_case();
+    end else if (burst) begin
+      burst_case();
     end else begin
       switch_cases();
     end
@@ -594,6 +624,100 @@ module xbc_top_clock_mux_tb;
     if (!pass) errors++;
     verdict = pass ? "PASS" : "FAIL";
     $display("check B, %s resumed after the switch: %s, %s", old_name, verdict, edge_summary(new_name));
+  endtask
+
+  // The old source stopped with its gate on, the switch away from it, and
+  // a few of its own rises some time after the switch
+  task automatic burst_case();
+    bit      narrow;
+    bit      old_wideband;
+    string   new_name;
+    string   old_name;
+    string   switch_label;
+    string   level_name[3];
+    string   verdict;
+    string   settle;
+    string   second_resume;
+    int      errors_before;
+    realtime old_last;
+    realtime resume_time;
+    realtime burst_last;
+    bit      pass;
+
+    level_name[0] = "running";
+    level_name[1] = "low";
+    level_name[2] = "high";
+    void'($value$plusargs("burst_old=%s", burst_old));
+    void'($value$plusargs("burst_rises=%d", burst_rises));
+    if ((burst_old != "nb" && burst_old != "wb") || old_level == 0 || burst_level == 0 || burst_rises < 1
+        || burst_delay < 300.0) begin
+      $display("BENCH FAIL: +burst_old, +old_level, +burst_level, +burst_rises or +burst_delay missing or wrong");
+      $finish;
+    end
+    old_wideband = (burst_old == "wb");
+    narrow = old_wideband;
+    new_name = narrow ? "clk_nb" : "clk_wb";
+    old_name = narrow ? "clk_wb" : "clk_nb";
+    switch_label = narrow ? "W to N" : "N to W";
+
+    // Start on the old source
+    #200;
+    rst_core_n = 1'b1;
+    #300;
+    if (!old_wideband) begin
+      switch_to(1'b1, "W to N, both running");
+      #500;
+    end
+
+    // Old source stop with its gate on
+    wait_rise(old_wideband);
+    if (old_level == 1) wait_fall(old_wideband);
+    set_stop(old_wideband, 3);
+    old_last = $realtime;
+    #(OLD_STOP_LEAD);
+
+    // Switch away
+    errors_before = errors;
+    window_shortest = 1000.0;
+    switch_to(narrow, $sformatf("%s, %s stopped %s", switch_label, old_name, level_name[old_level]));
+    count_edges(narrow, request_time + burst_delay - 1.0 - $realtime);
+    pass = errors == errors_before && foreign_rises == 0 && missed_rises == 0 && stray_falls == 0;
+    if (!pass) errors++;
+    verdict = pass ? "PASS" : "FAIL";
+    settle = "not settled";
+    if (settled_time >= 0.0) settle = $sformatf("settled after %0.3f ns", settled_time - request_time);
+    $display("check C, %s away from %s stopped %s %0.3f ns before the write: %s, %s, %s", switch_label, old_name,
+             level_name[old_level], request_time - old_last, verdict, settle, edge_summary(new_name));
+
+    // Old source back for its rises, then stopped or back again. The
+    // window opens 1 ns ahead of the resume, because an edge at either
+    // end of it is not counted.
+    errors_before = errors;
+    window_shortest = 1000.0;
+    fork
+      count_edges(narrow, BURST_WINDOW + 1.0);
+      begin
+        #1.0;
+        resume_time = $realtime;
+        set_stop(old_wideband, 0);
+        repeat (burst_rises) wait_rise(old_wideband);
+        if (burst_level == 1) wait_fall(old_wideband);
+        set_stop(old_wideband, 3);
+        burst_last = $realtime;
+        if (burst_resume >= 0.0) begin
+          #(burst_resume);
+          set_stop(old_wideband, 0);
+        end
+      end
+    join
+    second_resume = "stayed stopped";
+    if (burst_resume >= 0.0) second_resume = $sformatf("back %0.3f ns later", burst_resume);
+    pass = errors == errors_before && foreign_rises == 0 && missed_rises == 0 && stray_falls == 0;
+    if (!pass) errors++;
+    verdict = pass ? "PASS" : "FAIL";
+    $display("check D, %s back %0.3f ns after the write for %0d rises, stopped %s at %0.3f ns, %s: %s, %s", old_name,
+             resume_time - request_time, burst_rises, level_name[burst_level], burst_last, second_resume, verdict,
+             edge_summary(new_name));
   endtask
 
   // Power-up with clk_nb never running, then a second rst_core_n pulse
