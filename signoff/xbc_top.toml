@@ -116,15 +116,15 @@ reason = "each source toggles a flop that the other source watches to find a sto
 
 [[crossing]]
 scheme = "other"
-from   = ["u_clock_mux.claim_nb", "u_clock_mux.force_wb", "u_clock_mux.u_enable_nb_sync.q"]
+from   = ["u_clock_mux.claim_nb", "u_clock_mux.force_wb"]
 to     = ["u_clock_mux.claim_wb"]
-reason = "the clk_wb side's claim reads the owner and the clk_nb side's force and enable on its gate, which hold still whenever the claim can take them: clk_nb is stopped, or the force on that gate is off"
+reason = "the clk_wb side's claim reads the owner and the clk_nb side's force on its gate, with the clk_nb enable that the functional modes hold settled; they hold still whenever the claim can take them: clk_nb is stopped, or the force on that gate is off"
 
 [[crossing]]
 scheme = "other"
-from   = ["u_clock_mux.claim_wb", "u_clock_mux.force_nb", "u_clock_mux.u_enable_wb_sync.q"]
+from   = ["u_clock_mux.claim_wb", "u_clock_mux.force_nb"]
 to     = ["u_clock_mux.claim_nb"]
-reason = "the clk_nb side's claim reads the owner and the clk_wb side's force and enable on its gate, which hold still whenever the claim can take them: clk_wb is stopped, or the force on that gate is off"
+reason = "the clk_nb side's claim reads the owner and the clk_wb side's force on its gate, with the clk_wb enable that the functional modes hold settled; they hold still whenever the claim can take them: clk_wb is stopped, or the force on that gate is off"
 
 [[crossing]]
 scheme = "synchroniser"
