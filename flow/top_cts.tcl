@@ -87,22 +87,19 @@ if {$enable_stages != 2} {
     error "found $enable_stages enable synchronizer first stages, expected 2"
 }
 
-# The next state of every other flop of the mux reads only the mux's own
-# flops. Left where placement put it, it drew their wires 0.4 to 1.5 mm
-# out and back, the claims' past the blocking selects' bound, so it joins
-# the corner cells too.
-set mux_flops 0
+# The claims' next state reads only the mux's own flops. Left where
+# placement put it, it drew the claims' and the owner's wires 0.4 to
+# 0.7 mm out and back, past the blocking selects' bound, so it joins the
+# corner cells too.
+set claim_flops 0
 foreach inst [$block getInsts] {
-    if {[regexp -- $corner_cells_pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
-        set data [$inst findITerm D]
-        if {$data ne "NULL" && [$data getNet] ne "NULL"} {
-            lappend frontier [$data getNet]
-            incr mux_flops
-        }
+    if {[regexp -- $claim_pattern [$inst getName]]} {
+        lappend frontier [[$inst findITerm D] getNet]
+        incr claim_flops
     }
 }
-if {$mux_flops == 0} {
-    error "found no clock mux flops"
+if {$claim_flops != 2} {
+    error "found $claim_flops claim flops, expected 2"
 }
 while {[llength $frontier]} {
     set frontier [lassign $frontier net]

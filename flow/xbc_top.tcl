@@ -123,6 +123,7 @@ set test_select_pins      {u_clock_mux.u_test_core.u_mux/S u_clock_mux.u_test_ba
 # Select pins of the muxes that block a source stopped high
 set blocking_select_pins  {u_clock_mux.u_block_wb.u_mux/S u_clock_mux.u_block_nb.u_mux/S}
 set enable_first_stage_pattern {^u_clock_mux\.u_enable_(wb|nb)_sync\.first_stage}
+set claim_pattern         {^u_clock_mux\.claim_(wb|nb)(\$|$)}
 
 # Registers that go beside their data pins, and how far in from the
 # core edge. The output banks only: capture registers moved to the west
