@@ -407,27 +407,27 @@ most 93.3 ns (``func_w``) and 142.1 ns (``func_n``) after the release at
 150 MHz with the wires at their exception bounds (105.2 ns and 142.9 ns at
 133.12 MHz).
 
-The routed wires of the top of ``c903443`` at the slow corner and their
+The routed wires of the top of ``577a9d9`` at the slow corner and their
 checked bounds are given in the following table. Each figure is the data
 arrival from the launching register or pin, with clock latency left out
 as in the exceptions, plus the setup or recovery time of the first
-synchronizer stage or the override's clear. The wires are timed in
-``func_w`` with the settled enables of X3 lifted, so that the enable wires
-are timed too. Every wire is within its checked bound.
+synchronizer stage. The wires are timed in ``func_w`` with the settled
+enables of X3 lifted, so that the enable wires are timed too. Every wire
+is within its checked bound.
 
 ========================================================= ==== ========= ====== =======
 Wire                                                      Id   Exception Routed Checked
 ========================================================= ==== ========= ====== =======
-``rst_core_n`` to the mux's reset pins                    X7   6.667 ns  5.35   6.0 ns
-``MODE`` into the ``clk_wb`` enable synchronizer          X8   6.667 ns  2.93   3.0 ns
-``MODE`` into the ``clk_nb`` enable synchronizer          X8   10.416 ns 2.97   3.0 ns
+``rst_core_n`` to the mux's reset pins                    X7   6.667 ns  5.88   6.0 ns
+``MODE`` into the ``clk_wb`` enable synchronizer          X8   6.667 ns  2.67   3.0 ns
+``MODE`` into the ``clk_nb`` enable synchronizer          X8   10.416 ns 2.76   3.0 ns
 ``clk_wb`` enable into the ``clk_nb`` enable synchronizer X9   6.667 ns  1.00   1.5 ns
-``clk_nb`` enable into the ``clk_wb`` enable synchronizer X9   6.667 ns  1.10   1.5 ns
-``clk_wb`` toggle into the ``clk_nb`` stop detector       X9   6.667 ns  0.73   1.5 ns
-``clk_nb`` toggle into the ``clk_wb`` stop detector       X9   6.667 ns  0.74   1.5 ns
-Each enable into the other side's override synchronizer   X9   6.667 ns  0.91   1.5 ns
-Each held enable into the other override synchronizer     X9   6.667 ns  0.91   1.5 ns
-Each takeover pulse into the other side's override clear  X9   6.667 ns  1.07   1.5 ns
+``clk_nb`` enable into the ``clk_wb`` enable synchronizer X9   6.667 ns  0.91   1.5 ns
+``clk_wb`` toggle into the ``clk_nb`` stop detector       X9   6.667 ns  0.82   1.5 ns
+``clk_nb`` toggle into the ``clk_wb`` stop detector       X9   6.667 ns  0.56   1.5 ns
+Each enable into the other side's override synchronizer   X9   6.667 ns  0.75   1.5 ns
+Each held enable into the other override synchronizer     X9   6.667 ns  0.50   1.5 ns
+Each claim into the other side's claim synchronizer       X9   6.667 ns  0.63   1.5 ns
 ========================================================= ==== ========= ====== =======
 
 Clock latency, which the worst figures leave out like the exceptions, puts
@@ -955,7 +955,7 @@ Clock tree and power
 
 One tree serves all three modes from the corner mux. Its budget at the slow
 corner is given in the following table, beside the figures of the flat
-clock report on the top of ``c903443`` and its lanes, the layout of
+clock report on the top of ``577a9d9`` and its lanes, the layout of
 ``95b4487`` (``func_w``, slow, late arrival with the 5% derate, each
 level's parasitics as sign-off extracts them).
 The first two rows were measured on the layouts of ``5eb13bf`` and not
@@ -967,13 +967,17 @@ Segment                                                   Budget   Measured
 pin buffer, source gates, OR gate, test mux and root      1.1 ns   0.90 ns to the test mux
 trunk along the strip to the farthest lane pin (3.7 mm)   1.3 ns   1.35 to 1.44 ns
 inside a lane                                             1.3 ns   1.10 to 1.48 ns
-total insertion, limit 5.1 ns                             3.7 ns   3.41 to 3.87 ns
-skew target, limit 0.7 ns                                 0.6 ns   0.46 ns (shift 0.48)
-output bank, on its own test mux and branch               3.0 ns   2.76 to 2.82 ns
+total insertion, limit 5.1 ns                             3.7 ns   3.36 to 3.81 ns
+skew target, limit 0.7 ns                                 0.6 ns   0.45 ns (shift 0.67)
+output bank, on its own test mux and branch               3.0 ns   2.81 to 2.88 ns
 ========================================================= ======== =====================
 
 The trunk's figure holds the buffers in front of each lane pin (two to
-six), which bring the lanes' registers level with the top's. The lane
+six), which bring the lanes' registers level with the top's. In
+``scan_shift`` the skew misses its target: the output bank's scan branch,
+padded for the beam outputs' hold in shift, puts the bank's registers up
+to 0.51 ns after the top registers' mean, and the earliest lane registers
+lie 0.17 ns before it. The lane
 misses its share by 0.18 ns in its north half, whose wires run round the
 SRAM rows through the channel beside them. Sign-off's extraction takes
 the double-width trunk wires at the minimum width's resistance; the

@@ -428,3 +428,66 @@ the release 1.1 ECO's final DEF.
      - not measured
      - not measured
      - ``speed_1_3.rst``
+   * - top from RTL, the mux's claims
+     - ``828e0bc``
+     - tree, then detailed route: gating hold of the claims -4.809 in
+       shift (X13 added)
+     - -0.416
+     - -0.940
+     - -4.809
+     - not measured
+     - not measured
+     - not measured
+     - ``speed_1_3.rst``
+   * - and X13
+     - ``828e0bc`` and a change
+     - GDS, the flow's reports: claim to blocking select 1.770 of 1.5 ns
+     - -0.270
+     - -0.879
+     - +0.052
+     - 0
+     - 0
+     - not measured
+     - ``speed_1_3.rst``
+   * - and the claims' fan-in at the corner
+     - ``01125a5``
+     - GDS, lane sign-off PASS; top sign-off stopped for a review input
+     - +0.164
+     - 0
+     - +0.003
+     - 0
+     - 0
+     - not measured
+     - ``speed_1_3.rst``
+   * - enable sampled at the falling edge
+     - ``de116ea``
+     - global route: top registers at 6.05 ns after the tree
+     - -2.446
+     - not measured
+     - -0.365
+     - not measured
+     - not measured
+     - not measured
+     - ``speed_1_3.rst``
+   * - held enable of the cycle before
+     - ``577a9d9``
+     - GDS, whole sign-off runs: SIGNOFF PASS at both levels; flat timing
+       passes; shift skew 0.674 ns; correlation 0.065 ns at one end
+     - +0.098 top
+     - 0
+     - +0.064 top
+     - 0
+     - 0
+     - lane 1.9153 mm2, top 8.553 mm2
+     - ``speed_1_3.rst``
+   * - and every mux flop's fan-in at the corner (reverted)
+     - ``12e9807``
+     - GDS, the flow's reports and flat timing: shift hold -0.058 on 14
+       beam outputs
+     - +0.050
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - not measured
+     - ``speed_1_3.rst``

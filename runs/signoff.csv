@@ -16,19 +16,19 @@ xbc_lane,synth_cells,32107
 xbc_lane,timed_endpoints,51111
 xbc_lane,wire_length_um,2.60331e+06
 xbc_top,bench_lane_cycles_per_sample,8
-xbc_top,cell_area_um2,406328
+xbc_top,cell_area_um2,408668
 xbc_top,core_area_um2,543213
 xbc_top,die_area_um2,8.55317e+06
-xbc_top,excepted_endpoints,2346
-xbc_top,exceptions,21
-xbc_top,hold_slack_ns,0.067928
+xbc_top,excepted_endpoints,2370
+xbc_top,exceptions,23
+xbc_top,hold_slack_ns,0.063742
 xbc_top,max_delays_ns,18.583
 xbc_top,period_ns,6.667
-xbc_top,power_mw,355.558
-xbc_top,setup_slack_ns,0.261441
-xbc_top,synth_cells,12509
-xbc_top,timed_endpoints,24817
-xbc_top,wire_length_um,1.97431e+06
+xbc_top,power_mw,355.406
+xbc_top,setup_slack_ns,0.097553
+xbc_top,synth_cells,12504
+xbc_top,timed_endpoints,24841
+xbc_top,wire_length_um,1.96222e+06
 xbc_top_eco,bench_lane_cycles_per_sample,8
 xbc_top_eco,cell_area_um2,385074
 xbc_top_eco,core_area_um2,542959

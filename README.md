@@ -14,30 +14,33 @@ shift (`scan_shift`) on the same layout.
 
 <img src="runs/xbc_top.png" width="480" alt="Routed top level at 6.667 ns: four lanes over the south strip, units colored">
 
-The pictures in `runs/` show the top of `c903443` on the lane of
+The pictures in `runs/` show the top of `577a9d9` on the lane of
 `95b4487`, at 6.667 ns (release 1.3).
 
 **Status: releases 1.0, 1.1 and 1.2 are signed off; release 1.3 is open.**
 Release 1.3 times `func_w` at the 150 MHz grade (6.667 ns), which the
-limits now give. Two faults of the top's RTL are repaired in `c903443`:
-the clock mux could hold `clk_core` off for good behind a stopped
-`clk_nb`, and `rst_reg_n` alone could serve the last register write a
-second time. Directed tests show both on the RTL before and neither
-after (`make clock-mux`, `make mode-switch`, `make review-cases`), and
-the top was laid out again from RTL on the lane of `95b4487`. On those
-layouts both levels' whole sign-off runs end in SIGNOFF PASS in all three
-modes with both power goals met, and the flow's slack and sign-off's
-agree within 0.044 ns on the 120 worst endpoints of each level
-(`runs/correlation_1_3.rst`). Every own script passes but flat timing,
-which misses hold on the beam outputs in `scan_shift` at the fast corner
-by 0.054 ns against the flat tree's mean arrival, after three recorded
-attempts; sign-off's timing of those outputs passes. The lane's 1.3 ns
-clock share also stays missed after three recorded attempts (1.475 ns as
-sign-off extracts it). Both misses are listed in `signoff/pending`. A
-release run of a clean checkout of `f683d6b` (the records of those
-layouts) gave the same layouts and verdicts. Release 1.3 is therefore not
-signed off, and release 1.2 stands as the signed-off base at 133.12 MHz
-(Release notes, 1.3, and `runs/speed_1_3.rst`, sections 17 to 20).
+limits now give. The clock mux of `c903443` failed after both sources had
+stopped in turn: a source stopped in its side's takeover cycle could hold
+`clk_core` high after the switch away from it, and a source that resumed
+after that switch reached `clk_core`. The mux now decides by two claim
+flops which side's force counts (`828e0bc`), and a force ends only once
+the old gate's enable and its enable of the cycle before are both off
+(`577a9d9`), which also mends a third input found in review: an old
+source that resumes for exactly two rises and stops high. Directed and
+random tests show the faults on the RTL before and none after
+(`make clock-mux`), and the top was laid out again from RTL on the lane of
+`95b4487`. On those layouts both levels' whole sign-off runs end in
+SIGNOFF PASS in all three modes with both power goals met, and every own
+script of `make signoff` passes, flat timing now included. Three misses
+are listed in `signoff/pending`: the lane's 1.3 ns clock share, still
+missed after three recorded attempts (1.475 ns as sign-off extracts it);
+the flat skew in `scan_shift`, 0.674 ns, within its 0.7 ns limit but over
+the specification's 0.6 ns target; and one endpoint of the top, in the
+clock mux, where the flow's slack exceeds sign-off's by 0.065 ns against
+the 50 ps tolerance of `scripts/correlation.py`. Release 1.3 is
+therefore not signed off, and release 1.2 stands
+as the signed-off base at 133.12 MHz (Release notes, 1.3, and
+`runs/speed_1_3.rst`, sections 17 to 21).
 
 Release 1.2 is commit `1616581`, a power recovery on a new base: a clean
 checkout of it ran `make signoff THREADS=8 SIGNOFF_FLAGS=--release` into an
@@ -56,7 +59,7 @@ one; its `signoff/pending` is empty.
 
 The limits are the specification's (`signoff/*.limits.toml`); the other
 targets are its requirements. The table gives release 1.3's figures at
-6.667 ns, from the main build of the top of `c903443` and the lane of
+6.667 ns, from the main build of the top of `577a9d9` and the lane of
 `95b4487` at 8 threads:
 "sign-off" means that level's whole sign-off run with `--record` (SIGNOFF
 PASS, lane 29 checks, top 30), and the own scripts ran on the same
@@ -66,42 +69,45 @@ layouts. Release 1.2's figures are in its release notes, release 1.0's in
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | lane power, sustained workload | at most 80.5 mW (1.2: 67.25 at 7.512 ns) | 78.43 mW | lane sign-off `power`, `goals` |
-| top power, sustained workload | at most 357 mW (1.2: 305.55 at 7.512 ns) | 355.56 mW | top sign-off `power`, `goals` |
+| top power, sustained workload | at most 357 mW (1.2: 305.55 at 7.512 ns) | 355.41 mW | top sign-off `power`, `goals` |
 | lane throughput | at most 8 cycles per sample | 8.000 | lane and top sign-off `bench` |
 | testbench | passes, bit-exact against the model | 18 of 18 items (top); 11 of 11 (lane) | sign-off `bench` |
-| mutants, top | at least 85% of all, 70% of control | 100% (30 of 30); control 95% (19 of 20) | top sign-off `mutants` |
+| mutants, top | at least 85% of all, 70% of control | 96.7% (29 of 30); control 95% (19 of 20) | top sign-off `mutants` |
 | mutants, lane | at least 85% of all, 70% of control | 96.7% (29 of 30); control 100% (20 of 20) | lane sign-off `mutants` |
-| coverage | 90% lines and branches | 99.4% lines, 99.4% branches (top), 100% (lane) | sign-off `coverage` |
+| coverage | 90% lines and branches | 99.4% lines, 98.8% branches (top), 100% (lane) | sign-off `coverage` |
 | lane setup, slow, W / N / shift | 0 ns | +0.093 / +2.836 / +18.281 ns | lane sign-off |
 | lane hold, fast | 0 ns | +0.100 ns (1.2: +0.011) | lane sign-off |
-| top setup, slow, W / N / shift | 0 ns | +0.261 / +0.273 / +0.273 ns | top sign-off |
-| top hold, fast | 0 ns | +0.068 ns (1.2: +0.067) | top sign-off |
-| static drop | 1.5% lane, 1.0% top | 0.096%, 0.168% | sign-off `ir` |
+| top setup, slow, W / N / shift | 0 ns | +0.098 / +0.488 / +0.233 ns | top sign-off |
+| top hold, fast | 0 ns | +0.064 ns (1.2: +0.067) | top sign-off |
+| static drop | 1.5% lane, 1.0% top | 0.096%, 0.170% | sign-off `ir` |
 | DRC, LVS, antennas | clean | clean at both levels | sign-off |
 | outline | 2:1, at most 8.57 mm2; lane at most 1.92 mm2 | 8.553 mm2; lane 1.9153 mm2 at 52.2% start | sign-off `goals` |
-| flat timing, slow, W / N / shift | 0 ns | +0.094 / +0.273 / +0.273 ns setup; hold -0.054 ns on 152 beam outputs (fast, `scan_shift`): FAIL | `make flat-timing` |
-| insertion, pin to every flop | 5.1 ns | 3.41 to 3.87 ns (W, slow) | `make clock-report` |
-| skew across lanes and top, W and N | 0.7 ns (target 0.6) | 0.462 ns | `make clock-report`, slow |
-| skew across lanes and top, shift | 0.7 ns (target 0.6) | 0.482 ns | `make clock-report`, slow |
-| output bank insertion | at most 3.0 ns | 2.76 to 2.82 ns | `make clock-report`, slow |
+| flat timing, slow, W / N / shift | 0 ns | +0.094 / +0.490 / +0.232 ns setup; hold +0.046 ns (fast, `scan_shift`) | `make flat-timing` |
+| insertion, pin to every flop | 5.1 ns | 3.36 to 3.81 ns (W, slow) | `make clock-report` |
+| skew across lanes and top, W and N | 0.7 ns (target 0.6) | 0.445 ns | `make clock-report`, slow |
+| skew across lanes and top, shift | 0.7 ns (target 0.6) | 0.674 ns: over the target | `make clock-report`, slow |
+| output bank insertion | at most 3.0 ns | 2.81 to 2.88 ns | `make clock-report`, slow |
 | lane clock share | 1.3 ns inside a lane | 1.096 to 1.475 ns: over the share | `flow/timing_report.tcl`, routed lane |
-| flow against sign-off | within 50 ps on the 20 worst setup and hold ends of each mode | 0 of 120 over at each level, at most 0.010 ns (lane) and 0.044 ns (top) | `scripts/correlation.py` |
+| flow against sign-off | within 50 ps on the 20 worst setup and hold ends of each mode | lane 0 of 120 over, at most 0.010 ns; top 1 of 120 over, 0.065 ns (`force_nb` in `func_n`): FAIL | `scripts/correlation.py` |
 | timed simulation, 150 MHz | no short phase on `clk_core` or `clk_bank`, settle in 62.5 ns | 401 of 401 inside cases at slow and fast, shortest referred phase 3.333 ns of 3.333 (bank 3.334) | `make timed-sim` |
 | timed simulation, 133.12 MHz | no short phase on `clk_core` or `clk_bank`, settle in 62.5 ns | 418 of 418 inside cases at slow and fast, shortest referred phase 3.756 ns of 3.756 (bank 3.756) | `make timed-sim-plan` |
-| clock mux wires, routed | X7 6.0, X8 3.0, X9 1.5 ns (checked bounds) | 5.353, 2.969, 1.096 | `make mux-wires` |
+| clock mux wires, routed | X7 6.0, X8 3.0, X9 1.5 ns (checked bounds) | 5.884, 2.756, 1.003 | `make mux-wires` |
 | scan shift, every chain | passes | 28 of 28 top chains, 6 of 6 lane chains | `make scan-shift` |
 | port check of the hand-off views | within 50 ps or 5% | passes in every mode at slow and fast | `make port-check` |
 | mode switch, both periods | no phase under 3.333 / 3.756 ns, settle in 62.5 ns; restart within 11 cycles and `MODE` accepted by the 7th edge after both resets behind a stopped `clk_nb` | 343 of 343 at each period, shortest phase 3.333 / 3.756 ns | `make mode-switch` |
-| clock mux, `clk_nb` still from power-up | restart on `clk_wb` within 11 cycles from every power-up state | 56 of 56 runs, at most 10.9 cycles | `make clock-mux` |
+| clock mux, `clk_nb` still from power-up | restart on `clk_wb` within 11 cycles from every power-up state | 48 of 48 runs, at most 10.9 cycles | `make clock-mux` |
+| clock mux, both sources stopped in turn, and an old source back after the switch | switch within 62.5 ns, no short phase, the old source never on `clk_core` | 208 of 208 and 400 of 400 runs (688 of 688 with the earlier groups) | `make clock-mux` |
+| clock mux, random stops, resumes and switches | no short phase, `clk_core` exactly on the selected source | 400 of 400 runs | `make clock-mux` |
 | `rst_reg_n` alone after crossing transfers | no access served again, counters keep their counts | 4 of 4 cases at each period | `make review-cases` |
 
 ## Open items
 
-`signoff/pending` lists the two misses of release 1.3, under keys of the
-project's own: the lane's clock share (`release_1_3:lane_clock_share`) and
-flat timing's hold on the beam outputs in `scan_shift`
-(`release_1_3:flat_shift_hold`). No sign-off item is
-pending or waived at any release. Release 1.3 has these open items
+`signoff/pending` lists the three misses of release 1.3, under keys of
+the project's own: the lane's clock share (`release_1_3:lane_clock_share`),
+the flow's slack against sign-off's at one endpoint of the top
+(`release_1_3:flow_correlation`) and the flat skew in `scan_shift` against
+its target (`release_1_3:shift_skew_target`). No sign-off item is pending
+or waived at any release. Release 1.3 has these open items
 (`runs/speed_1_3.rst`, `doc/design_review.rst`):
 
 - The lane's clock share is 1.096 to 1.475 ns at slow against 1.3 ns, as
@@ -113,33 +119,54 @@ pending or waived at any release. Release 1.3 has these open items
   pin to the north-west), sign-off's extraction takes the double-width
   trunks at the minimum width's resistance (1,103 ohms on the root net
   where the router read 740), and the clock gate has one drive strength.
-- `make flat-timing` fails on the layouts of `c903443`: 152 beam outputs
-  miss hold in `scan_shift` at the fast corner by up to 0.054 ns, counted
-  from the mean clock arrival over every register, which the lanes'
-  registers put about 0.12 ns after the top's own mean. The flow and
-  sign-off time the top against the top's mean, where those outputs keep
-  at least +0.076 ns (sign-off's worst output hold in shift is
-  +0.200 ns). On `95b4487` the same padding rule of the bank's scan branch
-  had happened to leave +0.014 ns. Three attempts were not kept (speed
-  record, section 19): the ECO's shift allowance on the beam outputs at
-  0.15 ns and at 0.08 ns cost their `func_w` setup (-0.180 and
-  -0.110 ns), since each output's shift hold and functional setup share
-  one data path, and the bank's scan padding aimed 0.22 ns past the top's
-  mean met flat hold (+0.047 ns) but left two outputs at -0.594 ns of
-  setup after the clock-tree stage's repair.
-- The core reset's wire to the clock mux (X7) now takes 5.353 ns against
-  its checked bound of 6.0 ns; on the layout of `95b4487` it took
-  6.060 ns. Nothing in the flow bounds it, so a later layout can miss
-  again.
-- The directed tests of the two repaired faults run at zero delay. The
-  earlier resolution of the request flag's synchronizer against the core
-  half's register reset is not simulated, and the restart behind a
-  stopped `clk_nb` takes up to 10.9 of its 11 allowed cycles there. The
-  mux bench reaches the power-up states by depositing two named flops.
-  By reasoning, not simulated: a takeover pulse comes only when a side's
-  own force rises, so if both sources stop within a few cycles of each
-  other, each side may keep the other forced, and only a reset with one
-  source running clears that.
+- `scripts/correlation.py` fails on the top of `577a9d9`: at the clock
+  mux's `force_nb` in `func_n` the flow reads 0.065 ns more slack than
+  sign-off (1.355 against 1.290 ns), over the 50 ps tolerance; the other
+  119 ends agree within 0.003 ns. The path from the stop detector to that
+  force runs through ten rebuffered nets of up to 290 fF, because the
+  force's next-state logic lies about 1.5 mm from the mux corner; why
+  only the flow's `func_n` session parts from sign-off there was not
+  found. One attempt was not kept: every mux flop's fan-in at the corner
+  (`12e9807`) shortened that path to 1.23 ns but left flat timing's shift
+  hold at -0.058 ns on 14 beam outputs (speed record, section 21).
+- The flat skew in `scan_shift` is 0.674 ns, within its 0.7 ns limit and
+  over the specification's 0.6 ns target. The output bank's scan branch,
+  padded for the beam outputs' hold in shift, puts the bank's registers up
+  to 0.51 ns after the top registers' mean. The bank's padding trades this
+  skew against flat timing's shift hold: the layouts of `c903443` (0.482
+  ns, hold -0.054 ns) and `12e9807` (0.475 ns, hold -0.058 ns) met the
+  target and missed the hold, after the three attempts at that hold of
+  section 19. No attempt at the skew was made on this layout.
+- The core reset's wire to the clock mux (X7) takes 5.884 ns against its
+  checked bound of 6.0 ns (6.060 ns on the layout of `95b4487`). Nothing
+  in the flow bounds it, so a later layout can miss again.
+- The clock mux's tests run at zero delay and model no metastability: the
+  directed cases, the random stops and switches, the mode switch and the
+  review cases. The earlier resolution of the request flag's synchronizer
+  against the core half's register reset is not simulated, and the
+  restart behind a stopped `clk_nb` takes up to 10.9 of its 11 allowed
+  cycles there. The mux bench reaches the power-up states by depositing
+  three named flops of the `clk_nb` side.
+- Each side's claim reads the other side's force and claim without a
+  synchronizer (specification, S19). By reasoning they hold still
+  whenever a claim takes them, except where a source resumes within a
+  few cycles of the other one or of the assertion of `rst_core_n`; no
+  such case failed in the benches or in a review's probes.
+- Two conditions of the mux are rules for software that the register
+  port does not check, and the mux before the claims needed them too
+  (found in a review of `828e0bc`): a `MODE` write that leaves a source
+  that resumed after it was taken as stopped waits until that source has
+  run for 100 ns (a probe gave short phases at 10 and 25 ns, none from
+  40 ns), and a source stopped and forced off when `rst_core_n` is
+  asserted stays stopped until `clk_core` has restarted (a resume inside
+  the reset gave phases down to 0.003 ns). The reset ends that force, so
+  a source stopped high holds `clk_core` high until the other side takes
+  it as stopped again after the release.
+- Mutant 20 of the top's draw, the `clk_nb` side's synchronized copy of
+  the `clk_wb` held enable stuck at 1, survives the top bench and `make
+  clock-mux`. It holds that side's force until the side's own enable
+  falls, which blocks only a gate that is already closed, so by reasoning
+  it is equivalent at the mux's ports; it was not proved.
 - The balance session of the top's clock-tree stage still defines its
   scenes twice, bare and on its global route's SPEF (review finding R58,
   fixed in the ECO and the routed stage).
@@ -148,7 +175,7 @@ pending or waived at any release. Release 1.3 has these open items
   flat timing counts the shift ports from the mean over every register,
   which the lanes' registers put 0.12 ns later at the fast corner.
   Sign-off times the budget as given. Flat timing's worst hold is
-  +0.014 ns there.
+  +0.046 ns there on the layout of `577a9d9`.
 - Power at the 133.12 MHz plan is not measured on the 150 MHz layout; the
   150 MHz figures bound it (review finding R44).
 - Of the settling table's worst cases with every wire at its checked bound,
@@ -205,7 +232,7 @@ Departures and weaknesses that no check fails, each in its record (the items tha
 - The lane's equivalence job lets an unknown value of the RTL stand for
   any value, since the banks' read select reads out of range only from
   states that no reset reaches; without that the proof gave no verdict.
-- At the top of `c903443`, 6 lane inputs (`95b4487`: 4, `eb6a9c1`: 9,
+- At the top of `577a9d9`, 11 lane inputs (`c903443`: 6, `95b4487`: 4, `eb6a9c1`: 9,
   release 1.2: 4, release 1.0: 2) lost their antenna cell to a later repair that
   rebuffered their nets. They rest on the lane abstract's antenna values,
   which the router and sign-off judge. A stricter copy of the kit's
@@ -431,16 +458,23 @@ limits give, on release 1.2's base, and the same layout serves the
   core half takes the flag for answered as it enters its register reset
   and serves nothing in it, so the reset no longer serves the last access
   again. The top was laid out again from RTL (speed record, section 19).
+- In the clock mux of `577a9d9` two claim flops decide which side's force
+  counts, in place of `c903443`'s takeover pulses, which failed after
+  both sources had stopped in turn; a force ends only once the old gate's
+  enable and its enable of the cycle before are both off; and X13 cuts
+  the blocking muxes' gating hold check of a side's own claim. The clock
+  tree stage pulls the claims' fan-in to the mux corner. The top was laid
+  out again from RTL (speed record, section 21).
 
-| Figure | Release 1.2, 7.512 ns | Release 1.3, 6.667 ns (top of `c903443`, lane of `95b4487`) |
+| Figure | Release 1.2, 7.512 ns | Release 1.3, 6.667 ns (top of `577a9d9`, lane of `95b4487`) |
 |---|---|---|
 | lane power (goal) | 67.25 mW (71.5) | 78.43 mW (80.5) |
-| top power (goal) | 305.55 mW (317) | 355.56 mW (357) |
+| top power (goal) | 305.55 mW (317) | 355.41 mW (357) |
 | lane setup / hold | +0.724 / +0.011 ns | +0.093 / +0.100 ns |
-| top setup / hold | +0.268 / +0.067 ns | +0.261 / +0.068 ns |
-| flat skew, W / shift | 0.653 / 0.653 ns | 0.462 / 0.482 ns |
+| top setup / hold | +0.268 / +0.067 ns | +0.098 / +0.064 ns |
+| flat skew, W / shift | 0.653 / 0.653 ns | 0.445 / 0.674 ns |
 | lane clock share | 1.021 to 1.420 ns (router's extraction) | 1.096 to 1.475 ns (sign-off's extraction) |
-| output bank insertion | 3.48 ns (on the tree) | 2.76 to 2.82 ns |
+| output bank insertion | 3.48 ns (on the tree) | 2.81 to 2.88 ns |
 
 The energy per sample stays within release 1.2's: the power goals are
 release 1.2's targets times 150 / 133.12.
