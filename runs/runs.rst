@@ -451,7 +451,7 @@ the release 1.1 ECO's final DEF.
      - ``speed_1_3.rst``
    * - and the claims' fan-in at the corner
      - ``01125a5``
-     - GDS, lane sign-off PASS; top sign-off stopped for a review input
+     - GDS, lane sign-off PASS; top sign-off stopped for a probe's input
      - +0.164
      - 0
      - +0.003

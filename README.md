@@ -25,7 +25,7 @@ stopped in turn: a source stopped in its side's takeover cycle could hold
 after that switch reached `clk_core`. The mux now decides by two claim
 flops which side's force counts (`828e0bc`), and a force ends only once
 the old gate's enable and its enable of the cycle before are both off
-(`577a9d9`), which also mends a third input found in review: an old
+(`577a9d9`), which also mends a third input that a probe of `828e0bc` found: an old
 source that resumes for exactly two rises and stops high. Directed and
 random tests show the faults on the RTL before and none after
 (`make clock-mux`), and the top was laid out again from RTL on the lane of
@@ -151,10 +151,10 @@ or waived at any release. Release 1.3 has these open items
   synchronizer (specification, S19). By reasoning they hold still
   whenever a claim takes them, except where a source resumes within a
   few cycles of the other one or of the assertion of `rst_core_n`; no
-  such case failed in the benches or in a review's probes.
+  such case failed in the benches or the probes.
 - Two conditions of the mux are rules for software that the register
   port does not check, and the mux before the claims needed them too
-  (found in a review of `828e0bc`): a `MODE` write that leaves a source
+  (found by a probe of `828e0bc`): a `MODE` write that leaves a source
   that resumed after it was taken as stopped waits until that source has
   run for 100 ns (a probe gave short phases at 10 and 25 ns, none from
   40 ns), and a source stopped and forced off when `rst_core_n` is
@@ -248,7 +248,10 @@ Departures and weaknesses that no check fails, each in its record (the items tha
   effect on outputs must (review finding R35).
 - Later cleanups: the timed bench and the review benches' include repeat
   the top's port list, input ties and clock generators of the mode-switch
-  and four-state benches, which one shared include could serve.
+  and four-state benches, which one shared include could serve. In the
+  clock mux benches the two newest case tasks repeat their start and
+  check steps, and the random bench repeats the directed bench's argument
+  helpers and clock set-up and its runner the build line.
 
 ## Building and testing
 
@@ -259,7 +262,7 @@ lane to its constraint, macro, supply, floorplan and scan targets, proves the
 lane's netlist equal to its RTL, runs the early sign-off of both levels,
 places the top, and runs the mode-switch, clock mux, loop-length, review
 and lane benches and the delay-line proofs. Its last line is `N passed, M failed`
-(19 passed on commit `f683d6b`, at 6 threads from a clean checkout with
+(19 passed on commit `2e3d611`, at 8 threads from a clean checkout with
 an empty HOME, beside a release run).
 
 `make signoff` rebuilds both levels from RTL to GDS and runs their whole
@@ -282,7 +285,8 @@ From a clean checkout into an empty build at 8 threads, `make signoff`
 took 34 minutes for release 1.0 (`d01f656`), 57 minutes with release 1.1's
 ECO (`8396982`), 36 minutes for release 1.2 (`1616581`), 46 minutes for
 the 1.3 candidate `587e1ea`, 54 minutes for `1273492`, whose layout
-stages extract in OpenROAD, and 53 minutes for `f683d6b`. The released
+stages extract in OpenROAD, 53 minutes for `f683d6b` and 61 minutes for
+`2e3d611`. The released
 layouts were built at 8 threads; the flow repeats exactly at a fixed
 thread count, so `THREADS=8` rebuilds them.
 
@@ -544,10 +548,36 @@ at 8 threads, and on `4519e0c` at 8 threads after `d8f2ba6` restructured
 two benches without changing their results. The later commits change
 only the README.
 
-Release 1.3 is not signed off: the lane's 1.3 ns clock share (1.475 ns as sign-off
-extracts it) and flat timing's hold on the beam outputs in `scan_shift`
-(-0.054 ns) each stay missed after three attempts (`signoff/pending`,
-Open items).
+On the top of `577a9d9` and the lane of `95b4487` (speed record,
+section 21) the whole sign-off runs with `--record` end in SIGNOFF PASS at
+both levels (lane 29 checks, top 30), and flat timing, the clock report,
+scan shift, the mux wires, the timed simulation at both periods and
+corners, the port check, the views and the floorplan checks pass.
+A clean checkout of `2e3d611`, the records of those layouts, placed
+beside the lock, ran `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
+into an empty `build/` in 61 minutes, and every one of its 20 steps
+passed. The final DEFs of both levels and the top's netlist equal the
+main build's:
+
+    SIGNOFF PASS xbc_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS xbc_top: 31 passed; not applicable: frozen, rebuilt, faults
+    flat timing: PASS
+    mode switch: PASS at 6.667 7.512 ns
+    clock mux: 688 of 688 runs passed
+    clock mux random: 400 of 400 runs passed
+    timed slow: PASS at clk_wb 6.667 ns, 401 of 401 inside cases, 10 of 19 outside cases with a fault
+    timed fast: PASS at clk_wb 7.512 ns, 418 of 418 inside cases, 9 of 19 outside cases with a fault
+    port check: PASS
+
+CI (`bash .ci/run`, clean clone, empty HOME) passed 19 of 19 on `2e3d611`
+at 8 threads, beside the release run. The later commits change only the
+README and the speed record's wording.
+
+Release 1.3 is not signed off: the lane's 1.3 ns clock share (1.475 ns as
+sign-off extracts it) stays missed after three attempts, and the flat
+skew in `scan_shift` (0.674 ns against the 0.6 ns target) and the flow's
+slack against sign-off's at one endpoint of the top (0.065 ns against
+50 ps) are missed on this layout (`signoff/pending`, Open items).
 
 ## Layout of the repository
 
