@@ -541,6 +541,42 @@ module xbc_top_clock_mux_tb;
     else @(negedge clk_nb);
   endtask
 
+  // Steps shared by the stopped-source cases
+  function automatic string level_text(input int level);
+    return (level == 1) ? "low" : (level == 2) ? "high" : "running";
+  endfunction
+
+  // Release rst_core_n with both sources running, then move to clk_nb if
+  // asked
+  task automatic start_on(input bit narrow);
+    #200;
+    rst_core_n = 1'b1;
+    #300;
+    if (narrow) begin
+      switch_to(1'b1, "W to N, both running");
+      #500;
+    end
+  endtask
+
+  // A window of edge counts opens with its own shortest phase; its
+  // verdict also takes every error counted since it opened
+  function automatic int open_window();
+    window_shortest = 1000.0;
+    return errors;
+  endfunction
+
+  function automatic string window_verdict(input int errors_before);
+    bit pass;
+    pass = errors == errors_before && foreign_rises == 0 && missed_rises == 0 && stray_falls == 0;
+    if (!pass) errors++;
+    return pass ? "PASS" : "FAIL";
+  endfunction
+
+  function automatic string settle_text();
+    if (settled_time < 0.0) return "not settled";
+    return $sformatf("settled after %0.3f ns", settled_time - request_time);
+  endfunction
+
   // Both sources stopped, the second one a given count of its own rises
   // after the first one's last edge. The mux then switches to the first
   // source after it has resumed, and later the second one resumes.
@@ -550,17 +586,11 @@ module xbc_top_clock_mux_tb;
     string   new_name;
     string   old_name;
     string   switch_label;
-    string   level_name[3];
     string   verdict;
-    string   settle;
     int      errors_before;
     realtime first_last;
     realtime second_last;
-    bit      pass;
 
-    level_name[0] = "running";
-    level_name[1] = "low";
-    level_name[2] = "high";
     void'($value$plusargs("stop_first=%s", stop_first));
     void'($value$plusargs("second_edges=%d", second_edges));
     if ((stop_first != "nb" && stop_first != "wb") || first_level == 0 || second_level == 0 || second_edges < 1) begin
@@ -574,20 +604,13 @@ module xbc_top_clock_mux_tb;
     switch_label = narrow ? "W to N" : "N to W";
 
     // Start on the second source
-    #200;
-    rst_core_n = 1'b1;
-    #300;
-    if (!narrow) begin
-      switch_to(1'b1, "W to N, both running");
-      #500;
-    end
+    start_on(!narrow);
     if ($realtime < stop_time) begin
       #(stop_time - $realtime);
     end
 
     // First stop
-    errors_before = errors;
-    window_shortest = 1000.0;
+    errors_before = open_window();
     wait_rise(!second_wideband);
     set_stop(!second_wideband, first_level);
     if (first_level == 1) wait_fall(!second_wideband);
@@ -599,30 +622,23 @@ module xbc_top_clock_mux_tb;
     if (second_level == 1) wait_fall(second_wideband);
     second_last = $realtime;
     $display("%s stopped %s at %0.3f ns, %s stopped %s at %0.3f ns, %0d of its rises later", new_name,
-             level_name[first_level], first_last, old_name, level_name[second_level], second_last, second_edges);
+             level_text(first_level), first_last, old_name, level_text(second_level), second_last, second_edges);
 
     // New source back, then the switch
     #(STOP_GAP);
     set_stop(!second_wideband, 0);
     #(STOP_GAP);
-    switch_to(narrow, $sformatf("%s, %s stopped %s", switch_label, old_name, level_name[second_level]));
+    switch_to(narrow, $sformatf("%s, %s stopped %s", switch_label, old_name, level_text(second_level)));
     count_edges(narrow, request_time + SWITCH_LENGTH - $realtime);
-    pass = errors == errors_before && foreign_rises == 0 && missed_rises == 0 && stray_falls == 0;
-    if (!pass) errors++;
-    verdict = pass ? "PASS" : "FAIL";
-    settle = "not settled";
-    if (settled_time >= 0.0) settle = $sformatf("settled after %0.3f ns", settled_time - request_time);
-    $display("check A, %s away from stopped %s: %s, %s, %s", switch_label, old_name, verdict, settle,
+    verdict = window_verdict(errors_before);
+    $display("check A, %s away from stopped %s: %s, %s, %s", switch_label, old_name, verdict, settle_text(),
              edge_summary(new_name));
 
     // Old source back after the switch
-    errors_before = errors;
-    window_shortest = 1000.0;
+    errors_before = open_window();
     set_stop(second_wideband, 0);
     count_edges(narrow, RESUME_LENGTH);
-    pass = errors == errors_before && foreign_rises == 0 && missed_rises == 0 && stray_falls == 0;
-    if (!pass) errors++;
-    verdict = pass ? "PASS" : "FAIL";
+    verdict = window_verdict(errors_before);
     $display("check B, %s resumed after the switch: %s, %s", old_name, verdict, edge_summary(new_name));
   endtask
 
@@ -634,19 +650,13 @@ module xbc_top_clock_mux_tb;
     string   new_name;
     string   old_name;
     string   switch_label;
-    string   level_name[3];
     string   verdict;
-    string   settle;
     string   second_resume;
     int      errors_before;
     realtime old_last;
     realtime resume_time;
     realtime burst_last;
-    bit      pass;
 
-    level_name[0] = "running";
-    level_name[1] = "low";
-    level_name[2] = "high";
     void'($value$plusargs("burst_old=%s", burst_old));
     void'($value$plusargs("burst_rises=%d", burst_rises));
     if ((burst_old != "nb" && burst_old != "wb") || old_level == 0 || burst_level == 0 || burst_rises < 1
@@ -661,13 +671,7 @@ module xbc_top_clock_mux_tb;
     switch_label = narrow ? "W to N" : "N to W";
 
     // Start on the old source
-    #200;
-    rst_core_n = 1'b1;
-    #300;
-    if (!old_wideband) begin
-      switch_to(1'b1, "W to N, both running");
-      #500;
-    end
+    start_on(!old_wideband);
 
     // Old source stop with its gate on
     wait_rise(old_wideband);
@@ -677,23 +681,17 @@ module xbc_top_clock_mux_tb;
     #(OLD_STOP_LEAD);
 
     // Switch away
-    errors_before = errors;
-    window_shortest = 1000.0;
-    switch_to(narrow, $sformatf("%s, %s stopped %s", switch_label, old_name, level_name[old_level]));
+    errors_before = open_window();
+    switch_to(narrow, $sformatf("%s, %s stopped %s", switch_label, old_name, level_text(old_level)));
     count_edges(narrow, request_time + burst_delay - 1.0 - $realtime);
-    pass = errors == errors_before && foreign_rises == 0 && missed_rises == 0 && stray_falls == 0;
-    if (!pass) errors++;
-    verdict = pass ? "PASS" : "FAIL";
-    settle = "not settled";
-    if (settled_time >= 0.0) settle = $sformatf("settled after %0.3f ns", settled_time - request_time);
+    verdict = window_verdict(errors_before);
     $display("check C, %s away from %s stopped %s %0.3f ns before the write: %s, %s, %s", switch_label, old_name,
-             level_name[old_level], request_time - old_last, verdict, settle, edge_summary(new_name));
+             level_text(old_level), request_time - old_last, verdict, settle_text(), edge_summary(new_name));
 
     // Old source back for its rises, then stopped or back again. The
     // window opens 1 ns ahead of the resume, because an edge at either
     // end of it is not counted.
-    errors_before = errors;
-    window_shortest = 1000.0;
+    errors_before = open_window();
     fork
       count_edges(narrow, BURST_WINDOW + 1.0);
       begin
@@ -712,11 +710,9 @@ module xbc_top_clock_mux_tb;
     join
     second_resume = "stayed stopped";
     if (burst_resume >= 0.0) second_resume = $sformatf("back %0.3f ns later", burst_resume);
-    pass = errors == errors_before && foreign_rises == 0 && missed_rises == 0 && stray_falls == 0;
-    if (!pass) errors++;
-    verdict = pass ? "PASS" : "FAIL";
+    verdict = window_verdict(errors_before);
     $display("check D, %s back %0.3f ns after the write for %0d rises, stopped %s at %0.3f ns, %s: %s, %s", old_name,
-             resume_time - request_time, burst_rises, level_name[burst_level], burst_last, second_resume, verdict,
+             resume_time - request_time, burst_rises, level_text(burst_level), burst_last, second_resume, verdict,
              edge_summary(new_name));
   endtask
 
