@@ -249,9 +249,12 @@ Departures and weaknesses that no check fails, each in its record (the items tha
 - Later cleanups: the timed bench and the review benches' include repeat
   the top's port list, input ties and clock generators of the mode-switch
   and four-state benches, which one shared include could serve. In the
-  clock mux benches the two newest case tasks repeat their start and
-  check steps, and the random bench repeats the directed bench's argument
-  helpers and clock set-up and its runner the build line.
+  clock mux benches the random bench repeats the directed bench's
+  argument helpers and clock set-up and its runner the build line, and
+  the top's clock tree stage gathers the claims' fan-in in a loop beside
+  its twin for the enable synchronizers, which one loop over both
+  patterns could serve (left as is, since any change to a flow script
+  re-runs every layout stage).
 
 ## Building and testing
 
