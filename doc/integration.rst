@@ -299,9 +299,9 @@ resumes first, and the other one stays stopped until ``clk_core`` runs from
 the new source. After that the other source can resume at any time, and it
 does not reach ``clk_core``. A ``MODE`` write that leaves a source that has
 resumed after it was taken as stopped waits until that source has run for
-100 ns. A source that is stopped and forced off when ``rst_core_n`` is
-asserted stays stopped until ``clk_core`` has restarted from the selected
-source after the release. The register port checks neither rule.
+100 ns. A source that the mux forces off as stopped does not resume within
+32 ns before or after the assertion of ``rst_core_n`` (specification, clock
+mux subsection). The register port checks none of these rules.
 
 After ``MODE`` has switched away from a source that was taken as stopped,
 software switches back to that source only after it has resumed and run for

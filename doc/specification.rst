@@ -139,11 +139,15 @@ These rules hold when a source that is taken as stopped stays stopped until
 ``MODE`` write and at most 115 ns after the release of ``rst_core_n`` in the
 cases above. The force does not wait for the old source's level, so an old
 source that resumes before then can give one short ``clk_core`` phase. A
-``MODE`` write that leaves a source that has resumed after it was taken as
-stopped waits until that source has run for 100 ns, since until then the
-other side can still take it as stopped. The rules also hold after both
-sources have stopped, in either order and at either level. A switch to the source that has resumed then settles as from
-a stopped source, and the other source's later resume does not reach
+source that the mux forces off as stopped does not resume within 32 ns before
+or after the assertion of ``rst_core_n``, because the reset ends the force
+while that source's gate can still hold its enable. A resume there can give
+one short ``clk_core`` phase in the reset. A ``MODE`` write that leaves a
+source that has resumed after it was taken as stopped waits until that source
+has run for 100 ns, since until then the other side can still take it as
+stopped. The rules also hold after both sources have stopped, in either order
+and at either level. A switch to the source that has resumed then settles as
+from a stopped source, and the other source's later resume does not reach
 ``clk_core``.
 
 The mux has one known fault (design review finding R29). A source that stops
@@ -186,10 +190,11 @@ Reset             Effect
                   gives a short pulse. The reset also ends the force on a
                   stopped source. A source stopped high with its gate on
                   then holds ``clk_core`` high until the other side takes it
-                  as stopped again after the release, and a stopped source
-                  must not resume before ``clk_core`` has restarted from the
-                  selected one. Resets the mux's toggles and stop
-                  detectors through a reset synchronizer on each source, and
+                  as stopped again after the release. A source that the mux
+                  forces off as stopped does not resume within 32 ns before
+                  or after the assertion (clock mux subsection). Resets the
+                  mux's toggles and stop detectors through a reset
+                  synchronizer on each source, and
                   clears each side's claim there while no force is in use.
                   Resets the core datapath, the lanes, the core registers
                   and both halves of the register crossing. On release

@@ -40,7 +40,7 @@ clock mux, where the flow's slack exceeds sign-off's by 0.065 ns against
 the 50 ps tolerance of `scripts/correlation.py`. Release 1.3 is
 therefore not signed off, and release 1.2 stands
 as the signed-off base at 133.12 MHz (Release notes, 1.3, and
-`runs/speed_1_3.rst`, sections 17 to 21).
+`runs/speed_1_3.rst`, sections 17 to 22).
 
 Release 1.2 is commit `1616581`, a power recovery on a new base: a clean
 checkout of it ran `make signoff THREADS=8 SIGNOFF_FLAGS=--release` into an
@@ -157,11 +157,9 @@ or waived at any release. Release 1.3 has these open items
   (found by a probe of `828e0bc`): a `MODE` write that leaves a source
   that resumed after it was taken as stopped waits until that source has
   run for 100 ns (a probe gave short phases at 10 and 25 ns, none from
-  40 ns), and a source stopped and forced off when `rst_core_n` is
-  asserted stays stopped until `clk_core` has restarted (a resume inside
-  the reset gave phases down to 0.003 ns). The reset ends that force, so
-  a source stopped high holds `clk_core` high until the other side takes
-  it as stopped again after the release.
+  40 ns), and a source that the mux forces off as stopped does not
+  resume within 32 ns before or after the assertion of `rst_core_n` (a
+  resume there gave phases down to 0.003 ns).
 - Mutant 20 of the top's draw, the `clk_nb` side's synchronized copy of
   the `clk_wb` held enable stuck at 1, survives the top bench and `make
   clock-mux`. It holds that side's force until the side's own enable
@@ -472,6 +470,11 @@ limits give, on release 1.2's base, and the same layout serves the
   the blocking muxes' gating hold check of a side's own claim. The clock
   tree stage pulls the claims' fan-in to the mux corner. The top was laid
   out again from RTL (speed record, section 21).
+- The clock mux conditions give the limit on a resume, around the
+  assertion of `rst_core_n`, of a source that the mux forces off as
+  stopped, in place of a rule that contradicted the rule for the selected
+  source (specification, clock mux subsection, and speed record, section
+  22). The RTL and the layouts are unchanged.
 
 | Figure | Release 1.2, 7.512 ns | Release 1.3, 6.667 ns (top of `577a9d9`, lane of `95b4487`) |
 |---|---|---|
