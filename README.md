@@ -580,6 +580,8 @@ at 8 threads, beside the release run. The later commits change the
 README and the speed record's wording, and `cd13a4b` gives the clock mux
 bench's two stopped-source cases shared steps; `make clock-mux` passed
 688 of 688 and 400 of 400 after it, with run logs identical to before.
+CI passed 19 of 19 again on `5078ebd`, which changes only the documents
+and the speed record (section 22).
 
 Release 1.3 is not signed off: the lane's 1.3 ns clock share (1.475 ns as
 sign-off extracts it) stays missed after three attempts, and the flat
