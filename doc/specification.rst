@@ -194,8 +194,8 @@ Reset             Effect
                   forces off as stopped does not resume within 32 ns before
                   or after the assertion (clock mux subsection). Resets the
                   mux's toggles and stop detectors through a reset
-                  synchronizer on each source, and
-                  clears each side's claim there while no force is in use.
+                  synchronizer on each source, and clears each side's claim
+                  there while no force is in use.
                   Resets the core datapath, the lanes, the core registers
                   and both halves of the register crossing. On release
                   ``clk_core`` restarts on the source that ``MODE``

@@ -159,7 +159,9 @@ or waived at any release. Release 1.3 has these open items
   run for 100 ns (a probe gave short phases at 10 and 25 ns, none from
   40 ns), and a source that the mux forces off as stopped does not
   resume within 32 ns before or after the assertion of `rst_core_n` (a
-  resume there gave phases down to 0.003 ns).
+  resume inside the reset gave phases down to 0.003 ns in the probe of
+  `828e0bc`; on `577a9d9`, resumes from 11.75 ns before to 18.0 ns after
+  the assertion gave phases down to 0.006 ns, speed record, section 22).
 - Mutant 20 of the top's draw, the `clk_nb` side's synchronized copy of
   the `clk_wb` held enable stuck at 1, survives the top bench and `make
   clock-mux`. It holds that side's force until the side's own enable
@@ -263,8 +265,8 @@ lane to its constraint, macro, supply, floorplan and scan targets, proves the
 lane's netlist equal to its RTL, runs the early sign-off of both levels,
 places the top, and runs the mode-switch, clock mux, loop-length, review
 and lane benches and the delay-line proofs. Its last line is `N passed, M failed`
-(19 passed on commit `2e3d611`, at 8 threads from a clean checkout with
-an empty HOME, beside a release run).
+(19 passed on commit `5078ebd`, at 8 threads from a clean checkout with
+an empty HOME; also on `2e3d611`, beside a release run).
 
 `make signoff` rebuilds both levels from RTL to GDS and runs their whole
 sign-off, the own scripts (flat timing, clock report, scan shift, the
